@@ -1,0 +1,436 @@
+Enshrine-RRE interface
+======================
+
+Enshrine-RRE takes segment descriptors from the MAC demultiplexer, one a
+cycle, reassembles segmented RLC SDUs, derives the PDCP COUNT, discards
+duplicates, reorders per bearer and hands in-order descriptors to the
+deciphering engine. Payload stays in shared memory, so the block sees only
+descriptors and buffer handles. This document gives what is seen at the ports
+and registers, fully enough to verify the block from. Cycle numbers count
+rising edges of ``clk``.
+
+Ports
+-----
+
+Every port is synchronous to ``clk`` except the AXI4-Lite port, which is
+synchronous to ``axi_clk``. Every transfer is a valid/ready handshake that
+completes at a rising edge where both are high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Use
+   * - ``clk``
+     - 1
+     - in
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - core reset, synchronous, active low
+   * - ``axi_clk_en``
+     - 1
+     - in
+     - phase strobe of ``axi_clk``, high in every second core cycle
+   * - ``axil_rst_n``
+     - 1
+     - in
+     - AXI4-Lite protocol reset, synchronous to ``axi_clk``, active low
+   * - ``mac_valid``, ``mac_ready``, ``mac_desc``
+     - 1, 1, 128
+     - in, out, in
+     - segment descriptors from the MAC demultiplexer
+   * - ``dec_valid``, ``dec_ready``, ``dec_desc``
+     - 1, 1, 128
+     - out, in, out
+     - in-order PDU descriptors to the deciphering engine
+   * - ``buf_valid``, ``buf_ready``, ``buf_handle``
+     - 1, 1, 32
+     - out, in, out
+     - buffer references given back to the buffer manager
+   * - ``sts_valid``, ``sts_ready``, ``sts_data``
+     - 1, 1, 64
+     - out, in, out
+     - status triggers to uplink RLC
+   * - ``axil_*``
+     - AW, W, B, AR, R
+     - 
+     - AXI4-Lite slave, 12-bit address, 32-bit data, ``axil_wstrb`` used
+   * - ``time_base``
+     - 16
+     - in
+     - modem time base in ticks, counting up by one a tick
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 1, 16, 16
+     - in, in, in, out
+     - scan test
+   * - ``bist_mode``, ``bist_start``, ``bist_done``, ``bist_fail``
+     - 1, 1, 1, 1
+     - in, in, out, out
+     - memory BIST
+
+``axi_clk`` is ``clk`` gated by ``axi_clk_en`` inside the block, so the
+AXI4-Lite port runs at 425 MHz with the phase of the strobe. ``axi_clk_en``
+must alternate, high in exactly every second core cycle, from before
+``axil_rst_n`` rises and for as long as the AXI4-Lite port is used.
+
+Descriptors
+-----------
+
+Ingress descriptor ``mac_desc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127:96
+     - handle
+     - buffer handle, shared by all segments of one SDU
+   * - 95:82
+     - length
+     - segment length in bytes, 1 or more
+   * - 81:64
+     - pdcp_sn
+     - PDCP SN, read from a full SDU or the segment with offset 0
+   * - 63:62
+     - si
+     - segmentation info: 00 full SDU, 01 first, 10 last, 11 middle segment
+   * - 61
+     - poll
+     - RLC poll bit (AM only)
+   * - 60:56
+     - bearer
+     - RLC entity and PDCP bearer, 0 to ``NUM_BEARERS`` - 1
+   * - 55:38
+     - rlc_sn
+     - RLC SN, ignored for a UM full SDU
+   * - 37:22
+     - so
+     - segment offset in bytes
+   * - 21:0
+     - 
+     - reserved, ignored
+
+Egress descriptor ``dec_desc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127:96
+     - handle
+     - buffer handle of the SDU
+   * - 95:64
+     - count
+     - PDCP COUNT
+   * - 63:50
+     - length
+     - SDU length in bytes
+   * - 49:45
+     - bearer
+     - bearer
+   * - 44:0
+     - 
+     - reserved, zero
+
+Status trigger ``sts_data``: bits 4:0 give the bearer, bit 8 the poll cause
+and bit 9 the t-Reassembly cause. Both cause bits can be set in one trigger.
+Other bits are zero.
+
+``buf_handle`` is the handle of one reference given back.
+
+Registers
+---------
+
+Reads of unmapped offsets, and of bearers at or above ``NUM_BEARERS``,
+return 0 with SLVERR. Writes there are ignored with SLVERR. Every register
+resets to 0 on ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x52524501
+   * - 0x004
+     - BEARERS
+     - RO
+     - [5:0] ``NUM_BEARERS``
+   * - 0x010
+     - BIST_STATUS
+     - RO
+     - [0] done, [1] fail
+   * - 0x014
+     - BIST_FAIL
+     - RO
+     - [17:0] one bit per macro, in the order of the Memory BIST section
+   * - 0x020
+     - ACCEPTED
+     - RC
+     - descriptors accepted at ``mac_*``
+   * - 0x024
+     - DELIVERED
+     - RC
+     - descriptors sent at ``dec_*``
+   * - 0x028
+     - RETURNED
+     - RC
+     - handles sent at ``buf_*``
+   * - 0x02C
+     - WINDOW_DISCARDS
+     - RC
+     - descriptors discarded by the RLC checks
+   * - 0x030
+     - DUPLICATE_DISCARDS
+     - RC
+     - PDUs discarded as late or duplicate by PDCP
+   * - 0x034
+     - SPAN_DISCARDS
+     - RC
+     - AM PDUs discarded beyond the store span
+   * - 0x038
+     - STATUS_TRIGGERS
+     - RC
+     - triggers sent at ``sts_*``
+   * - 0x03C
+     - LAG_DISCARDS
+     - RC
+     - PDUs discarded because their slot was not yet drained
+   * - 0x100 + 8 b
+     - CFG0 of bearer b
+     - RW
+     - [0] enable, [1] am, [3:2] rlc_sn_len, [4] pdcp_sn_len
+   * - 0x104 + 8 b
+     - CFG1 of bearer b
+     - RW
+     - [11:0] t-Reassembly, [27:16] t-Reordering, in ticks
+
+Counters (RC) are 32 bits and wrap. Any write clears a counter. An event in
+the cycle of the clearing write is counted after the clear, so the counter
+reads 1. ``rlc_sn_len`` selects 6 (0), 12 (1) or 18 (2 and 3) bits.
+``pdcp_sn_len`` selects 12 (0) or 18 (1) bits. A bearer is configured while
+it is disabled and idle. A write to CFG0 or CFG1 applies to descriptors that
+reach the header stage after the write, and a descriptor already past it
+keeps the old value. The bearer's window state is cleared only by ``rst_n``.
+
+Normal operation
+----------------
+
+Header stage and RLC checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bearer has the RLC edges ``RX_Next`` and ``RX_Next_Highest`` (18 bits,
+modulo M = 2^rlc_sn_len) and a reception map of the SNs from ``RX_Next`` up.
+In UM, ``RX_Next`` is the reassembly edge (RX_Next_Reassembly in the RLC
+specification). Let d = (rlc_sn - ``RX_Next``) mod M. A descriptor is
+discarded, its handle given back and WINDOW_DISCARDS counted when any of
+these holds:
+
+- the bearer is disabled, or its number is at or above ``NUM_BEARERS``,
+- the descriptor is malformed: length 0, a first segment with so not 0, a
+  middle or last segment with so 0, or so + length above 16,383,
+- AM and d is 32 or more (the receive span of the block), or the SN is
+  already marked received,
+- a segment (si not 00) and d is 8 or more, the number of segment-table
+  slots of a bearer,
+- a UM segment whose SN is already marked received.
+
+A UM full SDU carries no SN. It skips the RLC checks and goes straight to
+the PDCP stage. The checks are made against the edges as they stand when the
+descriptor reaches the reassembly unit, so a segment whose SN fell below the
+edge while it was in flight is discarded and never reopens a completed SDU.
+
+An AM descriptor with the poll bit set raises the poll cause for its bearer,
+whether it is kept or discarded.
+
+Reassembly
+~~~~~~~~~~
+
+Each bearer has 8 slots, one for each value of SN[2:0]. The first admitted
+segment of an SN opens its slot and keeps that segment's reference for the
+SDU. Every later segment of the same SN gives its reference back at once,
+because the segments of one SDU share one buffer. A slot records up to two
+byte ranges and whether the last segment was seen. A new segment [so, so +
+length) joins a range that it overlaps or touches, and two ranges that it
+bridges become one. A segment that would need a third range is discarded,
+its reference given back and WINDOW_DISCARDS counted. The SDU is complete
+when the last segment was seen and one range covers [0, end of the last
+segment). Its length is then that end, and its PDCP SN is the one carried by
+the segment with offset 0.
+
+A full SDU (AM) or a completed SDU (AM or UM) marks its SN received and
+passes to the PDCP stage at once, in any SN order, since reordering is done
+by PDCP. When the SN equals ``RX_Next``, ``RX_Next`` moves to the first SN
+above it that is not marked received. Each kept AM descriptor and UM
+segment sets ``RX_Next_Highest`` to SN + 1 when that lies above it.
+
+PDCP stage
+~~~~~~~~~~
+
+Each bearer has ``RX_NEXT``, ``RX_DELIV`` and ``RX_REORD`` (32 bits) and a
+reception bitmap of 64 bits indexed by COUNT[5:0]. With N = pdcp_sn_len and
+W = 2^(N-1), the COUNT is derived from ``RX_DELIV`` as in the PDCP
+specification: HFN(``RX_DELIV``) + 1 if pdcp_sn < SN(``RX_DELIV``) - W,
+HFN(``RX_DELIV``) - 1 if pdcp_sn >= SN(``RX_DELIV``) + W, else
+HFN(``RX_DELIV``). Let D = (COUNT - ``RX_DELIV``) mod 2^32. In this order:
+
+1. D >= 2^31 (COUNT below ``RX_DELIV``): discarded, DUPLICATE_DISCARDS.
+2. D >= 48 (beyond the store span): an AM PDU is discarded, SPAN_DISCARDS.
+   A UM PDU moves the window: every stored PDU below COUNT - 47 is delivered,
+   then the stored PDUs consecutive from COUNT - 47, and ``RX_DELIV`` becomes
+   the first COUNT at or above COUNT - 47 that is not stored. The PDU is then
+   taken as in step 4.
+3. The bitmap has the COUNT: discarded, DUPLICATE_DISCARDS.
+4. Accepted. ``RX_NEXT`` becomes COUNT + 1 if that is above it. If COUNT
+   equals ``RX_DELIV``, the PDU and the stored PDUs consecutive after it are
+   delivered in COUNT order, and ``RX_DELIV`` moves past them. Otherwise the
+   PDU is stored.
+
+Then t-Reordering follows the PDCP specification. If it runs and
+``RX_DELIV`` >= ``RX_REORD``, it stops. If it does not run and ``RX_DELIV``
+< ``RX_NEXT``, ``RX_REORD`` becomes ``RX_NEXT`` and it starts. Compares of
+COUNTs are modulo 2^32 on the signed difference.
+
+The span of 48 leaves 16 of the 64 slots free behind ``RX_DELIV``, for the
+PDUs that are already in flight when a gap closes. A stored PDU keeps its
+slot until the delivery unit has read it. A PDU whose slot is still waiting
+to be read is discarded and LAG_DISCARDS counted. The flow control below
+keeps this from happening to in-order traffic.
+
+Delivery
+~~~~~~~~
+
+Delivered PDUs leave at ``dec_*`` with their COUNT, handle, SDU length and
+bearer. The PDUs of one bearer leave in COUNT order. The order between
+bearers is free. When several bearers have stored PDUs to deliver, the
+delivery unit serves them in rotation, one descriptor a cycle, so the wait
+of a bearer is bounded by the number of bearers that are draining.
+
+Timers
+~~~~~~
+
+t-Reassembly (RLC) and t-Reordering (PDCP) count ticks of ``time_base``.
+A timer started when ``time_base`` reads t expires when ``time_base`` reaches
+t + duration (modulo 2^16, at most 32,767 ticks). The timer unit visits each
+bearer once every 32 cycles, so an expiry is seen up to 32 cycles after the
+tick, and a start takes effect at the next visit.
+
+t-Reassembly starts when it does not run and ``RX_Next`` differs from
+``RX_Next_Highest`` after a descriptor, and stops when they are equal. On
+expiry in UM, every open slot of the bearer is discarded with its reference
+given back, the reception map is cleared and ``RX_Next`` becomes
+``RX_Next_Highest``. On expiry in AM, the t-Reassembly cause is raised for
+the bearer, and the timer starts again if the edges still differ.
+
+t-Reordering expiry follows the PDCP specification: every stored PDU below
+``RX_REORD`` is delivered, then the stored PDUs consecutive from
+``RX_REORD``. ``RX_DELIV`` becomes the first COUNT at or above ``RX_REORD``
+that is not stored. If ``RX_DELIV`` < ``RX_NEXT``, ``RX_REORD`` becomes
+``RX_NEXT`` and the timer starts again.
+
+Status triggers
+~~~~~~~~~~~~~~~
+
+Each bearer has one pending bit for each cause. A raised cause sets its bit,
+so repeated triggers merge while ``sts_ready`` is low. Bearers with a pending
+bit are served in rotation. A trigger carries every pending cause of its
+bearer and clears them when it is sent.
+
+Buffer references
+-----------------
+
+Every accepted descriptor hands the block one reference. The block gives
+back each reference exactly once, either in a descriptor at ``dec_*`` (one
+for each SDU) or as a handle at ``buf_*``, and never gives back a reference
+it was not given. The order of handles at ``buf_*`` is free. References held
+at a core reset are dropped with the rest of the state.
+
+Flow control
+------------
+
+The pipeline never stalls inside. Only ``mac_ready`` holds arrivals back. It
+is low while any of these holds, and rises again once none holds:
+
+- the post-reset initialisation is running,
+- the egress queue holds more than 48 descriptors,
+- the buffer-return queue has fewer than 20 free places,
+- a bearer has 16 or more stored PDUs waiting to be delivered,
+- an inserted operation (t-Reassembly flush, t-Reordering expiry, AXI4-Lite
+  configuration read) has waited 16 cycles for an idle slot: ``mac_ready``
+  is then low for the cycles that the operation takes (8 for a flush, 1
+  otherwise).
+
+An in-order, unsegmented PDU accepted while the egress is idle and
+``dec_ready`` is high leaves at most 14 cycles after it was accepted.
+
+Where requests meet
+-------------------
+
+- A descriptor and a timer expiry of the same bearer: the expiry is inserted
+  into the arrival pipeline as an operation, so the two take effect one after
+  the other in pipeline order, and each sees the state that the other left.
+  Which comes first is free.
+- A descriptor and the drain of its bearer: delivery keeps COUNT order for
+  the bearer. An in-order PDU is sent straight on only while its bearer has
+  nothing to drain.
+- A UM flush and a new segment of the same bearer: the flush takes 8
+  consecutive slots of the pipeline, and a segment accepted after it is
+  checked against the edges that the flush left.
+- An AXI4-Lite access and traffic: a configuration write applies from the
+  next descriptor that reaches the header stage. A configuration read uses an
+  idle slot of the header stage's port. A counter clear and a same-cycle event
+  leave 1.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each must stay low for at
+least 4 core cycles, so that the AXI4-Lite side sees at least two
+``axi_clk`` edges. No port accepts a transfer at an edge where the reset of
+the logic behind it is low: ``mac_ready`` is low in every cycle in which
+``rst_n`` is low, and ``axil_awready``, ``axil_wready`` and ``axil_arready``
+are low while either reset is low.
+
+``rst_n`` alone resets the core: window edges, bitmaps, slot valid bits,
+queues, counters and configuration. After it rises, the block initialises the
+rows of its state memories for 32 cycles. ``mac_ready`` and the AXI4-Lite
+write and read address readies rise within 40 cycles. The AXI4-Lite side
+is not reset; an access that was in progress completes, and a read whose
+answer was lost returns 0.
+
+``axil_rst_n`` alone resets the AXI4-Lite protocol logic. Accesses in
+progress are dropped without a response. Traffic and core state are not
+affected.
+
+The MBIST status (``bist_done``, ``bist_fail``, BIST_STATUS and BIST_FAIL)
+is cleared by ``bist_start`` and by a reset in which both resets are low
+together, and is kept through ``rst_n`` alone.
+
+Modes
+-----
+
+``test_mode`` and ``bist_mode`` change only while ``rst_n`` is low. While
+either is 1, every valid and ready at ``mac_*``, ``dec_*``, ``buf_*``,
+``sts_*`` and ``axil_*`` is low. The reset that ends a test clears all
+pointers, valid bits and bitmaps before traffic resumes.
+
+Memory BIST
+-----------
+
+With ``bist_mode`` 1, a pulse on ``bist_start`` runs a March C- on all 18
+macros at the core clock. ``bist_done`` rises when it ends, and ``bist_fail``
+with it if any macro failed. BIST_FAIL bits: 0 to 3 segment table, 4
+configuration, 5 RLC receive state, 6 timer deadlines, 7 reception bitmap, 8
+ingress queue, 9 egress queue, 10 to 17 descriptor banks 0 to 7.

@@ -1,0 +1,55 @@
+package rre_pkg;
+
+  // bearer count, set after trial synthesis (24 to 32)
+  localparam int NUM_BEARERS = 32;
+  localparam int BEARER_BITS = 5;
+
+  // ingress descriptor fields (mac_desc)
+  localparam int MAC_HANDLE_LSB   = 96;   // [127:96] buffer handle
+  localparam int MAC_LENGTH_LSB   = 82;   // [95:82]  segment length in bytes
+  localparam int MAC_PDCP_SN_LSB  = 64;   // [81:64]  PDCP SN, valid when SO is 0
+  localparam int MAC_SI_LSB       = 62;   // [63:62]  segmentation info
+  localparam int MAC_POLL_BIT     = 61;   // [61]     RLC poll bit
+  localparam int MAC_BEARER_LSB   = 56;   // [60:56]  RLC entity
+  localparam int MAC_RLC_SN_LSB   = 38;   // [55:38]  RLC SN
+  localparam int MAC_SO_LSB       = 22;   // [37:22]  segment offset
+                                          // [21:0]   reserved, ignored
+
+  // segmentation info codes
+  localparam logic [1:0] SI_FULL   = 2'b00;
+  localparam logic [1:0] SI_FIRST  = 2'b01;
+  localparam logic [1:0] SI_LAST   = 2'b10;
+  localparam logic [1:0] SI_MIDDLE = 2'b11;
+
+  // egress descriptor fields (dec_desc)
+  localparam int DEC_HANDLE_LSB = 96;     // [127:96] buffer handle
+  localparam int DEC_COUNT_LSB  = 64;     // [95:64]  PDCP COUNT
+  localparam int DEC_LENGTH_LSB = 50;     // [63:50]  SDU length in bytes
+  localparam int DEC_BEARER_LSB = 45;     // [49:45]  bearer
+                                          // [44:0]   reserved, zero
+
+  // status trigger fields (sts_data)
+  localparam int STS_BEARER_LSB = 0;      // [4:0]    bearer
+  localparam int STS_CAUSE_LSB  = 8;      // [9:8]    cause bits
+                                          // other bits reserved, zero
+  localparam int CAUSE_POLL       = 0;
+  localparam int CAUSE_REASSEMBLY = 1;
+
+  // field widths
+  localparam int HANDLE_BITS  = 32;
+  localparam int LENGTH_BITS  = 14;
+  localparam int SN_BITS      = 18;
+  localparam int SO_BITS      = 16;
+  localparam int COUNT_BITS   = 32;
+  localparam int TIME_BITS    = 16;
+
+  // store and window sizing
+  localparam int STORE_SLOTS   = 64;
+  localparam int STORE_SPAN    = 48;
+  localparam int DRAIN_LIMIT   = 16;
+  localparam int REASM_SLOTS   = 8;
+  localparam int AM_RX_SPAN    = 32;
+  localparam int RETURN_DEPTH  = 32;
+  localparam int INIT_CYCLES   = 32;
+
+endpackage
