@@ -150,8 +150,8 @@ Registers
 ---------
 
 Reads of unmapped offsets, and of bearers at or above ``NUM_BEARERS``,
-return 0 with SLVERR. Writes there are ignored with SLVERR. Every register
-resets to 0 on ``rst_n``.
+return 0 with SLVERR. Writes there are ignored with SLVERR. Every RW and RC
+register resets to 0 on ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +223,9 @@ reads 1. ``rlc_sn_len`` selects 6 (0), 12 (1) or 18 (2 and 3) bits.
 ``pdcp_sn_len`` selects 12 (0) or 18 (1) bits. A bearer is configured while
 it is disabled and idle. A write to CFG0 or CFG1 applies to descriptors that
 reach the header stage after the write, and a descriptor already past it
-keeps the old value. The bearer's window state is cleared only by ``rst_n``.
+keeps the old value. A new CFG1 duration applies from the next start of the
+timer, and a running timer keeps its deadline. The bearer's window state is
+cleared only by ``rst_n``.
 
 Normal operation
 ----------------
@@ -247,10 +249,11 @@ these holds:
   slots of a bearer,
 - a UM segment whose SN is already marked received.
 
-A UM full SDU carries no SN. It skips the RLC checks and goes straight to
-the PDCP stage. The checks are made against the edges as they stand when the
-descriptor reaches the reassembly unit, so a segment whose SN fell below the
-edge while it was in flight is discarded and never reopens a completed SDU.
+A UM full SDU carries no SN. It skips the last three checks of the list,
+which need an SN, and goes straight to the PDCP stage. The checks are made
+against the edges as they stand when the descriptor reaches the reassembly
+unit, so a segment whose SN fell below the edge while it was in flight is
+discarded and never reopens a completed SDU.
 
 An AM descriptor with the poll bit set raises the poll cause for its bearer,
 whether it is kept or discarded.
@@ -269,6 +272,9 @@ its reference given back and WINDOW_DISCARDS counted. The SDU is complete
 when the last segment was seen and one range covers [0, end of the last
 segment). Its length is then that end, and its PDCP SN is the one carried by
 the segment with offset 0.
+
+An AM full SDU whose SN has an open slot closes that slot, and the slot's
+reference is given back. The full SDU is kept and goes on.
 
 A full SDU (AM) or a completed SDU (AM or UM) marks its SN received and
 passes to the PDCP stage at once, in any SN order, since reordering is done
@@ -315,8 +321,16 @@ Delivery
 Delivered PDUs leave at ``dec_*`` with their COUNT, handle, SDU length and
 bearer. The PDUs of one bearer leave in COUNT order. The order between
 bearers is free. When several bearers have stored PDUs to deliver, the
-delivery unit serves them in rotation, one descriptor a cycle, so the wait
-of a bearer is bounded by the number of bearers that are draining.
+delivery unit serves them in rotation, one descriptor a cycle. A PDU sent
+straight on takes the egress write before a drain read. A drain that has
+lost the egress write for 16 cycles in a row makes ``mac_ready`` low for one
+cycle, so the idle slot reaches the delivery unit and the drain moves on.
+The wait of a draining bearer is therefore bounded even under full load on
+other bearers.
+
+The egress queue keeps the whole COUNT of each entry, so a window move of
+the bearer while its entries wait at ``dec_*`` does not change the COUNT
+that they carry.
 
 Timers
 ~~~~~~
@@ -366,11 +380,13 @@ is low while any of these holds, and rises again once none holds:
 - the post-reset initialisation is running,
 - the egress queue holds more than 48 descriptors,
 - the buffer-return queue has fewer than 20 free places,
-- a bearer has 16 or more stored PDUs waiting to be delivered,
+- a bearer has 16 or more PDUs that are below ``RX_DELIV``, so already
+  delivered in COUNT order, but not yet read from the store,
 - an inserted operation (t-Reassembly flush, t-Reordering expiry, AXI4-Lite
-  configuration read) has waited 16 cycles for an idle slot: ``mac_ready``
-  is then low for the cycles that the operation takes (8 for a flush, 1
-  otherwise).
+  configuration read) has waited 16 cycles for an idle slot, in which case
+  ``mac_ready`` is low for the cycles that the operation takes (8 for a
+  flush, 1 otherwise),
+- a drain has lost the egress write for 16 cycles in a row (one cycle).
 
 An in-order, unsegmented PDU accepted while the egress is idle and
 ``dec_ready`` is high leaves at most 14 cycles after it was accepted.
@@ -400,14 +416,20 @@ Both resets are synchronous and active low, and each must stay low for at
 least 4 core cycles, so that the AXI4-Lite side sees at least two
 ``axi_clk`` edges. No port accepts a transfer at an edge where the reset of
 the logic behind it is low: ``mac_ready`` is low in every cycle in which
-``rst_n`` is low, and ``axil_awready``, ``axil_wready`` and ``axil_arready``
-are low while either reset is low.
+``rst_n`` is low. ``axil_awready``, ``axil_wready`` and ``axil_arready``
+are low while ``axil_rst_n`` is low, and from the first ``axi_clk`` edge
+after a core edge that sampled ``rst_n`` low until the core has initialised.
+``rst_n`` can fall half an ``axi_clk`` period before an ``axi_clk`` edge, too
+late for those readies (their output budget is 1,060 ps of the 2,352 ps
+period). An AXI4-Lite write or read address accepted at the ``axi_clk`` edge
+where ``rst_n`` is first low therefore completes with SLVERR and has no
+effect, and a read returns 0.
 
 ``rst_n`` alone resets the core: window edges, bitmaps, slot valid bits,
 queues, counters and configuration. After it rises, the block initialises the
 rows of its state memories for 32 cycles. ``mac_ready`` and the AXI4-Lite
 write and read address readies rise within 40 cycles. The AXI4-Lite side
-is not reset; an access that was in progress completes, and a read whose
+is not reset. An access that was in progress completes, and a read whose
 answer was lost returns 0.
 
 ``axil_rst_n`` alone resets the AXI4-Lite protocol logic. Accesses in

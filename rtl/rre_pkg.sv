@@ -52,4 +52,32 @@ package rre_pkg;
   localparam int RETURN_DEPTH  = 32;
   localparam int INIT_CYCLES   = 32;
 
+  // pipeline item kinds
+  localparam logic [2:0] KIND_NONE              = 3'd0;
+  localparam logic [2:0] KIND_DESCRIPTOR        = 3'd1;
+  localparam logic [2:0] KIND_CONFIG_READ       = 3'd2;
+  localparam logic [2:0] KIND_REASSEMBLY_EXPIRY = 3'd3;
+  localparam logic [2:0] KIND_REORDERING_EXPIRY = 3'd4;
+
+  // configuration row (u_cfg_mem), the CFG0 register
+  localparam int CFG_ENABLE_BIT      = 0;
+  localparam int CFG_AM_BIT          = 1;
+  localparam int CFG_RLC_SN_LEN_LSB  = 2;  // [3:2]
+  localparam int CFG_PDCP_SN_LEN_BIT = 4;
+  localparam int CFG_BITS            = 5;
+
+  // segment limits and inserted operations
+  localparam int SEGMENT_END_LIMIT = 16383;
+  localparam int OP_WAIT_LIMIT     = 16;
+
+  // timer and delivery sizing
+  localparam int DURATION_BITS  = 12;
+  localparam int SLOT_BITS      = 6;
+  localparam int STORE_BANKS    = 8;
+  localparam int LOW_COUNT_BITS = 13;
+  localparam int ENTRY_BITS     = COUNT_BITS + BEARER_BITS + LENGTH_BITS + HANDLE_BITS;
+  localparam int EGRESS_LIMIT   = 48;
+  localparam int RETURN_ROOM    = 20;
+  localparam int FLUSH_ROOM     = 28;
+
 endpackage

@@ -1,0 +1,87 @@
+SHELL := /bin/bash
+
+THREADS ?= 4
+CLOCK_PERIOD_PS ?= 1176
+BUILD_DIR ?= build/rre
+REPORT_DIR := $(BUILD_DIR)/reports
+LIB_DIR := $(BUILD_DIR)/lib
+LOG_DIR := $(BUILD_DIR)/logs
+STAMP_DIR := $(BUILD_DIR)/stamps
+RTL_FILES ?= rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE ?= flow/sdc/rre.sdc
+FLOW_HOME ?= /opt/orfs/flow
+
+export THREADS CLOCK_PERIOD_PS BUILD_DIR REPORT_DIR LIB_DIR RTL_FILES SDC_FILE FLOW_HOME
+
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBS := $(foreach corner,SS FF,$(foreach flavour,LVT RVT SLVT, \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_$(corner)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_$(corner)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_$(corner)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_$(corner)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib)) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64,$(KIT_LIB_DIR)/$(macro).lib)
+
+FLOW_SCRIPTS := flow/rre/setup.tcl $(wildcard flow/lib/*.tcl)
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# run a stage, keep its log and add the run time to its report
+define run_stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(LOG_DIR)/$(1).log 2>&1; then \
+	  tail -n 30 $(LOG_DIR)/$(1).log; \
+	  echo "$(1) failed, see $(LOG_DIR)/$(1).log"; \
+	  exit 1; \
+	fi; \
+	echo "run time $$(( $$(date +%s) - start )) s at $(THREADS) threads" | tee -a $(REPORT_DIR)/$(1).txt
+endef
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-fault clean-flow FORCE
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+
+# run-time copy of the kit's libraries, unpacked for abc
+$(LIB_DIR)/done: $(KIT_LIBS)
+	@mkdir -p $(LIB_DIR)
+	@for lib in $(KIT_LIBS); do \
+	  name=$$(basename $$lib .gz); \
+	  if [[ $$lib == *.gz ]]; then zcat $$lib > $(LIB_DIR)/$$name; else cp $$lib $(LIB_DIR)/$$name; fi; \
+	done
+	@touch $@
+
+# stages are redone when the content of their inputs changes
+$(STAMP_DIR)/synth: FORCE
+	@scripts/stamp.sh $@ "$(CLOCK_PERIOD_PS) $(RTL_FILES)" flow/synth.tcl $(RTL_FILES)
+
+$(STAMP_DIR)/floorplan: $(BUILD_DIR)/1_synth.v FORCE
+	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/1_synth.v flow/rre/floorplan.tcl $(FLOW_SCRIPTS) $(SDC_FILE)
+
+$(STAMP_DIR)/place: $(BUILD_DIR)/2_floorplan.odb FORCE
+	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/2_floorplan.odb flow/rre/place.tcl $(FLOW_SCRIPTS) $(SDC_FILE)
+
+$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth | $(LIB_DIR)/done
+	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
+	@head -n 3 $(REPORT_DIR)/1_synth.txt
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan | $(LIB_DIR)/done
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/rre/floorplan.tcl)
+
+$(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/place | $(LIB_DIR)/done
+	$(call run_stage,3_place,$(OPENROAD) flow/rre/place.tcl)
+
+# floorplan and scan rules on the placed database
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# each damaged copy must fail the same check
+check-floorplan-fault: $(BUILD_DIR)/3_place.odb
+	@tests/cases/floorplan_faults.sh
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,318 @@
+Enshrine-RRE design review
+==========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. Only faults
+shown by a failing case are kept. Rows DR-01 to DR-13 come from the review of
+the architecture, DR-14 to DR-19 from a second review of the specification,
+and DR-20 to DR-37 from a review of the interface document and the plan as
+written. Neither the testbench nor the flow exists yet, so every entry in the
+last column is planned. A bench run is named by its plusarg (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by (planned)
+   * - DR-01
+     - A bearer with ``RX_DELIV`` 200 and COUNTs 201 to 263 stored gets 200,
+       and a long drain starts that shares the egress with another bearer.
+       COUNT 265 passes the span check against the new ``RX_DELIV`` and
+       overwrites the unread slot of 201, so one handle is lost and another
+       sent twice.
+     - serious
+     - Fixed. A slot is free only once the drain has read it, and ingress
+       yields cycles when a backlog nears the span.
+     - ``+test=drain``, pipeline model
+   * - DR-02
+     - With the reassembly edge at 100 and SN 100 open, a segment of SN 108
+       is admitted as "not more than 8 above" and merges into the slot of
+       SN 100.
+     - serious
+     - Fixed. A segment is admitted only less than 8 above the edge (see
+       also DR-15).
+     - ``+test=reassembly`` at offsets 7 and 8 and at the SN wrap
+   * - DR-03
+     - With ``buf_ready`` low and the return queue at its watermark, mass
+       t-Reassembly expiry on 32 UM bearers pushes up to 256 handles into a
+       full queue. AM expiries do the same to the status queue.
+     - serious
+     - Fixed. A flush starts only with 28 free places, and an expiry that
+       cannot start stays pending. Status triggers are pending bits.
+     - ``+test=stall``
+   * - DR-04
+     - ``rst_n`` falls while the registered ``mac_ready`` is still 1, so a
+       descriptor is accepted at the edge that resets the input register
+       and is lost. AWREADY can stay high for two core cycles of reset.
+     - serious
+     - Fixed. Every ready is its register ANDed with the raw reset input,
+       the AXI readies with both resets.
+     - ``+test=reset``, in every phase of ``axi_clk_en``
+   * - DR-05
+     - ``bist_mode`` rises while the egress FIFO holds 10 entries and
+       ``dec_ready`` is low. ``dec_valid`` later carries march data,
+       ``mac_ready`` still accepts, and pointers describe erased records.
+     - serious
+     - Fixed. Modes change only under ``rst_n``, functional valids and
+       readies are low in test modes, and MBIST status survives ``rst_n``.
+     - ``+test=modes``, ``+test=mbist``
+   * - DR-06
+     - An AM bearer at ``RX_Next`` 5 gets SN 6 and SN 5 back to back. SN 5
+       reads the RLC state at H1 before SN 6 writes it at R3, so bit 6 is
+       erased and a delivered PDU is NACKed.
+     - serious
+     - Fixed. The RLC state is read at R1 and written at R3 by one unit,
+       with forwarding.
+     - ``+test=reassembly``, pipeline model
+   * - DR-07
+     - A segment completes SN 10 of an AM bearer and a duplicate of it
+       follows one cycle later. The duplicate passed the check before the
+       edge moved, reopens SN 10 and its reference is never returned.
+     - serious
+     - Fixed. The window check is repeated at R2 on the snooped edges.
+     - ``+test=reassembly``, pipeline model
+   * - DR-08
+     - t-Reordering of one bearer starts at P3 in the same cycle as
+       t-Reassembly of another at R3. The deadline macro has one write
+       port, so one start is lost and that bearer stalls.
+     - serious
+     - Fixed. Stages set request flags, and the timer scan is the only
+       writer of the deadline macro.
+     - ``+test=timers``
+   * - DR-09
+     - With a 50 um centre, the edge register file and the logic around it
+       fill about 68% of the centre's free area at the start, and growth
+       takes it past 75%, where legalisation costs slack on the edge loop.
+     - serious
+     - Fixed. The centre is 75 um wide and starts near 44%.
+     - floorplan run of the trial netlist, density per zone
+   * - DR-10
+     - Every macro input needs about 63 ps of hold with derate and
+       uncertainty. A collar register and its mux give 49 to 62 ps at FF,
+       and 1,300 to 1,900 inputs need up to 9,500 hold buffers that no
+       channel had room for.
+     - serious
+     - Fixed. Channels reserve five hold buffers an input, unused write
+       masks are tied, and macro clock pins hang on the register tree.
+     - first routed run, hold at FF and hold buffers per macro
+   * - DR-11
+     - A queued COUNT 0x1FFF with ``RX_DELIV`` 0x2000 is restored as 0x3FFF,
+       because the upper bits are copied without a borrow.
+     - minor
+     - Fixed. One is subtracted when COUNT[12:0] is not below
+       ``RX_DELIV[12:0]``.
+     - ``+test=reordering`` at 8,191, 8,192 and the 32-bit wrap
+   * - DR-12
+     - Four banks (66.9 um) and two 12 um channels need 90.9 um of an east
+       zone of about 91 um.
+     - minor
+     - Fixed. Bank channels are at most 10 um, 87 um in all.
+     - floorplan legality check, floorplan rules script
+   * - DR-13
+     - The macro read path was budgeted at 240 ps at the pin, but the
+       bypass mux on every read-data bit adds 45 to 65 ps at SS.
+     - minor
+     - Fixed. Read paths are budgeted from about 300 ps at the first gate.
+     - placed timing at SS of the trial netlist
+   * - DR-14
+     - A loss of 64 PDUs on a UM bearer puts every later PDU beyond
+       ``RX_DELIV`` + 63, so all are discarded, ``RX_DELIV`` never moves,
+       and after 4,096 SNs the derived HFN is wrong.
+     - serious
+     - Fixed. A UM PDU beyond the span moves the window.
+     - ``+test=reordering``
+   * - DR-15
+     - The store limit counted from the oldest stored COUNT and the
+       segment-table limit from the oldest open slot, so valid PDUs below
+       them were rejected, such as SN 10 after SN 11 with 6-bit SNs.
+     - serious
+     - Fixed. The store span counts from ``RX_DELIV`` and segment admission
+       from ``RX_Next``.
+     - ``+test=reordering``, ``+test=reassembly``
+   * - DR-16
+     - An AM SDU is marked received at R3 and then discarded by PDCP beyond
+       the store span, so uplink RLC acknowledges a PDU that was dropped.
+     - serious
+     - Open. The RLC check does not see the PDCP span. The discard is
+       counted in SPAN_DISCARDS.
+     - ``+test=reordering``
+   * - DR-17
+     - When a gap closes with a full store, PDUs already in the pipeline
+       have no free slot while the drain lags (165 - 101 = 64).
+     - serious
+     - Partly fixed. The span of 48 leaves 16 slots for PDUs in flight and
+       ``mac_ready`` falls at a drain backlog of 16, so in-order traffic is
+       never discarded. A PDU far ahead that is in flight when a long gap
+       closes can still be discarded, counted in LAG_DISCARDS. Open.
+     - ``+test=drain``
+   * - DR-18
+     - Capture paths from the macro bypass registers were timed in no mode,
+       because func and mbist hold ``test_mode`` at 0 and shift held
+       ``scan_en`` at 1.
+     - serious
+     - Fixed. The shift mode leaves ``scan_en`` free.
+     - shift-mode timing at SS and FF
+   * - DR-19
+     - Deepest-first draining leaves a bearer with a small backlog waiting
+       while deeper backlogs keep forming.
+     - serious
+     - Fixed. Draining bearers are served in rotation.
+     - ``+test=drain``
+   * - DR-20
+     - UM bearer, 18-bit PDCP SN, ``RX_DELIV`` 1,000, COUNT 999 queued in
+       the egress FIFO with ``dec_ready`` low. SN 11,000 arrives, D is
+       10,000 and the window move sets ``RX_DELIV`` to 10,953. The queued
+       entry is restored from ``RX_DELIV[31:13]`` = 1 as 9,191. With 12-bit
+       SNs five moves of about 2,000 do the same.
+     - serious
+     - Open. The restore bound of 8,192 holds only without window moves.
+       Either keep COUNT[31:13] of each queued entry in flops beside the
+       egress FIFO (64 x 19), or discard a UM PDU whose move would exceed
+       4,096 while its bearer has entries queued.
+     - ``+test=reordering``
+   * - DR-21
+     - AM bearer at ``RX_Next`` 10. The first segment of SN 10 opens slot 2
+       and keeps its reference. A retransmission of SN 10 as a full SDU is
+       kept, marked received and delivered. Slot 2 stays open, its
+       reference is never returned, and a later segment of SN 18 merges
+       into the stale slot.
+     - serious
+     - Open. The interface document has no rule for a full SDU whose SN
+       has an open slot. Proposed: such a full SDU frees the slot and its
+       reference is returned, as for a later segment.
+     - ``+test=reassembly``
+   * - DR-22
+     - ``rst_n`` changes one core period before an ``axi_clk`` edge. Its
+       path through the AND gate to ``axil_arready`` has 1,176 - 1,060 -
+       35 - 60 = 21 ps, while an AND2x2 at SS takes about 30 ps and each
+       port buffer about 25 ps.
+     - serious
+     - Open. Either the chip changes ``rst_n`` only at the ``clk`` edges
+       where ``axi_clk`` rises, which gives the path a full ``axi_clk``
+       period as a written multicycle exception, or the AXI readies use
+       ``axil_rst_n`` alone and the AXI side holds an access until the core
+       has left reset.
+     - func timing at SS, ``+test=reset``
+   * - DR-23
+     - A t-Reordering start of bearer 5 is requested at P3. On its next
+       visit the timer scan must write ``time_base`` plus CFG1[27:16] of
+       bearer 5, but that duration sits in the configuration macro, whose
+       only read port belongs to H1 and is busy at full load.
+     - serious
+     - Fixed in the plan. Both durations are kept in flops (32 x 24) in the
+       control unit, and the configuration macro holds CFG0. When a CFG1
+       write reaches a running timer is still to be stated.
+     - ``+test=timers``
+   * - DR-24
+     - Bearer 4 carried UM traffic to ``RX_DELIV`` 5,000 and is set up again
+       for a new bearer with 12-bit SNs from 0. Its edges are cleared only
+       by ``rst_n``, so SNs 0 to 903 derive COUNTs below 5,000 and are
+       discarded, and SN 904 gets COUNT 5,000 with a wrong HFN. A core reset
+       drops every other bearer.
+     - serious
+     - Open. Proposed: enabling a bearer clears its edges, bitmap,
+       reception map, slots and timers as an inserted operation, and
+       disabling it returns its stored and open references.
+     - ``+test=registers``
+   * - DR-25
+     - Bearer 0 has 10 PDUs to drain after a gap closes. Bearers 1 to 31
+       send in-order unsegmented PDUs at one a cycle in total, and each
+       takes the egress FIFO's write port by cut-through. Bearer 0 waits as
+       long as that load lasts, which breaks the bound of the interface
+       document, section Delivery.
+     - serious
+     - Open. Proposed: a drain that has waited 16 cycles lowers
+       ``mac_ready`` for one cycle, as an inserted operation does, or
+       in-order PDUs are stored while another bearer's drain waits.
+     - ``+test=drain``
+   * - DR-26
+     - ``mac_ready`` falls at a backlog of 16, but up to 11 descriptors are
+       in flight, so the backlog reaches about 26 in steady rotation. A PDU
+       with D = 40 then lands on the slot of ``RX_DELIV`` - 24, still unread,
+       and is discarded although D is below 48.
+     - minor
+     - Open. A threshold of 6 keeps the backlog at 16 or less outside the
+       closing of a gap.
+     - ``+test=drain``
+   * - DR-27
+     - UM bearer with ``RX_DELIV`` 100 and 101 to 147 stored. COUNT 1,000
+       moves the window and delivers all 47, then lands on slot 40, which
+       still holds the unread 104, so the PDU that moved the window is
+       discarded, and some of those following it too.
+     - minor
+     - Open. Same cause as DR-17. Counted in LAG_DISCARDS.
+     - ``+test=reordering``
+   * - DR-28
+     - The return queue has fewer than 8 free places with ``buf_ready``
+       low when a UM t-Reassembly timer expires. The flush cannot start,
+       but the interface document says an expiry is seen within 32 cycles
+       of the tick.
+     - minor
+     - Open. The wait of a flush for room, and the start condition of the
+       specification, section Inserted operations, belong in the interface
+       document.
+     - ``+test=stall``
+   * - DR-29
+     - With ``mac_valid`` low, a UM flush starts in an idle slot. Its 8
+       consecutive slots need ``mac_ready`` low for the next 7 cycles,
+       although it has not waited 16 cycles, so ``mac_ready`` is low with
+       no condition of the list holding.
+     - minor
+     - Open. Proposed: a flush holds ``mac_ready`` low for its 8 cycles.
+     - ``+test=timers``
+   * - DR-30
+     - A PDU with D = 40 is discarded for its unread slot. The interface
+       document does not say whether it still sets ``RX_NEXT``, its bitmap
+       bit and t-Reordering, so whether a later copy is accepted is open.
+     - minor
+     - Open. The step at which the LAG discard is made must be stated.
+     - ``+test=drain``
+   * - DR-31
+     - The poll trigger of bearer 3 is sent at the edge at which a new poll
+       of bearer 3 is raised. Whether a second trigger follows is not said.
+     - minor
+     - Open. Proposed: a cause raised at the edge of the send stays
+       pending, as a counter event does at a clear.
+     - ``+test=stall``
+   * - DR-32
+     - A counter is read twice with no traffic. Access RC usually means
+       clear on read, but the text only says that a write clears.
+     - minor
+     - Open. The access must say whether a read clears.
+     - ``+test=registers``
+   * - DR-33
+     - A write to ID, BEARERS or BIST_STATUS gets a response that the
+       interface document does not give.
+     - minor
+     - Open. OKAY or SLVERR must be stated.
+     - ``+test=registers``
+   * - DR-34
+     - A bearer with 12-bit PDCP SNs receives ``pdcp_sn`` 0x1000. Whether
+       bits above the configured length are ignored is not said.
+     - minor
+     - Open. The use of the upper SN bits must be stated.
+     - ``+test=reordering``
+   * - DR-35
+     - After ``rst_n`` alone, ID reads 0x52524501 and BIST_FAIL keeps its
+       bits, against "every register resets to 0".
+     - minor
+     - Fixed in wording. The rule covers the RW and RC registers.
+     - ``+test=registers``, ``+test=mbist``
+   * - DR-36
+     - A UM full SDU of a disabled bearer "skips the RLC checks", so by the
+       text it is delivered.
+     - minor
+     - Fixed in wording. It skips only the three SN checks.
+     - ``+test=reassembly``
+   * - DR-37
+     - Bearer 0 has 16 PDUs stored behind a gap. "Stored PDUs waiting to
+       be delivered" can be read to lower ``mac_ready`` until the
+       t-Reordering expiry.
+     - minor
+     - Fixed in wording. The condition is the drain backlog below
+       ``RX_DELIV``.
+     - ``+test=drain``

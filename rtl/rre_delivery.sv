@@ -1,0 +1,183 @@
+module rre_delivery
+  import rre_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              hold,
+
+  // in-order pdus sent straight on
+  input  logic                              cut_valid,
+  input  logic [BEARER_BITS-1:0]            cut_bearer,
+  input  logic [HANDLE_BITS-1:0]            cut_handle,
+  input  logic [LENGTH_BITS-1:0]            cut_length,
+  input  logic [LOW_COUNT_BITS-1:0]         cut_count,
+
+  // slot writes
+  input  logic                              store_valid,
+  input  logic [BEARER_BITS-1:0]            store_bearer,
+  input  logic [SLOT_BITS-1:0]              store_slot,
+  input  logic [HANDLE_BITS-1:0]            store_handle,
+  input  logic [LENGTH_BITS-1:0]            store_length,
+  input  logic [LOW_COUNT_BITS-1:0]         store_count,      // unused, the drain takes each COUNT from drain_count
+
+  // drain commands
+  input  logic                              drain_valid,
+  input  logic [BEARER_BITS-1:0]            drain_bearer,
+  input  logic [STORE_SLOTS-1:0]            drain_mask,
+  input  logic [SLOT_BITS-1:0]              drain_first,
+  input  logic [COUNT_BITS-1:0]             drain_count,
+
+  input  logic [BEARER_BITS-1:0]            query_bearer,
+  output logic [STORE_SLOTS-1:0]            query_pending,
+  output logic                              query_draining,
+  output logic                              backlog_high,
+  output logic                              drain_starved,
+
+  // returned references
+  input  logic                              return0_valid,
+  input  logic [HANDLE_BITS-1:0]            return0_handle,
+  input  logic                              return1_valid,
+  input  logic [HANDLE_BITS-1:0]            return1_handle,
+  output logic                              return_room,
+  output logic                              flush_room,
+
+  // status causes
+  input  logic                              poll_valid,
+  input  logic [BEARER_BITS-1:0]            poll_bearer,
+  input  logic                              reassembly_cause_valid,
+  input  logic [BEARER_BITS-1:0]            reassembly_cause_bearer,
+
+  output logic                              egress_room,
+
+  // delivery port of the edge file
+  output logic [BEARER_BITS-1:0]            delivery_bearer,
+  input  logic [COUNT_BITS-1:0]             delivery_rx_deliv,
+
+  // descriptor banks
+  output logic [STORE_BANKS-1:0]            bank_en,
+  output logic [STORE_BANKS-1:0]            bank_we,
+  output logic [STORE_BANKS-1:0][7:0]       bank_addr,
+  output logic [STORE_BANKS-1:0][63:0]      bank_wdata,
+  input  logic [STORE_BANKS-1:0][63:0]      bank_rdata,
+
+  // egress fifo memory
+  output logic                              egress_rd_en,
+  output logic [5:0]                        egress_rd_addr,
+  input  logic [63:0]                       egress_rd_data,
+  output logic                              egress_wr_en,
+  output logic [5:0]                        egress_wr_addr,
+  output logic [63:0]                       egress_wr_data,
+
+  // output ports
+  output logic                              dec_valid,
+  input  logic                              dec_ready,
+  output logic [127:0]                      dec_desc,
+  output logic                              buf_valid,
+  input  logic                              buf_ready,
+  output logic [HANDLE_BITS-1:0]            buf_handle,
+  output logic                              sts_valid,
+  input  logic                              sts_ready,
+  output logic [63:0]                       sts_data,
+
+  // counter events
+  output logic                              ev_delivered,
+  output logic                              ev_returned,
+  output logic                              ev_status
+);
+
+  logic                        read_allowed;
+  logic                        read_issue;
+  logic                        entry_valid;
+  logic [ENTRY_BITS-1:0]       entry_word;
+  logic                        entry_take;
+
+  rre_drain u_drain (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .store_valid    (store_valid),
+    .store_bearer   (store_bearer),
+    .store_slot     (store_slot),
+    .store_handle   (store_handle),
+    .store_length   (store_length),
+    .drain_valid    (drain_valid),
+    .drain_bearer   (drain_bearer),
+    .drain_mask     (drain_mask),
+    .drain_first    (drain_first),
+    .drain_count    (drain_count),
+    .query_bearer   (query_bearer),
+    .query_pending  (query_pending),
+    .query_draining (query_draining),
+    .backlog_high   (backlog_high),
+    .bank_en        (bank_en),
+    .bank_we        (bank_we),
+    .bank_addr      (bank_addr),
+    .bank_wdata     (bank_wdata),
+    .bank_rdata     (bank_rdata),
+    .read_allowed   (read_allowed),
+    .read_issue     (read_issue),
+    .entry_valid    (entry_valid),
+    .entry_word     (entry_word),
+    .entry_take     (entry_take)
+  );
+
+  rre_egress u_egress (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .hold              (hold),
+    .cut_valid         (cut_valid),
+    .cut_bearer        (cut_bearer),
+    .cut_handle        (cut_handle),
+    .cut_length        (cut_length),
+    .cut_count         (cut_count),
+    .read_allowed      (read_allowed),
+    .read_issue        (read_issue),
+    .entry_valid       (entry_valid),
+    .entry_word        (entry_word),
+    .entry_take        (entry_take),
+    .drain_starved     (drain_starved),
+    .egress_room       (egress_room),
+    .delivery_bearer   (delivery_bearer),
+    .delivery_rx_deliv (delivery_rx_deliv),
+    .egress_rd_en      (egress_rd_en),
+    .egress_rd_addr    (egress_rd_addr),
+    .egress_rd_data    (egress_rd_data),
+    .egress_wr_en      (egress_wr_en),
+    .egress_wr_addr    (egress_wr_addr),
+    .egress_wr_data    (egress_wr_data),
+    .dec_valid         (dec_valid),
+    .dec_ready         (dec_ready),
+    .dec_desc          (dec_desc),
+    .ev_delivered      (ev_delivered)
+  );
+
+  rre_return_queue u_return_queue (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hold           (hold),
+    .return0_valid  (return0_valid),
+    .return0_handle (return0_handle),
+    .return1_valid  (return1_valid),
+    .return1_handle (return1_handle),
+    .return_room    (return_room),
+    .flush_room     (flush_room),
+    .buf_valid      (buf_valid),
+    .buf_ready      (buf_ready),
+    .buf_handle     (buf_handle),
+    .ev_returned    (ev_returned)
+  );
+
+  rre_status_trigger u_status_trigger (
+    .clk                     (clk),
+    .rst_n                   (rst_n),
+    .hold                    (hold),
+    .poll_valid              (poll_valid),
+    .poll_bearer             (poll_bearer),
+    .reassembly_cause_valid  (reassembly_cause_valid),
+    .reassembly_cause_bearer (reassembly_cause_bearer),
+    .sts_valid               (sts_valid),
+    .sts_ready               (sts_ready),
+    .sts_data                (sts_data),
+    .ev_status               (ev_status)
+  );
+
+endmodule

@@ -1,0 +1,473 @@
+module rre_drain
+  import rre_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+
+  // slot writes from the pdcp stage
+  input  logic                                   store_valid,
+  input  logic [BEARER_BITS-1:0]                 store_bearer,
+  input  logic [SLOT_BITS-1:0]                   store_slot,
+  input  logic [HANDLE_BITS-1:0]                 store_handle,
+  input  logic [LENGTH_BITS-1:0]                 store_length,
+
+  // drain commands from the pdcp stage
+  input  logic                                   drain_valid,
+  input  logic [BEARER_BITS-1:0]                 drain_bearer,
+  input  logic [STORE_SLOTS-1:0]                 drain_mask,
+  input  logic [SLOT_BITS-1:0]                   drain_first,
+  input  logic [COUNT_BITS-1:0]                  drain_count,
+
+  // pending reads of one bearer
+  input  logic [BEARER_BITS-1:0]                 query_bearer,
+  output logic [STORE_SLOTS-1:0]                 query_pending,
+  output logic                                   query_draining,
+  output logic                                   backlog_high,
+
+  // descriptor banks
+  output logic [STORE_BANKS-1:0]                 bank_en,
+  output logic [STORE_BANKS-1:0]                 bank_we,
+  output logic [STORE_BANKS-1:0][7:0]            bank_addr,
+  output logic [STORE_BANKS-1:0][63:0]           bank_wdata,
+  input  logic [STORE_BANKS-1:0][63:0]           bank_rdata,
+
+  // drained entries to the egress queue
+  input  logic                                   read_allowed,
+  output logic                                   read_issue,
+  output logic                                   entry_valid,
+  output logic [ENTRY_BITS-1:0]                  entry_word,
+  input  logic                                   entry_take
+);
+
+  localparam int HEAD_HIGH_BITS = COUNT_BITS - SLOT_BITS;
+
+  // bank entry: [31:0] handle, [45:32] length, rest zero, since the drain knows the COUNT of every slot it reads
+
+  // store register
+  logic                      store_q_valid;
+  logic [BEARER_BITS-1:0]    store_q_bearer;
+  logic [SLOT_BITS-1:0]      store_q_slot;
+  logic [45:0]               store_q_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_q_valid <= 1'b0;
+    end else begin
+      store_q_valid <= store_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_q_bearer <= store_bearer;
+    store_q_slot <= store_slot;
+    store_q_word <= {store_length, store_handle};
+  end
+
+  // command register
+  logic                      command_valid;
+  logic [BEARER_BITS-1:0]    command_bearer;
+  logic [STORE_SLOTS-1:0]    command_mask;
+  logic [SLOT_BITS-1:0]      command_first;
+  logic [HEAD_HIGH_BITS-1:0] command_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= drain_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_bearer <= drain_bearer;
+    command_mask <= drain_mask;
+    command_first <= drain_first;
+    command_high <= drain_count[COUNT_BITS-1:SLOT_BITS];
+  end
+
+  // slots in the command, summed as a tree
+  logic [1:0] pair_size [32];
+  logic [2:0] quad_size [16];
+  logic [3:0] octet_size [8];
+  logic [4:0] half_word_size [4];
+  logic [5:0] word_size [2];
+  logic [6:0] command_size;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      pair_size[i] = 2'(command_mask[2*i]) + 2'(command_mask[2*i+1]);
+    end
+    for (int i = 0; i < 16; i++) begin
+      quad_size[i] = 3'(pair_size[2*i]) + 3'(pair_size[2*i+1]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      octet_size[i] = 4'(quad_size[2*i]) + 4'(quad_size[2*i+1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      half_word_size[i] = 5'(octet_size[2*i]) + 5'(octet_size[2*i+1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      word_size[i] = 6'(half_word_size[2*i]) + 6'(half_word_size[2*i+1]);
+    end
+  end
+
+  assign command_size = 7'(word_size[0]) + 7'(word_size[1]);
+
+  // the size is added a cycle late, still ahead of the first read of those slots
+  logic                   size_valid;
+  logic [BEARER_BITS-1:0] size_bearer;
+  logic [6:0]             size_count;
+  logic [6:0]             size_count_less_one;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      size_valid <= 1'b0;
+    end else begin
+      size_valid <= command_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    size_bearer <= command_bearer;
+    size_count <= command_size;
+    size_count_less_one <= command_size - 7'd1;
+  end
+
+  // per-bearer state
+  logic [NUM_BEARERS-1:0][STORE_SLOTS-1:0] pending_mask;
+  logic [NUM_BEARERS-1:0][SLOT_BITS-1:0]   head_slot;
+  logic [NUM_BEARERS-1:0][HEAD_HIGH_BITS-1:0] head_high;
+  logic [NUM_BEARERS-1:0][6:0]             backlog;
+  logic [NUM_BEARERS-1:0]                  pending_any;
+  logic [NUM_BEARERS-1:0]                  command_hit;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      command_hit[b] = command_valid & (command_bearer == BEARER_BITS'(b));
+    end
+  end
+
+  // bearer pick, one a cycle in rotation
+  logic                   pick_valid;
+  logic [BEARER_BITS-1:0] pick_bearer;
+  logic [STORE_SLOTS-1:0] pick_mask;
+  logic [SLOT_BITS-1:0]   pick_slot;
+  logic [HEAD_HIGH_BITS-1:0] pick_high;
+  logic [BEARER_BITS-1:0] last_bearer;
+  logic                   rotation_valid;
+  logic [BEARER_BITS-1:0] rotation_bearer;
+  logic                   grant_valid;
+  logic [BEARER_BITS-1:0] grant_bearer;
+  logic                   grant_load;
+  logic                   pick_done;
+
+  rre_round_robin u_rotation (
+    .request     (pending_any | command_hit),
+    .last        (last_bearer),
+    .grant_valid (rotation_valid),
+    .grant       (rotation_bearer)
+  );
+
+  // grant register between the rotation and the row select
+  assign grant_load = ~grant_valid | pick_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+      last_bearer <= '0;
+    end else if (grant_load) begin
+      grant_valid <= rotation_valid;
+      if (rotation_valid) begin
+        last_bearer <= rotation_bearer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_load) begin
+      grant_bearer <= rotation_bearer;
+    end
+  end
+
+  // read of the picked bearer's head slot
+  logic                   pick_pending;
+  logic [STORE_SLOTS-1:0] pick_command_mask;
+  logic [SLOT_BITS-1:0]   read_slot;
+  logic [2:0]             read_bank;
+  logic                   bank_busy;
+  logic                   capture_room;
+
+  assign pick_pending = |pick_mask;
+  assign pick_command_mask = (command_valid & (command_bearer == pick_bearer)) ? command_mask : '0;
+  assign read_slot = pick_slot;
+  assign read_bank = read_slot[2:0];
+
+  // a store to the same bank wins, and the read waits a cycle
+  assign bank_busy = store_q_valid & (store_q_slot[2:0] == read_bank);
+
+  assign read_issue = pick_valid & pick_pending & ~bank_busy & read_allowed & capture_room;
+
+  // a pick whose bearer has emptied is dropped
+  assign pick_done = ~pick_valid | ~pick_pending | read_issue;
+
+  // next head, the first pending slot after the one read
+  logic [STORE_SLOTS-1:0] read_onehot;
+  logic [STORE_SLOTS-1:0] after_read;
+  logic [STORE_SLOTS-1:0] left;
+  logic [STORE_SLOTS-1:0] left_after;
+  logic                   after_found;
+  logic [SLOT_BITS-1:0]   after_slot;
+  logic                   left_found;
+  logic [SLOT_BITS-1:0]   wrapped_slot;
+  logic [STORE_SLOTS-1:0] remaining;
+  logic [SLOT_BITS-1:0]   next_head;
+
+  always_comb begin
+    for (int i = 0; i < STORE_SLOTS; i++) begin
+      read_onehot[i] = read_slot == SLOT_BITS'(i);
+      after_read[i] = SLOT_BITS'(i) > read_slot;
+    end
+  end
+
+  assign left = pick_mask & ~read_onehot;
+  assign left_after = left & after_read;
+  assign remaining = left | pick_command_mask;
+
+  rre_first_set #(
+    .WIDTH      (STORE_SLOTS),
+    .INDEX_BITS (SLOT_BITS)
+  ) u_after (
+    .bits  (left_after),
+    .found (after_found),
+    .index (after_slot)
+  );
+
+  rre_first_set #(
+    .WIDTH      (STORE_SLOTS),
+    .INDEX_BITS (SLOT_BITS)
+  ) u_wrapped (
+    .bits  (left),
+    .found (left_found),
+    .index (wrapped_slot)
+  );
+
+  // a command's slots follow every slot already pending, so its first slot is next only when none is left
+  logic [HEAD_HIGH_BITS-1:0] pick_high_next;
+  logic [HEAD_HIGH_BITS-1:0] next_high;
+
+  assign pick_high_next = pick_high + 1'b1;
+
+  // pending slots lie within 64 COUNTs of the head, so a wrapped slot is in the next block of 64
+  always_comb begin
+    if (after_found) begin
+      next_head = after_slot;
+      next_high = pick_high;
+    end else if (left_found) begin
+      next_head = wrapped_slot;
+      next_high = pick_high_next;
+    end else begin
+      next_head = command_first;
+      next_high = command_high;
+    end
+  end
+
+  // the read stage keeps a copy of its bearer's row and head, and a bearer picked again while it is read takes the updated ones
+  logic                   grant_follows;
+  logic [STORE_SLOTS-1:0] grant_mask;
+  logic [SLOT_BITS-1:0]   grant_slot;
+  logic [HEAD_HIGH_BITS-1:0] grant_high;
+
+  assign grant_follows = read_issue & (pick_bearer == grant_bearer);
+  assign grant_mask = grant_follows ? remaining : pending_mask[grant_bearer] | (command_hit[grant_bearer] ? command_mask : '0);
+  assign grant_slot = grant_follows ? next_head : pending_any[grant_bearer] ? head_slot[grant_bearer] : command_first;
+  assign grant_high = grant_follows ? next_high : pending_any[grant_bearer] ? head_high[grant_bearer] : command_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else if (pick_done) begin
+      pick_valid <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_done) begin
+      pick_bearer <= grant_bearer;
+      pick_mask <= grant_mask;
+      pick_slot <= grant_slot;
+      pick_high <= grant_high;
+    end else begin
+      pick_mask <= pick_mask | pick_command_mask;
+    end
+  end
+
+  // mask update, with the reset folded into the row and column terms
+  logic [NUM_BEARERS-1:0] row_read;
+  logic [NUM_BEARERS-1:0] row_keep;
+  logic [NUM_BEARERS-1:0] row_set;
+  logic [STORE_SLOTS-1:0] column_keep;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      row_read[b] = read_issue & (pick_bearer == BEARER_BITS'(b));
+      row_keep[b] = rst_n & ~row_read[b];
+      row_set[b] = rst_n & command_hit[b];
+    end
+  end
+
+  assign column_keep = {STORE_SLOTS{rst_n}} & ~read_onehot;
+
+  logic [NUM_BEARERS-1:0][STORE_SLOTS-1:0] pending_next;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      pending_next[b] = (pending_mask[b] & ({STORE_SLOTS{row_keep[b]}} | column_keep))
+                      | ({STORE_SLOTS{row_set[b]}} & command_mask);
+    end
+  end
+
+  // a registered copy of each row's or keeps the rotation off the mask
+  always_ff @(posedge clk) begin
+    pending_mask <= pending_next;
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      pending_any[b] <= |pending_next[b];
+    end
+  end
+
+  // backlog of the sized command's bearer and of the read bearer
+  logic [6:0] size_backlog;
+  logic [6:0] size_read_backlog;
+  logic [6:0] read_backlog;
+
+  // the read only selects, so it stays off the adders
+  assign size_backlog = backlog[size_bearer] + size_count;
+  assign size_read_backlog = backlog[size_bearer] + size_count_less_one;
+  assign read_backlog = backlog[pick_bearer] - 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backlog <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BEARERS; b++) begin
+        if (size_valid && size_bearer == BEARER_BITS'(b) && row_read[b]) begin
+          backlog[b] <= size_read_backlog;
+        end else if (size_valid && size_bearer == BEARER_BITS'(b)) begin
+          backlog[b] <= size_backlog;
+        end else if (row_read[b]) begin
+          backlog[b] <= read_backlog;
+        end
+      end
+    end
+  end
+
+  // a bearer with nothing pending takes the command's first slot and its COUNT as its head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_slot <= '0;
+      head_high <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BEARERS; b++) begin
+        if (row_read[b]) begin
+          head_slot[b] <= next_head;
+          head_high[b] <= next_high;
+        end else if (command_hit[b] && !pending_any[b]) begin
+          head_slot[b] <= command_first;
+          head_high[b] <= command_high;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    backlog_high = 1'b0;
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      if (backlog[b] >= 7'(DRAIN_LIMIT)) begin
+        backlog_high = 1'b1;
+      end
+    end
+  end
+
+  // bank ports
+  always_comb begin
+    for (int k = 0; k < STORE_BANKS; k++) begin
+      bank_we[k] = store_q_valid & (store_q_slot[2:0] == 3'(k));
+      bank_en[k] = bank_we[k] | (read_issue & (read_bank == 3'(k)));
+      bank_addr[k] = bank_we[k] ? {store_q_bearer, store_q_slot[5:3]} : {pick_bearer, read_slot[5:3]};
+      bank_wdata[k] = 64'(store_q_word);
+    end
+  end
+
+  // read in flight
+  logic                   flight_valid;
+  logic [BEARER_BITS-1:0] flight_bearer;
+  logic [COUNT_BITS-1:0]  flight_count;
+  logic [2:0]             flight_bank;
+  logic [63:0]            flight_data;
+  logic [ENTRY_BITS-1:0]  flight_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid <= 1'b0;
+    end else begin
+      flight_valid <= read_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_bearer <= pick_bearer;
+    flight_count <= {pick_high, pick_slot};
+    flight_bank <= read_bank;
+  end
+
+  assign flight_data = bank_rdata[flight_bank];
+  assign flight_word = {flight_count, flight_bearer, flight_data[45:0]};
+
+  // capture buffer of two entries, so that a read never waits on the egress choice of the next cycle
+  logic [1:0]                  capture_count;
+  logic [ENTRY_BITS-1:0]       capture_first;
+  logic [ENTRY_BITS-1:0]       capture_second;
+  logic                        capture_pop;
+  logic                        first_load;
+  logic                        second_load;
+
+  assign capture_pop = entry_take & (capture_count != 2'd0);
+  assign capture_room = (3'(capture_count) + 3'(flight_valid)) < (3'd2 + 3'(capture_pop));
+
+  assign first_load = (flight_valid & ((capture_count == 2'd0) | (capture_count == 2'd1 & capture_pop)))
+                    | (capture_pop & capture_count == 2'd2);
+  assign second_load = flight_valid & ((capture_count == 2'd1 & ~capture_pop) | (capture_count == 2'd2 & capture_pop));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_count <= 2'd0;
+    end else begin
+      capture_count <= capture_count + 2'(flight_valid) - 2'(capture_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_load) begin
+      capture_first <= (capture_count == 2'd2) ? capture_second : flight_word;
+    end
+    if (second_load) begin
+      capture_second <= flight_word;
+    end
+  end
+
+  assign entry_valid = capture_count != 2'd0;
+  assign entry_word = capture_first;
+
+  // pending reads and entries not yet queued keep a bearer draining
+  logic command_query;
+  logic flight_query;
+  logic capture_query;
+
+  assign command_query = command_valid & (command_bearer == query_bearer);
+  assign flight_query = flight_valid & (flight_bearer == query_bearer);
+  assign capture_query = ((capture_count != 2'd0) & (capture_first[50:46] == query_bearer))
+                       | ((capture_count == 2'd2) & (capture_second[50:46] == query_bearer));
+
+  assign query_pending = pending_mask[query_bearer] | (command_query ? command_mask : '0);
+  assign query_draining = pending_any[query_bearer] | command_query | flight_query | capture_query;
+
+endmodule

@@ -1,0 +1,242 @@
+module rre_op_insert
+  import rre_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       hold,
+  input  logic       init_active,
+
+  // room and backlog
+  input  logic       egress_room,
+  input  logic       return_room,
+  input  logic       backlog_high,
+  input  logic       drain_starved,
+  input  logic       flush_room,
+
+  // mac handshake
+  input  logic       mac_valid,
+  output logic       mac_ready,
+
+  // timer expiries
+  input  logic       reassembly_expiry_valid,
+  input  logic [4:0] reassembly_expiry_bearer,
+  output logic       reassembly_expiry_ready,
+  input  logic       reordering_expiry_valid,
+  input  logic [4:0] reordering_expiry_bearer,
+  output logic       reordering_expiry_ready,
+
+  // configuration read for the control unit
+  input  logic       cfg_read_request,
+  input  logic [4:0] cfg_read_bearer,
+  input  logic       cfg_read_done,
+
+  // configuration write, for the mode bit
+  input  logic       cfg_write_valid,
+  input  logic [4:0] cfg_write_bearer,
+  input  logic [4:0] cfg_write_data,
+
+  // timer stops, which make a pending expiry stale
+  input  logic       reassembly_stop_valid,
+  input  logic [4:0] reassembly_stop_bearer,
+  input  logic       reordering_stop_valid,
+  input  logic [4:0] reordering_stop_bearer,
+
+  // operation offered to A0
+  output logic       op_valid,
+  output logic [2:0] op_kind,
+  output logic [4:0] op_bearer,
+  output logic [2:0] op_index,
+  output logic       op_inserted
+);
+
+  // lowest set flag through a prefix or, 32 when none is set
+  function automatic logic [5:0] lowest_set(input logic [31:0] flags);
+    logic [31:0] below;
+    logic [31:0] lowest;
+    logic [31:0] weight;
+    logic [5:0]  result;
+    below = {flags[30:0], 1'b0};
+    for (int step = 1; step < 32; step = step * 2) begin
+      below = below | (below << step);
+    end
+    lowest = flags & ~below;
+    for (int k = 0; k < 5; k++) begin
+      for (int i = 0; i < 32; i++) begin
+        weight[i] = ((i >> k) & 1) == 1;
+      end
+      result[k] = |(lowest & weight);
+    end
+    result[5] = flags == 32'd0;
+    return result;
+  endfunction
+
+  logic [31:0] reassembly_pending;
+  logic [31:0] reordering_pending;
+  logic [31:0] am_mode;
+  logic        cfg_in_flight;
+  logic        flush_active;
+  logic [4:0]  flush_bearer;
+  logic [2:0]  flush_index;
+  logic [3:0]  wait_count;
+  logic        ready_q;
+
+  // candidates
+  logic        cfg_candidate;
+  logic [31:0] reassembly_startable;
+  logic [5:0]  reordering_pick;
+  logic [5:0]  reassembly_pick;
+  logic        idle;
+
+  assign idle = ~hold & ~init_active;
+  assign cfg_candidate = cfg_read_request & ~cfg_in_flight & ~cfg_read_done;
+  assign reassembly_startable = reassembly_pending & (am_mode | {32{flush_room}});
+  assign reordering_pick = lowest_set(reordering_pending);
+  assign reassembly_pick = lowest_set(reassembly_startable);
+
+  always_comb begin
+    op_valid = 1'b0;
+    op_kind = KIND_NONE;
+    op_bearer = 5'd0;
+    op_index = 3'd0;
+    if (flush_active) begin
+      op_valid = 1'b1;
+      op_kind = KIND_REASSEMBLY_EXPIRY;
+      op_bearer = flush_bearer;
+      op_index = flush_index;
+    end else if (idle) begin
+      if (cfg_candidate) begin
+        op_valid = 1'b1;
+        op_kind = KIND_CONFIG_READ;
+        op_bearer = cfg_read_bearer;
+      end else if (!reordering_pick[5]) begin
+        op_valid = 1'b1;
+        op_kind = KIND_REORDERING_EXPIRY;
+        op_bearer = reordering_pick[4:0];
+      end else if (!reassembly_pick[5]) begin
+        op_valid = 1'b1;
+        op_kind = KIND_REASSEMBLY_EXPIRY;
+        op_bearer = reassembly_pick[4:0];
+      end
+    end
+  end
+
+  // an operation enters A0 in a cycle without an accepted descriptor
+  logic inserted;
+  logic flush_start;
+  logic flush_continues;
+
+  assign inserted = op_valid & ~(mac_valid & mac_ready);
+  assign op_inserted = inserted;
+  assign flush_start = inserted & ~flush_active & (op_kind == KIND_REASSEMBLY_EXPIRY) & ~am_mode[op_bearer];
+  assign flush_continues = flush_start | (flush_active & (flush_index != 3'd7));
+
+  // per-bearer pending expiries
+  logic [31:0] reassembly_set;
+  logic [31:0] reassembly_clear;
+  logic [31:0] reordering_set;
+  logic [31:0] reordering_clear;
+
+  always_comb begin
+    reassembly_set = 32'd0;
+    reassembly_clear = 32'd0;
+    reordering_set = 32'd0;
+    reordering_clear = 32'd0;
+    if (reassembly_expiry_valid) begin
+      reassembly_set[reassembly_expiry_bearer] = 1'b1;
+    end
+    if (reordering_expiry_valid) begin
+      reordering_set[reordering_expiry_bearer] = 1'b1;
+    end
+    if (reassembly_stop_valid) begin
+      reassembly_clear[reassembly_stop_bearer] = 1'b1;
+    end
+    if (reordering_stop_valid) begin
+      reordering_clear[reordering_stop_bearer] = 1'b1;
+    end
+    if (inserted && !flush_active && op_kind == KIND_REASSEMBLY_EXPIRY) begin
+      reassembly_clear[op_bearer] = 1'b1;
+    end
+    if (inserted && op_kind == KIND_REORDERING_EXPIRY) begin
+      reordering_clear[op_bearer] = 1'b1;
+    end
+  end
+
+  // a stop in the cycle of an expiry wins, because the expiry came from the stopped timer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reassembly_pending <= 32'd0;
+      reordering_pending <= 32'd0;
+    end else begin
+      reassembly_pending <= (reassembly_pending | reassembly_set) & ~reassembly_clear;
+      reordering_pending <= (reordering_pending | reordering_set) & ~reordering_clear;
+    end
+  end
+
+  assign reassembly_expiry_ready = ~init_active;
+  assign reordering_expiry_ready = ~init_active;
+
+  // rlc mode per bearer, from the configuration writes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      am_mode <= 32'd0;
+    end else if (cfg_write_valid) begin
+      am_mode[cfg_write_bearer] <= cfg_write_data[CFG_AM_BIT];
+    end
+  end
+
+  // configuration read in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_in_flight <= 1'b0;
+    end else if (cfg_read_done) begin
+      cfg_in_flight <= 1'b0;
+    end else if (inserted && op_kind == KIND_CONFIG_READ) begin
+      cfg_in_flight <= 1'b1;
+    end
+  end
+
+  // flush sequence, eight consecutive slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_active <= 1'b0;
+      flush_bearer <= 5'd0;
+      flush_index <= 3'd0;
+    end else if (flush_start) begin
+      flush_active <= 1'b1;
+      flush_bearer <= op_bearer;
+      flush_index <= 3'd1;
+    end else if (flush_active) begin
+      flush_active <= flush_index != 3'd7;
+      flush_index <= flush_index + 3'd1;
+    end
+  end
+
+  // waiting for an idle slot
+  logic waiting;
+  logic force_slot;
+
+  assign waiting = op_valid & ~inserted & ~flush_active;
+  assign force_slot = waiting & (wait_count == 4'(OP_WAIT_LIMIT - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= 4'd0;
+    end else if (!waiting) begin
+      wait_count <= 4'd0;
+    end else if (!force_slot) begin
+      wait_count <= wait_count + 4'd1;
+    end
+  end
+
+  // ready register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ~init_active & egress_room & return_room & ~backlog_high & ~drain_starved & ~force_slot & ~flush_continues;
+    end
+  end
+
+  assign mac_ready = ready_q & rst_n & ~hold;
+
+endmodule

@@ -1,0 +1,733 @@
+module rre_reassembly
+  import rre_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             init_active,
+  input  logic [4:0]       init_row,
+
+  // H2 item
+  input  logic [2:0]       h2_kind,
+  input  logic [4:0]       h2_bearer,
+  input  logic [2:0]       h2_index,
+  input  logic [1:0]       h2_si,
+  input  logic [17:0]      h2_rlc_sn,
+  input  logic [15:0]      h2_so,
+  input  logic             h2_legal,
+  input  logic             h2_am,
+  input  logic [17:0]      h2_sn_mask,
+  input  logic             h2_pdcp_long,
+  input  logic             h2_static_fail,
+  input  logic [17:0]      h2_rx_next,
+  input  logic [6:0]       h2_rx_next_highest,
+
+  // pass-through half from the ingress fifo, at R1
+  input  logic [63:0]      fifo_rd_data,
+
+  // inserted expiry, which starts the stale check
+  input  logic             op_inserted,
+  input  logic [2:0]       op_kind,
+  input  logic [4:0]       op_bearer,
+  input  logic [2:0]       op_index,
+
+  // rlc receive state memory
+  output logic             rlc_rd_en,
+  output logic [4:0]       rlc_rd_addr,
+  // the row holds the reception map in its low bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [45:0]      rlc_rd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic             rlc_wr_en,
+  output logic [4:0]       rlc_wr_addr,
+  output logic [45:0]      rlc_wr_data,
+
+  // segment table, 0 and 1 even SNs, 2 and 3 odd SNs
+  output logic [3:0]       seg_rd_en,
+  output logic [6:0]       seg_rd_addr,
+  input  logic [3:0][63:0] seg_rd_data,
+  output logic [3:0]       seg_wr_en,
+  output logic [6:0]       seg_wr_addr,
+  output logic [63:0]      seg_context_wr_data,
+  output logic [63:0]      seg_coverage_wr_data,
+
+  // rlc edge write, also snooped by the header stage
+  output logic             edge_write_valid,
+  output logic [4:0]       edge_write_bearer,
+  output logic [17:0]      edge_write_rx_next,
+  output logic [17:0]      edge_write_rx_next_highest,
+
+  // buffer return and discard count
+  output logic             return0_valid,
+  output logic [31:0]      return0_handle,
+  output logic             ev_discard_window,
+
+  // t-Reassembly requests and status cause
+  output logic             reassembly_start_valid,
+  output logic [4:0]       reassembly_start_bearer,
+  output logic             reassembly_stop_valid,
+  output logic [4:0]       reassembly_stop_bearer,
+  output logic             reassembly_cause_valid,
+  output logic [4:0]       reassembly_cause_bearer,
+
+  // R3 item for the pdcp stage
+  output logic             r3_pdu_valid,
+  output logic             r3_walk_valid,
+  output logic [4:0]       r3_bearer,
+  output logic [31:0]      r3_handle,
+  output logic [13:0]      r3_length,
+  output logic [17:0]      r3_pdcp_sn,
+  output logic             r3_am,
+  output logic             r3_pdcp_long
+);
+
+  // context record
+  //   [31:0]  handle of the SDU
+  //   [49:32] pdcp SN, from the segment at offset 0
+  //   [63:50] end of the last segment
+  // coverage record
+  //   [13:0]  range 0 start     [27:14] range 0 end
+  //   [41:28] range 1 start     [55:42] range 1 end
+  //   [56]    range 0 valid     [57]    range 1 valid
+  //   [58]    last segment seen [59]    offset 0 seen
+  // range 0 lies below range 1, and a single range is range 0
+
+  function automatic logic [31:0] above_mask(input logic [4:0] position);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) begin
+      result[i] = 5'(i) > position;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [31:0] from_mask(input logic [4:0] position);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) begin
+      result[i] = 5'(i) >= position;
+    end
+    return result;
+  endfunction
+
+  // lowest set bit through a prefix or, so the depth grows with the log of the width
+  function automatic logic [4:0] first_set(input logic [31:0] bits);
+    logic [31:0] below;
+    logic [31:0] lowest;
+    logic [31:0] weight;
+    logic [4:0]  result;
+    below = {bits[30:0], 1'b0};
+    for (int step = 1; step < 32; step = step * 2) begin
+      below = below | (below << step);
+    end
+    lowest = bits & ~below;
+    for (int k = 0; k < 5; k++) begin
+      for (int i = 0; i < 32; i++) begin
+        weight[i] = ((i >> k) & 1) == 1;
+      end
+      result[k] = |(lowest & weight);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [13:0] minimum(input logic [13:0] a, input logic [13:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic logic [13:0] maximum(input logic [13:0] a, input logic [13:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // H2 read requests, data at R1
+  logic       h2_rlc_item;
+  logic [2:0] h2_slot;
+
+  assign h2_rlc_item = ((h2_kind == KIND_DESCRIPTOR) | (h2_kind == KIND_REASSEMBLY_EXPIRY)) & h2_legal;
+  assign h2_slot = (h2_kind == KIND_REASSEMBLY_EXPIRY) ? h2_index : h2_rlc_sn[2:0];
+
+  assign rlc_rd_en = h2_rlc_item;
+  assign rlc_rd_addr = h2_bearer;
+  assign seg_rd_en = h2_rlc_item ? (h2_slot[0] ? 4'b1100 : 4'b0011) : 4'b0000;
+  assign seg_rd_addr = {h2_bearer, h2_slot[2:1]};
+
+  // R1 register
+  logic [2:0]  r1_kind;
+  logic [4:0]  r1_bearer;
+  logic [2:0]  r1_slot;
+  logic [2:0]  r1_index;
+  logic [1:0]  r1_si;
+  logic [17:0] r1_sn;
+  logic [15:0] r1_so;
+  logic        r1_legal;
+  logic        r1_am;
+  logic [17:0] r1_mask;
+  logic        r1_pdcp_long;
+  logic        r1_static_fail;
+  logic [17:0] r1_copy_rx_next;
+  logic [6:0]  r1_copy_rx_next_highest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r1_kind <= KIND_NONE;
+    end else begin
+      r1_kind <= h2_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r1_bearer <= h2_bearer;
+    r1_slot <= h2_slot;
+    r1_index <= h2_index;
+    r1_si <= h2_si;
+    r1_sn <= h2_rlc_sn;
+    r1_so <= h2_so;
+    r1_legal <= h2_legal;
+    r1_am <= h2_am;
+    r1_mask <= h2_sn_mask;
+    r1_pdcp_long <= h2_pdcp_long;
+    r1_static_fail <= h2_static_fail;
+    r1_copy_rx_next <= h2_rx_next;
+    r1_copy_rx_next_highest <= h2_rx_next_highest;
+  end
+
+  // state of the R2 item after its update, forwarded to R1
+  logic        r2_rlc_item;
+  logic [4:0]  r2_bearer;
+  logic [2:0]  r2_slot;
+  logic [17:0] r2_next_base;
+  logic [5:0]  r2_next_advance;
+  logic [6:0]  r2_next_highest;
+  logic [4:0]  r2_next_low;
+  logic [31:0] r2_next_map;
+  logic        r2_next_slot_valid;
+  logic [63:0] r2_next_context;
+  logic [63:0] r2_next_coverage;
+
+  // state of the R3 item, written this cycle
+  logic        r3_rlc_item;
+  logic [2:0]  r3_slot;
+  logic [17:0] r3_base;
+  logic [5:0]  r3_advance;
+  logic [6:0]  r3_highest;
+  logic [4:0]  r3_low;
+  logic [31:0] r3_map;
+  logic        r3_slot_valid;
+  logic [63:0] r3_context;
+  logic [63:0] r3_coverage;
+
+  // slot valid bits
+  logic [7:0] slot_valid_q [NUM_BEARERS];
+
+  // R1 pass-through fields
+  logic [31:0] r1_handle;
+  logic [13:0] r1_length;
+  logic [17:0] r1_pdcp_sn;
+  logic [16:0] r1_end_sum;
+  logic        r1_bad_length;
+
+  // the fifo holds descriptor bits 127:64
+  assign r1_handle = fifo_rd_data[MAC_HANDLE_LSB - 64 +: HANDLE_BITS];
+  assign r1_length = fifo_rd_data[MAC_LENGTH_LSB - 64 +: LENGTH_BITS];
+  assign r1_pdcp_sn = fifo_rd_data[MAC_PDCP_SN_LSB - 64 +: SN_BITS];
+  assign r1_end_sum = 17'(r1_so) + 17'(r1_length);
+  assign r1_bad_length = (r1_length == 14'd0) | (r1_end_sum > 17'(SEGMENT_END_LIMIT));
+
+  // R1 state select: R2 update, then R3 write, then memory
+  logic        r1_rlc_item;
+  logic        r1_from_r2;
+  logic        r1_from_r3;
+  logic        r1_slot_from_r2;
+  logic        r1_slot_from_r3;
+  logic [17:0] r1_base;
+  logic [5:0]  r1_advance;
+  logic [6:0]  r1_highest;
+  logic [4:0]  r1_low;
+  logic [31:0] r1_map;
+  logic        r1_slot_valid;
+  logic [63:0] r1_context;
+  logic [63:0] r1_coverage;
+  logic [6:0]  r1_copy_span;
+  logic        r1_slot_bit;
+  logic [17:0] r1_distance;
+
+  assign r1_rlc_item = ((r1_kind == KIND_DESCRIPTOR) | (r1_kind == KIND_REASSEMBLY_EXPIRY)) & r1_legal;
+  assign r1_from_r2 = r2_rlc_item & (r2_bearer == r1_bearer);
+  assign r1_from_r3 = r3_rlc_item & (r3_bearer == r1_bearer);
+  assign r1_slot_from_r2 = r1_from_r2 & (r2_slot == r1_slot);
+  assign r1_slot_from_r3 = r1_from_r3 & (r3_slot == r1_slot);
+  assign r1_copy_span = (r1_copy_rx_next_highest - r1_copy_rx_next[6:0]) & r1_mask[6:0];
+  assign r1_slot_bit = r1_legal ? slot_valid_q[r1_bearer][r1_slot] : 1'b0;
+  assign r1_distance = (r1_sn - r1_base) & r1_mask;
+
+  always_comb begin
+    if (r1_from_r2) begin
+      r1_base = r2_next_base;
+      r1_advance = r2_next_advance;
+      r1_highest = r2_next_highest;
+      r1_low = r2_next_low;
+      r1_map = r2_next_map;
+    end else if (r1_from_r3) begin
+      r1_base = r3_base;
+      r1_advance = r3_advance;
+      r1_highest = r3_highest;
+      r1_low = r3_low;
+      r1_map = r3_map;
+    end else begin
+      r1_base = r1_copy_rx_next;
+      r1_advance = 6'd0;
+      r1_highest = r1_copy_span;
+      r1_low = r1_copy_rx_next[4:0];
+      r1_map = rlc_rd_data[31:0];
+    end
+  end
+
+  always_comb begin
+    if (r1_slot_from_r2) begin
+      r1_slot_valid = r2_next_slot_valid;
+      r1_context = r2_next_context;
+      r1_coverage = r2_next_coverage;
+    end else if (r1_slot_from_r3) begin
+      r1_slot_valid = r3_slot_valid;
+      r1_context = r3_context;
+      r1_coverage = r3_coverage;
+    end else begin
+      r1_slot_valid = r1_slot_bit;
+      r1_context = r1_slot[0] ? seg_rd_data[2] : seg_rd_data[0];
+      r1_coverage = r1_slot[0] ? seg_rd_data[3] : seg_rd_data[1];
+    end
+  end
+
+  // R2 register
+  logic [2:0]  r2_kind;
+  logic [2:0]  r2_index;
+  logic [1:0]  r2_si;
+  logic [15:0] r2_so;
+  logic [13:0] r2_end;
+  logic        r2_am;
+  logic [17:0] r2_mask;
+  logic        r2_pdcp_long;
+  logic        r2_fail;
+  logic [31:0] r2_handle;
+  logic [13:0] r2_length;
+  logic [17:0] r2_pdcp_sn;
+  logic [6:0]  r2_distance_base;
+  logic        r2_upper_zero;
+  logic        r2_upper_one;
+  logic [31:0] r2_sn_bit;
+  logic [17:0] r2_base;
+  logic [5:0]  r2_advance;
+  logic [6:0]  r2_highest;
+  logic [4:0]  r2_low;
+  logic [31:0] r2_map;
+  logic        r2_slot_valid;
+  logic [63:0] r2_context;
+  logic [63:0] r2_coverage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r2_kind <= KIND_NONE;
+      r2_rlc_item <= 1'b0;
+    end else begin
+      r2_kind <= r1_legal ? r1_kind : ((r1_kind == KIND_DESCRIPTOR) ? KIND_DESCRIPTOR : KIND_NONE);
+      r2_rlc_item <= r1_rlc_item;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r2_bearer <= r1_bearer;
+    r2_slot <= r1_slot;
+    r2_index <= r1_index;
+    r2_si <= r1_si;
+    r2_so <= r1_so;
+    r2_end <= r1_end_sum[13:0];
+    r2_am <= r1_am;
+    r2_mask <= r1_mask;
+    r2_pdcp_long <= r1_pdcp_long;
+    r2_fail <= r1_static_fail | r1_bad_length;
+    r2_handle <= r1_handle;
+    r2_length <= r1_length;
+    r2_pdcp_sn <= r1_pdcp_sn;
+    r2_distance_base <= r1_distance[6:0];
+    r2_upper_zero <= r1_distance[17:6] == 12'd0;
+    r2_upper_one <= ((r1_distance[17:6] - 12'd1) & r1_mask[17:6]) == 12'd0;
+    r2_sn_bit <= 32'd1 << r1_sn[4:0];
+    r2_base <= r1_base;
+    r2_advance <= r1_advance;
+    r2_highest <= r1_highest;
+    r2_low <= r1_low;
+    r2_map <= r1_map;
+    r2_slot_valid <= r1_slot_valid;
+    r2_context <= r1_context;
+    r2_coverage <= r1_coverage;
+  end
+
+  // an expiry taken before a stop of its timer is stale
+  logic [31:0] stop_seen_q;
+  logic        flush_go_q;
+  logic        r3_stop;
+  logic        r2_cancelled;
+
+  assign r2_cancelled = stop_seen_q[r2_bearer] | (r3_stop & (r3_bearer == r2_bearer));
+
+  // window checks against the edges as they stand now
+  logic        r2_low_borrow;
+  logic [5:0]  r2_low_distance;
+  logic        r2_upper_clear;
+  logic        r2_at_edge;
+  logic        r2_in_span;
+  logic        r2_in_slots;
+  logic        r2_received;
+  logic        r2_segment;
+  logic        r2_descriptor;
+  logic        r2_um_full;
+  logic        r2_rlc_checked;
+  logic        r2_window_fail;
+  logic        r2_discard;
+
+  // the advance is below 64, so only a borrow reaches the upper bits
+  assign r2_low_borrow = r2_distance_base[5:0] < r2_advance;
+  assign r2_low_distance = r2_distance_base[5:0] - r2_advance;
+  assign r2_upper_clear = r2_low_borrow ? r2_upper_one : r2_upper_zero;
+  assign r2_at_edge = r2_upper_zero & (r2_distance_base[5:0] == r2_advance);
+  assign r2_in_span = r2_upper_clear & (r2_low_distance < 6'(AM_RX_SPAN));
+  assign r2_in_slots = r2_upper_clear & (r2_low_distance < 6'(REASM_SLOTS));
+  assign r2_received = |(r2_map & r2_sn_bit);
+  assign r2_segment = r2_si != SI_FULL;
+  assign r2_descriptor = r2_kind == KIND_DESCRIPTOR;
+  assign r2_um_full = ~r2_am & ~r2_segment;
+  assign r2_rlc_checked = r2_descriptor & ~r2_um_full;
+  assign r2_window_fail = (r2_am & ~r2_in_span) | (r2_segment & ~r2_in_slots) | r2_received;
+  assign r2_discard = r2_descriptor & (r2_fail | (~r2_um_full & r2_window_fail));
+
+  // byte-range merge
+  logic [13:0] cover_start0;
+  logic [13:0] cover_end0;
+  logic [13:0] cover_start1;
+  logic [13:0] cover_end1;
+  logic        cover_valid0;
+  logic        cover_valid1;
+  logic        cover_last;
+  logic        cover_zero;
+  logic [13:0] context_last_end;
+  logic [17:0] context_pdcp_sn;
+  logic [31:0] context_handle;
+
+  assign cover_start0 = r2_coverage[13:0];
+  assign cover_end0 = r2_coverage[27:14];
+  assign cover_start1 = r2_coverage[41:28];
+  assign cover_end1 = r2_coverage[55:42];
+  assign cover_valid0 = r2_coverage[56];
+  assign cover_valid1 = r2_coverage[57];
+  assign cover_last = r2_coverage[58];
+  assign cover_zero = r2_coverage[59];
+  assign context_handle = r2_context[31:0];
+  assign context_pdcp_sn = r2_context[49:32];
+  assign context_last_end = r2_context[63:50];
+
+  logic [13:0] segment_start;
+  logic        segment_last;
+  logic        segment_zero;
+  logic        slot_open;
+  logic        touch0;
+  logic        touch1;
+  logic        third_range;
+  logic [13:0] merged_start0;
+  logic [13:0] merged_end0;
+  logic [13:0] merged_start1;
+  logic [13:0] merged_end1;
+  logic        merged_valid0;
+  logic        merged_valid1;
+  logic        merged_last;
+  logic        merged_zero;
+  logic [13:0] merged_last_end;
+  logic [17:0] merged_pdcp_sn;
+  logic [31:0] merged_handle;
+
+  assign segment_start = r2_so[13:0];
+  assign segment_last = r2_si == SI_LAST;
+  assign segment_zero = r2_so == 16'd0;
+  // a kept segment is within the slots, so the merge does not wait for the window check
+  assign slot_open = r2_slot_valid;
+  assign touch0 = slot_open & cover_valid0 & (segment_start <= cover_end0) & (r2_end >= cover_start0);
+  assign touch1 = slot_open & cover_valid1 & (segment_start <= cover_end1) & (r2_end >= cover_start1);
+  assign third_range = r2_rlc_checked & r2_segment & ~r2_discard & slot_open & cover_valid1 & ~touch0 & ~touch1;
+
+  always_comb begin
+    merged_start0 = cover_start0;
+    merged_end0 = cover_end0;
+    merged_start1 = cover_start1;
+    merged_end1 = cover_end1;
+    merged_valid0 = cover_valid0;
+    merged_valid1 = cover_valid1;
+    if (!slot_open || !cover_valid0) begin
+      merged_start0 = segment_start;
+      merged_end0 = r2_end;
+      merged_valid0 = 1'b1;
+      merged_valid1 = 1'b0;
+    end else if (touch0 && touch1) begin
+      merged_start0 = minimum(segment_start, cover_start0);
+      merged_end0 = maximum(r2_end, cover_end1);
+      merged_valid1 = 1'b0;
+    end else if (touch0) begin
+      merged_start0 = minimum(segment_start, cover_start0);
+      merged_end0 = maximum(r2_end, cover_end0);
+    end else if (touch1) begin
+      merged_start1 = minimum(segment_start, cover_start1);
+      merged_end1 = maximum(r2_end, cover_end1);
+    end else if (r2_end < cover_start0) begin
+      merged_start0 = segment_start;
+      merged_end0 = r2_end;
+      merged_start1 = cover_start0;
+      merged_end1 = cover_end0;
+      merged_valid1 = 1'b1;
+    end else begin
+      merged_start1 = segment_start;
+      merged_end1 = r2_end;
+      merged_valid1 = 1'b1;
+    end
+  end
+
+  assign merged_last = (slot_open & cover_last) | segment_last;
+  assign merged_zero = (slot_open & cover_zero) | segment_zero;
+  assign merged_last_end = segment_last ? r2_end : context_last_end;
+  assign merged_pdcp_sn = segment_zero ? r2_pdcp_sn : context_pdcp_sn;
+  assign merged_handle = slot_open ? context_handle : r2_handle;
+
+  // segment and full SDU outcomes
+  logic segment_kept;
+  logic segment_complete;
+  logic full_kept;
+  logic full_clears_slot;
+  logic marked;
+
+  assign segment_kept = r2_rlc_checked & r2_segment & ~r2_discard & ~third_range;
+  assign segment_complete = segment_kept & merged_last & merged_zero & (merged_end0 >= merged_last_end);
+  assign full_kept = r2_rlc_checked & ~r2_segment & ~r2_discard;
+  assign full_clears_slot = full_kept & slot_open & r2_in_slots;
+  assign marked = full_kept | segment_complete;
+
+  // expiry operations
+  logic r2_expiry;
+  logic r2_differ;
+  logic am_expiry_go;
+  logic flush_decide;
+  logic flush_now;
+  logic flush_clears_slot;
+
+  assign r2_expiry = r2_kind == KIND_REASSEMBLY_EXPIRY;
+  assign r2_differ = r2_highest != 7'(r2_advance);
+  assign am_expiry_go = r2_expiry & r2_am & (r2_index == 3'd0) & r2_differ & ~r2_cancelled;
+  assign flush_decide = r2_expiry & ~r2_am & (r2_index == 3'd0) & r2_differ & ~r2_cancelled;
+  assign flush_now = r2_expiry & ~r2_am & ((r2_index == 3'd0) ? flush_decide : flush_go_q);
+  assign flush_clears_slot = flush_now & r2_slot_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_go_q <= 1'b0;
+    end else if (r2_expiry && !r2_am && r2_index == 3'd0) begin
+      flush_go_q <= flush_decide;
+    end
+  end
+
+  // edge advance over the reception map, taking the SN at the edge as received
+  logic [31:0] with_sn;
+  logic [31:0] missing;
+  logic [31:0] missing_above;
+  logic        none_missing;
+  logic [4:0]  next_missing;
+  logic [5:0]  advance_run;
+  logic [31:0] passed;
+  logic        advance;
+
+  assign with_sn = r2_map | r2_sn_bit;
+  assign missing = ~with_sn;
+  assign missing_above = missing & above_mask(r2_low);
+  assign none_missing = missing == 32'd0;
+  assign next_missing = (missing_above != 32'd0) ? first_set(missing_above) : first_set(missing);
+  assign advance_run = none_missing ? 6'd32 : {1'b0, next_missing - r2_low};
+  assign passed = (next_missing > r2_low) ? (from_mask(r2_low) & ~from_mask(next_missing)) : (from_mask(r2_low) | ~from_mask(next_missing));
+  assign advance = marked & r2_at_edge;
+
+  // next state
+  logic [6:0] highest_candidate;
+  logic       highest_raise;
+  logic [6:0] highest_updated;
+  logic [5:0] flush_advance;
+  logic [5:0] advance_updated;
+
+  assign highest_candidate = r2_distance_base[6:0] + 7'd1;
+  assign highest_raise = (segment_kept | full_kept) & (highest_candidate > r2_highest);
+  assign highest_updated = highest_raise ? highest_candidate : r2_highest;
+  assign flush_advance = r2_highest[5:0] - r2_advance;
+
+  always_comb begin
+    advance_updated = 6'd0;
+    r2_next_low = r2_low;
+    r2_next_map = r2_map;
+    if (advance) begin
+      advance_updated = advance_run;
+      r2_next_low = none_missing ? r2_low : next_missing;
+      r2_next_map = none_missing ? 32'd0 : (with_sn & ~passed);
+    end else if (marked) begin
+      r2_next_map = with_sn;
+    end else if (flush_decide) begin
+      advance_updated = flush_advance;
+      r2_next_low = r2_low + flush_advance[4:0];
+      r2_next_map = 32'd0;
+    end
+  end
+
+  assign r2_next_base = (r2_base + 18'(r2_advance)) & r2_mask;
+  assign r2_next_advance = advance_updated;
+  assign r2_next_highest = highest_updated - 7'(r2_advance);
+
+  always_comb begin
+    r2_next_slot_valid = r2_slot_valid;
+    if (segment_kept) begin
+      r2_next_slot_valid = ~segment_complete;
+    end else if (full_clears_slot || flush_clears_slot) begin
+      r2_next_slot_valid = 1'b0;
+    end
+  end
+
+  assign r2_next_context = segment_kept ? {merged_last_end, merged_pdcp_sn, merged_handle} : r2_context;
+  assign r2_next_coverage = segment_kept ? {4'd0, merged_zero, merged_last, merged_valid1, merged_valid0, merged_end1, merged_start1, merged_end0, merged_start0} : r2_coverage;
+
+  // results
+  logic        r2_return;
+  logic [31:0] r2_return_handle;
+  logic        r2_pdu;
+  logic [31:0] r2_pdu_handle;
+  logic [13:0] r2_pdu_length;
+  logic [17:0] r2_pdu_sn;
+  logic        r2_slot_write;
+  logic        r2_map_write;
+  logic        r2_record_write;
+
+  assign r2_return = r2_discard | third_range | (segment_kept & slot_open) | full_clears_slot | flush_clears_slot;
+  assign r2_return_handle = (full_clears_slot | flush_clears_slot) ? context_handle : r2_handle;
+  assign r2_pdu = (r2_descriptor & r2_um_full & ~r2_fail) | full_kept | segment_complete;
+  assign r2_pdu_handle = segment_complete ? merged_handle : r2_handle;
+  assign r2_pdu_length = segment_complete ? merged_last_end : r2_length;
+  assign r2_pdu_sn = segment_complete ? merged_pdcp_sn : r2_pdcp_sn;
+  assign r2_slot_write = segment_kept | full_clears_slot | flush_clears_slot;
+  assign r2_map_write = marked | flush_decide;
+  assign r2_record_write = segment_kept & ~segment_complete;
+
+  // R3 register
+  logic        r3_kind_walk;
+  logic        r3_slot_write;
+  logic        r3_map_write;
+  logic        r3_record_write;
+  logic [17:0] r3_mask;
+  logic [31:0] r3_return_handle;
+  logic        r3_return;
+  logic        r3_discard;
+  logic        r3_differ_before;
+  logic        r3_differ_after;
+  logic        r3_start;
+  logic        r3_cause;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r3_rlc_item <= 1'b0;
+      r3_pdu_valid <= 1'b0;
+      r3_kind_walk <= 1'b0;
+      r3_return <= 1'b0;
+      r3_discard <= 1'b0;
+      r3_differ_before <= 1'b0;
+      r3_cause <= 1'b0;
+      r3_slot_write <= 1'b0;
+      r3_map_write <= 1'b0;
+      r3_record_write <= 1'b0;
+    end else begin
+      r3_rlc_item <= r2_rlc_item;
+      r3_pdu_valid <= r2_pdu;
+      r3_kind_walk <= r2_kind == KIND_REORDERING_EXPIRY;
+      r3_return <= r2_return;
+      r3_discard <= r2_discard | third_range;
+      r3_differ_before <= r2_differ;
+      r3_cause <= am_expiry_go;
+      r3_slot_write <= r2_rlc_item & r2_slot_write;
+      r3_map_write <= r2_rlc_item & r2_map_write;
+      r3_record_write <= r2_rlc_item & r2_record_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r3_bearer <= r2_bearer;
+    r3_slot <= r2_slot;
+    r3_mask <= r2_mask;
+    r3_base <= r2_next_base;
+    r3_advance <= r2_next_advance;
+    r3_highest <= r2_next_highest;
+    r3_low <= r2_next_low;
+    r3_map <= r2_next_map;
+    r3_slot_valid <= r2_next_slot_valid;
+    r3_context <= r2_next_context;
+    r3_coverage <= r2_next_coverage;
+    r3_return_handle <= r2_return_handle;
+    r3_handle <= r2_pdu_handle;
+    r3_length <= r2_pdu_length;
+    r3_pdcp_sn <= r2_pdu_sn;
+    r3_am <= r2_am;
+    r3_pdcp_long <= r2_pdcp_long;
+  end
+
+  assign r3_walk_valid = r3_kind_walk;
+
+  // memory writes
+  assign rlc_wr_en = init_active | r3_map_write;
+  assign rlc_wr_addr = init_active ? init_row : r3_bearer;
+  assign rlc_wr_data = init_active ? 46'd0 : 46'(r3_map);
+
+  assign seg_wr_en = r3_record_write ? (r3_slot[0] ? 4'b1100 : 4'b0011) : 4'b0000;
+  assign seg_wr_addr = {r3_bearer, r3_slot[2:1]};
+  assign seg_context_wr_data = r3_context;
+  assign seg_coverage_wr_data = r3_coverage;
+
+  for (genvar b = 0; b < NUM_BEARERS; b++) begin : g_slots
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid_q[b] <= 8'd0;
+      end else if (r3_slot_write && r3_bearer == 5'(b)) begin
+        slot_valid_q[b][r3_slot] <= r3_slot_valid;
+      end
+    end
+  end
+
+  // stop flags, a stop in the cycle of an insertion wins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_seen_q <= 32'd0;
+    end else begin
+      for (int b = 0; b < 32; b++) begin
+        if (r3_stop && r3_bearer == 5'(b)) begin
+          stop_seen_q[b] <= 1'b1;
+        end else if (op_inserted && op_kind == KIND_REASSEMBLY_EXPIRY && op_index == 3'd0 && op_bearer == 5'(b)) begin
+          stop_seen_q[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // t-Reassembly runs while the edges differ, and an AM expiry starts it again
+  assign r3_differ_after = r3_highest != 7'(r3_advance);
+  assign r3_start = r3_rlc_item & ((~r3_differ_before & r3_differ_after) | r3_cause);
+  assign r3_stop = r3_rlc_item & r3_differ_before & ~r3_differ_after;
+
+  // rlc edges
+  assign edge_write_valid = r3_rlc_item;
+  assign edge_write_bearer = r3_bearer;
+  assign edge_write_rx_next = (r3_base + 18'(r3_advance)) & r3_mask;
+  assign edge_write_rx_next_highest = (r3_base + 18'(r3_highest)) & r3_mask;
+
+  // returns, events and requests
+  assign return0_valid = r3_return;
+  assign return0_handle = r3_return_handle;
+  assign ev_discard_window = r3_discard;
+  assign reassembly_start_valid = r3_start;
+  assign reassembly_start_bearer = r3_bearer;
+  assign reassembly_stop_valid = r3_stop;
+  assign reassembly_stop_bearer = r3_bearer;
+  assign reassembly_cause_valid = r3_cause;
+  assign reassembly_cause_bearer = r3_bearer;
+
+endmodule

@@ -1,0 +1,1836 @@
+`timescale 1ns/1ps
+
+module rre_tb;
+
+  import rre_pkg::*;
+  import rre_model_pkg::*;
+  import rre_scoreboard_pkg::*;
+  import rre_stimulus_pkg::*;
+
+  logic         clk = 0;
+  logic         rst_n = 0;
+  logic         axi_clk_en = 0;
+  logic         axil_rst_n = 0;
+  logic         mac_valid = 0;
+  logic         mac_ready;
+  logic [127:0] mac_desc = 0;
+  logic         dec_valid;
+  logic         dec_ready = 0;
+  logic [127:0] dec_desc;
+  logic         buf_valid;
+  logic         buf_ready = 0;
+  logic [31:0]  buf_handle;
+  logic         sts_valid;
+  logic         sts_ready = 0;
+  logic [63:0]  sts_data;
+  logic         axil_awvalid = 0;
+  logic         axil_awready;
+  logic [11:0]  axil_awaddr = 0;
+  logic         axil_wvalid = 0;
+  logic         axil_wready;
+  logic [31:0]  axil_wdata = 0;
+  logic [3:0]   axil_wstrb = 0;
+  logic         axil_bvalid;
+  logic         axil_bready = 0;
+  logic [1:0]   axil_bresp;
+  logic         axil_arvalid = 0;
+  logic         axil_arready;
+  logic [11:0]  axil_araddr = 0;
+  logic         axil_rvalid;
+  logic         axil_rready = 0;
+  logic [31:0]  axil_rdata;
+  logic [1:0]   axil_rresp;
+  logic [15:0]  time_base = 0;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = 0;
+  logic [15:0]  scan_out;
+  logic         bist_mode = 0;
+  logic         bist_start = 0;
+  logic         bist_done;
+  logic         bist_fail;
+
+  rre dut (.*);
+
+  // register map
+  localparam bit [11:0] REG_ID          = 12'h000;
+  localparam bit [11:0] REG_BEARERS     = 12'h004;
+  localparam bit [11:0] REG_BIST_STATUS = 12'h010;
+  localparam bit [11:0] REG_BIST_FAIL   = 12'h014;
+  localparam bit [11:0] REG_COUNTERS    = 12'h020;
+  localparam bit [31:0] ID_VALUE        = 32'h5252_4501;
+  localparam bit [31:0] CFG0_MASK       = 32'h0000_001F;
+  localparam bit [31:0] CFG1_MASK       = 32'h0FFF_0FFF;
+  localparam bit [1:0]  OKAY            = 2'b00;
+  localparam bit [1:0]  SLVERR          = 2'b10;
+  localparam bit [1:0]  NO_RESPONSE     = 2'b11;
+
+  localparam int ACCEPTED           = 0;
+  localparam int DELIVERED          = 1;
+  localparam int RETURNED           = 2;
+  localparam int WINDOW_DISCARDS    = 3;
+  localparam int DUPLICATE_DISCARDS = 4;
+  localparam int SPAN_DISCARDS      = 5;
+  localparam int STATUS_TRIGGERS    = 6;
+  localparam int LAG_DISCARDS       = 7;
+
+  function automatic bit [11:0] cfg0_address(int b);
+    return 12'h100 + 12'(8 * b);
+  endfunction
+
+  function automatic bit [11:0] cfg1_address(int b);
+    return 12'h104 + 12'(8 * b);
+  endfunction
+
+  rre_model      model = new();
+  rre_scoreboard board = new(model);
+  rre_stimulus   stimulus = new();
+  string         test_name;
+  int            errors = 0;
+  longint        cycle = 0;
+  longint        watchdog = 400000;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // clock
+  real period_ns = 1.176;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // the strobe is high in every second core cycle
+  always @(negedge clk)
+    axi_clk_en <= ~axi_clk_en;
+
+  // descriptors at mac_*, in the order offered
+  bit     mac_fired = 0;
+  bit     mac_driver_on = 1;
+  int     mac_bubble_percent = 0;
+  longint mac_accepts = 0;
+
+  always @(negedge clk) begin
+    if (mac_driver_on && (!mac_valid || mac_fired)) begin
+      offer_t item;
+      mac_fired = 0;
+      mac_valid = 0;
+      mac_desc = {$urandom(), $urandom(), $urandom(), $urandom()};
+      if (stimulus.offers.size() > 0 && $urandom_range(99) >= mac_bubble_percent) begin
+        item = stimulus.offers.pop_front();
+        if (!item.idle) begin
+          mac_valid = 1;
+          mac_desc = item.desc;
+        end
+      end
+    end
+  end
+
+  // output readies
+  int dec_percent = 100;
+  int buf_percent = 100;
+  int sts_percent = 100;
+  bit ready_driver_on = 1;
+
+  always @(negedge clk) begin
+    if (ready_driver_on) begin
+      dec_ready = $urandom_range(99) < dec_percent;
+      buf_ready = $urandom_range(99) < buf_percent;
+      sts_ready = $urandom_range(99) < sts_percent;
+    end
+  end
+
+  // monitor
+  bit         started = 0;
+  bit         previous_rst_n = 1;
+  bit         previous_axi_clk_en = 0;
+  bit         axi_edge_seen = 0;
+  bit         mac_ready_seen = 0;
+  int         rst_low_edges = 0;
+
+  bit         axi_aw_fired = 0;
+  bit         axi_w_fired = 0;
+  bit         axi_b_fired = 0;
+  bit         axi_ar_fired = 0;
+  bit         axi_r_fired = 0;
+  bit [1:0]   axi_b_resp;
+  bit [1:0]   axi_r_resp;
+  bit [31:0]  axi_r_data;
+  bit         axi_accept_in_reset = 0;
+
+  bit         mac_hold = 0;
+  bit [127:0] mac_hold_desc;
+  bit         dec_hold = 0;
+  bit [127:0] dec_hold_desc;
+  bit         buf_hold = 0;
+  bit [31:0]  buf_hold_handle;
+  bit         sts_hold = 0;
+  bit [63:0]  sts_hold_data;
+  bit         b_hold = 0;
+  bit [1:0]   b_hold_resp;
+  bit         r_hold = 0;
+  bit [33:0]  r_hold_data;
+
+  always @(posedge clk) begin
+    cycle++;
+    board.cycle = cycle;
+    if (cycle > watchdog) begin
+      fail("watchdog expired");
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+    if (errors + board.errors >= 100000) begin
+      $display("BENCH FAIL after %0d errors", errors + board.errors);
+      $finish;
+    end
+
+    // the generated clock rests on the strobe
+    if (cycle > 1 && axi_clk_en == previous_axi_clk_en)
+      fail("axi_clk_en did not alternate");
+    previous_axi_clk_en = axi_clk_en;
+    axi_edge_seen = axi_clk_en;
+
+    // no port accepts a transfer in reset, except the axi4-lite edge that first samples rst_n low
+    rst_low_edges = rst_n ? 0 : rst_low_edges + 1;
+    if (!rst_n && mac_ready)
+      fail("mac_ready high while rst_n is low");
+    if (axi_clk_en && (!axil_rst_n || rst_low_edges > 1) && (axil_awready || axil_wready || axil_arready))
+      fail($sformatf("axi4-lite ready high (aw %0d w %0d ar %0d) with rst_n low for %0d edges, axil_rst_n %0d",
+                     axil_awready, axil_wready, axil_arready, rst_low_edges, axil_rst_n));
+
+    // ports are held in test and bist mode
+    if ((bist_mode || test_mode)
+        && (mac_ready || dec_valid || buf_valid || sts_valid || axil_awready || axil_wready
+            || axil_arready || axil_bvalid || axil_rvalid))
+      fail("a functional valid or ready is high in test or bist mode");
+
+    if (!rst_n && previous_rst_n)
+      board.core_reset();
+    if (rst_n && !previous_rst_n)
+      started = 1;
+    previous_rst_n = rst_n;
+    mac_ready_seen = mac_ready;
+
+    // ingress
+    if (started && mac_hold && rst_n && (!mac_valid || mac_desc != mac_hold_desc))
+      fail("bench dropped mac_valid or changed mac_desc before mac_ready");
+    mac_hold = rst_n && mac_valid && !mac_ready;
+    mac_hold_desc = mac_desc;
+    if (mac_valid && mac_ready) begin
+      mac_fired = 1;
+      mac_accepts++;
+      if (started && rst_n && !bist_mode && !test_mode)
+        board.accept(mac_desc);
+    end
+
+    // egress
+    if (dec_hold && rst_n && (!dec_valid || dec_desc != dec_hold_desc))
+      fail($sformatf("dec_valid fell or dec_desc changed before dec_ready: %h then %0d %h",
+                     dec_hold_desc, dec_valid, dec_desc));
+    dec_hold = rst_n && dec_valid && !dec_ready;
+    dec_hold_desc = dec_desc;
+    if (started && dec_valid && dec_ready)
+      board.delivery(dec_desc, !rst_n);
+
+    // buffer return
+    if (buf_hold && rst_n && (!buf_valid || buf_handle != buf_hold_handle))
+      fail($sformatf("buf_valid fell or buf_handle changed before buf_ready: %h then %0d %h",
+                     buf_hold_handle, buf_valid, buf_handle));
+    buf_hold = rst_n && buf_valid && !buf_ready;
+    buf_hold_handle = buf_handle;
+    if (started && buf_valid && buf_ready)
+      board.give_back(buf_handle, !rst_n);
+
+    // status
+    if (sts_hold && rst_n && (!sts_valid || sts_data != sts_hold_data))
+      fail($sformatf("sts_valid fell or sts_data changed before sts_ready: %h then %0d %h",
+                     sts_hold_data, sts_valid, sts_data));
+    sts_hold = rst_n && sts_valid && !sts_ready;
+    sts_hold_data = sts_data;
+    if (started && rst_n && sts_valid && sts_ready)
+      board.trigger(sts_data);
+
+    // axi4-lite, at the edges of axi_clk
+    if (axi_clk_en) begin
+      axi_aw_fired = axil_awvalid && axil_awready;
+      axi_w_fired = axil_wvalid && axil_wready;
+      axi_b_fired = axil_bvalid && axil_bready;
+      axi_b_resp = axil_bresp;
+      axi_ar_fired = axil_arvalid && axil_arready;
+      axi_r_fired = axil_rvalid && axil_rready;
+      axi_r_data = axil_rdata;
+      axi_r_resp = axil_rresp;
+      axi_accept_in_reset = !rst_n;
+      if (started && b_hold && axil_rst_n && (!axil_bvalid || axil_bresp != b_hold_resp))
+        fail("axil_bvalid fell or axil_bresp changed before axil_bready");
+      if (started && r_hold && axil_rst_n && (!axil_rvalid || {axil_rresp, axil_rdata} != r_hold_data))
+        fail("axil_rvalid fell or the read data changed before axil_rready");
+      b_hold = axil_rst_n && axil_bvalid && !axil_bready;
+      b_hold_resp = axil_bresp;
+      r_hold = axil_rst_n && axil_rvalid && !axil_rready;
+      r_hold_data = {axil_rresp, axil_rdata};
+    end
+
+    if (started)
+      board.reconcile();
+  end
+
+  // axi4-lite master, one access at a time from a queue of requests
+  typedef struct {
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0]  strobe;
+    int        w_lag;
+    int        response_wait;
+  } axi_request_t;
+
+  axi_request_t axi_requests [$];
+  bit [34:0]    axi_results [int];
+  int           axi_issued = 0;
+  int           axi_started = 0;
+  int           axi_done = 0;
+
+  task automatic wait_axi_edge();
+    do
+      @(negedge clk);
+    while (!axi_edge_seen);
+  endtask
+
+  initial begin : axi_master
+    forever begin
+      axi_request_t request;
+      bit aborted;
+      bit [1:0] response;
+      bit [31:0] data;
+      bit late;
+      int steps;
+      wait (axi_issued > axi_started);
+      axi_started++;
+      request = axi_requests.pop_front();
+      aborted = 0;
+      late = 0;
+      response = NO_RESPONSE;
+      data = 0;
+      steps = 0;
+      if (request.write) begin
+        bit aw_done;
+        bit w_done;
+        int aw_step;
+        int w_step;
+        aw_done = 0;
+        w_done = 0;
+        aw_step = request.w_lag < 0 ? -request.w_lag : 0;
+        w_step = request.w_lag > 0 ? request.w_lag : 0;
+        axil_bready = request.response_wait == 0;
+        while (!(aw_done && w_done) && !aborted) begin
+          if (!aw_done && steps >= aw_step) begin
+            axil_awvalid = 1;
+            axil_awaddr = request.address;
+          end
+          if (!w_done && steps >= w_step) begin
+            axil_wvalid = 1;
+            axil_wdata = request.data;
+            axil_wstrb = request.strobe;
+          end
+          wait_axi_edge();
+          steps++;
+          if (axil_awvalid && axi_aw_fired) begin
+            aw_done = 1;
+            late = late | axi_accept_in_reset;
+            axil_awvalid = 0;
+            axil_awaddr = 12'($urandom());
+          end
+          if (axil_wvalid && axi_w_fired) begin
+            w_done = 1;
+            late = late | axi_accept_in_reset;
+            axil_wvalid = 0;
+            axil_wdata = $urandom();
+          end
+          aborted = !axil_rst_n || steps > 400;
+        end
+      end else begin
+        axil_arvalid = 1;
+        axil_araddr = request.address;
+        axil_rready = request.response_wait == 0;
+        while (!aborted) begin
+          wait_axi_edge();
+          steps++;
+          if (axi_ar_fired) begin
+            late = axi_accept_in_reset;
+            break;
+          end
+          aborted = !axil_rst_n || steps > 400;
+        end
+        axil_arvalid = 0;
+        axil_araddr = 12'($urandom());
+      end
+      if (steps > 400)
+        fail($sformatf("axi4-lite access of %h not accepted", request.address));
+      steps = 0;
+      while (!aborted) begin
+        if (steps >= request.response_wait) begin
+          axil_bready = request.write;
+          axil_rready = !request.write;
+        end
+        wait_axi_edge();
+        steps++;
+        if (request.write && axil_bready && axi_b_fired) begin
+          response = axi_b_resp;
+          break;
+        end
+        if (!request.write && axil_rready && axi_r_fired) begin
+          response = axi_r_resp;
+          data = axi_r_data;
+          break;
+        end
+        aborted = !axil_rst_n || steps > 400;
+        if (steps > 400)
+          fail($sformatf("axi4-lite access of %h got no response", request.address));
+      end
+      axil_awvalid = 0;
+      axil_wvalid = 0;
+      axil_arvalid = 0;
+      axil_bready = 0;
+      axil_rready = 0;
+      axi_done++;
+      axi_results[axi_done] = {late, response, data};
+    end
+  end
+
+  bit axi_late;
+
+  task automatic axi_access(input bit write, input bit [11:0] address, input bit [31:0] value, input bit [3:0] strobe,
+                            input int w_lag, input int response_wait, output bit [31:0] data, output bit [1:0] response);
+    axi_request_t request;
+    int ticket;
+    request.write = write;
+    request.address = address;
+    request.data = value;
+    request.strobe = strobe;
+    request.w_lag = w_lag;
+    request.response_wait = response_wait;
+    axi_requests.push_back(request);
+    axi_issued++;
+    ticket = axi_issued;
+    wait (axi_done >= ticket);
+    {axi_late, response, data} = axi_results[ticket];
+    axi_results.delete(ticket);
+  endtask
+
+  task automatic axi_write(input bit [11:0] address, input bit [31:0] value, input bit [3:0] strobe,
+                           output bit [1:0] response, input int w_lag = 0, input int b_wait = 0);
+    bit [31:0] data;
+    axi_access(1, address, value, strobe, w_lag, b_wait, data, response);
+  endtask
+
+  task automatic axi_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] response,
+                          input int r_wait = 0);
+    axi_access(0, address, 0, 0, 0, r_wait, data, response);
+  endtask
+
+  task automatic expect_read(bit [11:0] address, bit [31:0] value, bit [1:0] expected_response = OKAY);
+    bit [31:0] data;
+    bit [1:0] response;
+    axi_read(address, data, response);
+    if (response != expected_response || data != value)
+      fail($sformatf("read of %h gave %h response %0d, expected %h response %0d",
+                     address, data, response, value, expected_response));
+  endtask
+
+  task automatic expect_write(bit [11:0] address, bit [31:0] value, bit [3:0] strobe = 4'hF,
+                              bit [1:0] expected_response = OKAY);
+    bit [31:0] data;
+    bit [1:0] response;
+    axi_write(address, value, strobe, response);
+    if (response != expected_response)
+      fail($sformatf("write of %h gave response %0d, expected %0d", address, response, expected_response));
+  endtask
+
+  // waits, all from a falling edge
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  function automatic bit offers_pending();
+    return stimulus.offers.size() > 0 || (mac_valid && !mac_fired);
+  endfunction
+
+  function automatic bit outputs_busy();
+    return dec_valid || buf_valid || sts_valid || mac_valid;
+  endfunction
+
+  // every offer taken, then the outputs quiet for a while
+  task automatic settle(int quiet = 128, int limit = 100000);
+    int still = 0;
+    int waited = 0;
+    while ((offers_pending() || still < quiet) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+      still = outputs_busy() || offers_pending() ? 0 : still + 1;
+    end
+    if (waited >= limit)
+      fail("descriptors or outputs did not settle");
+  endtask
+
+  task automatic wait_offers_taken(int limit = 100000);
+    int waited = 0;
+    while (offers_pending() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail("descriptors were not accepted in time");
+  endtask
+
+  task automatic wait_mac_ready(int limit, string what);
+    int waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!mac_ready_seen && waited <= limit);
+    if (!mac_ready_seen)
+      fail($sformatf("mac_ready did not rise within %0d cycles %s", limit, what));
+  endtask
+
+  // bearer configuration, mirrored into the model and the streams
+  bit [31:0] cfg0_shadow [32];
+  bit [31:0] cfg1_shadow [32];
+
+  function automatic void set_shadow(int b, bit [31:0] cfg0, bit [31:0] cfg1);
+    cfg0_shadow[b] = cfg0 & CFG0_MASK;
+    cfg1_shadow[b] = cfg1 & CFG1_MASK;
+    stimulus.cfg0[b] = cfg0_shadow[b];
+    model.set_config(b, cfg0_shadow[b], cfg1_shadow[b]);
+  endfunction
+
+  task automatic configure(int b, bit [31:0] cfg0, bit [31:0] cfg1);
+    expect_write(cfg1_address(b), cfg1);
+    expect_write(cfg0_address(b), cfg0);
+    set_shadow(b, cfg0, cfg1);
+  endtask
+
+  task automatic disable_bearer(int b);
+    expect_write(cfg0_address(b), cfg0_shadow[b] & ~32'h1);
+    set_shadow(b, cfg0_shadow[b] & ~32'h1, cfg1_shadow[b]);
+  endtask
+
+  // the core reset clears the configuration and the edges
+  function automatic void forget_config();
+    foreach (cfg0_shadow[b]) begin
+      cfg0_shadow[b] = 0;
+      cfg1_shadow[b] = 0;
+    end
+    stimulus.forget_config();
+    stimulus.reset_streams();
+  endfunction
+
+  // counters
+  task automatic clear_counters();
+    for (int i = 0; i < 8; i++)
+      expect_write(REG_COUNTERS + 12'(4 * i), 32'hFFFF_FFFF);
+    model.clear_counters();
+    board.clear_counts();
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] expected [8];
+    string names [8] = '{"ACCEPTED", "DELIVERED", "RETURNED", "WINDOW_DISCARDS",
+                         "DUPLICATE_DISCARDS", "SPAN_DISCARDS", "STATUS_TRIGGERS", "LAG_DISCARDS"};
+    expected[ACCEPTED] = model.accepted;
+    expected[DELIVERED] = board.delivered_count;
+    expected[RETURNED] = board.returned_count;
+    expected[WINDOW_DISCARDS] = model.window_discards;
+    expected[DUPLICATE_DISCARDS] = model.duplicate_discards;
+    expected[SPAN_DISCARDS] = model.span_discards;
+    expected[STATUS_TRIGGERS] = board.trigger_count;
+    expected[LAG_DISCARDS] = 0;
+    if (model.delivered != board.delivered_count || model.returned != board.returned_count)
+      fail($sformatf("model predicted %0d deliveries and %0d returns, seen %0d and %0d",
+                     model.delivered, model.returned, board.delivered_count, board.returned_count));
+    for (int i = 0; i < 8; i++) begin
+      bit [31:0] data;
+      bit [1:0] response;
+      axi_read(REG_COUNTERS + 12'(4 * i), data, response);
+      if (response != OKAY || data != expected[i])
+        fail($sformatf("%s reads %0d response %0d, expected %0d", names[i], data, response, expected[i]));
+    end
+    clear_counters();
+  endtask
+
+  task automatic finish_test();
+    dec_percent = 100;
+    buf_percent = 100;
+    sts_percent = 100;
+    mac_bubble_percent = 0;
+    settle();
+    board.check_point();
+    check_counters();
+  endtask
+
+  // timers: quiesce, move the time base past the deadlines, then let the model expire them
+  task automatic advance_time(int ticks, int wait_after = 160);
+    settle(64);
+    time_base = time_base + 16'(ticks);
+    wait_cycles(wait_after);
+    model.set_time(int'(time_base));
+  endtask
+
+  task automatic start_block(int reset_cycles = 8);
+    rst_n = 0;
+    axil_rst_n = 0;
+    wait_cycles(reset_cycles);
+    rst_n = 1;
+    axil_rst_n = 1;
+    forget_config();
+    wait_mac_ready(40, "after reset");
+    model.set_time(int'(time_base));
+  endtask
+
+  task automatic configure_mix(int reassembly_ticks = 2000, int reordering_ticks = 2000);
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      case (b % 3)
+        0: configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(reassembly_ticks, reordering_ticks));
+        1: configure(b, cfg0_value(1, 1, 12, 18), cfg1_value(reassembly_ticks, reordering_ticks));
+        default: configure(b, cfg0_value(1, 1, 18, 12), cfg1_value(reassembly_ticks, reordering_ticks));
+      endcase
+    end
+  endtask
+
+  function automatic void all_bearers(ref int bearers [$]);
+    bearers.delete();
+    for (int b = 0; b < NUM_BEARERS; b++)
+      bearers.push_back(b);
+  endfunction
+
+  // sustained traffic, every output ready
+  task automatic test_workload();
+    int bearers [$];
+    real rate;
+    watchdog = 200000;
+    start_block();
+    time_base = 16'd100;
+    model.set_time(100);
+    configure_mix();
+    all_bearers(bearers);
+    board.start_figures();
+    begin
+      traffic_t t = plain_traffic(16000);
+      t.quiet_every = 8;
+      stimulus.offer_traffic(t, bearers);
+    end
+    settle();
+    rate = real'(board.accept_count) / real'(board.last_accept - board.first_accept + 1);
+    $display("accepted %0d descriptors in %0d cycles, latency over %0d pdus",
+             board.accept_count, board.last_accept - board.first_accept + 1, board.latency_samples);
+    $display("FIGURE segment_rate %0.4f", rate);
+    $display("FIGURE pdu_latency_cycles %0d", board.latency_max);
+    if (board.latency_samples < 1000)
+      fail($sformatf("only %0d in-order unsegmented pdus measured", board.latency_samples));
+    board.check_point();
+    check_counters();
+  endtask
+
+  // march under bist_mode, entered and left under rst_n alone
+  task automatic test_mbist();
+    int bearers [$];
+    int cycles;
+    watchdog = 200000;
+    start_block();
+    configure_mix();
+    all_bearers(bearers);
+    stimulus.offer_traffic(plain_traffic(600), bearers);
+    settle();
+    board.check_point();
+
+    // egress full of descriptors when the mode changes
+    dec_percent = 0;
+    for (int i = 0; i < 12; i++)
+      void'(stimulus.offer_sdu(i % 4));
+    wait_cycles(60);
+    rst_n = 0;
+    wait_cycles(2);
+    bist_mode = 1;
+    wait_cycles(2);
+    rst_n = 1;
+    forget_config();
+    void'(stimulus.offer_full(0, 0, 0));
+    wait_cycles(50);
+
+    bist_start = 1;
+    wait_cycles(1);
+    bist_start = 0;
+    cycles = 1;
+    while (!bist_done && cycles < 60000) begin
+      wait_cycles(1);
+      cycles++;
+    end
+    if (!bist_done)
+      fail("bist_done did not rise");
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (bist_fail)
+      fail("bist_fail is high after the march");
+    wait_cycles(20);
+    if (!bist_done || bist_fail)
+      fail("MBIST status did not hold");
+
+    // a second start clears the status
+    bist_start = 1;
+    wait_cycles(1);
+    bist_start = 0;
+    wait_cycles(3);
+    if (bist_done)
+      fail("bist_start did not clear bist_done");
+    cycles = 4;
+    while (!bist_done && cycles < 60000) begin
+      wait_cycles(1);
+      cycles++;
+    end
+    if (!bist_done || bist_fail)
+      fail("second march did not pass");
+
+    rst_n = 0;
+    wait_cycles(2);
+    bist_mode = 0;
+    wait_cycles(2);
+    rst_n = 1;
+    wait_mac_ready(40, "after leaving bist mode");
+    if (!bist_done || bist_fail)
+      fail("MBIST status did not survive rst_n");
+    expect_read(REG_BIST_STATUS, 32'h1);
+    expect_read(REG_BIST_FAIL, 32'h0);
+
+    dec_percent = 100;
+    configure_mix();
+    stimulus.offer_traffic(plain_traffic(600), bearers);
+    finish_test();
+  endtask
+
+  // resets
+  bit axi_busy = 0;
+  bit axi_read_lost = 0;
+
+  task automatic background_read();
+    bit [31:0] data;
+    bit [1:0] response;
+    axi_busy = 1;
+    axi_read(REG_BEARERS, data, response);
+    if (axi_late && (response != SLVERR || data != 0))
+      fail($sformatf("read accepted at the first edge of rst_n gave %h response %0d", data, response));
+    if (!axi_late && response != NO_RESPONSE && !(response == OKAY && data == NUM_BEARERS)
+        && !(axi_read_lost && data == 0))
+      fail($sformatf("BEARERS read across a reset gave %h response %0d", data, response));
+    axi_busy = 0;
+  endtask
+
+  task automatic wait_axi_idle();
+    int waited = 0;
+    while (axi_busy && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (axi_busy)
+      fail("axi4-lite access did not end after a reset");
+  endtask
+
+  // a reset of the given kind in mid-traffic, with an axi4-lite read in flight across it or a new one in
+  // the first cycle after it
+  task automatic reset_in_traffic(bit core, bit protocol, bit phase, bit in_flight, int bearers [$]);
+    string what = $sformatf("after %s reset in phase %0d", core && protocol ? "both" : core ? "core" : "axi4-lite", phase);
+    int waited;
+    longint accepts;
+    stimulus.offer_traffic(plain_traffic(400), bearers);
+    dec_percent = 70;
+    buf_percent = 70;
+    sts_percent = 70;
+    wait_cycles(100 + $urandom_range(40));
+    axi_read_lost = core;
+    if (in_flight) begin
+      fork
+        background_read();
+      join_none
+      wait_cycles($urandom_range(6));
+    end
+    while (axi_edge_seen != phase)
+      wait_cycles(1);
+
+    // minimum length
+    if (core) begin
+      rst_n = 0;
+      forget_config();
+      stimulus.offers.delete();
+      void'(stimulus.offer_full(bearers[0], 0, 0));
+    end
+    if (protocol)
+      axil_rst_n = 0;
+    wait_cycles(4);
+    rst_n = 1;
+    axil_rst_n = 1;
+
+    // accesses in the first cycle after the reset
+    if (!mac_valid)
+      fail($sformatf("bench had no descriptor waiting %s", what));
+    if (!in_flight) begin
+      if (axi_busy)
+        fail($sformatf("axi4-lite master busy in the first cycle %s", what));
+      fork
+        background_read();
+      join_none
+    end
+    waited = 0;
+    accepts = mac_accepts;
+    while (mac_accepts == accepts && waited <= 40) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited > 40)
+      fail($sformatf("descriptor not accepted within 40 cycles %s", what));
+    wait_axi_idle();
+    axi_read_lost = 0;
+    expect_read(REG_ID, ID_VALUE);
+    if (protocol && !core) begin
+      expect_write(cfg1_address(NUM_BEARERS - 1), 32'h0123_0456);
+      expect_read(cfg1_address(NUM_BEARERS - 1), 32'h0123_0456);
+      expect_write(cfg1_address(NUM_BEARERS - 1), 32'h0);
+    end
+    if (core)
+      for (int i = 0; i < bearers.size(); i++)
+        configure(bearers[i], cfg0_value(1, i % 2, i % 3 == 0 ? 6 : 12, i % 2 ? 18 : 12), cfg1_value(2000, 2000));
+    stimulus.offer_traffic(plain_traffic(200), bearers);
+    finish_test();
+  endtask
+
+  task automatic test_reset();
+    int bearers [$];
+    int cycles;
+    watchdog = 300000;
+
+    // random start, then both resets at the minimum length
+    rst_n = 1;
+    axil_rst_n = 1;
+    mac_driver_on = 0;
+    ready_driver_on = 0;
+    for (int i = 0; i < 20; i++) begin
+      wait_cycles(1);
+      if (i == 16) begin
+        rst_n = 0;
+        axil_rst_n = 0;
+      end
+      mac_valid = 1'($urandom());
+      mac_desc = {$urandom(), $urandom(), $urandom(), $urandom()};
+      dec_ready = 1'($urandom());
+      buf_ready = 1'($urandom());
+      sts_ready = 1'($urandom());
+      axil_awvalid = 1'($urandom());
+      axil_awaddr = 12'($urandom());
+      axil_wvalid = 1'($urandom());
+      axil_wdata = $urandom();
+      axil_wstrb = 4'($urandom());
+      axil_arvalid = 1'($urandom());
+      axil_araddr = 12'($urandom());
+      axil_bready = 1'($urandom());
+      axil_rready = 1'($urandom());
+      time_base = 16'($urandom());
+    end
+    rst_n = 1;
+    axil_rst_n = 1;
+    mac_valid = 0;
+    mac_fired = 0;
+    axil_awvalid = 0;
+    axil_wvalid = 0;
+    axil_arvalid = 0;
+    axil_bready = 0;
+    axil_rready = 0;
+    mac_driver_on = 1;
+    ready_driver_on = 1;
+    forget_config();
+    wait_mac_ready(40, "after the first reset");
+    if (bist_done || bist_fail)
+      fail("MBIST status not cleared by both resets");
+    expect_read(REG_BIST_STATUS, 32'h0);
+    model.set_time(int'(time_base));
+
+    for (int b = 0; b < 8; b++)
+      bearers.push_back(b);
+    for (int i = 0; i < bearers.size(); i++)
+      configure(bearers[i], cfg0_value(1, i % 2, i % 3 == 0 ? 6 : 12, i % 2 ? 18 : 12), cfg1_value(2000, 2000));
+    for (int phase = 0; phase < 2; phase++)
+      for (int in_flight = 0; in_flight < 2; in_flight++) begin
+        reset_in_traffic(1, 0, 1'(phase), 1'(in_flight), bearers);
+        reset_in_traffic(0, 1, 1'(phase), 1'(in_flight), bearers);
+        reset_in_traffic(1, 1, 1'(phase), 1'(in_flight), bearers);
+      end
+
+    // mbist status survives rst_n alone, both resets clear it
+    rst_n = 0;
+    wait_cycles(2);
+    bist_mode = 1;
+    wait_cycles(2);
+    rst_n = 1;
+    forget_config();
+    wait_cycles(20);
+    bist_start = 1;
+    wait_cycles(1);
+    bist_start = 0;
+    cycles = 0;
+    while (!bist_done && cycles < 60000) begin
+      wait_cycles(1);
+      cycles++;
+    end
+    if (!bist_done || bist_fail)
+      fail("march did not pass");
+    rst_n = 0;
+    wait_cycles(2);
+    bist_mode = 0;
+    wait_cycles(2);
+    rst_n = 1;
+    wait_mac_ready(40, "after leaving bist mode");
+    if (!bist_done || bist_fail)
+      fail("bist_done or bist_fail lost through rst_n");
+    expect_read(REG_BIST_STATUS, 32'h1);
+    rst_n = 0;
+    axil_rst_n = 0;
+    wait_cycles(4);
+    rst_n = 1;
+    axil_rst_n = 1;
+    wait_mac_ready(40, "after both resets");
+    if (bist_done || bist_fail)
+      fail("MBIST status not cleared by both resets");
+    expect_read(REG_BIST_STATUS, 32'h0);
+    finish_test();
+  endtask
+
+  // axi4-lite registers
+  task automatic test_registers();
+    bit [11:0] unmapped [$] = '{12'h008, 12'h00C, 12'h018, 12'h01C, 12'h040, 12'h07C, 12'h0FC, 12'h200, 12'h7F8, 12'hFFC};
+    bit [31:0] data;
+    bit [1:0] response;
+    int offsets [$];
+    int values [$];
+    int transition;
+    int accepted_after;
+    watchdog = 200000;
+    start_block();
+
+    expect_read(REG_ID, ID_VALUE);
+    expect_read(REG_BEARERS, NUM_BEARERS);
+    expect_read(REG_BIST_STATUS, 0);
+    expect_read(REG_BIST_FAIL, 0);
+    for (int i = 0; i < 8; i++)
+      expect_read(REG_COUNTERS + 12'(4 * i), 0);
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      expect_read(cfg0_address(b), 0);
+      expect_read(cfg1_address(b), 0);
+    end
+
+    // unmapped offsets and bearers
+    if (NUM_BEARERS < 32) begin
+      unmapped.push_back(cfg0_address(NUM_BEARERS));
+      unmapped.push_back(cfg1_address(31));
+    end
+    foreach (unmapped[i]) begin
+      expect_read(unmapped[i], 0, SLVERR);
+      expect_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+      expect_read(unmapped[i], 0, SLVERR);
+    end
+    expect_read(REG_ID, ID_VALUE);
+
+    // configuration round trip in both orders, reserved bits read zero
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < NUM_BEARERS; b++) begin
+        cfg0_shadow[b] = $urandom() & ~32'h1;
+        cfg1_shadow[b] = $urandom();
+        if (round == 0)
+          expect_write(cfg1_address(b), cfg1_shadow[b]);
+        expect_write(cfg0_address(b), cfg0_shadow[b]);
+        if (round == 1)
+          expect_write(cfg1_address(b), cfg1_shadow[b]);
+      end
+      for (int b = 0; b < NUM_BEARERS; b++) begin
+        expect_read(cfg0_address(b), cfg0_shadow[b] & CFG0_MASK);
+        expect_read(cfg1_address(b), cfg1_shadow[b] & CFG1_MASK);
+      end
+    end
+
+    // byte strobes
+    expect_write(cfg1_address(3), 32'h0);
+    expect_write(cfg1_address(3), 32'hFFFF_FFFF, 4'b0001);
+    expect_read(cfg1_address(3), 32'h0000_00FF);
+    expect_write(cfg1_address(3), 32'hFFFF_FFFF, 4'b0010);
+    expect_read(cfg1_address(3), 32'h0000_0FFF);
+    expect_write(cfg1_address(3), 32'hFFFF_FFFF, 4'b0100);
+    expect_read(cfg1_address(3), 32'h00FF_0FFF);
+    expect_write(cfg1_address(3), 32'h0000_0000, 4'b1001);
+    expect_read(cfg1_address(3), 32'h00FF_0F00);
+    expect_write(cfg1_address(3), 32'hFFFF_FFFF, 4'b0000);
+    expect_read(cfg1_address(3), 32'h00FF_0F00);
+    expect_write(cfg0_address(3), 32'h0000_0000, 4'b1110);
+    expect_read(cfg0_address(3), cfg0_shadow[3] & CFG0_MASK);
+
+    // channel order and held responses
+    axi_write(cfg1_address(4), 32'h0AAA_0555, 4'hF, response, 3, 0);
+    if (response != OKAY)
+      fail("write with data after address failed");
+    axi_write(cfg1_address(5), 32'h0555_0AAA, 4'hF, response, -3, 4);
+    if (response != OKAY)
+      fail("write with address after data failed");
+    axi_read(cfg1_address(4), data, response, 5);
+    if (response != OKAY || data != 32'h0AAA_0555)
+      fail($sformatf("held read gave %h", data));
+    axi_read(cfg1_address(5), data, response, 0);
+    if (response != OKAY || data != 32'h0555_0AAA)
+      fail($sformatf("read gave %h", data));
+
+    // clear every bearer, then a write applies from the next descriptor
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      expect_write(cfg0_address(b), 0);
+      expect_write(cfg1_address(b), 0);
+    end
+    forget_config();
+    for (int b = 0; b < NUM_BEARERS; b++)
+      model.set_config(b, 0, 0);
+    clear_counters();
+    time_base = 16'd500;
+    model.set_time(500);
+    void'(stimulus.offer_full(5, 0, 0));
+    settle(32);
+    configure(5, cfg0_value(1, 0, 6, 12), cfg1_value(1000, 1000));
+    void'(stimulus.offer_full(5, 0, 0));
+    void'(stimulus.offer_full(5, 0, 1));
+    settle(32);
+    disable_bearer(5);
+    void'(stimulus.offer_full(5, 0, 2));
+    settle(32);
+    board.check_point();
+    check_counters();
+
+    // counter clear against one event at stepped offsets, on a disabled bearer
+    for (int step = -12; step <= 12; step++) begin
+      bit [31:0] handle;
+      longint write_cycle;
+      settle(16);
+      fork
+        begin
+          if (step > 0)
+            wait_cycles(step);
+          handle = stimulus.offer_full(6, 0, 0);
+        end
+        begin
+          if (step < 0)
+            wait_cycles(-step);
+          axi_write(REG_COUNTERS + 12'(4 * ACCEPTED), 0, 4'hF, response);
+          write_cycle = cycle;
+        end
+      join
+      settle(16);
+      axi_read(REG_COUNTERS + 12'(4 * ACCEPTED), data, response);
+      if (data > 1)
+        fail($sformatf("ACCEPTED reads %0d after one event", data));
+      offsets.push_back(int'(board.accepted_at[handle] - write_cycle));
+      values.push_back(int'(data));
+      expect_write(REG_COUNTERS + 12'(4 * ACCEPTED), 0);
+      model.accepted = 0;
+    end
+    transition = 1000;
+    foreach (offsets[i])
+      foreach (offsets[j])
+        if (offsets[i] < offsets[j] && values[i] > values[j])
+          fail($sformatf("event %0d cycles from the clear counted, %0d cycles from it not", offsets[i], offsets[j]));
+    foreach (offsets[i])
+      if (values[i] == 1 && offsets[i] < transition)
+        transition = offsets[i];
+    if (values[0] != 0 || values[values.size() - 1] != 1)
+      fail("counter clear sweep did not see both outcomes");
+
+    // a burst across the clear counts exactly the events from the transition on
+    settle(16);
+    begin
+      bit [31:0] burst [$];
+      longint write_cycle;
+      for (int i = 0; i < 30; i++)
+        burst.push_back(stimulus.offer_full(6, 0, 0));
+      wait_cycles(12);
+      axi_write(REG_COUNTERS + 12'(4 * ACCEPTED), 0, 4'hF, response);
+      write_cycle = cycle;
+      settle(16);
+      axi_read(REG_COUNTERS + 12'(4 * ACCEPTED), data, response);
+      accepted_after = 0;
+      foreach (burst[i])
+        if (board.accepted_at[burst[i]] - write_cycle >= transition)
+          accepted_after++;
+      $display("counter clear: first counted event %0d cycles from the write response, burst left %0d of %0d",
+               transition, data, accepted_after);
+      if (data != accepted_after)
+        fail($sformatf("ACCEPTED reads %0d after a clear inside a burst, expected %0d", data, accepted_after));
+    end
+    expect_write(REG_COUNTERS + 12'(4 * ACCEPTED), 0);
+    model.accepted = 0;
+
+    // configuration read under full traffic
+    configure_mix();
+    begin
+      int bearers [$];
+      all_bearers(bearers);
+      stimulus.offer_traffic(plain_traffic(800), bearers);
+    end
+    wait_cycles(200);
+    for (int b = 0; b < 4; b++)
+      expect_read(cfg0_address(b), cfg0_shadow[b]);
+    finish_test();
+  endtask
+
+  // rlc checks and reassembly
+  task automatic test_rlc();
+    bit [31:0] handle;
+    watchdog = 200000;
+    start_block();
+    time_base = 16'd1000;
+    model.set_time(1000);
+    configure(0, cfg0_value(1, 1, 6, 12), cfg1_value(300, 4000));
+    configure(1, cfg0_value(1, 0, 6, 12), cfg1_value(300, 4000));
+    configure(2, cfg0_value(1, 1, 12, 12), cfg1_value(300, 4000));
+    configure(3, cfg0_value(1, 0, 12, 12), cfg1_value(300, 4000));
+    configure(4, cfg0_value(1, 1, 18, 18), cfg1_value(300, 4000));
+    configure(5, cfg0_value(0, 1, 12, 12), cfg1_value(300, 4000));
+    configure(6, cfg0_value(1, 0, 6, 12), cfg1_value(300, 4000));
+    configure(7, cfg0_value(1, 1, 6, 12), cfg1_value(300, 4000));
+
+    // am receive span
+    void'(stimulus.offer_full(0, 31, 31));
+    void'(stimulus.offer_full(0, 32, 32));
+    for (int sn = 0; sn < 31; sn++)
+      void'(stimulus.offer_full(0, sn, sn));
+    void'(stimulus.offer_full(0, 5, 5));
+    void'(stimulus.offer_full(0, 31, 31));
+    settle();
+    board.check_point();
+
+    // poll
+    void'(stimulus.offer_full(2, 0, 0, 100, 1));
+    stimulus.offer(stimulus.descriptor(2, SI_FULL, 1, 0, 0, 1, stimulus.new_handle(), 1));
+    void'(stimulus.offer_full(3, 0, 0, 100, 1));
+    settle();
+    board.check_point();
+
+    // segment admission at offsets 7 and 8 from the edge
+    stimulus.offer(stimulus.descriptor(0, SI_FIRST, 39, 0, 50, 39, stimulus.new_handle()));
+    stimulus.offer(stimulus.descriptor(0, SI_FIRST, 40, 0, 50, 40, stimulus.new_handle()));
+    handle = stimulus.new_handle();
+    stimulus.offer(stimulus.descriptor(0, SI_LAST, 39, 50, 50, 39, handle));
+    for (int sn = 32; sn < 39; sn++)
+      void'(stimulus.offer_full(0, sn, sn));
+    stimulus.offer(stimulus.descriptor(1, SI_FIRST, 7, 0, 60, 7, stimulus.new_handle()));
+    stimulus.offer(stimulus.descriptor(1, SI_FIRST, 8, 0, 60, 8, stimulus.new_handle()));
+    stimulus.offer(stimulus.descriptor(1, SI_LAST, 7, 60, 60, 7, stimulus.new_handle()));
+    for (int sn = 0; sn < 7; sn++) begin
+      handle = stimulus.new_handle();
+      stimulus.offer(stimulus.descriptor(1, SI_FIRST, sn, 0, 30, sn, handle));
+      stimulus.offer(stimulus.descriptor(1, SI_LAST, sn, 30, 30, sn, handle));
+    end
+    settle();
+    board.check_point();
+
+    // the same at the sn wrap
+    for (int sn = 0; sn < 60; sn++) begin
+      handle = stimulus.new_handle();
+      stimulus.offer(stimulus.descriptor(6, SI_FIRST, sn, 0, 30, sn, handle));
+      stimulus.offer(stimulus.descriptor(6, SI_LAST, sn, 30, 30, sn, handle));
+      void'(stimulus.offer_full(7, sn, sn));
+    end
+    settle();
+    handle = stimulus.new_handle();
+    stimulus.offer(stimulus.descriptor(6, SI_FIRST, 3, 0, 40, 67, handle));
+    stimulus.offer(stimulus.descriptor(6, SI_FIRST, 4, 0, 40, 68, stimulus.new_handle()));
+    stimulus.offer(stimulus.descriptor(6, SI_LAST, 3, 40, 40, 67, handle));
+    handle = stimulus.new_handle();
+    stimulus.offer(stimulus.descriptor(7, SI_FIRST, 3, 0, 40, 67, handle));
+    stimulus.offer(stimulus.descriptor(7, SI_FIRST, 4, 0, 40, 68, stimulus.new_handle()));
+    void'(stimulus.offer_full(7, 27, 91));
+    void'(stimulus.offer_full(7, 28, 92));
+    stimulus.offer(stimulus.descriptor(7, SI_LAST, 3, 40, 40, 67, handle));
+    for (int sn = 60; sn < 67; sn++) begin
+      handle = stimulus.new_handle();
+      stimulus.offer(stimulus.descriptor(6, SI_FIRST, sn % 64, 0, 30, sn, handle));
+      stimulus.offer(stimulus.descriptor(6, SI_LAST, sn % 64, 30, 30, sn, handle));
+      void'(stimulus.offer_full(7, sn % 64, sn));
+    end
+    for (int sn = 68; sn < 91; sn++)
+      void'(stimulus.offer_full(7, sn % 64, sn));
+    settle();
+    board.check_point();
+
+    // back to back sns in reverse order
+    for (int sn = 1; sn < 5; sn++)
+      void'(stimulus.offer_full(2, sn, sn));
+    void'(stimulus.offer_full(2, 6, 6));
+    void'(stimulus.offer_full(2, 5, 5));
+    void'(stimulus.offer_full(2, 6, 6));
+    for (int sn = 14; sn >= 7; sn--)
+      void'(stimulus.offer_full(2, sn, sn));
+    void'(stimulus.offer_full(2, 10, 10));
+    settle();
+    advance_time(400);
+    settle();
+    board.check_point();
+
+    // a completing segment followed by its own duplicate
+    for (int gap = 0; gap < 3; gap++) begin
+      int sn = 15 + gap;
+      bit [127:0] last;
+      handle = stimulus.new_handle();
+      stimulus.offer(stimulus.descriptor(2, SI_FIRST, sn, 0, 100, sn, handle));
+      last = stimulus.descriptor(2, SI_LAST, sn, 100, 100, sn, handle);
+      stimulus.offer(last);
+      stimulus.offer_idle(gap);
+      stimulus.offer(last);
+      handle = stimulus.new_handle();
+      stimulus.offer(stimulus.descriptor(3, SI_FIRST, gap, 0, 100, 1 + gap, handle));
+      last = stimulus.descriptor(3, SI_LAST, gap, 100, 100, 1 + gap, handle);
+      stimulus.offer(last);
+      stimulus.offer_idle(gap);
+      stimulus.offer(last);
+    end
+    settle();
+    board.check_point();
+
+    // three disjoint ranges, overlaps and bridges
+    handle = stimulus.new_handle();
+    stimulus.offer(stimulus.descriptor(4, SI_FIRST, 0, 0, 10, 0, handle));
+    stimulus.offer(stimulus.descriptor(4, SI_MIDDLE, 0, 20, 10, 0, handle));
+    stimulus.offer(stimulus.descriptor(4, SI_MIDDLE, 0, 40, 10, 0, handle));
+    stimulus.offer(stimulus.descriptor(4, SI_MIDDLE, 0, 10, 10, 0, handle));
+    stimulus.offer(stimulus.descriptor(4, SI_MIDDLE, 0, 40, 10, 0, handle));
+    stimulus.offer(stimulus.descriptor(4, SI_LAST, 0, 50, 10, 0, handle));
+    stimulus.offer(stimulus.descriptor(4, SI_MIDDLE, 0, 30, 10, 0, handle));
+    handle = stimulus.new_handle();
+    stimulus.offer(stimulus.descriptor(4, SI_FIRST, 1, 0, 40, 1, handle));
+    stimulus.offer(stimulus.descriptor(4, SI_MIDDLE, 1, 30, 50, 1, handle));
+    stimulus.offer(stimulus.descriptor(4, SI_LAST, 1, 70, 30, 1, handle));
+    handle = stimulus.new_handle();
+    stimulus.offer(stimulus.descriptor(4, SI_LAST, 2, 50, 40, 2, handle));
+    stimulus.offer(stimulus.descriptor(4, SI_FIRST, 2, 0, 50, 2, handle));
+    settle();
+    board.check_point();
+
+    // malformed descriptors, a disabled bearer, um full sdus without an sn
+    for (int b = 0; b < 2; b++) begin
+      stimulus.offer(stimulus.descriptor(b, SI_FULL, 41, 0, 0, 41, stimulus.new_handle()));
+      stimulus.offer(stimulus.descriptor(b, SI_FIRST, 41, 7, 100, 41, stimulus.new_handle()));
+      stimulus.offer(stimulus.descriptor(b, SI_MIDDLE, 41, 0, 100, 41, stimulus.new_handle()));
+      stimulus.offer(stimulus.descriptor(b, SI_LAST, 41, 0, 100, 41, stimulus.new_handle()));
+      stimulus.offer(stimulus.descriptor(b, SI_LAST, 41, 16000, 384, 41, stimulus.new_handle()));
+      stimulus.offer(stimulus.descriptor(b, SI_FIRST, 41, 0, 0, 41, stimulus.new_handle()));
+    end
+    void'(stimulus.offer_full(5, 0, 0));
+    void'(stimulus.offer_full(5, 1, 1));
+    for (int i = 0; i < 5; i++)
+      void'(stimulus.offer_full(3, $urandom_range(4095), 4 + i));
+    settle();
+    board.check_point();
+
+    // um segment of an sn already received
+    handle = stimulus.new_handle();
+    stimulus.offer(stimulus.descriptor(1, SI_FIRST, 9, 0, 20, 9, handle));
+    stimulus.offer(stimulus.descriptor(1, SI_LAST, 9, 20, 20, 9, handle));
+    stimulus.offer(stimulus.descriptor(1, SI_FIRST, 9, 0, 20, 9, stimulus.new_handle()));
+    handle = stimulus.new_handle();
+    stimulus.offer(stimulus.descriptor(1, SI_FIRST, 8, 0, 20, 8, handle));
+    stimulus.offer(stimulus.descriptor(1, SI_LAST, 8, 20, 20, 8, handle));
+    settle();
+    board.check_point();
+
+    // am t-Reassembly raises its cause and starts again
+    void'(stimulus.offer_full(4, 4, 4));
+    advance_time(400);
+    settle();
+    board.check_point();
+    advance_time(400);
+    settle();
+    board.check_point();
+    void'(stimulus.offer_full(4, 3, 3));
+    advance_time(400);
+    settle();
+    board.check_point();
+
+    // um t-Reassembly flushes the open slots
+    handle = stimulus.new_handle();
+    stimulus.offer(stimulus.descriptor(3, SI_FIRST, 3, 0, 20, 20, handle));
+    handle = stimulus.new_handle();
+    stimulus.offer(stimulus.descriptor(3, SI_FIRST, 5, 0, 20, 21, handle));
+    stimulus.offer(stimulus.descriptor(3, SI_MIDDLE, 5, 20, 20, 21, handle));
+    advance_time(400);
+    settle();
+    board.check_point();
+    stimulus.offer(stimulus.descriptor(3, SI_LAST, 3, 20, 20, 20, stimulus.new_handle()));
+    handle = stimulus.new_handle();
+    stimulus.offer(stimulus.descriptor(3, SI_FIRST, 6, 0, 20, 22, handle));
+    stimulus.offer(stimulus.descriptor(3, SI_LAST, 6, 20, 20, 22, handle));
+    finish_test();
+  endtask
+
+  // pdcp reordering
+  task automatic test_pdcp();
+    bit [31:0] deliv;
+    watchdog = 200000;
+    start_block();
+    time_base = 16'd2000;
+    model.set_time(2000);
+    configure(0, cfg0_value(1, 1, 18, 12), cfg1_value(300, 300));
+    configure(1, cfg0_value(1, 0, 6, 12), cfg1_value(300, 300));
+    configure(2, cfg0_value(1, 0, 12, 18), cfg1_value(300, 300));
+    configure(3, cfg0_value(1, 1, 18, 12), cfg1_value(3000, 3000));
+    configure(4, cfg0_value(1, 1, 18, 12), cfg1_value(3000, 3000));
+
+    // gaps, duplicates and late pdus
+    stimulus.offer_counts(1, '{2, 1, 0, 5, 3, 4, 7, 7, 6, 3});
+    settle();
+    board.check_point();
+
+    // t-Reordering expiry, and its restart
+    stimulus.offer_counts(1, '{10, 12, 13});
+    advance_time(400);
+    void'(stimulus.offer_full(1, 0, 8));
+    void'(stimulus.offer_full(1, 0, 15));
+    settle();
+    void'(stimulus.offer_full(1, 0, 20));
+    advance_time(400);
+    settle();
+    board.check_point();
+    advance_time(400);
+    settle();
+    board.check_point();
+
+    // um window moves beyond the store span
+    stimulus.offer_counts(1, '{23, 40, 81, 129, 83, 84, 130});
+    settle();
+    board.check_point();
+
+    // am store span and duplicates carried by new rlc sns
+    void'(stimulus.offer_full(0, 0, 47));
+    void'(stimulus.offer_full(0, 1, 48));
+    for (int i = 0; i < 47; i++)
+      void'(stimulus.offer_full(0, 2 + i, i));
+    void'(stimulus.offer_full(0, 49, 50));
+    void'(stimulus.offer_full(0, 50, 50));
+    void'(stimulus.offer_full(0, 51, 49));
+    void'(stimulus.offer_full(0, 52, 10));
+    settle();
+    board.check_point();
+
+    // hyper frame number steps with a 12-bit sn
+    deliv = model.bearers[1].deliv;
+    void'(stimulus.offer_full(1, 0, int'(deliv + 47 + 1900) % 4096));
+    settle();
+    deliv = model.bearers[1].deliv;
+    void'(stimulus.offer_full(1, 0, int'(deliv + 2000) % 4096));
+    settle();
+    deliv = model.bearers[1].deliv;
+    while (deliv != 32'd4110) begin
+      void'(stimulus.offer_full(1, 0, int'(deliv % 4096)));
+      deliv++;
+    end
+    void'(stimulus.offer_full(1, 0, 4094));
+    void'(stimulus.offer_full(1, 0, 4000));
+    void'(stimulus.offer_full(1, 0, 4112 % 4096));
+    void'(stimulus.offer_full(1, 0, 4110 % 4096));
+    settle();
+    board.check_point();
+
+    // an 18-bit sn across its half window
+    stimulus.offer_counts(2, '{3, 1, 131075, 2, 0});
+    settle();
+    board.check_point();
+
+    // two bearers close their gaps together, then one runs at full rate
+    for (int i = 0; i < 47; i++) begin
+      void'(stimulus.offer_full(3, i, i + 1));
+      void'(stimulus.offer_full(4, i, i + 1));
+    end
+    settle();
+    void'(stimulus.offer_full(3, 47, 0));
+    void'(stimulus.offer_full(4, 47, 0));
+    for (int i = 48; i < 400; i++)
+      void'(stimulus.offer_full(3, i, i));
+    finish_test();
+  endtask
+
+  // count restore in the egress queue and the 32-bit wrap
+  task automatic test_count();
+    bit [31:0] deliv;
+    longint distance;
+    watchdog = 250000;
+    start_block();
+    time_base = 16'd3000;
+    model.set_time(3000);
+    configure(0, cfg0_value(1, 0, 6, 18), cfg1_value(4000, 4000));
+    configure(1, cfg0_value(1, 0, 6, 12), cfg1_value(4000, 4000));
+
+    for (int i = 0; i < 10; i++)
+      void'(stimulus.offer_full(0, 0, i));
+    settle();
+
+    // queued entries 8,192 and 8,191 below the edge when restored
+    dec_percent = 0;
+    for (int i = 0; i < 4; i++)
+      void'(stimulus.offer_full(1, 0, i));
+    void'(stimulus.offer_full(0, 0, 10));
+    void'(stimulus.offer_full(0, 0, 11));
+    wait_cycles(40);
+    void'(stimulus.offer_full(0, 0, 10 + 8192 + 47));
+    wait_cycles(40);
+    dec_percent = 100;
+    settle();
+    board.check_point();
+    if (model.bearers[0].deliv != 32'(10 + 8192))
+      fail("count test did not reach its edge");
+
+    // a window move far beyond the restore range while entries wait
+    dec_percent = 0;
+    for (int i = 4; i < 8; i++)
+      void'(stimulus.offer_full(1, 0, i));
+    deliv = model.bearers[0].deliv;
+    void'(stimulus.offer_full(0, 0, int'(deliv[17:0])));
+    void'(stimulus.offer_full(0, 0, int'(32'(deliv + 1) & 32'h3FFFF)));
+    wait_cycles(40);
+    void'(stimulus.offer_full(0, 0, int'(32'(deliv + 2 + 47 + 100000) & 32'h3FFFF)));
+    wait_cycles(40);
+    dec_percent = 100;
+    settle();
+    board.check_point();
+
+    // window moves up to the 32-bit wrap, each step one bank over so that drain reads and store writes
+    // never meet in one bank
+    deliv = model.bearers[0].deliv;
+    distance = 64'h1_0000_0000 - 64'(deliv) - 64'h100;
+    while (distance > 0) begin
+      longint step = distance > 131023 + 100 ? 131070 : distance > 131023 ? distance / 2 + 47 : distance + 47;
+      bit [31:0] count = deliv + 32'(step);
+      void'(stimulus.offer_full(0, 0, int'(count[17:0])));
+      deliv = count - 47;
+      distance = distance - (step - 47);
+    end
+    settle(128, 200000);
+    board.check_point();
+    deliv = model.bearers[0].deliv;
+    if (deliv != 32'hFFFF_FF00)
+      fail($sformatf("count test reached %h", deliv));
+
+    // in order up to the wrap
+    while (deliv != 32'hFFFF_FFF0) begin
+      void'(stimulus.offer_full(0, 0, int'(deliv[17:0])));
+      deliv++;
+    end
+    settle();
+
+    // queued across the wrap, then restored after a move
+    dec_percent = 0;
+    for (int i = 8; i < 12; i++)
+      void'(stimulus.offer_full(1, 0, i));
+    for (int i = 0; i < 32; i++) begin
+      void'(stimulus.offer_full(0, 0, int'(deliv[17:0])));
+      deliv++;
+    end
+    wait_cycles(60);
+    void'(stimulus.offer_full(0, 0, int'(32'(deliv + 47 + 5000) & 32'h3FFFF)));
+    wait_cycles(40);
+    dec_percent = 100;
+    settle();
+    board.check_point();
+    deliv = model.bearers[0].deliv;
+    if (deliv != 32'h10 + 32'd5000)
+      fail($sformatf("count test ended at %h", deliv));
+    for (int i = 0; i < 60; i++) begin
+      void'(stimulus.offer_full(0, 0, int'(deliv[17:0])));
+      deliv++;
+    end
+    finish_test();
+  endtask
+
+  // outputs stalled across mass t-Reassembly expiry
+  task automatic test_stall();
+    watchdog = 200000;
+    start_block();
+    time_base = 16'd4000;
+    model.set_time(4000);
+    for (int b = 0; b < NUM_BEARERS; b++)
+      if (b % 4 == 3)
+        configure(b, cfg0_value(1, 1, 12, 12), cfg1_value(300, 4000));
+      else
+        configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(300, 4000));
+    sts_percent = 0;
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      if (b % 4 == 3) begin
+        void'(stimulus.offer_full(b, 1, 1, 100, 1));
+      end else begin
+        for (int sn = 0; sn < 8; sn++)
+          stimulus.offer(stimulus.descriptor(b, SI_FIRST, sn, 0, 50, sn, stimulus.new_handle()));
+      end
+    end
+    wait_offers_taken();
+    wait_cycles(100);
+
+    // return queue at its watermark
+    buf_percent = 0;
+    for (int i = 0; i < 60; i++)
+      stimulus.offer(stimulus.descriptor(3, SI_FIRST, 9, 3, 50, 0, stimulus.new_handle()));
+    wait_cycles(200);
+    time_base = time_base + 16'd400;
+    wait_cycles(1000);
+    model.set_time(int'(time_base));
+
+    // release
+    buf_percent = 60;
+    sts_percent = 60;
+    settle(200, 40000);
+    board.check_point();
+    finish_test();
+  endtask
+
+  // both timers started in nearby cycles, on two bearers and on one
+  task automatic test_timers();
+    int pairs = NUM_BEARERS / 2;
+    offer_t timeline [$];
+    watchdog = 200000;
+    start_block();
+    time_base = 16'd6000;
+    model.set_time(6000);
+    for (int b = 0; b < NUM_BEARERS; b++)
+      configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(200, 200));
+
+    // pair k starts t-Reordering on bearer 2k and t-Reassembly on bearer 2k+1, k - 8 cycles apart
+    for (int k = 0; k < pairs; k++) begin
+      int reordering_at = 20 * k + 10;
+      int reassembly_at = reordering_at + k - 8;
+      while (timeline.size() <= reordering_at + 10) begin
+        offer_t empty;
+        empty.idle = 1;
+        timeline.push_back(empty);
+      end
+      timeline[reordering_at].idle = 0;
+      timeline[reordering_at].desc = stimulus.descriptor(2 * k, SI_FULL, 0, 0, 80, 1, stimulus.new_handle());
+      timeline[reassembly_at].idle = 0;
+      timeline[reassembly_at].desc = stimulus.descriptor(2 * k + 1, SI_FIRST, 0, 0, 80, 0, stimulus.new_handle());
+    end
+    foreach (timeline[i])
+      stimulus.offers.push_back(timeline[i]);
+    advance_time(300);
+    settle();
+    board.check_point();
+
+    // both timers of one bearer
+    timeline.delete();
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      int reordering_at = 20 * b + 10;
+      int reassembly_at = reordering_at + (b % 16) - 8;
+      int sn = model.bearers[b].rx_next;
+      bit [31:0] count = model.bearers[b].deliv + 1;
+      while (timeline.size() <= reordering_at + 10) begin
+        offer_t empty;
+        empty.idle = 1;
+        timeline.push_back(empty);
+      end
+      timeline[reordering_at].idle = 0;
+      timeline[reordering_at].desc = stimulus.descriptor(b, SI_FULL, 0, 0, 80, int'(count % 4096), stimulus.new_handle());
+      timeline[reassembly_at].idle = 0;
+      timeline[reassembly_at].desc = stimulus.descriptor(b, SI_FIRST, sn, 0, 80, 0, stimulus.new_handle());
+    end
+    foreach (timeline[i])
+      stimulus.offers.push_back(timeline[i]);
+    advance_time(300);
+    settle();
+    board.check_point();
+
+    // stops on some bearers in the cycles where others start or keep running
+    for (int b = 0; b < pairs; b++)
+      void'(stimulus.offer_full(b, 0, int'((model.bearers[b].deliv + 1) % 4096)));
+    settle();
+    for (int b = 0; b < pairs; b += 2) begin
+      void'(stimulus.offer_full(b, 0, int'(model.bearers[b].deliv % 4096)));
+      void'(stimulus.offer_full(b + pairs, 0, int'((model.bearers[b + pairs].deliv + 1) % 4096)));
+    end
+    advance_time(300);
+    settle();
+    for (int b = 0; b < NUM_BEARERS; b++)
+      void'(stimulus.offer_full(b, 0, int'(model.bearers[b].deliv % 4096)));
+    settle();
+    board.check_point();
+
+    // t-Reordering starts again after its expiry
+    begin
+      bit [31:0] deliv = model.bearers[0].deliv;
+      void'(stimulus.offer_full(0, 0, int'((deliv + 2) % 4096)));
+      settle();
+      void'(stimulus.offer_full(0, 0, int'((deliv + 5) % 4096)));
+      advance_time(300);
+      settle();
+      board.check_point();
+      advance_time(300);
+    end
+    finish_test();
+  endtask
+
+  // a short drain served while a long one runs, and a drain under full cut-through load
+  function automatic longint last_delivery(bit [31:0] handles [$]);
+    longint latest = 0;
+    foreach (handles[i])
+      if (!board.delivered_at.exists(handles[i]))
+        fail($sformatf("handle %h of a drain not delivered", handles[i]));
+      else if (board.delivered_at[handles[i]] > latest)
+        latest = board.delivered_at[handles[i]];
+    return latest;
+  endfunction
+
+  task automatic test_drain();
+    bit [31:0] drained [7][$];
+    bit [31:0] closing [7];
+    bit [31:0] order [$];
+    longint    done;
+    longint    waited;
+    int        bound;
+    int        since [7];
+    int        owner [bit [31:0]];
+    watchdog = 200000;
+    start_block();
+    time_base = 16'd7000;
+    model.set_time(7000);
+    for (int b = 0; b < 7; b++)
+      configure(b, cfg0_value(1, 1, 18, 12), cfg1_value(4000, 4000));
+    for (int b = 8; b < 16; b++)
+      configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(4000, 4000));
+
+    // rotation: bearer 0 has 45 stored behind its gap, bearers 1 to 6 have 4 each
+    for (int i = 0; i < 45; i++)
+      drained[0].push_back(stimulus.offer_full(0, i, i + 1));
+    for (int b = 1; b < 7; b++)
+      for (int i = 0; i < 4; i++)
+        drained[b].push_back(stimulus.offer_full(b, i, i + 1));
+    settle();
+    for (int b = 0; b < 7; b++)
+      closing[b] = stimulus.offer_full(b, drained[b].size(), 0);
+    for (int i = 0; i < 400; i++)
+      void'(stimulus.offer_full(8 + i % 8, 0, i / 8));
+    settle();
+
+    // in the order of hand-over, no draining bearer waits for more than two turns of the others
+    for (int b = 0; b < 7; b++)
+      foreach (drained[b][i]) begin
+        owner[drained[b][i]] = b;
+        if (board.delivered_at.exists(drained[b][i]))
+          order.push_back(drained[b][i]);
+      end
+    order.sort() with (board.delivered_at[item]);
+    foreach (since[b])
+      since[b] = -1;
+    foreach (order[i]) begin
+      int b = owner[order[i]];
+      for (int x = 0; x < 7; x++)
+        if (x != b && since[x] >= 0)
+          since[x]++;
+      if (since[b] > 12)
+        fail($sformatf("bearer %0d drained again only after %0d pdus of other bearers", b, since[b]));
+      since[b] = 0;
+    end
+    waited = 0;
+    for (int b = 1; b < 7; b++) begin
+      longint short_wait = last_delivery(drained[b]) - board.accepted_at[closing[b]];
+      bound = 14 + 2 * 17 * drained[b].size();
+      if (short_wait > bound)
+        fail($sformatf("short drain of bearer %0d waited %0d cycles, more than %0d", b, short_wait, bound));
+      if (short_wait > waited)
+        waited = short_wait;
+    end
+    $display("short drains done within %0d cycles after their gaps closed, the long one after %0d",
+             waited, last_delivery(drained[0]) - board.accepted_at[closing[0]]);
+    board.check_point();
+
+    // a drain while in-order pdus of other bearers arrive at one a cycle
+    drained[1].delete();
+    for (int i = 0; i < 4; i++)
+      drained[1].push_back(stimulus.offer_full(1, 6 + i, 6 + i));
+    settle();
+    for (int i = 0; i < 100; i++)
+      void'(stimulus.offer_full(8 + i % 8, 0, 50 + i / 8));
+    closing[1] = stimulus.offer_full(1, 5, 5);
+    for (int i = 100; i < 500; i++)
+      void'(stimulus.offer_full(8 + i % 8, 0, 50 + i / 8));
+    settle();
+    waited = last_delivery(drained[1]) - board.accepted_at[closing[1]];
+    bound = 14 + 17 * (drained[1].size() + 1) + 16;
+    $display("drain under full load done %0d cycles after its gap closed", waited);
+    if (waited > bound)
+      fail($sformatf("drain under full load waited %0d cycles, more than %0d", waited, bound));
+    finish_test();
+  endtask
+
+  // test and bist mode hold every port, and the reset that ends them clears the state
+  task automatic test_modes();
+    int bearers [$];
+    watchdog = 200000;
+    start_block();
+    configure_mix();
+    all_bearers(bearers);
+    stimulus.offer_traffic(plain_traffic(300), bearers);
+    settle();
+    board.check_point();
+
+    dec_percent = 0;
+    buf_percent = 0;
+    sts_percent = 0;
+    begin
+      traffic_t t = plain_traffic(60);
+      t.poll_percent = 30;
+      t.duplicate_percent = 20;
+      stimulus.offer_traffic(t, bearers);
+    end
+    wait_cycles(100);
+    rst_n = 0;
+    wait_cycles(2);
+    test_mode = 1;
+    scan_en = 1;
+    wait_cycles(2);
+    rst_n = 1;
+    forget_config();
+    stimulus.offers.delete();
+    void'(stimulus.offer_full(0, 0, 0));
+    dec_percent = 100;
+    buf_percent = 100;
+    sts_percent = 100;
+    for (int i = 0; i < 300; i++) begin
+      scan_in = 16'($urandom());
+      scan_en = i % 50 != 49;
+      wait_cycles(1);
+    end
+    rst_n = 0;
+    wait_cycles(2);
+    test_mode = 0;
+    scan_en = 0;
+    wait_cycles(2);
+    rst_n = 1;
+    wait_mac_ready(40, "after test mode");
+    expect_read(REG_ID, ID_VALUE);
+    configure_mix();
+    stimulus.offer_traffic(plain_traffic(300), bearers);
+    settle();
+    board.check_point();
+    check_counters();
+
+    dec_percent = 0;
+    stimulus.offer_traffic(plain_traffic(30), bearers);
+    wait_cycles(60);
+    rst_n = 0;
+    wait_cycles(2);
+    bist_mode = 1;
+    wait_cycles(2);
+    rst_n = 1;
+    forget_config();
+    stimulus.offers.delete();
+    void'(stimulus.offer_full(0, 0, 0));
+    dec_percent = 100;
+    wait_cycles(200);
+    rst_n = 0;
+    wait_cycles(2);
+    bist_mode = 0;
+    wait_cycles(2);
+    rst_n = 1;
+    wait_mac_ready(40, "after bist mode");
+    expect_read(REG_ID, ID_VALUE);
+    expect_read(REG_BIST_STATUS, 0);
+    configure_mix();
+    stimulus.offer_traffic(plain_traffic(300), bearers);
+    finish_test();
+  endtask
+
+  // random mix with random readies and timer moves
+  bit reading = 0;
+
+  task automatic test_random();
+    int bearers [$];
+    traffic_t t;
+    watchdog = 300000;
+    start_block();
+    time_base = 16'($urandom());
+    model.set_time(int'(time_base));
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      bit am = 1'($urandom());
+      int rlc_bits = am ? ($urandom_range(1) ? 12 : 18) : ($urandom_range(1) ? 6 : 12);
+      configure(b, cfg0_value(1, am, rlc_bits, $urandom_range(1) ? 12 : 18),
+                cfg1_value($urandom_range(300, 1000), $urandom_range(300, 1000)));
+    end
+    all_bearers(bearers);
+    t.segment_percent = 30;
+    t.max_segments = 4;
+    t.gap_percent = 12;
+    t.max_gap = 2;
+    t.duplicate_percent = 5;
+    t.malformed_percent = 2;
+    t.poll_percent = 5;
+    t.max_run = 8;
+    t.shuffle_percent = 50;
+    t.release_percent = 60;
+    for (int phase = 0; phase < 3; phase++) begin
+      dec_percent = $urandom_range(50, 95);
+      buf_percent = $urandom_range(50, 95);
+      sts_percent = $urandom_range(50, 95);
+      mac_bubble_percent = $urandom_range(0, 20);
+      t.descriptors = 2000;
+      stimulus.offer_traffic(t, bearers);
+      reading = 1;
+      fork
+        begin
+          for (int i = 0; i < 20; i++) begin
+            int b = $urandom_range(NUM_BEARERS - 1);
+            wait_cycles($urandom_range(20, 80));
+            if ($urandom_range(1))
+              expect_read(cfg0_address(b), cfg0_shadow[b]);
+            else
+              expect_read(cfg1_address(b), cfg1_shadow[b]);
+          end
+          reading = 0;
+        end
+      join_none
+      wait (!reading);
+      advance_time($urandom_range(100, 1200));
+      settle();
+      board.check_point();
+    end
+    mac_bubble_percent = 0;
+    finish_test();
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("test %s", test_name);
+    case (test_name)
+      "workload":  test_workload();
+      "mbist":     test_mbist();
+      "reset":     test_reset();
+      "registers": test_registers();
+      "rlc":       test_rlc();
+      "pdcp":      test_pdcp();
+      "count":     test_count();
+      "stall":     test_stall();
+      "timers":    test_timers();
+      "drain":     test_drain();
+      "modes":     test_modes();
+      "random":    test_random();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (board.count_mismatches + board.order_mismatches > 0)
+      $display("dec_* mismatches: %0d in the count alone, %0d in handle, length or order",
+               board.count_mismatches, board.order_mismatches);
+    if (errors + board.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", errors + board.errors);
+    $finish;
+  end
+
+endmodule
