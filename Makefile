@@ -85,3 +85,7 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+include scripts/checks.mk
+include scripts/ci.mk
+include model/model.mk

@@ -217,9 +217,9 @@ register resets to 0 on ``rst_n``.
      - RW
      - [11:0] t-Reassembly, [27:16] t-Reordering, in ticks
 
-Counters (RC) are 32 bits and wrap. Any write clears a counter. An event in
-the cycle of the clearing write is counted after the clear, so the counter
-reads 1. ``rlc_sn_len`` selects 6 (0), 12 (1) or 18 (2 and 3) bits.
+Counters (RC) are 32 bits and wrap. Any write clears a counter. Events are
+counted one cycle after they happen, so an event in the core cycle of the
+clearing write, or in the cycle before it, is counted after the clear. ``rlc_sn_len`` selects 6 (0), 12 (1) or 18 (2 and 3) bits.
 ``pdcp_sn_len`` selects 12 (0) or 18 (1) bits. A bearer is configured while
 it is disabled and idle. A write to CFG0 or CFG1 applies to descriptors that
 reach the header stage after the write, and a descriptor already past it
@@ -417,8 +417,9 @@ least 4 core cycles, so that the AXI4-Lite side sees at least two
 ``axi_clk`` edges. No port accepts a transfer at an edge where the reset of
 the logic behind it is low: ``mac_ready`` is low in every cycle in which
 ``rst_n`` is low. ``axil_awready``, ``axil_wready`` and ``axil_arready``
-are low while ``axil_rst_n`` is low, and from the first ``axi_clk`` edge
-after a core edge that sampled ``rst_n`` low until the core has initialised.
+are low while ``axil_rst_n`` is low. They are also low at every ``axi_clk``
+edge after the first ``axi_clk`` edge at which ``rst_n`` is low, until the
+core has initialised.
 ``rst_n`` can fall half an ``axi_clk`` period before an ``axi_clk`` edge, too
 late for those readies (their output budget is 1,060 ps of the 2,352 ps
 period). An AXI4-Lite write or read address accepted at the ``axi_clk`` edge

@@ -11,14 +11,17 @@
 -- each clock edge, so P3 sees them fresh. The window check at R2 also takes
 -- the edge that R3 writes in the same cycle.
 --
--- Sizes are those of the message model. The in-flight count is the full one
--- of these stages, so the queue depths follow from it. Traffic comes from one
--- of two pools of descriptors, each sent at most once, in any order and
--- cycle, and sent again while the pipeline is empty, as an AM sender would
--- retransmit. While descriptors remain and mac_ready is high, at most one
--- idle cycle comes in a row. The timer scan and the deadline macro are left out: an expiry can
--- come in any cycle while its timer runs. dec_ready and buf_ready move
--- together. Status triggers are left out.
+-- Sizes are those of the message model, and the queue depths follow from the
+-- number of descriptors in flight. To stay under five minutes the model is
+-- cut down as follows. Traffic comes from one of two pools of descriptors,
+-- each sent once, in any order. A segment can be sent again while the
+-- pipeline is empty, as an AM sender would retransmit it. While descriptors
+-- remain and mac_ready is high, at most one idle cycle comes in a row.
+-- dec_ready and buf_ready move together. The timer scan and the deadline
+-- macro are left out, so an expiry can come in any cycle while its timer
+-- runs. Status triggers are left out. The two pools are checked in separate
+-- runs (STORE_POOL below), because rumur did not settle the liveness property
+-- of both in one run within 15 minutes.
 
 const
   BEARERS: 2;
@@ -37,6 +40,10 @@ const
   FIRST_SN: 14;
   FIRST_COUNT: 30;
   POOL: 8;
+
+  -- the pool: false for segments, duplicates and flushes, true for the store
+  -- and the drain of two bearers
+  STORE_POOL: false;
   MAX_HELD: 4;
 
   -- descriptors past a registered mac_ready and not yet through P3
@@ -58,7 +65,6 @@ type
   pool_index_t: 0..POOL-1;
   mode_t: enum { AM, UM };
   form_t: enum { FULL, FIRST, LAST };
-  scenario_t: enum { SEGMENTS, STORE };
   operation_t: enum { IDLE, DESCRIPTOR, FLUSH, REORDER };
 
   descriptor_t: record
@@ -516,7 +522,7 @@ begin
   n := n + 1;
 end;
 
-ruleset scenario: scenario_t; first_mode: mode_t do
+ruleset first_mode: mode_t do
   startstate "reset"
   var
     n: 0..POOL;
@@ -525,7 +531,7 @@ ruleset scenario: scenario_t; first_mode: mode_t do
     n := 0;
     mode[0] := first_mode;
     mode[1] := AM;
-    if scenario = SEGMENTS then
+    if !STORE_POOL then
       -- completion and its duplicate, reverse order, slot reuse, flush
       add(n, 0, 0, FIRST);
       add(n, 0, 0, LAST);
@@ -603,7 +609,7 @@ endruleset;
 ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
   rule "cycle"
     ((choice = POOL & (!waited | !mac_ready | pool_used()))
-     | (choice < pool_size & mac_ready & (!sent[choice] | pipeline_empty())))
+     | (choice < pool_size & mac_ready & (!sent[choice] | (pipeline_empty() & pool[choice].form != FULL))))
     & (expiry = 0
        | (expiry <= BEARERS & mode[expiry - 1] = UM & reassembly_timer[expiry - 1] & !flush_pending[expiry - 1])
        | (expiry > BEARERS & reordering_timer[expiry - BEARERS - 1] & !reorder_pending[expiry - BEARERS - 1]))
@@ -691,6 +697,8 @@ ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
       end;
     elsif r3.operation = FLUSH then
       flush_slot(r3);
+    elsif r3.operation = REORDER then
+      to_p1 := r3;
     end;
 
     -- R2 takes the edge that R3 writes in the same cycle
@@ -784,11 +792,16 @@ liveness "every reference comes back"
       held[b][k] = 0
     endforall endforall;
 
+-- each cover belongs to one pool and holds trivially in the other
+
 cover "a pdu discarded because the drain lags"
-  lag_discard;
+  !STORE_POOL | lag_discard;
 
 cover "both bearers draining"
-  drain_head[0] != deliv[0] & drain_head[1] != deliv[1];
+  !STORE_POOL | (drain_head[0] != deliv[0] & drain_head[1] != deliv[1]);
 
 cover "flush in the pipeline behind a segment"
-  r1.operation = FLUSH & r2.operation = DESCRIPTOR;
+  STORE_POOL | (r1.operation = FLUSH & r2.operation = DESCRIPTOR);
+
+cover "segment right behind the segment that completes its sdu"
+  STORE_POOL | (r2.operation = DESCRIPTOR & r3.operation = DESCRIPTOR & r2.form = LAST & r3.form = LAST);

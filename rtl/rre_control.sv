@@ -176,7 +176,14 @@ module rre_control
   logic [7:0]  events;
   logic [31:0] counters [8];
 
-  assign events = {ev_discard_lag, ev_status, ev_discard_span, ev_discard_duplicate, ev_discard_window, ev_returned, ev_delivered, ev_accepted};
+  // events are registered once, because the port handshakes behind them arrive late in the cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events <= 8'd0;
+    end else begin
+      events <= {ev_discard_lag, ev_status, ev_discard_span, ev_discard_duplicate, ev_discard_window, ev_returned, ev_delivered, ev_accepted};
+    end
+  end
 
   for (genvar i = 0; i < 8; i++) begin : g_counter
     logic clear;

@@ -134,7 +134,9 @@ module rre_egress
   logic                  fifo_read;
 
   assign dec_valid = out_valid & rst_n & ~hold;
-  assign ev_delivered = dec_valid & dec_ready;
+  // the raw reset is left out here, because the registers reset anyway and its
+  // budget would otherwise run into the queue state
+  assign ev_delivered = out_valid & ~hold & dec_ready;
 
   assign out_free = ~out_valid | ev_delivered;
   assign fifo_empty = fifo_count == 7'd0;

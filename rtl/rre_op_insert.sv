@@ -49,24 +49,25 @@ module rre_op_insert
   output logic       op_inserted
 );
 
-  // lowest set flag through a prefix or, 32 when none is set
-  function automatic logic [5:0] lowest_set(input logic [31:0] flags);
+  // lowest set flag, one-hot, through a prefix or
+  function automatic logic [31:0] lowest_flag(input logic [31:0] flags);
     logic [31:0] below;
-    logic [31:0] lowest;
-    logic [31:0] weight;
-    logic [5:0]  result;
     below = {flags[30:0], 1'b0};
     for (int step = 1; step < 32; step = step * 2) begin
       below = below | (below << step);
     end
-    lowest = flags & ~below;
+    return flags & ~below;
+  endfunction
+
+  function automatic logic [4:0] flag_index(input logic [31:0] onehot);
+    logic [31:0] weight;
+    logic [4:0]  result;
     for (int k = 0; k < 5; k++) begin
       for (int i = 0; i < 32; i++) begin
         weight[i] = ((i >> k) & 1) == 1;
       end
-      result[k] = |(lowest & weight);
+      result[k] = |(onehot & weight);
     end
-    result[5] = flags == 32'd0;
     return result;
   endfunction
 
@@ -82,16 +83,23 @@ module rre_op_insert
 
   // candidates
   logic        cfg_candidate;
-  logic [31:0] reassembly_startable;
-  logic [5:0]  reordering_pick;
-  logic [5:0]  reassembly_pick;
+  logic [31:0] reordering_first;
+  logic [31:0] reassembly_first;
+  logic        reordering_any;
+  logic        reassembly_any;
+  logic        pick_is_flush;
   logic        idle;
 
   assign idle = ~hold & ~init_active;
   assign cfg_candidate = cfg_read_request & ~cfg_in_flight & ~cfg_read_done;
-  assign reassembly_startable = reassembly_pending & (am_mode | {32{flush_room}});
-  assign reordering_pick = lowest_set(reordering_pending);
-  assign reassembly_pick = lowest_set(reassembly_startable);
+  assign reordering_first = lowest_flag(reordering_pending);
+  assign reassembly_first = lowest_flag(reassembly_pending);
+  assign reordering_any = reordering_pending != 32'd0;
+
+  // the room check comes last, because flush_room arrives late, and a flush
+  // waiting for room holds back the expiries of higher bearers
+  assign pick_is_flush = |(reassembly_first & ~am_mode);
+  assign reassembly_any = (reassembly_pending != 32'd0) & (flush_room | ~pick_is_flush);
 
   always_comb begin
     op_valid = 1'b0;
@@ -108,26 +116,30 @@ module rre_op_insert
         op_valid = 1'b1;
         op_kind = KIND_CONFIG_READ;
         op_bearer = cfg_read_bearer;
-      end else if (!reordering_pick[5]) begin
+      end else if (reordering_any) begin
         op_valid = 1'b1;
         op_kind = KIND_REORDERING_EXPIRY;
-        op_bearer = reordering_pick[4:0];
-      end else if (!reassembly_pick[5]) begin
+        op_bearer = flag_index(reordering_first);
+      end else if (reassembly_any) begin
         op_valid = 1'b1;
         op_kind = KIND_REASSEMBLY_EXPIRY;
-        op_bearer = reassembly_pick[4:0];
+        op_bearer = flag_index(reassembly_first);
       end
     end
   end
 
   // an operation enters A0 in a cycle without an accepted descriptor
   logic inserted;
+  logic reordering_taken;
+  logic reassembly_taken;
   logic flush_start;
   logic flush_continues;
 
   assign inserted = op_valid & ~(mac_valid & mac_ready);
   assign op_inserted = inserted;
-  assign flush_start = inserted & ~flush_active & (op_kind == KIND_REASSEMBLY_EXPIRY) & ~am_mode[op_bearer];
+  assign reordering_taken = inserted & ~flush_active & idle & ~cfg_candidate & reordering_any;
+  assign reassembly_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~reordering_any & reassembly_any;
+  assign flush_start = reassembly_taken & pick_is_flush;
   assign flush_continues = flush_start | (flush_active & (flush_index != 3'd7));
 
   // per-bearer pending expiries
@@ -153,11 +165,11 @@ module rre_op_insert
     if (reordering_stop_valid) begin
       reordering_clear[reordering_stop_bearer] = 1'b1;
     end
-    if (inserted && !flush_active && op_kind == KIND_REASSEMBLY_EXPIRY) begin
-      reassembly_clear[op_bearer] = 1'b1;
+    if (reordering_taken) begin
+      reordering_clear = reordering_clear | reordering_first;
     end
-    if (inserted && op_kind == KIND_REORDERING_EXPIRY) begin
-      reordering_clear[op_bearer] = 1'b1;
+    if (reassembly_taken) begin
+      reassembly_clear = reassembly_clear | reassembly_first;
     end
   end
 

@@ -1,7 +1,7 @@
 package rre_pkg;
 
   // bearer count, set after trial synthesis (24 to 32)
-  localparam int NUM_BEARERS = 32;
+  localparam int NUM_BEARERS = 24;
   localparam int BEARER_BITS = 5;
 
   // ingress descriptor fields (mac_desc)

@@ -490,6 +490,32 @@ module rre_reassembly
   assign merged_pdcp_sn = segment_zero ? r2_pdcp_sn : context_pdcp_sn;
   assign merged_handle = slot_open ? context_handle : r2_handle;
 
+  // range 0 reaches the end of the last segment, compared next to the merge
+  logic end_reaches;
+  logic end0_reaches;
+  logic end1_reaches;
+  logic covers_last;
+
+  assign end_reaches = r2_end >= merged_last_end;
+  assign end0_reaches = cover_end0 >= merged_last_end;
+  assign end1_reaches = cover_end1 >= merged_last_end;
+
+  always_comb begin
+    if (!slot_open || !cover_valid0) begin
+      covers_last = end_reaches;
+    end else if (touch0 && touch1) begin
+      covers_last = end_reaches | end1_reaches;
+    end else if (touch0) begin
+      covers_last = end_reaches | end0_reaches;
+    end else if (touch1) begin
+      covers_last = end0_reaches;
+    end else if (r2_end < cover_start0) begin
+      covers_last = end_reaches;
+    end else begin
+      covers_last = end0_reaches;
+    end
+  end
+
   // segment and full SDU outcomes
   logic segment_kept;
   logic segment_complete;
@@ -498,7 +524,7 @@ module rre_reassembly
   logic marked;
 
   assign segment_kept = r2_rlc_checked & r2_segment & ~r2_discard & ~third_range;
-  assign segment_complete = segment_kept & merged_last & merged_zero & (merged_end0 >= merged_last_end);
+  assign segment_complete = segment_kept & merged_last & merged_zero & covers_last;
   assign full_kept = r2_rlc_checked & ~r2_segment & ~r2_discard;
   assign full_clears_slot = full_kept & slot_open & r2_in_slots;
   assign marked = full_kept | segment_complete;

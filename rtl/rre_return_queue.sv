@@ -70,7 +70,9 @@ module rre_return_queue
   end
 
   assign buf_valid = out_valid & rst_n & ~hold;
-  assign ev_returned = buf_valid & buf_ready;
+  // the raw reset is left out here, because the registers reset anyway and its
+  // budget would otherwise run into the queue state
+  assign ev_returned = out_valid & ~hold & buf_ready;
   assign out_load = (~out_valid | ev_returned) & (stored != '0);
 
   always_ff @(posedge clk) begin

@@ -48,7 +48,9 @@ module rre_status_trigger
   );
 
   assign sts_valid = out_valid & rst_n & ~hold;
-  assign ev_status = sts_valid & sts_ready;
+  // the raw reset is left out here, because the registers reset anyway and its
+  // budget would otherwise run into the queue state
+  assign ev_status = out_valid & ~hold & sts_ready;
   assign out_load = ~out_valid | ev_status;
 
   // the trigger holds its data until sent, so a cause raised meanwhile stays pending for a later one

@@ -1,6 +1,4 @@
 #!/bin/sh
-# stamp.sh STAMP SETTINGS FILE...
-# rewrites STAMP only when the settings or the content of the files change
 set -e
 stamp=$1
 settings=$2

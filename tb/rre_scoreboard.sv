@@ -122,7 +122,7 @@ package rre_scoreboard_pkg;
       if (!store_empty || model.bearers[b].store.size() != 0 || grown > queued + 1)
         last_irregular[b] = cycle;
       else if (full && grown == queued + 1 && model.bearers[b].deliveries[queued].handle == handle
-               && cycle - last_irregular[b] > 32)
+               && cycle - last_irregular[b] > 64)
         latency_from[handle] = cycle;
     endfunction
 

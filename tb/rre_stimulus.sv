@@ -22,6 +22,9 @@ package rre_stimulus_pkg;
     int max_run;
     int shuffle_percent;
     int quiet_every;
+    int far_percent;
+    int late_percent;
+    int rest_after_gap;
   } traffic_t;
 
   function automatic traffic_t plain_traffic(int descriptors);
@@ -38,6 +41,9 @@ package rre_stimulus_pkg;
     t.max_run = 6;
     t.shuffle_percent = 30;
     t.quiet_every = 0;
+    t.far_percent = 0;
+    t.late_percent = 0;
+    t.rest_after_gap = 0;
     return t;
   endfunction
 
@@ -205,16 +211,41 @@ package rre_stimulus_pkg;
       endcase
     endfunction
 
+    // a pdu beyond the store span: am discards it, um moves its window there and the stream fills the
+    // window from its new edge. The offset keeps the pdu off the slots of the stream's recent and stored
+    // pdus, whose reads may lag.
+    function void offer_far(int b);
+      int pdcp_sn = (tx_pdcp[b] + 68 + $urandom_range(10)) % pdcp_modulus(b);
+      int sn = tx_sn[b];
+      if (is_am(b))
+        tx_sn[b] = (tx_sn[b] + 1) % rlc_modulus(b);
+      else
+        tx_pdcp[b] = (pdcp_sn + pdcp_modulus(b) - 47) % pdcp_modulus(b);
+      void'(offer_full(b, sn, pdcp_sn));
+    endfunction
+
+    // a pdu below the pdcp window edge, or one still stored
+    function void offer_late(int b);
+      int pdcp_sn = (tx_pdcp[b] + pdcp_modulus(b) - 1 - $urandom_range(60)) % pdcp_modulus(b);
+      int sn = tx_sn[b];
+      if (is_am(b))
+        tx_sn[b] = (tx_sn[b] + 1) % rlc_modulus(b);
+      void'(offer_full(b, sn, pdcp_sn));
+    endfunction
+
     // mixed traffic in runs of one bearer
     function void offer_traffic(traffic_t t, int bearers [$]);
       bit [127:0] last_full [32];
       bit has_last [32];
       int start = offers.size();
       int delivering = 0;
+      int rest_until [32];
 
       while (offers.size() - start < t.descriptors) begin
         int b = bearers[$urandom_range(bearers.size() - 1)];
         int run = $urandom_range(t.max_run - 1) + 1;
+        if (offers.size() < rest_until[b])
+          continue;
         for (int r = 0; r < run; r++) begin
           int segments = 1;
           bit hold = 0;
@@ -236,8 +267,14 @@ package rre_stimulus_pkg;
           end else begin
             delivering = 0;
           end
-          if (held.size() > 0 && $urandom_range(99) < t.release_percent)
+          // a bearer whose gap closed rests while its drain runs
+          if (held.size() > 0 && $urandom_range(99) < t.release_percent) begin
             release_held();
+            if (t.rest_after_gap > 0) begin
+              rest_until[b] = offers.size() + t.rest_after_gap;
+              break;
+            end
+          end
 
           // a duplicate now and then leaves the egress write to a drain
           if (has_last[b] && ($urandom_range(99) < t.duplicate_percent
@@ -249,6 +286,10 @@ package rre_stimulus_pkg;
           end
           if ($urandom_range(99) < t.malformed_percent)
             offer_malformed(b);
+          if (held.size() == 0 && $urandom_range(99) < t.far_percent)
+            offer_far(b);
+          if ($urandom_range(99) < t.late_percent)
+            offer_late(b);
         end
         release_held();
       end

@@ -63,7 +63,8 @@ module rre_tb;
   localparam bit [31:0] CFG1_MASK       = 32'h0FFF_0FFF;
   localparam bit [1:0]  OKAY            = 2'b00;
   localparam bit [1:0]  SLVERR          = 2'b10;
-  localparam bit [1:0]  NO_RESPONSE     = 2'b11;
+  // marks an access dropped by the axi4-lite reset, never a response of the block
+  localparam bit [1:0]  DROPPED         = 2'b11;
 
   localparam int ACCEPTED           = 0;
   localparam int DELIVERED          = 1;
@@ -194,12 +195,13 @@ module rre_tb;
     previous_axi_clk_en = axi_clk_en;
     axi_edge_seen = axi_clk_en;
 
-    // no port accepts a transfer in reset, except the axi4-lite edge that first samples rst_n low
-    rst_low_edges = rst_n ? 0 : rst_low_edges + 1;
+    // no port accepts a transfer in reset, except the first axi_clk edge at which rst_n is low
+    if (axi_clk_en)
+      rst_low_edges = rst_n ? 0 : rst_low_edges + 1;
     if (!rst_n && mac_ready)
       fail("mac_ready high while rst_n is low");
     if (axi_clk_en && (!axil_rst_n || rst_low_edges > 1) && (axil_awready || axil_wready || axil_arready))
-      fail($sformatf("axi4-lite ready high (aw %0d w %0d ar %0d) with rst_n low for %0d edges, axil_rst_n %0d",
+      fail($sformatf("axi4-lite ready high (aw %0d w %0d ar %0d) with rst_n low for %0d axi_clk edges, axil_rst_n %0d",
                      axil_awready, axil_wready, axil_arready, rst_low_edges, axil_rst_n));
 
     // ports are held in test and bist mode
@@ -314,7 +316,7 @@ module rre_tb;
       request = axi_requests.pop_front();
       aborted = 0;
       late = 0;
-      response = NO_RESPONSE;
+      response = DROPPED;
       data = 0;
       steps = 0;
       if (request.write) begin
@@ -621,6 +623,7 @@ module rre_tb;
     begin
       traffic_t t = plain_traffic(16000);
       t.quiet_every = 8;
+      t.rest_after_gap = 64;
       stimulus.offer_traffic(t, bearers);
     end
     settle();
@@ -721,7 +724,7 @@ module rre_tb;
     axi_read(REG_BEARERS, data, response);
     if (axi_late && (response != SLVERR || data != 0))
       fail($sformatf("read accepted at the first edge of rst_n gave %h response %0d", data, response));
-    if (!axi_late && response != NO_RESPONSE && !(response == OKAY && data == NUM_BEARERS)
+    if (!axi_late && response != DROPPED && !(response == OKAY && data == NUM_BEARERS)
         && !(axi_read_lost && data == 0))
       fail($sformatf("BEARERS read across a reset gave %h response %0d", data, response));
     axi_busy = 0;
@@ -1345,6 +1348,34 @@ module rre_tb;
     settle();
     board.check_point();
 
+    // scattered stored pdus at several alignments of the edge, freed by expiries and a window move
+    advance_time(400);
+    for (int round = 0; round < 6; round++) begin
+      int offsets [$] = '{1, 2, 3, 5, 9, 10, 17, 18, 19, 20, 31, 33, 40, 41, 47};
+      bit [31:0] base = model.bearers[1].deliv;
+      foreach (offsets[i])
+        void'(stimulus.offer_full(1, 0, int'((base + offsets[i]) % 4096)));
+      if (round % 2 == 1) begin
+        void'(stimulus.offer_full(1, 0, int'((base + 60) % 4096)));
+        for (int i = 13; i < 48; i++)
+          void'(stimulus.offer_full(1, 0, int'((base + i) % 4096)));
+      end
+      advance_time(400);
+      advance_time(400);
+      base = model.bearers[1].deliv;
+      for (int i = 0; i < 8 + 16 * round; i++)
+        void'(stimulus.offer_full(1, 0, int'((base + i) % 4096)));
+      settle();
+      board.check_point();
+    end
+
+    // a um window left behind a hole slides by one with every pdu
+    void'(stimulus.offer_full(2, 0, 104));
+    for (int i = 105; i < 205; i++)
+      void'(stimulus.offer_full(2, 0, i));
+    settle();
+    board.check_point();
+
     // two bearers close their gaps together, then one runs at full rate
     for (int i = 0; i < 47; i++) begin
       void'(stimulus.offer_full(3, i, i + 1));
@@ -1544,6 +1575,22 @@ module rre_tb;
     settle();
     board.check_point();
 
+    // a deadline is t + duration, neither earlier nor later
+    for (int b = 0; b < 8; b++)
+      if (b < 4)
+        void'(stimulus.offer_full(b, 0, int'((model.bearers[b].deliv + 1) % 4096)));
+      else
+        stimulus.offer(stimulus.descriptor(b, SI_FIRST, model.bearers[b].rx_next, 0, 80, 0, stimulus.new_handle()));
+    advance_time(150);
+    settle();
+    board.check_point();
+    advance_time(30);
+    settle();
+    board.check_point();
+    advance_time(40);
+    settle();
+    board.check_point();
+
     // stops on some bearers in the cycles where others start or keep running
     for (int b = 0; b < pairs; b++)
       void'(stimulus.offer_full(b, 0, int'((model.bearers[b].deliv + 1) % 4096)));
@@ -1570,7 +1617,47 @@ module rre_tb;
       board.check_point();
       advance_time(300);
     end
-    finish_test();
+    settle();
+    board.check_point();
+    check_counters();
+
+    // expiries of quiet bearers while the other half opens and closes gaps at full rate, both ways round
+    for (int round = 0; round < 2; round++) begin
+      int quiet = round == 0 ? 0 : pairs;
+      int busy [$];
+      traffic_t t = plain_traffic(800);
+      start_block();
+      time_base = 16'd9000;
+      model.set_time(9000);
+      for (int b = 0; b < 2 * pairs; b++)
+        if (b >= quiet && b < quiet + pairs)
+          configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(200, 200));
+        else
+          configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(4000, 4000));
+      for (int b = quiet; b < quiet + pairs; b++) begin
+        void'(stimulus.offer_full(b, 0, 1));
+        void'(stimulus.offer_full(b, 0, 2));
+        stimulus.offer(stimulus.descriptor(b, SI_FIRST, 0, 0, 60, 0, stimulus.new_handle()));
+      end
+      settle();
+      t.gap_percent = 40;
+      t.max_gap = 2;
+      t.release_percent = 50;
+      for (int b = 0; b < 2 * pairs; b++)
+        if (b < quiet || b >= quiet + pairs)
+          busy.push_back(b);
+      stimulus.offer_traffic(t, busy);
+      wait_cycles(150);
+      time_base = time_base + 16'd300;
+      model.time_now = int'(time_base);
+      wait_offers_taken();
+      wait_cycles(160);
+      model.set_time(int'(time_base));
+      settle();
+      board.check_point();
+      advance_time(4500);
+      finish_test();
+    end
   endtask
 
   // a short drain served while a long one runs, and a drain under full cut-through load
@@ -1584,82 +1671,87 @@ module rre_tb;
     return latest;
   endfunction
 
+  function automatic void handles_of(int b, bit [31:0] all [$], int owner [bit [31:0]], ref bit [31:0] handles [$]);
+    handles.delete();
+    foreach (all[i])
+      if (owner[all[i]] == b)
+        handles.push_back(all[i]);
+  endfunction
+
   task automatic test_drain();
-    bit [31:0] drained [7][$];
-    bit [31:0] closing [7];
-    bit [31:0] order [$];
-    longint    done;
-    longint    waited;
-    int        bound;
-    int        since [7];
+    bit [31:0] drained [$];
+    bit [31:0] mine [$];
+    bit [31:0] closing [32];
     int        owner [bit [31:0]];
+    longint    waited;
+    longint    short_wait;
+    int        bound;
     watchdog = 200000;
     start_block();
     time_base = 16'd7000;
     model.set_time(7000);
-    for (int b = 0; b < 7; b++)
+    for (int b = 0; b < NUM_BEARERS; b++)
       configure(b, cfg0_value(1, 1, 18, 12), cfg1_value(4000, 4000));
-    for (int b = 8; b < 16; b++)
-      configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(4000, 4000));
 
-    // rotation: bearer 0 has 45 stored behind its gap, bearers 1 to 6 have 4 each
-    for (int i = 0; i < 45; i++)
-      drained[0].push_back(stimulus.offer_full(0, i, i + 1));
-    for (int b = 1; b < 7; b++)
-      for (int i = 0; i < 4; i++)
-        drained[b].push_back(stimulus.offer_full(b, i, i + 1));
-    settle();
-    for (int b = 0; b < 7; b++)
-      closing[b] = stimulus.offer_full(b, drained[b].size(), 0);
-    for (int i = 0; i < 400; i++)
-      void'(stimulus.offer_full(8 + i % 8, 0, i / 8));
-    settle();
-
-    // in the order of hand-over, no draining bearer waits for more than two turns of the others
-    for (int b = 0; b < 7; b++)
-      foreach (drained[b][i]) begin
-        owner[drained[b][i]] = b;
-        if (board.delivered_at.exists(drained[b][i]))
-          order.push_back(drained[b][i]);
+    // rotation over every bearer: bearer 0 has 45 stored behind its gap, the others 3 each
+    for (int b = 0; b < NUM_BEARERS; b++)
+      for (int i = 0; i < (b == 0 ? 45 : 3); i++) begin
+        bit [31:0] handle = stimulus.offer_full(b, i, i + 1);
+        drained.push_back(handle);
+        owner[handle] = b;
       end
-    order.sort() with (board.delivered_at[item]);
-    foreach (since[b])
-      since[b] = -1;
-    foreach (order[i]) begin
-      int b = owner[order[i]];
-      for (int x = 0; x < 7; x++)
-        if (x != b && since[x] >= 0)
-          since[x]++;
-      if (since[b] > 12)
-        fail($sformatf("bearer %0d drained again only after %0d pdus of other bearers", b, since[b]));
-      since[b] = 0;
+    settle();
+    for (int b = 0; b < NUM_BEARERS; b++)
+      closing[b] = stimulus.offer_full(b, b == 0 ? 45 : 3, 0);
+    settle();
+
+    // from its gap closing on, no draining bearer waits for more than one turn of each other one
+    foreach (drained[i])
+      if (!board.delivered_at.exists(drained[i]))
+        fail($sformatf("stored handle %h of bearer %0d not delivered", drained[i], owner[drained[i]]));
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      longint turn = board.accepted_at[closing[b]] + 14;
+      handles_of(b, drained, owner, mine);
+      foreach (mine[i]) begin
+        longint next = board.delivered_at[mine[i]];
+        int others = 0;
+        foreach (drained[j])
+          if (owner[drained[j]] != b && board.delivered_at[drained[j]] > turn && board.delivered_at[drained[j]] < next)
+            others++;
+        if (others > NUM_BEARERS)
+          fail($sformatf("bearer %0d waited for %0d pdus of other draining bearers", b, others));
+        if (next > turn)
+          turn = next;
+      end
     end
     waited = 0;
-    for (int b = 1; b < 7; b++) begin
-      longint short_wait = last_delivery(drained[b]) - board.accepted_at[closing[b]];
-      bound = 14 + 2 * 17 * drained[b].size();
+    for (int b = 1; b < NUM_BEARERS; b++) begin
+      handles_of(b, drained, owner, mine);
+      short_wait = last_delivery(mine) - board.accepted_at[closing[b]];
+      bound = 14 + NUM_BEARERS * (mine.size() + 1);
       if (short_wait > bound)
         fail($sformatf("short drain of bearer %0d waited %0d cycles, more than %0d", b, short_wait, bound));
       if (short_wait > waited)
         waited = short_wait;
     end
+    handles_of(0, drained, owner, mine);
     $display("short drains done within %0d cycles after their gaps closed, the long one after %0d",
-             waited, last_delivery(drained[0]) - board.accepted_at[closing[0]]);
+             waited, last_delivery(mine) - board.accepted_at[closing[0]]);
     board.check_point();
 
     // a drain while in-order pdus of other bearers arrive at one a cycle
-    drained[1].delete();
+    mine.delete();
     for (int i = 0; i < 4; i++)
-      drained[1].push_back(stimulus.offer_full(1, 6 + i, 6 + i));
+      mine.push_back(stimulus.offer_full(1, 5 + i, 5 + i));
     settle();
     for (int i = 0; i < 100; i++)
-      void'(stimulus.offer_full(8 + i % 8, 0, 50 + i / 8));
-    closing[1] = stimulus.offer_full(1, 5, 5);
+      void'(stimulus.offer_full(8 + i % 8, 4 + i / 8, 4 + i / 8));
+    closing[1] = stimulus.offer_full(1, 4, 4);
     for (int i = 100; i < 500; i++)
-      void'(stimulus.offer_full(8 + i % 8, 0, 50 + i / 8));
+      void'(stimulus.offer_full(8 + i % 8, 4 + i / 8, 4 + i / 8));
     settle();
-    waited = last_delivery(drained[1]) - board.accepted_at[closing[1]];
-    bound = 14 + 17 * (drained[1].size() + 1) + 16;
+    waited = last_delivery(mine) - board.accepted_at[closing[1]];
+    bound = 14 + 17 * (mine.size() + 1) + 16;
     $display("drain under full load done %0d cycles after its gap closed", waited);
     if (waited > bound)
       fail($sformatf("drain under full load waited %0d cycles, more than %0d", waited, bound));
@@ -1771,6 +1863,9 @@ module rre_tb;
     t.max_run = 8;
     t.shuffle_percent = 50;
     t.release_percent = 60;
+    t.quiet_every = 0;
+    t.far_percent = 1;
+    t.late_percent = 2;
     for (int phase = 0; phase < 3; phase++) begin
       dec_percent = $urandom_range(50, 95);
       buf_percent = $urandom_range(50, 95);

@@ -257,13 +257,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# M5 and M6 at half the pitch over the macros, whose M4 supply pins take the densest load
+# M5 and M6 at half the pitch over the macros, whose M4 supply pins take the densest load, and M7
+# at half the pitch so that both nets cross even the narrowest macro
 define_pdn_grid -name macros -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 pdngen
 
 stage_report 2_floorplan {"timing without wires"}

@@ -5,29 +5,47 @@ source flow/lib/scan.tcl
 read_db $build_dir/2_floorplan.odb
 read_constraints
 set block [ord::get_db_block]
+set start [clock seconds]
+proc step_done {name} {
+  puts [format "step %s done at %d s" $name [expr {[clock seconds] - $::start}]]
+}
 
-# timing-driven global placement
+# the limit makes repair_design build trees, the scan enable alone reaches every flop
+set_max_fanout 24 [current_design]
+
+# timing-driven global placement, with one timing pass at 30% overflow to save half its run time
 set density 0.62
 utl::teeStringBegin
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+global_placement -timing_driven -timing_driven_net_reweight_overflow {30} \
+  -density $density -pad_left 1 -pad_right 1
 set placement_log [utl::teeStringEnd]
+step_done global_placement
 set overflow unknown
-foreach {match value} [regexp -all -inline -nocase {overflow:?\s+([0-9.]+)} $placement_log] {
+foreach {match value} [regexp -all -inline -line {^\s*\d+ \|\s+([0-9.]+) \|} $placement_log] {
   set overflow $value
 }
 
 # scan chains by placement
 stitch_scan_chains $block $report_dir/scan_chains.txt
+step_done scan_stitch
 
 # slew, capacitance and fanout, then legal rows
 estimate_parasitics -placement
 repair_design
+step_done repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+step_done detailed_placement
+
+# every cell reaches both supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+step_done power_grid
 
 estimate_parasitics -placement
 stage_report 3_place [list "placement overflow $overflow at density $density"]
+step_done stage_report
 
 # worst paths at the slow corner
 set paths $report_dir/3_place_paths.txt
@@ -36,10 +54,11 @@ report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock
 
 # the edge-update loop, and the worst read from a macro
 set edge_flops [get_cells u_edge_regfile.*]
-report_checks -path_delay max -scenes SS -to $edge_flops -group_path_count 5 \
+report_checks -path_delay max -scenes SS -from [all_registers] -to $edge_flops -group_path_count 5 \
   -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $report_dir/3_place_edge_loop.txt
 report_checks -path_delay max -scenes SS -from [get_cells *.u_macro] -group_path_count 5 \
   -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $report_dir/3_place_macro_read.txt
 report_checks -path_delay min -scenes FF -group_path_count 5 -format full -digits 1 > $report_dir/3_place_hold.txt
 
+step_done reports
 write_db $build_dir/3_place.odb

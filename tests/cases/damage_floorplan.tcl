@@ -1,4 +1,3 @@
-# writes a damaged copy of the placed or the floorplan database, one fault per case
 set case $::env(FAULT_CASE)
 set out_dir $::env(FAULT_DIR)
 set build_dir $::env(BUILD_DIR)
@@ -21,19 +20,34 @@ proc chain_flop {chain position} {
 
 switch $case {
   utilisation {
-    # a tenth less logic than the core was sized for
+    # logic worth 3% of the core less than the core was sized for
+    set core [$block getCoreArea]
+    set removed 0.0
+    set target [expr {0.03 * [$core dx] * [$core dy]}]
     foreach inst [$block getInsts] {
-      if {[string match OA211* [[$inst getMaster] getName]]} {
+      set master [$inst getMaster]
+      if {$removed < $target && [string match AO* [$master getName]]} {
+        set removed [expr {$removed + double([$master getWidth]) * [$master getHeight]}]
         odb::dbInst_destroy $inst
       }
     }
   }
   orientation {
-    [$block findInst u_seg_mem0.u_macro] setOrient R180
+    set macro [$block findInst u_seg_mem0.u_macro]
+    $macro setPlacementStatus PLACED
+    $macro setOrient R180
+    $macro setPlacementStatus FIRM
   }
   channel {
     # both banks of a pair face west, so one looks at the back of the other
-    [$block findInst u_bank_mem0.u_macro] setOrient R0
+    set macro [$block findInst u_bank_mem0.u_macro]
+    set box [$macro getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    $macro setPlacementStatus PLACED
+    $macro setOrient R0
+    $macro setLocation $x $y
+    $macro setPlacementStatus FIRM
   }
   halo {
     set macro [[$block findInst u_bitmap_mem.u_macro] getBBox]

@@ -1,5 +1,4 @@
 #!/bin/bash
-# each case damages one rule in a copy of the database, and the floorplan check must fail on that rule
 set -u
 : "${BUILD_DIR:=build/rre}"
 : "${REPORT_DIR:=$BUILD_DIR/reports}"
