@@ -6,8 +6,12 @@ working concrete cases through it and recomputing its budgets. Only faults
 shown by a failing case are kept. Rows DR-01 to DR-13 come from the review of
 the architecture, DR-14 to DR-19 from a second review of the specification,
 and DR-20 to DR-37 from a review of the interface document and the plan as
-written. Neither the testbench nor the flow exists yet, so every entry in the
-last column is planned. A bench run is named by its plusarg (``+test=NAME``).
+written. DR-38 and DR-39 are known faults of the RTL that are not fixed yet.
+
+The last column names the bench run that covers a row by its plusarg
+(``+test=NAME``), or the model or flow run. The bench runs exist and pass at
+commit 10146fd, except ``+test=count``, which fails on DR-39 and is listed in
+``tb/pending``. Flow runs beyond trial synthesis and placement are planned.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +21,7 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by (planned)
+     - Covered by
    * - DR-01
      - A bearer with ``RX_DELIV`` 200 and COUNTs 201 to 263 stored gets 200,
        and a long drain starts that shares the egress with another bearer.
@@ -27,7 +31,8 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
      - serious
      - Fixed. A slot is free only once the drain has read it, and ingress
        yields cycles when a backlog nears the span.
-     - ``+test=drain``, pipeline model
+     - ``+test=pdcp`` (two gaps closing together), ``+test=drain``,
+       pipeline model
    * - DR-02
      - With the reassembly edge at 100 and SN 100 open, a segment of SN 108
        is admitted as "not more than 8 above" and merges into the slot of
@@ -35,7 +40,7 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
      - serious
      - Fixed. A segment is admitted only less than 8 above the edge (see
        also DR-15).
-     - ``+test=reassembly`` at offsets 7 and 8 and at the SN wrap
+     - ``+test=rlc`` at offsets 7 and 8 and at the SN wrap
    * - DR-03
      - With ``buf_ready`` low and the return queue at its watermark, mass
        t-Reassembly expiry on 32 UM bearers pushes up to 256 handles into a
@@ -67,14 +72,14 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
      - serious
      - Fixed. The RLC state is read at R1 and written at R3 by one unit,
        with forwarding.
-     - ``+test=reassembly``, pipeline model
+     - ``+test=rlc``, pipeline model
    * - DR-07
      - A segment completes SN 10 of an AM bearer and a duplicate of it
        follows one cycle later. The duplicate passed the check before the
        edge moved, reopens SN 10 and its reference is never returned.
      - serious
      - Fixed. The window check is repeated at R2 on the snooped edges.
-     - ``+test=reassembly``, pipeline model
+     - ``+test=rlc``, pipeline model
    * - DR-08
      - t-Reordering of one bearer starts at P3 in the same cycle as
        t-Reassembly of another at R3. The deadline macro has one write
@@ -89,7 +94,7 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
        takes it past 75%, where legalisation costs slack on the edge loop.
      - serious
      - Fixed. The centre is 75 um wide and starts near 44%.
-     - floorplan run of the trial netlist, density per zone
+     - floorplan run of the 24-bearer netlist, density per zone (planned)
    * - DR-10
      - Every macro input needs about 63 ps of hold with derate and
        uncertainty. A collar register and its mux give 49 to 62 ps at FF,
@@ -98,14 +103,15 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
      - serious
      - Fixed. Channels reserve five hold buffers an input, unused write
        masks are tied, and macro clock pins hang on the register tree.
-     - first routed run, hold at FF and hold buffers per macro
+     - first routed run, hold at FF and hold buffers per macro (planned)
    * - DR-11
      - A queued COUNT 0x1FFF with ``RX_DELIV`` 0x2000 is restored as 0x3FFF,
        because the upper bits are copied without a borrow.
      - minor
      - Fixed. One is subtracted when COUNT[12:0] is not below
-       ``RX_DELIV[12:0]``.
-     - ``+test=reordering`` at 8,191, 8,192 and the 32-bit wrap
+       ``RX_DELIV[12:0]``. Since DR-20 the restore serves only cut-through
+       entries as they are queued.
+     - ``+test=count`` at 8,191, 8,192 and the 32-bit wrap
    * - DR-12
      - Four banks (66.9 um) and two 12 um channels need 90.9 um of an east
        zone of about 91 um.
@@ -117,14 +123,14 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
        bypass mux on every read-data bit adds 45 to 65 ps at SS.
      - minor
      - Fixed. Read paths are budgeted from about 300 ps at the first gate.
-     - placed timing at SS of the trial netlist
+     - placed timing at SS of the 24-bearer netlist (planned)
    * - DR-14
      - A loss of 64 PDUs on a UM bearer puts every later PDU beyond
        ``RX_DELIV`` + 63, so all are discarded, ``RX_DELIV`` never moves,
        and after 4,096 SNs the derived HFN is wrong.
      - serious
      - Fixed. A UM PDU beyond the span moves the window.
-     - ``+test=reordering``
+     - ``+test=pdcp``
    * - DR-15
      - The store limit counted from the oldest stored COUNT and the
        segment-table limit from the oldest open slot, so valid PDUs below
@@ -132,14 +138,14 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
      - serious
      - Fixed. The store span counts from ``RX_DELIV`` and segment admission
        from ``RX_Next``.
-     - ``+test=reordering``, ``+test=reassembly``
+     - ``+test=pdcp``, ``+test=rlc``
    * - DR-16
      - An AM SDU is marked received at R3 and then discarded by PDCP beyond
        the store span, so uplink RLC acknowledges a PDU that was dropped.
      - serious
      - Open. The RLC check does not see the PDCP span. The discard is
        counted in SPAN_DISCARDS.
-     - ``+test=reordering``
+     - ``+test=pdcp`` (the counted discard)
    * - DR-17
      - When a gap closes with a full store, PDUs already in the pipeline
        have no free slot while the drain lags (165 - 101 = 64).
@@ -148,19 +154,22 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
        ``mac_ready`` falls at a drain backlog of 16, so in-order traffic is
        never discarded. A PDU far ahead that is in flight when a long gap
        closes can still be discarded, counted in LAG_DISCARDS. Open.
-     - ``+test=drain``
+     - ``+test=pdcp`` (in-order traffic after two gaps close)
    * - DR-18
      - Capture paths from the macro bypass registers were timed in no mode,
        because func and mbist hold ``test_mode`` at 0 and shift held
        ``scan_en`` at 1.
      - serious
-     - Fixed. The shift mode leaves ``scan_en`` free.
-     - shift-mode timing at SS and FF
+     - Fixed. The shift mode holds ``test_mode`` at 1 and ``bist_mode`` at
+       0 and leaves ``scan_en`` free, so shift and capture paths are both
+       timed.
+     - shift-mode timing at SS and FF (planned)
    * - DR-19
      - Deepest-first draining leaves a bearer with a small backlog waiting
        while deeper backlogs keep forming.
      - serious
-     - Fixed. Draining bearers are served in rotation.
+     - Fixed. Draining bearers are served in rotation, and a drain that
+       keeps losing the egress write gets an idle slot (DR-25).
      - ``+test=drain``
    * - DR-20
      - UM bearer, 18-bit PDCP SN, ``RX_DELIV`` 1,000, COUNT 999 queued in
@@ -169,11 +178,12 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
        entry is restored from ``RX_DELIV[31:13]`` = 1 as 9,191. With 12-bit
        SNs five moves of about 2,000 do the same.
      - serious
-     - Open. The restore bound of 8,192 holds only without window moves.
-       Either keep COUNT[31:13] of each queued entry in flops beside the
-       egress FIFO (64 x 19), or discard a UM PDU whose move would exceed
-       4,096 while its bearer has entries queued.
-     - ``+test=reordering``
+     - Fixed. The egress queue keeps the whole COUNT, COUNT[12:0] in the
+       FIFO macro and COUNT[31:13] in 64 x 19 flops beside it. Drained
+       entries take their COUNT from the drain head, and the restore of
+       DR-11 is no longer used for them.
+     - ``+test=count`` (a window move far beyond the restore range while
+       entries wait)
    * - DR-21
      - AM bearer at ``RX_Next`` 10. The first segment of SN 10 opens slot 2
        and keeps its reference. A retransmission of SN 10 as a full SDU is
@@ -181,31 +191,34 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
        reference is never returned, and a later segment of SN 18 merges
        into the stale slot.
      - serious
-     - Open. The interface document has no rule for a full SDU whose SN
-       has an open slot. Proposed: such a full SDU frees the slot and its
-       reference is returned, as for a later segment.
-     - ``+test=reassembly``
+     - Fixed. An AM full SDU whose SN has an open slot closes the slot and
+       returns the slot's reference (the interface document, section
+       Reassembly).
+     - message model. No bench run has this case yet.
    * - DR-22
      - ``rst_n`` changes one core period before an ``axi_clk`` edge. Its
        path through the AND gate to ``axil_arready`` has 1,176 - 1,060 -
        35 - 60 = 21 ps, while an AND2x2 at SS takes about 30 ps and each
        port buffer about 25 ps.
      - serious
-     - Open. Either the chip changes ``rst_n`` only at the ``clk`` edges
-       where ``axi_clk`` rises, which gives the path a full ``axi_clk``
-       period as a written multicycle exception, or the AXI readies use
-       ``axil_rst_n`` alone and the AXI side holds an access until the core
-       has left reset.
-     - func timing at SS, ``+test=reset``
+     - Fixed. AWREADY, WREADY and ARREADY are their registers ANDed with
+       ``axil_rst_n`` and ``~hold`` only. ``rst_n`` reaches them through
+       ``core_ready``, registered at the next ``axi_clk`` edge, because a
+       raw ``rst_n`` path had 116 ps against their 1,060 ps output budget.
+       An access accepted at the first ``axi_clk`` edge at which ``rst_n``
+       is low completes with SLVERR and no effect, a read with 0. ``rst_n``
+       has an input budget of 400 ps, set by its path to ``mac_ready``.
+     - ``+test=reset``, func timing at SS (planned)
    * - DR-23
      - A t-Reordering start of bearer 5 is requested at P3. On its next
        visit the timer scan must write ``time_base`` plus CFG1[27:16] of
        bearer 5, but that duration sits in the configuration macro, whose
        only read port belongs to H1 and is busy at full load.
      - serious
-     - Fixed in the plan. Both durations are kept in flops (32 x 24) in the
-       control unit, and the configuration macro holds CFG0. When a CFG1
-       write reaches a running timer is still to be stated.
+     - Fixed. Both durations are kept in flops (24 x 24) in the control
+       unit and read by the timer scan, and the configuration macro holds
+       CFG0. A new duration applies at the next start of the timer, and a
+       running timer keeps its deadline.
      - ``+test=timers``
    * - DR-24
      - Bearer 4 carried UM traffic to ``RX_DELIV`` 5,000 and is set up again
@@ -214,21 +227,24 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
        discarded, and SN 904 gets COUNT 5,000 with a wrong HFN. A core reset
        drops every other bearer.
      - serious
-     - Open. Proposed: enabling a bearer clears its edges, bitmap,
-       reception map, slots and timers as an inserted operation, and
-       disabling it returns its stored and open references.
-     - ``+test=registers``
+     - Open. A bearer cannot be set up again without a core reset.
+       Proposed: enabling a bearer clears its edges, bitmap, reception map,
+       slots and timers as an inserted operation, and disabling it returns
+       its stored and open references.
+     - none yet
    * - DR-25
-     - Bearer 0 has 10 PDUs to drain after a gap closes. Bearers 1 to 31
+     - Bearer 0 has 10 PDUs to drain after a gap closes. The other bearers
        send in-order unsegmented PDUs at one a cycle in total, and each
        takes the egress FIFO's write port by cut-through. Bearer 0 waits as
        long as that load lasts, which breaks the bound of the interface
        document, section Delivery.
      - serious
-     - Open. Proposed: a drain that has waited 16 cycles lowers
-       ``mac_ready`` for one cycle, as an inserted operation does, or
-       in-order PDUs are stored while another bearer's drain waits.
-     - ``+test=drain``
+     - Fixed. Draining bearers are served in rotation, and a cut-through
+       PDU takes the egress write before a drain read. A drain that has
+       lost the egress write for 16 cycles in a row makes ``mac_ready`` low
+       for one cycle. Under full load one drained entry then leaves about
+       every 17 cycles.
+     - ``+test=drain`` (a drain under full cut-through load)
    * - DR-26
      - ``mac_ready`` falls at a backlog of 16, but up to 11 descriptors are
        in flight, so the backlog reaches about 26 in steady rotation. A PDU
@@ -237,7 +253,7 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
      - minor
      - Open. A threshold of 6 keeps the backlog at 16 or less outside the
        closing of a gap.
-     - ``+test=drain``
+     - none yet
    * - DR-27
      - UM bearer with ``RX_DELIV`` 100 and 101 to 147 stored. COUNT 1,000
        moves the window and delivers all 47, then lands on slot 40, which
@@ -245,7 +261,7 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
        discarded, and some of those following it too.
      - minor
      - Open. Same cause as DR-17. Counted in LAG_DISCARDS.
-     - ``+test=reordering``
+     - ``+test=pdcp``
    * - DR-28
      - The return queue has fewer than 8 free places with ``buf_ready``
        low when a UM t-Reassembly timer expires. The flush cannot start,
@@ -275,8 +291,9 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
      - The poll trigger of bearer 3 is sent at the edge at which a new poll
        of bearer 3 is raised. Whether a second trigger follows is not said.
      - minor
-     - Open. Proposed: a cause raised at the edge of the send stays
-       pending, as a counter event does at a clear.
+     - Fixed in wording. A cause raised while a trigger of its bearer
+       waits, also at the edge where it is sent, goes out in a later
+       trigger (the interface document, section Status triggers).
      - ``+test=stall``
    * - DR-32
      - A counter is read twice with no traffic. Access RC usually means
@@ -295,7 +312,7 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
        bits above the configured length are ignored is not said.
      - minor
      - Open. The use of the upper SN bits must be stated.
-     - ``+test=reordering``
+     - ``+test=pdcp``
    * - DR-35
      - After ``rst_n`` alone, ID reads 0x52524501 and BIST_FAIL keeps its
        bits, against "every register resets to 0".
@@ -307,7 +324,7 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
        text it is delivered.
      - minor
      - Fixed in wording. It skips only the three SN checks.
-     - ``+test=reassembly``
+     - ``+test=rlc``
    * - DR-37
      - Bearer 0 has 16 PDUs stored behind a gap. "Stored PDUs waiting to
        be delivered" can be read to lower ``mac_ready`` until the
@@ -316,3 +333,21 @@ last column is planned. A bench run is named by its plusarg (``+test=NAME``).
      - Fixed in wording. The condition is the drain backlog below
        ``RX_DELIV``.
      - ``+test=drain``
+   * - DR-38
+     - A t-Reordering expiry of a bearer is still on its way when the
+       bearer's timer has been started again. An expiry carries no
+       generation bit, so nothing tells the stale expiry from one of the
+       new timer, and it is carried out before the new deadline.
+     - serious
+     - Open. An expiry needs a generation bit of its timer, checked where
+       it is carried out.
+     - none yet
+   * - DR-39
+     - A UM bearer gets window moves of 131,070 COUNTs in consecutive
+       cycles. The drain derives each slot's COUNT from the bearer's drain
+       head, which holds only while every pending slot lies within 64
+       COUNTs of the head, so wrong COUNTs leave at ``dec_*``.
+     - serious
+     - Open. The PDCP stage must keep pending slots within 64 COUNTs of
+       the drain head across window moves.
+     - ``+test=count``, which fails and is listed in ``tb/pending``

@@ -3,7 +3,8 @@ Enshrine-RRE integration notes
 
 Enshrine-RRE is the downlink RLC reassembly and PDCP reordering engine of the
 modem baseband. It is delivered as one flat hard block in ASAP7, the top
-module ``rre``, clocked at 850 MHz. These notes give what the chip needs to
+module ``rre``, clocked at 850 MHz. It serves 24 bearers (``NUM_BEARERS``,
+readable in the BEARERS register). These notes give what the chip needs to
 connect, clock, reset and test it. Ports and behaviour are specified in the
 interface document, and the implementation plan in the specification.
 
@@ -39,7 +40,7 @@ Resets
      - Clears
    * - ``rst_n``
      - a register on ``clk``
-     - 60 ps
+     - 400 ps
      - 4 core cycles
      - the core, then 32 cycles of memory initialisation
    * - ``axil_rst_n``
@@ -48,13 +49,17 @@ Resets
      - 4 core cycles
      - the AXI4-Lite protocol logic
 
-Both resets are synchronous and active low. The 60 ps budget of ``rst_n``
-means that its source register must sit next to the block's north pin. At
-power-on both resets are held low together, which also clears the MBIST
-status. Their release order is free. After ``rst_n`` rises, ``mac_ready`` and
-the AXI4-Lite address readies rise within 40 cycles, and traffic must wait
-for them. The 60 ps budget is under review, because the path from ``rst_n``
-to the AXI readies is not expected to meet it (DR-22 in the design review).
+Both resets are synchronous and active low. The 400 ps input budget of
+``rst_n`` leaves 271 ps inside the block for its path to ``mac_ready``, which
+is the ready register ANDed with the raw reset. At power-on both resets are
+held low together, which also clears the MBIST status. Their release order
+is free. After ``rst_n`` rises, ``mac_ready`` and the AXI4-Lite address
+readies rise within 40 cycles, and traffic must wait for them.
+
+The AXI4-Lite readies follow ``rst_n`` one ``axi_clk`` edge late. An access
+accepted at the first ``axi_clk`` edge at which ``rst_n`` is low completes
+with SLVERR and has no effect, and a read returns 0, so software should not
+rely on an access made while it lowers ``rst_n``.
 
 Modes
 -----
@@ -84,9 +89,9 @@ Modes
      - 100 MHz
 
 A mode is entered and left only while ``rst_n`` is low. In mbist and shift
-every valid and ready of the functional ports is held low, so the chip sees
-no transfer. The reset that ends a test clears the block's state before
-traffic resumes.
+every valid and ready of the functional ports, the AXI4-Lite outputs
+included, is held low at the port, so the chip sees no transfer. The reset
+that ends a test clears the block's state before traffic resumes.
 
 Ports
 -----
@@ -132,25 +137,29 @@ Ports
    * - ``clk``, ``rst_n``
      - north, centre
      - ``clk``
-     - 60 (``rst_n``)
+     - 400 (``rst_n``)
      -
-   * - ``bist_start``, ``bist_done``, ``bist_fail``
+   * - ``bist_start``, ``bist_done``, ``bist_fail``, ``scan_in``,
+       ``scan_out``
      - south
      - ``clk``
-     - 588
-     - 588
-   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - 588 in func and mbist, 5,000 in shift
+     - 588 in func and mbist, 5,000 in shift
+   * - ``scan_en``
      - south
      - ``clk`` in shift
      - 5,000
-     - 5,000
+     -
    * - ``test_mode``, ``bist_mode``
      - south
      - static in each mode
      -
      -
 
-Delays are the outside share of the period, at SS with 5% OCV. The supply
+Delays are the outside share of the period, at SS with 5% OCV. The test
+ports get half of the period of the mode's clock. In shift the functional
+ports keep their func budgets, and the AXI4-Lite ports count from ``clk``.
+The supply
 pins are the block's M9 straps. The block's static drop limit of 2.5% is
 counted from those pins, so the chip's own drop above them comes on top.
 Signals of the block use M1 to M7 only.
@@ -186,12 +195,13 @@ Makefile from a clean checkout.
 Memory BIST
 -----------
 
-The block tests its 18 macros with March C- at 850 MHz, all at once.
+The block tests its 18 macros with March C- at 850 MHz, all at once, first
+with a solid and then with an alternating data background.
 
 1. Hold ``rst_n`` low, set ``bist_mode`` to 1, keep ``test_mode`` at 0.
 2. Release ``rst_n`` and pulse ``bist_start`` high for one cycle.
-3. Wait for ``bist_done``, planned at about 2,600 cycles. ``bist_fail`` is
-   valid with it.
+3. Wait for ``bist_done``, which rises 5,125 cycles after ``bist_start``
+   (bench run mbist). ``bist_fail`` is valid with it.
 4. Hold ``rst_n`` low alone, keep ``axil_rst_n`` high, and set ``bist_mode``
    to 0. A reset of both together would clear the result.
 5. Release ``rst_n``, wait for the AXI4-Lite readies and read BIST_FAIL at
@@ -223,15 +233,16 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
-lengths within 10% of each other, about 660 flops each (estimate). The
-chains shift on the rising edge of ``clk`` with ``test_mode`` 1 and
-``scan_en`` 1, and capture with ``scan_en`` 0 at the same clock.
+lengths within 10% of each other. The trial synthesis of commit 10146fd has
+12,171 flops, about 760 a chain, and the chains are not yet stitched at 24
+bearers. The chains shift on the rising edge of ``clk`` with ``test_mode`` 1
+and ``scan_en`` 1, and capture with ``scan_en`` 0 at the same clock.
 
 - Every scan flop is an SDFHx1 with only an inverting output, so each chain
   inverts at every flop. The test description gives the inversion of each
   chain position.
 - Lockup latches sit where a chain crosses between clock-tree branches.
 - With ``test_mode`` 1 the read data of every macro comes from a bypass
-  register on the chain, which captures the macro's inputs. The macros
-  themselves are covered by the MBIST, not by scan.
+  register on the chain, which captures the macro's write data XOR its
+  control pins. The macros themselves are covered by the MBIST, not by scan.
 - Shift and capture are both timed at 100 MHz in the shift mode.

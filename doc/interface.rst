@@ -14,7 +14,9 @@ Ports
 
 Every port is synchronous to ``clk`` except the AXI4-Lite port, which is
 synchronous to ``axi_clk``. Every transfer is a valid/ready handshake that
-completes at a rising edge where both are high.
+completes at a rising edge where both are high. Once ``dec_valid``,
+``buf_valid`` or ``sts_valid`` is high, it stays high with its data unchanged
+until the transfer completes or ``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +362,9 @@ Status triggers
 Each bearer has one pending bit for each cause. A raised cause sets its bit,
 so repeated triggers merge while ``sts_ready`` is low. Bearers with a pending
 bit are served in rotation. A trigger carries every pending cause of its
-bearer and clears them when it is sent.
+bearer and clears them when it is sent. A trigger does not change while it
+waits at ``sts_*``, so a cause raised while a trigger of its bearer waits,
+or at the edge where that trigger is sent, goes out in a later trigger.
 
 Buffer references
 -----------------

@@ -7,38 +7,94 @@ demultiplexer, merges the segments of each RLC SDU, derives the PDCP COUNT,
 discards duplicates, reorders each bearer and hands in-order descriptors to
 the deciphering engine. Payload stays in shared memory, so the block handles
 only descriptors and buffer handles. The block is implemented flat in ASAP7 at
-850 MHz, with about 50,000 cells, 18 SRAM macros, memory BIST and scan. The
-top module is ``rre``.
+850 MHz, with 18 SRAM macros, memory BIST and scan. The top module is
+``rre``.
 
 What the ports and registers show is specified in the interface document,
-and this document gives the plan of the implementation. The block has not
-been synthesized yet, so every cell count, area, delay and voltage drop below
-is planned, not measured. Figures that rest on the SRAM models are estimates, because those
-models are abstract and have typical timing only.
+and this document gives the plan of the implementation. Measured figures name
+the run that produced them, either the trial synthesis of commit 10146fd or a
+run of the testbench at that commit. Every other cell count, area, delay and
+voltage drop below is planned. Figures that rest on the SRAM models are
+estimates, because those models are abstract and have typical timing only.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Plan
+     - Measured
    * - Core clock
      - 850 MHz (1,176 ps)
+     -
    * - AXI4-Lite clock
      - 425 MHz, divided from the core clock
+     -
+   * - Bearers
+     - ``NUM_BEARERS`` between 24 and 32, the value nearest 50,000 cells
+     - 24
    * - Cells
      - about 50,000, of which about 20,000 in the edge register file
-   * - Bearers
-     - ``NUM_BEARERS`` = 32, set between 24 and 32 after trial synthesis
+     - 75,606 with 12,171 flops (trial synthesis of commit 10146fd)
    * - Macros
      - 18, 7,750 um2
+     -
    * - Core
      - about 202 x 135 um
+     - about 228 x 151 um at 32 bearers (trial placement), to be redone at
+       24 bearers
+   * - Segment rate
+     - one segment a cycle
+     - 1.0 (bench run workload)
    * - Latency of an in-order PDU
-     - 10 cycles planned, 14 allowed
+     - 10 cycles, 14 allowed
+     - 11 cycles (bench run workload)
    * - MBIST
-     - about 2,600 cycles planned, 50,000 allowed
+     - 50,000 cycles allowed
+     - 5,125 cycles (bench run mbist)
    * - Scan
      - 16 chains, lengths within 10%
+     - not yet stitched at 24 bearers
+
+Size
+----
+
+The requirements estimate about 50,000 cells and let the bearer count be
+set between 24 and 32 after a trial synthesis, to the value whose cell count
+comes nearest 50,000. Trial synthesis (Yosys, flat, LVT cells first,
+scan-ready flops) gave 87,565 cells with 14,162 flops at 32 bearers. At 24
+bearers the trial synthesis of commit 10146fd gave 75,606 cells with 12,171
+flops, so ``NUM_BEARERS`` is 24. The block is about 1.5 times the estimate of
+the requirements. The rate does not depend on the bearer count, and the macros
+keep their sizes, so rows for bearers 24 to 31 are unused.
+
+The largest groups of flops are counted from the RTL at 24 bearers in the
+table. The rest are pipeline registers, collar registers, timer flags and
+small queues. Besides its flops, the edge register file carries three read
+ports of 24 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+   * - Edge register file, 24 x 132
+     - 3,168
+   * - Pending-read masks of the delivery unit, 24 x 64
+     - 1,536
+   * - Egress queue, COUNT[31:13] of 64 entries
+     - 1,216
+   * - Scan bypass registers of the 18 macros
+     - 1,098
+   * - Buffer-return queue, 32 x 32
+     - 1,024
+   * - Event counters (8 x 32) and timer durations (24 x 24)
+     - 832
+   * - Drain heads, a 32-bit COUNT a bearer
+     - 768
+   * - Total of these groups
+     - 9,642
+   * - Whole block (trial synthesis of commit 10146fd)
+     - 12,171
 
 Units and pipeline
 ------------------
@@ -78,26 +134,30 @@ that stage, counted from the cycle of the MAC handshake (A0).
        return of merged segments
    * - P1
      - PDCP
-     - reception-bitmap read
+     - reception bitmap (read from R3) and PDCP edges from the arrival port,
+       with forwarding of the P2 and P3 updates
    * - P2
      - PDCP
-     - PDCP edges read from the arrival port, COUNT derivation, span and
-       duplicate check
+     - COUNT derivation, span and duplicate check
    * - P3
      - PDCP
      - bitmap and edge update, store write or cut-through, drain command,
        t-Reordering start and stop requests
    * - D1
      - delivery
-     - egress FIFO write from the cut-through path or a drain read
+     - egress queue write, from the cut-through path with its COUNT restore
+       or from a drain read
    * - D2
      - delivery
-     - egress FIFO read, COUNT restore, output register at ``dec_*``
+     - output register at ``dec_*``, fed from the egress queue
 
 The timer unit is not a stage. It scans one bearer a cycle against
 ``time_base``, detects expiries and writes the deadlines of timers that were
-started. The control unit holds the AXI4-Lite slave, the counters and the
-MBIST status.
+started (section Timer scan). The control unit holds the AXI4-Lite slave,
+the event counters, the timer durations and the MBIST status. The events
+reach the counters through one register, because the port handshakes behind
+them arrive late in the cycle, so each is counted one cycle after it happens
+(the interface document, section Registers).
 
 Edge register file
 ~~~~~~~~~~~~~~~~~~
@@ -105,10 +165,11 @@ Edge register file
 The window edges of each bearer sit in the flop register file
 ``rre_edge_regfile``. A row holds ``RX_Next`` and ``RX_Next_Highest`` (18
 bits each) and ``RX_NEXT``, ``RX_DELIV`` and ``RX_REORD`` (32 bits each), so
-132 bits a bearer and 4,224 flops at 32 bearers. It has three read ports. The
-arrival port reads the RLC columns at H1 and the PDCP columns at P2, each
+132 bits a bearer and 3,168 flops at 24 bearers. It has three read ports. The
+arrival port reads the RLC columns at H1 and the PDCP columns at P1, each
 with its own bearer address. The timer port serves the timer scan, and the
-delivery port gives ``RX_DELIV`` to the COUNT restore at D2.
+delivery port gives ``RX_DELIV`` to the COUNT restore of a cut-through entry
+at D1.
 
 Every edge update closes in one cycle. The loop starts at the register, goes
 through the forwarding of the same-cycle candidates from the arrival
@@ -124,9 +185,9 @@ Memory ports
 
 Each memory that is read and later written is read and written by one unit,
 within R1 to R3 or P1 to P3, and that unit forwards every update still in
-flight to its read stage. Two-port macros never see a read and a write of the
-same row in one cycle, because the wrapper forwards the write data in that
-case.
+flight to its read stage. When a read and a write meet on one row of a
+two-port macro, the wrapper returns the write data from its forwarding
+register instead of the macro's read data.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +203,7 @@ case.
      - reassembly, R3
    * - Bearer configuration
      - header, H1, and AXI4-Lite reads in idle H1 slots
-     - AXI4-Lite writes
+     - AXI4-Lite writes, and the clear after ``rst_n``
    * - RLC receive state
      - reassembly, R1
      - reassembly, R3
@@ -156,7 +217,7 @@ case.
      - delivery drain, D1
      - PDCP, P3, which wins over a drain read
    * - Egress FIFO
-     - delivery, D2
+     - delivery, when the head register of the queue is free
      - delivery, D1
 
 A drain read that loses its bank to a store write waits one cycle. The
@@ -201,14 +262,53 @@ The start condition of the flush is derived in section Sizing decisions.
 An expiry that cannot start stays pending until the next visit of the timer
 scan.
 
+Timer scan
+~~~~~~~~~~
+
+The timer scan visits one bearer a cycle over all 32 bearer numbers, so each
+bearer is visited once every 32 cycles at any bearer count. At a visit it
+reads the bearer's deadline row, the timer durations of CFG1 and the bearer's
+edges from the timer port, and it writes the row back when a timer starts,
+stops or expires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the deadline row
+     - Content
+   * - 15:0
+     - t-Reassembly deadline
+   * - 16
+     - t-Reassembly running
+   * - 32:17
+     - t-Reordering deadline
+   * - 33
+     - t-Reordering running
+   * - 45:34
+     - zero
+
+A started timer's deadline is the registered ``time_base`` at the visit plus
+the duration. A start waits up to 32 cycles for its visit, and an expiry is
+seen at the first visit after the deadline, so an expiry can come up to
+2 x 32 cycles after the start plus the duration. A CFG1 write changes the
+duration in the control unit's flops at once, so it applies from the next
+start of that timer, and a running timer keeps its deadline (DR-23 in the
+design review).
+
+An expiry that waits for a slot is dropped when its timer is stopped, and an
+expiry already in the pipeline is discarded at R2 or P2 when its timer was
+stopped after it was inserted. A t-Reordering expiry carries no generation
+bit, so a stale expiry can still be taken by a timer that was started again
+(DR-38 in the design review, open).
+
 Memories
 --------
 
 The 18 macros are the ASAP7 fake SRAMs of the platform. Sizes are taken from
 their LEF views. Every macro sits behind a wrapper (``rre_mem_2p_*`` or
-``rre_mem_1p_*``) that holds its BIST collar and scan bypass. The wrappers
-carry their own simulation models, because the models shipped with the
-fakeregfile macros do not match the pins of their LEF views.
+``rre_mem_1p_*``) that holds its BIST collar and scan bypass (section Test).
+The wrappers carry their own simulation models, because the models shipped
+with the fakeregfile macros do not match the pins of their LEF views.
 
 .. list-table::
    :header-rows: 1
@@ -285,16 +385,23 @@ The organisation of each memory follows the data flow.
 - The reception bitmap has one row per bearer and one bit per COUNT[5:0].
   Rows at and above the bearer count are unused.
 - The descriptor banks are interleaved by COUNT. The bank is COUNT[2:0] and
-  the row is {bearer, COUNT[5:3]}, which gives each bearer 64 slots.
-- The egress FIFO entry holds handle (32 bits), length (14), bearer (5) and
-  COUNT[12:0], exactly 64 bits. The upper COUNT bits are restored at D2
-  (section Sizing decisions).
+  the row is {bearer, COUNT[5:3]}, which gives each bearer 64 slots. A slot
+  holds the handle and the length only. The drain takes the COUNT of each
+  slot from its bearer's drain head.
+- The egress FIFO row holds handle (32 bits), length (14), bearer (5) and
+  COUNT[12:0], exactly 64 bits. COUNT[31:13] of each row sits in 64 x 19
+  flops beside the macro, so every queued entry keeps its whole COUNT
+  (section COUNT in the egress queue).
+- The deadline macro holds the row of section Timer scan.
 
-The configuration macro holds CFG0 only. The two timer durations of CFG1
-(32 x 24 bits) are kept in flops in the control unit, because the timer scan
-needs them on every visit and the macro's only read port belongs to H1
-(DR-23 in the design review). No function uses a write mask, so every macro
-ties it, and its pins need neither collar nor hold buffers.
+The configuration macro holds CFG0 only. After every ``rst_n`` its rows are
+cleared to zero, one bearer a cycle, during the initialisation and before
+``core_ready`` (``rst_n`` and not initialising) lets the AXI4-Lite port
+accept. The two timer durations of CFG1 (24 x 24 bits) are kept in flops in
+the control unit, because the timer scan needs them on every visit and the
+macro's only read port belongs to H1 (DR-23 in the design review). No
+function uses a write mask, so every macro ties it, and its pins need
+neither collar nor hold buffers.
 
 All pins of a macro are on M4 along its west edge in orientation R0. The
 signal pins that carry a function are counted below, because they set the
@@ -368,7 +475,7 @@ that samples it low.
      - Clears
    * - ``rst_n``
      - ``clk``
-     - 60 ps
+     - 400 ps
      - 4 core cycles
      - the core, then 32 cycles of memory initialisation
    * - ``axil_rst_n``
@@ -380,15 +487,28 @@ that samples it low.
 The minimum of 4 core cycles gives two ``axi_clk`` edges in any phase, which
 the AXI side needs, while every ``clk`` register is cleared at the first
 edge. No port accepts a transfer at an edge where the reset of the logic
-behind it is low. Each ready that the block drives is therefore its register
-ANDed with the raw reset input, ahead of the reset's buffer tree.
-``mac_ready`` uses ``rst_n``, and the AXI write and read address and write
-data readies use both resets, because the registers behind them are in the
-core domain. The 60 ps budget of ``rst_n`` follows from that gate (section
-Timing budgets).
+behind it is low, with one exception. The AXI4-Lite port can still accept an
+access at the first ``axi_clk`` edge at which ``rst_n`` is low, and that
+access has no effect.
 
-The MBIST status is cleared by ``bist_start`` and by both resets together,
-not by ``rst_n`` alone, so it can be read after the reset that ends a test.
+- ``mac_ready`` is its register ANDed with the raw ``rst_n`` and with
+  ``~hold``, so it falls in the cycle in which ``rst_n`` falls. The path
+  from the ``rst_n`` pin to ``mac_ready`` sets the 400 ps input budget of
+  ``rst_n`` (section Timing budgets).
+- ``axil_awready``, ``axil_wready`` and ``axil_arready`` are their registers
+  ANDed with ``axil_rst_n`` and ``~hold`` only. ``rst_n`` reaches them
+  through ``core_ready`` (``rst_n`` and not initialising), which their
+  registers take at the next ``axi_clk`` edge. A raw ``rst_n`` path to these
+  outputs had 116 ps against their 1,060 ps output budget (DR-22 in the
+  design review). An access accepted at the first ``axi_clk`` edge at which
+  ``rst_n`` is low therefore completes with SLVERR and has no effect, and a
+  read returns 0.
+- ``dec_valid``, ``buf_valid`` and ``sts_valid`` are their registers ANDed
+  with the raw ``rst_n`` and ``~hold``.
+
+The MBIST status is cleared by ``bist_start`` and by a reset in which both
+resets are low together, and is kept through ``rst_n`` alone, so it can be
+read after the reset that ends a test.
 
 Modes
 -----
@@ -416,13 +536,17 @@ Modes
 The shift mode leaves ``scan_en`` free, so that one mode times both the
 shift paths and the capture paths, including those from the bypass
 registers of the macros into the logic behind them. Hold is checked in every
-mode at SS and FF. Modes change only while ``rst_n`` is low, and the
-functional valids and readies are held low while ``bist_mode`` or
-``test_mode`` is 1 (the interface document, section Modes).
+mode at SS and FF.
 
-In shift the test enable of the clock gate is held at 1. OpenSTA then passes
-no rising edge through the gate, so the flow's own reports leave the AXI
-registers untimed in that mode. Sign-off times them.
+Modes change only while ``rst_n`` is low. The signal ``hold`` (``test_mode``
+or ``bist_mode``) gates every functional valid and ready directly at the
+port, the AXI4-Lite outputs included, so no transfer enters or leaves while
+a march or a scan load overwrites the state (the interface document, section
+Modes).
+
+In shift the test enable of the clock gate is held at 1 and no generated
+clock is defined, so the AXI4-Lite registers and ports are timed on ``clk``.
+The functional ports keep their func budgets in shift.
 
 Test
 ----
@@ -430,49 +554,42 @@ Test
 Memory BIST
 ~~~~~~~~~~~
 
-The MBIST controller runs March C- on all 18 macros at 850 MHz. Its elements
-are w0 in either order, r0 w1 and r1 w0 upwards, r0 w1 and r1 w0 downwards,
-and r0 in either order, which is 10 operations an address. The macros form
-four groups of equal depth, each with its own address generator, and all
-groups run at once: 256 rows (the 8 banks), 128 (the segment table), 64 (the
-bitmap and both FIFOs) and 32 (the three ``fakeregfile_32x46``). Each macro
-takes one operation a cycle, so the deepest group sets the time.
+The MBIST controller runs March C- on all 18 macros at once at 850 MHz. Its
+elements are w0 in either order, r0 w1 and r1 w0 upwards, r0 w1 and r1 w0
+downwards, and r0 in either order, which is 10 operations a row. The march
+runs twice, first with a solid background (every bit 0 or every bit 1) and
+then with an alternating one (bits 01 or 10 repeated), so each row takes 20
+operations. One address counter runs over 256 rows for all macros, and a
+macro with fewer rows skips the addresses beyond its depth.
 
-The march takes 10 x 256 = 2,560 cycles of operations. The collar input
-register, the macro read and the comparator register add 3 cycles at each of
-the 6 elements, and start and done take about 4 more, so a run takes about
-2,582 cycles (planned), against the limit of 50,000. The margin would allow
-a stronger march with more data backgrounds.
+The operations take 20 x 256 = 5,120 cycles, and the test-port registers and
+the collar pipeline add a few. The mbist bench run measured 5,125 cycles from
+``bist_start`` to ``bist_done``, against the limit of 50,000.
+
+The status (``bist_done``, ``bist_fail`` and BIST_FAIL) is cleared by
+``bist_start`` and by a reset in which both resets are low, and is kept
+through ``rst_n`` alone.
 
 A collar muxes address, data and controls at the macro inputs in the same
 cycle as the functional register, so BIST adds no cycle to any functional
 memory path. The collar's own inputs are registered next to the macro, and a
 comparator on the read data sets the macro's bit of BIST_FAIL.
 
+In a two-port wrapper the forwarding register, which supplies the read data
+when a read and a write meet on one row, and the scan bypass register are
+one register, so each read-data bit passes a single mux. In test mode the
+register captures the write data at the macro pins XOR the control pins
+(enables and addresses), so every macro input is observed. A single-port
+wrapper has no forwarding, and its bypass register captures the same fold
+in every cycle and is selected only in test mode.
+
 Scan
 ~~~~
 
 Scan uses 16 chains with lengths within 10% of each other, stitched by
-placement. The flop count is estimated at about 10,500, so each chain holds
-about 660 flops and a load takes about 6.6 us at 100 MHz.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Flops (estimate)
-   * - Edge register file
-     - 4,224
-   * - Pipeline registers, A0 to D2
-     - about 1,300
-   * - Macro input registers
-     - about 1,300
-   * - Bypass registers (the read widths of the 18 macros)
-     - 1,098
-   * - Queues, slot valid bits, drain state, timer flags, status bits
-     - about 2,300
-   * - Counters, AXI4-Lite, BIST
-     - about 300
+placement. The trial synthesis of commit 10146fd has 12,171 flops, so each
+chain holds about 761 flops and a load takes about 7.6 us at 100 MHz. The
+largest groups of flops are listed in section Size.
 
 Yosys maps flops to DFFHQNx1, with DFFHQx4 excluded because it has no scan
 twin. The flow swaps them to SDFHx1 in the database. SDFHx1 has only a QN
@@ -480,10 +597,9 @@ output, so each chain inverts at every flop, and the scan description gives
 the inversion of each chain position. The flow adds a lockup latch (DLLx1)
 where a chain crosses between clock-tree branches whose skew needs one.
 
-In ``test_mode`` the read data of each macro comes from a scan-loadable
-bypass register. The register captures the macro's inputs, folded by XOR
-onto the read width, so the logic on both sides of every macro is
-controllable and observable.
+In ``test_mode`` the read data of each macro comes from its scan-loadable
+bypass register (section Memory BIST), so the logic on both sides of every
+macro is controllable and observable.
 
 Floorplan
 ---------
@@ -499,12 +615,16 @@ buffering and the clock tree:
   core area = (cell area + 7,750 um2) / 0.56
 
 With the planned 7,500 um2 of cells this gives 27,232 um2, so the core is
-sqrt(1.5 x 27,232) = 202.1 um wide and 134.7 um high. The outline becomes the
-goal on ``die_area_um2`` at RTL freeze. The free area outside the macros is
-19,482 um2, so the cells start at 38% of it on average. Cell area grows by 8
-to 24% up to routing, and the hold buffers of the macro inputs add about 400
-to 550 um2, so the final cell density outside the macros is expected between
-44% and 51%.
+sqrt(1.5 x 27,232) = 202.1 um wide and 134.7 um high. The free area outside
+the macros is 19,482 um2, so the cells start at 38% of it on average. Cell
+area grows by 8 to 24% up to routing, and the hold buffers of the macro
+inputs add about 400 to 550 um2, so the final cell density outside the
+macros is expected between 44% and 51%. These figures are planned.
+
+The trial placement of the 32-bearer netlist, with the outline set by this
+rule, gave a core of about 228 x 151 um at 56.3% utilization at the
+floorplan. The outline is to be derived again from the 24-bearer netlist, and
+it becomes the goal on ``die_area_um2`` at RTL freeze.
 
 Zones
 ~~~~~
@@ -540,8 +660,10 @@ The centre is 75 um wide, because the edge register file (about 3,000 um2)
 with the header, PDCP, timer, AXI4-Lite and collar logic needs about
 4,200 um2. In 75 x 134.7 um less 540.5 um2 of macros that starts at 44%. The
 east zone is fixed by the bank row, four banks of 16.72 um and two channels of
-10 um, 86.9 um in all, measured from the east edge. A trial netlist smaller
-than 7,500 um2 narrows the centre, whose density must then be checked again.
+10 um, 86.9 um in all, measured from the east edge. The zone boundaries
+above were planned for a core about 200 um wide, and the floorplan script
+scales them with the core width. The trial netlist is larger than planned,
+so the density of the centre is checked again in the 24-bearer placement.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -738,7 +860,9 @@ clock pin, as much again in the tree, at 0.7 V and 850 MHz). The grid is
 sized for 20 mW of logic, so that estimate can grow by two thirds. Spread
 over the 19,482 um2 outside the macros, 20 mW is 1.5 uA/um2. The densest load
 is a ``fakeregfile_32x46``, 2.6 mA over 102 um2 or 25 uA/um2, so the macros
-set the pitches.
+set the pitches. The logic estimate was made for 50,000 cells and 10,500
+flops. Scaled to the 75,606 cells of the trial synthesis it is about 18 mW
+(estimate), still within the 20 mW for which the grid is sized.
 
 The drops are estimated with the layer resistances at minimum width, from
 the platform for M1 to M7 and from the extraction rules for M8 (M1 70, M2 46,
@@ -842,23 +966,27 @@ setup of the capturing register.
      - about 370 to the clock gate
    * - ``rst_n``
      - ``clk``
-     - 60
+     - 400
      -
-     - 21 to the AXI readies
-   * - ``bist_start``, ``bist_done``, ``bist_fail``
+     - 271 to ``mac_ready``
+   * - ``bist_start``, ``bist_done``, ``bist_fail``, ``scan_in``,
+       ``scan_out``
      - ``clk``
-     - 588
-     - 588
-     - 553
-   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - 588 in func and mbist, 5,000 in shift
+     - 588 in func and mbist, 5,000 in shift
+     - 553, or 4,965 in shift
+   * - ``scan_en``
      - ``clk`` in shift
      - 5,000
-     - 5,000
+     -
      - 4,965
 
-The first six rows are the requirements' budgets. The test ports get half of
-the period of their mode's clock. ``test_mode`` and ``bist_mode`` are held by
-case analysis in every mode.
+The first five rows are the budgets of the requirements, and this
+specification sets the others. The test ports get half of the period of
+their mode's clock. In shift the functional ports keep their func budgets,
+and the AXI4-Lite ports count from ``clk``, because that mode defines no
+generated clock. ``test_mode`` and ``bist_mode`` are held by case analysis in
+every mode, and ``scan_en`` is held at 0 in func and mbist.
 
 The clock gate sees ``clk`` near the root, about 300 ps before the registers
 (planned insertion delay), while the budget of ``axi_clk_en`` counts from the
@@ -866,15 +994,13 @@ registers. Its path to the gate therefore gets 1,176 - 500 - 35 - 250 - 20 =
 about 370 ps, taking the gate's own clock at about 50 ps and its setup at
 20 ps.
 
-``rst_n`` drives the AXI readies through one AND gate, and their 1,060 ps
-output budget counts from an ``axi_clk`` edge that can come one core period
-after ``rst_n`` changes. The input and the gate share 1,176 - 1,060 - 35 =
-81 ps. The input gets 60 ps, and the gate, its port buffers and wires get
-21 ps. At SS an AND2x2 alone takes about 30 ps and each port buffer about
-25 ps, so this path is expected to miss by about 60 ps at equal mean clock
-arrivals (DR-22 in the design review, open). ``rst_n`` to ``mac_ready`` has
-1,176 - 60 - 470 - 35 = 611 ps, and ``axil_rst_n`` to the AXI readies has
-2,352 - 1,060 - 1,060 - 35 = 197 ps.
+``rst_n`` reaches ``mac_ready`` through one AND gate. With the 470 ps output
+budget that path has 1,176 - 400 - 470 - 35 = 271 ps for the port buffers,
+the gate and the wires. The AXI readies take ``rst_n`` only through
+``core_ready`` and their own registers (section Clocks and resets), because
+a direct path had 116 ps against their output budget (DR-22 in the design
+review). ``axil_rst_n`` to the AXI readies has 2,352 - 1,060 - 1,060 - 35 =
+197 ps.
 
 Macro read path
 ~~~~~~~~~~~~~~~
@@ -908,7 +1034,7 @@ planned as follows. Long paths are fixed in the RTL before RTL freeze.
      - 250
    * - Edge select and write enable
      - 100
-   * - Write fan-out to 32 rows of 132 bits
+   * - Write fan-out to 24 rows of 132 bits
      - 200
    * - Wires across the centre
      - 150
@@ -923,9 +1049,11 @@ Latency
 ~~~~~~~
 
 An in-order, unsegmented PDU is accepted in cycle A0 and handed over in cycle
-D2 when ``dec_ready`` is high, so its latency is 10 cycles. The limit of 14
-leaves four cycles for registers that placement may need on the long wires.
-The BIST collars add no cycle.
+D2 when ``dec_ready`` is high, so its latency is planned at 10 cycles. The
+workload bench run measured at most 11 cycles from the handshake at
+``mac_*`` to the handshake at ``dec_*``, with every output ready. The limit
+of 14 leaves three cycles for registers that placement may need on the long
+wires. The BIST collars add no cycle.
 
 Sizing decisions
 ----------------
@@ -962,9 +1090,9 @@ Reassembly slots
 ~~~~~~~~~~~~~~~~
 
 The segment table holds 512 records, two for each open SDU, so 512 / (32 x 2)
-gives 8 slots a bearer, one for each SN[2:0]. A segment is admitted only when
-its SN lies less than 8 above ``RX_Next``, so the SNs that can be open always
-map to different slots.
+gives 8 slots a bearer, one for each SN[2:0]. The macros keep this size at 24
+bearers. A segment is admitted only when its SN lies less than 8 above
+``RX_Next``, so the SNs that can be open always map to different slots.
 
 Flow-control thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -984,28 +1112,117 @@ Flow-control thresholds
      - the 16 slots behind ``RX_DELIV``
    * - inserted operation waiting 16 cycles
      - bounds the wait of a flush or an expiry under full load
+   * - drain losing the egress write 16 cycles in a row
+     - bounds the wait of a draining bearer under full cut-through load
 
 A flush starts only with 28 free places, the 20 of the ``mac_ready``
 condition and its own 8. The handles still to come are then at most the 11
 from descriptors in flight, 8 from a flush that is still emptying and 8 from
 the new flush, 27 in all, so the return queue never overflows.
 
-The egress carries one descriptor a cycle, and a cut-through PDU, which cannot
-wait, takes the write port of the egress FIFO before a drain. A stored
-backlog therefore drains only in cycles in which no cut-through PDU is
-written. Under a load of unsegmented in-order PDUs at one a cycle a backlog
-does not drain, and ``mac_ready`` falls once it reaches 16 (DR-25 and DR-26
-in the design review).
+The egress takes one new entry a cycle, and a cut-through PDU, which cannot
+wait, takes the egress write before a drain read. Draining bearers are served
+in rotation, one entry a turn (DR-19 in the design review). A drain that has
+lost the egress write for 16 cycles in a row makes ``mac_ready`` low for one
+cycle, so an idle slot reaches the delivery unit. Under a full load of
+in-order PDUs on other bearers one drained entry then leaves about every 17
+cycles (DR-25). ``mac_ready`` also falls when a bearer's backlog reaches 16,
+but up to 11 descriptors are then still in flight, so the backlog can reach
+about 26 (DR-26, open).
 
-COUNT restore
-~~~~~~~~~~~~~
+COUNT in the egress queue
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The egress FIFO keeps only COUNT[12:0]. At D2 the upper bits are restored from
-the delivery port as ``RX_DELIV[31:13]``, less one (modulo 2^19) when
-COUNT[12:0] is not below ``RX_DELIV[12:0]``. This is exact while
-``RX_DELIV`` is less than 8,192 above every queued entry of its bearer. A
-bearer has at most 64 queued entries, and between two of them ``RX_DELIV``
-moves by at most 64 through deliveries and t-Reordering expiries, so the
-distance stays below 64 x 64 + 64 = 4,160. The UM window move of the
-interface document can move ``RX_DELIV`` by up to the PDCP window in one step,
-which breaks this bound (DR-20 in the design review, open).
+Every entry of the egress queue keeps its whole COUNT, COUNT[12:0] in the
+FIFO macro and COUNT[31:13] in 64 x 19 flops beside it. The whole COUNT is
+kept because a UM window move can move ``RX_DELIV`` by up to the PDCP window
+in one step while entries of the bearer wait at ``dec_*``, and a restore from
+``RX_DELIV`` at the output cannot follow such a move (DR-20 in the design
+review).
+
+A drained entry takes its COUNT from its bearer's drain head. A cut-through
+entry leaves P3 with COUNT[12:0] only, and its upper bits are restored as it
+enters the queue at D1, from the delivery port, as ``RX_DELIV[31:13]``, less
+one (modulo 2^19) when COUNT[12:0] is not below ``RX_DELIV[12:0]`` (DR-11).
+``RX_DELIV`` is then less than 64 above the entry's COUNT, far inside the
+8,192 for which this rule is exact.
+
+The drain head gives the right COUNT only while every pending slot of its
+bearer lies within 64 COUNTs of the head. The PDCP stage does not yet keep
+this rule across UM window moves, and consecutive moves of 131,070 on one
+bearer break it. The count bench run fails on this case, which is listed as a
+known miss in ``tb/pending`` (DR-39 in the design review, open).
+
+Verification
+------------
+
+The testbench is self-checking against the reference model and runs under
+Verilator (``--binary --timing``). Each run is selected by its plusarg
+(``+test=NAME``). The twelve runs of commit 10146fd take about 6 s of
+simulation in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result at commit 10146fd
+   * - ``workload``
+     - sustained mixed traffic over every bearer, every output ready
+     - pass, segment rate 1.0, latency 11 cycles
+   * - ``mbist``
+     - march entered and left under ``rst_n`` alone, status kept, cleared by
+       a second start
+     - pass, 5,125 cycles
+   * - ``reset``
+     - each reset alone in mid-traffic and at its minimum length, accesses
+       in the first cycle after it, both resets from a random start
+     - pass
+   * - ``registers``
+     - register map, byte strobes, channel order, counter clears against
+       events
+     - pass
+   * - ``rlc``
+     - RLC checks, segment admission at offsets 7 and 8 and at the SN wrap,
+       byte-range merges, t-Reassembly
+     - pass
+   * - ``pdcp``
+     - reordering, duplicates, t-Reordering, UM window moves, HFN steps, two
+       gaps closing together
+     - pass
+   * - ``count``
+     - COUNTs 8,191 and 8,192 below the edge, window moves while entries
+       wait, the 32-bit wrap
+     - fails, listed in ``tb/pending`` (DR-39)
+   * - ``stall``
+     - outputs stalled across mass t-Reassembly expiry
+     - pass
+   * - ``timers``
+     - timers started, stopped and restarted in nearby cycles, deadlines
+     - pass
+   * - ``drain``
+     - rotation over every bearer, a drain under full cut-through load
+     - pass
+   * - ``modes``
+     - ports held in test and bist mode, the ending reset clears the state
+     - pass
+   * - ``random``
+     - random traffic, readies and time base moves (``+seed=7``)
+     - pass
+
+The flow has been run through trial synthesis at 24 and 32 bearers and a
+trial placement at 32 bearers. Placement at 24 bearers, clock tree, routing,
+sign-off timing, IR drop, the scan shift simulation and the hand-off views
+have not been run on this RTL yet.
+
+These faults are known and open, each with its row in the design review:
+
+- A bearer cannot be set up again without a core reset (DR-24).
+- An AM SDU beyond the PDCP store span is recorded as received by RLC before
+  PDCP discards it (DR-16).
+- A PDU far ahead that is in flight when a long gap closes can find its slot
+  not yet drained and is discarded (DR-17), and the backlog threshold of 16
+  lets a backlog reach about 26 in steady rotation (DR-26).
+- A stale t-Reordering expiry can be taken by a restarted timer (DR-38).
+- Consecutive UM window moves on one bearer give wrong COUNTs at ``dec_*``
+  (DR-39, the count run).

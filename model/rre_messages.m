@@ -225,6 +225,9 @@ end;
 
 procedure pdcp_accept(b: bearer_t; k: sdu_t; c: count_t);
 begin
+  -- A UM PDU that moves the window can land on a slot that the same move has
+  -- just handed to the drain. The flow control keeps every other PDU off an
+  -- unread slot.
   if !(c = deliv[b] & drain_head[b] = deliv[b]) & store[b][c % STORE_SLOTS].valid then
     assert mode[b] = UM "am pdu discarded because the drain lags";
     give_back(b, k);
@@ -366,7 +369,8 @@ begin
   end;
 end;
 
--- flow control at mac_ready
+-- flow control at mac_ready. One descriptor can give back two references: a
+-- full sdu closes its own open slot and is then discarded as a duplicate.
 function mac_ready(): boolean;
 begin
   return egress_length < EGRESS_DEPTH

@@ -16,10 +16,11 @@
 -- cut down as follows. Traffic comes from one of two pools of descriptors,
 -- each sent once, in any order. A segment can be sent again while the
 -- pipeline is empty, as an AM sender would retransmit it. While descriptors
--- remain and mac_ready is high, at most one idle cycle comes in a row.
--- dec_ready and buf_ready move together. The timer scan and the deadline
--- macro are left out, so an expiry can come in any cycle while its timer
--- runs. Status triggers are left out. The two pools are checked in separate
+-- remain, a cycle is idle only when mac_ready is low or an expiry waits for
+-- the slot. dec_ready and buf_ready move together. The timer scan and the
+-- deadline macro are left out, so an expiry can come in any idle cycle while
+-- its timer runs. That covers an expiry seen in any earlier cycle, because
+-- the operation waits for an idle slot anyway. Status triggers are left out. The two pools are checked in separate
 -- runs (STORE_POOL below), because rumur did not settle the liveness property
 -- of both in one run within 15 minutes.
 
@@ -61,7 +62,6 @@ type
   pdcp_sn_t: 0..PDCP_SN_SPACE-1;
   segment_index_t: 0..SEGMENT_SLOTS-1;
   store_index_t: 0..STORE_SLOTS-1;
-  bank_t: 0..STORE_BANKS-1;
   pool_index_t: 0..POOL-1;
   mode_t: enum { AM, UM };
   form_t: enum { FULL, FIRST, LAST };
@@ -149,7 +149,6 @@ var
   held: array [bearer_t] of array [sdu_t] of 0..MAX_HELD;
   last_count: array [bearer_t] of count_t;
   lag_discard: boolean;
-  waited: boolean;
 
 function rlc_sn(k: sdu_t): sn_t;
 begin
@@ -509,6 +508,11 @@ begin
        & !cut.valid & !drained.valid;
 end;
 
+function operation_pending(): boolean;
+begin
+  return exists x: bearer_t do flush_pending[x] | reorder_pending[x] endexists;
+end;
+
 function pool_used(): boolean;
 begin
   return forall i: pool_index_t do i >= pool_size | sent[i] endforall;
@@ -532,13 +536,16 @@ ruleset first_mode: mode_t do
     mode[0] := first_mode;
     mode[1] := AM;
     if !STORE_POOL then
-      -- completion and its duplicate, reverse order, slot reuse, flush
+      -- completion and its duplicate, a full sdu over its own segment,
+      -- reverse order, slot reuse, flush
       add(n, 0, 0, FIRST);
       add(n, 0, 0, LAST);
       add(n, 0, 0, LAST);
+      add(n, 0, 0, FULL);
       add(n, 0, 1, FULL);
       add(n, 0, 2, FIRST);
       add(n, 0, 2, LAST);
+      add(n, 1, 0, FULL);
     else
       -- reordering, slot reuse behind a lagging drain, two bearers draining
       add(n, 0, 1, FULL);
@@ -601,18 +608,17 @@ ruleset first_mode: mode_t do
     egress_length := 0;
     returning_length := 0;
     lag_discard := false;
-    waited := false;
   end;
 endruleset;
 
 -- one clock cycle; choice POOL is a cycle without a descriptor
 ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
   rule "cycle"
-    ((choice = POOL & (!waited | !mac_ready | pool_used()))
+    ((choice = POOL & (!mac_ready | pool_used() | operation_pending()))
      | (choice < pool_size & mac_ready & (!sent[choice] | (pipeline_empty() & pool[choice].form != FULL))))
     & (expiry = 0
-       | (expiry <= BEARERS & mode[expiry - 1] = UM & reassembly_timer[expiry - 1] & !flush_pending[expiry - 1])
-       | (expiry > BEARERS & reordering_timer[expiry - BEARERS - 1] & !reorder_pending[expiry - BEARERS - 1]))
+       | (choice = POOL & expiry <= BEARERS & mode[expiry - 1] = UM & reassembly_timer[expiry - 1] & !flush_pending[expiry - 1])
+       | (choice = POOL & expiry > BEARERS & reordering_timer[expiry - BEARERS - 1] & !reorder_pending[expiry - BEARERS - 1]))
   ==>
   var
     start_deliv: array [bearer_t] of count_t;
@@ -758,8 +764,6 @@ ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
     if flush_left = 0 then
       undefine flush_bearer;
     end;
-
-    waited := choice = POOL;
 
     -- timer scan
     if expiry > 0 & expiry <= BEARERS then

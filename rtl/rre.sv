@@ -64,13 +64,21 @@ module rre
 
   assign hold = test_mode | bist_mode;
 
+  // core reset, registered once so that the pin drives only this register and mac_ready,
+  // which keeps the raw pin fast for the ready rule while the register feeds the reset tree
+  logic core_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
   // post-reset initialisation of the state memories
   logic       init_active;
   logic [5:0] init_count;
   logic [4:0] init_row;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       init_count <= 6'd0;
     end else if (init_active) begin
       init_count <= init_count + 6'd1;
@@ -109,7 +117,7 @@ module rre
 
   rre_mbist u_mbist (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .axil_rst_n   (axil_rst_n_registered),
     .bist_mode    (bist_mode),
     .bist_start   (bist_start),
@@ -146,11 +154,11 @@ module rre
   logic                     ev_discard_span;
   logic                     ev_discard_lag;
 
-  assign core_ready = rst_n & ~init_active;
+  assign core_ready = rst_n & core_rst_n & ~init_active;
 
   rre_control u_control (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (core_rst_n),
     .axi_clk               (axi_clk),
     .axil_rst_n            (axil_rst_n),
     .axi_clk_en            (axi_clk_en),
@@ -212,6 +220,7 @@ module rre
   logic       egress_room;
   logic       return_room;
   logic       backlog_high;
+  logic       command_room;
   logic       drain_starved;
   logic       flush_room;
   logic       reassembly_expiry_valid;
@@ -234,18 +243,24 @@ module rre
   logic [2:0] op_index;
   logic       op_inserted;
 
+  // no descriptor is accepted at an edge where the pin is low
+  logic mac_ready_core;
+
+  assign mac_ready = mac_ready_core & rst_n;
+
   rre_op_insert u_op_insert (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (core_rst_n),
     .hold                     (hold),
     .init_active              (init_active),
     .egress_room              (egress_room),
     .return_room              (return_room),
     .backlog_high             (backlog_high),
+    .command_room             (command_room),
     .drain_starved            (drain_starved),
     .flush_room               (flush_room),
     .mac_valid                (mac_valid),
-    .mac_ready                (mac_ready),
+    .mac_ready                (mac_ready_core),
     .reassembly_expiry_valid  (reassembly_expiry_valid),
     .reassembly_expiry_bearer (reassembly_expiry_bearer),
     .reassembly_expiry_ready  (reassembly_expiry_ready),
@@ -301,7 +316,7 @@ module rre
 
   rre_ingress u_ingress (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .mac_valid     (mac_valid),
     .mac_ready     (mac_ready),
     .mac_desc      (mac_desc),
@@ -340,7 +355,7 @@ module rre
 
   rre_header u_header (
     .clk                       (clk),
-    .rst_n                     (rst_n),
+    .rst_n                     (core_rst_n),
     .a0_kind                   (a0_kind),
     .a0_bearer                 (a0_bearer),
     .a0_index                  (a0_index),
@@ -408,7 +423,7 @@ module rre
 
   rre_reassembly u_reassembly (
     .clk                        (clk),
-    .rst_n                      (rst_n),
+    .rst_n                      (core_rst_n),
     .init_active                (init_active),
     .init_row                   (init_row),
     .h2_kind                    (h2_kind),
@@ -505,7 +520,7 @@ module rre
 
   rre_pdcp u_pdcp (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (core_rst_n),
     .init_active             (init_active),
     .init_row                (init_row),
     .r3_pdu_valid            (r3_pdu_valid),
@@ -575,7 +590,7 @@ module rre
 
   rre_edge_regfile u_edge_regfile (
     .clk                          (clk),
-    .rst_n                        (rst_n),
+    .rst_n                        (core_rst_n),
     .rlc_read_bearer              (rlc_edge_bearer),
     .rlc_read_rx_next             (rlc_edge_rx_next),
     .rlc_read_rx_next_highest_low (rlc_edge_rx_next_highest_low),
@@ -611,7 +626,7 @@ module rre
 
   rre_timer u_timer (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (core_rst_n),
     .init_active              (init_active),
     .init_row                 (init_row),
     .time_base                (time_base),
@@ -660,7 +675,7 @@ module rre
 
   rre_delivery u_delivery (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (core_rst_n),
     .hold                    (hold),
     .cut_valid               (cut_valid),
     .cut_bearer              (cut_bearer),
@@ -682,6 +697,7 @@ module rre
     .query_pending           (query_pending),
     .query_draining          (query_draining),
     .backlog_high            (backlog_high),
+    .command_room            (command_room),
     .drain_starved           (drain_starved),
     .return0_valid           (return0_valid),
     .return0_handle          (return0_handle),

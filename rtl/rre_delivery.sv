@@ -31,6 +31,7 @@ module rre_delivery
   output logic [STORE_SLOTS-1:0]            query_pending,
   output logic                              query_draining,
   output logic                              backlog_high,
+  output logic                              command_room,
   output logic                              drain_starved,
 
   // returned references
@@ -108,6 +109,7 @@ module rre_delivery
     .query_pending  (query_pending),
     .query_draining (query_draining),
     .backlog_high   (backlog_high),
+    .command_room   (command_room),
     .bank_en        (bank_en),
     .bank_we        (bank_we),
     .bank_addr      (bank_addr),

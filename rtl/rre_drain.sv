@@ -23,6 +23,7 @@ module rre_drain
   output logic [STORE_SLOTS-1:0]                 query_pending,
   output logic                                   query_draining,
   output logic                                   backlog_high,
+  output logic                                   command_room,
 
   // descriptor banks
   output logic [STORE_BANKS-1:0]                 bank_en,
@@ -40,6 +41,28 @@ module rre_drain
 );
 
   localparam int HEAD_HIGH_BITS = COUNT_BITS - SLOT_BITS;
+
+  // slots of a bearer are read from one head, so a command joins them only when each of its slots lies less than 64 above that head
+  function automatic logic fits_above(input logic [STORE_SLOTS-1:0]    mask,
+                                      input logic [SLOT_BITS-1:0]      first,
+                                      input logic [HEAD_HIGH_BITS-1:0] high,
+                                      input logic [SLOT_BITS-1:0]      base_slot,
+                                      input logic [HEAD_HIGH_BITS-1:0] base_high,
+                                      input logic [HEAD_HIGH_BITS-1:0] base_high_next);
+    logic                   first_below;
+    logic                   offset_short;
+    logic [STORE_SLOTS-1:0] beyond;
+    first_below = first < base_slot;
+    offset_short = first_below ? (high == base_high_next) : (high == base_high);
+    for (int i = 0; i < STORE_SLOTS; i++) begin
+      if (first_below) begin
+        beyond[i] = (SLOT_BITS'(i) >= base_slot) | (SLOT_BITS'(i) < first);
+      end else begin
+        beyond[i] = (SLOT_BITS'(i) >= base_slot) & (SLOT_BITS'(i) < first);
+      end
+    end
+    return offset_short & ~|(mask & beyond);
+  endfunction
 
   // bank entry: [31:0] handle, [45:32] length, rest zero, since the drain knows the COUNT of every slot it reads
 
@@ -63,26 +86,26 @@ module rre_drain
     store_q_word <= {store_length, store_handle};
   end
 
-  // command register
-  logic                      command_valid;
-  logic [BEARER_BITS-1:0]    command_bearer;
-  logic [STORE_SLOTS-1:0]    command_mask;
-  logic [SLOT_BITS-1:0]      command_first;
-  logic [HEAD_HIGH_BITS-1:0] command_high;
+  // arriving command register
+  logic                      arrival_valid;
+  logic [BEARER_BITS-1:0]    arrival_bearer;
+  logic [STORE_SLOTS-1:0]    arrival_mask;
+  logic [SLOT_BITS-1:0]      arrival_first;
+  logic [HEAD_HIGH_BITS-1:0] arrival_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      command_valid <= 1'b0;
+      arrival_valid <= 1'b0;
     end else begin
-      command_valid <= drain_valid;
+      arrival_valid <= drain_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    command_bearer <= drain_bearer;
-    command_mask <= drain_mask;
-    command_first <= drain_first;
-    command_high <= drain_count[COUNT_BITS-1:SLOT_BITS];
+    arrival_bearer <= drain_bearer;
+    arrival_mask <= drain_mask;
+    arrival_first <= drain_first;
+    arrival_high <= drain_count[COUNT_BITS-1:SLOT_BITS];
   end
 
   // slots in the command, summed as a tree
@@ -95,7 +118,7 @@ module rre_drain
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      pair_size[i] = 2'(command_mask[2*i]) + 2'(command_mask[2*i+1]);
+      pair_size[i] = 2'(arrival_mask[2*i]) + 2'(arrival_mask[2*i+1]);
     end
     for (int i = 0; i < 16; i++) begin
       quad_size[i] = 3'(pair_size[2*i]) + 3'(pair_size[2*i+1]);
@@ -113,7 +136,7 @@ module rre_drain
 
   assign command_size = 7'(word_size[0]) + 7'(word_size[1]);
 
-  // the size is added a cycle late, still ahead of the first read of those slots
+  // the size is added a cycle late, still ahead of the first read of those slots, and a held command counts from its arrival
   logic                   size_valid;
   logic [BEARER_BITS-1:0] size_bearer;
   logic [6:0]             size_count;
@@ -123,12 +146,12 @@ module rre_drain
     if (!rst_n) begin
       size_valid <= 1'b0;
     end else begin
-      size_valid <= command_valid;
+      size_valid <= arrival_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    size_bearer <= command_bearer;
+    size_bearer <= arrival_bearer;
     size_count <= command_size;
     size_count_less_one <= command_size - 7'd1;
   end
@@ -139,11 +162,139 @@ module rre_drain
   logic [NUM_BEARERS-1:0][HEAD_HIGH_BITS-1:0] head_high;
   logic [NUM_BEARERS-1:0][6:0]             backlog;
   logic [NUM_BEARERS-1:0]                  pending_any;
-  logic [NUM_BEARERS-1:0]                  command_hit;
 
+  // held commands, the oldest at entry 0
+  logic [COMMAND_DEPTH-1:0]                      queue_valid;
+  logic [COMMAND_DEPTH-1:0][BEARER_BITS-1:0]     queue_bearer;
+  logic [COMMAND_DEPTH-1:0][STORE_SLOTS-1:0]     queue_mask;
+  logic [COMMAND_DEPTH-1:0][SLOT_BITS-1:0]       queue_first;
+  logic [COMMAND_DEPTH-1:0][HEAD_HIGH_BITS-1:0]  queue_high;
+
+  // a held command goes once its bearer has drained, and a later command of that bearer is held behind it
+  logic                     queue_go;
+  logic [COMMAND_DEPTH-1:0] queue_same;
+  logic                     arrival_behind;
+  logic                     arrival_fits;
+  logic                     arrival_go;
+  logic                     queue_push;
+
+  assign queue_go = queue_valid[0] & ~pending_any[queue_bearer[0]];
+
+  always_comb begin
+    for (int i = 0; i < COMMAND_DEPTH; i++) begin
+      queue_same[i] = queue_valid[i] & (queue_bearer[i] == arrival_bearer);
+    end
+  end
+
+  assign arrival_behind = |queue_same;
+  assign arrival_go = arrival_valid & ~queue_go & ~arrival_behind & (~pending_any[arrival_bearer] | arrival_fits);
+  assign queue_push = arrival_valid & ~arrival_go;
+
+  // the test runs a cycle ahead on the incoming command, against the head and against the command applied now
+  logic [HEAD_HIGH_BITS-1:0] drain_high;
+  logic [SLOT_BITS-1:0]      incoming_head_slot;
+  logic [HEAD_HIGH_BITS-1:0] incoming_head_high;
+  logic [HEAD_HIGH_BITS-1:0] incoming_head_high_next;
+  logic [HEAD_HIGH_BITS-1:0] arrival_high_next;
+  logic                      fits_head;
+  logic                      fits_arrival;
+  logic                      arrival_sets_head;
+  logic                      queue_sets_head;
+  logic                      incoming_fits;
+
+  assign drain_high = drain_count[COUNT_BITS-1:SLOT_BITS];
+  assign incoming_head_slot = head_slot[drain_bearer];
+  assign incoming_head_high = head_high[drain_bearer];
+  assign incoming_head_high_next = incoming_head_high + 1'b1;
+  assign arrival_high_next = arrival_high + 1'b1;
+
+  assign fits_head = fits_above(drain_mask, drain_first, drain_high, incoming_head_slot, incoming_head_high, incoming_head_high_next);
+  assign fits_arrival = fits_above(drain_mask, drain_first, drain_high, arrival_first, arrival_high, arrival_high_next);
+
+  // a held command that starts the bearer again is rare, so the command behind it is simply held too
+  assign arrival_sets_head = arrival_go & ~pending_any[arrival_bearer] & (arrival_bearer == drain_bearer);
+  assign queue_sets_head = queue_go & (queue_bearer[0] == drain_bearer);
+  assign incoming_fits = arrival_sets_head ? fits_arrival : fits_head & ~queue_sets_head;
+
+  always_ff @(posedge clk) begin
+    arrival_fits <= incoming_fits;
+  end
+
+  // queue shift and load
+  logic [COMMAND_DEPTH-1:0] valid_before;
+  logic [COMMAND_DEPTH-1:0] valid_after;
+  logic [COMMAND_DEPTH-1:0] queue_load;
+  logic [COMMAND_DEPTH-1:0] queue_kept;
+
+  assign valid_before = {queue_valid[COMMAND_DEPTH-2:0], 1'b1};
+  assign valid_after = {1'b0, queue_valid[COMMAND_DEPTH-1:1]};
+
+  // the command goes behind the last entry, which moves down one place when the head leaves
+  assign queue_load = queue_go ? ({COMMAND_DEPTH{queue_push}} & queue_valid & ~valid_after)
+                               : ({COMMAND_DEPTH{queue_push}} & ~queue_valid & valid_before);
+  assign queue_kept = queue_go ? valid_after : queue_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+    end else begin
+      queue_valid <= queue_kept | queue_load;
+    end
+  end
+
+  // the packed entries move toward the head as one vector
+  logic [COMMAND_DEPTH-1:0][BEARER_BITS-1:0]    bearer_after;
+  logic [COMMAND_DEPTH-1:0][STORE_SLOTS-1:0]    mask_after;
+  logic [COMMAND_DEPTH-1:0][SLOT_BITS-1:0]      first_after;
+  logic [COMMAND_DEPTH-1:0][HEAD_HIGH_BITS-1:0] high_after;
+
+  assign bearer_after = queue_bearer >> BEARER_BITS;
+  assign mask_after = queue_mask >> STORE_SLOTS;
+  assign first_after = queue_first >> SLOT_BITS;
+  assign high_after = queue_high >> HEAD_HIGH_BITS;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COMMAND_DEPTH; i++) begin
+      if (queue_load[i]) begin
+        queue_bearer[i] <= arrival_bearer;
+        queue_mask[i] <= arrival_mask;
+        queue_first[i] <= arrival_first;
+        queue_high[i] <= arrival_high;
+      end else if (queue_go) begin
+        queue_bearer[i] <= bearer_after[i];
+        queue_mask[i] <= mask_after[i];
+        queue_first[i] <= first_after[i];
+        queue_high[i] <= high_after[i];
+      end
+    end
+  end
+
+  // mac_ready falls while a command is held, because the arrivals already in flight can add eleven more
+  assign command_room = ~queue_valid[COMMAND_DEPTH-COMMAND_ROOM];
+
+  queue_never_full: assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !queue_go && queue_valid[COMMAND_DEPTH-1]));
+
+  // the command applied this cycle
+  logic                      command_valid;
+  logic [BEARER_BITS-1:0]    command_bearer;
+  logic [STORE_SLOTS-1:0]    command_mask;
+  logic [SLOT_BITS-1:0]      command_first;
+  logic [HEAD_HIGH_BITS-1:0] command_high;
+  logic [NUM_BEARERS-1:0]    command_hit;
+  logic [NUM_BEARERS-1:0]    command_request;
+
+  assign command_valid = queue_go | arrival_go;
+  assign command_bearer = queue_go ? queue_bearer[0] : arrival_bearer;
+  assign command_mask = queue_go ? queue_mask[0] : arrival_mask;
+  assign command_first = queue_go ? queue_first[0] : arrival_first;
+  assign command_high = queue_go ? queue_high[0] : arrival_high;
+
+  // the rotation takes the bearers of both candidates, which keeps the apply decision off its path, and a bearer granted with nothing to read is dropped
   always_comb begin
     for (int b = 0; b < NUM_BEARERS; b++) begin
       command_hit[b] = command_valid & (command_bearer == BEARER_BITS'(b));
+      command_request[b] = (arrival_valid & (arrival_bearer == BEARER_BITS'(b)))
+                         | (queue_valid[0] & (queue_bearer[0] == BEARER_BITS'(b)));
     end
   end
 
@@ -162,7 +313,7 @@ module rre_drain
   logic                   pick_done;
 
   rre_round_robin u_rotation (
-    .request     (pending_any | command_hit),
+    .request     (pending_any | command_request),
     .last        (last_bearer),
     .grant_valid (rotation_valid),
     .grant       (rotation_bearer)
@@ -457,17 +608,28 @@ module rre_drain
   assign entry_valid = capture_count != 2'd0;
   assign entry_word = capture_first;
 
-  // pending reads and entries not yet queued keep a bearer draining
-  logic command_query;
-  logic flight_query;
-  logic capture_query;
+  // pending reads, held commands and entries not yet queued keep a bearer draining
+  logic                     arrival_query;
+  logic [COMMAND_DEPTH-1:0] queue_query;
+  logic [STORE_SLOTS-1:0]   queue_pending;
+  logic                     flight_query;
+  logic                     capture_query;
 
-  assign command_query = command_valid & (command_bearer == query_bearer);
+  assign arrival_query = arrival_valid & (arrival_bearer == query_bearer);
+
+  always_comb begin
+    queue_pending = '0;
+    for (int i = 0; i < COMMAND_DEPTH; i++) begin
+      queue_query[i] = queue_valid[i] & (queue_bearer[i] == query_bearer);
+      queue_pending = queue_pending | (queue_query[i] ? queue_mask[i] : '0);
+    end
+  end
+
   assign flight_query = flight_valid & (flight_bearer == query_bearer);
   assign capture_query = ((capture_count != 2'd0) & (capture_first[50:46] == query_bearer))
                        | ((capture_count == 2'd2) & (capture_second[50:46] == query_bearer));
 
-  assign query_pending = pending_mask[query_bearer] | (command_query ? command_mask : '0);
-  assign query_draining = pending_any[query_bearer] | command_query | flight_query | capture_query;
+  assign query_pending = pending_mask[query_bearer] | (arrival_query ? arrival_mask : '0) | queue_pending;
+  assign query_draining = pending_any[query_bearer] | arrival_query | (|queue_query) | flight_query | capture_query;
 
 endmodule

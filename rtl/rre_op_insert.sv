@@ -10,6 +10,7 @@ module rre_op_insert
   input  logic       egress_room,
   input  logic       return_room,
   input  logic       backlog_high,
+  input  logic       command_room,
   input  logic       drain_starved,
   input  logic       flush_room,
 
@@ -94,7 +95,8 @@ module rre_op_insert
   assign cfg_candidate = cfg_read_request & ~cfg_in_flight & ~cfg_read_done;
   assign reordering_first = lowest_flag(reordering_pending);
   assign reassembly_first = lowest_flag(reassembly_pending);
-  assign reordering_any = reordering_pending != 32'd0;
+  // a t-Reordering walk can issue a drain command, so it waits for room like an arrival
+  assign reordering_any = (reordering_pending != 32'd0) & command_room;
 
   // the room check comes last, because flush_room arrives late, and a flush
   // waiting for room holds back the expiries of higher bearers
@@ -245,7 +247,7 @@ module rre_op_insert
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ~init_active & egress_room & return_room & ~backlog_high & ~drain_starved & ~force_slot & ~flush_continues;
+      ready_q <= ~init_active & egress_room & return_room & command_room & ~backlog_high & ~drain_starved & ~force_slot & ~flush_continues;
     end
   end
 

@@ -80,4 +80,8 @@ package rre_pkg;
   localparam int RETURN_ROOM    = 20;
   localparam int FLUSH_ROOM     = 28;
 
+  // drain commands held back until their bearer has drained
+  localparam int COMMAND_DEPTH  = 12;
+  localparam int COMMAND_ROOM   = 12;
+
 endpackage

@@ -1755,7 +1755,85 @@ module rre_tb;
     $display("drain under full load done %0d cycles after its gap closed", waited);
     if (waited > bound)
       fail($sformatf("drain under full load waited %0d cycles, more than %0d", waited, bound));
+    board.check_point();
+
+    // a few bearers drain together and take turns
+    rotation_check('{0, 1, 4, 9, 13});
+    rotation_check('{2, 5, 6, 17, 21, 23});
     finish_test();
+  endtask
+
+  // while every listed bearer drains, none gets two descriptors ahead of another
+  task automatic rotation_check(int bearers [$]);
+    bit [31:0] stored [$];
+    longint    served [$];
+    longint    first_served = 0;
+    longint    last_served = -1;
+    int        owner [bit [31:0]];
+    int        delivered [int];
+    bit [31:0] mine [$];
+    int        start [int];
+    int        sn [int];
+    settle();
+    foreach (bearers[k]) begin
+      start[bearers[k]] = int'(model.bearers[bearers[k]].deliv);
+      sn[bearers[k]] = model.bearers[bearers[k]].rx_next;
+    end
+
+    // twelve stored behind a gap on each bearer
+    foreach (bearers[k])
+      for (int i = 1; i <= 12; i++) begin
+        bit [31:0] handle = stimulus.offer_full(bearers[k], sn[bearers[k]] + i - 1, (start[bearers[k]] + i) % 4096);
+        stored.push_back(handle);
+        owner[handle] = bearers[k];
+      end
+    settle();
+    foreach (bearers[k])
+      void'(stimulus.offer_full(bearers[k], sn[bearers[k]] + 12, start[bearers[k]] % 4096));
+    settle();
+
+    // the window in which every bearer has started and none has finished
+    foreach (bearers[k]) begin
+      longint earliest = -1;
+      longint latest = 0;
+      handles_of(bearers[k], stored, owner, mine);
+      foreach (mine[i])
+        if (!board.delivered_at.exists(mine[i])) begin
+          fail($sformatf("stored handle %h of bearer %0d not delivered", mine[i], bearers[k]));
+        end else begin
+          if (earliest < 0 || board.delivered_at[mine[i]] < earliest)
+            earliest = board.delivered_at[mine[i]];
+          if (board.delivered_at[mine[i]] > latest)
+            latest = board.delivered_at[mine[i]];
+        end
+      if (earliest > first_served)
+        first_served = earliest;
+      if (last_served < 0 || latest < last_served)
+        last_served = latest;
+    end
+    if (first_served > last_served)
+      fail($sformatf("a bearer finished its drain at cycle %0d before another started at cycle %0d",
+                     last_served, first_served));
+
+    for (longint t = first_served; t <= last_served; t++) begin
+      int least = -1;
+      int most = 0;
+      foreach (stored[i])
+        if (board.delivered_at.exists(stored[i]) && board.delivered_at[stored[i]] == t)
+          delivered[owner[stored[i]]] = delivered.exists(owner[stored[i]]) ? delivered[owner[stored[i]]] + 1 : 1;
+      foreach (bearers[k]) begin
+        int seen = delivered.exists(bearers[k]) ? delivered[bearers[k]] : 0;
+        if (least < 0 || seen < least)
+          least = seen;
+        if (seen > most)
+          most = seen;
+      end
+      if (most > least + 1) begin
+        fail($sformatf("draining bearers out of rotation at cycle %0d: %0d delivered against %0d", t, most, least));
+        break;
+      end
+    end
+    board.check_point();
   endtask
 
   // test and bist mode hold every port, and the reset that ends them clears the state

@@ -115,7 +115,6 @@ set bank3_x [expr {floor(($x1 - $bank_width) / $grid_x) * $grid_x}]
 set bank2_x [expr {ceil(($bank3_x - $bank_channel - $bank_width) / $grid_x) * $grid_x}]
 set bank1_x [expr {floor(($bank2_x - $bank_width) / $grid_x) * $grid_x}]
 set bank0_x [expr {ceil(($bank1_x - $bank_channel - $bank_width) / $grid_x) * $grid_x}]
-set bank_start $bank0_x
 foreach bank {0 1 2 3} orientation {MY R0 MY R0} {
   set x [set bank${bank}_x]
   place_memory u_bank_mem$bank.u_macro fakeram_256x64 $orientation $x north
@@ -212,7 +211,7 @@ proc opening {left right} {
   return [list [expr {$left_y1 + $clearance}] [expr {$right_y0 - $clearance}]]
 }
 
-# clock and reset at the centre of the north opening's edge, AXI4-Lite west of them, the time base east
+# clock and reset at the centre of the north edge, AXI4-Lite west of them, the time base east
 lassign [opening u_deadline_mem.u_macro u_bank_mem0.u_macro] north_from north_to
 set centre [expr {($x0 + $x1) / 2}]
 if {$centre < $north_from || $centre > $north_to} {

@@ -43,8 +43,37 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 step_done power_grid
 
+# cell density outside the macros in the west, centre and east zones
+set um [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set scale [expr {double([$core dx]) / $um / 200.0}]
+set bounds [list [$core xMin] [expr {[$core xMin] + 40.0 * $scale * $um}] \
+  [expr {[$core xMin] + 115.0 * $scale * $um}] [$core xMax]]
+set zone_cells {0.0 0.0 0.0}
+set zone_macros {0.0 0.0 0.0}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set master [$inst getMaster]
+  for {set zone 0} {$zone < 3} {incr zone} {
+    set from [lindex $bounds $zone]
+    set to [lindex $bounds [expr {$zone + 1}]]
+    if {[$master isBlock]} {
+      set overlap [expr {max(0.0, min($to, [$box xMax]) - max($from, [$box xMin])) * [$box getDY]}]
+      lset zone_macros $zone [expr {[lindex $zone_macros $zone] + $overlap}]
+    } elseif {$from <= [$box xMin] && [$box xMin] < $to} {
+      lset zone_cells $zone [expr {[lindex $zone_cells $zone] + double([$box getDX]) * [$box getDY]}]
+    }
+  }
+}
+set zones [list]
+foreach zone {0 1 2} name {west centre east} {
+  set free [expr {([lindex $bounds [expr {$zone + 1}]] - [lindex $bounds $zone]) * double([$core dy]) - [lindex $zone_macros $zone]}]
+  lappend zones [format "%s %.1f%%" $name [expr {100.0 * [lindex $zone_cells $zone] / $free}]]
+}
+
 estimate_parasitics -placement
-stage_report 3_place [list "placement overflow $overflow at density $density"]
+stage_report 3_place [list "placement overflow $overflow at density $density" \
+  "density outside the macros: [join $zones {, }]"]
 step_done stage_report
 
 # worst paths at the slow corner
@@ -52,7 +81,9 @@ set paths $report_dir/3_place_paths.txt
 report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $paths
 
-# the edge-update loop, and the worst read from a macro
+# register to register, the edge-update loop, and the worst read from a macro
+report_checks -path_delay max -scenes SS -from [all_registers] -to [all_registers] -group_path_count 20 \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $report_dir/3_place_internal.txt
 set edge_flops [get_cells u_edge_regfile.*]
 report_checks -path_delay max -scenes SS -from [all_registers] -to $edge_flops -group_path_count 5 \
   -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $report_dir/3_place_edge_loop.txt

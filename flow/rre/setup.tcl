@@ -11,7 +11,6 @@ set site asap7sc7p5t
 # signal routing stays on M2 to M7, M8 and M9 carry power only
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
-set pin_layers {M4 M5}
 
 # libraries
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -55,5 +54,9 @@ proc read_constraints {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}]
 
   source $platform_dir/setRC.tcl
+
+  # the platform gives M8 and M9 no resistance, these are the extraction rules' values
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
