@@ -348,6 +348,47 @@ commit 10146fd, except ``+test=count``, which fails on DR-39 and is listed in
        head, which holds only while every pending slot lies within 64
        COUNTs of the head, so wrong COUNTs leave at ``dec_*``.
      - serious
-     - Open. The PDCP stage must keep pending slots within 64 COUNTs of
-       the drain head across window moves.
-     - ``+test=count``, which fails and is listed in ``tb/pending``
+     - Fixed. A drain command of a bearer that is still draining waits in
+       a queue and starts when the bearer's pending slots are read, and
+       ``mac_ready`` falls before the queue fills.
+     - ``+test=count``
+   * - DR-40
+     - An AM full SDU arrives for an SN whose slot is open. It closes the
+       slot and gives its reference back, while a segment of another
+       descriptor in flight gives one back too, so one descriptor in flight
+       can return two references. The return-queue watermark of 20 free
+       places assumed one (protocol model of the messages).
+     - minor
+     - Open. The watermark must allow two references for each descriptor
+       in flight plus eight for a flush, about 28 places.
+     - ``tests/cases/model_am_full_over_open_slot.txt``, not yet a bench case
+   * - DR-41
+     - A segment completes SN 10 at R3 while its duplicate is at R2. If R2
+       checks against the edge from the start of the cycle, the duplicate
+       reopens the slot (pipeline model, with the R3 forwarding removed).
+     - serious
+     - The RTL forwards the state computed for the items at R2 and R3,
+       edges included, to the item at R1. No bench case replays the
+       model's trace yet.
+     - ``tests/cases/model_segment_duplicate_after_completion.txt``, ``+test=rlc``
+   * - DR-42
+     - Another bearer's PDU sent straight on holds the egress write while
+       bearer 0's COUNT 1 waits between its store read and the egress
+       write, and bearer 0's COUNT 2 is then sent straight on ahead of it
+       (pipeline model).
+     - serious
+     - A bearer counts as draining while a descriptor it read from the
+       store still waits for the egress write. Whether the RTL's
+       ``query_draining`` covers that wait has not been checked by a
+       bench case.
+     - ``tests/cases/model_cut_through_passes_drain.txt``, not yet a bench case
+   * - DR-43
+     - AM PDUs already in flight when a long gap closes land on slots that
+       the drain has not read, after RLC has marked their SNs received, so
+       the SDUs are lost for good (pipeline model with the lag discard made
+       an error).
+     - serious
+     - Open. Either the loss is accepted, or the AM receive span drops
+       from 32 to 24 so that every SDU that RLC accepts lies within 63 of
+       the drain head.
+     - ``tests/cases/model_am_lag_discard.txt``, not yet a bench case

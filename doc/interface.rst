@@ -330,6 +330,13 @@ cycle, so the idle slot reaches the delivery unit and the drain moves on.
 The wait of a draining bearer is therefore bounded even under full load on
 other bearers.
 
+A drain command joins its bearer's slots waiting to be read only when each
+of its slots lies less than 64 COUNTs above the bearer's drain head (the
+oldest slot not yet read). Otherwise, or while an older command of the bearer
+is held, it waits in a queue of 12 and is applied once the bearer has
+drained. Held slots count as waiting to be read: they block stores into
+their slots and count toward the drain backlog of 16.
+
 The egress queue keeps the whole COUNT of each entry, so a window move of
 the bearer while its entries wait at ``dec_*`` does not change the COUNT
 that they carry.
@@ -391,6 +398,7 @@ is low while any of these holds, and rises again once none holds:
   ``mac_ready`` is low for the cycles that the operation takes (8 for a
   flush, 1 otherwise),
 - a drain has lost the egress write for 16 cycles in a row (one cycle).
+- a drain command is held (see Delivery).
 
 An in-order, unsegmented PDU accepted while the egress is idle and
 ``dec_ready`` is high leaves at most 14 cycles after it was accepted.

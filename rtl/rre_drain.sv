@@ -43,25 +43,24 @@ module rre_drain
   localparam int HEAD_HIGH_BITS = COUNT_BITS - SLOT_BITS;
 
   // slots of a bearer are read from one head, so a command joins them only when each of its slots lies less than 64 above that head
-  function automatic logic fits_above(input logic [STORE_SLOTS-1:0]    mask,
-                                      input logic [SLOT_BITS-1:0]      first,
-                                      input logic [HEAD_HIGH_BITS-1:0] high,
-                                      input logic [SLOT_BITS-1:0]      base_slot,
-                                      input logic [HEAD_HIGH_BITS-1:0] base_high,
-                                      input logic [HEAD_HIGH_BITS-1:0] base_high_next);
-    logic                   first_below;
-    logic                   offset_short;
+  function automatic logic fits_above(input logic [STORE_SLOTS-1:0] mask,
+                                      input logic [COUNT_BITS-1:0]  first_count,
+                                      input logic [COUNT_BITS-1:0]  head_count);
+    logic [COUNT_BITS-1:0]  offset;
+    logic [SLOT_BITS-1:0]   first;
+    logic [SLOT_BITS-1:0]   head;
     logic [STORE_SLOTS-1:0] beyond;
-    first_below = first < base_slot;
-    offset_short = first_below ? (high == base_high_next) : (high == base_high);
+    offset = first_count - head_count;
+    first = first_count[SLOT_BITS-1:0];
+    head = head_count[SLOT_BITS-1:0];
     for (int i = 0; i < STORE_SLOTS; i++) begin
-      if (first_below) begin
-        beyond[i] = (SLOT_BITS'(i) >= base_slot) | (SLOT_BITS'(i) < first);
+      if (first < head) begin
+        beyond[i] = (SLOT_BITS'(i) >= head) | (SLOT_BITS'(i) < first);
       end else begin
-        beyond[i] = (SLOT_BITS'(i) >= base_slot) & (SLOT_BITS'(i) < first);
+        beyond[i] = (SLOT_BITS'(i) >= head) & (SLOT_BITS'(i) < first);
       end
     end
-    return offset_short & ~|(mask & beyond);
+    return (offset < COUNT_BITS'(STORE_SLOTS)) & ~|(mask & beyond);
   endfunction
 
   // bank entry: [31:0] handle, [45:32] length, rest zero, since the drain knows the COUNT of every slot it reads
@@ -190,36 +189,6 @@ module rre_drain
   assign arrival_go = arrival_valid & ~queue_go & ~arrival_behind & (~pending_any[arrival_bearer] | arrival_fits);
   assign queue_push = arrival_valid & ~arrival_go;
 
-  // the test runs a cycle ahead on the incoming command, against the head and against the command applied now
-  logic [HEAD_HIGH_BITS-1:0] drain_high;
-  logic [SLOT_BITS-1:0]      incoming_head_slot;
-  logic [HEAD_HIGH_BITS-1:0] incoming_head_high;
-  logic [HEAD_HIGH_BITS-1:0] incoming_head_high_next;
-  logic [HEAD_HIGH_BITS-1:0] arrival_high_next;
-  logic                      fits_head;
-  logic                      fits_arrival;
-  logic                      arrival_sets_head;
-  logic                      queue_sets_head;
-  logic                      incoming_fits;
-
-  assign drain_high = drain_count[COUNT_BITS-1:SLOT_BITS];
-  assign incoming_head_slot = head_slot[drain_bearer];
-  assign incoming_head_high = head_high[drain_bearer];
-  assign incoming_head_high_next = incoming_head_high + 1'b1;
-  assign arrival_high_next = arrival_high + 1'b1;
-
-  assign fits_head = fits_above(drain_mask, drain_first, drain_high, incoming_head_slot, incoming_head_high, incoming_head_high_next);
-  assign fits_arrival = fits_above(drain_mask, drain_first, drain_high, arrival_first, arrival_high, arrival_high_next);
-
-  // a held command that starts the bearer again is rare, so the command behind it is simply held too
-  assign arrival_sets_head = arrival_go & ~pending_any[arrival_bearer] & (arrival_bearer == drain_bearer);
-  assign queue_sets_head = queue_go & (queue_bearer[0] == drain_bearer);
-  assign incoming_fits = arrival_sets_head ? fits_arrival : fits_head & ~queue_sets_head;
-
-  always_ff @(posedge clk) begin
-    arrival_fits <= incoming_fits;
-  end
-
   // queue shift and load
   logic [COMMAND_DEPTH-1:0] valid_before;
   logic [COMMAND_DEPTH-1:0] valid_after;
@@ -289,13 +258,45 @@ module rre_drain
   assign command_first = queue_go ? queue_first[0] : arrival_first;
   assign command_high = queue_go ? queue_high[0] : arrival_high;
 
-  // the rotation takes the bearers of both candidates, which keeps the apply decision off its path, and a bearer granted with nothing to read is dropped
+  // both candidates ask the rotation, which keeps the apply decision off its path, and a grant with nothing to read is dropped
   always_comb begin
     for (int b = 0; b < NUM_BEARERS; b++) begin
       command_hit[b] = command_valid & (command_bearer == BEARER_BITS'(b));
       command_request[b] = (arrival_valid & (arrival_bearer == BEARER_BITS'(b)))
                          | (queue_valid[0] & (queue_bearer[0] == BEARER_BITS'(b)));
     end
+  end
+
+  // fit test a cycle ahead, against the head and against the command applied now
+  logic                  starts_query;
+  logic [COUNT_BITS-1:0] incoming_head;
+  logic                  fits_head;
+  logic                  fits_arrival;
+  logic                  arrival_sets_head;
+  logic                  queue_sets_head;
+  logic                  incoming_fits;
+
+  // the pdcp stage asks for the bearer of its P2 item, whose command comes a cycle later, so its head is read then
+  assign starts_query = command_valid & (command_bearer == query_bearer) & ~pending_any[query_bearer];
+
+  always_ff @(posedge clk) begin
+    if (starts_query) begin
+      incoming_head <= {command_high, command_first};
+    end else begin
+      incoming_head <= {head_high[query_bearer], head_slot[query_bearer]};
+    end
+  end
+
+  assign fits_head = fits_above(drain_mask, drain_count, incoming_head);
+  assign fits_arrival = fits_above(drain_mask, drain_count, {arrival_high, arrival_first});
+
+  // a command that starts the bearer now sets its head, and one from the queue is rare enough to hold the next command too
+  assign arrival_sets_head = arrival_go & ~pending_any[arrival_bearer] & (arrival_bearer == drain_bearer);
+  assign queue_sets_head = queue_go & (queue_bearer[0] == drain_bearer);
+  assign incoming_fits = arrival_sets_head ? fits_arrival : fits_head & ~queue_sets_head;
+
+  always_ff @(posedge clk) begin
+    arrival_fits <= incoming_fits;
   end
 
   // bearer pick, one a cycle in rotation

@@ -634,6 +634,8 @@ module rre_tb;
     $display("FIGURE pdu_latency_cycles %0d", board.latency_max);
     if (board.latency_samples < 1000)
       fail($sformatf("only %0d in-order unsegmented pdus measured", board.latency_samples));
+    if (board.latency_max > 14)
+      fail($sformatf("an in-order unsegmented pdu left %0d cycles after it was accepted", board.latency_max));
     board.check_point();
     check_counters();
   endtask
@@ -710,6 +712,34 @@ module rre_tb;
     dec_percent = 100;
     configure_mix();
     stimulus.offer_traffic(plain_traffic(600), bearers);
+    finish_test();
+
+    // a march left half done, then polls of bearers above the bearer count
+    rst_n = 0;
+    wait_cycles(2);
+    bist_mode = 1;
+    wait_cycles(2);
+    rst_n = 1;
+    wait_cycles(50);
+    bist_start = 1;
+    wait_cycles(1);
+    bist_start = 0;
+    wait_cycles(500);
+    rst_n = 0;
+    wait_cycles(2);
+    bist_mode = 0;
+    wait_cycles(2);
+    rst_n = 1;
+    forget_config();
+    wait_mac_ready(40, "after a march left half done");
+    configure_mix();
+    expect_write(cfg0_address(NUM_BEARERS), cfg0_value(1, 0, 6, 12), 4'hF, SLVERR);
+    expect_write(cfg0_address(31), cfg0_value(1, 0, 6, 12), 4'hF, SLVERR);
+    for (int i = 0; i < 8; i++) begin
+      void'(stimulus.offer_full(NUM_BEARERS, i, i, 100, 1));
+      void'(stimulus.offer_full(31, i, i, 100, 1));
+      void'(stimulus.offer_full(NUM_BEARERS - 1, i, i));
+    end
     finish_test();
   endtask
 
@@ -1376,6 +1406,35 @@ module rre_tb;
     settle();
     board.check_point();
 
+    // gaps closing in front of stored runs that start at every part of the store
+    configure(5, cfg0_value(1, 0, 6, 18), cfg1_value(300, 300));
+    for (int round = 0; round < 60; round++) begin
+      int slots [6] = '{10, 20, 30, 40, 50, 60};
+      int sizes [5] = '{5, 11, 14, 16, 20};
+      bit [31:0] deliv = model.bearers[5].deliv;
+      int stored = sizes[(round / 2) % 5];
+      while (deliv % 64 != 32'(slots[round / 10])) begin
+        void'(stimulus.offer_full(5, 0, int'(deliv)));
+        deliv++;
+      end
+      for (int i = 1; i <= stored; i++)
+        void'(stimulus.offer_full(5, 0, int'(deliv) + i));
+      if (round % 2 == 1)
+        for (int i = stored + 2; i <= stored + 4; i++)
+          void'(stimulus.offer_full(5, 0, int'(deliv) + i));
+      settle();
+      void'(stimulus.offer_full(5, 0, int'(deliv)));
+      settle();
+      board.check_point();
+
+      // t-Reordering runs after the close only while a gap is left
+      advance_time(400);
+      deliv = model.bearers[5].deliv;
+      void'(stimulus.offer_full(5, 0, int'(deliv) + 1));
+      advance_time(400);
+      board.check_point();
+    end
+
     // two bearers close their gaps together, then one runs at full rate
     for (int i = 0; i < 47; i++) begin
       void'(stimulus.offer_full(3, i, i + 1));
@@ -1759,14 +1818,14 @@ module rre_tb;
 
     // a few bearers drain together and take turns
     rotation_check('{0, 1, 4, 9, 13});
-    rotation_check('{2, 5, 6, 17, 21, 23});
+    rotation_check('{3, 18, 22, 23});
+    rotation_check('{2, 6, 19, 21, 22});
     finish_test();
   endtask
 
   // while every listed bearer drains, none gets two descriptors ahead of another
   task automatic rotation_check(int bearers [$]);
     bit [31:0] stored [$];
-    longint    served [$];
     longint    first_served = 0;
     longint    last_served = -1;
     int        owner [bit [31:0]];
@@ -1774,6 +1833,7 @@ module rre_tb;
     bit [31:0] mine [$];
     int        start [int];
     int        sn [int];
+
     settle();
     foreach (bearers[k]) begin
       start[bearers[k]] = int'(model.bearers[bearers[k]].deliv);

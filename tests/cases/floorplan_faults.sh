@@ -8,6 +8,7 @@ cases="utilisation:utilisation orientation:macro_orientation channel:macro_chann
 pin_side:pin_sides pin_opening:pin_openings chain:scan_balance routing_layer:routing_layers"
 passed=0
 failed=0
+mkdir -p "$BUILD_DIR/faults"
 for entry in $cases; do
   name=${entry%%:*}
   rule=${entry##*:}
@@ -33,5 +34,5 @@ for entry in $cases; do
     failed=$((failed + 1))
   fi
 done
-echo "$passed passed, $failed failed"
+echo "floorplan faults: $passed caught, $failed missed"
 [ $failed -eq 0 ]

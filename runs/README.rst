@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS with 5% OCV and
+35 ps setup uncertainty, hold at FF, all with wires estimated from placement;
+nothing has been routed yet, so overflow and DRC counts do not exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - trial synthesis, 32 and 24 bearers
+     - 10146fd
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18,802 and 17,215 with macros
+     - ``2026-12-24-trial-synthesis.rst``
+   * - placement, test pins free
+     - a119ae4 and later edits
+     - global placement
+     - -893
+     - -1,479
+     - -11.7
+     - 
+     - 
+     - 12,713
+     - ``2026-12-24-trial-placement.rst``
+   * - placement, flow constraints fixed
+     - 10146fd and later edits
+     - global placement
+     - -578
+     - -1,692
+     - -12.9
+     - 
+     - 
+     - 12,183
+     - ``2026-12-24-trial-placement.rst``
