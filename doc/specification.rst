@@ -63,7 +63,9 @@ set between 24 and 32 after a trial synthesis, to the value whose cell count
 comes nearest 50,000. Trial synthesis (Yosys, flat, LVT cells first,
 scan-ready flops) gave 87,565 cells with 14,162 flops at 32 bearers. At 24
 bearers the trial synthesis of commit 10146fd gave 75,606 cells with 12,171
-flops, so ``NUM_BEARERS`` is 24. The block is about 1.5 times the estimate of
+flops, so ``NUM_BEARERS`` is 24. The queue of held drain commands, added
+after that, raised the count to 84,165 cells with 13,397 flops (synthesis in
+the CI run of commit 0207950). The block is about 1.7 times the estimate of
 the requirements. The rate does not depend on the bearer count, and the macros
 keep their sizes, so rows for bearers 24 to 31 are unused.
 

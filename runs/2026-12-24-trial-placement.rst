@@ -77,12 +77,12 @@ Before and after
      - -578
      - -12.9
      - ``u_egress.cut_q_bearer`` to ``u_drain.pending_any``
-   * - CI run of commit CI_COMMIT
-     - CI_CELLS
-     - CI_UTIL
-     - CI_WNS
-     - CI_WHS
-     - CI_PATH
+   * - CI run of commit 0207950
+     - 86,828
+     - 59.4%
+     - -177
+     - -11.8
+     - ``u_pdcp.p2_bearer`` to ``u_pdcp.p2_bitmap``
 
 In the second run the edge-update loop (``u_pdcp.p3_base`` to
 ``u_edge_regfile.pdcp_rx_deliv``) had 72.9 ps of slack and the worst macro
@@ -90,10 +90,25 @@ read path (``u_deadline_mem`` to ``u_op_insert``) 115.6 ps. The worst paths
 are logic depth in the delivery unit: the cut-through's bearer selects the
 pending-read mask and the drain's rotation in the same cycle.
 
+In the CI run of commit 0207950 (registered core reset, flow constraints
+with the test pins held) the cut-through path was gone from the top, and the
+worst path is the PDCP stage's bitmap forwarding, selected by the bearer
+compare of the P2 item against the P3 item::
+
+  u_pdcp.p2_bearer[0]_reg  u_pdcp.p2_bitmap[43]_reg   -176.6 (VIOLATED)
+  u_pdcp.p2_bearer[0]_reg  u_pdcp.p3_drain_offset[5]  -162.2 (VIOLATED)
+  u_pdcp.p3_base[1]_reg    u_edge_regfile.pdcp_rx_reord[21][26]   73.3 (MET)
+  u_deadline_mem.u_macro   u_deadline_mem.u_collar.capture_q[28]  116.4 (MET)
+
+Placement overflow was 0.098 at a target density of 0.62, and the density
+outside the macros was 47% west, 51% centre and 44% east, so the centre zone
+is not crowded (DR-09).
+
 Open
 ----
 
 Placed setup is not within 5% of the period (-59 ps). The next step is in the
-RTL: register the cut-through's bearer before the drain uses it. Hold at the
+RTL: compare the P2 item's bearer with the P3 item's a cycle earlier, at P1,
+so the bitmap forwarding select comes from a register. Hold at the
 macro inputs (about -13 ps before the clock tree) is left to the clock-tree
 stage. Nothing here was routed, and no figure rests on extracted wires.

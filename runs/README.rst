@@ -48,3 +48,13 @@ nothing has been routed yet, so overflow and DRC counts do not exist.
      - 
      - 12,183
      - ``2026-12-24-trial-placement.rst``
+   * - CI run, registered core reset
+     - 0207950
+     - global placement
+     - -176.6
+     - -36.3
+     - -11.8
+     - 0.098 (placement)
+     - 
+     - 12,140
+     - ``2026-12-24-trial-placement.rst``
