@@ -83,6 +83,12 @@ Before and after
      - -177
      - -11.8
      - ``u_pdcp.p2_bearer`` to ``u_pdcp.p2_bitmap``
+   * - CI run of commit 9184f5f (queue of 12 drain commands)
+     - 87,843
+     - 59.6%
+     - -210
+     - -12.3
+     - ``u_pdcp.p2_bearer`` to ``u_pdcp.p3_drain_offset``
 
 In the second run the edge-update loop (``u_pdcp.p3_base`` to
 ``u_edge_regfile.pdcp_rx_deliv``) had 72.9 ps of slack and the worst macro
@@ -99,6 +105,10 @@ compare of the P2 item against the P3 item::
   u_pdcp.p2_bearer[0]_reg  u_pdcp.p3_drain_offset[5]  -162.2 (VIOLATED)
   u_pdcp.p3_base[1]_reg    u_edge_regfile.pdcp_rx_reord[21][26]   73.3 (MET)
   u_deadline_mem.u_macro   u_deadline_mem.u_collar.capture_q[28]  116.4 (MET)
+
+The CI run of commit 9184f5f, with the queue of held drain commands, has
+the same worst path, now -209.6 ps (TNS -93.1 ns); the edge-update loop had
+32.3 ps of slack and the worst macro read 110.7 ps.
 
 Placement overflow was 0.098 at a target density of 0.62, and the density
 outside the macros was 47% west, 51% centre and 44% east, so the centre zone

@@ -58,3 +58,13 @@ nothing has been routed yet, so overflow and DRC counts do not exist.
      - 
      - 12,140
      - ``2026-12-24-trial-placement.rst``
+   * - CI run, drain-command queue
+     - 9184f5f
+     - global placement
+     - -209.6
+     - -93.1
+     - -12.3
+     - 0.099 (placement)
+     - 
+     - 12,234
+     - ``2026-12-24-trial-placement.rst``

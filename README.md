@@ -10,7 +10,7 @@ macros, memory BIST and scan.
 
 ![placed block](runs/img/place.png)
 
-The picture is the placed database of the CI run of commit 0207950: the
+The picture is the placed database of the CI run of commit 9184f5f: the
 segment-table macros west, the configuration, RLC-state and deadline macros
 north of the centre, the bitmap south, the descriptor banks east.
 
@@ -22,22 +22,23 @@ scan chains, and runs its bench, but placed setup timing at the slow corner is
 not yet within 5% of the period, and no clock tree, routing, GDS or whole
 sign-off run exists yet. RTL is not frozen.
 
-Figures below come from commit `0207950` (the run record
-`runs/2026-12-24-trial-placement.rst`, its CI run), except where a row names another run.
+Figures below come from the CI run of commit `9184f5f` (the run record
+`runs/2026-12-24-trial-placement.rst`); later commits change documents only.
+A row that names another run takes its figure from there.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176 ps) at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | placed worst setup -176.6 ps, TNS -36.3 ns (flow constraints, wires estimated from placement) | open |
-| Hold at FF | 8 ps uncertainty | placed worst hold -11.8 ps, before the clock tree | open |
+| Core clock | 850 MHz (1,176 ps) at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | placed worst setup -209.6 ps, TNS -93.1 ns (flow constraints, wires estimated from placement) | open |
+| Hold at FF | 8 ps uncertainty | placed worst hold -12.3 ps, before the clock tree | open |
 | Segment rate | at least 1.0 a cycle | 1.0 (bench run workload) | met in simulation |
 | In-order PDU latency | at most 14 cycles | 11 (bench run workload) | met in simulation |
 | MBIST | every macro passes an at-speed march within 50,000 cycles | 5,125 cycles, all 18 pass (bench run mbist) | met in simulation |
-| Cells | about 50,000 (estimate) | 84,165 after synthesis at 24 bearers (13,397 flops), 86,828 placed | over the estimate |
-| Outline | 1.5:1, 56% starting utilisation | 224.64 x 149.04 um core (1.51:1), 56.4% at the floorplan, 59.9% placed | met at the floorplan |
-| Scan | 16 chains within 10% | 16 chains, 837 to 838 flops | met at placement |
+| Cells | about 50,000 (estimate) | 85,059 after synthesis at 24 bearers (13,429 flops), 87,843 placed | over the estimate |
+| Outline | 1.5:1, 56% starting utilisation | 225.07 x 149.04 um core (1.51:1), 56.5% at the floorplan, 60.0% placed | met at the floorplan |
+| Scan | 16 chains within 10% | 16 chains, 839 to 840 flops | met at placement |
 | SLVT share | at most 35% of cells | 0% at placement (LVT and RVT only) | met so far |
 | Routing layers | signal M1 to M7, power M8 and M9 | flow settings signal M2 to M7, supply pins on M9 (floorplan check); not routed | met in the settings |
-| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 24 of 30 and the control draw met (draw of 0207950 with the later bench) | open, listed |
+| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 24 of 30, and the control draw met | open, listed |
 | Static IR drop | 2.5% per rail | not yet run | open |
 | DRC, LVS, antennas | sign-off | not yet run | open |
 
@@ -46,8 +47,7 @@ requirement's estimate of about 50,000. The size check was not run yet.
 
 The bearer count is 24. Trial synthesis gave 87,565 cells at 32 bearers and
 75,606 at 24, so 24 is the value nearest 50,000. The drain-command queue
-added since raised the count at 24 bearers to about 84,000 (84,165 in the
-CI run above). The design is about 1.7 times
+added since raised the count at 24 bearers to 85,059 (CI run above). The design is about 1.7 times
 the requirement's estimate; `doc/specification.rst` (section Size) lists where
 the cells go.
 
