@@ -497,7 +497,8 @@ module rre
   logic [31:0] pdcp_write_rx_deliv;
   logic [31:0] pdcp_write_rx_reord;
   logic [4:0]  query_bearer;
-  logic [63:0] query_pending;
+  logic [5:0]  query_slot;
+  logic        query_busy;
   logic        query_draining;
   logic        cut_valid;
   logic [4:0]  cut_bearer;
@@ -550,7 +551,8 @@ module rre
     .edge_write_rx_deliv     (pdcp_write_rx_deliv),
     .edge_write_rx_reord     (pdcp_write_rx_reord),
     .query_bearer            (query_bearer),
-    .query_pending           (query_pending),
+    .query_slot              (query_slot),
+    .query_busy              (query_busy),
     .query_draining          (query_draining),
     .cut_valid               (cut_valid),
     .cut_bearer              (cut_bearer),
@@ -586,7 +588,7 @@ module rre
   logic [31:0] timer_pdcp_rx_deliv;
   logic [31:0] timer_pdcp_rx_reord;
   logic [4:0]  delivery_bearer;
-  logic [31:0] delivery_rx_deliv;
+  logic [18:0] delivery_rx_deliv_high;
 
   rre_edge_regfile u_edge_regfile (
     .clk                          (clk),
@@ -604,7 +606,7 @@ module rre
     .timer_pdcp_rx_deliv          (timer_pdcp_rx_deliv),
     .timer_pdcp_rx_reord          (timer_pdcp_rx_reord),
     .delivery_bearer              (delivery_bearer),
-    .delivery_rx_deliv            (delivery_rx_deliv),
+    .delivery_rx_deliv_high       (delivery_rx_deliv_high),
     .rlc_write_valid              (rlc_write_valid),
     .rlc_write_bearer             (rlc_write_bearer),
     .rlc_write_rx_next            (rlc_write_rx_next),
@@ -694,7 +696,8 @@ module rre
     .drain_first             (drain_first),
     .drain_count             (drain_count),
     .query_bearer            (query_bearer),
-    .query_pending           (query_pending),
+    .query_slot              (query_slot),
+    .query_busy              (query_busy),
     .query_draining          (query_draining),
     .backlog_high            (backlog_high),
     .command_room            (command_room),
@@ -711,7 +714,7 @@ module rre
     .reassembly_cause_bearer (reassembly_cause_bearer),
     .egress_room             (egress_room),
     .delivery_bearer         (delivery_bearer),
-    .delivery_rx_deliv       (delivery_rx_deliv),
+    .delivery_rx_deliv_high  (delivery_rx_deliv_high),
     .bank_en                 (bank_en),
     .bank_we                 (bank_we),
     .bank_addr               (bank_addr),

@@ -18,9 +18,10 @@ module rre_drain
   input  logic [SLOT_BITS-1:0]                   drain_first,
   input  logic [COUNT_BITS-1:0]                  drain_count,
 
-  // pending reads of one bearer
+  // pending reads of one bearer and slot, as they will stand in the next cycle
   input  logic [BEARER_BITS-1:0]                 query_bearer,
-  output logic [STORE_SLOTS-1:0]                 query_pending,
+  input  logic [SLOT_BITS-1:0]                   query_slot,
+  output logic                                   query_busy,
   output logic                                   query_draining,
   output logic                                   backlog_high,
   output logic                                   command_room,
@@ -41,6 +42,14 @@ module rre_drain
 );
 
   localparam int HEAD_HIGH_BITS = COUNT_BITS - SLOT_BITS;
+
+  function automatic logic [NUM_BEARERS-1:0] bearer_onehot(input logic [BEARER_BITS-1:0] bearer);
+    logic [NUM_BEARERS-1:0] result;
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      result[b] = bearer == BEARER_BITS'(b);
+    end
+    return result;
+  endfunction
 
   // slots of a bearer are read from one head, so a command joins them only when each of its slots lies less than 64 above that head
   function automatic logic fits_above(input logic [STORE_SLOTS-1:0] mask,
@@ -88,6 +97,7 @@ module rre_drain
   // arriving command register
   logic                      arrival_valid;
   logic [BEARER_BITS-1:0]    arrival_bearer;
+  logic [NUM_BEARERS-1:0]    arrival_onehot;
   logic [STORE_SLOTS-1:0]    arrival_mask;
   logic [SLOT_BITS-1:0]      arrival_first;
   logic [HEAD_HIGH_BITS-1:0] arrival_high;
@@ -102,6 +112,7 @@ module rre_drain
 
   always_ff @(posedge clk) begin
     arrival_bearer <= drain_bearer;
+    arrival_onehot <= bearer_onehot(drain_bearer);
     arrival_mask <= drain_mask;
     arrival_first <= drain_first;
     arrival_high <= drain_count[COUNT_BITS-1:SLOT_BITS];
@@ -177,16 +188,29 @@ module rre_drain
   logic                     arrival_go;
   logic                     queue_push;
 
-  assign queue_go = queue_valid[0] & ~pending_any[queue_bearer[0]];
+  // the head's bearer is also kept one-hot, which keeps the bearer decode off the apply decision
+  logic [NUM_BEARERS-1:0] head_onehot;
+
+  assign queue_go = queue_valid[0] & ~|(pending_any & head_onehot);
+
+  // the compare with the held commands is made as the command arrives, against the queue as it will stand
+  logic queue_same_after;
+  logic arrival_same;
 
   always_comb begin
     for (int i = 0; i < COMMAND_DEPTH; i++) begin
-      queue_same[i] = queue_valid[i] & (queue_bearer[i] == arrival_bearer);
+      queue_same[i] = queue_valid[i] & (queue_bearer[i] == drain_bearer);
     end
   end
 
-  assign arrival_behind = |queue_same;
-  assign arrival_go = arrival_valid & ~queue_go & ~arrival_behind & (~pending_any[arrival_bearer] | arrival_fits);
+  assign queue_same_after = (|queue_same[COMMAND_DEPTH-1:1]) | (queue_same[0] & ~queue_go);
+  assign arrival_same = arrival_valid & (arrival_bearer == drain_bearer);
+
+  always_ff @(posedge clk) begin
+    arrival_behind <= queue_same_after | (queue_push & arrival_same);
+  end
+
+  assign arrival_go = arrival_valid & ~queue_go & ~arrival_behind & (~|(pending_any & arrival_onehot) | arrival_fits);
   assign queue_push = arrival_valid & ~arrival_go;
 
   // queue shift and load
@@ -221,6 +245,14 @@ module rre_drain
   assign mask_after = queue_mask >> STORE_SLOTS;
   assign first_after = queue_first >> SLOT_BITS;
   assign high_after = queue_high >> HEAD_HIGH_BITS;
+
+  always_ff @(posedge clk) begin
+    if (queue_load[0]) begin
+      head_onehot <= arrival_onehot;
+    end else if (queue_go) begin
+      head_onehot <= bearer_onehot(queue_bearer[1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < COMMAND_DEPTH; i++) begin
@@ -259,13 +291,8 @@ module rre_drain
   assign command_high = queue_go ? queue_high[0] : arrival_high;
 
   // both candidates ask the rotation, which keeps the apply decision off its path, and a grant with nothing to read is dropped
-  always_comb begin
-    for (int b = 0; b < NUM_BEARERS; b++) begin
-      command_hit[b] = command_valid & (command_bearer == BEARER_BITS'(b));
-      command_request[b] = (arrival_valid & (arrival_bearer == BEARER_BITS'(b)))
-                         | (queue_valid[0] & (queue_bearer[0] == BEARER_BITS'(b)));
-    end
-  end
+  assign command_hit = queue_go ? head_onehot : {NUM_BEARERS{arrival_go}} & arrival_onehot;
+  assign command_request = ({NUM_BEARERS{arrival_valid}} & arrival_onehot) | ({NUM_BEARERS{queue_valid[0]}} & head_onehot);
 
   // fit test a cycle ahead, against the head and against the command applied now
   logic                  starts_query;
@@ -276,14 +303,35 @@ module rre_drain
   logic                  queue_sets_head;
   logic                  incoming_fits;
 
-  // the pdcp stage asks for the bearer of its P2 item, whose command comes a cycle later, so its head is read then
-  assign starts_query = command_valid & (command_bearer == query_bearer) & ~pending_any[query_bearer];
+  // the pdcp stage asks for the bearer of its P1 item, whose command comes two cycles later,
+  // so the bearer is kept one-hot for a cycle and its head is read then
+  logic [NUM_BEARERS-1:0]    query_onehot;
+  logic [NUM_BEARERS-1:0]    incoming_onehot;
+  logic [SLOT_BITS-1:0]      incoming_slot;
+  logic [HEAD_HIGH_BITS-1:0] incoming_high;
+
+  assign query_onehot = bearer_onehot(query_bearer);
+
+  always_ff @(posedge clk) begin
+    incoming_onehot <= query_onehot;
+  end
+
+  always_comb begin
+    incoming_slot = '0;
+    incoming_high = '0;
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      incoming_slot = incoming_slot | (incoming_onehot[b] ? head_slot[b] : '0);
+      incoming_high = incoming_high | (incoming_onehot[b] ? head_high[b] : '0);
+    end
+  end
+
+  assign starts_query = |(command_hit & incoming_onehot & ~pending_any);
 
   always_ff @(posedge clk) begin
     if (starts_query) begin
       incoming_head <= {command_high, command_first};
     end else begin
-      incoming_head <= {head_high[query_bearer], head_slot[query_bearer]};
+      incoming_head <= {incoming_high, incoming_slot};
     end
   end
 
@@ -609,28 +657,49 @@ module rre_drain
   assign entry_valid = capture_count != 2'd0;
   assign entry_word = capture_first;
 
-  // pending reads, held commands and entries not yet queued keep a bearer draining
+  // the answer is the state of the next cycle, so a read of this cycle is taken off and the slots
+  // of commands that arrive, wait or apply now are added
+  logic [STORE_SLOTS-1:0]   query_row;
+  logic                     query_read;
+  logic                     query_cleared;
   logic                     arrival_query;
+  logic                     incoming_query;
   logic [COMMAND_DEPTH-1:0] queue_query;
-  logic [STORE_SLOTS-1:0]   queue_pending;
-  logic                     flight_query;
+  logic                     queue_busy;
+  logic [STORE_SLOTS-1:0]   query_slot_onehot;
   logic                     capture_query;
 
-  assign arrival_query = arrival_valid & (arrival_bearer == query_bearer);
-
   always_comb begin
-    queue_pending = '0;
-    for (int i = 0; i < COMMAND_DEPTH; i++) begin
-      queue_query[i] = queue_valid[i] & (queue_bearer[i] == query_bearer);
-      queue_pending = queue_pending | (queue_query[i] ? queue_mask[i] : '0);
+    query_row = '0;
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      query_row = query_row | (query_onehot[b] ? pending_mask[b] : '0);
     end
   end
 
-  assign flight_query = flight_valid & (flight_bearer == query_bearer);
-  assign capture_query = ((capture_count != 2'd0) & (capture_first[50:46] == query_bearer))
-                       | ((capture_count == 2'd2) & (capture_second[50:46] == query_bearer));
+  assign query_slot_onehot = STORE_SLOTS'(1) << query_slot;
+  assign query_read = read_issue & (pick_bearer == query_bearer);
+  assign query_cleared = query_read & (read_slot == query_slot);
+  assign arrival_query = arrival_valid & (arrival_bearer == query_bearer);
+  assign incoming_query = drain_valid & (drain_bearer == query_bearer);
 
-  assign query_pending = pending_mask[query_bearer] | (arrival_query ? arrival_mask : '0) | queue_pending;
-  assign query_draining = pending_any[query_bearer] | arrival_query | (|queue_query) | flight_query | capture_query;
+  always_comb begin
+    queue_busy = 1'b0;
+    for (int i = 0; i < COMMAND_DEPTH; i++) begin
+      queue_query[i] = queue_valid[i] & (queue_bearer[i] == query_bearer);
+      queue_busy = queue_busy | (queue_query[i] & |(queue_mask[i] & query_slot_onehot));
+    end
+  end
+
+  assign query_busy = (query_row[query_slot] & ~query_cleared)
+                    | queue_busy
+                    | (arrival_query & arrival_mask[query_slot])
+                    | (incoming_query & drain_mask[query_slot]);
+
+  // pending reads, held commands and entries not yet queued keep a bearer draining
+  assign capture_query = ((capture_count != 2'd0) & ~capture_pop & (capture_first[50:46] == query_bearer))
+                       | ((capture_count == 2'd2) & (capture_second[50:46] == query_bearer))
+                       | (flight_valid & (flight_bearer == query_bearer));
+
+  assign query_draining = |(pending_any & query_onehot) | query_read | arrival_query | incoming_query | (|queue_query) | capture_query;
 
 endmodule

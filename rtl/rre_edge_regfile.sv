@@ -22,9 +22,9 @@ module rre_edge_regfile
   output logic [31:0] timer_pdcp_rx_deliv,
   output logic [31:0] timer_pdcp_rx_reord,
 
-  // delivery read
+  // delivery read, the upper bits of RX_DELIV only
   input  logic [4:0]  delivery_bearer,
-  output logic [31:0] delivery_rx_deliv,
+  output logic [18:0] delivery_rx_deliv_high,
 
   // rlc write from the reassembly unit
   input  logic        rlc_write_valid,
@@ -100,6 +100,6 @@ module rre_edge_regfile
   assign timer_pdcp_rx_deliv = timer_legal ? pdcp_rx_deliv[timer_bearer] : 32'd0;
   assign timer_pdcp_rx_reord = timer_legal ? pdcp_rx_reord[timer_bearer] : 32'd0;
 
-  assign delivery_rx_deliv = delivery_legal ? pdcp_rx_deliv[delivery_bearer] : 32'd0;
+  assign delivery_rx_deliv_high = delivery_legal ? pdcp_rx_deliv[delivery_bearer][31:13] : 19'd0;
 
 endmodule

@@ -22,9 +22,9 @@ module rre_egress
 
   output logic                        egress_room,
 
-  // count restore
+  // count restore, read at P3
   output logic [BEARER_BITS-1:0]      delivery_bearer,
-  input  logic [COUNT_BITS-1:0]       delivery_rx_deliv,
+  input  logic [COUNT_BITS-1:LOW_COUNT_BITS] delivery_rx_deliv_high,
 
   // egress fifo memory
   output logic                        egress_rd_en,
@@ -50,6 +50,7 @@ module rre_egress
   logic [HANDLE_BITS-1:0]    cut_q_handle;
   logic [LENGTH_BITS-1:0]    cut_q_length;
   logic [LOW_COUNT_BITS-1:0] cut_q_count;
+  logic [HIGH_BITS-1:0]      cut_q_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -64,6 +65,7 @@ module rre_egress
     cut_q_handle <= cut_handle;
     cut_q_length <= cut_length;
     cut_q_count <= cut_count;
+    cut_q_high <= delivery_rx_deliv_high;
   end
 
   // one new entry a cycle, the cut-through first
@@ -98,21 +100,14 @@ module rre_egress
 
   assign drain_starved = drain_lost & (lost_cycles == 4'd15);
 
-  // count restore of a cut-through entry as it is queued, from RX_DELIV through the edge file in the same cycle
-  logic [HIGH_BITS-1:0]  deliv_high;
-  logic [HIGH_BITS-1:0]  deliv_high_less_one;
-  logic [HIGH_BITS-1:0]  cut_high;
+  // a cut-through PDU is the one at RX_DELIV, so its upper COUNT bits are those of RX_DELIV
+  // read at P3, before the PDU's own update is written
   logic [QUEUE_BITS-1:0] source_word;
 
-  assign delivery_bearer = cut_q_bearer;
-  assign deliv_high = delivery_rx_deliv[COUNT_BITS-1:LOW_COUNT_BITS];
-
-  // both upper values are formed beside the compare, which then only selects
-  assign deliv_high_less_one = deliv_high - 1'b1;
-  assign cut_high = (cut_q_count >= delivery_rx_deliv[LOW_COUNT_BITS-1:0]) ? deliv_high_less_one : deliv_high;
+  assign delivery_bearer = cut_bearer;
 
   // entry: [31:0] handle, [45:32] length, [50:46] bearer, [82:51] COUNT, drained entries with their whole COUNT
-  assign source_word = cut_q_valid ? {cut_high, cut_q_count, cut_q_bearer, cut_q_length, cut_q_handle} : entry_word;
+  assign source_word = cut_q_valid ? {cut_q_high, cut_q_count, cut_q_bearer, cut_q_length, cut_q_handle} : entry_word;
 
   // queue order: output register, head register, fifo output, fifo rows
   logic                  out_valid;

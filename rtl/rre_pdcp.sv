@@ -42,9 +42,10 @@ module rre_pdcp
   output logic [31:0] edge_write_rx_deliv,
   output logic [31:0] edge_write_rx_reord,
 
-  // slots still to be read by the delivery unit
+  // drain state of the P1 item's bearer and slot, as it will stand at P2
   output logic [4:0]  query_bearer,
-  input  logic [63:0] query_pending,
+  output logic [5:0]  query_slot,
+  input  logic        query_busy,
   input  logic        query_draining,
 
   // delivery commands
@@ -130,6 +131,13 @@ module rre_pdcp
     return (stop > start) ? (from_mask(start) & ~from_mask(stop)) : (from_mask(start) | ~from_mask(stop));
   endfunction
 
+  // no clear bit in such a span, with the wrap compare after both reductions so it stays off the long path
+  function automatic logic span_full(input logic [63:0] bits, input logic [5:0] start, input logic [5:0] stop);
+    logic [63:0] between;
+    between = from_mask(start) ^ from_mask(stop);
+    return (stop > start) ? ~|(~bits & between) : ~|(~bits & ~between);
+  endfunction
+
   // bitmap read at R3, data at P1
   assign bitmap_rd_en = r3_pdu_valid | r3_walk_valid;
   assign bitmap_rd_addr = {1'b0, r3_bearer};
@@ -143,14 +151,23 @@ module rre_pdcp
   logic [17:0] p1_sn;
   logic        p1_am;
   logic        p1_long;
+  logic        p1_from_p2;
+  logic        p1_from_p3;
+  logic        p2_item;
+  logic [4:0]  p2_bearer;
 
+  // the forwarding select compares the bearers a cycle ahead, so it comes from a register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p1_pdu <= 1'b0;
       p1_walk <= 1'b0;
+      p1_from_p2 <= 1'b0;
+      p1_from_p3 <= 1'b0;
     end else begin
       p1_pdu <= r3_pdu_valid;
       p1_walk <= r3_walk_valid;
+      p1_from_p2 <= (p1_pdu | p1_walk) & (p1_bearer == r3_bearer);
+      p1_from_p3 <= p2_item & (p2_bearer == r3_bearer);
     end
   end
 
@@ -167,8 +184,6 @@ module rre_pdcp
   //   next and reord offsets are bits 6:0 of RX_NEXT and RX_REORD less base,
   //   so the advance of the previous PDU is taken off at the start of P2
   //   the low fields are bits 5:0 of RX_DELIV, RX_NEXT and RX_REORD
-  logic        p2_item;
-  logic [4:0]  p2_bearer;
   logic [31:0] p2_next_base;
   logic [17:0] p2_next_advance;
   logic [5:0]  p2_next_deliv_low;
@@ -194,8 +209,6 @@ module rre_pdcp
   logic [31:0] running_q;
 
   // P1 state select: P2 update, then P3 write, then edges and memory
-  logic        p1_from_p2;
-  logic        p1_from_p3;
   logic [31:0] p1_base;
   logic [17:0] p1_advance;
   logic [5:0]  p1_deliv_low;
@@ -209,8 +222,6 @@ module rre_pdcp
   logic [6:0]  p1_edge_reord_offset;
 
   assign edge_bearer = p1_bearer;
-  assign p1_from_p2 = p2_item & (p2_bearer == p1_bearer);
-  assign p1_from_p3 = p3_item & (p3_bearer == p1_bearer);
   assign p1_edge_next_offset = edge_rx_next_low - edge_rx_deliv[6:0];
   assign p1_edge_reord_offset = edge_rx_reord_low - edge_rx_deliv[6:0];
 
@@ -279,6 +290,13 @@ module rre_pdcp
   logic [5:0]  p2_reord_low;
   logic        p2_running;
   logic [63:0] p2_bitmap;
+  logic        p2_slot_pending;
+  logic        p2_bearer_draining;
+  logic        p2_same_as_p3;
+
+  // the delivery unit answers for the P1 item's bearer and slot with the state that stands at P2
+  assign query_bearer = p1_bearer;
+  assign query_slot = p1_sn_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -315,6 +333,9 @@ module rre_pdcp
     p2_reord_low <= p1_reord_low;
     p2_running <= p1_running;
     p2_bitmap <= p1_bitmap;
+    p2_slot_pending <= query_busy;
+    p2_bearer_draining <= query_draining;
+    p2_same_as_p3 <= p1_bearer == p2_bearer;
   end
 
   // an expiry taken before a stop of its timer is stale
@@ -322,19 +343,16 @@ module rre_pdcp
   logic        p3_stop;
   logic        p2_cancelled;
 
-  assign p2_cancelled = stop_seen_q[p2_bearer] | (p3_stop & (p3_bearer == p2_bearer));
+  assign p2_cancelled = stop_seen_q[p2_bearer] | (p3_stop & p2_same_as_p3);
 
   // slots still waiting for the drain, with the command in flight
   logic        p3_drain;
   logic [63:0] p3_drain_mask;
   logic        p2_drain_in_flight;
-  logic [63:0] p2_pending;
   logic        p2_draining;
 
-  assign query_bearer = p2_bearer;
-  assign p2_drain_in_flight = p3_drain & (p3_bearer == p2_bearer);
-  assign p2_pending = query_pending | (p2_drain_in_flight ? p3_drain_mask : 64'd0);
-  assign p2_draining = query_draining | p2_drain_in_flight;
+  assign p2_drain_in_flight = p3_drain & p2_same_as_p3;
+  assign p2_draining = p2_bearer_draining | p2_drain_in_flight;
 
   // SN distance to RX_DELIV, signed in N bits
   logic [17:0] distance;
@@ -351,7 +369,7 @@ module rre_pdcp
   assign beyond_span = distance >= 18'(STORE_SPAN);
   assign far_beyond = distance >= 18'(2 * STORE_SPAN - 1);
   assign in_bitmap = |(p2_bitmap & p2_sn_bit);
-  assign slot_busy = |(p2_pending & p2_sn_bit);
+  assign slot_busy = p2_slot_pending | (p2_drain_in_flight & |(p3_drain_mask & p2_sn_bit));
 
   // stored runs from each start point
   logic [63:0] empty;
@@ -498,10 +516,10 @@ module rre_pdcp
   logic       restart;
 
   assign move_start = distance[6:0] - 7'(STORE_SPAN - 1);
-  assign after_full_to_reord = (empty & span_mask(p2_after_low, p2_reord_low)) == 64'd0;
-  assign after_full_to_next = (empty & span_mask(p2_after_low, p2_next_low)) == 64'd0;
-  assign window_full_to_reord = (empty & span_mask(p2_window_low, p2_reord_low)) == 64'd0;
-  assign reord_full_to_next = (empty & span_mask(p2_reord_low, p2_next_low)) == 64'd0;
+  assign after_full_to_reord = span_full(p2_bitmap, p2_after_low, p2_reord_low);
+  assign after_full_to_next = span_full(p2_bitmap, p2_after_low, p2_next_low);
+  assign window_full_to_reord = span_full(p2_bitmap, p2_window_low, p2_reord_low);
+  assign reord_full_to_next = span_full(p2_bitmap, p2_reord_low, p2_next_low);
 
   always_comb begin
     reord_reached = 1'b0;

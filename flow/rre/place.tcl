@@ -29,10 +29,16 @@ foreach {match value} [regexp -all -inline -line {^\s*\d+ \|\s+([0-9.]+) \|} $pl
 stitch_scan_chains $block $report_dir/scan_chains.txt
 step_done scan_stitch
 
-# slew, capacitance and fanout, then legal rows
+# slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
 step_done repair_design
+
+# setup repair, which mainly turns the chains that repair_design builds on wide selects into trees
+repair_timing -setup -setup_margin 0
+step_done repair_timing
+
+# legal rows
 detailed_placement
 optimize_mirroring
 check_placement -verbose
