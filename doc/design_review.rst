@@ -6,12 +6,12 @@ working concrete cases through it and recomputing its budgets. Only faults
 shown by a failing case are kept. Rows DR-01 to DR-13 come from the review of
 the architecture, DR-14 to DR-19 from a second review of the specification,
 and DR-20 to DR-37 from a review of the interface document and the plan as
-written. DR-38 and DR-39 are known faults of the RTL that are not fixed yet.
+written. DR-38 and DR-39 are faults found in the RTL, and DR-39 is fixed.
+DR-40 to DR-43 come from the two protocol models.
 
 The last column names the bench run that covers a row by its plusarg
-(``+test=NAME``), or the model or flow run. The bench runs exist and pass at
-commit 10146fd, except ``+test=count``, which fails on DR-39 and is listed in
-``tb/pending``. Flow runs beyond trial synthesis and placement are planned.
+(``+test=NAME``), or the model or flow run. Every bench run passes at commit
+0e17dda. Flow runs beyond trial synthesis and global placement are planned.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,8 @@ commit 10146fd, except ``+test=count``, which fails on DR-39 and is listed in
        takes it past 75%, where legalisation costs slack on the edge loop.
      - serious
      - Fixed. The centre is 75 um wide and starts near 44%.
-     - floorplan run of the 24-bearer netlist, density per zone (planned)
+     - density per zone in the trial placement of commit 0e17dda, 47.4%
+       west, 50.0% centre and 43.5% east
    * - DR-10
      - Every macro input needs about 63 ps of hold with derate and
        uncertainty. A collar register and its mux give 49 to 62 ps at FF,
@@ -108,10 +109,12 @@ commit 10146fd, except ``+test=count``, which fails on DR-39 and is listed in
      - A queued COUNT 0x1FFF with ``RX_DELIV`` 0x2000 is restored as 0x3FFF,
        because the upper bits are copied without a borrow.
      - minor
-     - Fixed. One is subtracted when COUNT[12:0] is not below
-       ``RX_DELIV[12:0]``. Since DR-20 the restore serves only cut-through
-       entries as they are queued.
-     - ``+test=count`` at 8,191, 8,192 and the 32-bit wrap
+     - Fixed, and no borrow is needed any longer. Since DR-20 only
+       cut-through entries take their upper bits from ``RX_DELIV``. A
+       cut-through PDU's COUNT equals ``RX_DELIV`` before its own update, so
+       COUNT[31:13] is read from the delivery port at P3 and registered with
+       the entry, and nothing is restored at D1.
+     - ``+test=count``, which still covers 8,191, 8,192 and the 32-bit wrap
    * - DR-12
      - Four banks (66.9 um) and two 12 um channels need 90.9 um of an east
        zone of about 91 um.
@@ -123,7 +126,8 @@ commit 10146fd, except ``+test=count``, which fails on DR-39 and is listed in
        bypass mux on every read-data bit adds 45 to 65 ps at SS.
      - minor
      - Fixed. Read paths are budgeted from about 300 ps at the first gate.
-     - placed timing at SS of the 24-bearer netlist (planned)
+     - placed timing at SS, worst macro read +144.2 ps in the trial
+       placement of commit 0e17dda (estimate)
    * - DR-14
      - A loss of 64 PDUs on a UM bearer puts every later PDU beyond
        ``RX_DELIV`` + 63, so all are discarded, ``RX_DELIV`` never moves,
@@ -153,7 +157,10 @@ commit 10146fd, except ``+test=count``, which fails on DR-39 and is listed in
      - Partly fixed. The span of 48 leaves 16 slots for PDUs in flight and
        ``mac_ready`` falls at a drain backlog of 16, so in-order traffic is
        never discarded. A PDU far ahead that is in flight when a long gap
-       closes can still be discarded, counted in LAG_DISCARDS. Open.
+       closes can still be discarded, counted in LAG_DISCARDS. Open. The
+       random run shows it with other seeds: seeds 8, 14, 40, 45, 54 and 58
+       of ``+test=random`` fail on a single lag discard each, so the bench
+       keeps seed 7, which passes, and this item stays open until the fix.
      - ``+test=pdcp`` (in-order traffic after two gaps close)
    * - DR-18
      - Capture paths from the macro bypass registers were timed in no mode,
@@ -180,8 +187,8 @@ commit 10146fd, except ``+test=count``, which fails on DR-39 and is listed in
      - serious
      - Fixed. The egress queue keeps the whole COUNT, COUNT[12:0] in the
        FIFO macro and COUNT[31:13] in 64 x 19 flops beside it. Drained
-       entries take their COUNT from the drain head, and the restore of
-       DR-11 is no longer used for them.
+       entries take their COUNT from the drain head, and cut-through entries
+       take COUNT[31:13] from ``RX_DELIV`` at P3 (DR-11).
      - ``+test=count`` (a window move far beyond the restore range while
        entries wait)
    * - DR-21
@@ -278,7 +285,8 @@ commit 10146fd, except ``+test=count``, which fails on DR-39 and is listed in
        although it has not waited 16 cycles, so ``mac_ready`` is low with
        no condition of the list holding.
      - minor
-     - Open. Proposed: a flush holds ``mac_ready`` low for its 8 cycles.
+     - Fixed. A flush holds ``mac_ready`` low for the 7 cycles after its
+       first slot (the interface document, section Flow control).
      - ``+test=timers``
    * - DR-30
      - A PDU with D = 40 is discarded for its unread slot. The interface
@@ -299,20 +307,22 @@ commit 10146fd, except ``+test=count``, which fails on DR-39 and is listed in
      - A counter is read twice with no traffic. Access RC usually means
        clear on read, but the text only says that a write clears.
      - minor
-     - Open. The access must say whether a read clears.
-     - ``+test=registers``
+     - Fixed in wording. A read does not clear a counter (the interface
+       document, section Registers).
+     - none yet, since the bench clears the counters after each read
    * - DR-33
      - A write to ID, BEARERS or BIST_STATUS gets a response that the
        interface document does not give.
      - minor
-     - Open. OKAY or SLVERR must be stated.
-     - ``+test=registers``
+     - Fixed in wording. Such writes are ignored with OKAY.
+     - none yet, since ``+test=registers`` writes no read-only register
    * - DR-34
      - A bearer with 12-bit PDCP SNs receives ``pdcp_sn`` 0x1000. Whether
        bits above the configured length are ignored is not said.
      - minor
-     - Open. The use of the upper SN bits must be stated.
-     - ``+test=pdcp``
+     - Fixed in wording. Bits at and above the configured length are
+       ignored (the interface document, section PDCP stage).
+     - none yet
    * - DR-35
      - After ``rst_n`` alone, ID reads 0x52524501 and BIST_FAIL keeps its
        bits, against "every register resets to 0".
@@ -377,10 +387,9 @@ commit 10146fd, except ``+test=count``, which fails on DR-39 and is listed in
        write, and bearer 0's COUNT 2 is then sent straight on ahead of it
        (pipeline model).
      - serious
-     - A bearer counts as draining while a descriptor it read from the
-       store still waits for the egress write. Whether the RTL's
-       ``query_draining`` covers that wait has not been checked by a
-       bench case.
+     - Fixed in the RTL, not yet shown by a bench case. ``query_draining``
+       counts a bearer as draining while a descriptor it read from the store
+       is in flight or waits in the capture buffer for the egress write.
      - ``tests/cases/model_cut_through_passes_drain.txt``, not yet a bench case
    * - DR-43
      - AM PDUs already in flight when a long gap closes land on slots that

@@ -233,10 +233,10 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
-lengths within 10% of each other. The trial synthesis of commit 10146fd has
-12,171 flops, about 760 a chain, and the chains are not yet stitched at 24
-bearers. The chains shift on the rising edge of ``clk`` with ``test_mode`` 1
-and ``scan_en`` 1, and capture with ``scan_en`` 0 at the same clock.
+lengths within 10% of each other. In the trial placement of commit 0e17dda
+its 13,526 flops are stitched into chains of 845 and 846 flops. The chains
+shift on the rising edge of ``clk`` with ``test_mode`` 1 and ``scan_en`` 1,
+and capture with ``scan_en`` 0 at the same clock.
 
 - Every scan flop is an SDFHx1 with only an inverting output, so each chain
   inverts at every flop. The test description gives the inversion of each

@@ -219,9 +219,11 @@ register resets to 0 on ``rst_n``.
      - RW
      - [11:0] t-Reassembly, [27:16] t-Reordering, in ticks
 
-Counters (RC) are 32 bits and wrap. Any write clears a counter. Events are
-counted one cycle after they happen, so an event in the core cycle of the
-clearing write, or in the cycle before it, is counted after the clear. ``rlc_sn_len`` selects 6 (0), 12 (1) or 18 (2 and 3) bits.
+Writes to ID, BEARERS, BIST_STATUS and BIST_FAIL are ignored with OKAY.
+Counters (RC) are 32 bits and wrap. Any write clears a counter, and a read
+does not. Events are counted one cycle after they happen, so an event in the
+core cycle of the clearing write, or in the cycle before it, is counted after
+the clear. ``rlc_sn_len`` selects 6 (0), 12 (1) or 18 (2 and 3) bits.
 ``pdcp_sn_len`` selects 12 (0) or 18 (1) bits. A bearer is configured while
 it is disabled and idle. A write to CFG0 or CFG1 applies to descriptors that
 reach the header stage after the write, and a descriptor already past it
@@ -289,10 +291,10 @@ PDCP stage
 
 Each bearer has ``RX_NEXT``, ``RX_DELIV`` and ``RX_REORD`` (32 bits) and a
 reception bitmap of 64 bits indexed by COUNT[5:0]. With N = pdcp_sn_len and
-W = 2^(N-1), the COUNT is derived from ``RX_DELIV`` as in the PDCP
-specification: HFN(``RX_DELIV``) + 1 if pdcp_sn < SN(``RX_DELIV``) - W,
-HFN(``RX_DELIV``) - 1 if pdcp_sn >= SN(``RX_DELIV``) + W, else
-HFN(``RX_DELIV``). Let D = (COUNT - ``RX_DELIV``) mod 2^32. In this order:
+W = 2^(N-1), bits of pdcp_sn at and above N are ignored, and the COUNT is
+derived from ``RX_DELIV`` as in the PDCP specification: HFN(``RX_DELIV``) + 1
+if pdcp_sn < SN(``RX_DELIV``) - W, HFN(``RX_DELIV``) - 1 if pdcp_sn >=
+SN(``RX_DELIV``) + W, else HFN(``RX_DELIV``). Let D = (COUNT - ``RX_DELIV``) mod 2^32. In this order:
 
 1. D >= 2^31 (COUNT below ``RX_DELIV``): discarded, DUPLICATE_DISCARDS.
 2. D >= 48 (beyond the store span): an AM PDU is discarded, SPAN_DISCARDS.
@@ -394,11 +396,11 @@ is low while any of these holds, and rises again once none holds:
 - a bearer has 16 or more PDUs that are below ``RX_DELIV``, so already
   delivered in COUNT order, but not yet read from the store,
 - an inserted operation (t-Reassembly flush, t-Reordering expiry, AXI4-Lite
-  configuration read) has waited 16 cycles for an idle slot, in which case
-  ``mac_ready`` is low for the cycles that the operation takes (8 for a
-  flush, 1 otherwise),
-- a drain has lost the egress write for 16 cycles in a row (one cycle).
-- a drain command is held (see Delivery).
+  configuration read) has waited 16 cycles for an idle slot, for one cycle,
+- a UM t-Reassembly flush has taken its first slot, for the next 7 cycles,
+  so that its 8 slots are consecutive,
+- a drain has lost the egress write for 16 cycles in a row, for one cycle,
+- a drain command is held (section Delivery).
 
 An in-order, unsegmented PDU accepted while the egress is idle and
 ``dec_ready`` is high leaves at most 14 cycles after it was accepted.

@@ -11,11 +11,13 @@ only descriptors and buffer handles. The block is implemented flat in ASAP7 at
 ``rre``.
 
 What the ports and registers show is specified in the interface document,
-and this document gives the plan of the implementation. Measured figures name
-the run that produced them, either the trial synthesis of commit 10146fd or a
-run of the testbench at that commit. Every other cell count, area, delay and
-voltage drop below is planned. Figures that rest on the SRAM models are
-estimates, because those models are abstract and have typical timing only.
+and this document gives the plan of the implementation. Each measured figure
+names the run that produced it. These are trial syntheses and trial
+placements of named commits, and runs of the testbench at commit 0e17dda.
+Timing from a trial placement uses wires estimated from placement, since
+nothing has been routed. Every other cell count, area, delay and voltage drop
+below is planned. Figures that rest on the SRAM models are estimates, because
+those models are abstract and have typical timing only.
 
 .. list-table::
    :header-rows: 1
@@ -34,14 +36,19 @@ estimates, because those models are abstract and have typical timing only.
      - 24
    * - Cells
      - about 50,000, of which about 20,000 in the edge register file
-     - 75,606 with 12,171 flops (trial synthesis of commit 10146fd)
+     - 81,838 with 13,526 flops after synthesis (trial placement of commit
+       0e17dda)
    * - Macros
      - 18, 7,750 um2
      -
    * - Core
      - about 202 x 135 um
-     - about 228 x 151 um at 32 bearers (trial placement), to be redone at
-       24 bearers
+     - 224.2 x 149.0 um, 56.3% at the floorplan (trial placement of commit
+       0e17dda)
+   * - Setup at SS
+     - positive slack at 1,176 ps
+     - worst +4.0 ps, TNS 0, placed and not routed (trial placement of
+       commit 0e17dda)
    * - Segment rate
      - one segment a cycle
      - 1.0 (bench run workload)
@@ -53,7 +60,7 @@ estimates, because those models are abstract and have typical timing only.
      - 5,125 cycles (bench run mbist)
    * - Scan
      - 16 chains, lengths within 10%
-     - not yet stitched at 24 bearers
+     - 16 chains of 845 and 846 flops (trial placement of commit 0e17dda)
 
 Size
 ----
@@ -64,10 +71,13 @@ comes nearest 50,000. Trial synthesis (Yosys, flat, LVT cells first,
 scan-ready flops) gave 87,565 cells with 14,162 flops at 32 bearers. At 24
 bearers the trial synthesis of commit 10146fd gave 75,606 cells with 12,171
 flops, so ``NUM_BEARERS`` is 24. The queue of held drain commands, added
-after that, raised the count to 84,165 cells with 13,397 flops (synthesis in
-the CI run of commit 0207950). The block is about 1.7 times the estimate of
-the requirements. The rate does not depend on the bearer count, and the macros
-keep their sizes, so rows for bearers 24 to 31 are unused.
+after that, raised the count to 85,059 cells with 13,429 flops (synthesis in
+the CI run of commit 9184f5f). Commit 0e17dda registered the drain query and
+the cut-through COUNT (section Drain query), which brought the count down to
+81,838 cells with 13,526 flops (trial placement of commit 0e17dda). The block
+is about 1.6 times the estimate of the requirements. The rate does not
+depend on the bearer count, and the macros keep their sizes, so rows for
+bearers 24 to 31 are unused.
 
 The largest groups of flops are counted from the RTL at 24 bearers in the
 table. The rest are pipeline registers, collar registers, timer flags and
@@ -91,12 +101,14 @@ ports of 24 rows.
      - 1,024
    * - Event counters (8 x 32) and timer durations (24 x 24)
      - 832
+   * - Held drain commands, 12 x 101
+     - 1,212
    * - Drain heads, a 32-bit COUNT a bearer
      - 768
    * - Total of these groups
-     - 9,642
-   * - Whole block (trial synthesis of commit 10146fd)
-     - 12,171
+     - 10,854
+   * - Whole block (trial placement of commit 0e17dda)
+     - 13,526
 
 Units and pipeline
 ------------------
@@ -137,18 +149,21 @@ that stage, counted from the cycle of the MAC handshake (A0).
    * - P1
      - PDCP
      - reception bitmap (read from R3) and PDCP edges from the arrival port,
-       with forwarding of the P2 and P3 updates
+       with forwarding of the P2 and P3 updates, drain query for the item's
+       bearer and slot
    * - P2
      - PDCP
-     - COUNT derivation, span and duplicate check
+     - COUNT derivation, span and duplicate check, slot and drain check on
+       the registered answer of the query
    * - P3
      - PDCP
      - bitmap and edge update, store write or cut-through, drain command,
-       t-Reordering start and stop requests
+       t-Reordering start and stop requests, ``RX_DELIV[31:13]`` read from
+       the delivery port for a cut-through PDU
    * - D1
      - delivery
-     - egress queue write, from the cut-through path with its COUNT restore
-       or from a drain read
+     - egress queue write, from the cut-through register with the COUNT read
+       at P3, or from a drain read
    * - D2
      - delivery
      - output register at ``dec_*``, fed from the egress queue
@@ -169,18 +184,24 @@ The window edges of each bearer sit in the flop register file
 bits each) and ``RX_NEXT``, ``RX_DELIV`` and ``RX_REORD`` (32 bits each), so
 132 bits a bearer and 3,168 flops at 24 bearers. It has three read ports. The
 arrival port reads the RLC columns at H1 and the PDCP columns at P1, each
-with its own bearer address. The timer port serves the timer scan, and the
-delivery port gives ``RX_DELIV`` to the COUNT restore of a cut-through entry
-at D1.
+with its own bearer address. The timer port serves the timer scan. The
+delivery port gives ``RX_DELIV[31:13]`` of the P3 item's bearer, which
+becomes the upper part of a cut-through PDU's COUNT (section COUNT in the
+egress queue).
 
-Every edge update closes in one cycle. The loop starts at the register, goes
-through the forwarding of the same-cycle candidates from the arrival
-pipeline, the timer unit and the delivery unit, the 32-bit modular compare,
-the edge select and the write enable, and ends at the register. Stages that
-carry a copy of a bearer's edges snoop the write bus and replace their copy
-on a bearer match, so a segment and a timer expiry on one bearer always see
-each other. The loop is the main timing risk of the block (section Timing
-budgets).
+The file has two write ports, the RLC columns from R3 and the PDCP columns
+from P3. Timer expiries reach the edges as operations inserted into those
+stages. Every edge update closes in one cycle. In the PDCP stage the result
+of the P2 item, or the P3 register, is forwarded to the P1 item of the same
+bearer, so the loop runs from the P2 register through the 32-bit modular
+compares, the edge select and the P1 forwarding select back to the P2
+register. The bearer compares behind the forwarding selects, P1 against P2
+and P3 and P2 against P3, are made a cycle earlier and registered, so the
+selects come from registers. The P3 item adds its offsets to its base and
+writes the file at the end of its cycle. Stages that carry a copy of a
+bearer's edges snoop the write bus and replace their copy on a bearer match,
+so a segment and a timer expiry on one bearer always see each other. The
+loop is the main timing risk of the block (section Timing budgets).
 
 Memory ports
 ~~~~~~~~~~~~
@@ -229,6 +250,28 @@ stages start timers. The timer scan writes the deadline on its next visit,
 within 32 cycles, and treats a requested timer as running and unexpired until
 then.
 
+Drain query
+~~~~~~~~~~~
+
+A PDU may be stored only in a slot that the drain has read, and it may be
+sent straight on only while its bearer has nothing to drain. The PDCP stage
+therefore asks the delivery unit about the P1 item's bearer and slot
+(COUNT[5:0]). The drain answers with the state that will stand in the next
+cycle, so a read issued in the cycle of the query is taken off, and the
+slots of commands that arrive, wait in the queue or apply in that cycle are
+added. It answers with two bits, whether the slot is still to be read and
+whether the bearer is draining. A bearer counts as draining while it has
+slots to read, a command arriving or held, a read in flight or an entry in
+the capture buffer in front of the egress queue. Both bits are registered into P2, where
+the drain command of a P3 item of the same bearer is added.
+
+The drain keeps the bearer of the head of its command queue and the bearer
+of each arriving command one-hot in registers. The compare of an arriving
+command against the held queue is made as the command arrives and
+registered, and the fit test (section COUNT in the egress queue) reads the
+head of the bearer that the PDCP stage asked for through a registered
+one-hot bearer, a cycle before that bearer's command arrives.
+
 Inserted operations
 ~~~~~~~~~~~~~~~~~~~
 
@@ -245,12 +288,12 @@ cycles for such a slot gets one by ``mac_ready`` falling.
      - Start condition
    * - UM t-Reassembly flush
      - reassembly unit
-     - 8 consecutive
+     - 8 consecutive, ``mac_ready`` low for the 7 after the first
      - return queue has at least 28 free places
    * - t-Reordering expiry, a bitmap walk
      - PDCP stage
      - 1
-     - idle slot
+     - idle slot, and no drain command held
    * - AXI4-Lite configuration read
      - header stage
      - 1
@@ -261,8 +304,8 @@ cycles for such a slot gets one by ``mac_ready`` falling.
      - ``rst_n`` rises
 
 The start condition of the flush is derived in section Sizing decisions.
-An expiry that cannot start stays pending until the next visit of the timer
-scan.
+A walk can issue a drain command, so it waits for room in the command queue
+as an arrival does. An expiry that cannot start stays pending until it can.
 
 Timer scan
 ~~~~~~~~~~
@@ -589,9 +632,9 @@ Scan
 ~~~~
 
 Scan uses 16 chains with lengths within 10% of each other, stitched by
-placement. The trial synthesis of commit 10146fd has 12,171 flops, so each
-chain holds about 761 flops and a load takes about 7.6 us at 100 MHz. The
-largest groups of flops are listed in section Size.
+placement. The trial placement of commit 0e17dda stitched its 13,526 flops
+into 16 chains of 845 and 846 flops, so a load takes about 8.5 us at
+100 MHz. The largest groups of flops are listed in section Size.
 
 Yosys maps flops to DFFHQNx1, with DFFHQx4 excluded because it has no scan
 twin. The flow swaps them to SDFHx1 in the database. SDFHx1 has only a QN
@@ -623,10 +666,10 @@ area grows by 8 to 24% up to routing, and the hold buffers of the macro
 inputs add about 400 to 550 um2, so the final cell density outside the
 macros is expected between 44% and 51%. These figures are planned.
 
-The trial placement of the 32-bearer netlist, with the outline set by this
-rule, gave a core of about 228 x 151 um at 56.3% utilization at the
-floorplan. The outline is to be derived again from the 24-bearer netlist, and
-it becomes the goal on ``die_area_um2`` at RTL freeze.
+The trial placement of commit 0e17dda, with the outline set by this rule
+from its 24-bearer netlist, has a core of 224.2 x 149.0 um, at 56.3%
+utilization at the floorplan and 59.1% after placement. The outline becomes
+the goal on ``die_area_um2`` at RTL freeze.
 
 Zones
 ~~~~~
@@ -664,8 +707,10 @@ with the header, PDCP, timer, AXI4-Lite and collar logic needs about
 east zone is fixed by the bank row, four banks of 16.72 um and two channels of
 10 um, 86.9 um in all, measured from the east edge. The zone boundaries
 above were planned for a core about 200 um wide, and the floorplan script
-scales them with the core width. The trial netlist is larger than planned,
-so the density of the centre is checked again in the 24-bearer placement.
+scales them with the core width. The netlist is larger than planned, but
+in the trial placement of commit 0e17dda the cell density outside the
+macros is 47.4% in the west, 50.0% in the centre and 43.5% in the east, so
+the centre is not crowded (DR-09 in the design review).
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -863,8 +908,9 @@ sized for 20 mW of logic, so that estimate can grow by two thirds. Spread
 over the 19,482 um2 outside the macros, 20 mW is 1.5 uA/um2. The densest load
 is a ``fakeregfile_32x46``, 2.6 mA over 102 um2 or 25 uA/um2, so the macros
 set the pitches. The logic estimate was made for 50,000 cells and 10,500
-flops. Scaled to the 75,606 cells of the trial synthesis it is about 18 mW
-(estimate), still within the 20 mW for which the grid is sized.
+flops. Scaled to the 81,838 cells of the trial placement of commit 0e17dda
+it is about 19.6 mW (estimate), just within the 20 mW for which the grid is
+sized.
 
 The drops are estimated with the layer resistances at minimum width, from
 the platform for M1 to M7 and from the extraction rules for M8 (M1 70, M2 46,
@@ -1016,6 +1062,11 @@ On the input side the collar register sits next to the macro, so the 50 ps
 setup of the macro (55 ps derated) is met with room, and hold is the concern
 (section Floorplan).
 
+In the trial placement of commit 0e17dda the worst macro read path, from
+``u_deadline_mem.u_macro`` to ``u_op_insert.reassembly_pending[24]``, has
++144.2 ps of slack. The figure rests on the SRAM model, so it is an
+estimate.
+
 Edge update loop
 ~~~~~~~~~~~~~~~~
 
@@ -1045,7 +1096,9 @@ planned as follows. Long paths are fixed in the RTL before RTL freeze.
    * - Total
      - 1,015
 
-That leaves about 160 ps of margin.
+That leaves about 160 ps of margin. In the trial placement of commit 0e17dda
+the worst path into the edge register file, from ``u_pdcp.p3_base[1]`` to
+``u_edge_regfile.pdcp_rx_reord[1][30]``, has +80.9 ps of slack.
 
 Latency
 ~~~~~~~
@@ -1116,6 +1169,9 @@ Flow-control thresholds
      - bounds the wait of a flush or an expiry under full load
    * - drain losing the egress write 16 cycles in a row
      - bounds the wait of a draining bearer under full cut-through load
+   * - a drain command held
+     - the 11 descriptors in flight can add at most 11 commands, so the held
+       one and those fit in the queue of 12
 
 A flush starts only with 28 free places, the 20 of the ``mac_ready``
 condition and its own 8. The handles still to come are then at most the 11
@@ -1143,24 +1199,27 @@ in one step while entries of the bearer wait at ``dec_*``, and a restore from
 review).
 
 A drained entry takes its COUNT from its bearer's drain head. A cut-through
-entry leaves P3 with COUNT[12:0] only, and its upper bits are restored as it
-enters the queue at D1, from the delivery port, as ``RX_DELIV[31:13]``, less
-one (modulo 2^19) when COUNT[12:0] is not below ``RX_DELIV[12:0]`` (DR-11).
-``RX_DELIV`` is then less than 64 above the entry's COUNT, far inside the
-8,192 for which this rule is exact.
+PDU is the one at ``RX_DELIV``, so its COUNT equals ``RX_DELIV`` before its
+own update. It leaves the PDCP stage with COUNT[12:0], and at P3 the egress
+reads ``RX_DELIV[31:13]`` of its bearer from the delivery port, before the
+P3 edge write of the same cycle takes effect. Both are registered into the
+cut-through register and enter the queue at D1 with the whole COUNT, so no
+compare or borrow is needed (DR-11 in the design review).
 
 The drain head gives the right COUNT only while every pending slot of its
-bearer lies within 64 COUNTs of the head. The PDCP stage does not yet keep
-this rule across UM window moves, and consecutive moves of 131,070 on one
-bearer break it. The count bench run fails on this case, which is listed as a
-known miss in ``tb/pending`` (DR-39 in the design review, open).
+bearer lies within 64 COUNTs of the head. A drain command therefore joins its
+bearer's pending slots only when each of its slots lies less than 64 above
+the head. Otherwise, or while an older command of the bearer is held, it
+waits in a queue of 12 held commands and is applied once the bearer has
+drained (DR-39). ``mac_ready`` falls while a command is held (section
+Flow-control thresholds).
 
 Verification
 ------------
 
 The testbench is self-checking against the reference model and runs under
 Verilator (``--binary --timing``). Each run is selected by its plusarg
-(``+test=NAME``). The twelve runs of commit 10146fd take about 6 s of
+(``+test=NAME``). The twelve runs of commit 0e17dda take about 7 s of
 simulation in all.
 
 .. list-table::
@@ -1168,7 +1227,7 @@ simulation in all.
 
    * - Run
      - Checks
-     - Result at commit 10146fd
+     - Result at commit 0e17dda
    * - ``workload``
      - sustained mixed traffic over every bearer, every output ready
      - pass, segment rate 1.0, latency 11 cycles
@@ -1194,8 +1253,8 @@ simulation in all.
      - pass
    * - ``count``
      - COUNTs 8,191 and 8,192 below the edge, window moves while entries
-       wait, the 32-bit wrap
-     - fails, listed in ``tb/pending`` (DR-39)
+       wait, consecutive UM window moves on one bearer, the 32-bit wrap
+     - pass
    * - ``stall``
      - outputs stalled across mass t-Reassembly expiry
      - pass
@@ -1210,12 +1269,16 @@ simulation in all.
      - pass
    * - ``random``
      - random traffic, readies and time base moves (``+seed=7``)
-     - pass
+     - pass. Seeds 8, 14, 40, 45, 54 and 58 fail on one lag discard each
+       (DR-17).
 
-The flow has been run through trial synthesis at 24 and 32 bearers and a
-trial placement at 32 bearers. Placement at 24 bearers, clock tree, routing,
-sign-off timing, IR drop, the scan shift simulation and the hand-off views
-have not been run on this RTL yet.
+The flow has been run through trial synthesis at 24 and 32 bearers and
+through global placement at 24 bearers, with the scan chains stitched. The
+trial placement of commit 0e17dda meets setup at SS (first table and section
+Timing budgets). Its worst hold at FF is -12.1 ps before the clock tree, and
+hold is left to the clock-tree stage. The clock tree, routing, sign-off
+timing, IR drop, the scan shift simulation and the hand-off views have not
+been run on this RTL yet.
 
 These faults are known and open, each with its row in the design review:
 
@@ -1226,5 +1289,3 @@ These faults are known and open, each with its row in the design review:
   not yet drained and is discarded (DR-17), and the backlog threshold of 16
   lets a backlog reach about 26 in steady rotation (DR-26).
 - A stale t-Reordering expiry can be taken by a restarted timer (DR-38).
-- Consecutive UM window moves on one bearer give wrong COUNTs at ``dec_*``
-  (DR-39, the count run).
