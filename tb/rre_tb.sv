@@ -171,6 +171,13 @@ module rre_tb;
   bit [31:0]  buf_hold_handle;
   bit         sts_hold = 0;
   bit [63:0]  sts_hold_data;
+
+  // a race whose order the specification leaves free is judged by its test, not by the model
+  bit         scoreboard_on = 1;
+  bit [63:0]  race_delivered [$];
+  bit [31:0]  race_returned [$];
+  bit [31:0]  race_base [32];
+
   bit         b_hold = 0;
   bit [1:0]   b_hold_resp;
   bit         r_hold = 0;
@@ -225,7 +232,7 @@ module rre_tb;
     if (mac_valid && mac_ready) begin
       mac_fired = 1;
       mac_accepts++;
-      if (started && rst_n && !bist_mode && !test_mode)
+      if (started && rst_n && !bist_mode && !test_mode && scoreboard_on)
         board.accept(mac_desc);
     end
 
@@ -235,8 +242,10 @@ module rre_tb;
                      dec_hold_desc, dec_valid, dec_desc));
     dec_hold = rst_n && dec_valid && !dec_ready;
     dec_hold_desc = dec_desc;
-    if (started && dec_valid && dec_ready)
+    if (started && dec_valid && dec_ready && scoreboard_on)
       board.delivery(dec_desc, !rst_n);
+    else if (started && dec_valid && dec_ready)
+      race_delivered.push_back({dec_desc[DEC_COUNT_LSB +: COUNT_BITS], dec_desc[DEC_HANDLE_LSB +: HANDLE_BITS]});
 
     // buffer return
     if (buf_hold && rst_n && (!buf_valid || buf_handle != buf_hold_handle))
@@ -244,8 +253,10 @@ module rre_tb;
                      buf_hold_handle, buf_valid, buf_handle));
     buf_hold = rst_n && buf_valid && !buf_ready;
     buf_hold_handle = buf_handle;
-    if (started && buf_valid && buf_ready)
+    if (started && buf_valid && buf_ready && scoreboard_on)
       board.give_back(buf_handle, !rst_n);
+    else if (started && buf_valid && buf_ready)
+      race_returned.push_back(buf_handle);
 
     // status
     if (sts_hold && rst_n && (!sts_valid || sts_data != sts_hold_data))
@@ -253,7 +264,7 @@ module rre_tb;
                      sts_hold_data, sts_valid, sts_data));
     sts_hold = rst_n && sts_valid && !sts_ready;
     sts_hold_data = sts_data;
-    if (started && rst_n && sts_valid && sts_ready)
+    if (started && rst_n && sts_valid && sts_ready && scoreboard_on)
       board.trigger(sts_data);
 
     // axi4-lite, at the edges of axi_clk
@@ -277,7 +288,7 @@ module rre_tb;
       r_hold_data = {axil_rresp, axil_rdata};
     end
 
-    if (started)
+    if (started && scoreboard_on)
       board.reconcile();
   end
 
@@ -898,6 +909,40 @@ module rre_tb;
         reset_in_traffic(1, 1, 1'(phase), 1'(in_flight), bearers);
       end
 
+    // a read accepted around the first edge of a core reset, which it answers with slverr and 0 when
+    // accepted at that edge
+    begin
+      int late_reads = 0;
+      for (int delay = 0; delay < 8; delay++) begin
+        bit [31:0] data;
+        bit [1:0] response;
+        bit late;
+        fork
+          begin
+            axi_read(REG_ID, data, response);
+            late = axi_late;
+          end
+          begin
+            wait_cycles(delay);
+            rst_n = 0;
+            wait_cycles(4);
+            rst_n = 1;
+          end
+        join
+        if (late) begin
+          late_reads++;
+          if (response != SLVERR || data != 0)
+            fail($sformatf("read accepted at the first edge of rst_n gave %h response %0d", data, response));
+        end else if (!(response == OKAY && data == ID_VALUE) && data != 0) begin
+          fail($sformatf("ID read across a core reset gave %h response %0d", data, response));
+        end
+        forget_config();
+        wait_mac_ready(40, "after a core reset against a read");
+      end
+      if (late_reads == 0)
+        fail("no read was accepted at the first edge of a core reset");
+    end
+
     // mbist status survives rst_n alone, both resets clear it
     rst_n = 0;
     wait_cycles(2);
@@ -987,6 +1032,16 @@ module rre_tb;
         expect_read(cfg0_address(b), cfg0_shadow[b] & CFG0_MASK);
         expect_read(cfg1_address(b), cfg1_shadow[b] & CFG1_MASK);
       end
+    end
+
+    // the configuration offsets within an unmapped block reach no bearer
+    for (int b = 0; b < 32; b++) begin
+      expect_write(cfg0_address(b) + 12'h100, 32'hFFFF_FFFF, 4'hF, SLVERR);
+      expect_write(cfg1_address(b) + 12'h100, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    end
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      expect_read(cfg0_address(b), cfg0_shadow[b] & CFG0_MASK);
+      expect_read(cfg1_address(b), cfg1_shadow[b] & CFG1_MASK);
     end
 
     // byte strobes
@@ -1302,6 +1357,18 @@ module rre_tb;
     handle = stimulus.new_handle();
     stimulus.offer(stimulus.descriptor(3, SI_FIRST, 6, 0, 20, 22, handle));
     stimulus.offer(stimulus.descriptor(3, SI_LAST, 6, 20, 20, 22, handle));
+    settle();
+    board.check_point();
+
+    // every sn of the am receive span above the edge, then the edge, which moves past all of them
+    begin
+      int sn = model.bearers[2].rx_next;
+      bit [31:0] count = model.bearers[2].deliv;
+      for (int i = 1; i < AM_RX_SPAN; i++)
+        void'(stimulus.offer_full(2, (sn + i) % 4096, int'((count + 32'(i)) % 4096)));
+      void'(stimulus.offer_full(2, sn, int'(count % 4096)));
+      void'(stimulus.offer_full(2, (sn + AM_RX_SPAN) % 4096, int'((count + AM_RX_SPAN) % 4096)));
+    end
     finish_test();
   endtask
 
@@ -1717,6 +1784,115 @@ module rre_tb;
       advance_time(4500);
       finish_test();
     end
+
+    // the pdus that close gaps in each cycle around the t-Reordering expiries of those gaps
+    begin
+      int closed_first = 0;
+      int expired_first = 0;
+      scoreboard_on = 0;
+      start_block();
+      time_base = 16'd100;
+      for (int b = 0; b < NUM_BEARERS; b++) begin
+        configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(4000, 20));
+        race_base[b] = 0;
+      end
+      for (int offset = -80; offset <= 40; offset++)
+        expiry_race(offset, closed_first, expired_first);
+      $display("closing pdus against t-Reordering expiries: pdu first %0d times, expiry first %0d times",
+               closed_first, expired_first);
+      if (closed_first == 0 || expired_first == 0)
+        fail("the closing pdus and the t-Reordering expiries did not meet in both orders");
+    end
+    scoreboard_on = 1;
+    start_block();
+    finish_test();
+  endtask
+
+  // every bearer has base + 1 stored behind a gap at base, the tick passes the deadlines, and the pdus that close
+  // the gaps arrive three cycles apart from offset cycles after the tick. Each is followed at once by base + 3,
+  // which opens a new gap that must wait for a timer of its own.
+  task automatic expiry_race(int offset, ref int closed_first, ref int expired_first);
+    bit [31:0] stored [NUM_BEARERS];
+    bit [31:0] closing [NUM_BEARERS];
+    bit [31:0] opening [NUM_BEARERS];
+    int        position [bit [31:0]];
+    bit        returned [bit [31:0]];
+    int        deliveries = 0;
+    int        returns = 0;
+
+    for (int b = 0; b < NUM_BEARERS; b++)
+      stored[b] = stimulus.offer_full(b, 0, int'((race_base[b] + 1) % 4096));
+    settle(64);
+    race_delivered.delete();
+    race_returned.delete();
+
+    // timers of 20 ticks started at t: the tick to t + 25 passes the first deadlines, but not those of timers
+    // started at t + 15 or later
+    time_base = time_base + 16'd15;
+    wait_cycles(40);
+    fork
+      begin
+        if (offset < 0)
+          wait_cycles(-offset);
+        time_base = time_base + 16'd10;
+      end
+      begin
+        if (offset > 0)
+          wait_cycles(offset);
+        for (int b = 0; b < NUM_BEARERS; b++) begin
+          closing[b] = stimulus.offer_full(b, 0, int'(race_base[b] % 4096));
+          opening[b] = stimulus.offer_full(b, 0, int'((race_base[b] + 3) % 4096));
+          stimulus.offer_idle(1);
+        end
+      end
+    join
+    settle(64);
+
+    // either order is allowed, with the closing pdu delivered or discarded as late
+    foreach (race_delivered[i])
+      position[race_delivered[i][31:0]] = i;
+    foreach (race_returned[i])
+      returned[race_returned[i]] = 1;
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      bit [31:0] base = race_base[b];
+      bit        stored_right = position.exists(stored[b]) && race_delivered[position[stored[b]]][63:32] == base + 1;
+      if (stored_right && position.exists(closing[b]) && !returned.exists(closing[b])
+          && position[closing[b]] < position[stored[b]] && race_delivered[position[closing[b]]][63:32] == base) begin
+        closed_first++;
+        deliveries += 2;
+      end else if (stored_right && !position.exists(closing[b]) && returned.exists(closing[b])) begin
+        expired_first++;
+        deliveries++;
+        returns++;
+      end else begin
+        fail($sformatf("bearer %0d, closing pdu %0d cycles after the tick: neither order", b, offset));
+      end
+      if (position.exists(opening[b]))
+        fail($sformatf("bearer %0d delivered count %0d before its own timer expired, closing pdu %0d cycles after the tick",
+                       b, base + 3, offset));
+    end
+    if (race_delivered.size() != deliveries || race_returned.size() != returns)
+      fail($sformatf("%0d delivered and %0d returned where %0d and %0d were due, closing pdus %0d cycles after the tick",
+                     race_delivered.size(), race_returned.size(), deliveries, returns, offset));
+
+    // each new gap waits for its own timer
+    race_delivered.delete();
+    race_returned.delete();
+    time_base = time_base + 16'd35;
+    wait_cycles(100);
+    settle(32);
+    position.delete();
+    foreach (race_delivered[i])
+      position[race_delivered[i][31:0]] = i;
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      if (!position.exists(opening[b]) || race_delivered[position[opening[b]]][63:32] != race_base[b] + 3)
+        fail($sformatf("bearer %0d count %0d not delivered at the expiry of its own timer, closing pdu %0d cycles after the tick",
+                       b, race_base[b] + 3, offset));
+      race_base[b] += 4;
+    end
+    if (race_delivered.size() != NUM_BEARERS || race_returned.size() != 0)
+      fail($sformatf("%0d delivered and %0d returned at the second tick, closing pdus %0d cycles after the tick",
+                     race_delivered.size(), race_returned.size(), offset));
   endtask
 
   // a short drain served while a long one runs, and a drain under full cut-through load
@@ -1820,6 +1996,83 @@ module rre_tb;
     rotation_check('{0, 1, 4, 9, 13});
     rotation_check('{3, 18, 22, 23});
     rotation_check('{2, 6, 19, 21, 22});
+    finish_test();
+    far_command_check();
+  endtask
+
+  // each listed bearer stores a run behind a gap, then back to back over the bearers the gap closes, a pdu 54
+  // ahead is stored, one 90 ahead moves the window and one 143 ahead moves it past both. The command of the
+  // last move holds a slot 64 or more above the drain head while the run still drains, so it must wait until
+  // its bearer has drained, and every pdu leaves with its own count.
+  task automatic far_moves(int bearers [$], int sizes [$]);
+    bit [31:0] head [$];
+    foreach (bearers[k]) begin
+      head.push_back(model.bearers[bearers[k]].deliv + 1);
+      for (int i = 0; i < sizes[k]; i++)
+        void'(stimulus.offer_full(bearers[k], 0, int'((head[k] + 32'(i)) % 4096)));
+    end
+    settle(64);
+    foreach (bearers[k]) begin
+      void'(stimulus.offer_full(bearers[k], 0, int'((head[k] - 1) % 4096)));
+      void'(stimulus.offer_full(bearers[k], 0, int'((head[k] + 54) % 4096)));
+      void'(stimulus.offer_full(bearers[k], 0, int'((head[k] + 90) % 4096)));
+      void'(stimulus.offer_full(bearers[k], 0, int'((head[k] + 143) % 4096)));
+    end
+    settle(64);
+    board.check_point();
+    advance_time(500);
+    board.check_point();
+  endtask
+
+  task automatic far_command_check();
+    int heads [4] = '{30, 45, 60, 10};
+    start_block();
+    time_base = 16'd7000;
+    model.set_time(7000);
+    for (int b = 0; b < NUM_BEARERS; b++)
+      configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(4000, 400));
+
+    // one bearer, with its drain head at several places in the store
+    foreach (heads[r]) begin
+      while ((model.bearers[0].deliv + 1) % 64 != 32'(heads[r])) begin
+        void'(stimulus.offer_full(0, 0, int'(model.bearers[0].deliv % 4096)));
+        settle(16);
+      end
+      far_moves('{0}, '{12});
+    end
+
+    // two bearers, so that the command of the second is held behind that of the first and becomes the oldest
+    // while its own bearer still drains
+    for (int b = 0; b < NUM_BEARERS; b++)
+      far_moves('{b ^ 1, b}, '{8, 15});
+
+    // a second gap closes while the bearer drains the first: its command fits above the drain head and joins
+    // at once, so no condition of the flow control holds and mac_ready stays high. Each round starts further on
+    // in the store.
+    for (int round = 0; round < 4; round++) begin
+      bit [31:0] deliv = model.bearers[1].deliv + 32'(13 * round);
+      int low_cycles = 0;
+      while (model.bearers[1].deliv != deliv) begin
+        void'(stimulus.offer_full(1, 0, int'(model.bearers[1].deliv % 4096)));
+        settle(16);
+      end
+      for (int i = 1; i <= 10; i++)
+        if (i != 6)
+          void'(stimulus.offer_full(1, 0, int'((deliv + 32'(i)) % 4096)));
+      settle(64);
+      void'(stimulus.offer_full(1, 0, int'(deliv % 4096)));
+      void'(stimulus.offer_full(1, 0, int'((deliv + 6) % 4096)));
+      wait_offers_taken();
+      for (int i = 0; i < 40; i++) begin
+        wait_cycles(1);
+        if (!mac_ready_seen)
+          low_cycles++;
+      end
+      if (low_cycles > 0)
+        fail($sformatf("mac_ready low for %0d cycles while two drains of one bearer joined", low_cycles));
+      settle(64);
+      board.check_point();
+    end
     finish_test();
   endtask
 
