@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Timing is at SS with 5% OCV and
 35 ps setup uncertainty, hold at FF, all with wires estimated from placement;
-nothing has been routed yet, so overflow and DRC counts do not exist.
+placement rows have no global-route overflow or DRC counts.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +68,13 @@ nothing has been routed yet, so overflow and DRC counts do not exist.
      - 
      - 12,234
      - ``2026-12-24-trial-placement.rst``
+   * - placement, drain query at P1 and COUNT at P3
+     - 0e17dda
+     - global placement
+     - +15.1
+     - 0
+     - -12.1
+     - 0.099 (placement)
+     - 
+     - 12,016
+     - ``2026-12-25-placement-timing.rst``
