@@ -39,10 +39,17 @@ define run_stage
 endef
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-fault clean-flow FORCE
+.PHONY: cts global-route route final eco views signoff
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+global-route: $(BUILD_DIR)/5_1_grt.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.gds
+eco: $(BUILD_DIR)/7_eco.gds
+views: $(VIEW_DIR)/done
 
 # run-time copy of the kit's libraries, unpacked for abc
 $(LIB_DIR)/done: $(KIT_LIBS)
@@ -73,6 +80,68 @@ $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan | $(LIB_DIR)/done
 $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/place | $(LIB_DIR)/done
 	$(call run_stage,3_place,$(OPENROAD) flow/rre/place.tcl)
 
+# back end, each stage from the database of the one before
+SDC_FILES := $(sort $(wildcard flow/sdc/*.sdc))
+VIEW_DIR := $(BUILD_DIR)/views
+SIGNOFF_OUT ?= build/signoff/rre
+
+$(STAMP_DIR)/cts: $(BUILD_DIR)/3_place.odb FORCE
+	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/reports/scan_chains.txt flow/rre/cts.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+
+$(STAMP_DIR)/global-route: $(BUILD_DIR)/4_cts.odb FORCE
+	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/4_cts.odb flow/rre/global_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+
+$(STAMP_DIR)/route: $(BUILD_DIR)/5_1_grt.odb FORCE
+	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/5_1_grt.odb flow/rre/route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+
+$(STAMP_DIR)/final: $(BUILD_DIR)/5_route.odb FORCE
+	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/5_route.odb flow/rre/final.tcl scripts/stream_gds.sh scripts/layout_picture.py $(FLOW_SCRIPTS) $(SDC_FILES)
+
+$(STAMP_DIR)/eco: $(BUILD_DIR)/6_final.odb FORCE
+	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/6_final.odb flow/rre/eco.tcl scripts/stream_gds.sh $(FLOW_SCRIPTS) $(SDC_FILES)
+
+$(STAMP_DIR)/views: $(BUILD_DIR)/7_eco.odb FORCE
+	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds flow/rre/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+
+$(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts | $(LIB_DIR)/done
+	$(call run_stage,4_cts,$(OPENROAD) flow/rre/cts.tcl)
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/global-route | $(LIB_DIR)/done
+	$(call run_stage,5_1_grt,$(OPENROAD) flow/rre/global_route.tcl)
+
+$(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route | $(LIB_DIR)/done
+	$(call run_stage,5_2_route,$(OPENROAD) flow/rre/route.tcl)
+
+# the database and DEF, then the GDS streamed from the DEF and a picture
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final | $(LIB_DIR)/done
+	$(call run_stage,6_final,$(OPENROAD) flow/rre/final.tcl)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	$(call run_stage,6_final_gds,scripts/stream_gds.sh $(BUILD_DIR)/6_final.def $@)
+	$(call run_stage,6_final_picture,python3 scripts/layout_picture.py $(BUILD_DIR)/6_final.def $(REPORT_DIR)/6_final.png 800)
+
+$(BUILD_DIR)/7_eco.odb: $(STAMP_DIR)/eco | $(LIB_DIR)/done
+	$(call run_stage,7_eco,$(OPENROAD) flow/rre/eco.tcl)
+
+$(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/7_eco.odb
+	$(call run_stage,7_eco_gds,scripts/stream_gds.sh $(BUILD_DIR)/7_eco.def $@)
+
+# hand-off views of the final database, one corner a session so that no corner leaks into another
+$(VIEW_DIR)/done: $(STAMP_DIR)/views | $(LIB_DIR)/done
+	@mkdir -p $(VIEW_DIR)
+	cp $(BUILD_DIR)/7_eco.gds $(VIEW_DIR)/rre.gds
+	$(call run_stage,8_views,VIEW_CORNER=none $(OPENROAD) flow/rre/views.tcl)
+	$(call run_stage,8_views_SS,VIEW_CORNER=SS $(OPENROAD) flow/rre/views.tcl)
+	$(call run_stage,8_views_FF,VIEW_CORNER=FF $(OPENROAD) flow/rre/views.tcl)
+	@touch $@
+
+# the whole sign-off run on this build folder, then the project's own checks
+signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_eco.gds $(VIEW_DIR)/done
+	@status=0; \
+	signoff run signoff/rre.toml -D build=$(BUILD_DIR) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 # floorplan and scan rules on the placed database
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -89,3 +158,4 @@ FORCE:
 include scripts/checks.mk
 include scripts/ci.mk
 include model/model.mk
+-include scripts/own.mk

@@ -2,6 +2,7 @@ set scan_chain_count 16
 set plain_flop DFFHQNx1_ASAP7_75t_L
 set scan_flop SDFHx1_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
+set lockup_latch DLLx1_ASAP7_75t_L
 
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
@@ -198,4 +199,54 @@ proc stitch_scan_chains {block report_file} {
   }
   close $report
   return $total
+}
+
+# A lockup latch goes where a chain passes from one clock branch to one whose clock arrives
+# later than skew_limit. It is open while the launching clock is low, so the shift value
+# waits half a cycle, and it passes no value of its own, so the chain keeps its order.
+proc insert_lockup_latches {block chain_file skew_limit} {
+  set latch_master [[ord::get_db] findMaster $::lockup_latch]
+  set file [open $chain_file]
+  set flops [dict create]
+  set crossings [list]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\d+) (\d+) \d+ (\S+) \S+$} $line -> chain position name]} {
+      dict set flops $chain,$position $name
+    } elseif {[regexp {^chain (\d+) } $line -> chain]} {
+      set current $chain
+    } elseif {[regexp {^  crossing at (\d+) } $line -> position]} {
+      lappend crossings [list $current $position]
+    }
+  }
+  close $file
+
+  set lines [list]
+  set count 0
+  foreach crossing $crossings {
+    lassign $crossing chain position
+    set launch [$block findInst [dict get $flops $chain,[expr {$position - 1}]]]
+    set capture [$block findInst [dict get $flops $chain,$position]]
+    set launch_arrival [get_property [get_pins [$launch getName]/CLK] arrival_min_rise]
+    set capture_arrival [get_property [get_pins [$capture getName]/CLK] arrival_min_rise]
+    set skew [expr {$capture_arrival - $launch_arrival}]
+    set action "no latch"
+    if {$skew > $skew_limit} {
+      set shift_net [[$capture findITerm SI] getNet]
+      set latched_net [odb::dbNet_create $block "scan_lockup_${chain}_$position"]
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$position"]
+      [$capture findITerm SI] disconnect
+      [$latch findITerm D] connect $shift_net
+      [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      [$latch findITerm Q] connect $latched_net
+      [$capture findITerm SI] connect $latched_net
+      lassign [flop_centre $capture] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      set action "latch [$latch getName]"
+      incr count
+    }
+    lappend lines [format "chain %d position %d: capture clock %.1f ps after launch, %s" \
+      $chain $position $skew $action]
+  }
+  return [linsert $lines 0 "lockup latches $count at $skew_limit ps of skew"]
 }

@@ -1,0 +1,134 @@
+source flow/rre/setup.tcl
+source flow/lib/report.tcl
+source flow/lib/scan.tcl
+source flow/lib/clock.tcl
+source flow/lib/finish.tcl
+source flow/lib/eco.tcl
+
+read_db $build_dir/6_final.odb
+set ::clock_tree_built 1
+read_constraints
+clock_wire_settings
+set block [ord::get_db_block]
+set start [clock seconds]
+proc step_done {name} {
+  puts [format "step %s done at %d s" $name [expr {[clock seconds] - $::start}]]
+}
+
+# timing of the routed layout, from its extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_eco_start.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/7_eco_start.spef
+}
+set before [format "before: setup SS %.1f ps, tns %.1f ps, hold FF %.1f ps, tns %.1f ps" \
+  [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS] \
+  [sta::worst_slack -min -corner FF] [sta::total_negative_slack -min -corner FF]]
+puts $before
+
+# cells as they stand, to find what the repair adds, resizes or moves
+proc cell_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+remove_fillers
+set states [cell_states $block]
+global_route -start_incremental
+
+# a buffer at every port that meets logic, then the trees behind the held test inputs
+set port_buffers [buffer_bare_ports $block BUFx2_ASAP7_75t_R]
+puts "$port_buffers port buffers added"
+repair_held_nets {test_mode bist_mode}
+
+# Hold only at both corners. Setup repair on the routed database stops with RSZ-0074, because
+# it rebuilds nets from global routes that no longer reach every pin after detailed routing.
+set hold_margin 10.0
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+# With both corners loaded, an input on axi_clk takes the slow latency of its reference register
+# at the fast corner too, so this session sees no hold miss on it. One corner at a time, the
+# routed block missed hold from axil_rst_n to its register by 37 ps in shift at SS, with over a
+# nanosecond of setup to spare, so a delay cell goes ahead of that register.
+insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [get_pins u_control.axil_rst_n_registered_reg/D] \
+  -buffer_name axil_reset_hold -net_name axil_reset_hold_net
+
+# only new and resized cells move in legalisation
+set changed [dict create]
+dict for {name state} [cell_states $block] {
+  if {![dict exists $states $name] || [dict get $states $name] ne $state} {
+    dict set changed $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+step_done repair
+
+# the wires of every net on a changed cell are routed again
+set touched [dict create]
+dict for {name state} [cell_states $block] {
+  if {![dict exists $states $name] || [dict get $states $name] ne $state} {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+set changes [format "eco: %d cells new, resized or moved, %d nets rerouted" [dict size $changed] [dict size $touched]]
+puts $changes
+
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
+}
+step_done detailed_route
+
+set violations 0
+if {[dict size $touched] > 0 && [file exists $report_dir/7_eco_drc.rpt]} {
+  set file [open $report_dir/7_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+
+fill_rows
+global_connect
+check_antennas -report_file $report_dir/7_eco_antennas.txt
+
+write_db $build_dir/7_eco.odb
+write_def $build_dir/7_eco.def
+write_verilog -remove_cells [physical_only_masters] $build_dir/7_eco.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/7_eco.spef
+}
+stage_report 7_eco [list $before $changes "detailed route markers $violations" \
+  {*}[hold_buffer_report $block hold 15.0]]
+report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/7_eco_paths.txt
+report_checks -path_delay min -scenes FF -group_path_count 20 -format full_clock_expanded \
+  -digits 1 > $report_dir/7_eco_hold.txt
+step_done reports
