@@ -101,7 +101,7 @@ $(STAMP_DIR)/eco: $(BUILD_DIR)/6_final.odb FORCE
 	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/6_final.odb flow/rre/eco.tcl scripts/stream_gds.sh $(FLOW_SCRIPTS) $(SDC_FILES)
 
 $(STAMP_DIR)/views: $(BUILD_DIR)/7_eco.odb FORCE
-	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds flow/rre/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	@scripts/stamp.sh $@ "$(VIEW_SDC)" $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds flow/rre/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts | $(LIB_DIR)/done
 	$(call run_stage,4_cts,$(OPENROAD) flow/rre/cts.tcl)
@@ -126,13 +126,15 @@ $(BUILD_DIR)/7_eco.odb: $(STAMP_DIR)/eco | $(LIB_DIR)/done
 $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/7_eco.odb
 	$(call run_stage,7_eco_gds,scripts/stream_gds.sh $(BUILD_DIR)/7_eco.def $@)
 
-# hand-off views of the final database, one corner a session so that no corner leaks into another
+# hand-off views of the final database in the functional mode, one corner a session so that no
+# corner leaks into another
+VIEW_SDC := flow/sdc/rre_func.sdc
 $(VIEW_DIR)/done: $(STAMP_DIR)/views | $(LIB_DIR)/done
 	@mkdir -p $(VIEW_DIR)
 	cp $(BUILD_DIR)/7_eco.gds $(VIEW_DIR)/rre.gds
-	$(call run_stage,8_views,VIEW_CORNER=none $(OPENROAD) flow/rre/views.tcl)
-	$(call run_stage,8_views_SS,VIEW_CORNER=SS $(OPENROAD) flow/rre/views.tcl)
-	$(call run_stage,8_views_FF,VIEW_CORNER=FF $(OPENROAD) flow/rre/views.tcl)
+	$(call run_stage,8_views,VIEW_CORNER=none SDC_FILE=$(VIEW_SDC) $(OPENROAD) flow/rre/views.tcl)
+	$(call run_stage,8_views_SS,VIEW_CORNER=SS SDC_FILE=$(VIEW_SDC) $(OPENROAD) flow/rre/views.tcl)
+	$(call run_stage,8_views_FF,VIEW_CORNER=FF SDC_FILE=$(VIEW_SDC) $(OPENROAD) flow/rre/views.tcl)
 	@touch $@
 
 # the whole sign-off run on this build folder, then the project's own checks

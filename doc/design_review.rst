@@ -401,3 +401,13 @@ The last column names the bench run that covers a row by its plusarg
        from 32 to 24 so that every SDU that RLC accepts lies within 63 of
        the drain head.
      - ``tests/cases/model_am_lag_discard.txt``, not yet a bench case
+   * - DR-44
+     - The modes run shifts random data through the chains in test mode and
+       ends the test with ``rst_n`` alone. On the scanned netlist the
+       AXI4-Lite registers keep shifted values, so every later access gets
+       no response (gate-level simulation of the routed netlist of commit
+       9184f5f).
+     - serious
+     - Fixed in the interface document. A scan test ends with both resets
+       low together, and the modes run does so.
+     - ``+test=modes`` at gate level

@@ -461,7 +461,9 @@ Modes
 ``test_mode`` and ``bist_mode`` change only while ``rst_n`` is low. While
 either is 1, every valid and ready at ``mac_*``, ``dec_*``, ``buf_*``,
 ``sts_*`` and ``axil_*`` is low. The reset that ends a test clears all
-pointers, valid bits and bitmaps before traffic resumes.
+pointers, valid bits and bitmaps before traffic resumes. Shifting the scan
+chains loads every register of both clock domains, so a scan test ends with
+``rst_n`` and ``axil_rst_n`` low together.
 
 Memory BIST
 -----------

@@ -2187,12 +2187,15 @@ module rre_tb;
       scan_en = i % 50 != 49;
       wait_cycles(1);
     end
+    // shifting leaves both clock domains scrambled, so both resets end the test
     rst_n = 0;
+    axil_rst_n = 0;
     wait_cycles(2);
     test_mode = 0;
     scan_en = 0;
     wait_cycles(2);
     rst_n = 1;
+    axil_rst_n = 1;
     wait_mac_ready(40, "after test mode");
     expect_read(REG_ID, ID_VALUE);
     configure_mix();

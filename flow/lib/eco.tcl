@@ -3,7 +3,7 @@ proc buffer_like {master_name} {
 }
 
 # ports whose net meets logic directly, inputs by their loads and outputs by their driver
-proc bare_ports {block} {
+proc bare_port_list {block} {
   set ports [list]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -32,10 +32,10 @@ proc bare_ports {block} {
 }
 
 # one buffer at the pin of each bare port
-proc buffer_bare_ports {block buffer_cell} {
+proc buffer_port_logic {block buffer_cell} {
   set count 0
   set um [$block getDbUnitsPerMicron]
-  foreach bterm [bare_ports $block] {
+  foreach bterm [bare_port_list $block] {
     set name [$bterm getName]
     set label [regsub -all {[^A-Za-z0-9_]} $name _]
     set box [$bterm getBBox]

@@ -41,7 +41,7 @@ set states [cell_states $block]
 global_route -start_incremental
 
 # a buffer at every port that meets logic, then the trees behind the held test inputs
-set port_buffers [buffer_bare_ports $block BUFx2_ASAP7_75t_R]
+set port_buffers [buffer_port_logic $block BUFx2_ASAP7_75t_R]
 puts "$port_buffers port buffers added"
 repair_held_nets {test_mode bist_mode}
 
