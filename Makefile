@@ -118,7 +118,7 @@ $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final | $(LIB_DIR)/done
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(call run_stage,6_final_gds,scripts/stream_gds.sh $(BUILD_DIR)/6_final.def $@)
-	$(call run_stage,6_final_picture,python3 scripts/layout_picture.py $(BUILD_DIR)/6_final.def $(REPORT_DIR)/6_final.png 800)
+	$(call run_stage,6_final_picture,python3 scripts/layout_picture.py $(BUILD_DIR)/6_final.def $(REPORT_DIR)/6_final.png 800 wires)
 
 $(BUILD_DIR)/7_eco.odb: $(STAMP_DIR)/eco | $(LIB_DIR)/done
 	$(call run_stage,7_eco,$(OPENROAD) flow/rre/eco.tcl)

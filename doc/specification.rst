@@ -959,6 +959,45 @@ wider cut pitches (0.078 and 0.114 um), because the default arrays break the
 spacing rules of the deck. The drop is checked by sign-off on the routed
 block.
 
+Clock tree
+----------
+
+``clk`` and ``axi_clk`` share one tree. Its root is a BUFx24 at the clock
+pin, and BUFx12 buffers drive clusters of at most 20 sinks within 40 um, with
+clock wires estimated on M5. The tree builder puts macros on a tree of their
+own and clocks them early, so the 28 macro clock pins are taken off the root
+net before the tree is built. Each macro then gets its own BUFx12 beside the
+nearest leaf buffer of the register tree, because the 28 pins (about 25 fF
+each) on the leaf nets made those leaves 75 ps late. The tree builder leaves
+the gated ``axi_clk`` branch about 134 ps early, so five BUFx4 ahead of the
+clock gate bring it to the mean arrival of ``clk``. After the tree the
+constraints are read again, so that the port budgets count from the measured
+mean arrival, and setup and hold are repaired at SS and FF with a hold margin
+of 10 ps. The HB delay cells are allowed for hold repair only.
+
+A scan chain that passes from a branch to a later one by more than 40 ps
+gets a lockup latch (DLLx1). The eight crossings between ``clk`` and
+``axi_clk`` registers had at most 24 ps of skew, so no latch was needed.
+
+Routing and finishing
+---------------------
+
+Global routing uses M2 to M7 with a layer adjustment of 0.25 and repairs
+design rules, setup and hold on the routed estimate. The detailed router
+runs at 8 threads. Rows are then filled with filler cells only, because decap
+cells placed after routing can break spacing to the wires. The GDS is
+streamed by KLayout from the DEF with the platform's layer map, and the
+macros stay black boxes.
+
+The flow constraints hold ``test_mode`` and ``bist_mode`` at 0, and
+``repair_design`` does not touch a net under case analysis, so the clock-tree
+stage lifts that hold for one repair of their nets. Ports that still meet
+logic get a buffer beside their pin. The ECO stage repeats both on the
+routed database, repairs hold with the extracted parasitics, and puts a
+delay cell ahead of the ``axil_rst_n`` register, whose hold the flow's
+two-corner session cannot see (the ``axi_clk`` latency of one corner is
+taken at the other). It reroutes only the nets of the cells it changed.
+
 Timing budgets
 --------------
 
@@ -1272,13 +1311,13 @@ simulation in all.
      - pass. Seeds 8, 14, 40, 45, 54 and 58 fail on one lag discard each
        (DR-17).
 
-The flow has been run through trial synthesis at 24 and 32 bearers and
-through global placement at 24 bearers, with the scan chains stitched. The
-trial placement of commit 0e17dda meets setup at SS (first table and section
-Timing budgets). Its worst hold at FF is -12.1 ps before the clock tree, and
-hold is left to the clock-tree stage. The clock tree, routing, sign-off
-timing, IR drop, the scan shift simulation and the hand-off views have not
-been run on this RTL yet.
+The flow has been run through trial synthesis at 24 and 32 bearers, and
+the RTL of commit 0e17dda through the whole flow to a routed, filled and
+streamed database with one sign-off run on it (the first full run in the run
+records). Setup is met in every mode with extracted parasitics. Hold misses
+at one register, slew misses on the trees behind the held test inputs, and
+the other misses of that run are listed in ``signoff/pending``. The scan
+shift simulation of the routed netlist passes through all 16 chains.
 
 These faults are known and open, each with its row in the design review:
 

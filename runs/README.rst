@@ -2,8 +2,10 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at SS with 5% OCV and
-35 ps setup uncertainty, hold at FF, all with wires estimated from placement;
-placement rows have no global-route overflow or DRC counts.
+35 ps setup uncertainty and hold at FF, with wires estimated from placement,
+except where a row names sign-off, whose figures are the worst over every
+mode and corner with extracted parasitics. Placement rows have no
+global-route overflow or DRC counts.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +80,13 @@ placement rows have no global-route overflow or DRC counts.
      - 
      - 12,016
      - ``2026-12-25-placement-timing.rst``
+   * - first full run to GDS, whole sign-off
+     - 0e17dda (RTL), 9a04a1c (sign-off)
+     - routed, filled, GDS
+     - +5.5 (sign-off)
+     - 0
+     - -39.1 (sign-off, shift at SS)
+     - 0 (global route)
+     - 0
+     - 12,395
+     - ``2026-12-25-first-routed.rst``

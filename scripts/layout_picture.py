@@ -4,10 +4,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# usage: layout_picture.py DEF PNG [WIDTH]
+# usage: layout_picture.py DEF PNG [WIDTH] [wires]
 def_file = sys.argv[1]
 png_file = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+wires_only = len(sys.argv) > 4 and sys.argv[4] == "wires"
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
@@ -29,6 +30,18 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
+
+# a routed block shows its signal layers and the macro outlines, since filler hides the rest
+if wires_only:
+    shown = {"M2", "M3", "M4", "M5", "M6", "M7", "M4.OBS"}
+    layout = view.active_cellview().layout()
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        info = layout.get_info(properties.layer_index())
+        properties.visible = info.name in shown
+        view.set_layer_properties(layer, properties)
+        layer.next()
 
 # height follows the outline
 box = view.active_cellview().layout().top_cell().dbbox()

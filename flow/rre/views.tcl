@@ -3,6 +3,10 @@ set lib_dir $::env(LIB_DIR)
 set view_dir $build_dir/views
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEW_CORNER)
+set view_db $build_dir/7_eco.odb
+if {[info exists ::env(VIEW_DB)]} {
+  set view_db $::env(VIEW_DB)
+}
 set ::clock_tree_built 1
 
 # The timing model must see one corner only, else the fast view takes the slow clock to
@@ -10,7 +14,7 @@ set ::clock_tree_built 1
 if {$corner eq "none"} {
   source flow/rre/setup.tcl
   source flow/lib/finish.tcl
-  read_db $build_dir/7_eco.odb
+  read_db $view_db
   read_constraints
 
   write_abstract_lef -bloat_occupied_layers $view_dir/rre.lef
@@ -19,7 +23,7 @@ if {$corner eq "none"} {
   exit
 }
 
-read_db $build_dir/7_eco.odb
+read_db $view_db
 foreach flavour {L R SL} {
   foreach group {AO_@_211120 INVBUF_@_220122 OA_@_211120 SIMPLE_@_211120 SEQ_@_220123} {
     read_liberty $lib_dir/asap7sc7p5t_[string map [list @ ${flavour}VT_${corner}_nldm] $group].lib
