@@ -11,7 +11,7 @@ RTL_FILES ?= rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(sort $(wildcard rtl/*.
 SDC_FILE ?= flow/sdc/rre.sdc
 FLOW_HOME ?= /opt/orfs/flow
 
-export THREADS CLOCK_PERIOD_PS BUILD_DIR REPORT_DIR LIB_DIR RTL_FILES SDC_FILE FLOW_HOME
+export THREADS CLOCK_PERIOD_PS BUILD_DIR REPORT_DIR LOG_DIR LIB_DIR RTL_FILES SDC_FILE FLOW_HOME
 
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_LIBS := $(foreach corner,SS FF,$(foreach flavour,LVT RVT SLVT, \
@@ -98,7 +98,7 @@ $(STAMP_DIR)/final: $(BUILD_DIR)/5_route.odb FORCE
 	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/5_route.odb flow/rre/final.tcl scripts/stream_gds.sh scripts/layout_picture.py $(FLOW_SCRIPTS) $(SDC_FILES)
 
 $(STAMP_DIR)/eco: $(BUILD_DIR)/6_final.odb FORCE
-	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/6_final.odb flow/rre/eco.tcl scripts/stream_gds.sh $(FLOW_SCRIPTS) $(SDC_FILES)
+	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/6_final.odb flow/rre/eco.tcl flow/rre/eco_route.tcl scripts/eco_route.sh scripts/stream_gds.sh $(FLOW_SCRIPTS) $(SDC_FILES)
 
 $(STAMP_DIR)/views: $(BUILD_DIR)/7_eco.odb FORCE
 	@scripts/stamp.sh $@ "$(VIEW_SDC)" $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds flow/rre/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
@@ -121,7 +121,8 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(call run_stage,6_final_picture,python3 scripts/layout_picture.py $(BUILD_DIR)/6_final.def $(REPORT_DIR)/6_final.png 800 wires)
 
 $(BUILD_DIR)/7_eco.odb: $(STAMP_DIR)/eco | $(LIB_DIR)/done
-	$(call run_stage,7_eco,$(OPENROAD) flow/rre/eco.tcl)
+	$(call run_stage,7_eco_patch,$(OPENROAD) flow/rre/eco.tcl)
+	$(call run_stage,7_eco,scripts/eco_route.sh)
 
 $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/7_eco.odb
 	$(call run_stage,7_eco_gds,scripts/stream_gds.sh $(BUILD_DIR)/7_eco.def $@)

@@ -882,17 +882,17 @@ pins are its M9 straps. The grid is the same for VDD and VSS.
    * - M7
      - vertical
      - 0.544
-     - 10.8
+     - 10.8, and 2.7 over the macros
      - mesh
    * - M8
      - horizontal
      - 1.6
-     - 10.8
+     - 5.4
      - mesh
    * - M9
      - vertical
      - 1.6
-     - 21.6
+     - 10.8
      - mesh and supply pins
 
 The limit is 2.5% static drop on each rail, 17.5 mV of 0.7 V at the typical
@@ -900,64 +900,31 @@ corner. The requirements note that in a hierarchy this limit is shared out
 between levels, because their drops add. The block is flat, so the whole
 17.5 mV belongs to this level and is measured from the M9 supply pins.
 
-The macros are taken at 1.2 mW for a single-port and 1.8 mW for a two-port
-macro, 8 x 1.2 + 10 x 1.8 = 27.6 mW (estimates). The logic is estimated at
-about 12 mW, of which about 4 mW is the clock (10,500 flops at 0.48 fF of
-clock pin, as much again in the tree, at 0.7 V and 850 MHz). The grid is
-sized for 20 mW of logic, so that estimate can grow by two thirds. Spread
-over the 19,482 um2 outside the macros, 20 mW is 1.5 uA/um2. The densest load
-is a ``fakeregfile_32x46``, 2.6 mA over 102 um2 or 25 uA/um2, so the macros
-set the pitches. The logic estimate was made for 50,000 cells and 10,500
-flops. Scaled to the 81,838 cells of the trial placement of commit 0e17dda
-it is about 19.6 mW (estimate), just within the 20 mW for which the grid is
-sized.
+The requirements give the macros 1.2 mW for a single-port and 1.8 mW for a
+two-port macro (estimates). Sign-off adds these figures to the macros' own
+Liberty power, so on the workload a two-port macro draws about 6.5 mW and a
+single-port about 3.6 mW, and the 18 macros take about 94 mW of the 123.5 mW
+of the first routed run. The macros, not the logic, therefore set the pitches.
+The densest load is a ``fakeregfile_32x46``, 9.3 mA over 102 um2.
 
-The drops are estimated with the layer resistances at minimum width, from
-the platform for M1 to M7 and from the extraction rules for M8 (M1 70, M2 46,
-M5 19, M6 12, M7 13 and M8 8.4 ohm/um). A strap that
-collects i per um and is fed at both ends, L apart, drops i r L^2/8. A load I
-in the middle of such a segment drops I r L/4.
+The first grid had M7 at 5.4 um over the macros, M8 at 10.8 um and M9 at
+21.6 um. Sign-off measured 26.8 mV (3.83%) on VSS at ``u_deadline_mem``, whose
+current left the macro on one M7 strap per net, met a single M8 strap across
+the macro's 16.8 um height and then ran 10 um along it to the nearest M9
+strap, with about 4.5 mA in each M8 segment. The grid now has two M7 straps
+for each net over every macro, M8 at twice and M9 at four times the density
+of the first grid. M8 and M9 carry no signals, so the denser straps cost no
+routing tracks.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Part of the path
-     - Cells alone (mV)
-     - Worst ``fakeregfile_32x46`` (mV)
-   * - M1 and M2 rails between M5 straps
-     - 0.1
-     - 0.1
-   * - V4 from the macro pins to M5, 24 cuts of 12 ohm
-     -
-     - 1.3
-   * - M5 between M6 straps
-     - 0.1
-     - 0.3
-   * - V5, 12 arrays of two cuts
-     -
-     - 1.3
-   * - M6 to the nearest M7 straps
-     - 0.2
-     - 1.5
-   * - M7 between M8 straps, 1.3 mA on each of two straps
-     - 0.7
-     - 2.5
-   * - M8 between M9 straps
-     - 0.2
-     - 1.5
-   * - V6 to V8
-     - 0.5
-     - 0.9
-   * - Total
-     - 1.8
-     - 9.4
-
-The worst point, a two-port macro in a field of cells, drops about 11 mV
-(estimate), which leaves about 6 mV of the 17.5 mV for the uncertainty of the
-power figures. The via arrays between M6 and M7 and between M8 and M9 use
-wider cut pitches (0.078 and 0.114 um), because the default arrays break the
-spacing rules of the deck. The drop is checked by sign-off on the routed
-block.
+The pitches were chosen on the routed database of the first run, with its
+grid rebuilt and OpenROAD's static analysis fed from the M9 supply pins, the
+kit's layer resistances, the macro powers above and 30 mW of logic spread by
+cell area. That analysis gave 26.8 mV on VSS and 15.7 mV on VDD for the first
+grid, the same figures as sign-off, and 6.7 mV (0.96%) on VSS and 8.5 mV
+(1.21%) on VDD for the present one (estimates). The via arrays between M6 and
+M7 and between M8 and M9 use wider cut pitches (0.078 and 0.114 um), because
+the default arrays break the spacing rules of the deck. The drop is checked
+by sign-off on the routed block.
 
 Clock tree
 ----------
@@ -968,7 +935,12 @@ clock wires estimated on M5. The tree builder puts macros on a tree of their
 own and clocks them early, so the 28 macro clock pins are taken off the root
 net before the tree is built. Each macro then gets its own BUFx12 beside the
 nearest leaf buffer of the register tree, because the 28 pins (about 25 fF
-each) on the leaf nets made those leaves 75 ps late. The tree builder leaves
+each) on the leaf nets made those leaves 75 ps late. A macro pin still loads
+its own buffer more than a flop loads a leaf, and on the first routed run ten
+read clocks came 9 to 13 ps after the latest register at SS. After the tree,
+each macro that arrives more than 6 ps after the registers' mean late arrival
+has its buffer moved one level up the tree, and back again where that leaves
+it further from the mean. The tree builder leaves
 the gated ``axi_clk`` branch about 134 ps early, so five BUFx4 ahead of the
 clock gate bring it to the mean arrival of ``clk``. After the tree the
 constraints are read again, so that the port budgets count from the measured
@@ -991,12 +963,25 @@ macros stay black boxes.
 
 The flow constraints hold ``test_mode`` and ``bist_mode`` at 0, and
 ``repair_design`` does not touch a net under case analysis, so the clock-tree
-stage lifts that hold for one repair of their nets. Ports that still meet
-logic get a buffer beside their pin. The ECO stage repeats both on the
-routed database, repairs hold with the extracted parasitics, and puts a
-delay cell ahead of the ``axil_rst_n`` register, whose hold the flow's
-two-corner session cannot see (the ``axi_clk`` latency of one corner is
-taken at the other). It reroutes only the nets of the cells it changed.
+and global-route stages lift that hold for one repair of their nets. Ports
+that still meet logic get a buffer beside their pin at global route, after
+the last timing repair, which can remove port buffers.
+
+In shift the AXI4-Lite inputs count from the mean ``clk`` arrival, which lies
+about 47 ps before the gated branch at SS. The flow constraints therefore let
+these inputs arrive 60 ps early for hold, so that the flow repairs their hold
+for both modes. A second hold budget against ``clk`` does not serve: with both
+corners loaded, the flow takes the ``axi_clk`` latency up to the gate from SS
+at FF too, and then sees a hold miss of 135 ps that sign-off, one corner at a
+time, does not.
+
+The ECO stage starts from the routed database with the extracted
+parasitics. It buffers bare ports, repairs the held trees and hold at both
+corners, legalises only the new and resized cells and removes the wires of
+every net on them. The detailed router then runs in a session of its own. The
+router can stop with DRT-1231 on a pin of a net that the patch did not touch.
+That net's wires are then removed too, and the route is run again, up to five
+times.
 
 Timing budgets
 --------------

@@ -235,3 +235,71 @@ proc hold_buffer_report {block prefix reach} {
   }
   return $lines
 }
+
+# A macro's own buffer hangs beside a leaf buffer, but its clock pin loads it more than a flop
+# would, so some macros arrive a buffer late. Such a buffer moves one level up the tree, and
+# moves back where that leaves the macro further from the registers' mean late arrival. All
+# late macros move at once, since each timing update takes most of a minute.
+proc macro_clock_arrival {macro_name} {
+  set clock_pins [list]
+  foreach pin [get_pins -of_objects [get_cells $macro_name]] {
+    if {[get_property $pin is_clock]} {
+      lappend clock_pins $pin
+    }
+  }
+  return [mean_arrival $clock_pins arrival_max_rise]
+}
+
+proc advance_late_macro_clocks {block root_clock tolerance} {
+  set register_mean [mean_arrival [clock_sink_pins $root_clock] arrival_max_rise]
+  set lines [list [format "registers of %s: mean late arrival %.1f ps" $root_clock $register_mean]]
+  set moved [list]
+  foreach buffer [$block getInsts] {
+    set name [$buffer getName]
+    if {![string match *_clock_buffer $name]} {
+      continue
+    }
+    set macro_name [string range $name 0 end-[string length _clock_buffer]]
+    set before [macro_clock_arrival $macro_name]
+    if {$before - $register_mean <= $tolerance} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set parent_net [$input getNet]
+    set grandparent_net NULL
+    foreach iterm [$parent_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set grandparent_net [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$grandparent_net eq "NULL"} {
+      continue
+    }
+    $input disconnect
+    $input connect $grandparent_net
+    lappend moved [list $macro_name $input $parent_net $grandparent_net $before]
+  }
+  if {[llength $moved] == 0} {
+    return $lines
+  }
+  estimate_parasitics -placement
+  set reverted 0
+  foreach move $moved {
+    lassign $move macro_name input parent_net grandparent_net before
+    set after [macro_clock_arrival $macro_name]
+    if {abs($after - $register_mean) >= abs($before - $register_mean)} {
+      $input disconnect
+      $input connect $parent_net
+      incr reverted
+      lappend lines [format "%s stays on %s: %.1f ps, one level up %.1f ps" $macro_name \
+        [$parent_net getName] $before $after]
+    } else {
+      lappend lines [format "%s moves to %s: %.1f ps, was %.1f ps" $macro_name \
+        [$grandparent_net getName] $after $before]
+    }
+  }
+  if {$reverted > 0} {
+    estimate_parasitics -placement
+  }
+  return $lines
+}

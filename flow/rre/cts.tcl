@@ -47,7 +47,8 @@ set ::clock_tree_built 1
 read_constraints
 clock_wire_settings
 estimate_parasitics -placement
-set tree_lines [clock_arrival_report $block]
+set advance_lines [advance_late_macro_clocks $block clk 6.0]
+set tree_lines [concat $advance_lines [clock_arrival_report $block]]
 
 # the gated branch to the mean of the root clock
 set balance_lines [balance_gated_branch u_axil_clock_gate.u_icg clk axi_clk BUFx4_ASAP7_75t_L]

@@ -50,13 +50,6 @@ repair_held_nets {test_mode bist_mode}
 set hold_margin 10.0
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
-# With both corners loaded, an input on axi_clk takes the slow latency of its reference register
-# at the fast corner too, so this session sees no hold miss on it. One corner at a time, the
-# routed block missed hold from axil_rst_n to its register by 37 ps in shift at SS, with over a
-# nanosecond of setup to spare, so a delay cell goes ahead of that register.
-insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [get_pins u_control.axil_rst_n_registered_reg/D] \
-  -buffer_name axil_reset_hold -net_name axil_reset_hold_net
-
 # only new and resized cells move in legalisation
 set changed [dict create]
 dict for {name state} [cell_states $block] {
@@ -100,35 +93,12 @@ global_route -end_incremental -congestion_report_file $report_dir/7_eco_congesti
 set changes [format "eco: %d cells new, resized or moved, %d nets rerouted" [dict size $changed] [dict size $touched]]
 puts $changes
 
-if {[dict size $touched] > 0} {
-  detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
-}
-step_done detailed_route
-
-set violations 0
-if {[dict size $touched] > 0 && [file exists $report_dir/7_eco_drc.rpt]} {
-  set file [open $report_dir/7_eco_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $file]]
-  close $file
-}
-
-fill_rows
-global_connect
-check_antennas -report_file $report_dir/7_eco_antennas.txt
-
-write_db $build_dir/7_eco.odb
-write_def $build_dir/7_eco.def
-write_verilog -remove_cells [physical_only_masters] $build_dir/7_eco.v
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/7_eco.spef
-}
-stage_report 7_eco [list $before $changes "detailed route markers $violations" \
-  {*}[hold_buffer_report $block hold 15.0]]
-report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock_expanded \
-  -fields {slew capacitance fanout} -digits 1 > $report_dir/7_eco_paths.txt
-report_checks -path_delay min -scenes FF -group_path_count 20 -format full_clock_expanded \
-  -digits 1 > $report_dir/7_eco_hold.txt
-step_done reports
+# the router runs in a session of its own, which can be repeated
+set file [open $report_dir/7_eco_patch.txt w]
+puts $file $before
+puts $file $changes
+close $file
+set file [open $report_dir/7_eco_nets.txt w]
+puts $file [join [dict keys $touched] \n]
+close $file
+write_db $build_dir/7_eco_patch.odb

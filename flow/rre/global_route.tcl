@@ -21,7 +21,7 @@ set_global_routing_layer_adjustment M2-M7 $layer_adjustment
 
 utl::teeStringBegin
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+global_route -verbose -congestion_iterations 100 -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 set route_log [utl::teeStringEnd]
 set file [open $report_dir/5_1_grt_route.txt w]
 puts $file $route_log
@@ -58,6 +58,12 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 utl::teeStringBegin
 global_route -start_incremental
 puts "[buffer_bare_ports $block $port_buffer] ports buffered"
+
+# The port buffers of test_mode and bist_mode now drive their whole trees, which the case
+# analysis hides from repair. The first routed run had 227 loads on test_mode's port net.
+unset_case_analysis [get_ports {test_mode bist_mode}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode bist_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_timing.rpt
 set repair_log [utl::teeStringEnd]
