@@ -976,12 +976,14 @@ at FF too, and then sees a hold miss of 135 ps that sign-off, one corner at a
 time, does not.
 
 The ECO stage starts from the routed database with the extracted
-parasitics. It buffers bare ports, repairs the held trees and hold at both
-corners, legalises only the new and resized cells and removes the wires of
-every net on them. The detailed router then runs in a session of its own. The
-router can stop with DRT-1231 on a pin of a net that the patch did not touch.
-That net's wires are then removed too, and the route is run again, up to five
-times.
+parasitics, in a session with the FF corner alone, so that hold repair sees
+the clock latencies that sign-off sees. It buffers bare ports, repairs the
+held trees and hold, legalises only the new and resized cells and removes
+the wires of every net on them. The detailed router then runs in a session of
+its own. The router can stop with DRT-1231 on a pin of a net that the patch
+did not touch. That net's wires are then removed too and the route is run
+once more, and should that fail as well, the whole block is routed again
+from its guides.
 
 Timing budgets
 --------------

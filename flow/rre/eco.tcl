@@ -1,4 +1,29 @@
-source flow/rre/setup.tcl
+# The ECO session loads the fast corner alone. With both corners loaded, the gated axi_clk
+# branch takes the slow corner's latency at the fast one too, and hold repair then chases misses
+# of over 100 ps that sign-off, one corner at a time, does not see.
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $::env(LIB_DIR)
+set build_dir $::env(BUILD_DIR)
+set report_dir $::env(REPORT_DIR)
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64}
+set flavours {L R SL}
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour $flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+define_corners FF
+foreach flavour $flavours {
+  foreach group {AO_@_211120 INVBUF_@_220122 OA_@_211120 SIMPLE_@_211120 SEQ_@_220123} {
+    read_liberty -corner FF $lib_dir/asap7sc7p5t_[string map [list @ ${flavour}VT_FF_nldm] $group].lib
+  }
+}
+foreach macro $macro_masters {
+  read_liberty -corner FF $lib_dir/$macro.lib
+}
+
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock.tcl
@@ -7,7 +32,20 @@ source flow/lib/eco.tcl
 
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
-read_constraints
+
+# the constraints as in the flow
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+foreach macro $macro_masters {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+}
+read_sdc $::env(SDC_FILE)
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}]
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_routing_layers -signal M2-M7 -clock M4-M7
 clock_wire_settings
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -19,11 +57,8 @@ proc step_done {name} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/7_eco_start.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/7_eco_start.spef
-}
-set before [format "before: setup SS %.1f ps, tns %.1f ps, hold FF %.1f ps, tns %.1f ps" \
-  [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS] \
+read_spef -corner FF $build_dir/7_eco_start.spef
+set before [format "before, FF alone: hold %.1f ps, tns %.1f ps" \
   [sta::worst_slack -min -corner FF] [sta::total_negative_slack -min -corner FF]]
 puts $before
 
@@ -45,7 +80,7 @@ set port_buffers [buffer_port_logic $block BUFx2_ASAP7_75t_R]
 puts "$port_buffers port buffers added"
 repair_held_nets {test_mode bist_mode}
 
-# Hold only at both corners. Setup repair on the routed database stops with RSZ-0074, because
+# Hold only, at FF. Setup repair on the routed database stops with RSZ-0074, because
 # it rebuilds nets from global routes that no longer reach every pin after detailed routing.
 set hold_margin 10.0
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5

@@ -27,9 +27,12 @@ set blocked_nets [list]
 if {[file exists $report_dir/7_eco_blocked_pins.txt]} {
   set file [open $report_dir/7_eco_blocked_pins.txt]
   foreach pin_name [split [string trim [read $file]] \n] {
-    set pin_name [string map {\\ {}} $pin_name]
     set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "blocked pin $pin_name names no instance"
     }
@@ -44,8 +47,18 @@ if {[file exists $report_dir/7_eco_blocked_pins.txt]} {
   }
   close $file
 }
-set route_line [format "eco route: %d nets of the patch, %d more beside pins without access" \
-  [llength $touched] [llength $blocked_nets]]
+
+# The last resort routes the whole block again from its guides.
+set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
+if {$reroute_all && [llength $touched] > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set route_line [format "eco route: %d nets of the patch, %d more beside pins without access%s" \
+  [llength $touched] [llength $blocked_nets] [expr {$reroute_all ? ", every wire routed again" : ""}]]
 puts $route_line
 
 set violations 0
