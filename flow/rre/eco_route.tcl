@@ -57,6 +57,20 @@ if {$reroute_all && [llength $touched] > 0} {
     }
   }
 }
+# Every other net keeps its wires and loses its guides. With guides, the router assigns tracks
+# to every net again and lays the new wires over the old ones, 1.44 M markers on the first
+# routed database.
+if {!$reroute_all} {
+  set routed [dict create]
+  foreach name [concat $touched $blocked_nets] {
+    dict set routed $name 1
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $routed [$net getName]]} {
+      $net clearGuides
+    }
+  }
+}
 set route_line [format "eco route: %d nets of the patch, %d more beside pins without access%s" \
   [llength $touched] [llength $blocked_nets] [expr {$reroute_all ? ", every wire routed again" : ""}]]
 puts $route_line

@@ -48,15 +48,19 @@ set axil_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp* ax
 set_input_delay {*}$at_axi_clk -max 1060 $axil_inputs
 set_input_delay {*}$at_axi_clk -min 0 $axil_inputs
 
+set_output_delay {*}$at_axi_clk -max 1060 $axil_outputs
+set_output_delay {*}$at_axi_clk -min 0 $axil_outputs
+
 # In shift these inputs count from the mean clk arrival, 47 ps ahead of the gated branch at SS
 # on the first routed layout, so the flow repairs their hold as if they came 60 ps early. A hold
 # budget against clk itself would not serve, because the flow's two-corner session takes the
 # gated branch's latency from SS at FF too and then sees a false miss of 135 ps.
+# The outputs get the same 60 ps the other way, so that the paths from these inputs straight to
+# the ready and valid outputs keep their hold check. Delay added there breaks their setup.
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$at_axi_clk -min -60 $axil_inputs
+  set_output_delay {*}$at_axi_clk -min 60 $axil_outputs
 }
-set_output_delay {*}$at_axi_clk -max 1060 $axil_outputs
-set_output_delay {*}$at_axi_clk -min 0 $axil_outputs
 
 # clock phase strobe, which drives the gate near the clock root
 set_input_delay {*}$at_clk -max 500 [get_ports axi_clk_en]
