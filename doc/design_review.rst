@@ -387,10 +387,14 @@ The last column names the bench run that covers a row by its plusarg
        write, and bearer 0's COUNT 2 is then sent straight on ahead of it
        (pipeline model).
      - serious
-     - Fixed in the RTL, not yet shown by a bench case. ``query_draining``
-       counts a bearer as draining while a descriptor it read from the store
-       is in flight or waits in the capture buffer for the egress write.
-     - ``tests/cases/model_cut_through_passes_drain.txt``, not yet a bench case
+     - Fixed. ``query_draining`` counts a bearer as draining while a
+       descriptor it read from the store is in flight or waits in the
+       capture buffer for the egress write.
+     - ``+test=drain`` (the model's trace, then COUNT 2 arriving 1 to 18
+       cycles after COUNT 0 while bearer 1 takes the egress write at one a
+       cycle, alone and behind a drained PDU of bearer 2). The run fails
+       when the read in flight or either capture entry is left out of
+       ``query_draining``. ``tests/cases/model_cut_through_passes_drain.txt``
    * - DR-43
      - AM PDUs already in flight when a long gap closes land on slots that
        the drain has not read, after RLC has marked their SNs received, so

@@ -1288,7 +1288,9 @@ simulation in all.
      - timers started, stopped and restarted in nearby cycles, deadlines
      - pass
    * - ``drain``
-     - rotation over every bearer, a drain under full cut-through load
+     - rotation over every bearer, a drain under full cut-through load, a
+       drained PDU waiting for the egress write while the next PDU of its
+       bearer arrives (DR-42)
      - pass
    * - ``modes``
      - ports held in test and bist mode, the ending reset clears the state

@@ -1996,8 +1996,97 @@ module rre_tb;
     rotation_check('{0, 1, 4, 9, 13});
     rotation_check('{3, 18, 22, 23});
     rotation_check('{2, 6, 19, 21, 22});
+    passing_check();
     finish_test();
     far_command_check();
+  endtask
+
+  // bearer 0 stores one pdu behind a gap, and the pdu that closes the gap starts its drain while in-order pdus
+  // of bearer 1 take the egress write at one a cycle. The next pdu of bearer 0 arrives after the given number of
+  // them, so in some rounds it arrives when the drained pdu has been read and still waits for the egress write.
+  // It must not be sent straight on then, or it leaves ahead of the waiting one. When paired, bearer 2 closes a
+  // gap of its own just before, so that its drained pdu waits in front of that of bearer 0.
+  task automatic passing_round(int between, int after, int gap, bit paired, output bit reached);
+    bit [31:0] base = model.bearers[0].deliv;
+    int        sn = model.bearers[0].rx_next;
+    bit [31:0] other_base = model.bearers[1].deliv;
+    int        other_sn = model.bearers[1].rx_next;
+    bit [31:0] paired_base = model.bearers[2].deliv;
+    int        paired_sn = model.bearers[2].rx_next;
+    bit [31:0] first_waiting;
+    bit [31:0] waiting;
+    bit [31:0] closing;
+    bit [31:0] next;
+    bit [31:0] others [$];
+    bit [31:0] order [3];
+    int        held = 0;
+
+    reached = 0;
+    waiting = stimulus.offer_full(0, (sn + 1) % stimulus.rlc_modulus(0), int'((base + 1) % 4096));
+    first_waiting = waiting;
+    if (paired)
+      first_waiting = stimulus.offer_full(2, (paired_sn + 1) % stimulus.rlc_modulus(2), int'((paired_base + 1) % 4096));
+    settle(32);
+    if (paired)
+      void'(stimulus.offer_full(2, paired_sn, int'(paired_base % 4096)));
+    closing = stimulus.offer_full(0, sn, int'(base % 4096));
+    for (int i = 0; i <= between + after; i++) begin
+      int j = others.size();
+      stimulus.offer_idle(gap);
+      if (i == between)
+        next = stimulus.offer_full(0, (sn + 2) % stimulus.rlc_modulus(0), int'((base + 2) % 4096));
+      else
+        others.push_back(stimulus.offer_full(1, (other_sn + j) % stimulus.rlc_modulus(1),
+                                             int'((other_base + 32'(j)) % 4096)));
+    end
+    settle(32);
+
+    // count order at dec_*. A round reaches the case when the waiting pdu was held behind bearer 1, and the first
+    // drained pdu left in the egress write that the next pdu, sent straight on, would have taken.
+    order = '{closing, waiting, next};
+    foreach (order[i])
+      if (!board.delivered_at.exists(order[i]))
+        fail($sformatf("count %0d of bearer 0 not delivered", base + 32'(i)));
+    if (board.delivered_at.exists(closing) && board.delivered_at.exists(waiting)
+        && board.delivered_at.exists(next)) begin
+      longint latency = board.delivered_at[closing] - board.accepted_at[closing];
+      for (int i = 1; i < 3; i++)
+        if (board.delivered_at[order[i]] <= board.delivered_at[order[i - 1]])
+          fail($sformatf("count %0d of bearer 0 left at cycle %0d, count %0d at cycle %0d (%0d of bearer 1 between)",
+                         base + 32'(i), board.delivered_at[order[i]], base + 32'(i - 1),
+                         board.delivered_at[order[i - 1]], between));
+      foreach (others[j])
+        if (board.delivered_at.exists(others[j]) && board.delivered_at[others[j]] > board.delivered_at[closing]
+            && board.delivered_at[others[j]] < board.delivered_at[waiting])
+          held++;
+      reached = held > 0 && board.delivered_at.exists(first_waiting)
+                && board.delivered_at[first_waiting] == board.accepted_at[next] + latency;
+    end
+    board.check_point();
+  endtask
+
+  task automatic passing_check();
+    bit reached;
+
+    // the trace of the pipeline model, with 0 to 3 idle cycles between its pdus
+    for (int gap = 0; gap < 4; gap++)
+      passing_round(1, 0, gap, 0, reached);
+
+    // the next pdu 1 to 18 cycles after the one that closes the gap, under a steady load of bearer 1
+    for (int paired = 0; paired < 2; paired++) begin
+      int    windows = 0;
+      string front = "";
+      if (paired)
+        front = ", bearer 2 draining in front";
+      for (int between = 0; between < 18; between++) begin
+        passing_round(between, 8, 0, paired, reached);
+        windows += int'(reached);
+      end
+      $display("drained pdu held behind bearer 1 until the next pdu of its bearer arrived in %0d of 18 rounds%s",
+               windows, front);
+      if (windows == 0)
+        fail($sformatf("no round held a drained pdu behind bearer 1 until the next pdu of its bearer arrived%s", front));
+    end
   endtask
 
   // each listed bearer stores a run behind a gap, then back to back over the bearers the gap closes, a pdu 54
