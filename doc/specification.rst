@@ -980,10 +980,12 @@ parasitics, in a session with the FF corner alone, so that hold repair sees
 the clock latencies that sign-off sees. It buffers bare ports, repairs the
 held trees and hold, legalises only the new and resized cells and removes
 the wires of every net on them. The detailed router then runs in a session of
-its own. The router can stop with DRT-1231 on a pin of a net that the patch
-did not touch. That net's wires are then removed too and the route is run
-once more, and should that fail as well, the whole block is routed again
-from its guides.
+its own. When the patch changed anything, it routes every signal net again
+from its guides, because a route that kept the untouched wires stopped on the
+first routed database with 1.44 M markers in its first pass and DRT-1231 on a
+pin far from any change, also with the other nets' guides cleared and the
+blocked net's wires removed. A patch without changes leaves the wires as they
+are.
 
 Timing budgets
 --------------

@@ -21,58 +21,19 @@ set file [open $report_dir/7_eco_nets.txt]
 set touched [split [string trim [read $file]] \n]
 close $file
 
-# A pin that an earlier attempt found without access point gets its net routed again as well.
-# The router stopped so with DRT-1231 on untouched nets beside the patch.
-set blocked_nets [list]
-if {[file exists $report_dir/7_eco_blocked_pins.txt]} {
-  set file [open $report_dir/7_eco_blocked_pins.txt]
-  foreach pin_name [split [string trim [read $file]] \n] {
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "blocked pin $pin_name names no instance"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [lsearch -exact $blocked_nets [$net getName]] < 0} {
-      lappend blocked_nets [$net getName]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  close $file
-}
-
-# The last resort routes the whole block again from its guides.
-set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
-if {$reroute_all && [llength $touched] > 0} {
+# An ECO route that kept the untouched wires stopped twice on the first routed database, at 30%
+# of its first pass with 1.44 M markers and then with DRT-1231 on a pin far from any change,
+# also with the other nets' guides cleared and the blocked net's wires removed. A change of any
+# size therefore routes the whole block again from its guides.
+if {[llength $touched] > 0} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
 }
-# Every other net keeps its wires and loses its guides. With guides, the router assigns tracks
-# to every net again and lays the new wires over the old ones, 1.44 M markers on the first
-# routed database.
-if {!$reroute_all} {
-  set routed [dict create]
-  foreach name [concat $touched $blocked_nets] {
-    dict set routed $name 1
-  }
-  foreach net [$block getNets] {
-    if {![dict exists $routed [$net getName]]} {
-      $net clearGuides
-    }
-  }
-}
-set route_line [format "eco route: %d nets of the patch, %d more beside pins without access%s" \
-  [llength $touched] [llength $blocked_nets] [expr {$reroute_all ? ", every wire routed again" : ""}]]
+set route_line [format "eco route: %d nets of the patch%s" [llength $touched] \
+  [expr {[llength $touched] > 0 ? ", every signal net routed again from its guides" : ", nothing to route"}]]
 puts $route_line
 
 set violations 0
@@ -81,6 +42,9 @@ if {[llength $touched] > 0} {
   set file [open $report_dir/7_eco_drc.rpt]
   set violations [regexp -all -line {^violation type} [read $file]]
   close $file
+}
+if {$violations > 0} {
+  error "the ECO route left $violations markers, see $report_dir/7_eco_drc.rpt"
 }
 step_done detailed_route
 
