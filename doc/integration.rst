@@ -160,36 +160,46 @@ Delays are the outside share of the period, at SS with 5% OCV. The test
 ports get half of the period of the mode's clock. In shift the functional
 ports keep their func budgets, and the AXI4-Lite ports count from ``clk``.
 The supply
-pins are the block's M9 straps. The block's static drop limit of 2.5% is
-counted from those pins, so the chip's own drop above them comes on top.
-Signals of the block use M1 to M7 only.
+pins are the block's M9 straps, 1.6 um wide, VDD and VSS alternating every
+5.4 um (each net every 10.8 um), across the whole die. The block's static
+drop limit of 2.5% is counted from those pins, so the chip's own drop above
+them comes on top. Signals of the block use M1 to M7 only.
 
 Hand-off views
 --------------
 
-None of these views exists yet. Each is planned to be built by the project's
-Makefile from a clean checkout.
+``make views`` writes the views from the database of the ECO stage into
+``build/rre/views``. The timing models are written one corner a session, so
+that no corner's delays reach the other's model, and without the ports'
+driving cells, which the model would otherwise count into every arc.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - final layout, macros merged
+     - ``rre.gds``
+     - final layout, streamed by KLayout, macros as black boxes
    * - LEF
+     - ``rre.lef``
      - abstract with pins, supply straps and obstructions
    * - Liberty
-     - timing model at SS and FF, one file a corner
+     - ``rre_SS.lib``, ``rre_FF.lib``
+     - timing model of the func mode, one file a corner
    * - Netlist
-     - scan- and BIST-inserted gate netlist
+     - ``rre.v``
+     - scan- and BIST-inserted gate netlist without physical cells
    * - SPEF
-     - extracted parasitics at each corner
+     - ``rre_SS.spef``, ``rre_FF.spef``
+     - extracted parasitics, one set of extraction rules
    * - SDC
-     - constraints for func, mbist and shift
-   * - Pin order
-     - edge and order of every pin
+     - ``rre.sdc``
+     - the func constraints as read by the flow; the mbist and shift modes
+       are ``flow/sdc/rre_mbist.sdc`` and ``flow/sdc/rre_shift.sdc``
    * - Test description
+     - this document
      - scan chains and MBIST procedure, as below
 
 Memory BIST

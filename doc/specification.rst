@@ -970,7 +970,9 @@ the last timing repair, which can remove port buffers.
 In shift the AXI4-Lite inputs count from the mean ``clk`` arrival, which lies
 about 47 ps before the gated branch at SS. The flow constraints therefore let
 these inputs arrive 60 ps early for hold, so that the flow repairs their hold
-for both modes. A second hold budget against ``clk`` does not serve: with both
+for both modes, and give the AXI4-Lite outputs the same 60 ps back, so that
+the paths from ``axil_rst_n`` straight to the ready and valid outputs keep
+their hold check. Their setup has 6 ps to spare at SS (release run). A second hold budget against ``clk`` does not serve: with both
 corners loaded, the flow takes the ``axi_clk`` latency up to the gate from SS
 at FF too, and then sees a hold miss of 135 ps that sign-off, one corner at a
 time, does not.

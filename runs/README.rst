@@ -90,3 +90,13 @@ global-route overflow or DRC counts.
      - 0
      - 12,395
      - ``2026-12-25-first-routed.rst``
+   * - release run, ``make signoff`` from a fresh clone, sign-off before the ECO
+     - f5dd6e9 (to ECO), 6f59d0c (ECO on)
+     - routed, filled, GDS; ECO routing
+     - +6.2 (sign-off)
+     - 0
+     - -14.5 (sign-off, SS)
+     - 0 (global route)
+     - 0
+     - 12,380
+     - ``2026-12-25-release-run.rst``

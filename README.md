@@ -10,48 +10,53 @@ macros, memory BIST and scan.
 
 ![routed block](runs/img/route.png)
 
-The picture shows the routed database of the first full run (signal layers M2
-to M7 and the macro outlines): the segment-table macros west, the
-configuration, RLC-state and deadline macros north of the centre, the bitmap
-south, the descriptor banks east.
+The picture shows the filled database before the ECO of the release run
+below (all signal layers and the M7 supply straps, macro outlines dark): the
+segment-table macros west, the configuration, RLC-state and deadline macros
+north of the centre, the bitmap south, the descriptor banks east.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run on the first routed
-database ends in SIGNOFF FAIL on three checks: hold at one register, slew and
-port buffers (electrical), and the VSS drop (ir). The other 25 checks pass,
-DRC, LVS, equivalence, gate-level simulation and setup in every mode among
-them. Every failing item, and the own clock-tree check, is listed in
-`signoff/pending`. RTL is frozen (below).
+The design is **not signed off**. The release run, `make signoff THREADS=8`
+from a fresh clone of commit `f5dd6e9` into an empty build folder (its
+scripts updated to `6f59d0c` before the ECO stage, which changed only the
+ECO's own files and the testbench), passed synthesis, placement, clock tree,
+global and detailed routing (0 markers), fill and GDS. A whole `signoff run`
+of its routed database before the ECO (`-D stage=6_final`) gives SIGNOFF FAIL
+with 24 checks passing: IR drop, slew, setup in every mode, DRC, LVS,
+equivalence, gate-level simulation and clocks among them. Open are one hold
+endpoint and one bare port, both `scan_in[14]`, which the ECO stage patches,
+and the own clock-tree check, which runs after the ECO. The ECO's patch (110
+hold buffers and one port buffer from a fast-corner session) is being routed
+again from the guides; its sign-off and the own checks follow.
+Every open item is listed in `signoff/pending`. RTL is frozen (below).
 
-Figures come from the first full run, `runs/2026-12-25-first-routed.rst`: the
-RTL of commit `0e17dda` (unchanged since), taken through the flow and signed
-off with the configuration of commit `9a04a1c`. A row that names another run
-takes its figure from there.
+Figures come from that run (`runs/2026-12-25-release-run.rst`), RTL of
+commit `0e17dda` (unchanged since), sign-off of the 6_final database. A row
+that names another run takes its figure from there.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty, every mode | worst +5.5 ps (func and mbist at SS), shift +4.13 ns, extracted parasitics | met |
-| Hold | 8 ps uncertainty, SS, TT and FF | one endpoint misses: `axil_rst_n` to its register, -10.3 ps at FF in func, -39.1 ps at SS in shift | open, listed |
-| Slew | Liberty and SDC limits | 407 pins over at SS on the trees behind `test_mode` and `bist_mode` (up to 2.65 ns) | open, listed |
-| Port buffers | a buffer at each switching port | 19 ports meet logic directly | open, listed |
-| Static IR drop | 2.5% per rail | VDD 2.24%, VSS 3.83% (26.8 mV at the deadline macro) | open, listed |
-| DRC, LVS | no marker beyond a stock block's; traced LVS | 0 markers (52,476 stock ones counted apart), LVS passes | met |
+| Core clock, setup | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty, every mode | worst +6.2 ps (`axil_rst_n` to `axil_wready` at SS), registers +13.9 ps, shift +4.13 ns, extracted parasitics | met |
+| Hold | 8 ps uncertainty, SS, TT and FF | one endpoint: `scan_in[14]` to its first scan flop, -14.5 ps at SS; the `axil_rst_n` miss of the first run is gone | open, listed |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over in every mode and corner | met |
+| Port buffers | a buffer at each switching port | `scan_in[14]` meets its scan flop directly | open, listed |
+| Static IR drop | 2.5% per rail | VDD 1.21% (8.47 mV), VSS 0.96% (6.71 mV), worst at the north-row 32x46 macros | met |
+| DRC, LVS | no marker beyond a stock block's; traced LVS | deck of 258 rules passes, LVS passes, router check 0 | met |
 | Segment rate | at least 1.0 a cycle | 1.0 (bench run workload) | met |
 | In-order PDU latency | at most 14 cycles | 11 (bench run workload) | met |
 | MBIST | every macro passes an at-speed march within 50,000 cycles | 5,125 cycles, all 18 pass (bench run mbist) | met |
 | Gate-level simulation | every run on both netlists | 24 of 24 | met |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | met |
 | Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30 and 18 of 20 | met |
-| Cells | about 50,000 (estimate) | 81,838 after synthesis at 24 bearers (13,526 flops) | over the estimate |
+| Cells | about 50,000 (estimate) | 81,820 after synthesis at 24 bearers (13,526 flops), 72,854 without buffers and ties | over the estimate |
 | Outline | 1.5:1, 56% starting utilisation | die 228.528 x 153.360 um, core 224.208 x 149.040 um, 56.3% at the floorplan | met |
-| Scan | 16 chains within 10% | 16 chains of 845 and 846 flops, shift simulation of the routed netlist passes | met |
-| SLVT share | at most 35% of cells | 33 of 86,737 cells (0.04%) | met |
-| Hold buffers at the macros | about five an input | 25 in front of 1,320 macro inputs | met |
-| Macro clock pins | on the register tree, not late | 10 read clocks 9 to 13 ps after the latest register at SS | open, listed |
+| Scan | 16 chains within 10% | 16 chains of 845 and 846 flops; shift simulation of the routed netlist passed in the first full run | met (first full run) |
+| SLVT share | at most 35% of cells | 48 SLVT cells, under 0.1% | met |
+| Macro clock pins | on the register tree, not late | own check runs after the ECO; 9 of 13 late macro buffers moved up one level at the clock tree | open, listed |
 | Routing layers | signal M2 to M7, power M8 and M9 | routed clean, no router marker, 677 mm of signal wire | met |
-| Power | recorded, at the workload | 123.5 mW at TT (94.1 mW of it the macros' estimate, 9.3 mW clock) | recorded |
-| Clock tree | one tree, skew and port skew within the limits | skew 28.5 ps, port skew 14.3 ps, clock slew 32.1 ps, latency 307.5 ps at SS | met |
+| Power | recorded, at the workload | 123.5 mW at TT | recorded |
+| Clock tree | one tree, skew and port skew within the limits | port skew 12.6 ps (clk) and 2.8 ps (axi_clk), clock-pin slew 31.7 ps at TT | met |
 
 The locked limits give a planned size of 100,000 cells, twice the
 requirement's estimate of about 50,000, and the size check passes against it.
@@ -95,9 +100,8 @@ signoff/rre.toml` is sign-off; the own checks cover what the command does not
 measure.
 
 `build/` is disposable: every result is rebuilt from committed files. The
-stages of the first full run were not all run by one `make signoff` (the run
-record says which scripts changed after each stage), so a clean `make
-signoff` has not yet been shown end to end.
+release run is the first `make signoff` from a fresh clone; its record says
+which commit each stage ran from.
 
 ## Documents
 
