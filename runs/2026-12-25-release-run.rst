@@ -216,5 +216,73 @@ detailed route.
      - 32.1 ps, 14.3 ps
      - 31.7 ps, 12.6 ps
 
-Not yet run on the release database at the time of writing: the sign-off
-of the ECO database, the hand-off views and the own checks.
+ECO and sign-off of the ECO database
+------------------------------------
+
+The ECO route, the whole block again from its guides, took 5,096 s at 8
+threads and ended with 0 markers (24,495, 4,167, 3,302, 88, 4, 4, 0 by
+pass). ``make signoff`` then wrote the views and ran the whole
+``signoff run`` on ``7_eco`` (8 jobs, 66 minutes beside the sign-off above):
+
+::
+
+    PASS  slack items  setup/func/SS 0.00999 ns; output_setup/func/SS 0.003167 ns,
+                       axil_rst_n to axil_wready; hold/func/FF 0.009086 ns
+    PASS  electrical   slew 0 pins over, worst 0.3008 ns of 0.32;
+                       port_buffers 0 ports meet logic with no buffer
+    PASS  ir items     drop/VSS 0.95843 %, drop/VDD 1.2103 %
+    PASS  drc, lvs, routing, gatesim, equiv, crossings, clocks, sdc, constrained
+    FAIL  record       fail hold_slack_ns: 0.009086, recorded as -0.039078
+    SIGNOFF FAIL rre (not signed off): 24 passed; failed: ir, slack,
+                       electrical, record
+
+Every item of ``slack``, ``electrical`` and ``ir`` passed. Those checks
+failed only on the rows of ``signoff/pending`` that the clone carried from the
+first full run (hold at ``axil_rst_n``, slew, port buffers, VSS drop), each
+with "nothing fails under the pending row: remove the row", and ``record`` on
+the first run's hold figure in ``runs/signoff.csv``. The rows were removed
+and a second whole run of the same database was started with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First full run
+     - Release run, ECO database
+   * - setup, worst
+     - +5.5 ps
+     - +3.2 ps (feed-through), +10.0 ps (registers)
+   * - hold, worst
+     - -39.1 ps
+     - +9.1 ps
+   * - slew
+     - 407 pins over
+     - 0 pins over
+   * - bare ports
+     - 19
+     - 0
+   * - IR drop VDD, VSS
+     - 2.24%, 3.83%
+     - 1.21%, 0.96%
+   * - hold buffers
+     - 1,697 (global route)
+     - 1,583
+   * - signal wire
+     - 677 mm
+     - 678 mm
+
+The own checks of ``make signoff`` then passed, 7 of 7:
+
+::
+
+    PASS scan_shift: 16 chains of 845 to 846 flops, 309 s, 16 chains shift 974 cycles as described
+    PASS slvt_share: 17 of 86667 standard cells are SLVT (0.0%), limit 35%
+    PASS chain_balance: 16 chains of 845 to 846 flops (0.12% apart, limit 10%)
+    PASS start_utilisation: 56.28%, target 56% within 1.0
+    PASS hold_buffers: 0 hold cells in front of 1320 inputs of 18 macros, 1583 in the whole design
+    PASS clock_tree: func, mbist, shift at SS, FF, clk at the registers 318 to 348 ps at SS
+         with skew up to 30.4 ps; macros 310.7 to 354.7 ps
+    RESET XCHECK PASS: 11 control outputs known for 100 cycles after a reset of 4 cycles
+
+``make signoff`` took 302 minutes and exited with an error, from the sign-off
+verdict alone.

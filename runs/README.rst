@@ -100,3 +100,13 @@ global-route overflow or DRC counts.
      - 0
      - 12,380
      - ``2026-12-25-release-run.rst``
+   * - release run, sign-off of the ECO database
+     - f5dd6e9 (to ECO), 6f59d0c (ECO on)
+     - routed, filled, GDS, ECO, views
+     - +3.2 (sign-off)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0 (global route)
+     - 0
+     - 12,391
+     - ``2026-12-25-release-run.rst``

@@ -10,37 +10,40 @@ macros, memory BIST and scan.
 
 ![routed block](runs/img/route.png)
 
-The picture shows the filled database before the ECO of the release run
-below (all signal layers and the M7 supply straps, macro outlines dark): the
-segment-table macros west, the configuration, RLC-state and deadline macros
-north of the centre, the bitmap south, the descriptor banks east.
+The picture shows the final database of the release run below (all signal
+layers and the M7 supply straps, macro outlines dark): the segment-table
+macros west, the configuration, RLC-state and deadline macros north of the
+centre, the bitmap south, the descriptor banks east.
 
 ## Status
 
-The design is **not signed off**. The release run, `make signoff THREADS=8`
-from a fresh clone of commit `f5dd6e9` into an empty build folder (its
-scripts updated to `6f59d0c` before the ECO stage, which changed only the
-ECO's own files and the testbench), passed synthesis, placement, clock tree,
-global and detailed routing (0 markers), fill and GDS. A whole `signoff run`
-of its routed database before the ECO (`-D stage=6_final`) gives SIGNOFF FAIL
-with 24 checks passing: IR drop, slew, setup in every mode, DRC, LVS,
-equivalence, gate-level simulation and clocks among them. Open are one hold
-endpoint and one bare port, both `scan_in[14]`, which the ECO stage patches,
-and the own clock-tree check, which runs after the ECO. The ECO's patch (110
-hold buffers and one port buffer from a fast-corner session) is being routed
-again from the guides; its sign-off and the own checks follow.
-Every open item is listed in `signoff/pending`. RTL is frozen (below).
+The design is **not yet signed off**. The release run, `make signoff
+THREADS=8` from a fresh clone of commit `f5dd6e9` into an empty build folder
+(its scripts brought to `6f59d0c` before the ECO stage, which changed only
+the ECO's route script, the testbench and documents), built every stage to
+the ECO database and the hand-off views and ran the whole `signoff run` on
+it. Every item of every check passed, setup, hold, slew, port buffers, IR
+drop, DRC, LVS, equivalence, gate-level simulation and clocks among them.
+The run's verdict was still SIGNOFF FAIL, because the checked-out
+`signoff/pending` listed four items of the first full run that no longer
+fail (sign-off asks for each such row to be removed), and because
+`runs/signoff.csv` held the first run's hold figure. Those rows are removed
+here, and the own checks of the same run all passed (scan shift through the
+16 chains, SLVT share, chain balance, starting utilisation, hold buffers, clock
+tree, reset X-check), so `signoff/pending` is empty. A second whole
+`signoff run --record` of the same database, with the rows removed, was
+still running when these figures were committed.
 
-Figures come from that run (`runs/2026-12-25-release-run.rst`), RTL of
-commit `0e17dda` (unchanged since), sign-off of the 6_final database. A row
+Figures come from the release run (`runs/2026-12-25-release-run.rst`), RTL
+of commit `0e17dda` (unchanged since), sign-off of the ECO database. A row
 that names another run takes its figure from there.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty, every mode | worst +6.2 ps (`axil_rst_n` to `axil_wready` at SS), registers +13.9 ps, shift +4.13 ns, extracted parasitics | met |
-| Hold | 8 ps uncertainty, SS, TT and FF | one endpoint: `scan_in[14]` to its first scan flop, -14.5 ps at SS; the `axil_rst_n` miss of the first run is gone | open, listed |
-| Slew, capacitance | Liberty and SDC limits | 0 pins over in every mode and corner | met |
-| Port buffers | a buffer at each switching port | `scan_in[14]` meets its scan flop directly | open, listed |
+| Core clock, setup | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty, every mode | worst +3.2 ps (`axil_rst_n` to `axil_wready` at SS), registers +10.0 ps, shift +4.1 ns, extracted parasitics | met |
+| Hold | 8 ps uncertainty, SS, TT and FF | worst +9.1 ps (FF), +28.2 ps at SS | met |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over in every mode and corner (worst 0.301 ns of 0.32 ns) | met |
+| Port buffers | a buffer at each switching port | every port | met |
 | Static IR drop | 2.5% per rail | VDD 1.21% (8.47 mV), VSS 0.96% (6.71 mV), worst at the north-row 32x46 macros | met |
 | DRC, LVS | no marker beyond a stock block's; traced LVS | deck of 258 rules passes, LVS passes, router check 0 | met |
 | Segment rate | at least 1.0 a cycle | 1.0 (bench run workload) | met |
@@ -51,12 +54,13 @@ that names another run takes its figure from there.
 | Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30 and 18 of 20 | met |
 | Cells | about 50,000 (estimate) | 81,820 after synthesis at 24 bearers (13,526 flops), 72,854 without buffers and ties | over the estimate |
 | Outline | 1.5:1, 56% starting utilisation | die 228.528 x 153.360 um, core 224.208 x 149.040 um, 56.3% at the floorplan | met |
-| Scan | 16 chains within 10% | 16 chains of 845 and 846 flops; shift simulation of the routed netlist passed in the first full run | met (first full run) |
-| SLVT share | at most 35% of cells | 48 SLVT cells, under 0.1% | met |
-| Macro clock pins | on the register tree, not late | own check runs after the ECO; 9 of 13 late macro buffers moved up one level at the clock tree | open, listed |
-| Routing layers | signal M2 to M7, power M8 and M9 | routed clean, no router marker, 677 mm of signal wire | met |
+| Scan | 16 chains within 10% | 16 chains of 845 and 846 flops (0.12% apart); shift simulation of the routed ECO netlist through all 16 chains passes | met |
+| SLVT share | at most 35% of cells | 17 of 86,667 standard cells (0.02%) | met |
+| Hold buffers at the macros | about five an input at most | none in front of the 1,320 macro inputs, 1,583 hold buffers in the design | met |
+| Macro clock pins | on the register tree, not late | macro clock pins 310.7 to 354.7 ps against the registers' 317.9 to 348.3 ps at SS (own check, every mode and corner) | met |
+| Routing layers | signal M2 to M7, power M8 and M9 | routed clean, no router marker, 678 mm of signal wire | met |
 | Power | recorded, at the workload | 123.5 mW at TT | recorded |
-| Clock tree | one tree, skew and port skew within the limits | port skew 12.6 ps (clk) and 2.8 ps (axi_clk), clock-pin slew 31.7 ps at TT | met |
+| Clock tree | one tree, skew and port skew within the limits | port skew 13.3 ps (clk) and 2.8 ps (axi_clk), clock-pin slew 31.5 ps at TT | met |
 
 The locked limits give a planned size of 100,000 cells, twice the
 requirement's estimate of about 50,000, and the size check passes against it.
