@@ -286,3 +286,13 @@ The own checks of ``make signoff`` then passed, 7 of 7:
 
 ``make signoff`` took 302 minutes and exited with an error, from the sign-off
 verdict alone.
+
+The second whole run of the same database, with ``signoff/pending`` emptied,
+``--record`` and 7 jobs, took 68 minutes:
+
+::
+
+    SIGNOFF PASS rre: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults, record
+
+The lock comparison was not applicable in the clone's folder.

@@ -17,22 +17,17 @@ centre, the bitmap south, the descriptor banks east.
 
 ## Status
 
-The design is **not yet signed off**. The release run, `make signoff
-THREADS=8` from a fresh clone of commit `f5dd6e9` into an empty build folder
-(its scripts brought to `6f59d0c` before the ECO stage, which changed only
-the ECO's route script, the testbench and documents), built every stage to
-the ECO database and the hand-off views and ran the whole `signoff run` on
-it. Every item of every check passed, setup, hold, slew, port buffers, IR
-drop, DRC, LVS, equivalence, gate-level simulation and clocks among them.
-The run's verdict was still SIGNOFF FAIL, because the checked-out
-`signoff/pending` listed four items of the first full run that no longer
-fail (sign-off asks for each such row to be removed), and because
-`runs/signoff.csv` held the first run's hold figure. Those rows are removed
-here, and the own checks of the same run all passed (scan shift through the
-16 chains, SLVT share, chain balance, starting utilisation, hold buffers, clock
-tree, reset X-check), so `signoff/pending` is empty. A second whole
-`signoff run --record` of the same database, with the rows removed, was
-still running when these figures were committed.
+The design is **signed off**: a whole `signoff run --record` of the ECO
+database of the release run gave `SIGNOFF PASS rre: 27 passed` with
+`signoff/pending` empty, and the project's own checks of that run passed 7 of
+7. The release run was `make signoff THREADS=8` from a fresh clone of commit
+`f5dd6e9` into an empty build folder (its scripts brought to `6f59d0c` before
+the ECO stage, which changed only the ECO's route script, the testbench and
+documents). Its own sign-off of the same database passed every item but gave
+SIGNOFF FAIL on four pending rows left from the first full run and on the
+first run's recorded hold figure; those rows were then removed and the
+database signed off again unchanged. The lock comparison was not applicable
+in that clone's folder. RTL is frozen (below).
 
 Figures come from the release run (`runs/2026-12-25-release-run.rst`), RTL
 of commit `0e17dda` (unchanged since), sign-off of the ECO database. A row
