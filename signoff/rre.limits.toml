@@ -83,3 +83,14 @@ max = 14
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 50000
+
+# outline fixed at RTL freeze: 1.5:1 at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35047.1
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.48
+max = 1.52
