@@ -349,9 +349,13 @@ The last column names the bench run that covers a row by its plusarg
        generation bit, so nothing tells the stale expiry from one of the
        new timer, and it is carried out before the new deadline.
      - serious
-     - Open. An expiry needs a generation bit of its timer, checked where
-       it is carried out.
-     - none yet
+     - Fixed. Each timer of a bearer has a three-bit generation that steps
+       at every start. An expiry carries the generation read at its
+       insertion and is carried out at R2 or P2 only while it is unchanged,
+       and an expiry that waits for its slot is dropped at a start or a
+       stop (the specification, section Timer scan). The generation
+       replaces the stop flags that dropped an inserted expiry after a stop.
+     - bench case to follow
    * - DR-39
      - A UM bearer gets window moves of 131,070 COUNTs in consecutive
        cycles. The drain derives each slot's COUNT from the bearer's drain

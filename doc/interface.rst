@@ -359,6 +359,11 @@ given back, the reception map is cleared and ``RX_Next`` becomes
 ``RX_Next_Highest``. On expiry in AM, the t-Reassembly cause is raised for
 the bearer, and the timer starts again if the edges still differ.
 
+An expiry acts only on the run of the timer that expired. When a descriptor
+stops the timer, or starts it again, before the expiry is carried out, the
+expiry has no effect, and a timer that was started again expires at its own
+deadline.
+
 t-Reordering expiry follows the PDCP specification: every stored PDU below
 ``RX_REORD`` is delivered, then the stored PDUs consecutive from
 ``RX_REORD``. ``RX_DELIV`` becomes the first COUNT at or above ``RX_REORD``

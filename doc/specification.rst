@@ -340,11 +340,23 @@ duration in the control unit's flops at once, so it applies from the next
 start of that timer, and a running timer keeps its deadline (DR-23 in the
 design review).
 
-An expiry that waits for a slot is dropped when its timer is stopped, and an
-expiry already in the pipeline is discarded at R2 or P2 when its timer was
-stopped after it was inserted. A t-Reordering expiry carries no generation
-bit, so a stale expiry can still be taken by a timer that was started again
-(DR-38 in the design review, open).
+Each timer of each bearer has a generation of three bits, kept by the unit
+that starts the timer (the reassembly unit for t-Reassembly, the PDCP stage
+for t-Reordering) and stepped at every start request. An expiry that waits for
+its slot is dropped when its timer is started or stopped. An inserted expiry
+carries the generation of its timer as read at its insertion, and it is
+carried out at R2 (t-Reassembly) or P2 (t-Reordering) only if the generation
+has not changed and the timer still runs, which for t-Reassembly means that
+the edges still differ. A stale expiry is dropped there with no effect, so a
+timer that was started again after its expiry was inserted expires only at
+its own deadline (DR-38 in the design review).
+
+The generations are compared a stage early, at R1 and P1, on the registered
+values and the start that the stage ahead makes in that cycle, and the start
+of the next cycle is taken off at R2 and P2, so the compare stays out of the
+edge update loop. Between the insertion and the compare at P1, at most seven
+items of the bearer reach P3 (one a cycle), so at most seven starts fall in
+between and three bits tell the generations apart. At R1 the figure is four.
 
 Memories
 --------
@@ -1320,4 +1332,3 @@ These faults are known and open, each with its row in the design review:
 - A PDU far ahead that is in flight when a long gap closes can find its slot
   not yet drained and is discarded (DR-17), and the backlog threshold of 16
   lets a backlog reach about 26 in steady rotation (DR-26).
-- A stale t-Reordering expiry can be taken by a restarted timer (DR-38).

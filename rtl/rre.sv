@@ -241,7 +241,9 @@ module rre
   logic [2:0] op_kind;
   logic [4:0] op_bearer;
   logic [2:0] op_index;
-  logic       op_inserted;
+  logic [GENERATION_BITS-1:0] op_generation;
+  logic [NUM_BEARERS-1:0][GENERATION_BITS-1:0] reassembly_generation;
+  logic [NUM_BEARERS-1:0][GENERATION_BITS-1:0] reordering_generation;
 
   // no descriptor is accepted at an edge where the pin is low
   logic mac_ready_core;
@@ -273,15 +275,21 @@ module rre
     .cfg_write_valid          (cfg_write_valid),
     .cfg_write_bearer         (cfg_write_bearer),
     .cfg_write_data           (cfg_write_data),
+    .reassembly_start_valid   (reassembly_start_valid),
+    .reassembly_start_bearer  (reassembly_start_bearer),
     .reassembly_stop_valid    (reassembly_stop_valid),
     .reassembly_stop_bearer   (reassembly_stop_bearer),
+    .reordering_start_valid   (reordering_start_valid),
+    .reordering_start_bearer  (reordering_start_bearer),
     .reordering_stop_valid    (reordering_stop_valid),
     .reordering_stop_bearer   (reordering_stop_bearer),
+    .reassembly_generation    (reassembly_generation),
+    .reordering_generation    (reordering_generation),
     .op_valid                 (op_valid),
     .op_kind                  (op_kind),
     .op_bearer                (op_bearer),
     .op_index                 (op_index),
-    .op_inserted              (op_inserted)
+    .op_generation            (op_generation)
   );
 
   // A0
@@ -294,6 +302,7 @@ module rre
   logic [2:0]  a0_kind;
   logic [4:0]  a0_bearer;
   logic [2:0]  a0_index;
+  logic [GENERATION_BITS-1:0] a0_generation;
   logic [5:0]  a0_fifo_index;
   logic [1:0]  a0_si;
   logic        a0_poll;
@@ -302,6 +311,7 @@ module rre
   logic [2:0]  h2_kind;
   logic [4:0]  h2_bearer;
   logic [2:0]  h2_index;
+  logic [GENERATION_BITS-1:0] h2_generation;
   logic [5:0]  h2_fifo_index;
   logic [1:0]  h2_si;
   logic [17:0] h2_rlc_sn;
@@ -325,6 +335,7 @@ module rre
     .op_kind       (op_kind),
     .op_bearer     (op_bearer),
     .op_index      (op_index),
+    .op_generation (op_generation),
     .fifo_wr_en    (fifo_wr_en),
     .fifo_wr_addr  (fifo_wr_addr),
     .fifo_wr_data  (fifo_wr_data),
@@ -335,6 +346,7 @@ module rre
     .a0_kind       (a0_kind),
     .a0_bearer     (a0_bearer),
     .a0_index      (a0_index),
+    .a0_generation (a0_generation),
     .a0_fifo_index (a0_fifo_index),
     .a0_si         (a0_si),
     .a0_poll       (a0_poll),
@@ -359,6 +371,7 @@ module rre
     .a0_kind                   (a0_kind),
     .a0_bearer                 (a0_bearer),
     .a0_index                  (a0_index),
+    .a0_generation             (a0_generation),
     .a0_fifo_index             (a0_fifo_index),
     .a0_si                     (a0_si),
     .a0_poll                   (a0_poll),
@@ -381,6 +394,7 @@ module rre
     .h2_kind                   (h2_kind),
     .h2_bearer                 (h2_bearer),
     .h2_index                  (h2_index),
+    .h2_generation             (h2_generation),
     .h2_fifo_index             (h2_fifo_index),
     .h2_si                     (h2_si),
     .h2_rlc_sn                 (h2_rlc_sn),
@@ -414,6 +428,7 @@ module rre
   logic [4:0]       reassembly_cause_bearer;
   logic             r3_pdu_valid;
   logic             r3_walk_valid;
+  logic [GENERATION_BITS-1:0] r3_walk_generation;
   logic [4:0]       r3_bearer;
   logic [31:0]      r3_handle;
   logic [13:0]      r3_length;
@@ -429,6 +444,7 @@ module rre
     .h2_kind                    (h2_kind),
     .h2_bearer                  (h2_bearer),
     .h2_index                   (h2_index),
+    .h2_generation              (h2_generation),
     .h2_si                      (h2_si),
     .h2_rlc_sn                  (h2_rlc_sn),
     .h2_so                      (h2_so),
@@ -440,10 +456,6 @@ module rre
     .h2_rx_next                 (h2_rx_next),
     .h2_rx_next_highest         (h2_rx_next_highest),
     .fifo_rd_data               (fifo_rd_data),
-    .op_inserted                (op_inserted),
-    .op_kind                    (op_kind),
-    .op_bearer                  (op_bearer),
-    .op_index                   (op_index),
     .rlc_rd_en                  (rlc_rd_en),
     .rlc_rd_addr                (rlc_rd_addr),
     .rlc_rd_data                (rlc_rd_data),
@@ -470,8 +482,10 @@ module rre
     .reassembly_stop_bearer     (reassembly_stop_bearer),
     .reassembly_cause_valid     (reassembly_cause_valid),
     .reassembly_cause_bearer    (reassembly_cause_bearer),
+    .reassembly_generation      (reassembly_generation),
     .r3_pdu_valid               (r3_pdu_valid),
     .r3_walk_valid              (r3_walk_valid),
+    .r3_walk_generation         (r3_walk_generation),
     .r3_bearer                  (r3_bearer),
     .r3_handle                  (r3_handle),
     .r3_length                  (r3_length),
@@ -526,15 +540,13 @@ module rre
     .init_row                (init_row),
     .r3_pdu_valid            (r3_pdu_valid),
     .r3_walk_valid           (r3_walk_valid),
+    .r3_walk_generation      (r3_walk_generation),
     .r3_bearer               (r3_bearer),
     .r3_handle               (r3_handle),
     .r3_length               (r3_length),
     .r3_pdcp_sn              (r3_pdcp_sn),
     .r3_am                   (r3_am),
     .r3_pdcp_long            (r3_pdcp_long),
-    .op_inserted             (op_inserted),
-    .op_kind                 (op_kind),
-    .op_bearer               (op_bearer),
     .bitmap_rd_en            (bitmap_rd_en),
     .bitmap_rd_addr          (bitmap_rd_addr),
     .bitmap_rd_data          (bitmap_rd_data),
@@ -578,7 +590,8 @@ module rre
     .reordering_start_valid  (reordering_start_valid),
     .reordering_start_bearer (reordering_start_bearer),
     .reordering_stop_valid   (reordering_stop_valid),
-    .reordering_stop_bearer  (reordering_stop_bearer)
+    .reordering_stop_bearer  (reordering_stop_bearer),
+    .reordering_generation   (reordering_generation)
   );
 
   // window edges

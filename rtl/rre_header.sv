@@ -8,6 +8,7 @@ module rre_header
   input  logic [2:0]  a0_kind,
   input  logic [4:0]  a0_bearer,
   input  logic [2:0]  a0_index,
+  input  logic [GENERATION_BITS-1:0] a0_generation,
   input  logic [5:0]  a0_fifo_index,
   input  logic [1:0]  a0_si,
   input  logic        a0_poll,
@@ -45,6 +46,7 @@ module rre_header
   output logic [2:0]  h2_kind,
   output logic [4:0]  h2_bearer,
   output logic [2:0]  h2_index,
+  output logic [GENERATION_BITS-1:0] h2_generation,
   output logic [5:0]  h2_fifo_index,
   output logic [1:0]  h2_si,
   output logic [17:0] h2_rlc_sn,
@@ -66,6 +68,7 @@ module rre_header
   logic [2:0]  h1_kind;
   logic [4:0]  h1_bearer;
   logic [2:0]  h1_index;
+  logic [GENERATION_BITS-1:0] h1_generation;
   logic [5:0]  h1_fifo_index;
   logic [1:0]  h1_si;
   logic        h1_poll;
@@ -83,6 +86,7 @@ module rre_header
   always_ff @(posedge clk) begin
     h1_bearer <= a0_bearer;
     h1_index <= a0_index;
+    h1_generation <= a0_generation;
     h1_fifo_index <= a0_fifo_index;
     h1_si <= a0_si;
     h1_poll <= a0_poll;
@@ -122,6 +126,7 @@ module rre_header
   always_ff @(posedge clk) begin
     h2_bearer <= h1_bearer;
     h2_index <= h1_index;
+    h2_generation <= h1_generation;
     h2_fifo_index <= h1_fifo_index;
     h2_si <= h1_si;
     h2_poll <= h1_poll;

@@ -15,6 +15,7 @@ module rre_ingress
   input  logic [2:0]   op_kind,
   input  logic [4:0]   op_bearer,
   input  logic [2:0]   op_index,
+  input  logic [GENERATION_BITS-1:0] op_generation,
 
   // ingress fifo memory
   output logic         fifo_wr_en,
@@ -31,6 +32,7 @@ module rre_ingress
   output logic [2:0]   a0_kind,
   output logic [4:0]   a0_bearer,
   output logic [2:0]   a0_index,
+  output logic [GENERATION_BITS-1:0] a0_generation,
   output logic [5:0]   a0_fifo_index,
   output logic [1:0]   a0_si,
   output logic         a0_poll,
@@ -71,6 +73,7 @@ module rre_ingress
     end else begin
       a0_bearer <= op_bearer;
       a0_index <= op_index;
+      a0_generation <= op_generation;
     end
   end
 

@@ -36,18 +36,26 @@ module rre_op_insert
   input  logic [4:0] cfg_write_bearer,
   input  logic [4:0] cfg_write_data,
 
-  // timer stops, which make a pending expiry stale
+  // timer starts and stops, which make a pending expiry stale
+  input  logic       reassembly_start_valid,
+  input  logic [4:0] reassembly_start_bearer,
   input  logic       reassembly_stop_valid,
   input  logic [4:0] reassembly_stop_bearer,
+  input  logic       reordering_start_valid,
+  input  logic [4:0] reordering_start_bearer,
   input  logic       reordering_stop_valid,
   input  logic [4:0] reordering_stop_bearer,
+
+  // timer generations, carried with an expiry from its insertion
+  input  logic [NUM_BEARERS-1:0][GENERATION_BITS-1:0] reassembly_generation,
+  input  logic [NUM_BEARERS-1:0][GENERATION_BITS-1:0] reordering_generation,
 
   // operation offered to A0
   output logic       op_valid,
   output logic [2:0] op_kind,
   output logic [4:0] op_bearer,
   output logic [2:0] op_index,
-  output logic       op_inserted
+  output logic [GENERATION_BITS-1:0] op_generation
 );
 
   // lowest set flag, one-hot, through a prefix or
@@ -58,6 +66,16 @@ module rre_op_insert
       below = below | (below << step);
     end
     return flags & ~below;
+  endfunction
+
+  function automatic logic [GENERATION_BITS-1:0] flag_generation(input logic [31:0] onehot,
+                                                                   input logic [NUM_BEARERS-1:0][GENERATION_BITS-1:0] generation);
+    logic [GENERATION_BITS-1:0] result;
+    result = '0;
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      result = result | (onehot[b] ? generation[b] : '0);
+    end
+    return result;
   endfunction
 
   function automatic logic [4:0] flag_index(input logic [31:0] onehot);
@@ -108,6 +126,7 @@ module rre_op_insert
     op_kind = KIND_NONE;
     op_bearer = 5'd0;
     op_index = 3'd0;
+    op_generation = '0;
     if (flush_active) begin
       op_valid = 1'b1;
       op_kind = KIND_REASSEMBLY_EXPIRY;
@@ -122,10 +141,12 @@ module rre_op_insert
         op_valid = 1'b1;
         op_kind = KIND_REORDERING_EXPIRY;
         op_bearer = flag_index(reordering_first);
+        op_generation = flag_generation(reordering_first, reordering_generation);
       end else if (reassembly_any) begin
         op_valid = 1'b1;
         op_kind = KIND_REASSEMBLY_EXPIRY;
         op_bearer = flag_index(reassembly_first);
+        op_generation = flag_generation(reassembly_first, reassembly_generation);
       end
     end
   end
@@ -138,7 +159,6 @@ module rre_op_insert
   logic flush_continues;
 
   assign inserted = op_valid & ~(mac_valid & mac_ready);
-  assign op_inserted = inserted;
   assign reordering_taken = inserted & ~flush_active & idle & ~cfg_candidate & reordering_any;
   assign reassembly_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~reordering_any & reassembly_any;
   assign flush_start = reassembly_taken & pick_is_flush;
@@ -164,8 +184,14 @@ module rre_op_insert
     if (reassembly_stop_valid) begin
       reassembly_clear[reassembly_stop_bearer] = 1'b1;
     end
+    if (reassembly_start_valid) begin
+      reassembly_clear[reassembly_start_bearer] = 1'b1;
+    end
     if (reordering_stop_valid) begin
       reordering_clear[reordering_stop_bearer] = 1'b1;
+    end
+    if (reordering_start_valid) begin
+      reordering_clear[reordering_start_bearer] = 1'b1;
     end
     if (reordering_taken) begin
       reordering_clear = reordering_clear | reordering_first;
@@ -175,7 +201,7 @@ module rre_op_insert
     end
   end
 
-  // a stop in the cycle of an expiry wins, because the expiry came from the stopped timer
+  // a start or stop in the cycle of an expiry wins, because the expiry came from the timer before it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reassembly_pending <= 32'd0;

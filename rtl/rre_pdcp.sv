@@ -9,17 +9,13 @@ module rre_pdcp
   // R3 item
   input  logic        r3_pdu_valid,
   input  logic        r3_walk_valid,
+  input  logic [GENERATION_BITS-1:0] r3_walk_generation,
   input  logic [4:0]  r3_bearer,
   input  logic [31:0] r3_handle,
   input  logic [13:0] r3_length,
   input  logic [17:0] r3_pdcp_sn,
   input  logic        r3_am,
   input  logic        r3_pdcp_long,
-
-  // inserted expiry, which starts the stale check
-  input  logic        op_inserted,
-  input  logic [2:0]  op_kind,
-  input  logic [4:0]  op_bearer,
 
   // reception bitmap memory
   output logic        bitmap_rd_en,
@@ -77,7 +73,8 @@ module rre_pdcp
   output logic        reordering_start_valid,
   output logic [4:0]  reordering_start_bearer,
   output logic        reordering_stop_valid,
-  output logic [4:0]  reordering_stop_bearer
+  output logic [4:0]  reordering_stop_bearer,
+  output logic [NUM_BEARERS-1:0][GENERATION_BITS-1:0] reordering_generation
 );
 
   function automatic logic [63:0] from_mask(input logic [5:0] position);
@@ -151,6 +148,7 @@ module rre_pdcp
   logic [17:0] p1_sn;
   logic        p1_am;
   logic        p1_long;
+  logic [GENERATION_BITS-1:0] p1_generation;
   logic        p1_from_p2;
   logic        p1_from_p3;
   logic        p2_item;
@@ -178,6 +176,7 @@ module rre_pdcp
     p1_sn <= r3_pdcp_sn;
     p1_am <= r3_am;
     p1_long <= r3_pdcp_long;
+    p1_generation <= r3_walk_generation;
   end
 
   // bearer state, kept relative to RX_DELIV = base + advance
@@ -195,6 +194,7 @@ module rre_pdcp
   logic [63:0] p2_next_bitmap;
 
   logic        p3_item;
+  logic        p3_start;
   logic [31:0] p3_base;
   logic [17:0] p3_advance;
   logic [5:0]  p3_deliv_low;
@@ -266,6 +266,21 @@ module rre_pdcp
   assign p1_sn_mask = p1_long ? 18'h3ffff : 18'h00fff;
   assign p1_sn_low = p1_sn[5:0];
 
+  // generation of the P1 item's timer, compared a cycle ahead with the start that P3 makes now
+  logic [GENERATION_BITS-1:0] p1_generation_now;
+  logic                       p1_generation_match;
+
+  always_comb begin
+    p1_generation_now = '0;
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      if (p1_bearer == 5'(b)) begin
+        p1_generation_now = reordering_generation[b];
+      end
+    end
+  end
+
+  assign p1_generation_match = (p1_generation == p1_generation_now) & ~(p3_start & p1_from_p3);
+
   // P2 register
   logic        p2_pdu;
   logic        p2_walk;
@@ -293,6 +308,7 @@ module rre_pdcp
   logic        p2_slot_pending;
   logic        p2_bearer_draining;
   logic        p2_same_as_p3;
+  logic        p2_generation_match;
 
   // the delivery unit answers for the P1 item's bearer and slot with the state that stands at P2
   assign query_bearer = p1_bearer;
@@ -336,14 +352,14 @@ module rre_pdcp
     p2_slot_pending <= query_busy;
     p2_bearer_draining <= query_draining;
     p2_same_as_p3 <= p1_bearer == p2_bearer;
+    p2_generation_match <= p1_generation_match;
   end
 
-  // an expiry taken before a stop of its timer is stale
-  logic [31:0] stop_seen_q;
-  logic        p3_stop;
-  logic        p2_cancelled;
+  // an expiry is stale when its timer was started again after the expiry was inserted
+  logic p3_stop;
+  logic p2_current;
 
-  assign p2_cancelled = stop_seen_q[p2_bearer] | (p3_stop & p2_same_as_p3);
+  assign p2_current = p2_generation_match & ~(p3_start & p2_same_as_p3);
 
   // slots still waiting for the drain, with the command in flight
   logic        p3_drain;
@@ -441,7 +457,7 @@ module rre_pdcp
   assign cut = in_order_taken & ~p2_draining;
   assign store = accepted & ~cut;
   assign own_drained = (in_order_taken & p2_draining) | move_reaches;
-  assign walk_go = p2_walk & p2_running & ~p2_cancelled;
+  assign walk_go = p2_walk & p2_running & p2_current;
   assign drain_slot = (in_order_taken & p2_draining) ? p2_sn_low : oldest_slot;
 
   // RX_DELIV move and the slots it releases
@@ -577,7 +593,6 @@ module rre_pdcp
   logic        p3_duplicate;
   logic        p3_span;
   logic        p3_lag;
-  logic        p3_start;
   logic [31:0] p3_handle;
   logic [13:0] p3_length;
   logic [12:0] p3_distance;
@@ -657,17 +672,13 @@ module rre_pdcp
     end
   end
 
-  // stop flags, a stop in the cycle of an insertion wins
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stop_seen_q <= 32'd0;
-    end else begin
-      for (int b = 0; b < 32; b++) begin
-        if (p3_stop && p3_bearer == 5'(b)) begin
-          stop_seen_q[b] <= 1'b1;
-        end else if (op_inserted && op_kind == KIND_REORDERING_EXPIRY && op_bearer == 5'(b)) begin
-          stop_seen_q[b] <= 1'b0;
-        end
+  // t-Reordering generation, one step at every start
+  for (genvar b = 0; b < NUM_BEARERS; b++) begin : g_generation
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reordering_generation[b] <= '0;
+      end else if (p3_start && p3_bearer == 5'(b)) begin
+        reordering_generation[b] <= reordering_generation[b] + 1'b1;
       end
     end
   end

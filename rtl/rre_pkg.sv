@@ -72,6 +72,7 @@ package rre_pkg;
 
   // timer and delivery sizing
   localparam int DURATION_BITS  = 12;
+  localparam int GENERATION_BITS = 3;
   localparam int SLOT_BITS      = 6;
   localparam int STORE_BANKS    = 8;
   localparam int LOW_COUNT_BITS = 13;

@@ -10,6 +10,7 @@ module rre_reassembly
   input  logic [2:0]       h2_kind,
   input  logic [4:0]       h2_bearer,
   input  logic [2:0]       h2_index,
+  input  logic [GENERATION_BITS-1:0] h2_generation,
   input  logic [1:0]       h2_si,
   input  logic [17:0]      h2_rlc_sn,
   input  logic [15:0]      h2_so,
@@ -23,12 +24,6 @@ module rre_reassembly
 
   // pass-through half from the ingress fifo, at R1
   input  logic [63:0]      fifo_rd_data,
-
-  // inserted expiry, which starts the stale check
-  input  logic             op_inserted,
-  input  logic [2:0]       op_kind,
-  input  logic [4:0]       op_bearer,
-  input  logic [2:0]       op_index,
 
   // rlc receive state memory
   output logic             rlc_rd_en,
@@ -68,10 +63,12 @@ module rre_reassembly
   output logic [4:0]       reassembly_stop_bearer,
   output logic             reassembly_cause_valid,
   output logic [4:0]       reassembly_cause_bearer,
+  output logic [NUM_BEARERS-1:0][GENERATION_BITS-1:0] reassembly_generation,
 
   // R3 item for the pdcp stage
   output logic             r3_pdu_valid,
   output logic             r3_walk_valid,
+  output logic [GENERATION_BITS-1:0] r3_walk_generation,
   output logic [4:0]       r3_bearer,
   output logic [31:0]      r3_handle,
   output logic [13:0]      r3_length,
@@ -152,6 +149,7 @@ module rre_reassembly
   logic [4:0]  r1_bearer;
   logic [2:0]  r1_slot;
   logic [2:0]  r1_index;
+  logic [GENERATION_BITS-1:0] r1_generation;
   logic [1:0]  r1_si;
   logic [17:0] r1_sn;
   logic [15:0] r1_so;
@@ -175,6 +173,7 @@ module rre_reassembly
     r1_bearer <= h2_bearer;
     r1_slot <= h2_slot;
     r1_index <= h2_index;
+    r1_generation <= h2_generation;
     r1_si <= h2_si;
     r1_sn <= h2_rlc_sn;
     r1_so <= h2_so;
@@ -202,6 +201,7 @@ module rre_reassembly
 
   // state of the R3 item, written this cycle
   logic        r3_rlc_item;
+  logic        r3_start;
   logic [2:0]  r3_slot;
   logic [17:0] r3_base;
   logic [5:0]  r3_advance;
@@ -294,9 +294,26 @@ module rre_reassembly
     end
   end
 
+  // generation of the R1 item's timer, compared a cycle ahead with the start that R3 makes now
+  logic [GENERATION_BITS-1:0] r1_generation_now;
+  logic                       r1_generation_match;
+
+  always_comb begin
+    r1_generation_now = '0;
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      if (r1_bearer == 5'(b)) begin
+        r1_generation_now = reassembly_generation[b];
+      end
+    end
+  end
+
+  assign r1_generation_match = (r1_generation == r1_generation_now) & ~(r3_start & r1_from_r3);
+
   // R2 register
   logic [2:0]  r2_kind;
   logic [2:0]  r2_index;
+  logic [GENERATION_BITS-1:0] r2_generation;
+  logic        r2_generation_match;
   logic [1:0]  r2_si;
   logic [15:0] r2_so;
   logic [13:0] r2_end;
@@ -334,6 +351,8 @@ module rre_reassembly
     r2_bearer <= r1_bearer;
     r2_slot <= r1_slot;
     r2_index <= r1_index;
+    r2_generation <= r1_generation;
+    r2_generation_match <= r1_generation_match;
     r2_si <= r1_si;
     r2_so <= r1_so;
     r2_end <= r1_end_sum[13:0];
@@ -358,13 +377,11 @@ module rre_reassembly
     r2_coverage <= r1_coverage;
   end
 
-  // an expiry taken before a stop of its timer is stale
-  logic [31:0] stop_seen_q;
-  logic        flush_go_q;
-  logic        r3_stop;
-  logic        r2_cancelled;
+  // an expiry is stale when its timer was started again after the expiry was inserted
+  logic flush_go_q;
+  logic r2_current;
 
-  assign r2_cancelled = stop_seen_q[r2_bearer] | (r3_stop & (r3_bearer == r2_bearer));
+  assign r2_current = r2_generation_match & ~(r3_start & (r3_bearer == r2_bearer));
 
   // window checks against the edges as they stand now
   logic        r2_low_borrow;
@@ -539,8 +556,8 @@ module rre_reassembly
 
   assign r2_expiry = r2_kind == KIND_REASSEMBLY_EXPIRY;
   assign r2_differ = r2_highest != 7'(r2_advance);
-  assign am_expiry_go = r2_expiry & r2_am & (r2_index == 3'd0) & r2_differ & ~r2_cancelled;
-  assign flush_decide = r2_expiry & ~r2_am & (r2_index == 3'd0) & r2_differ & ~r2_cancelled;
+  assign am_expiry_go = r2_expiry & r2_am & (r2_index == 3'd0) & r2_differ & r2_current;
+  assign flush_decide = r2_expiry & ~r2_am & (r2_index == 3'd0) & r2_differ & r2_current;
   assign flush_now = r2_expiry & ~r2_am & ((r2_index == 3'd0) ? flush_decide : flush_go_q);
   assign flush_clears_slot = flush_now & r2_slot_valid;
 
@@ -648,7 +665,7 @@ module rre_reassembly
   logic        r3_discard;
   logic        r3_differ_before;
   logic        r3_differ_after;
-  logic        r3_start;
+  logic        r3_stop;
   logic        r3_cause;
 
   always_ff @(posedge clk) begin
@@ -690,6 +707,7 @@ module rre_reassembly
     r3_context <= r2_next_context;
     r3_coverage <= r2_next_coverage;
     r3_return_handle <= r2_return_handle;
+    r3_walk_generation <= r2_generation;
     r3_handle <= r2_pdu_handle;
     r3_length <= r2_pdu_length;
     r3_pdcp_sn <= r2_pdu_sn;
@@ -719,17 +737,13 @@ module rre_reassembly
     end
   end
 
-  // stop flags, a stop in the cycle of an insertion wins
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stop_seen_q <= 32'd0;
-    end else begin
-      for (int b = 0; b < 32; b++) begin
-        if (r3_stop && r3_bearer == 5'(b)) begin
-          stop_seen_q[b] <= 1'b1;
-        end else if (op_inserted && op_kind == KIND_REASSEMBLY_EXPIRY && op_index == 3'd0 && op_bearer == 5'(b)) begin
-          stop_seen_q[b] <= 1'b0;
-        end
+  // t-Reassembly generation, one step at every start
+  for (genvar b = 0; b < NUM_BEARERS; b++) begin : g_generation
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reassembly_generation[b] <= '0;
+      end else if (r3_start && r3_bearer == 5'(b)) begin
+        reassembly_generation[b] <= reassembly_generation[b] + 1'b1;
       end
     end
   end
