@@ -46,7 +46,7 @@ The last column names the bench run that covers a row by its plusarg
        t-Reassembly expiry on 32 UM bearers pushes up to 256 handles into a
        full queue. AM expiries do the same to the status queue.
      - serious
-     - Fixed. A flush starts only with 28 free places, and an expiry that
+     - Fixed. A flush starts only with 24 free places, and an expiry that
        cannot start stays pending. Status triggers are pending bits.
      - ``+test=stall``
    * - DR-04
@@ -373,9 +373,13 @@ The last column names the bench run that covers a row by its plusarg
        can return two references. The return-queue watermark of 20 free
        places assumed one (protocol model of the messages).
      - minor
-     - Open. The watermark must allow two references for each descriptor
-       in flight plus eight for a flush, about 28 places.
-     - ``tests/cases/model_am_full_over_open_slot.txt``, not yet a bench case
+     - Fixed. Handles enter the queue at two ports, R3 and P3, one a cycle
+       each, and a descriptor gives at most one at each. Counted by port,
+       the items in flight give at most 19 handles, 8 at R3 and 11 at P3,
+       so the watermark of 20 holds with two references a descriptor. A
+       flush needs 23, so it starts with 24 free places instead of 28 (the
+       specification, section Flow-control thresholds).
+     - ``tests/cases/model_am_full_over_open_slot.txt``, bench case to follow
    * - DR-41
      - A segment completes SN 10 at R3 while its duplicate is at R2. If R2
        checks against the edge from the start of the cycle, the duplicate

@@ -397,7 +397,7 @@ is low while any of these holds, and rises again once none holds:
 
 - the post-reset initialisation is running,
 - the egress queue holds more than 48 descriptors,
-- the buffer-return queue has fewer than 20 free places,
+- the buffer-return queue has fewer than 20 free places of its 32,
 - a bearer has 16 or more PDUs that are below ``RX_DELIV``, so already
   delivered in COUNT order, but not yet read from the store,
 - an inserted operation (t-Reassembly flush, t-Reordering expiry, AXI4-Lite

@@ -289,7 +289,7 @@ cycles for such a slot gets one by ``mac_ready`` falling.
    * - UM t-Reassembly flush
      - reassembly unit
      - 8 consecutive, ``mac_ready`` low for the 7 after the first
-     - return queue has at least 28 free places
+     - return queue has at least 24 free places
    * - t-Reordering expiry, a bitmap walk
      - PDCP stage
      - 1
@@ -1203,8 +1203,8 @@ Flow-control thresholds
      - 16 places for the 11 cut-through PDUs in flight. A drain writes the
        egress FIFO only when it has room.
    * - return queue below 20 free places of 32
-     - 11 handles from descriptors in flight, one a descriptor at most, plus
-       the 8 handles of one flush, plus one
+     - 19 handles from items in flight, 8 at R3 and 11 at P3 (below), plus
+       one
    * - drain backlog of 16
      - the 16 slots behind ``RX_DELIV``
    * - inserted operation waiting 16 cycles
@@ -1215,10 +1215,27 @@ Flow-control thresholds
      - the 11 descriptors in flight can add at most 11 commands, so the held
        one and those fit in the queue of 12
 
-A flush starts only with 28 free places, the 20 of the ``mac_ready``
-condition and its own 8. The handles still to come are then at most the 11
-from descriptors in flight, 8 from a flush that is still emptying and 8 from
-the new flush, 27 in all, so the return queue never overflows.
+Handles reach the return queue through two ports, one at R3 and one at P3,
+and each takes at most one handle a cycle. One descriptor can give a handle
+at both. A segment that completes its SDU gives its own reference back at R3
+and the SDU's reference at P3 when PDCP discards the SDU, and an AM full SDU
+whose SN has an open slot gives the slot's reference at R3 and its own at P3
+(DR-40 in the design review). A descriptor accepted in cycle k is at R3 in
+cycle k + 6 and at P3 in cycle k + 9. Let t be the last cycle whose count of
+free places lets ``mac_ready`` rise, so that a descriptor can still be
+accepted in cycle t + 1. The count of cycle t holds every handle given back
+before cycle t. The handles still to come are the R3 handles of the items
+accepted or inserted in cycles t - 6 to t + 1, at most 8, and the P3 handles
+of the descriptors accepted in cycles t - 9 to t + 1, at most 11. A flush
+slot takes the place of a descriptor at R3 and gives nothing at P3, so the
+19 hold with a flush under way too, and 20 free places leave one to spare.
+
+A flush that starts in cycle f takes the slots of cycles f to f + 7, in
+which no descriptor is accepted. The handles still to come are then at most
+6 at R3 from the items of cycles f - 6 to f - 1, 9 at P3 from the
+descriptors of cycles f - 9 to f - 1, and the 8 of the flush, 23 in all. A
+flush therefore starts only with 24 free places, one to spare, and the
+return queue never overflows.
 
 The egress takes one new entry a cycle, and a cut-through PDU, which cannot
 wait, takes the egress write before a drain read. Draining bearers are served

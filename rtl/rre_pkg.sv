@@ -79,7 +79,7 @@ package rre_pkg;
   localparam int ENTRY_BITS     = COUNT_BITS + BEARER_BITS + LENGTH_BITS + HANDLE_BITS;
   localparam int EGRESS_LIMIT   = 48;
   localparam int RETURN_ROOM    = 20;
-  localparam int FLUSH_ROOM     = 28;
+  localparam int FLUSH_ROOM     = 24;
 
   // drain commands held back until their bearer has drained
   localparam int COMMAND_DEPTH  = 12;
