@@ -275,10 +275,16 @@ The last column names the bench run that covers a row by its plusarg
        but the interface document says an expiry is seen within 32 cycles
        of the tick.
      - minor
-     - Open. The wait of a flush for room, and the start condition of the
-       specification, section Inserted operations, belong in the interface
-       document.
-     - ``+test=stall``
+     - Fixed. The interface document, sections Timers and Flow control,
+       gives the start condition (24 free places) and a bound. Arrivals
+       that give back two references each could keep the queue above the
+       start condition for good, so once a UM flush has waited 16 cycles
+       ``mac_ready`` stays low until no flush waits. With ``buf_ready``
+       high a flush then starts at most 50 cycles after its expiry is seen,
+       82 after the tick, plus one cycle for each operation and 8 for each
+       flush taken before it (the specification, section Flow-control
+       thresholds).
+     - ``+test=stall``, bench case to follow
    * - DR-29
      - With ``mac_valid`` low, a UM flush starts in an idle slot. Its 8
        consecutive slots need ``mac_ready`` low for the next 7 cycles,

@@ -359,6 +359,17 @@ given back, the reception map is cleared and ``RX_Next`` becomes
 ``RX_Next_Highest``. On expiry in AM, the t-Reassembly cause is raised for
 the bearer, and the timer starts again if the edges still differ.
 
+A UM expiry can give back 8 references, so it is carried out only when the
+buffer-return queue has 24 free places, and the t-Reassembly expiries of
+higher-numbered bearers wait behind it. Once a UM expiry has waited 16
+cycles, ``mac_ready`` stays low until no UM expiry waits (section Flow
+control). With ``buf_ready`` high, a UM expiry is carried out at most 50
+cycles after it is seen, so at most 82 cycles after the tick. Each
+configuration read or other expiry carried out before it adds one cycle,
+each UM expiry of a lower-numbered bearer carried out before it adds 8
+cycles, and each cycle in which ``buf_valid`` is high and ``buf_ready`` low
+adds one cycle.
+
 An expiry acts only on the run of the timer that expired. When a descriptor
 stops the timer, or starts it again, before the expiry is carried out, the
 expiry has no effect, and a timer that was started again expires at its own
@@ -404,6 +415,8 @@ is low while any of these holds, and rises again once none holds:
   configuration read) has waited 16 cycles for an idle slot, for one cycle,
 - a UM t-Reassembly flush has taken its first slot, for the next 7 cycles,
   so that its 8 slots are consecutive,
+- a UM t-Reassembly expiry has waited 16 cycles to be carried out, until no
+  UM expiry waits (section Timers),
 - a drain has lost the egress write for 16 cycles in a row, for one cycle,
 - a drain command is held (section Delivery).
 

@@ -306,6 +306,13 @@ cycles for such a slot gets one by ``mac_ready`` falling.
 The start condition of the flush is derived in section Sizing decisions.
 A walk can issue a drain command, so it waits for room in the command queue
 as an arrival does. An expiry that cannot start stays pending until it can.
+Reassembly expiries are taken lowest bearer first, so a flush that waits
+for room also holds back the reassembly expiries of higher bearers. Once a
+UM flush has waited 16 cycles, for room or for a slot, ``mac_ready`` stays
+low until no UM flush is left waiting. Arrivals that each give back two
+references could otherwise keep the return queue above the start condition
+for good, and with ``mac_ready`` low the queue empties while ``buf_ready``
+is high (section Flow-control thresholds).
 
 Timer scan
 ~~~~~~~~~~
@@ -1209,6 +1216,8 @@ Flow-control thresholds
      - the 16 slots behind ``RX_DELIV``
    * - inserted operation waiting 16 cycles
      - bounds the wait of a flush or an expiry under full load
+   * - UM flush waiting 16 cycles, until none waits
+     - bounds the wait of a flush for room in the return queue
    * - drain losing the egress write 16 cycles in a row
      - bounds the wait of a draining bearer under full cut-through load
    * - a drain command held
@@ -1236,6 +1245,19 @@ which no descriptor is accepted. The handles still to come are then at most
 descriptors of cycles f - 9 to f - 1, and the 8 of the flush, 23 in all. A
 flush therefore starts only with 24 free places, one to spare, and the
 return queue never overflows.
+
+Let s be the first cycle in which a UM flush is pending. ``mac_ready`` is
+low from cycle s + 16, so the last descriptor is accepted in cycle s + 15
+at the latest and gives its last handle at P3 in cycle s + 24. The queue
+then holds at most 32 handles, and with ``buf_ready`` high it gives one back
+a cycle, so from cycle s + 49 it has 24 free places and the flush starts in
+the idle slot of that cycle. The expiry was seen in cycle s - 1, so the
+flush starts at most 50 cycles after its expiry is seen (DR-28 in the design
+review). Each configuration read or other expiry taken first costs one
+cycle. A flush of a lower bearer taken first costs its 8 slots, because it
+starts with 24 free places and its 8 handles arrive no faster than the
+queue gives them back, so the next flush finds 24 free places when it ends.
+Each cycle in which ``buf_valid`` is high and ``buf_ready`` low adds one.
 
 The egress takes one new entry a cycle, and a cut-through PDU, which cannot
 wait, takes the egress write before a drain read. Draining bearers are served

@@ -268,12 +268,37 @@ module rre_op_insert
     end
   end
 
+  // flushes that have waited 16 cycles, for room or for a slot, hold mac_ready low until none is left,
+  // because arrivals could otherwise keep the return queue above the start condition for good
+  logic       flush_waiting;
+  logic [3:0] flush_wait_count;
+  logic       flush_hold;
+  logic       flush_hold_next;
+
+  assign flush_waiting = (reassembly_pending & ~am_mode) != 32'd0;
+  assign flush_hold_next = flush_waiting & (flush_hold | (flush_wait_count == 4'(OP_WAIT_LIMIT - 1)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_wait_count <= 4'd0;
+      flush_hold <= 1'b0;
+    end else begin
+      flush_hold <= flush_hold_next;
+      if (!flush_waiting) begin
+        flush_wait_count <= 4'd0;
+      end else if (flush_wait_count != 4'(OP_WAIT_LIMIT - 1)) begin
+        flush_wait_count <= flush_wait_count + 4'd1;
+      end
+    end
+  end
+
   // ready register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ~init_active & egress_room & return_room & command_room & ~backlog_high & ~drain_starved & ~force_slot & ~flush_continues;
+      ready_q <= ~init_active & egress_room & return_room & command_room & ~backlog_high & ~drain_starved & ~force_slot & ~flush_continues
+                 & ~flush_hold_next;
     end
   end
 
