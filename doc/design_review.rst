@@ -147,9 +147,14 @@ The last column names the bench run that covers a row by its plusarg
      - An AM SDU is marked received at R3 and then discarded by PDCP beyond
        the store span, so uplink RLC acknowledges a PDU that was dropped.
      - serious
-     - Open. The RLC check does not see the PDCP span. The discard is
-       counted in SPAN_DISCARDS.
-     - ``+test=pdcp`` (the counted discard)
+     - Fixed. The reassembly unit takes the span decision before it marks
+       the SN, on ``RX_DELIV`` read at R1. An SDU within the span or below
+       ``RX_DELIV`` there is marked at once and cannot be discarded for the
+       span at P2. One beyond it stays unmarked, P2 judges it, and if P2
+       takes it a late mark operation marks the SN after P3. An SDU
+       discarded for the span is never seen as received and a later copy
+       is accepted (the specification, section AM store span).
+     - bench case to follow
    * - DR-17
      - When a gap closes with a full store, PDUs already in the pipeline
        have no free slot while the drain lags (165 - 101 = 64).

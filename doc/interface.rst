@@ -286,6 +286,34 @@ by PDCP. When the SN equals ``RX_Next``, ``RX_Next`` moves to the first SN
 above it that is not marked received. Each kept AM descriptor and UM
 segment sets ``RX_Next_Highest`` to SN + 1 when that lies above it.
 
+An AM SDU that the PDCP stage discards beyond the store span (section PDCP
+stage) is never marked received. ``RX_Next``, ``RX_Next_Highest`` and the
+reception map keep their values, an open slot of the SN stays open when the
+SDU was a full SDU, and a later copy of the SN is accepted again. A
+completed SDU's slot is closed, and the segment's and the SDU's references
+are both given back. To know this before the SN is marked, the reassembly
+unit compares the SDU's COUNT with ``RX_DELIV`` as left by the PDUs and
+t-Reordering expiries of the bearer that entered the pipeline (accepted or
+inserted) five or more cycles before the SDU:
+
+- less than 48 above it: the SN is marked at once,
+- below it: the SN is marked at once, and the PDCP stage discards the SDU
+  as a duplicate,
+- 48 or more above it: the SN is not marked, the SDU does not raise
+  ``RX_Next_Highest`` or close an open slot, and the PDCP stage judges it
+  against its own ``RX_DELIV``. If the PDCP stage takes it (stored,
+  delivered, or discarded as a duplicate), a late mark marks the SN, raises
+  ``RX_Next_Highest`` and closes an open slot of the SN with its reference
+  given back, as a kept AM full SDU would.
+
+For an SDU accepted in cycle k, the late mark takes the slot of cycle k + 11
+at the latest, with ``mac_ready`` low in that cycle, and a descriptor
+accepted after it sees the SN marked. Each late mark before it adds two
+cycles, a UM t-Reassembly flush under way its remaining slots and a
+configuration read one cycle. A descriptor accepted earlier sees the SN as
+not received. Four late marks can wait, and a further one is dropped, so
+that its SN is marked only when a copy arrives again.
+
 PDCP stage
 ~~~~~~~~~~
 
@@ -413,6 +441,7 @@ is low while any of these holds, and rises again once none holds:
   delivered in COUNT order, but not yet read from the store,
 - an inserted operation (t-Reassembly flush, t-Reordering expiry, AXI4-Lite
   configuration read) has waited 16 cycles for an idle slot, for one cycle,
+- a late mark (section Reassembly) waits for a slot, for one cycle,
 - a UM t-Reassembly flush has taken its first slot, for the next 7 cycles,
   so that its 8 slots are consecutive,
 - a UM t-Reassembly expiry has waited 16 cycles to be carried out, until no

@@ -137,11 +137,12 @@ that stage, counted from the cycle of the MAC handshake (A0).
        FIFO read
    * - R1
      - reassembly
-     - segment-table lookup, RLC status and reception-map read
+     - segment-table lookup, RLC status and reception-map read,
+       ``RX_DELIV[17:0]`` read for the AM store span
    * - R2
      - reassembly
-     - window check repeated on the snooped edges, byte-range merge, ingress
-       FIFO entry consumed
+     - window check repeated on the snooped edges, byte-range merge, AM
+       store span check, ingress FIFO entry consumed
    * - R3
      - reassembly
      - SDU completion, segment-table, RLC edge and reception-map update,
@@ -182,12 +183,13 @@ Edge register file
 The window edges of each bearer sit in the flop register file
 ``rre_edge_regfile``. A row holds ``RX_Next`` and ``RX_Next_Highest`` (18
 bits each) and ``RX_NEXT``, ``RX_DELIV`` and ``RX_REORD`` (32 bits each), so
-132 bits a bearer and 3,168 flops at 24 bearers. It has three read ports. The
+132 bits a bearer and 3,168 flops at 24 bearers. It has four read ports. The
 arrival port reads the RLC columns at H1 and the PDCP columns at P1, each
-with its own bearer address. The timer port serves the timer scan. The
-delivery port gives ``RX_DELIV[31:13]`` of the P3 item's bearer, which
-becomes the upper part of a cut-through PDU's COUNT (section COUNT in the
-egress queue).
+with its own bearer address. The reassembly port gives ``RX_DELIV[17:0]``
+of the R1 item's bearer (section AM store span). The timer port serves the
+timer scan. The delivery port gives ``RX_DELIV[31:13]`` of the P3 item's
+bearer, which becomes the upper part of a cut-through PDU's COUNT (section
+COUNT in the egress queue).
 
 The file has two write ports, the RLC columns from R3 and the PDCP columns
 from P3. Timer expiries reach the edges as operations inserted into those
@@ -272,6 +274,75 @@ registered, and the fit test (section COUNT in the egress queue) reads the
 head of the bearer that the PDCP stage asked for through a registered
 one-hot bearer, a cycle before that bearer's command arrives.
 
+AM store span
+~~~~~~~~~~~~~
+
+The reassembly unit marks an AM SDU received at R3, and the PDCP stage finds
+at P2 whether the store can take it. An SDU that RLC has marked must not be
+discarded for the store span, because uplink RLC would then acknowledge a
+PDU that was dropped (DR-16 in the design review). The span decision is
+therefore taken at R2, before the mark. R1 reads ``RX_DELIV[17:0]`` of its
+item's bearer from the reassembly port of the edge register file and takes
+the PDCP edge write of the same cycle. R2 derives the distance D of the
+SDU's PDCP SN (the descriptor's, or for a completed SDU the one of the
+segment at offset 0) in N bits, as P2 does.
+
+The items of the bearer at R3, P1, P2 and P3, those that entered the
+pipeline in the four cycles before the SDU, have not yet moved the
+``RX_DELIV`` that R2 sees. They cannot be forwarded, because the items at R3
+and P1 have not reached the PDCP stage. An AM bearer has no window move, so
+its ``RX_DELIV`` only grows, and D at R2 is never below D at P2. R2 acts as
+follows.
+
+- D below 48: the SDU is within the span at P2 too, or below ``RX_DELIV``
+  there as a duplicate. It is marked at R3.
+- D of 2^(N-1) or more, below ``RX_DELIV``: it is marked at R3, and P2
+  discards it as a duplicate even if ``RX_DELIV`` has moved across the half
+  window meanwhile, so a marked SDU never meets the span check.
+- D between: the SDU is not marked, does not raise ``RX_Next_Highest`` and
+  does not close an open slot of its SN. P2 judges it against its own
+  ``RX_DELIV`` like any PDU. If P2 discards it for the span (or for its
+  slot), nothing has marked it. If P2 takes it, stored, delivered or as a
+  duplicate, the reassembly unit sees at P3, three cycles after R3, that no
+  span or lag discard was counted, and queues a late mark.
+
+A late mark is an operation inserted like an expiry. It carries the bearer
+and the RLC SN through the header stage, and at R2 it acts as a kept AM full
+SDU without a PDU: it marks the SN if it is within the receive span and not
+yet marked, moves ``RX_Next`` when the SN is at the edge, raises
+``RX_Next_Highest``, and closes an open slot of the SN with its reference
+given back at R3.
+
+No register shows ``RX_Next`` or the reception map (the interface document,
+section Registers), and a status trigger carries only its causes. The RLC
+state is therefore seen only in pipeline order, by the window checks of later
+items at R2 and by the t-Reassembly starts and stops at R3, which drive the
+status triggers. A mark reaches that state either at the SDU's own R3, for
+the two cases that P2 cannot turn into a span discard, or at the R2 of a
+late mark, which is inserted only after P3 has taken the SDU. An SDU that is
+discarded for the span is therefore never seen as received, in any order of
+events, and a later copy of its SN is accepted again. Between the SDU and its
+late mark a later descriptor sees the SN as not received, so a copy is
+accepted by RLC and discarded by PDCP as a duplicate, and ``RX_Next`` stops
+at the SN until the mark.
+
+The late mark is queued in the cycle after P3 and does not wait 16 cycles
+for an idle slot: ``mac_ready`` falls for one cycle at once. An SDU accepted
+in cycle k is at P3 in cycle k + 9, its late mark is inserted in cycle k + 11
+and reaches R2 in cycle k + 16, and each late mark ahead of it in the queue
+adds two cycles, a flush under way its remaining slots and a configuration
+read one cycle. A descriptor with an SN 32 beyond it comes at least 32
+cycles later, so it is checked after the mark. The queue holds four late
+marks, the most that one jump of ``RX_DELIV`` leaves in the four cycles
+behind it. A late mark that finds the queue full is dropped, and its SN is
+marked when a copy of the SDU arrives again, which the peer sends because
+the SN was not acknowledged.
+
+Without the late mark, normal traffic would lose PDUs. When a gap closes
+with many PDUs stored, ``RX_DELIV`` jumps by up to 48, and the next in-order
+PDUs at full rate see the old ``RX_DELIV`` at R2 for four cycles. PDCP takes
+them at P2, and their late marks follow.
+
 Inserted operations
 ~~~~~~~~~~~~~~~~~~~
 
@@ -298,6 +369,10 @@ cycles for such a slot gets one by ``mac_ready`` falling.
      - header stage
      - 1
      - idle H1 slot
+   * - Late mark of an AM SDU (section AM store span)
+     - reassembly unit
+     - 1
+     - the next slot, after a configuration read
    * - Initialisation after ``rst_n``
      - every owner of a state memory
      - 32 cycles

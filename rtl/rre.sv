@@ -242,6 +242,10 @@ module rre
   logic [4:0] op_bearer;
   logic [2:0] op_index;
   logic [GENERATION_BITS-1:0] op_generation;
+  logic [17:0] op_sn;
+  logic        late_mark_valid;
+  logic [4:0]  late_mark_bearer;
+  logic [17:0] late_mark_sn;
   logic [NUM_BEARERS-1:0][GENERATION_BITS-1:0] reassembly_generation;
   logic [NUM_BEARERS-1:0][GENERATION_BITS-1:0] reordering_generation;
 
@@ -283,13 +287,17 @@ module rre
     .reordering_start_bearer  (reordering_start_bearer),
     .reordering_stop_valid    (reordering_stop_valid),
     .reordering_stop_bearer   (reordering_stop_bearer),
+    .late_mark_valid          (late_mark_valid),
+    .late_mark_bearer         (late_mark_bearer),
+    .late_mark_sn             (late_mark_sn),
     .reassembly_generation    (reassembly_generation),
     .reordering_generation    (reordering_generation),
     .op_valid                 (op_valid),
     .op_kind                  (op_kind),
     .op_bearer                (op_bearer),
     .op_index                 (op_index),
-    .op_generation            (op_generation)
+    .op_generation            (op_generation),
+    .op_sn                    (op_sn)
   );
 
   // A0
@@ -336,6 +344,7 @@ module rre
     .op_bearer     (op_bearer),
     .op_index      (op_index),
     .op_generation (op_generation),
+    .op_sn         (op_sn),
     .fifo_wr_en    (fifo_wr_en),
     .fifo_wr_addr  (fifo_wr_addr),
     .fifo_wr_data  (fifo_wr_data),
@@ -434,7 +443,14 @@ module rre
   logic [13:0]      r3_length;
   logic [17:0]      r3_pdcp_sn;
   logic             r3_am;
+  logic             r3_am_below;
+  logic             p3_dropped;
   logic             r3_pdcp_long;
+  logic [4:0]       deliv_bearer;
+  logic [17:0]      deliv_low;
+  logic             deliv_write_valid;
+  logic [4:0]       deliv_write_bearer;
+  logic [17:0]      deliv_write_low;
 
   rre_reassembly u_reassembly (
     .clk                        (clk),
@@ -456,6 +472,11 @@ module rre
     .h2_rx_next                 (h2_rx_next),
     .h2_rx_next_highest         (h2_rx_next_highest),
     .fifo_rd_data               (fifo_rd_data),
+    .deliv_bearer               (deliv_bearer),
+    .deliv_low                  (deliv_low),
+    .deliv_write_valid          (deliv_write_valid),
+    .deliv_write_bearer         (deliv_write_bearer),
+    .deliv_write_low            (deliv_write_low),
     .rlc_rd_en                  (rlc_rd_en),
     .rlc_rd_addr                (rlc_rd_addr),
     .rlc_rd_data                (rlc_rd_data),
@@ -491,6 +512,11 @@ module rre
     .r3_length                  (r3_length),
     .r3_pdcp_sn                 (r3_pdcp_sn),
     .r3_am                      (r3_am),
+    .r3_am_below                (r3_am_below),
+    .p3_dropped                 (p3_dropped),
+    .late_mark_valid            (late_mark_valid),
+    .late_mark_bearer           (late_mark_bearer),
+    .late_mark_sn               (late_mark_sn),
     .r3_pdcp_long               (r3_pdcp_long)
   );
 
@@ -546,6 +572,7 @@ module rre
     .r3_length               (r3_length),
     .r3_pdcp_sn              (r3_pdcp_sn),
     .r3_am                   (r3_am),
+    .r3_am_below             (r3_am_below),
     .r3_pdcp_long            (r3_pdcp_long),
     .bitmap_rd_en            (bitmap_rd_en),
     .bitmap_rd_addr          (bitmap_rd_addr),
@@ -594,6 +621,12 @@ module rre
     .reordering_generation   (reordering_generation)
   );
 
+  // the reassembly unit snoops the RX_DELIV write for the store span of AM SDUs, and learns whether PDCP took an SDU
+  assign deliv_write_valid = pdcp_write_valid;
+  assign deliv_write_bearer = pdcp_write_bearer;
+  assign deliv_write_low = pdcp_write_rx_deliv[17:0];
+  assign p3_dropped = ev_discard_span | ev_discard_lag;
+
   // window edges
   logic [4:0]  timer_edge_bearer;
   logic [17:0] timer_rlc_rx_next;
@@ -613,6 +646,8 @@ module rre
     .pdcp_read_rx_next_low        (pdcp_edge_rx_next_low),
     .pdcp_read_rx_deliv           (pdcp_edge_rx_deliv),
     .pdcp_read_rx_reord_low       (pdcp_edge_rx_reord_low),
+    .reassembly_bearer            (deliv_bearer),
+    .reassembly_rx_deliv_low      (deliv_low),
     .timer_bearer                 (timer_edge_bearer),
     .timer_rlc_rx_next            (timer_rlc_rx_next),
     .timer_rlc_rx_next_highest    (timer_rlc_rx_next_highest),

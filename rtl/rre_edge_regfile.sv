@@ -15,6 +15,10 @@ module rre_edge_regfile
   output logic [31:0] pdcp_read_rx_deliv,
   output logic [6:0]  pdcp_read_rx_reord_low,
 
+  // reassembly read, the low bits of RX_DELIV for the store span of AM SDUs
+  input  logic [4:0]  reassembly_bearer,
+  output logic [17:0] reassembly_rx_deliv_low,
+
   // timer read
   input  logic [4:0]  timer_bearer,
   output logic [17:0] timer_rlc_rx_next,
@@ -80,11 +84,13 @@ module rre_edge_regfile
   // read ports, bearers beyond the count read as zero
   logic rlc_read_legal;
   logic pdcp_read_legal;
+  logic reassembly_legal;
   logic timer_legal;
   logic delivery_legal;
 
   assign rlc_read_legal = 6'(rlc_read_bearer) < 6'(NUM_BEARERS);
   assign pdcp_read_legal = 6'(pdcp_read_bearer) < 6'(NUM_BEARERS);
+  assign reassembly_legal = 6'(reassembly_bearer) < 6'(NUM_BEARERS);
   assign timer_legal = 6'(timer_bearer) < 6'(NUM_BEARERS);
   assign delivery_legal = 6'(delivery_bearer) < 6'(NUM_BEARERS);
 
@@ -94,6 +100,8 @@ module rre_edge_regfile
   assign pdcp_read_rx_next_low = pdcp_read_legal ? pdcp_rx_next[pdcp_read_bearer][6:0] : 7'd0;
   assign pdcp_read_rx_deliv = pdcp_read_legal ? pdcp_rx_deliv[pdcp_read_bearer] : 32'd0;
   assign pdcp_read_rx_reord_low = pdcp_read_legal ? pdcp_rx_reord[pdcp_read_bearer][6:0] : 7'd0;
+
+  assign reassembly_rx_deliv_low = reassembly_legal ? pdcp_rx_deliv[reassembly_bearer][17:0] : 18'd0;
 
   assign timer_rlc_rx_next = timer_legal ? rx_next[timer_bearer] : 18'd0;
   assign timer_rlc_rx_next_highest = timer_legal ? rx_next_highest[timer_bearer] : 18'd0;

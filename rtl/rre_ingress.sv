@@ -16,6 +16,7 @@ module rre_ingress
   input  logic [4:0]   op_bearer,
   input  logic [2:0]   op_index,
   input  logic [GENERATION_BITS-1:0] op_generation,
+  input  logic [17:0]  op_sn,
 
   // ingress fifo memory
   output logic         fifo_wr_en,
@@ -74,6 +75,9 @@ module rre_ingress
       a0_bearer <= op_bearer;
       a0_index <= op_index;
       a0_generation <= op_generation;
+      a0_si <= SI_FULL;
+      a0_rlc_sn <= op_sn;
+      a0_so <= '0;
     end
   end
 

@@ -46,6 +46,11 @@ module rre_op_insert
   input  logic       reordering_stop_valid,
   input  logic [4:0] reordering_stop_bearer,
 
+  // late marks of AM SDUs that PDCP took beyond the reassembly unit's span
+  input  logic       late_mark_valid,
+  input  logic [4:0] late_mark_bearer,
+  input  logic [17:0] late_mark_sn,
+
   // timer generations, carried with an expiry from its insertion
   input  logic [NUM_BEARERS-1:0][GENERATION_BITS-1:0] reassembly_generation,
   input  logic [NUM_BEARERS-1:0][GENERATION_BITS-1:0] reordering_generation,
@@ -55,7 +60,8 @@ module rre_op_insert
   output logic [2:0] op_kind,
   output logic [4:0] op_bearer,
   output logic [2:0] op_index,
-  output logic [GENERATION_BITS-1:0] op_generation
+  output logic [GENERATION_BITS-1:0] op_generation,
+  output logic [17:0] op_sn
 );
 
   // lowest set flag, one-hot, through a prefix or
@@ -91,6 +97,9 @@ module rre_op_insert
   endfunction
 
   logic [31:0] reassembly_pending;
+  logic [LATE_MARK_DEPTH-1:0]       mark_queue_valid;
+  logic [LATE_MARK_DEPTH-1:0][4:0]  mark_queue_bearer;
+  logic [LATE_MARK_DEPTH-1:0][17:0] mark_queue_sn;
   logic [31:0] reordering_pending;
   logic [31:0] am_mode;
   logic        cfg_in_flight;
@@ -102,6 +111,7 @@ module rre_op_insert
 
   // candidates
   logic        cfg_candidate;
+  logic        mark_any;
   logic [31:0] reordering_first;
   logic [31:0] reassembly_first;
   logic        reordering_any;
@@ -127,6 +137,7 @@ module rre_op_insert
     op_bearer = 5'd0;
     op_index = 3'd0;
     op_generation = '0;
+    op_sn = '0;
     if (flush_active) begin
       op_valid = 1'b1;
       op_kind = KIND_REASSEMBLY_EXPIRY;
@@ -137,6 +148,11 @@ module rre_op_insert
         op_valid = 1'b1;
         op_kind = KIND_CONFIG_READ;
         op_bearer = cfg_read_bearer;
+      end else if (mark_any) begin
+        op_valid = 1'b1;
+        op_kind = KIND_LATE_MARK;
+        op_bearer = mark_queue_bearer[0];
+        op_sn = mark_queue_sn[0];
       end else if (reordering_any) begin
         op_valid = 1'b1;
         op_kind = KIND_REORDERING_EXPIRY;
@@ -153,14 +169,16 @@ module rre_op_insert
 
   // an operation enters A0 in a cycle without an accepted descriptor
   logic inserted;
+  logic mark_taken;
   logic reordering_taken;
   logic reassembly_taken;
   logic flush_start;
   logic flush_continues;
 
   assign inserted = op_valid & ~(mac_valid & mac_ready);
-  assign reordering_taken = inserted & ~flush_active & idle & ~cfg_candidate & reordering_any;
-  assign reassembly_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~reordering_any & reassembly_any;
+  assign mark_taken = inserted & ~flush_active & idle & ~cfg_candidate & mark_any;
+  assign reordering_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~mark_any & reordering_any;
+  assign reassembly_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~mark_any & ~reordering_any & reassembly_any;
   assign flush_start = reassembly_taken & pick_is_flush;
   assign flush_continues = flush_start | (flush_active & (flush_index != 3'd7));
 
@@ -215,6 +233,34 @@ module rre_op_insert
   assign reassembly_expiry_ready = ~init_active;
   assign reordering_expiry_ready = ~init_active;
 
+  // late mark queue, the oldest at entry 0. A late mark that finds it full is dropped, and its SN is
+  // then marked only when a copy of the SDU arrives again, which the peer sends since it was not acknowledged
+  logic [LATE_MARK_DEPTH-1:0]       mark_valid_kept;
+  logic [LATE_MARK_DEPTH-1:0][4:0]  mark_bearer_kept;
+  logic [LATE_MARK_DEPTH-1:0][17:0] mark_sn_kept;
+  logic [LATE_MARK_DEPTH-1:0]       mark_load;
+
+  assign mark_any = mark_queue_valid[0];
+  assign mark_valid_kept = mark_taken ? (mark_queue_valid >> 1) : mark_queue_valid;
+  assign mark_bearer_kept = mark_taken ? (mark_queue_bearer >> 5) : mark_queue_bearer;
+  assign mark_sn_kept = mark_taken ? (mark_queue_sn >> 18) : mark_queue_sn;
+  assign mark_load = {LATE_MARK_DEPTH{late_mark_valid}} & ~mark_valid_kept & {mark_valid_kept[LATE_MARK_DEPTH-2:0], 1'b1};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_queue_valid <= '0;
+    end else begin
+      mark_queue_valid <= mark_valid_kept | mark_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LATE_MARK_DEPTH; i++) begin
+      mark_queue_bearer[i] <= mark_load[i] ? late_mark_bearer : mark_bearer_kept[i];
+      mark_queue_sn[i] <= mark_load[i] ? late_mark_sn : mark_sn_kept[i];
+    end
+  end
+
   // rlc mode per bearer, from the configuration writes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -255,8 +301,9 @@ module rre_op_insert
   logic waiting;
   logic force_slot;
 
+  // a late mark takes the next slot, so that the SN is marked before a descriptor 32 SNs beyond it is checked
   assign waiting = op_valid & ~inserted & ~flush_active;
-  assign force_slot = waiting & (wait_count == 4'(OP_WAIT_LIMIT - 1));
+  assign force_slot = waiting & ((wait_count == 4'(OP_WAIT_LIMIT - 1)) | (op_kind == KIND_LATE_MARK));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

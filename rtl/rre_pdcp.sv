@@ -15,6 +15,7 @@ module rre_pdcp
   input  logic [13:0] r3_length,
   input  logic [17:0] r3_pdcp_sn,
   input  logic        r3_am,
+  input  logic        r3_am_below,
   input  logic        r3_pdcp_long,
 
   // reception bitmap memory
@@ -147,6 +148,7 @@ module rre_pdcp
   logic [13:0] p1_length;
   logic [17:0] p1_sn;
   logic        p1_am;
+  logic        p1_am_below;
   logic        p1_long;
   logic [GENERATION_BITS-1:0] p1_generation;
   logic        p1_from_p2;
@@ -175,6 +177,7 @@ module rre_pdcp
     p1_length <= r3_length;
     p1_sn <= r3_pdcp_sn;
     p1_am <= r3_am;
+    p1_am_below <= r3_am_below;
     p1_long <= r3_pdcp_long;
     p1_generation <= r3_walk_generation;
   end
@@ -287,6 +290,7 @@ module rre_pdcp
   logic [31:0] p2_handle;
   logic [13:0] p2_length;
   logic        p2_am;
+  logic        p2_am_below;
   logic        p2_long;
   logic [17:0] p2_sn_mask;
   logic [17:0] p2_distance_base;
@@ -331,6 +335,7 @@ module rre_pdcp
     p2_handle <= p1_handle;
     p2_length <= p1_length;
     p2_am <= p1_am;
+    p2_am_below <= p1_am_below;
     p2_long <= p1_long;
     p2_sn_mask <= p1_sn_mask;
     p2_distance_base <= (p1_sn - p1_base[17:0]) & p1_sn_mask;
@@ -442,8 +447,9 @@ module rre_pdcp
   logic own_drained;
   logic walk_go;
 
-  assign duplicate = p2_pdu & (below | (~beyond_span & in_bitmap));
-  assign span_discard = p2_pdu & ~below & beyond_span & p2_am;
+  // an AM SDU that the reassembly unit found below RX_DELIV is marked received there, so it stays a duplicate
+  assign duplicate = p2_pdu & (below | p2_am_below | (~beyond_span & in_bitmap));
+  assign span_discard = p2_pdu & ~below & beyond_span & p2_am & ~p2_am_below;
   assign window_move = p2_pdu & ~below & beyond_span & ~p2_am;
   assign cut_possible = p2_pdu & ~below & ~beyond_span & in_order & ~p2_draining;
   assign store_needed = p2_pdu & ~duplicate & ~span_discard & ~cut_possible;

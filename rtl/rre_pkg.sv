@@ -58,6 +58,7 @@ package rre_pkg;
   localparam logic [2:0] KIND_CONFIG_READ       = 3'd2;
   localparam logic [2:0] KIND_REASSEMBLY_EXPIRY = 3'd3;
   localparam logic [2:0] KIND_REORDERING_EXPIRY = 3'd4;
+  localparam logic [2:0] KIND_LATE_MARK         = 3'd5;
 
   // configuration row (u_cfg_mem), the CFG0 register
   localparam int CFG_ENABLE_BIT      = 0;
@@ -84,5 +85,8 @@ package rre_pkg;
   // drain commands held back until their bearer has drained
   localparam int COMMAND_DEPTH  = 12;
   localparam int COMMAND_ROOM   = 12;
+
+  // late marks of AM SDUs that PDCP took after the reassembly unit found them beyond the span
+  localparam int LATE_MARK_DEPTH = 4;
 
 endpackage

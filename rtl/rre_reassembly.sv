@@ -25,6 +25,13 @@ module rre_reassembly
   // pass-through half from the ingress fifo, at R1
   input  logic [63:0]      fifo_rd_data,
 
+  // RX_DELIV of the R1 item's bearer, and the pdcp edge write that it may miss
+  output logic [4:0]       deliv_bearer,
+  input  logic [17:0]      deliv_low,
+  input  logic             deliv_write_valid,
+  input  logic [4:0]       deliv_write_bearer,
+  input  logic [17:0]      deliv_write_low,
+
   // rlc receive state memory
   output logic             rlc_rd_en,
   output logic [4:0]       rlc_rd_addr,
@@ -74,6 +81,13 @@ module rre_reassembly
   output logic [13:0]      r3_length,
   output logic [17:0]      r3_pdcp_sn,
   output logic             r3_am,
+  output logic             r3_am_below,
+
+  // late mark of an AM SDU that was beyond the span here, once PDCP has taken it
+  input  logic             p3_dropped,
+  output logic             late_mark_valid,
+  output logic [4:0]       late_mark_bearer,
+  output logic [17:0]      late_mark_sn,
   output logic             r3_pdcp_long
 );
 
@@ -136,7 +150,7 @@ module rre_reassembly
   logic       h2_rlc_item;
   logic [2:0] h2_slot;
 
-  assign h2_rlc_item = ((h2_kind == KIND_DESCRIPTOR) | (h2_kind == KIND_REASSEMBLY_EXPIRY)) & h2_legal;
+  assign h2_rlc_item = ((h2_kind == KIND_DESCRIPTOR) | (h2_kind == KIND_REASSEMBLY_EXPIRY) | (h2_kind == KIND_LATE_MARK)) & h2_legal;
   assign h2_slot = (h2_kind == KIND_REASSEMBLY_EXPIRY) ? h2_index : h2_rlc_sn[2:0];
 
   assign rlc_rd_en = h2_rlc_item;
@@ -229,6 +243,12 @@ module rre_reassembly
   assign r1_end_sum = 17'(r1_so) + 17'(r1_length);
   assign r1_bad_length = (r1_length == 14'd0) | (r1_end_sum > 17'(SEGMENT_END_LIMIT));
 
+  // RX_DELIV of the bearer with the pdcp write of this cycle
+  logic [17:0] r1_deliv_low;
+
+  assign deliv_bearer = r1_bearer;
+  assign r1_deliv_low = (deliv_write_valid & (deliv_write_bearer == r1_bearer)) ? deliv_write_low : deliv_low;
+
   // R1 state select: R2 update, then R3 write, then memory
   logic        r1_rlc_item;
   logic        r1_from_r2;
@@ -247,7 +267,7 @@ module rre_reassembly
   logic        r1_slot_bit;
   logic [17:0] r1_distance;
 
-  assign r1_rlc_item = ((r1_kind == KIND_DESCRIPTOR) | (r1_kind == KIND_REASSEMBLY_EXPIRY)) & r1_legal;
+  assign r1_rlc_item = ((r1_kind == KIND_DESCRIPTOR) | (r1_kind == KIND_REASSEMBLY_EXPIRY) | (r1_kind == KIND_LATE_MARK)) & r1_legal;
   assign r1_from_r2 = r2_rlc_item & (r2_bearer == r1_bearer);
   assign r1_from_r3 = r3_rlc_item & (r3_bearer == r1_bearer);
   assign r1_slot_from_r2 = r1_from_r2 & (r2_slot == r1_slot);
@@ -321,9 +341,12 @@ module rre_reassembly
   logic [17:0] r2_mask;
   logic        r2_pdcp_long;
   logic        r2_fail;
+  logic        r2_static_fail;
+  logic [17:0] r2_sn;
   logic [31:0] r2_handle;
   logic [13:0] r2_length;
   logic [17:0] r2_pdcp_sn;
+  logic [17:0] r2_deliv_low;
   logic [6:0]  r2_distance_base;
   logic        r2_upper_zero;
   logic        r2_upper_one;
@@ -360,9 +383,12 @@ module rre_reassembly
     r2_mask <= r1_mask;
     r2_pdcp_long <= r1_pdcp_long;
     r2_fail <= r1_static_fail | r1_bad_length;
+    r2_static_fail <= r1_static_fail;
+    r2_sn <= r1_sn;
     r2_handle <= r1_handle;
     r2_length <= r1_length;
     r2_pdcp_sn <= r1_pdcp_sn;
+    r2_deliv_low <= r1_deliv_low;
     r2_distance_base <= r1_distance[6:0];
     r2_upper_zero <= r1_distance[17:6] == 12'd0;
     r2_upper_one <= ((r1_distance[17:6] - 12'd1) & r1_mask[17:6]) == 12'd0;
@@ -533,18 +559,48 @@ module rre_reassembly
     end
   end
 
-  // segment and full SDU outcomes
+  // store span of an AM SDU. RX_DELIV is read at R1, so the items of the bearer in the four stages
+  // ahead have not moved it yet. An AM RX_DELIV only grows, so an SDU within the span here is within
+  // it at P2 and is marked now. One beyond it here stays unmarked, PDCP judges it against its own
+  // RX_DELIV, and a late mark operation marks it once PDCP has taken it
+  logic [17:0] pdcp_mask;
+  logic [17:0] own_distance;
+  logic [17:0] context_distance;
+  logic        own_below;
+  logic        context_below;
+  logic        own_beyond;
+  logic        context_beyond;
+  logic        sdu_below;
+  logic        sdu_beyond;
+
+  assign pdcp_mask = r2_pdcp_long ? 18'h3ffff : 18'h00fff;
+  assign own_distance = (r2_pdcp_sn - r2_deliv_low) & pdcp_mask;
+  assign context_distance = (context_pdcp_sn - r2_deliv_low) & pdcp_mask;
+  assign own_below = r2_pdcp_long ? own_distance[17] : own_distance[11];
+  assign context_below = r2_pdcp_long ? context_distance[17] : context_distance[11];
+  assign own_beyond = ~own_below & (own_distance >= 18'(STORE_SPAN));
+  assign context_beyond = ~context_below & (context_distance >= 18'(STORE_SPAN));
+  assign sdu_below = r2_am & ((r2_segment & ~segment_zero) ? context_below : own_below);
+  assign sdu_beyond = r2_am & ((r2_segment & ~segment_zero) ? context_beyond : own_beyond);
+
+  // segment and full SDU outcomes, and the late mark, which acts as a kept AM full SDU
   logic segment_kept;
   logic segment_complete;
+  logic full_taken;
   logic full_kept;
+  logic late_mark_taken;
   logic full_clears_slot;
   logic marked;
+  logic tentative;
 
   assign segment_kept = r2_rlc_checked & r2_segment & ~r2_discard & ~third_range;
   assign segment_complete = segment_kept & merged_last & merged_zero & covers_last;
-  assign full_kept = r2_rlc_checked & ~r2_segment & ~r2_discard;
-  assign full_clears_slot = full_kept & slot_open & r2_in_slots;
-  assign marked = full_kept | segment_complete;
+  assign full_taken = r2_rlc_checked & ~r2_segment & ~r2_discard;
+  assign full_kept = full_taken & ~sdu_beyond;
+  assign late_mark_taken = (r2_kind == KIND_LATE_MARK) & r2_am & ~r2_static_fail & r2_in_span & ~r2_received;
+  assign full_clears_slot = (full_kept | late_mark_taken) & slot_open & r2_in_slots;
+  assign marked = full_kept | (segment_complete & ~sdu_beyond) | late_mark_taken;
+  assign tentative = (full_taken | segment_complete) & sdu_beyond;
 
   // expiry operations
   logic r2_expiry;
@@ -596,7 +652,7 @@ module rre_reassembly
   logic [5:0] advance_updated;
 
   assign highest_candidate = r2_distance_base[6:0] + 7'd1;
-  assign highest_raise = (segment_kept | full_kept) & (highest_candidate > r2_highest);
+  assign highest_raise = (segment_kept | full_kept | late_mark_taken) & (highest_candidate > r2_highest);
   assign highest_updated = highest_raise ? highest_candidate : r2_highest;
   assign flush_advance = r2_highest[5:0] - r2_advance;
 
@@ -646,7 +702,7 @@ module rre_reassembly
 
   assign r2_return = r2_discard | third_range | (segment_kept & slot_open) | full_clears_slot | flush_clears_slot;
   assign r2_return_handle = (full_clears_slot | flush_clears_slot) ? context_handle : r2_handle;
-  assign r2_pdu = (r2_descriptor & r2_um_full & ~r2_fail) | full_kept | segment_complete;
+  assign r2_pdu = (r2_descriptor & r2_um_full & ~r2_fail) | full_taken | segment_complete;
   assign r2_pdu_handle = segment_complete ? merged_handle : r2_handle;
   assign r2_pdu_length = segment_complete ? merged_last_end : r2_length;
   assign r2_pdu_sn = segment_complete ? merged_pdcp_sn : r2_pdcp_sn;
@@ -667,6 +723,8 @@ module rre_reassembly
   logic        r3_differ_after;
   logic        r3_stop;
   logic        r3_cause;
+  logic        r3_tentative;
+  logic [17:0] r3_sn;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -677,6 +735,7 @@ module rre_reassembly
       r3_discard <= 1'b0;
       r3_differ_before <= 1'b0;
       r3_cause <= 1'b0;
+      r3_tentative <= 1'b0;
       r3_slot_write <= 1'b0;
       r3_map_write <= 1'b0;
       r3_record_write <= 1'b0;
@@ -688,6 +747,7 @@ module rre_reassembly
       r3_discard <= r2_discard | third_range;
       r3_differ_before <= r2_differ;
       r3_cause <= am_expiry_go;
+      r3_tentative <= tentative;
       r3_slot_write <= r2_rlc_item & r2_slot_write;
       r3_map_write <= r2_rlc_item & r2_map_write;
       r3_record_write <= r2_rlc_item & r2_record_write;
@@ -712,10 +772,34 @@ module rre_reassembly
     r3_length <= r2_pdu_length;
     r3_pdcp_sn <= r2_pdu_sn;
     r3_am <= r2_am;
+    r3_am_below <= sdu_below;
+    r3_sn <= r2_sn;
     r3_pdcp_long <= r2_pdcp_long;
   end
 
   assign r3_walk_valid = r3_kind_walk;
+
+  // an SDU left unmarked for the span reaches P3 three cycles after R3, where PDCP takes it or drops it
+  logic [2:0]       verdict_valid;
+  logic [2:0][4:0]  verdict_bearer;
+  logic [2:0][17:0] verdict_sn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_valid <= '0;
+    end else begin
+      verdict_valid <= {verdict_valid[1:0], r3_tentative};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    verdict_bearer <= {verdict_bearer[1:0], r3_bearer};
+    verdict_sn <= {verdict_sn[1:0], r3_sn};
+  end
+
+  assign late_mark_valid = verdict_valid[2] & ~p3_dropped;
+  assign late_mark_bearer = verdict_bearer[2];
+  assign late_mark_sn = verdict_sn[2];
 
   // memory writes
   assign rlc_wr_en = init_active | r3_map_write;
