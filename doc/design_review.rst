@@ -6,7 +6,7 @@ working concrete cases through it and recomputing its budgets. Only faults
 shown by a failing case are kept. Rows DR-01 to DR-13 come from the review of
 the architecture, DR-14 to DR-19 from a second review of the specification,
 and DR-20 to DR-37 from a review of the interface document and the plan as
-written. DR-38 and DR-39 are faults found in the RTL, and DR-39 is fixed.
+written. DR-38 and DR-39 are faults found in the RTL, both fixed.
 DR-40 to DR-43 come from the two protocol models.
 
 The last column names the bench run that covers a row by its plusarg
@@ -239,11 +239,15 @@ The last column names the bench run that covers a row by its plusarg
        discarded, and SN 904 gets COUNT 5,000 with a wrong HFN. A core reset
        drops every other bearer.
      - serious
-     - Open. A bearer cannot be set up again without a core reset.
-       Proposed: enabling a bearer clears its edges, bitmap, reception map,
-       slots and timers as an inserted operation, and disabling it returns
-       its stored and open references.
-     - none yet
+     - Fixed. Disabling a bearer makes it busy (CFG0 bit 5) and starts its
+       release, an inserted operation of 8 slots and then single attempts,
+       which gives back the references of its open slots at R3 and, once
+       the bearer has nothing left to drain, reads its stored PDUs back to
+       ``buf_*``, then clears its edges, map, bitmap, slots and timers. A
+       busy bearer counts as disabled, so a bearer enabled again starts
+       from 0 after its release, and enabling needs no operation (the
+       specification, section Release of a bearer).
+     - bench case to follow
    * - DR-25
      - Bearer 0 has 10 PDUs to drain after a gap closes. The other bearers
        send in-order unsegmented PDUs at one a cycle in total, and each

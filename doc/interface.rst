@@ -213,7 +213,8 @@ register resets to 0 on ``rst_n``.
    * - 0x100 + 8 b
      - CFG0 of bearer b
      - RW
-     - [0] enable, [1] am, [3:2] rlc_sn_len, [4] pdcp_sn_len
+     - [0] enable, [1] am, [3:2] rlc_sn_len, [4] pdcp_sn_len, [5] release
+       under way (read only)
    * - 0x104 + 8 b
      - CFG1 of bearer b
      - RW
@@ -225,11 +226,12 @@ does not. Events are counted one cycle after they happen, so an event in the
 core cycle of the clearing write, or in the cycle before it, is counted after
 the clear. ``rlc_sn_len`` selects 6 (0), 12 (1) or 18 (2 and 3) bits.
 ``pdcp_sn_len`` selects 12 (0) or 18 (1) bits. A bearer is configured while
-it is disabled and idle. A write to CFG0 or CFG1 applies to descriptors that
-reach the header stage after the write, and a descriptor already past it
-keeps the old value. A new CFG1 duration applies from the next start of the
-timer, and a running timer keeps its deadline. The bearer's window state is
-cleared only by ``rst_n``.
+it is disabled and CFG0 bit 5 reads 0. A write to CFG0 or CFG1 applies to
+descriptors that reach the header stage after the write, and a descriptor
+already past it keeps the old value. A new CFG1 duration applies from the
+next start of the timer, and a running timer keeps its deadline. The
+bearer's window state is cleared by ``rst_n`` and by the release that
+follows disabling the bearer (section Enabling and disabling a bearer).
 
 Normal operation
 ----------------
@@ -244,7 +246,8 @@ specification). Let d = (rlc_sn - ``RX_Next``) mod M. A descriptor is
 discarded, its handle given back and WINDOW_DISCARDS counted when any of
 these holds:
 
-- the bearer is disabled, or its number is at or above ``NUM_BEARERS``,
+- the bearer is disabled, its release is under way (CFG0 bit 5), or its
+  number is at or above ``NUM_BEARERS``,
 - the descriptor is malformed: length 0, a first segment with so not 0, a
   middle or last segment with so 0, or so + length above 16,383,
 - AM and d is 32 or more (the receive span of the block), or the SN is
@@ -419,14 +422,57 @@ bearer and clears them when it is sent. A trigger does not change while it
 waits at ``sts_*``, so a cause raised while a trigger of its bearer waits,
 or at the edge where that trigger is sent, goes out in a later trigger.
 
+Enabling and disabling a bearer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of 0 to the enable bit of an enabled bearer disables it and starts
+its release. Descriptors that reach the header stage after the write are
+discarded as for a disabled bearer. Those already past it are processed as
+on an enabled bearer, and the release comes after them. The bearer's timers
+are stopped, so an expiry that has not been carried out has no effect.
+
+The release gives back at ``buf_*`` every reference that the bearer holds,
+each exactly once and in any order: the reference of each open reassembly
+slot, and that of each stored PDU that is not yet delivered (at or above
+``RX_DELIV``). PDUs already delivered in COUNT order still leave at
+``dec_*``, and the stored PDUs are read back only after those have been read
+from the store into the egress queue. The
+release then clears the bearer's RLC and PDCP edges to 0, its reception map,
+its reception bitmap, its reassembly slots and its timers. The handles count
+in RETURNED and in no discard counter.
+
+CFG0 reads the value last written, and bit 5 reads 1 from the write until
+the release has ended. While bit 5 is 1 the bearer counts as disabled even
+if its enable bit is written to 1 again. A bearer enabled again therefore
+takes its first descriptor only after its release has ended, with every edge
+at 0, so that a new bearer starts at RLC SN 0 and COUNT 0. Enabling a
+disabled bearer needs no operation of its own, because nothing changes the
+state of a disabled bearer once its release has ended (or after ``rst_n``).
+
+The release takes 8 consecutive slots of the pipeline, which start only when
+the buffer-return queue has 24 free places (as a UM t-Reassembly flush), and
+then a slot for each further attempt until none of the bearer's PDUs is left
+to be read from the store. An attempt waits for an idle slot as an expiry
+does. A stored PDU read back for the release takes the place of a buffer
+return of the PDCP stage in a cycle where that stage gives nothing back, and
+only while the queue has 24 free places. Reads from the store also wait for
+room in the egress queue, so with ``dec_ready`` low a release can wait for
+``dec_*``. With ``dec_ready`` and ``buf_ready`` high it takes about one cycle
+for each stored PDU. Other bearers carry on, and lose nothing: the release holds
+``mac_ready`` low for the 7 cycles after its first slot, for one cycle for
+each attempt that has waited 16 cycles, and while the read-back PDUs count
+toward the drain backlog of 16 (section Flow control).
+
 Buffer references
 -----------------
 
 Every accepted descriptor hands the block one reference. The block gives
 back each reference exactly once, either in a descriptor at ``dec_*`` (one
 for each SDU) or as a handle at ``buf_*``, and never gives back a reference
-it was not given. The order of handles at ``buf_*`` is free. References held
-at a core reset are dropped with the rest of the state.
+it was not given. The order of handles at ``buf_*`` is free. The release of
+a disabled bearer gives back the references that it holds (section Enabling
+and disabling a bearer). References held at a core reset are dropped with
+the rest of the state.
 
 Flow control
 ------------
@@ -438,14 +484,16 @@ is low while any of these holds, and rises again once none holds:
 - the egress queue holds more than 48 descriptors,
 - the buffer-return queue has fewer than 20 free places of its 32,
 - a bearer has 16 or more PDUs that are below ``RX_DELIV``, so already
-  delivered in COUNT order, but not yet read from the store,
+  delivered in COUNT order, but not yet read from the store, the stored
+  PDUs read back for a release counted with them,
 - an inserted operation (t-Reassembly flush, t-Reordering expiry, AXI4-Lite
-  configuration read) has waited 16 cycles for an idle slot, for one cycle,
+  configuration read, release of a bearer) has waited 16 cycles for an idle
+  slot, for one cycle,
 - a late mark (section Reassembly) waits for a slot, for one cycle,
-- a UM t-Reassembly flush has taken its first slot, for the next 7 cycles,
-  so that its 8 slots are consecutive,
-- a UM t-Reassembly expiry has waited 16 cycles to be carried out, until no
-  UM expiry waits (section Timers),
+- a UM t-Reassembly flush or the release of a bearer has taken its first
+  slot, for the next 7 cycles, so that its 8 slots are consecutive,
+- a UM t-Reassembly expiry or the release of a bearer has waited 16 cycles
+  to start, until none of them waits (section Timers),
 - a drain has lost the egress write for 16 cycles in a row, for one cycle,
 - a drain command is held (section Delivery).
 
@@ -465,6 +513,10 @@ Where requests meet
 - A UM flush and a new segment of the same bearer: the flush takes 8
   consecutive slots of the pipeline, and a segment accepted after it is
   checked against the edges that the flush left.
+- A descriptor and the disabling of its bearer: a descriptor that reaches
+  the header stage before the CFG0 write is processed, and its references
+  are then covered by the release. One that reaches it later, until CFG0
+  bit 5 has fallen, is discarded.
 - An AXI4-Lite access and traffic: a configuration write applies from the
   next descriptor that reaches the header stage. A configuration read uses an
   idle slot of the header stage's port. A counter clear and a same-cycle event

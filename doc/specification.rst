@@ -343,6 +343,61 @@ with many PDUs stored, ``RX_DELIV`` jumps by up to 48, and the next in-order
 PDUs at full rate see the old ``RX_DELIV`` at R2 for four cycles. PDCP takes
 them at P2, and their late marks follow.
 
+Release of a bearer
+~~~~~~~~~~~~~~~~~~~
+
+A CFG0 write that clears the enable bit of an enabled bearer makes the
+bearer busy in the operation inserter, in the cycle after the write reaches
+the configuration macro, and queues its release (DR-24 in the design
+review). The header stage samples the busy bit with the configuration at H1,
+and a busy bearer counts as disabled. CFG0 bit 5 reads the busy bit.
+
+The release is an inserted operation of 8 consecutive slots, taken with the
+flush machinery and under the same start condition of 24 free places. Each
+slot closes the reassembly slot of its index and gives its reference back at
+R3, as a flush slot does. The last slot clears the RLC edges and the
+reception map in its R3 write and stops t-Reassembly, and then passes to the
+PDCP stage, where it is the first attempt of the PDCP part. At P2 an attempt
+looks at the registered answer of the drain query for its bearer and at the
+bitmap:
+
+- while the bearer is draining, the attempt has no effect and another
+  follows,
+- with stored PDUs, it issues a drain command for every bit of the bitmap,
+  from the oldest stored slot, clears the bitmap in its P3 write and marks the
+  bearer as returning, and another attempt follows,
+- with nothing stored and nothing draining, it writes 0 to the PDCP edges,
+  clears the running flag, ends the returning mark and the busy bit, and the
+  release has ended.
+
+Every attempt stops t-Reordering if it runs. The result of each attempt
+goes from P3 back to the operation inserter, which holds one attempt in the
+pipeline at a time and inserts a further one as a single slot, with the
+wait of an expiry for an idle slot. The delivery unit sends a drained entry
+of a returning bearer to the buffer-return queue in place of the egress
+queue. It uses the return port of P3 in a cycle where P3 gives nothing
+back, and only with 24 free places, and it takes the entry off the egress
+reservation count.
+
+Nothing of a busy bearer follows a release item through the pipeline. A
+descriptor of a busy or disabled bearer fails the static checks, and since
+such a descriptor is no longer an RLC item it neither reads nor writes the
+RLC state. Expiries and late marks of a busy bearer are dropped in the
+inserter, and the bearer's attempts are one at a time. The release therefore
+clears the edges, the map and the bitmap only in its own writes at R3 and P3
+and leaves the forwarding and the edge update loop unchanged.
+
+The reads of the release wait behind the bearer's delivered PDUs, because an
+attempt issues its command only when the bearer is not draining, so the
+returning mark sends only stored PDUs to the buffer manager. When the lag
+queue is in place, an attempt must also wait while the lag queue holds an
+entry of the bearer, because such a PDU has its bitmap bit but its slot is
+not yet written. While a bearer is busy its stored PDUs are not delivered,
+and its descriptors and expiries have no effect, so its state is clear when
+the release ends and stays clear until it is enabled again. Enabling a
+bearer therefore needs no operation, and no operation has to be ordered in
+front of its first descriptor.
+
 Inserted operations
 ~~~~~~~~~~~~~~~~~~~
 
@@ -373,6 +428,11 @@ cycles for such a slot gets one by ``mac_ready`` falling.
      - reassembly unit
      - 1
      - the next slot, after a configuration read
+   * - Release of a disabled bearer (section Release of a bearer)
+     - reassembly unit and PDCP stage
+     - 8 consecutive, then 1 for each further attempt
+     - 24 free places in the return queue for the first, idle slot for the
+       others, one attempt in the pipeline
    * - Initialisation after ``rst_n``
      - every owner of a state memory
      - 32 cycles
@@ -1318,8 +1378,18 @@ A flush that starts in cycle f takes the slots of cycles f to f + 7, in
 which no descriptor is accepted. The handles still to come are then at most
 6 at R3 from the items of cycles f - 6 to f - 1, 9 at P3 from the
 descriptors of cycles f - 9 to f - 1, and the 8 of the flush, 23 in all. A
-flush therefore starts only with 24 free places, one to spare, and the
-return queue never overflows.
+flush therefore starts only with 24 free places, one to spare. The first
+attempt of a release takes 8 slots in the same way and under the same
+condition.
+
+A stored PDU read back for a release enters through the P3 port in a cycle
+d where P3 gives nothing back, and only with 24 free places. If a flush or
+release started in cycle d - 1, the R3 port then takes at most the 13 items
+of cycles d - 6 to d + 6, and the P3 port the handles of the descriptors of
+cycles d - 9 to d - 2 and the read-back PDU, 9, so 22 in all. Otherwise a
+descriptor can still be accepted in cycle d + 1, and the count is 8 at R3
+and 11 at P3, the read-back PDU among them, 19. The return queue never
+overflows.
 
 Let s be the first cycle in which a UM flush is pending. ``mac_ready`` is
 low from cycle s + 16, so the last descriptor is accepted in cycle s + 15
@@ -1440,9 +1510,6 @@ shift simulation of the routed netlist passes through all 16 chains.
 
 These faults are known and open, each with its row in the design review:
 
-- A bearer cannot be set up again without a core reset (DR-24).
-- An AM SDU beyond the PDCP store span is recorded as received by RLC before
-  PDCP discards it (DR-16).
 - A PDU far ahead that is in flight when a long gap closes can find its slot
   not yet drained and is discarded (DR-17), and the backlog threshold of 16
   lets a backlog reach about 26 in steady rotation (DR-26).

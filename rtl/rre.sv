@@ -153,6 +153,7 @@ module rre
   logic                     ev_discard_duplicate;
   logic                     ev_discard_span;
   logic                     ev_discard_lag;
+  logic [NUM_BEARERS-1:0]   bearer_busy;
 
   assign core_ready = rst_n & core_rst_n & ~init_active;
 
@@ -189,6 +190,7 @@ module rre
     .cfg_read_bearer       (cfg_read_bearer),
     .cfg_read_done         (cfg_read_done),
     .cfg_read_data         (cfg_read_data),
+    .bearer_busy           (bearer_busy),
     .timer_bearer          (duration_bearer),
     .timer_t_reassembly    (t_reassembly),
     .timer_t_reordering    (t_reordering),
@@ -243,6 +245,9 @@ module rre
   logic [2:0] op_index;
   logic [GENERATION_BITS-1:0] op_generation;
   logic [17:0] op_sn;
+  logic        release_result_valid;
+  logic [4:0]  release_result_bearer;
+  logic        release_result_done;
   logic        late_mark_valid;
   logic [4:0]  late_mark_bearer;
   logic [17:0] late_mark_sn;
@@ -279,6 +284,10 @@ module rre
     .cfg_write_valid          (cfg_write_valid),
     .cfg_write_bearer         (cfg_write_bearer),
     .cfg_write_data           (cfg_write_data),
+    .release_result_valid     (release_result_valid),
+    .release_result_bearer    (release_result_bearer),
+    .release_result_done      (release_result_done),
+    .bearer_busy              (bearer_busy),
     .reassembly_start_valid   (reassembly_start_valid),
     .reassembly_start_bearer  (reassembly_start_bearer),
     .reassembly_stop_valid    (reassembly_stop_valid),
@@ -391,6 +400,7 @@ module rre
     .cfg_rd_data               (cfg_rd_data),
     .cfg_read_done             (cfg_read_done),
     .cfg_read_data             (cfg_read_data),
+    .bearer_busy               (bearer_busy),
     .edge_bearer               (rlc_edge_bearer),
     .edge_rx_next              (rlc_edge_rx_next),
     .edge_rx_next_highest_low  (rlc_edge_rx_next_highest_low),
@@ -438,6 +448,7 @@ module rre
   logic             r3_pdu_valid;
   logic             r3_walk_valid;
   logic [GENERATION_BITS-1:0] r3_walk_generation;
+  logic             r3_release_valid;
   logic [4:0]       r3_bearer;
   logic [31:0]      r3_handle;
   logic [13:0]      r3_length;
@@ -507,6 +518,7 @@ module rre
     .r3_pdu_valid               (r3_pdu_valid),
     .r3_walk_valid              (r3_walk_valid),
     .r3_walk_generation         (r3_walk_generation),
+    .r3_release_valid           (r3_release_valid),
     .r3_bearer                  (r3_bearer),
     .r3_handle                  (r3_handle),
     .r3_length                  (r3_length),
@@ -558,6 +570,7 @@ module rre
   logic [31:0] drain_count;
   logic        return1_valid;
   logic [31:0] return1_handle;
+  logic [NUM_BEARERS-1:0] returning;
 
   rre_pdcp u_pdcp (
     .clk                     (clk),
@@ -567,6 +580,7 @@ module rre
     .r3_pdu_valid            (r3_pdu_valid),
     .r3_walk_valid           (r3_walk_valid),
     .r3_walk_generation      (r3_walk_generation),
+    .r3_release_valid        (r3_release_valid),
     .r3_bearer               (r3_bearer),
     .r3_handle               (r3_handle),
     .r3_length               (r3_length),
@@ -618,7 +632,11 @@ module rre
     .reordering_start_bearer (reordering_start_bearer),
     .reordering_stop_valid   (reordering_stop_valid),
     .reordering_stop_bearer  (reordering_stop_bearer),
-    .reordering_generation   (reordering_generation)
+    .reordering_generation   (reordering_generation),
+    .release_result_valid    (release_result_valid),
+    .release_result_bearer   (release_result_bearer),
+    .release_result_done     (release_result_done),
+    .returning               (returning)
   );
 
   // the reassembly unit snoops the RX_DELIV write for the store span of AM SDUs, and learns whether PDCP took an SDU
@@ -750,6 +768,7 @@ module rre
     .backlog_high            (backlog_high),
     .command_room            (command_room),
     .drain_starved           (drain_starved),
+    .returning               (returning),
     .return0_valid           (return0_valid),
     .return0_handle          (return0_handle),
     .return1_valid           (return1_valid),

@@ -40,6 +40,9 @@ module rre_control
   input  logic         cfg_read_done,
   input  logic [4:0]   cfg_read_data,
 
+  // bearers whose release is under way, read in CFG0 bit 5
+  input  logic [NUM_BEARERS-1:0] bearer_busy,
+
   // timer durations
   input  logic [4:0]   timer_bearer,
   output logic [11:0]  timer_t_reassembly,
@@ -289,7 +292,9 @@ module rre_control
   logic       read_issue_now;
   logic       cfg_read_request_q;
   logic       answer_valid;
-  logic [4:0] answer_data;
+  logic [4:0]  answer_data;
+  logic        answer_busy;
+  logic [31:0] busy_space;
   logic       core_busy;
 
   assign read_issue_now = read_issue & axi_phase & read_cfg0;
@@ -318,9 +323,11 @@ module rre_control
   always_ff @(posedge clk) begin
     if (cfg_read_request_q && cfg_read_done) begin
       answer_data <= cfg_read_data;
+      answer_busy <= busy_space[read_bearer];
     end
   end
 
+  assign busy_space = 32'(bearer_busy);
   assign core_busy = cfg_read_request_q | answer_valid;
   assign cfg_read_request = cfg_read_request_q;
   assign cfg_read_bearer = read_bearer;
@@ -349,7 +356,7 @@ module rre_control
       read_word = {4'd0, t_reordering[read_bearer], 4'd0, t_reassembly[read_bearer]};
     end
     if (read_cfg0) begin
-      read_word = answer_valid ? 32'(answer_data) : 32'd0;
+      read_word = answer_valid ? {26'd0, answer_busy, answer_data} : 32'd0;
     end
   end
 

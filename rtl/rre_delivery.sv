@@ -35,6 +35,9 @@ module rre_delivery
   output logic                              command_room,
   output logic                              drain_starved,
 
+  // bearers whose stored PDUs go back at buf_* when read
+  input  logic [NUM_BEARERS-1:0]            returning,
+
   // returned references
   input  logic                              return0_valid,
   input  logic [HANDLE_BITS-1:0]            return0_handle,
@@ -92,6 +95,12 @@ module rre_delivery
   logic                        entry_valid;
   logic [ENTRY_BITS-1:0]       entry_word;
   logic                        entry_take;
+  logic                        egress_take;
+  logic                        entry_return;
+  logic                        entry_returned;
+  logic                        queue_return1_valid;
+  logic [HANDLE_BITS-1:0]      queue_return1_handle;
+  logic [NUM_BEARERS-1:0]      entry_onehot;
 
   rre_drain u_drain (
     .clk            (clk),
@@ -124,6 +133,20 @@ module rre_delivery
     .entry_take     (entry_take)
   );
 
+  // a read of a released bearer's stored PDU takes the return port of P3 when P3 gives nothing back,
+  // and only while the queue has room for a flush, which leaves room for every item in flight
+  always_comb begin
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      entry_onehot[b] = entry_word[50:46] == BEARER_BITS'(b);
+    end
+  end
+
+  assign entry_return = entry_valid & |(entry_onehot & returning);
+  assign entry_returned = entry_return & ~return1_valid & flush_room;
+  assign entry_take = egress_take | entry_returned;
+  assign queue_return1_valid = return1_valid | entry_returned;
+  assign queue_return1_handle = return1_valid ? return1_handle : entry_word[HANDLE_BITS-1:0];
+
   rre_egress u_egress (
     .clk                    (clk),
     .rst_n                  (rst_n),
@@ -135,9 +158,10 @@ module rre_delivery
     .cut_count              (cut_count),
     .read_allowed           (read_allowed),
     .read_issue             (read_issue),
-    .entry_valid            (entry_valid),
+    .entry_valid            (entry_valid & ~entry_return),
     .entry_word             (entry_word),
-    .entry_take             (entry_take),
+    .entry_take             (egress_take),
+    .entry_returned         (entry_returned),
     .drain_starved          (drain_starved),
     .egress_room            (egress_room),
     .delivery_bearer        (delivery_bearer),
@@ -160,8 +184,8 @@ module rre_delivery
     .hold           (hold),
     .return0_valid  (return0_valid),
     .return0_handle (return0_handle),
-    .return1_valid  (return1_valid),
-    .return1_handle (return1_handle),
+    .return1_valid  (queue_return1_valid),
+    .return1_handle (queue_return1_handle),
     .return_room    (return_room),
     .flush_room     (flush_room),
     .buf_valid      (buf_valid),

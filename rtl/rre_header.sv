@@ -27,6 +27,9 @@ module rre_header
   output logic        cfg_read_done,
   output logic [4:0]  cfg_read_data,
 
+  // bearers being released, which count as disabled
+  input  logic [NUM_BEARERS-1:0] bearer_busy,
+
   // rlc edge read
   output logic [4:0]  edge_bearer,
   input  logic [17:0] edge_rx_next,
@@ -107,8 +110,21 @@ module rre_header
   assign h1_rx_next = h1_snoop_hit ? snoop_rx_next : edge_rx_next;
   assign h1_rx_next_highest = h1_snoop_hit ? snoop_rx_next_highest_low : edge_rx_next_highest_low;
 
+  // release state of the bearer, sampled with the configuration
+  logic h1_busy;
+
+  always_comb begin
+    h1_busy = 1'b0;
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      if (h1_bearer == 5'(b)) begin
+        h1_busy = bearer_busy[b];
+      end
+    end
+  end
+
   // H2 register
   logic [CFG_BITS-1:0] h2_cfg;
+  logic                h2_busy;
   logic                h2_poll;
   logic [17:0]         h2_copy_rx_next;
   logic [6:0]          h2_copy_rx_next_highest;
@@ -133,6 +149,7 @@ module rre_header
     h2_rlc_sn <= h1_rlc_sn;
     h2_so <= h1_so;
     h2_cfg <= cfg_rd_data[CFG_BITS-1:0];
+    h2_busy <= h1_busy;
     h2_copy_rx_next <= h1_rx_next;
     h2_copy_rx_next_highest <= h1_rx_next_highest;
   end
@@ -143,7 +160,7 @@ module rre_header
   logic h2_so_zero;
 
   assign h2_legal = 6'(h2_bearer) < 6'(NUM_BEARERS);
-  assign h2_enable = h2_cfg[CFG_ENABLE_BIT];
+  assign h2_enable = h2_cfg[CFG_ENABLE_BIT] & ~h2_busy;
   assign h2_am = h2_cfg[CFG_AM_BIT];
   assign h2_pdcp_long = h2_cfg[CFG_PDCP_SN_LEN_BIT];
   assign h2_so_zero = h2_so == 16'd0;

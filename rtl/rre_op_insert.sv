@@ -31,10 +31,16 @@ module rre_op_insert
   input  logic [4:0] cfg_read_bearer,
   input  logic       cfg_read_done,
 
-  // configuration write, for the mode bit
+  // configuration write, for the mode and enable bits
   input  logic       cfg_write_valid,
   input  logic [4:0] cfg_write_bearer,
   input  logic [4:0] cfg_write_data,
+
+  // release of a disabled bearer, and the result of each attempt at P3
+  input  logic       release_result_valid,
+  input  logic [4:0] release_result_bearer,
+  input  logic       release_result_done,
+  output logic [NUM_BEARERS-1:0] bearer_busy,
 
   // timer starts and stops, which make a pending expiry stale
   input  logic       reassembly_start_valid,
@@ -102,6 +108,12 @@ module rre_op_insert
   logic [LATE_MARK_DEPTH-1:0][17:0] mark_queue_sn;
   logic [31:0] reordering_pending;
   logic [31:0] am_mode;
+  logic [31:0] enabled;
+  logic [31:0] busy;
+  logic [31:0] release_start_pending;
+  logic [31:0] release_retry_pending;
+  logic        release_in_flight;
+  logic        flush_release;
   logic        cfg_in_flight;
   logic        flush_active;
   logic [4:0]  flush_bearer;
@@ -114,22 +126,32 @@ module rre_op_insert
   logic        mark_any;
   logic [31:0] reordering_first;
   logic [31:0] reassembly_first;
+  logic [31:0] release_retry_first;
+  logic [31:0] release_start_first;
   logic        reordering_any;
   logic        reassembly_any;
+  logic        release_retry_any;
+  logic        release_start_any;
   logic        pick_is_flush;
   logic        idle;
 
   assign idle = ~hold & ~init_active;
   assign cfg_candidate = cfg_read_request & ~cfg_in_flight & ~cfg_read_done;
-  assign reordering_first = lowest_flag(reordering_pending);
-  assign reassembly_first = lowest_flag(reassembly_pending);
+  assign reordering_first = lowest_flag(reordering_pending & ~busy);
+  assign reassembly_first = lowest_flag(reassembly_pending & ~busy);
+  assign release_retry_first = lowest_flag(release_retry_pending);
+  assign release_start_first = lowest_flag(release_start_pending);
   // a t-Reordering walk can issue a drain command, so it waits for room like an arrival
-  assign reordering_any = (reordering_pending != 32'd0) & command_room;
+  assign reordering_any = ((reordering_pending & ~busy) != 32'd0) & command_room;
+
+  // one release attempt is in the pipeline at a time, and the first takes eight slots like a flush
+  assign release_retry_any = (release_retry_pending != 32'd0) & ~release_in_flight;
+  assign release_start_any = (release_start_pending != 32'd0) & ~release_in_flight & flush_room;
 
   // the room check comes last, because flush_room arrives late, and a flush
   // waiting for room holds back the expiries of higher bearers
   assign pick_is_flush = |(reassembly_first & ~am_mode);
-  assign reassembly_any = (reassembly_pending != 32'd0) & (flush_room | ~pick_is_flush);
+  assign reassembly_any = ((reassembly_pending & ~busy) != 32'd0) & (flush_room | ~pick_is_flush);
 
   always_comb begin
     op_valid = 1'b0;
@@ -140,7 +162,7 @@ module rre_op_insert
     op_sn = '0;
     if (flush_active) begin
       op_valid = 1'b1;
-      op_kind = KIND_REASSEMBLY_EXPIRY;
+      op_kind = flush_release ? KIND_RELEASE : KIND_REASSEMBLY_EXPIRY;
       op_bearer = flush_bearer;
       op_index = flush_index;
     end else if (idle) begin
@@ -153,6 +175,11 @@ module rre_op_insert
         op_kind = KIND_LATE_MARK;
         op_bearer = mark_queue_bearer[0];
         op_sn = mark_queue_sn[0];
+      end else if (release_retry_any) begin
+        op_valid = 1'b1;
+        op_kind = KIND_RELEASE;
+        op_bearer = flag_index(release_retry_first);
+        op_index = 3'd7;
       end else if (reordering_any) begin
         op_valid = 1'b1;
         op_kind = KIND_REORDERING_EXPIRY;
@@ -163,6 +190,10 @@ module rre_op_insert
         op_kind = KIND_REASSEMBLY_EXPIRY;
         op_bearer = flag_index(reassembly_first);
         op_generation = flag_generation(reassembly_first, reassembly_generation);
+      end else if (release_start_any) begin
+        op_valid = 1'b1;
+        op_kind = KIND_RELEASE;
+        op_bearer = flag_index(release_start_first);
       end
     end
   end
@@ -172,14 +203,20 @@ module rre_op_insert
   logic mark_taken;
   logic reordering_taken;
   logic reassembly_taken;
+  logic release_retry_taken;
+  logic release_start_taken;
   logic flush_start;
   logic flush_continues;
 
   assign inserted = op_valid & ~(mac_valid & mac_ready);
   assign mark_taken = inserted & ~flush_active & idle & ~cfg_candidate & mark_any;
-  assign reordering_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~mark_any & reordering_any;
-  assign reassembly_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~mark_any & ~reordering_any & reassembly_any;
-  assign flush_start = reassembly_taken & pick_is_flush;
+  assign release_retry_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~mark_any & release_retry_any;
+  assign reordering_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~mark_any & ~release_retry_any & reordering_any;
+  assign reassembly_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~mark_any & ~release_retry_any & ~reordering_any
+                            & reassembly_any;
+  assign release_start_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~mark_any & ~release_retry_any & ~reordering_any
+                               & ~reassembly_any & release_start_any;
+  assign flush_start = (reassembly_taken & pick_is_flush) | release_start_taken;
   assign flush_continues = flush_start | (flush_active & (flush_index != 3'd7));
 
   // per-bearer pending expiries
@@ -219,14 +256,15 @@ module rre_op_insert
     end
   end
 
-  // a start or stop in the cycle of an expiry wins, because the expiry came from the timer before it
+  // a start or stop in the cycle of an expiry wins, because the expiry came from the timer before it,
+  // and a bearer being released drops its expiries
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reassembly_pending <= 32'd0;
       reordering_pending <= 32'd0;
     end else begin
-      reassembly_pending <= (reassembly_pending | reassembly_set) & ~reassembly_clear;
-      reordering_pending <= (reordering_pending | reordering_set) & ~reordering_clear;
+      reassembly_pending <= (reassembly_pending | reassembly_set) & ~reassembly_clear & ~busy;
+      reordering_pending <= (reordering_pending | reordering_set) & ~reordering_clear & ~busy;
     end
   end
 
@@ -240,10 +278,16 @@ module rre_op_insert
   logic [LATE_MARK_DEPTH-1:0][17:0] mark_sn_kept;
   logic [LATE_MARK_DEPTH-1:0]       mark_load;
 
-  assign mark_any = mark_queue_valid[0];
-  assign mark_valid_kept = mark_taken ? (mark_queue_valid >> 1) : mark_queue_valid;
-  assign mark_bearer_kept = mark_taken ? (mark_queue_bearer >> 5) : mark_queue_bearer;
-  assign mark_sn_kept = mark_taken ? (mark_queue_sn >> 18) : mark_queue_sn;
+  logic mark_drop;
+  logic mark_pop;
+
+  // the late mark of a bearer being released is dropped
+  assign mark_drop = mark_queue_valid[0] & busy[mark_queue_bearer[0]];
+  assign mark_any = mark_queue_valid[0] & ~mark_drop;
+  assign mark_pop = mark_taken | mark_drop;
+  assign mark_valid_kept = mark_pop ? (mark_queue_valid >> 1) : mark_queue_valid;
+  assign mark_bearer_kept = mark_pop ? (mark_queue_bearer >> 5) : mark_queue_bearer;
+  assign mark_sn_kept = mark_pop ? (mark_queue_sn >> 18) : mark_queue_sn;
   assign mark_load = {LATE_MARK_DEPTH{late_mark_valid}} & ~mark_valid_kept & {mark_valid_kept[LATE_MARK_DEPTH-2:0], 1'b1};
 
   always_ff @(posedge clk) begin
@@ -261,14 +305,52 @@ module rre_op_insert
     end
   end
 
-  // rlc mode per bearer, from the configuration writes
+  // rlc mode and enable per bearer, from the configuration writes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       am_mode <= 32'd0;
+      enabled <= 32'd0;
     end else if (cfg_write_valid) begin
       am_mode[cfg_write_bearer] <= cfg_write_data[CFG_AM_BIT];
+      enabled[cfg_write_bearer] <= cfg_write_data[CFG_ENABLE_BIT];
     end
   end
+
+  // a bearer that is disabled stays busy until its release has given back every reference
+  logic [31:0] release_set;
+  logic [31:0] release_result;
+
+  always_comb begin
+    release_set = 32'd0;
+    release_result = 32'd0;
+    if (cfg_write_valid && enabled[cfg_write_bearer] && !cfg_write_data[CFG_ENABLE_BIT]) begin
+      release_set[cfg_write_bearer] = 1'b1;
+    end
+    if (release_result_valid) begin
+      release_result[release_result_bearer] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 32'd0;
+      release_start_pending <= 32'd0;
+      release_retry_pending <= 32'd0;
+      release_in_flight <= 1'b0;
+    end else begin
+      busy <= (busy | release_set) & ~(release_result & {32{release_result_done}});
+      release_start_pending <= (release_start_pending | release_set) & ~(release_start_taken ? release_start_first : 32'd0);
+      release_retry_pending <= (release_retry_pending | (release_result & {32{~release_result_done}}))
+                               & ~(release_retry_taken ? release_retry_first : 32'd0);
+      if (release_result_valid) begin
+        release_in_flight <= 1'b0;
+      end else if (release_start_taken || release_retry_taken) begin
+        release_in_flight <= 1'b1;
+      end
+    end
+  end
+
+  assign bearer_busy = busy[NUM_BEARERS-1:0];
 
   // configuration read in flight
   always_ff @(posedge clk) begin
@@ -287,10 +369,12 @@ module rre_op_insert
       flush_active <= 1'b0;
       flush_bearer <= 5'd0;
       flush_index <= 3'd0;
+      flush_release <= 1'b0;
     end else if (flush_start) begin
       flush_active <= 1'b1;
       flush_bearer <= op_bearer;
       flush_index <= 3'd1;
+      flush_release <= release_start_taken;
     end else if (flush_active) begin
       flush_active <= flush_index != 3'd7;
       flush_index <= flush_index + 3'd1;
@@ -322,7 +406,7 @@ module rre_op_insert
   logic       flush_hold;
   logic       flush_hold_next;
 
-  assign flush_waiting = (reassembly_pending & ~am_mode) != 32'd0;
+  assign flush_waiting = ((reassembly_pending & ~am_mode & ~busy) | release_start_pending) != 32'd0;
   assign flush_hold_next = flush_waiting & (flush_hold | (flush_wait_count == 4'(OP_WAIT_LIMIT - 1)));
 
   always_ff @(posedge clk) begin

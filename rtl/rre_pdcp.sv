@@ -9,6 +9,7 @@ module rre_pdcp
   // R3 item
   input  logic        r3_pdu_valid,
   input  logic        r3_walk_valid,
+  input  logic        r3_release_valid,
   input  logic [GENERATION_BITS-1:0] r3_walk_generation,
   input  logic [4:0]  r3_bearer,
   input  logic [31:0] r3_handle,
@@ -75,7 +76,13 @@ module rre_pdcp
   output logic [4:0]  reordering_start_bearer,
   output logic        reordering_stop_valid,
   output logic [4:0]  reordering_stop_bearer,
-  output logic [NUM_BEARERS-1:0][GENERATION_BITS-1:0] reordering_generation
+  output logic [NUM_BEARERS-1:0][GENERATION_BITS-1:0] reordering_generation,
+
+  // release of a disabled bearer: the result of each attempt, and the bearers whose stored PDUs are read back
+  output logic        release_result_valid,
+  output logic [4:0]  release_result_bearer,
+  output logic        release_result_done,
+  output logic [NUM_BEARERS-1:0] returning
 );
 
   function automatic logic [63:0] from_mask(input logic [5:0] position);
@@ -137,12 +144,13 @@ module rre_pdcp
   endfunction
 
   // bitmap read at R3, data at P1
-  assign bitmap_rd_en = r3_pdu_valid | r3_walk_valid;
+  assign bitmap_rd_en = r3_pdu_valid | r3_walk_valid | r3_release_valid;
   assign bitmap_rd_addr = {1'b0, r3_bearer};
 
   // P1 register
   logic        p1_pdu;
   logic        p1_walk;
+  logic        p1_release;
   logic [4:0]  p1_bearer;
   logic [31:0] p1_handle;
   logic [13:0] p1_length;
@@ -161,12 +169,14 @@ module rre_pdcp
     if (!rst_n) begin
       p1_pdu <= 1'b0;
       p1_walk <= 1'b0;
+      p1_release <= 1'b0;
       p1_from_p2 <= 1'b0;
       p1_from_p3 <= 1'b0;
     end else begin
       p1_pdu <= r3_pdu_valid;
       p1_walk <= r3_walk_valid;
-      p1_from_p2 <= (p1_pdu | p1_walk) & (p1_bearer == r3_bearer);
+      p1_release <= r3_release_valid;
+      p1_from_p2 <= (p1_pdu | p1_walk | p1_release) & (p1_bearer == r3_bearer);
       p1_from_p3 <= p2_item & (p2_bearer == r3_bearer);
     end
   end
@@ -287,6 +297,7 @@ module rre_pdcp
   // P2 register
   logic        p2_pdu;
   logic        p2_walk;
+  logic        p2_release;
   logic [31:0] p2_handle;
   logic [13:0] p2_length;
   logic        p2_am;
@@ -322,11 +333,13 @@ module rre_pdcp
     if (!rst_n) begin
       p2_pdu <= 1'b0;
       p2_walk <= 1'b0;
+      p2_release <= 1'b0;
       p2_item <= 1'b0;
     end else begin
       p2_pdu <= p1_pdu;
       p2_walk <= p1_walk;
-      p2_item <= p1_pdu | p1_walk;
+      p2_release <= p1_release;
+      p2_item <= p1_pdu | p1_walk | p1_release;
     end
   end
 
@@ -592,7 +605,21 @@ module rre_pdcp
   assign p2_next_advance = advance_updated;
   assign p2_next_bitmap = (p2_bitmap & ~released) | own_bit_kept;
 
+  // release of a disabled bearer, once nothing of it is left to drain: its stored PDUs are read back
+  // to the buffer manager by a drain command, and an attempt that finds none left ends the release
+  logic release_go;
+  logic release_issue;
+  logic release_done;
+
+  assign release_go = p2_release & ~p2_draining;
+  assign release_issue = release_go & (p2_bitmap != 64'd0);
+  assign release_done = release_go & (p2_bitmap == 64'd0);
+
   // P3 register
+  logic        p3_release;
+  logic        p3_release_issue;
+  logic        p3_release_done;
+  logic        p3_release_stop;
   logic        p3_cut;
   logic        p3_store;
   logic        p3_return;
@@ -617,6 +644,10 @@ module rre_pdcp
       p3_lag <= 1'b0;
       p3_start <= 1'b0;
       p3_stop <= 1'b0;
+      p3_release <= 1'b0;
+      p3_release_issue <= 1'b0;
+      p3_release_done <= 1'b0;
+      p3_release_stop <= 1'b0;
     end else begin
       p3_item <= p2_item;
       p3_cut <= cut;
@@ -627,6 +658,10 @@ module rre_pdcp
       p3_lag <= lag;
       p3_start <= start_event | restart;
       p3_stop <= stop_event;
+      p3_release <= p2_release;
+      p3_release_issue <= release_issue;
+      p3_release_done <= release_done;
+      p3_release_stop <= p2_release & p2_running;
     end
   end
 
@@ -641,7 +676,7 @@ module rre_pdcp
     p3_reord_low <= p2_next_reord_low;
     p3_running <= p2_next_running;
     p3_bitmap <= p2_next_bitmap;
-    p3_drain_mask <= drain_bits;
+    p3_drain_mask <= release_issue ? p2_bitmap : drain_bits;
     p3_handle <= p2_handle;
     p3_length <= p2_length;
     p3_distance <= distance[12:0];
@@ -661,20 +696,21 @@ module rre_pdcp
 
   assign edge_write_valid = p3_item;
   assign edge_write_bearer = p3_bearer;
-  assign edge_write_rx_deliv = deliv_after;
-  assign edge_write_rx_next = p3_base + 32'(p3_next_offset);
-  assign edge_write_rx_reord = p3_base + 32'(p3_reord_offset);
+  // no item of a bearer follows its release while it is busy, so the release clears only what it writes
+  assign edge_write_rx_deliv = p3_release_done ? 32'd0 : deliv_after;
+  assign edge_write_rx_next = p3_release_done ? 32'd0 : p3_base + 32'(p3_next_offset);
+  assign edge_write_rx_reord = p3_release_done ? 32'd0 : p3_base + 32'(p3_reord_offset);
 
   // bitmap and running flags
   assign bitmap_wr_en = init_active | p3_item;
   assign bitmap_wr_addr = init_active ? {1'b0, init_row} : {1'b0, p3_bearer};
-  assign bitmap_wr_data = init_active ? 64'd0 : p3_bitmap;
+  assign bitmap_wr_data = (init_active | p3_release_issue) ? 64'd0 : p3_bitmap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running_q <= 32'd0;
     end else if (p3_item) begin
-      running_q[p3_bearer] <= p3_running;
+      running_q[p3_bearer] <= p3_running & ~p3_release;
     end
   end
 
@@ -717,7 +753,24 @@ module rre_pdcp
 
   assign reordering_start_valid = p3_start;
   assign reordering_start_bearer = p3_bearer;
-  assign reordering_stop_valid = p3_stop;
+  assign reordering_stop_valid = p3_stop | p3_release_stop;
   assign reordering_stop_bearer = p3_bearer;
+
+  // release results, and the bearers whose stored PDUs go to the buffer manager
+  for (genvar b = 0; b < NUM_BEARERS; b++) begin : g_returning
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        returning[b] <= 1'b0;
+      end else if (p3_release_issue && p3_bearer == 5'(b)) begin
+        returning[b] <= 1'b1;
+      end else if (p3_release_done && p3_bearer == 5'(b)) begin
+        returning[b] <= 1'b0;
+      end
+    end
+  end
+
+  assign release_result_valid = p3_release;
+  assign release_result_bearer = p3_bearer;
+  assign release_result_done = p3_release_done;
 
 endmodule

@@ -59,6 +59,7 @@ package rre_pkg;
   localparam logic [2:0] KIND_REASSEMBLY_EXPIRY = 3'd3;
   localparam logic [2:0] KIND_REORDERING_EXPIRY = 3'd4;
   localparam logic [2:0] KIND_LATE_MARK         = 3'd5;
+  localparam logic [2:0] KIND_RELEASE           = 3'd6;
 
   // configuration row (u_cfg_mem), the CFG0 register
   localparam int CFG_ENABLE_BIT      = 0;

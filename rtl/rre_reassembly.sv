@@ -75,6 +75,7 @@ module rre_reassembly
   // R3 item for the pdcp stage
   output logic             r3_pdu_valid,
   output logic             r3_walk_valid,
+  output logic             r3_release_valid,
   output logic [GENERATION_BITS-1:0] r3_walk_generation,
   output logic [4:0]       r3_bearer,
   output logic [31:0]      r3_handle,
@@ -150,8 +151,9 @@ module rre_reassembly
   logic       h2_rlc_item;
   logic [2:0] h2_slot;
 
-  assign h2_rlc_item = ((h2_kind == KIND_DESCRIPTOR) | (h2_kind == KIND_REASSEMBLY_EXPIRY) | (h2_kind == KIND_LATE_MARK)) & h2_legal;
-  assign h2_slot = (h2_kind == KIND_REASSEMBLY_EXPIRY) ? h2_index : h2_rlc_sn[2:0];
+  assign h2_rlc_item = ((h2_kind == KIND_DESCRIPTOR) | (h2_kind == KIND_REASSEMBLY_EXPIRY) | (h2_kind == KIND_LATE_MARK)
+                        | (h2_kind == KIND_RELEASE)) & h2_legal;
+  assign h2_slot = ((h2_kind == KIND_REASSEMBLY_EXPIRY) | (h2_kind == KIND_RELEASE)) ? h2_index : h2_rlc_sn[2:0];
 
   assign rlc_rd_en = h2_rlc_item;
   assign rlc_rd_addr = h2_bearer;
@@ -267,7 +269,9 @@ module rre_reassembly
   logic        r1_slot_bit;
   logic [17:0] r1_distance;
 
-  assign r1_rlc_item = ((r1_kind == KIND_DESCRIPTOR) | (r1_kind == KIND_REASSEMBLY_EXPIRY) | (r1_kind == KIND_LATE_MARK)) & r1_legal;
+  // a descriptor of a disabled bearer neither reads nor writes its state, so it cannot undo a release
+  assign r1_rlc_item = (((r1_kind == KIND_DESCRIPTOR) & ~r1_static_fail) | (r1_kind == KIND_REASSEMBLY_EXPIRY)
+                        | (r1_kind == KIND_LATE_MARK) | (r1_kind == KIND_RELEASE)) & r1_legal;
   assign r1_from_r2 = r2_rlc_item & (r2_bearer == r1_bearer);
   assign r1_from_r3 = r3_rlc_item & (r3_bearer == r1_bearer);
   assign r1_slot_from_r2 = r1_from_r2 & (r2_slot == r1_slot);
@@ -604,6 +608,7 @@ module rre_reassembly
 
   // expiry operations
   logic r2_expiry;
+  logic r2_release;
   logic r2_differ;
   logic am_expiry_go;
   logic flush_decide;
@@ -611,11 +616,12 @@ module rre_reassembly
   logic flush_clears_slot;
 
   assign r2_expiry = r2_kind == KIND_REASSEMBLY_EXPIRY;
+  assign r2_release = r2_kind == KIND_RELEASE;
   assign r2_differ = r2_highest != 7'(r2_advance);
   assign am_expiry_go = r2_expiry & r2_am & (r2_index == 3'd0) & r2_differ & r2_current;
   assign flush_decide = r2_expiry & ~r2_am & (r2_index == 3'd0) & r2_differ & r2_current;
   assign flush_now = r2_expiry & ~r2_am & ((r2_index == 3'd0) ? flush_decide : flush_go_q);
-  assign flush_clears_slot = flush_now & r2_slot_valid;
+  assign flush_clears_slot = (flush_now | r2_release) & r2_slot_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -712,6 +718,7 @@ module rre_reassembly
 
   // R3 register
   logic        r3_kind_walk;
+  logic        r3_release_last;
   logic        r3_slot_write;
   logic        r3_map_write;
   logic        r3_record_write;
@@ -731,6 +738,7 @@ module rre_reassembly
       r3_rlc_item <= 1'b0;
       r3_pdu_valid <= 1'b0;
       r3_kind_walk <= 1'b0;
+      r3_release_last <= 1'b0;
       r3_return <= 1'b0;
       r3_discard <= 1'b0;
       r3_differ_before <= 1'b0;
@@ -743,13 +751,14 @@ module rre_reassembly
       r3_rlc_item <= r2_rlc_item;
       r3_pdu_valid <= r2_pdu;
       r3_kind_walk <= r2_kind == KIND_REORDERING_EXPIRY;
+      r3_release_last <= r2_rlc_item & r2_release & (r2_index == 3'd7);
       r3_return <= r2_return;
       r3_discard <= r2_discard | third_range;
       r3_differ_before <= r2_differ;
       r3_cause <= am_expiry_go;
       r3_tentative <= tentative;
       r3_slot_write <= r2_rlc_item & r2_slot_write;
-      r3_map_write <= r2_rlc_item & r2_map_write;
+      r3_map_write <= r2_rlc_item & (r2_map_write | (r2_release & (r2_index == 3'd7)));
       r3_record_write <= r2_rlc_item & r2_record_write;
     end
   end
@@ -778,6 +787,7 @@ module rre_reassembly
   end
 
   assign r3_walk_valid = r3_kind_walk;
+  assign r3_release_valid = r3_release_last;
 
   // an SDU left unmarked for the span reaches P3 three cycles after R3, where PDCP takes it or drops it
   logic [2:0]       verdict_valid;
@@ -804,7 +814,7 @@ module rre_reassembly
   // memory writes
   assign rlc_wr_en = init_active | r3_map_write;
   assign rlc_wr_addr = init_active ? init_row : r3_bearer;
-  assign rlc_wr_data = init_active ? 46'd0 : 46'(r3_map);
+  assign rlc_wr_data = (init_active | r3_release_last) ? 46'd0 : 46'(r3_map);
 
   assign seg_wr_en = r3_record_write ? (r3_slot[0] ? 4'b1100 : 4'b0011) : 4'b0000;
   assign seg_wr_addr = {r3_bearer, r3_slot[2:1]};
@@ -835,13 +845,15 @@ module rre_reassembly
   // t-Reassembly runs while the edges differ, and an AM expiry starts it again
   assign r3_differ_after = r3_highest != 7'(r3_advance);
   assign r3_start = r3_rlc_item & ((~r3_differ_before & r3_differ_after) | r3_cause);
-  assign r3_stop = r3_rlc_item & r3_differ_before & ~r3_differ_after;
+  assign r3_stop = r3_rlc_item & ((r3_differ_before & ~r3_differ_after) | r3_release_last);
 
   // rlc edges
   assign edge_write_valid = r3_rlc_item;
   assign edge_write_bearer = r3_bearer;
-  assign edge_write_rx_next = (r3_base + 18'(r3_advance)) & r3_mask;
-  assign edge_write_rx_next_highest = (r3_base + 18'(r3_highest)) & r3_mask;
+  // a release clears the edges and the reception map with its last slot. No item of the bearer
+  // follows it while the bearer is busy, so the forwarded state need not be cleared
+  assign edge_write_rx_next = r3_release_last ? 18'd0 : (r3_base + 18'(r3_advance)) & r3_mask;
+  assign edge_write_rx_next_highest = r3_release_last ? 18'd0 : (r3_base + 18'(r3_highest)) & r3_mask;
 
   // returns, events and requests
   assign return0_valid = r3_return;
