@@ -9,7 +9,10 @@
 -- full SDUs only, to keep the run short. It still shares the queues, the
 -- drain and the flow control with bearer 0. Status triggers and the AM
 -- t-Reassembly expiry, which only raises a cause, are left out because they
--- carry no reference.
+-- carry no reference. Bearer 1 can be disabled once, which releases every
+-- reference that it holds and clears its state, and then enabled again. To
+-- stay under five minutes its release also waits until the PDUs that it
+-- delivered have left dec_*, which the block does not need.
 
 const
   BEARERS: 2;
@@ -88,6 +91,8 @@ var
   -- references held by the block, and the last COUNT seen at dec_*
   held: array [bearer_t] of array [sdu_t] of 0..MAX_HELD;
   last_count: array [bearer_t] of count_t;
+  enabled: array [bearer_t] of boolean;
+  disabled_once: boolean;
 
 function sdus_of(b: bearer_t): sdu_t;
 begin
@@ -264,7 +269,7 @@ begin
   if distance >= COUNT_HALF then
     give_back(b, k);
   elsif distance >= STORE_SPAN & mode[b] = AM then
-    give_back(b, k);
+    error "am sdu marked received and discarded beyond the store span";
   elsif distance >= STORE_SPAN then
     deliver_up_to(b, (c + COUNT_SPACE - (STORE_SPAN - 1)) % COUNT_SPACE);
     pdcp_accept(b, k, c);
@@ -298,6 +303,15 @@ begin
   end;
 end;
 
+-- an am sdu that the store cannot take is discarded before its sn is marked
+function beyond_span(b: bearer_t; k: sdu_t): boolean;
+var
+  distance: count_t;
+begin
+  distance := count_distance(derive_count(count_of(k) % PDCP_SN_SPACE, deliv[b]), deliv[b]);
+  return mode[b] = AM & distance >= STORE_SPAN & distance < COUNT_HALF;
+end;
+
 procedure rlc_arrive(b: bearer_t; k: sdu_t; kind: kind_t);
 var
   sn: sn_t;
@@ -318,6 +332,10 @@ begin
     return;
   end;
   if mode[b] = UM & received[b][sn] then
+    give_back(b, k);
+    return;
+  end;
+  if kind = FULL & beyond_span(b, k) then
     give_back(b, k);
     return;
   end;
@@ -356,12 +374,16 @@ begin
   end;
 
   if kind != FULL & segment[b][i].first & segment[b][i].last then
-    received[b][sn] := true;
     segment[b][i].open := false;
     undefine segment[b][i].sdu;
     undefine segment[b][i].first;
     undefine segment[b][i].last;
-    pdcp_arrive(b, k);
+    if beyond_span(b, k) then
+      give_back(b, k);
+    else
+      received[b][sn] := true;
+      pdcp_arrive(b, k);
+    end;
   end;
 
   if sn = rx_next[b] then
@@ -385,6 +407,19 @@ begin
   n := 0;
   for i: segment_index_t do
     if segment[b][i].open then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function stored_count(b: bearer_t): 0..STORE_SLOTS;
+var
+  n: 0..STORE_SLOTS;
+begin
+  n := 0;
+  for i: store_index_t do
+    if store[b][i].valid then
       n := n + 1;
     end;
   end;
@@ -447,7 +482,9 @@ ruleset am0: mode_t; am1: mode_t do
         held[b][k] := 0;
       end;
       last_count[b] := (FIRST_COUNT + COUNT_SPACE - 1) % COUNT_SPACE;
+      enabled[b] := true;
     end;
+    disabled_once := false;
     egress_length := 0;
     returning_length := 0;
   end;
@@ -461,7 +498,9 @@ ruleset b: bearer_t; k: sdu_t; kind: kind_t do
   begin
     assert held[b][k] < MAX_HELD "too many references held";
     held[b][k] := held[b][k] + 1;
-    if mode[b] = UM & kind = FULL then
+    if !enabled[b] then
+      give_back(b, k);
+    elsif mode[b] = UM & kind = FULL then
       pdcp_arrive(b, k);
     else
       rlc_arrive(b, k, kind);
@@ -520,7 +559,7 @@ end;
 -- um t-reassembly expiry, a flush of every open slot
 ruleset b: bearer_t do
   rule "t-reassembly expiry"
-    mode[b] = UM & reassembly_timer[b] & returning_length + open_slots(b) <= RETURN_DEPTH
+    enabled[b] & mode[b] = UM & reassembly_timer[b] & returning_length + open_slots(b) <= RETURN_DEPTH
   ==>
   begin
     for i: segment_index_t do
@@ -542,7 +581,7 @@ endruleset;
 
 ruleset b: bearer_t do
   rule "t-reordering expiry"
-    reordering_timer[b]
+    enabled[b] & reordering_timer[b]
   ==>
   begin
     deliver_up_to(b, reord[b]);
@@ -551,6 +590,68 @@ ruleset b: bearer_t do
     reordering_update(b);
   end;
 endruleset;
+
+-- disabling bearer 1: its release waits until nothing is left to drain,
+-- gives back its open slots and stored pdus and clears its state
+function in_egress(b: bearer_t): boolean;
+begin
+  return exists i: egress_index_t do i < egress_length & egress[i].bearer = b endexists;
+end;
+
+rule "release"
+  !enabled[1] & drain_head[1] = deliv[1] & !in_egress(1)
+  & returning_length + open_slots(1) + stored_count(1) <= RETURN_DEPTH
+  & (rx_next[1] != FIRST_SN | rx_next_highest[1] != FIRST_SN | deliv[1] != FIRST_COUNT
+     | pdcp_next[1] != FIRST_COUNT | open_slots(1) > 0 | stored_count(1) > 0)
+==>
+begin
+  for i: segment_index_t do
+    if segment[1][i].open then
+      give_back(1, segment[1][i].sdu);
+      segment[1][i].open := false;
+      undefine segment[1][i].sdu;
+      undefine segment[1][i].first;
+      undefine segment[1][i].last;
+    end;
+  end;
+  for i: store_index_t do
+    if store[1][i].valid then
+      give_back(1, store[1][i].sdu);
+      store[1][i].valid := false;
+      undefine store[1][i].sdu;
+      undefine store[1][i].count;
+    end;
+    bitmap[1][i] := false;
+  end;
+  for s: sn_t do
+    received[1][s] := false;
+  end;
+  rx_next[1] := FIRST_SN;
+  rx_next_highest[1] := FIRST_SN;
+  reassembly_timer[1] := false;
+  pdcp_next[1] := FIRST_COUNT;
+  deliv[1] := FIRST_COUNT;
+  drain_head[1] := FIRST_COUNT;
+  reordering_timer[1] := false;
+  undefine reord[1];
+  last_count[1] := (FIRST_COUNT + COUNT_SPACE - 1) % COUNT_SPACE;
+end;
+
+rule "disable"
+  enabled[1] & !disabled_once
+==>
+begin
+  enabled[1] := false;
+  disabled_once := true;
+end;
+
+rule "enable"
+  !enabled[1] & rx_next[1] = FIRST_SN & rx_next_highest[1] = FIRST_SN & deliv[1] = FIRST_COUNT
+  & pdcp_next[1] = FIRST_COUNT & open_slots(1) = 0 & stored_count(1) = 0
+==>
+begin
+  enabled[1] := true;
+end;
 
 invariant "every reference is held exactly once"
   forall b: bearer_t do forall k: sdu_t do

@@ -20,7 +20,10 @@
 -- the slot. dec_ready and buf_ready move together. The timer scan and the
 -- deadline macro are left out, so an expiry can come in any idle cycle while
 -- its timer runs. That covers an expiry seen in any earlier cycle, because
--- the operation waits for an idle slot anyway. Status triggers are left out. The two pools are checked in separate
+-- the operation waits for an idle slot anyway. An expiry is dropped when its
+-- timer starts or stops before it is inserted, and has no effect when its
+-- timer starts again after it, as the timer generation makes it. Status
+-- triggers are left out. The two pools are checked in separate
 -- runs (STORE_POOL below), because rumur did not settle the liveness property
 -- of both in one run within 15 minutes.
 
@@ -81,6 +84,7 @@ type
     slot: segment_index_t;
     kept: boolean;
     count: count_t;
+    stale: boolean;
   end;
 
   segment_slot_t: record
@@ -122,6 +126,7 @@ var
   mac_ready: boolean;
   flush_left: 0..SEGMENT_SLOTS;
   flush_bearer: bearer_t;
+  flush_stale: boolean;
 
   -- rlc receive state
   rx_next: array [bearer_t] of sn_t;
@@ -257,15 +262,32 @@ begin
   settle_drain_head(b);
 end;
 
+-- a start of a timer makes its expiries in the pipeline stale, as the
+-- generation does, and a start or stop drops its waiting expiry
+procedure make_stale(b: bearer_t; op: operation_t);
+begin
+  if a0.operation = op then if a0.bearer = b then a0.stale := true; end; end;
+  if r1.operation = op then if r1.bearer = b then r1.stale := true; end; end;
+  if r2.operation = op then if r2.bearer = b then r2.stale := true; end; end;
+  if r3.operation = op then if r3.bearer = b then r3.stale := true; end; end;
+  if p1.operation = op then if p1.bearer = b then p1.stale := true; end; end;
+  if p2.operation = op then if p2.bearer = b then p2.stale := true; end; end;
+  -- the slots of one flush follow the decision of its first
+  if op = FLUSH & flush_left > 0 then if flush_bearer = b then flush_stale := true; end; end;
+end;
+
 procedure reordering_update(b: bearer_t);
 begin
   if reordering_timer[b] & !below(deliv[b], reord[b]) then
     reordering_timer[b] := false;
     undefine reord[b];
+    reorder_pending[b] := false;
   end;
   if !reordering_timer[b] & below(deliv[b], pdcp_next[b]) then
     reord[b] := pdcp_next[b];
     reordering_timer[b] := true;
+    reorder_pending[b] := false;
+    make_stale(b, REORDER);
   end;
 end;
 
@@ -349,8 +371,11 @@ procedure reassembly_update(b: bearer_t);
 begin
   if !reassembly_timer[b] & rx_next[b] != rx_next_highest[b] then
     reassembly_timer[b] := true;
+    flush_pending[b] := false;
+    make_stale(b, FLUSH);
   elsif reassembly_timer[b] & rx_next[b] = rx_next_highest[b] then
     reassembly_timer[b] := false;
+    flush_pending[b] := false;
   end;
 end;
 
@@ -452,6 +477,9 @@ var
   b: bearer_t;
 begin
   b := s.bearer;
+  if s.stale then
+    return;
+  end;
   if segment[b][s.slot].open then
     give_back(b, segment[b][s.slot].sdu);
     close_slot(b, s.slot);
@@ -575,6 +603,7 @@ ruleset first_mode: mode_t do
     mac_ready := true;
     flush_left := 0;
     undefine flush_bearer;
+    undefine flush_stale;
 
     for b: bearer_t do
       rx_next[b] := FIRST_SN;
@@ -658,7 +687,7 @@ ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
     if p3.operation = DESCRIPTOR then
       pdcp_arrive(p3.bearer, p3.sdu, p3.count, written_bank);
     elsif p3.operation = REORDER then
-      if reordering_timer[p3.bearer] then
+      if reordering_timer[p3.bearer] & !p3.stale then
         deliver_up_to(p3.bearer, reord[p3.bearer]);
         reordering_timer[p3.bearer] := false;
         undefine reord[p3.bearer];
@@ -736,6 +765,7 @@ ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
       a0.operation := FLUSH;
       a0.bearer := flush_bearer;
       a0.slot := SEGMENT_SLOTS - flush_left;
+      a0.stale := flush_stale;
       flush_left := flush_left - 1;
     else
       started := false;
@@ -746,9 +776,11 @@ ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
           a0.operation := FLUSH;
           a0.bearer := x;
           a0.slot := 0;
+          a0.stale := false;
           flush_left := SEGMENT_SLOTS - 1;
           if flush_left > 0 then
             flush_bearer := x;
+            flush_stale := false;
           end;
         end;
       end;
@@ -758,11 +790,13 @@ ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
           reorder_pending[x] := false;
           a0.operation := REORDER;
           a0.bearer := x;
+          a0.stale := false;
         end;
       end;
     end;
     if flush_left = 0 then
       undefine flush_bearer;
+      undefine flush_stale;
     end;
 
     -- timer scan
