@@ -19,6 +19,7 @@
     "rtl/rre_reassembly.sv",
     "rtl/rre_pdcp.sv",
     "rtl/rre_timer.sv",
+    "rtl/rre_lag_queue.sv",
     "rtl/rre_drain.sv",
     "rtl/rre_egress.sv",
     "rtl/rre_return_queue.sv",

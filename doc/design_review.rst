@@ -154,14 +154,15 @@ The last column names the bench run that covers a row by its plusarg
      - When a gap closes with a full store, PDUs already in the pipeline
        have no free slot while the drain lags (165 - 101 = 64).
      - serious
-     - Partly fixed. The span of 48 leaves 16 slots for PDUs in flight and
-       ``mac_ready`` falls at a drain backlog of 16, so in-order traffic is
-       never discarded. A PDU far ahead that is in flight when a long gap
-       closes can still be discarded, counted in LAG_DISCARDS. Open. The
-       random run shows it with other seeds: seeds 8, 14, 40, 45, 54 and 58
-       of ``+test=random`` fail on a single lag discard each, so the bench
-       keeps seed 7, which passes, and this item stays open until the fix.
-     - ``+test=pdcp`` (in-order traffic after two gaps close)
+     - Fixed. A PDU whose slot the drain has not read counts as stored at
+       P3 and waits in a lag queue of 12 in front of the store. It is
+       written into the slot once the drain has read it, and a drain read
+       that reaches its COUNT first takes it from the queue. ``mac_ready``
+       is low while the queue holds a PDU (the specification, section Lag
+       queue). Seeds 8, 14, 40, 45, 54 and 58 of ``+test=random`` pass with
+       LAG_DISCARDS 0 (runs by hand).
+     - ``+test=pdcp`` (in-order traffic after two gaps close), bench case to
+       follow
    * - DR-18
      - Capture paths from the macro bypass registers were timed in no mode,
        because func and mbist hold ``test_mode`` at 0 and shift held
@@ -258,17 +259,23 @@ The last column names the bench run that covers a row by its plusarg
        with D = 40 then lands on the slot of ``RX_DELIV`` - 24, still unread,
        and is discarded although D is below 48.
      - minor
-     - Open. A threshold of 6 keeps the backlog at 16 or less outside the
-       closing of a gap.
-     - none yet
+     - Fixed by the lag queue (DR-17). Counting the 11 descriptors in
+       flight, the backlog reaches 27 in steady rotation, and a PDU that
+       then meets an unread slot waits in the lag queue instead of being
+       discarded. The threshold stays 16, since 6 would hold ``mac_ready``
+       low after every gap of 6 or more (the specification, section
+       Flow-control thresholds).
+     - bench case to follow
    * - DR-27
      - UM bearer with ``RX_DELIV`` 100 and 101 to 147 stored. COUNT 1,000
        moves the window and delivers all 47, then lands on slot 40, which
        still holds the unread 104, so the PDU that moved the window is
        discarded, and some of those following it too.
      - minor
-     - Open. Same cause as DR-17. Counted in LAG_DISCARDS.
-     - ``+test=pdcp``
+     - Fixed. The PDU that moved the window, and any that land on unread
+       slots after it, wait in the lag queue until the drain has read their
+       slots, and count as stored meanwhile (DR-17).
+     - bench case to follow, ``tests/cases/model_um_window_move_lag.txt``
    * - DR-28
      - The return queue has fewer than 8 free places with ``buf_ready``
        low when a UM t-Reassembly timer expires. The flush cannot start,
@@ -293,8 +300,11 @@ The last column names the bench run that covers a row by its plusarg
        document does not say whether it still sets ``RX_NEXT``, its bitmap
        bit and t-Reordering, so whether a later copy is accepted is open.
      - minor
-     - Open. The step at which the LAG discard is made must be stated.
-     - ``+test=drain``
+     - Fixed. No PDU is discarded for lag. Such a PDU is accepted in step 4
+       of the interface document, section PDCP stage, and counts as stored,
+       so it sets ``RX_NEXT``, its bitmap bit and t-Reordering, and a later
+       copy is discarded as a duplicate.
+     - bench case to follow
    * - DR-31
      - The poll trigger of bearer 3 is sent at the edge at which a new poll
        of bearer 3 is raised. Whether a second trigger follows is not said.
@@ -401,10 +411,11 @@ The last column names the bench run that covers a row by its plusarg
        the SDUs are lost for good (pipeline model with the lag discard made
        an error).
      - serious
-     - Open. Either the loss is accepted, or the AM receive span drops
-       from 32 to 24 so that every SDU that RLC accepts lies within 63 of
-       the drain head.
-     - ``tests/cases/model_am_lag_discard.txt``, not yet a bench case
+     - Fixed. The SDU waits in the lag queue instead of being discarded, so
+       every SDU that RLC marks received reaches PDCP's store, and the AM
+       receive span stays 32 (DR-17). The pipeline model now keeps such a
+       PDU in a lag queue and finds no error.
+     - ``tests/cases/model_am_lag_discard.txt``, bench case to follow
    * - DR-44
      - The modes run shifts random data through the chains in test mode and
        ends the test with ``rst_n`` alone. On the scanned netlist the

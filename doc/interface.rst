@@ -209,7 +209,8 @@ register resets to 0 on ``rst_n``.
    * - 0x03C
      - LAG_DISCARDS
      - RC
-     - PDUs discarded because their slot was not yet drained
+     - PDUs discarded because their slot was not yet drained, always 0
+       (section PDCP stage)
    * - 0x100 + 8 b
      - CFG0 of bearer b
      - RW
@@ -315,9 +316,14 @@ COUNTs are modulo 2^32 on the signed difference.
 
 The span of 48 leaves 16 of the 64 slots free behind ``RX_DELIV``, for the
 PDUs that are already in flight when a gap closes. A stored PDU keeps its
-slot until the delivery unit has read it. A PDU whose slot is still waiting
-to be read is discarded and LAG_DISCARDS counted. The flow control below
-keeps this from happening to in-order traffic.
+slot until the delivery unit has read it. A PDU accepted in step 4, a UM PDU
+that moved the window included, can find its slot still holding a PDU that
+the delivery unit has not read. It is not discarded. It counts as stored in
+every respect: its bitmap bit is set, it raises ``RX_NEXT``, it takes part in
+t-Reordering, and a gap closing, a window move or a t-Reordering expiry
+delivers it. It waits in the lag queue of 12 places until its slot has been
+read, and is then written into the slot. No PDU is discarded for lag, so
+LAG_DISCARDS stays 0.
 
 Delivery
 ~~~~~~~~
@@ -338,6 +344,10 @@ oldest slot not yet read). Otherwise, or while an older command of the bearer
 is held, it waits in a queue of 12 and is applied once the bearer has
 drained. Held slots count as waiting to be read: they block stores into
 their slots and count toward the drain backlog of 16.
+
+A PDU in the lag queue is delivered like a stored PDU. When its COUNT is
+read before it has been written into its slot, the delivery unit takes it
+from the lag queue, so the PDUs of one bearer still leave in COUNT order.
 
 The egress queue keeps the whole COUNT of each entry, so a window move of
 the bearer while its entries wait at ``dec_*`` does not change the COUNT
@@ -395,6 +405,7 @@ is low while any of these holds, and rises again once none holds:
 - the buffer-return queue has fewer than 20 free places,
 - a bearer has 16 or more PDUs that are below ``RX_DELIV``, so already
   delivered in COUNT order, but not yet read from the store,
+- a PDU waits in the lag queue for its slot (section PDCP stage),
 - an inserted operation (t-Reassembly flush, t-Reordering expiry, AXI4-Lite
   configuration read) has waited 16 cycles for an idle slot, for one cycle,
 - a UM t-Reassembly flush has taken its first slot, for the next 7 cycles,
@@ -415,6 +426,9 @@ Where requests meet
 - A descriptor and the drain of its bearer: delivery keeps COUNT order for
   the bearer. An in-order PDU is sent straight on only while its bearer has
   nothing to drain.
+- A PDU and the unread PDU in its slot: the new PDU waits in the lag queue
+  and is written once the older one has been read. A copy of the waiting PDU
+  is discarded as a duplicate.
 - A UM flush and a new segment of the same bearer: the flush takes 8
   consecutive slots of the pipeline, and a segment accepted after it is
   checked against the edges that the flush left.

@@ -36,8 +36,8 @@ those models are abstract and have typical timing only.
      - 24
    * - Cells
      - about 50,000, of which about 20,000 in the edge register file
-     - 81,838 with 13,526 flops after synthesis (trial placement of commit
-       0e17dda)
+     - 86,304 with 14,373 flops after synthesis (trial synthesis of the lag
+       queue on commit 0fdde27), 81,838 with 13,526 flops at commit 0e17dda
    * - Macros
      - 18, 7,750 um2
      -
@@ -74,8 +74,11 @@ flops, so ``NUM_BEARERS`` is 24. The queue of held drain commands, added
 after that, raised the count to 85,059 cells with 13,429 flops (synthesis in
 the CI run of commit 9184f5f). Commit 0e17dda registered the drain query and
 the cut-through COUNT (section Drain query), which brought the count down to
-81,838 cells with 13,526 flops (trial placement of commit 0e17dda). The block
-is about 1.6 times the estimate of the requirements. The rate does not
+81,838 cells with 13,526 flops (trial placement of commit 0e17dda). The lag
+queue (section Lag queue) adds 4,466 cells and 847 flops, to 86,304 cells
+with 14,373 flops (``make synth`` on commit 0fdde27 with and without the lag
+queue). The block is about 1.7
+times the estimate of the requirements. The rate does not
 depend on the bearer count, and the macros keep their sizes, so rows for
 bearers 24 to 31 are unused.
 
@@ -105,10 +108,12 @@ ports of 24 rows.
      - 1,212
    * - Drain heads, a 32-bit COUNT a bearer
      - 768
+   * - Lag queue, 12 x 65
+     - 780
    * - Total of these groups
-     - 10,854
-   * - Whole block (trial placement of commit 0e17dda)
-     - 13,526
+     - 11,634
+   * - Whole block (trial synthesis of the lag queue)
+     - 14,373
 
 Units and pipeline
 ------------------
@@ -157,13 +162,13 @@ that stage, counted from the cycle of the MAC handshake (A0).
        the registered answer of the query
    * - P3
      - PDCP
-     - bitmap and edge update, store write or cut-through, drain command,
-       t-Reordering start and stop requests, ``RX_DELIV[31:13]`` read from
-       the delivery port for a cut-through PDU
+     - bitmap and edge update, store write, lag queue or cut-through, drain
+       command, t-Reordering start and stop requests, ``RX_DELIV[31:13]``
+       read from the delivery port for a cut-through PDU
    * - D1
      - delivery
-     - egress queue write, from the cut-through register with the COUNT read
-       at P3, or from a drain read
+     - bank write from the store register, egress queue write, from the
+       cut-through register with the COUNT read at P3, or from a drain read
    * - D2
      - delivery
      - output register at ``dec_*``, fed from the egress queue
@@ -238,7 +243,8 @@ register instead of the macro's read data.
      - PDCP, P3
    * - Descriptor banks (single port)
      - delivery drain, D1
-     - PDCP, P3, which wins over a drain read
+     - store register at D1, loaded by a P3 store or, in a cycle without
+       one, by the lag queue, and winning over a drain read
    * - Egress FIFO
      - delivery, when the head register of the queue is free
      - delivery, D1
@@ -253,17 +259,19 @@ then.
 Drain query
 ~~~~~~~~~~~
 
-A PDU may be stored only in a slot that the drain has read, and it may be
-sent straight on only while its bearer has nothing to drain. The PDCP stage
-therefore asks the delivery unit about the P1 item's bearer and slot
+A PDU may be written only into a slot that the drain has read, and it may
+be sent straight on only while its bearer has nothing to drain. The PDCP
+stage therefore asks the delivery unit about the P1 item's bearer and slot
 (COUNT[5:0]). The drain answers with the state that will stand in the next
 cycle, so a read issued in the cycle of the query is taken off, and the
 slots of commands that arrive, wait in the queue or apply in that cycle are
 added. It answers with two bits, whether the slot is still to be read and
-whether the bearer is draining. A bearer counts as draining while it has
-slots to read, a command arriving or held, a read in flight or an entry in
-the capture buffer in front of the egress queue. Both bits are registered into P2, where
-the drain command of a P3 item of the same bearer is added.
+whether the bearer is draining. A slot also counts as still to be read while
+an entry of the lag queue waits for it. A bearer counts as draining while it
+has slots to read, a command arriving or held, a read in flight or an entry
+in the capture buffer in front of the egress queue. Both bits are registered
+into P2, where the drain command of a P3 item of the same bearer is added. A
+PDU whose slot is still to be read goes to the lag queue.
 
 The drain keeps the bearer of the head of its command queue and the bearer
 of each arriving command one-hot in registers. The compare of an arriving
@@ -271,6 +279,96 @@ command against the held queue is made as the command arrives and
 registered, and the fit test (section COUNT in the egress queue) reads the
 head of the bearer that the PDCP stage asked for through a registered
 one-hot bearer, a cycle before that bearer's command arrives.
+
+Lag queue
+~~~~~~~~~
+
+A PDU that P2 accepts for the store can find its slot still holding a PDU
+that the drain has not read. This happens to a PDU far ahead that is in
+flight when a long gap closes, to a PDU behind a drain backlog above 16, and
+to a UM PDU whose window move hands the drain the PDU stored 64 COUNTs below
+it in the same slot (DR-17, DR-26, DR-27 and DR-43 in the design review).
+Such a PDU is kept. P2 treats it exactly as a stored PDU, so it sets the
+bitmap bit, raises ``RX_NEXT`` and runs the t-Reordering rules, and a gap
+closing, a window move or an expiry delivers it as any stored PDU (DR-30).
+Only its write differs. At P3 it goes to the lag queue in the delivery unit
+in place of the store register, and it is written into its slot once the
+drain has read the slot.
+
+P2 sends a PDU to the lag queue when the registered answer of the drain
+query says that its slot is still to be read, when the drain command of the
+P3 item of its bearer covers the slot, or when the PDU moves the window and
+the bitmap has the bit of its slot. This decision only selects where the PDU
+goes at P3, so it is not part of the edge update loop.
+
+The queue has 12 entries. Each holds the bearer, the slot, the handle, the
+length and one of three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - The entry waits for
+     - Then
+   * - behind
+     - an older entry of the same slot, whose index it keeps, to leave the
+       queue
+     - ready when a drain read took the older entry, unread when the older
+       entry was written
+   * - unread
+     - the drain's read of the PDU in its slot
+     - ready
+   * - ready
+     - the bank write, or a drain read that takes it
+     - leaves the queue
+
+The drain reads a slot once for every PDU written into it, in COUNT order,
+so the first read of the slot after a PDU has been found waiting is the read
+of the PDU before it. An entry arrives as behind when an older entry of its
+slot is still in the queue, or as ready or unread when that entry leaves in
+the same cycle by a read or by its write. Otherwise it arrives as unread
+when the store register holds a write to its slot, as ready when the drain
+read the slot in one of the cycles in which the PDU was at P1, P2 or P3, and
+as unread in every other case. The count starts at P1 because the answer of
+the query already takes off a read made in the cycle of the query.
+
+In a cycle in which P3 stores nothing, the first ready entry is loaded into
+the store register and leaves the queue, and the bank is written in the next
+cycle. A ready entry on the slot that the drain has picked is not written,
+because the read takes it, and no other entry is written in that cycle.
+
+The queue closes these hazards.
+
+- The drain must never read the slot for a waiting PDU's COUNT while the
+  slot still holds the PDU before it. A drain command that covers the
+  waiting COUNT lies 64 or more COUNTs above that PDU, so it joins the
+  pending slots only after that PDU has been read (section COUNT in the
+  egress queue), and the entry is then ready. A drain read of a slot that
+  has a ready entry takes the entry's handle and length in place of the
+  bank data, and the entry leaves the queue.
+- The drain query sees every entry, so a later PDU of the same slot waits
+  too, behind it. A waiting PDU whose COUNT is due belongs to a drain
+  command that is at P3, arriving, held or pending, so its bearer counts as
+  draining and no later PDU of the bearer is sent straight on ahead of it.
+  The drain reads the slots of a bearer in COUNT order from its head, so the
+  PDUs of a bearer leave in COUNT order.
+- The bitmap bit of a waiting PDU is set at P3, so a copy that arrives while
+  it waits is discarded in step 3 of the PDCP stage (the interface document),
+  and a copy after its delivery in step 1.
+- The bank write needs the store register, which a P3 store takes first.
+  ``mac_ready`` is low while the queue holds an entry, so P3 stores end
+  within 11 cycles of the first entry. From then on each cycle writes the
+  first ready entry, unless the drain's picked slot has a ready entry, which
+  then leaves with that read. A ready entry therefore leaves within 11
+  cycles plus one for each ready entry ahead of it, at most 23 cycles,
+  unless the egress holds a drain read back.
+- A waiting PDU issues at most one drain command, as a stored PDU does. The
+  11 descriptors in flight therefore still add at most 11 commands, the held
+  one and those fit in the queue of 12, and the rule that holds a command
+  until its bearer has drained is unchanged.
+
+The RTL asserts that no PDU arrives at a full queue and that at most one
+ready entry matches the drain's picked slot.
 
 Inserted operations
 ~~~~~~~~~~~~~~~~~~~
@@ -670,6 +768,12 @@ The trial placement of commit 0e17dda, with the outline set by this rule
 from its 24-bearer netlist, has a core of 224.2 x 149.0 um, at 56.3%
 utilization at the floorplan and 59.1% after placement. The outline becomes
 the goal on ``die_area_um2`` at RTL freeze.
+
+The lag queue (section Lag queue) came after RTL freeze. Its netlist fills
+the frozen outline to 58.1% at the floorplan and 61.2% after placement
+(trial placement with the core fixed at 224.208 x 149.040 um), above the
+starting utilization of 56%. The rule above would give it a die of about
+36,100 um2, above the ``die_area_um2`` goal of 35,047.1 um2.
 
 Zones
 ~~~~~
@@ -1130,6 +1234,17 @@ That leaves about 160 ps of margin. In the trial placement of commit 0e17dda
 the worst path into the edge register file, from ``u_pdcp.p3_base[1]`` to
 ``u_edge_regfile.pdcp_rx_reord[1][30]``, has +80.9 ps of slack.
 
+The slot check of the drain query is no longer part of the loop. It only
+selects at P3 whether a PDU goes to the store register or to the lag queue
+(section Lag queue), and ``RX_NEXT`` is no longer clamped to ``RX_DELIV``. A
+trial placement of the netlist with the lag queue in the frozen outline
+(58.1% at the floorplan, SS, wires estimated from placement) gave +61.1 ps
+for the worst path into the P2 registers and +60.5 ps into the edge register
+file, where the placement of the release run had +26.3 ps and +78.9 ps. The
+logic of the path into the register file is unchanged, so that difference
+comes from the placement. Paths through the lag queue had +145 ps or more,
+and the worst path of the block +41.1 ps.
+
 Latency
 ~~~~~~~
 
@@ -1158,9 +1273,13 @@ the drain. A slot is free again only when the drain has read it. A PDU of
 COUNT c lands on the slot of c - 64, which is still unread only when the
 drain backlog b of its bearer is at least 64 - D, with D = c - ``RX_DELIV``.
 When a gap of 47 closes, b reaches 47 plus the 11 PDUs in flight, 58, which
-is below 64, so an in-order PDU (D = 0) always finds its slot. A PDU far
-ahead that is in flight at that moment can still find its slot unread and is
-counted in LAG_DISCARDS (DR-17 in the design review, open).
+is below 64, so an in-order PDU (D = 0) always finds its slot. A PDU with
+b at least 64 - D, such as a PDU far ahead that is in flight when a long gap
+closes, finds its slot unread, and so does a UM PDU that lands on the slot of
+a PDU that its own window move delivered. Such a PDU waits in the lag queue
+until the slot has been read (section Lag queue), so no PDU within the span
+is lost to drain lag, and neither the span of 48 nor the AM receive span of
+32 is narrowed for it.
 
 AM receive span
 ~~~~~~~~~~~~~~~
@@ -1194,7 +1313,11 @@ Flow-control thresholds
      - 11 handles from descriptors in flight, one a descriptor at most, plus
        the 8 handles of one flush, plus one
    * - drain backlog of 16
-     - the 16 slots behind ``RX_DELIV``
+     - keeps the drain close behind ``RX_DELIV``, so that few PDUs meet an
+       unread slot
+   * - a PDU in the lag queue
+     - the first PDU in the queue and the 11 descriptors in flight, each
+       with at most one PDU for the queue, fit in its 12 places
    * - inserted operation waiting 16 cycles
      - bounds the wait of a flush or an expiry under full load
    * - drain losing the egress write 16 cycles in a row
@@ -1214,9 +1337,19 @@ in rotation, one entry a turn (DR-19 in the design review). A drain that has
 lost the egress write for 16 cycles in a row makes ``mac_ready`` low for one
 cycle, so an idle slot reaches the delivery unit. Under a full load of
 in-order PDUs on other bearers one drained entry then leaves about every 17
-cycles (DR-25). ``mac_ready`` also falls when a bearer's backlog reaches 16,
-but up to 11 descriptors are then still in flight, so the backlog can reach
-about 26 (DR-26, open).
+cycles (DR-25).
+
+``mac_ready`` also falls when a bearer's backlog reaches 16. Up to 11
+descriptors are then still in flight, each adding one slot to the backlog
+unless it closes a gap, so in steady rotation the backlog reaches 27. A PDU
+with D of 37 or more can then meet an unread slot, and it waits in the lag
+queue (DR-26). The threshold is not lowered to 6, which would keep the
+backlog at 16 outside the closing of a gap, because ``mac_ready`` would then
+fall after every gap of 6 or more and the lag queue already keeps those
+PDUs. While the lag queue holds a PDU, ``mac_ready`` is low, so the first
+PDU and the 11 descriptors in flight when it arrives fill at most the 12
+places of the queue, and no descriptor is accepted until the queue is empty
+again.
 
 COUNT in the egress queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1301,8 +1434,9 @@ simulation in all.
      - pass
    * - ``random``
      - random traffic, readies and time base moves (``+seed=7``)
-     - pass. Seeds 8, 14, 40, 45, 54 and 58 fail on one lag discard each
-       (DR-17).
+     - pass. Seeds 8, 14, 40, 45, 54 and 58 failed on one lag discard each
+       (DR-17) and pass with the lag queue (runs by hand of the bench built
+       from the lag queue on commit 0fdde27).
 
 The flow has been run through trial synthesis at 24 and 32 bearers, and
 the RTL of commit 0e17dda through the whole flow to a routed, filled and
@@ -1317,7 +1451,4 @@ These faults are known and open, each with its row in the design review:
 - A bearer cannot be set up again without a core reset (DR-24).
 - An AM SDU beyond the PDCP store span is recorded as received by RLC before
   PDCP discards it (DR-16).
-- A PDU far ahead that is in flight when a long gap closes can find its slot
-  not yet drained and is discarded (DR-17), and the backlog threshold of 16
-  lets a backlog reach about 26 in steady rotation (DR-26).
 - A stale t-Reordering expiry can be taken by a restarted timer (DR-38).

@@ -20,9 +20,14 @@
 -- the slot. dec_ready and buf_ready move together. The timer scan and the
 -- deadline macro are left out, so an expiry can come in any idle cycle while
 -- its timer runs. That covers an expiry seen in any earlier cycle, because
--- the operation waits for an idle slot anyway. Status triggers are left out. The two pools are checked in separate
--- runs (STORE_POOL below), because rumur did not settle the liveness property
--- of both in one run within 15 minutes.
+-- the operation waits for an idle slot anyway. Status triggers are left out.
+-- A PDU whose slot still holds an unread PDU waits in the lag queue. The
+-- model writes the oldest waiting PDU whose slot is empty, in a cycle without
+-- a P3 store and unless the drain is about to read it, in place of the RTL's
+-- tracking of the read of the slot. The write lands in the same cycle, where
+-- the RTL's store register lands it one cycle later. The two pools are
+-- checked in separate runs (STORE_POOL below), because rumur did not settle
+-- the liveness property of both in one run within 15 minutes.
 
 const
   BEARERS: 2;
@@ -49,6 +54,7 @@ const
 
   -- descriptors past a registered mac_ready and not yet through P3
   IN_FLIGHT: 8;
+  LAG_DEPTH: IN_FLIGHT + 1;
   EGRESS_WATERMARK: 1;
   EGRESS_DEPTH: EGRESS_WATERMARK + IN_FLIGHT + 1;
   RETURN_FREE: 2 * IN_FLIGHT + SEGMENT_SLOTS;
@@ -62,6 +68,7 @@ type
   pdcp_sn_t: 0..PDCP_SN_SPACE-1;
   segment_index_t: 0..SEGMENT_SLOTS-1;
   store_index_t: 0..STORE_SLOTS-1;
+  lag_index_t: 0..LAG_DEPTH-1;
   pool_index_t: 0..POOL-1;
   mode_t: enum { AM, UM };
   form_t: enum { FULL, FIRST, LAST };
@@ -98,6 +105,12 @@ type
 
   output_t: record
     valid: boolean;
+    bearer: bearer_t;
+    sdu: sdu_t;
+    count: count_t;
+  end;
+
+  lag_entry_t: record
     bearer: bearer_t;
     sdu: sdu_t;
     count: count_t;
@@ -142,13 +155,18 @@ var
   drain_head: array [bearer_t] of count_t;
   drain_turn: bearer_t;
 
+  -- accepted PDUs whose slot is not read yet, oldest first
+  lag_queue: array [lag_index_t] of lag_entry_t;
+  lag_length: 0..LAG_DEPTH;
+
   -- output queues, checked when written since they keep their order
   egress_length: 0..EGRESS_DEPTH;
   returning_length: 0..RETURN_DEPTH;
 
   held: array [bearer_t] of array [sdu_t] of 0..MAX_HELD;
   last_count: array [bearer_t] of count_t;
-  lag_discard: boolean;
+  lag_used: boolean;
+  lag_read: boolean;
 
 function rlc_sn(k: sdu_t): sn_t;
 begin
@@ -200,6 +218,32 @@ begin
   return bitmap[b][c % STORE_SLOTS];
 end;
 
+function lag_holds(b: bearer_t; c: count_t): boolean;
+begin
+  return exists j: lag_index_t do j < lag_length & lag_queue[j].bearer = b & lag_queue[j].count = c endexists;
+end;
+
+function lag_on_slot(b: bearer_t; i: store_index_t): boolean;
+begin
+  return exists j: lag_index_t do j < lag_length & lag_queue[j].bearer = b & lag_queue[j].count % STORE_SLOTS = i endexists;
+end;
+
+function lag_on_slot_before(j: lag_index_t; b: bearer_t; i: store_index_t): boolean;
+begin
+  return exists x: lag_index_t do x < j & lag_queue[x].bearer = b & lag_queue[x].count % STORE_SLOTS = i endexists;
+end;
+
+procedure lag_remove(j: lag_index_t);
+begin
+  for x: lag_index_t do
+    if x >= j & x + 1 < lag_length then
+      lag_queue[x] := lag_queue[x + 1];
+    end;
+  end;
+  lag_length := lag_length - 1;
+  undefine lag_queue[lag_length];
+end;
+
 procedure idle(var s: stage_t);
 begin
   undefine s;
@@ -234,7 +278,8 @@ var
   head: count_t;
 begin
   head := drain_head[b];
-  while head != deliv[b] & !(store[b][head % STORE_SLOTS].valid & store[b][head % STORE_SLOTS].count = head) do
+  while head != deliv[b] & !(store[b][head % STORE_SLOTS].valid & store[b][head % STORE_SLOTS].count = head)
+        & !lag_holds(b, head) do
     head := next_count(head);
   end;
   drain_head[b] := head;
@@ -278,13 +323,10 @@ end;
 procedure pdcp_accept(b: bearer_t; k: sdu_t; c: count_t; var bank: 0..STORE_BANKS);
 var
   i: store_index_t;
+  waits: boolean;
 begin
   i := c % STORE_SLOTS;
-  if !(c = deliv[b] & !draining(b)) & store[b][i].valid then
-    lag_discard := true;
-    give_back(b, k);
-    return;
-  end;
+  waits := !(c = deliv[b] & !draining(b)) & (store[b][i].valid | lag_on_slot(b, i));
 
   if below(pdcp_next[b], next_count(c)) then
     pdcp_next[b] := next_count(c);
@@ -298,6 +340,18 @@ begin
     deliv[b] := next_count(c);
     drain_head[b] := deliv[b];
     deliver_up_to(b, deliv[b]);
+  elsif waits then
+    -- the slot still holds an unread PDU, so this one waits in the lag queue
+    assert lag_length < LAG_DEPTH "lag queue overflow";
+    lag_queue[lag_length].bearer := b;
+    lag_queue[lag_length].sdu := k;
+    lag_queue[lag_length].count := c;
+    lag_length := lag_length + 1;
+    lag_used := true;
+    bitmap[b][i] := true;
+    if c = deliv[b] then
+      deliver_up_to(b, c);
+    end;
   else
     store[b][i].valid := true;
     store[b][i].sdu := k;
@@ -498,6 +552,13 @@ begin
   if p3.operation = DESCRIPTOR then if p3.bearer = b & p3.sdu = k then n := n + 1; end; end;
   if cut.valid then if cut.bearer = b & cut.sdu = k then n := n + 1; end; end;
   if drained.valid then if drained.bearer = b & drained.sdu = k then n := n + 1; end; end;
+  for j: lag_index_t do
+    if j < lag_length then
+      if lag_queue[j].bearer = b & lag_queue[j].sdu = k then
+        n := n + 1;
+      end;
+    end;
+  end;
   return n;
 end;
 
@@ -607,7 +668,10 @@ ruleset first_mode: mode_t do
     drain_turn := 0;
     egress_length := 0;
     returning_length := 0;
-    lag_discard := false;
+    undefine lag_queue;
+    lag_length := 0;
+    lag_used := false;
+    lag_read := false;
   end;
 endruleset;
 
@@ -666,21 +730,59 @@ ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
       end;
     end;
 
-    -- drain read on the start-of-cycle head; a store write to its bank wins
-    if !drained.valid & egress_length < EGRESS_WATERMARK then
-      b := drain_turn;
-      if start_head[b] = start_deliv[b] then
-        b := (b + 1) % BEARERS;
+    -- the drain picks its bearer from the start-of-cycle heads
+    b := drain_turn;
+    if start_head[b] = start_deliv[b] then
+      b := (b + 1) % BEARERS;
+    end;
+
+    -- in a cycle without a P3 store, the oldest lag entry whose slot has been read is written,
+    -- except the one that the drain's read may take
+    if written_bank = STORE_BANKS then
+      started := false;
+      for j: lag_index_t do
+        if !started & j < lag_length then
+          if !store[lag_queue[j].bearer][lag_queue[j].count % STORE_SLOTS].valid
+             & !(lag_queue[j].bearer = b & lag_queue[j].count = start_head[b]) then
+            started := true;
+            i := lag_queue[j].count % STORE_SLOTS;
+            store[lag_queue[j].bearer][i].valid := true;
+            store[lag_queue[j].bearer][i].sdu := lag_queue[j].sdu;
+            store[lag_queue[j].bearer][i].count := lag_queue[j].count;
+            written_bank := lag_queue[j].count % STORE_BANKS;
+            lag_remove(j);
+          end;
+        end;
       end;
+    end;
+
+    -- drain read on the start-of-cycle head; a store write to its bank wins, and a head
+    -- still in the lag queue is read from there
+    if !drained.valid & egress_length < EGRESS_WATERMARK then
       if start_head[b] != start_deliv[b] & start_head[b] % STORE_BANKS != written_bank then
         i := start_head[b] % STORE_SLOTS;
-        assert store[b][i].valid & store[b][i].count = start_head[b] "drain head on a slot it does not own";
         drained.valid := true;
         drained.bearer := b;
-        drained.sdu := store[b][i].sdu;
-        drained.count := store[b][i].count;
-        undefine store[b][i];
-        store[b][i].valid := false;
+        drained.count := start_head[b];
+        if store[b][i].valid & store[b][i].count = start_head[b] then
+          drained.sdu := store[b][i].sdu;
+          undefine store[b][i];
+          store[b][i].valid := false;
+        else
+          assert !store[b][i].valid & lag_holds(b, start_head[b]) "drain head on a slot it does not own";
+          lag_read := true;
+          started := false;
+          for j: lag_index_t do
+            if !started & j < lag_length then
+              if lag_queue[j].bearer = b & lag_queue[j].count = start_head[b] then
+                started := true;
+                assert !lag_on_slot_before(j, b, i) "lag entry read before an older one of its slot";
+                drained.sdu := lag_queue[j].sdu;
+                lag_remove(j);
+              end;
+            end;
+          end;
+        end;
         drain_head[b] := next_count(start_head[b]);
         settle_drain_head(b);
         drain_turn := (b + 1) % BEARERS;
@@ -774,6 +876,7 @@ ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
 
     -- registered flow control
     mac_ready := flush_left = 0
+               & lag_length = 0
                & egress_length < EGRESS_WATERMARK
                & returning_length + RETURN_FREE <= RETURN_DEPTH
                & forall x: bearer_t do lag(x) < DRAIN_LIMIT endforall;
@@ -798,8 +901,11 @@ liveness "every reference comes back"
 
 -- each cover belongs to one pool and holds trivially in the other
 
-cover "a pdu discarded because the drain lags"
-  !STORE_POOL | lag_discard;
+cover "a pdu waiting because the drain lags"
+  !STORE_POOL | lag_used;
+
+cover "a drain read taken from the lag queue"
+  !STORE_POOL | lag_read;
 
 cover "both bearers draining"
   !STORE_POOL | (drain_head[0] != deliv[0] & drain_head[1] != deliv[1]);

@@ -156,6 +156,9 @@ module rre
 
   assign core_ready = rst_n & core_rst_n & ~init_active;
 
+  // a PDU whose slot is not yet drained waits in the lag queue, so none is discarded for lag
+  assign ev_discard_lag = 1'b0;
+
   rre_control u_control (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
@@ -511,6 +514,7 @@ module rre
   logic [31:0] store_handle;
   logic [13:0] store_length;
   logic [12:0] store_count;
+  logic        store_lag;
   logic        drain_valid;
   logic [4:0]  drain_bearer;
   logic [63:0] drain_mask;
@@ -565,6 +569,7 @@ module rre
     .store_handle            (store_handle),
     .store_length            (store_length),
     .store_count             (store_count),
+    .store_lag               (store_lag),
     .drain_valid             (drain_valid),
     .drain_bearer            (drain_bearer),
     .drain_mask              (drain_mask),
@@ -574,7 +579,6 @@ module rre
     .return1_handle          (return1_handle),
     .ev_discard_duplicate    (ev_discard_duplicate),
     .ev_discard_span         (ev_discard_span),
-    .ev_discard_lag          (ev_discard_lag),
     .reordering_start_valid  (reordering_start_valid),
     .reordering_start_bearer (reordering_start_bearer),
     .reordering_stop_valid   (reordering_stop_valid),
@@ -690,6 +694,7 @@ module rre
     .store_handle            (store_handle),
     .store_length            (store_length),
     .store_count             (store_count),
+    .store_lag               (store_lag),
     .drain_valid             (drain_valid),
     .drain_bearer            (drain_bearer),
     .drain_mask              (drain_mask),

@@ -19,6 +19,7 @@ module rre_delivery
   input  logic [HANDLE_BITS-1:0]            store_handle,
   input  logic [LENGTH_BITS-1:0]            store_length,
   input  logic [LOW_COUNT_BITS-1:0]         store_count,      // unused, the drain takes each COUNT from drain_count
+  input  logic                              store_lag,
 
   // drain commands
   input  logic                              drain_valid,
@@ -101,6 +102,7 @@ module rre_delivery
     .store_slot     (store_slot),
     .store_handle   (store_handle),
     .store_length   (store_length),
+    .store_lag      (store_lag),
     .drain_valid    (drain_valid),
     .drain_bearer   (drain_bearer),
     .drain_mask     (drain_mask),

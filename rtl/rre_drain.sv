@@ -10,6 +10,7 @@ module rre_drain
   input  logic [SLOT_BITS-1:0]                   store_slot,
   input  logic [HANDLE_BITS-1:0]                 store_handle,
   input  logic [LENGTH_BITS-1:0]                 store_length,
+  input  logic                                   store_lag,
 
   // drain commands from the pdcp stage
   input  logic                                   drain_valid,
@@ -74,24 +75,37 @@ module rre_drain
 
   // bank entry: [31:0] handle, [45:32] length, rest zero, since the drain knows the COUNT of every slot it reads
 
-  // store register
+  // store register, a P3 store first, else a lag entry whose slot has been read
   logic                      store_q_valid;
   logic [BEARER_BITS-1:0]    store_q_bearer;
   logic [SLOT_BITS-1:0]      store_q_slot;
   logic [45:0]               store_q_word;
+  logic                      store_now;
+  logic                      lag_write_valid;
+  logic [BEARER_BITS-1:0]    lag_write_bearer;
+  logic [SLOT_BITS-1:0]      lag_write_slot;
+  logic [45:0]               lag_write_word;
+
+  assign store_now = store_valid & ~store_lag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_q_valid <= 1'b0;
     end else begin
-      store_q_valid <= store_valid;
+      store_q_valid <= store_now | lag_write_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    store_q_bearer <= store_bearer;
-    store_q_slot <= store_slot;
-    store_q_word <= {store_length, store_handle};
+    if (store_now) begin
+      store_q_bearer <= store_bearer;
+      store_q_slot <= store_slot;
+      store_q_word <= {store_length, store_handle};
+    end else begin
+      store_q_bearer <= lag_write_bearer;
+      store_q_slot <= lag_write_slot;
+      store_q_word <= lag_write_word;
+    end
   end
 
   // arriving command register
@@ -578,8 +592,42 @@ module rre_drain
     end
   end
 
+  // PDUs whose slot is still unread wait here, and a drain read of such a slot takes the entry
+  logic        lag_query;
+  logic        lag_read_hit;
+  logic [45:0] lag_read_word;
+  logic        lag_waiting;
+
+  rre_lag_queue u_lag_queue (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .query_bearer   (query_bearer),
+    .query_slot     (query_slot),
+    .query_waiting  (lag_query),
+    .push_valid     (store_valid & store_lag),
+    .push_bearer    (store_bearer),
+    .push_slot      (store_slot),
+    .push_word      ({store_length, store_handle}),
+    .pick_valid     (pick_valid),
+    .pick_bearer    (pick_bearer),
+    .pick_slot      (pick_slot),
+    .read_issue     (read_issue),
+    .read_hit       (lag_read_hit),
+    .read_word      (lag_read_word),
+    .write_busy     (store_now),
+    .write_q_valid  (store_q_valid),
+    .write_q_bearer (store_q_bearer),
+    .write_q_slot   (store_q_slot),
+    .write_valid    (lag_write_valid),
+    .write_bearer   (lag_write_bearer),
+    .write_slot     (lag_write_slot),
+    .write_word     (lag_write_word),
+    .waiting        (lag_waiting)
+  );
+
+  // mac_ready also falls while a PDU waits for its slot, so the descriptors in flight always find room
   always_comb begin
-    backlog_high = 1'b0;
+    backlog_high = lag_waiting;
     for (int b = 0; b < NUM_BEARERS; b++) begin
       if (backlog[b] >= 7'(DRAIN_LIMIT)) begin
         backlog_high = 1'b1;
@@ -602,6 +650,8 @@ module rre_drain
   logic [BEARER_BITS-1:0] flight_bearer;
   logic [COUNT_BITS-1:0]  flight_count;
   logic [2:0]             flight_bank;
+  logic                   flight_from_lag;
+  logic [45:0]            flight_lag_word;
   logic [63:0]            flight_data;
   logic [ENTRY_BITS-1:0]  flight_word;
 
@@ -617,9 +667,11 @@ module rre_drain
     flight_bearer <= pick_bearer;
     flight_count <= {pick_high, pick_slot};
     flight_bank <= read_bank;
+    flight_from_lag <= lag_read_hit;
+    flight_lag_word <= lag_read_word;
   end
 
-  assign flight_data = bank_rdata[flight_bank];
+  assign flight_data = flight_from_lag ? 64'(flight_lag_word) : bank_rdata[flight_bank];
   assign flight_word = {flight_count, flight_bearer, flight_data[45:0]};
 
   // capture buffer of two entries, so that a read never waits on the egress choice of the next cycle
@@ -692,6 +744,7 @@ module rre_drain
 
   assign query_busy = (query_row[query_slot] & ~query_cleared)
                     | queue_busy
+                    | lag_query
                     | (arrival_query & arrival_mask[query_slot])
                     | (incoming_query & drain_mask[query_slot]);
 

@@ -60,6 +60,7 @@ module rre_pdcp
   output logic [31:0] store_handle,
   output logic [13:0] store_length,
   output logic [12:0] store_count,
+  output logic        store_lag,
   output logic        drain_valid,
   output logic [4:0]  drain_bearer,
   output logic [63:0] drain_mask,
@@ -71,7 +72,6 @@ module rre_pdcp
   output logic [31:0] return1_handle,
   output logic        ev_discard_duplicate,
   output logic        ev_discard_span,
-  output logic        ev_discard_lag,
 
   // t-Reordering requests
   output logic        reordering_start_valid,
@@ -413,8 +413,6 @@ module rre_pdcp
   logic duplicate;
   logic span_discard;
   logic window_move;
-  logic cut_possible;
-  logic store_needed;
   logic lag;
   logic accepted;
   logic in_order_taken;
@@ -429,17 +427,15 @@ module rre_pdcp
   assign duplicate = p2_pdu & (below | (~beyond_span & in_bitmap));
   assign span_discard = p2_pdu & ~below & beyond_span & p2_am;
   assign window_move = p2_pdu & ~below & beyond_span & ~p2_am;
-  assign cut_possible = p2_pdu & ~below & ~beyond_span & in_order & ~p2_draining;
-  assign store_needed = p2_pdu & ~duplicate & ~span_discard & ~cut_possible;
-  // a move releases the slot of COUNT - 64 when that is stored, so the PDU finds its slot waiting
-  assign lag = store_needed & (slot_busy | (window_move & in_bitmap));
-  assign accepted = p2_pdu & ~duplicate & ~span_discard & ~lag;
+  assign accepted = p2_pdu & ~duplicate & ~span_discard;
   assign in_order_taken = accepted & ~beyond_span & in_order;
   assign move_taken = window_move;
   assign far_move = move_taken & far_beyond;
   assign move_reaches = accepted & move_taken & ~far_beyond & (distance[6:0] == 7'(STORE_SPAN)) & window_reaches;
   assign cut = in_order_taken & ~p2_draining;
   assign store = accepted & ~cut;
+  // a move hands the drain any PDU stored in the slot of its COUNT, so that slot is unread too
+  assign lag = store & (slot_busy | (window_move & in_bitmap));
   assign own_drained = (in_order_taken & p2_draining) | move_reaches;
   assign walk_go = p2_walk & p2_running & ~p2_cancelled;
   assign drain_slot = (in_order_taken & p2_draining) ? p2_sn_low : oldest_slot;
@@ -484,12 +480,11 @@ module rre_pdcp
   logic [6:0]  next_offset;
   logic [6:0]  reord_offset;
 
-  logic [6:0]  next_difference;
-
-  // RX_NEXT below RX_DELIV after a move whose PDU was discarded acts as RX_DELIV
-  assign next_difference = p2_next_offset - p2_advance[6:0];
-  assign next_offset = next_difference[6] ? 7'd0 : next_difference;
+  assign next_offset = p2_next_offset - p2_advance[6:0];
   assign reord_offset = p2_reord_offset - p2_advance[6:0];
+
+  // every accepted PDU raises RX_NEXT past itself, so RX_NEXT never falls below RX_DELIV
+  next_not_below: assert property (@(posedge clk) disable iff (!rst_n) !((p2_pdu || p2_walk) && next_offset[6]));
 
   // RX_NEXT
   logic [17:0] next_candidate;
@@ -498,7 +493,7 @@ module rre_pdcp
 
   assign next_candidate = distance + 18'd1;
   assign next_raise = accepted & (far_move | (next_candidate[7:0] > {1'b0, next_offset}));
-  assign next_updated = next_raise ? next_candidate : ((far_move & lag) ? advance_updated : 18'(next_offset));
+  assign next_updated = next_raise ? next_candidate : 18'(next_offset);
   assign p2_next_next_offset = next_updated;
   assign p2_next_next_low = next_raise ? p2_after_low : p2_next_low;
 
@@ -529,28 +524,22 @@ module rre_pdcp
       next_ahead = (next_offset > 7'd1) & ~after_full_to_next;
     end else if (far_move) begin
       reord_reached = 1'b1;
-      next_ahead = ~lag;
     end else if (move_reaches) begin
       reord_reached = 1'b1;
       next_ahead = 1'b0;
     end else if (move_taken) begin
       reord_reached = (move_start >= reord_offset) | window_full_to_reord;
-      next_ahead = ~lag;
     end
   end
 
-  // a window move whose PDU was discarded still moves RX_DELIV
-  logic taken;
-
-  assign taken = accepted | move_taken;
-  assign stop_event = taken & p2_running & reord_reached;
+  assign stop_event = accepted & p2_running & reord_reached;
   assign running_kept = p2_running & ~stop_event;
-  assign start_event = taken & ~running_kept & next_ahead;
+  assign start_event = accepted & ~running_kept & next_ahead;
   assign restart = walk_go & (next_offset > reord_offset) & ~reord_full_to_next;
 
   always_comb begin
     p2_next_running = p2_running;
-    if (taken) begin
+    if (accepted) begin
       p2_next_running = running_kept | start_event;
     end else if (walk_go) begin
       p2_next_running = restart;
@@ -600,7 +589,7 @@ module rre_pdcp
       p3_item <= p2_item;
       p3_cut <= cut;
       p3_store <= store;
-      p3_return <= duplicate | span_discard | lag;
+      p3_return <= duplicate | span_discard;
       p3_duplicate <= duplicate;
       p3_span <= span_discard;
       p3_lag <= lag;
@@ -685,6 +674,7 @@ module rre_pdcp
   assign store_handle = p3_handle;
   assign store_length = p3_length;
   assign store_count = count_low;
+  assign store_lag = p3_lag;
 
   assign drain_valid = p3_drain;
   assign drain_bearer = p3_bearer;
@@ -696,7 +686,6 @@ module rre_pdcp
   assign return1_handle = p3_handle;
   assign ev_discard_duplicate = p3_duplicate;
   assign ev_discard_span = p3_span;
-  assign ev_discard_lag = p3_lag;
 
   assign reordering_start_valid = p3_start;
   assign reordering_start_bearer = p3_bearer;

@@ -84,4 +84,7 @@ package rre_pkg;
   localparam int COMMAND_DEPTH  = 12;
   localparam int COMMAND_ROOM   = 12;
 
+  // PDUs waiting for the drain to read their slot, the first and the 11 in flight
+  localparam int LAG_DEPTH      = 12;
+
 endpackage
