@@ -157,6 +157,9 @@ module rre
 
   assign core_ready = rst_n & core_rst_n & ~init_active;
 
+  // a PDU whose slot is not yet drained waits in the lag queue, so none is discarded for lag
+  assign ev_discard_lag = 1'b0;
+
   rre_control u_control (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
@@ -552,6 +555,7 @@ module rre
   logic [5:0]  query_slot;
   logic        query_busy;
   logic        query_draining;
+  logic        query_lag;
   logic        cut_valid;
   logic [4:0]  cut_bearer;
   logic [31:0] cut_handle;
@@ -563,6 +567,7 @@ module rre
   logic [31:0] store_handle;
   logic [13:0] store_length;
   logic [12:0] store_count;
+  logic        store_lag;
   logic        drain_valid;
   logic [4:0]  drain_bearer;
   logic [63:0] drain_mask;
@@ -607,6 +612,7 @@ module rre
     .query_slot              (query_slot),
     .query_busy              (query_busy),
     .query_draining          (query_draining),
+    .query_lag               (query_lag),
     .cut_valid               (cut_valid),
     .cut_bearer              (cut_bearer),
     .cut_handle              (cut_handle),
@@ -618,6 +624,7 @@ module rre
     .store_handle            (store_handle),
     .store_length            (store_length),
     .store_count             (store_count),
+    .store_lag               (store_lag),
     .drain_valid             (drain_valid),
     .drain_bearer            (drain_bearer),
     .drain_mask              (drain_mask),
@@ -627,7 +634,6 @@ module rre
     .return1_handle          (return1_handle),
     .ev_discard_duplicate    (ev_discard_duplicate),
     .ev_discard_span         (ev_discard_span),
-    .ev_discard_lag          (ev_discard_lag),
     .reordering_start_valid  (reordering_start_valid),
     .reordering_start_bearer (reordering_start_bearer),
     .reordering_stop_valid   (reordering_stop_valid),
@@ -756,6 +762,7 @@ module rre
     .store_handle            (store_handle),
     .store_length            (store_length),
     .store_count             (store_count),
+    .store_lag               (store_lag),
     .drain_valid             (drain_valid),
     .drain_bearer            (drain_bearer),
     .drain_mask              (drain_mask),
@@ -765,6 +772,7 @@ module rre
     .query_slot              (query_slot),
     .query_busy              (query_busy),
     .query_draining          (query_draining),
+    .query_lag               (query_lag),
     .backlog_high            (backlog_high),
     .command_room            (command_room),
     .drain_starved           (drain_starved),

@@ -19,6 +19,7 @@ module rre_delivery
   input  logic [HANDLE_BITS-1:0]            store_handle,
   input  logic [LENGTH_BITS-1:0]            store_length,
   input  logic [LOW_COUNT_BITS-1:0]         store_count,      // unused, the drain takes each COUNT from drain_count
+  input  logic                              store_lag,
 
   // drain commands
   input  logic                              drain_valid,
@@ -31,6 +32,7 @@ module rre_delivery
   input  logic [SLOT_BITS-1:0]              query_slot,
   output logic                              query_busy,
   output logic                              query_draining,
+  output logic                              query_lag,
   output logic                              backlog_high,
   output logic                              command_room,
   output logic                              drain_starved,
@@ -110,6 +112,7 @@ module rre_delivery
     .store_slot     (store_slot),
     .store_handle   (store_handle),
     .store_length   (store_length),
+    .store_lag      (store_lag),
     .drain_valid    (drain_valid),
     .drain_bearer   (drain_bearer),
     .drain_mask     (drain_mask),
@@ -119,6 +122,7 @@ module rre_delivery
     .query_slot     (query_slot),
     .query_busy     (query_busy),
     .query_draining (query_draining),
+    .query_lag      (query_lag),
     .backlog_high   (backlog_high),
     .command_room   (command_room),
     .bank_en        (bank_en),

@@ -90,4 +90,7 @@ package rre_pkg;
   // late marks of AM SDUs that PDCP took after the reassembly unit found them beyond the span
   localparam int LATE_MARK_DEPTH = 4;
 
+  // PDUs waiting for the drain to read their slot, the first and the 11 in flight
+  localparam int LAG_DEPTH      = 12;
+
 endpackage
