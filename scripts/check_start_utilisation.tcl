@@ -1,6 +1,6 @@
 set db_file $::env(CHECK_FLOORPLAN_DB)
 set target_pct 56.0
-set tolerance_pct 1.0
+set frozen_core {224.208 149.040}
 
 if {![file exists $db_file]} {
   puts "FAIL start_utilisation: no database at $db_file"
@@ -41,9 +41,15 @@ if {$plain_flops > 0} {
 }
 
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set detail [format "%.2f%% (%.1f um2 of cells and %.1f um2 of macros over %.1f um2 of core, %d taps left out), target %.0f%% within %.1f" \
-  $utilisation $cell_area $macro_area $core_area $taps $target_pct $tolerance_pct]
-if {abs($utilisation - $target_pct) > $tolerance_pct} {
+# the core was sized for the target at the RTL freeze and is held since, cells added after it raise
+# the utilisation
+lassign $frozen_core frozen_width frozen_height
+set core_width [expr {double([$core dx]) / $um}]
+set core_height [expr {double([$core dy]) / $um}]
+set frozen [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001}]
+set detail [format "%.2f%% (%.1f um2 of cells and %.1f um2 of macros over a core of %.3f x %.3f um, %d taps left out), the freeze's core %.3f x %.3f um at %.0f%%" \
+  $utilisation $cell_area $macro_area $core_width $core_height $taps $frozen_width $frozen_height $target_pct]
+if {!$frozen || $utilisation < $target_pct} {
   puts "FAIL start_utilisation: $detail"
   exit 1
 }

@@ -12,9 +12,15 @@ set um [$block getDbUnitsPerMicron]
 # abc buffers high fanout in long chains, repair_design builds trees after placement instead
 remove_buffers
 
-# core from the scan-replaced netlist at 56%, 1.5 wide to 1 high
-set target_utilisation 0.56
-set aspect 1.5
+# The outline was sized at the RTL freeze of 0e17dda, for 56% of the scan-replaced netlist at 1.5 wide to
+# 1 high, and stays fixed since, so utilisation now follows the cell count.
+set core_width 224.208
+set core_height 149.040
+set margin 2.16
+
+# 0.432 um is eight sites and nine M5 tracks, 2.16 um is eight rows and 45 M4 tracks
+set grid_x 0.432
+set grid_y 2.16
 set scan_master [$db findMaster $scan_flop]
 set plain_master [$db findMaster $plain_flop]
 set cell_area 0.0
@@ -31,16 +37,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilisation}]
-
-# 0.432 um is eight sites and nine M5 tracks, 2.16 um is eight rows and 45 M4 tracks
-set grid_x 0.432
-set grid_y 2.16
-set core_width [expr {round(sqrt($core_area * $aspect) / $grid_x) * $grid_x}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $grid_y) * $grid_y}]
-set margin 2.16
-puts [format "core from %.1f um2 of cells and %.1f um2 of macros: %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "core %.3f x %.3f um, %.1f um2 of cells and %.1f um2 of macros, starting utilisation %.2f%%" \
+  $core_width $core_height $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set x0 $margin
 set y0 $margin

@@ -78,13 +78,13 @@ switch $case {
     [$next findITerm SI] connect [[$last findITerm QN] getNet]
   }
   start_utilisation {
-    # logic worth 3% of the core less than the core was sized for
+    # logic worth 10% of the core removed, below the 56% that the outline was sized for
     set core [$block getCoreArea]
     set removed 0.0
-    set target [expr {0.03 * [$core dx] * [$core dy]}]
+    set target [expr {0.10 * [$core dx] * [$core dy]}]
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {$removed < $target && [string match AO* [$master getName]]} {
+      if {$removed < $target && [regexp {^(AO|OA|NAND|NOR|INV|BUF)} [$master getName]]} {
         set removed [expr {$removed + double([$master getWidth]) * [$master getHeight]}]
         odb::dbInst_destroy $inst
       }

@@ -12,7 +12,7 @@ export CHAIN_FILE
 cases="scan_shift:scan-shift:1 of 16 chains
 slvt_share:slvt-share:SLVT
 chain_balance:chain-balance:apart
-start_utilisation:start-utilisation:target 56%
+start_utilisation:start-utilisation:the freeze's core
 hold_buffers:hold-buffers:u_deadline_mem.u_macro has
 clock_tree:clock-tree:on the clk port's own net"
 
