@@ -7,7 +7,8 @@ shown by a failing case are kept. Rows DR-01 to DR-13 come from the review of
 the architecture, DR-14 to DR-19 from a second review of the specification,
 and DR-20 to DR-37 from a review of the interface document and the plan as
 written. DR-38 and DR-39 are faults found in the RTL, both fixed.
-DR-40 to DR-43 come from the two protocol models.
+DR-40 to DR-43 come from the two protocol models. Rows DR-45 to DR-48 come
+from a review of the plan as changed after the freeze.
 
 The last column names the bench run that covers a row by its plusarg
 (``+test=NAME``), or the model or flow run. Every bench run passes at commit
@@ -449,3 +450,69 @@ The last column names the bench run that covers a row by its plusarg
      - Fixed in the interface document. A scan test ends with both resets
        low together, and the modes run does so.
      - ``+test=modes`` at gate level
+   * - DR-45
+     - Bearer 0 is enabled and CFG0 is written 0, then 1, then 0 while bit 5
+       still reads 1. The operation inserter keeps its own copy of the enable
+       bit, which follows every CFG0 write, so the third write counts as
+       disabling an enabled bearer and queues a second release. The first
+       release clears the busy bit, and bit 5 reads 0 while the second is
+       still pending. It then runs with the bearer not busy, so a bearer
+       enabled again on bit 5 reading 0 gets its edges, slots and bitmap
+       cleared under traffic and its stored PDUs given back at ``buf_*``
+       instead of delivered. In a Verilator simulation of the RTL of commit
+       55921b6 with the three writes back to back, they reached the inserter
+       in cycles 2, 9 and 14, the busy bit fell in cycle 20, the second
+       release took its 8 slots from cycle 22 with the busy bit at 0, bit 5
+       read 0 in cycle 27, and a write of 1 to the enable bit that followed
+       completed about 5 cycles before the second release ended.
+     - serious
+     - Open. A CFG0 write should start a release only for a bearer that is
+       enabled and not busy, because the release under way already covers a
+       second disable. The interface document should then say that such a
+       write starts nothing.
+     - none yet
+   * - DR-46
+     - Bearer 0 is released with 3 stored PDUs. A read-back PDU enters the
+       return queue only in a cycle in which P3 gives nothing back. Bearer 1
+       sends PDUs that PDCP discards as duplicates, one a cycle, so P3 gives
+       back a handle in every cycle. The read-back entry waits in the capture
+       register in front of the egress queue and blocks the drain reads of
+       every bearer, so bearer 2 with 5 delivered PDUs to drain waits for as
+       long as the duplicates last. Its backlog stays below 16, and the
+       16-cycle rule counts only losses of the egress write, so ``mac_ready``
+       never falls. The bound of the interface document, section Delivery,
+       is broken and CFG0 bit 5 stays 1.
+     - minor
+     - Open. A read-back that has waited 16 cycles for the return port
+       should make ``mac_ready`` low for one cycle, as a drain that loses the
+       egress write does, and the interface document should bound the
+       release.
+     - none yet
+   * - DR-47
+     - An AM SDU accepted in cycle k needs a late mark, and a release of
+       another bearer takes its first slot in cycle k + 10. The late mark
+       waits for the 7 remaining slots of the release, because the release
+       uses the flush sequence, and reaches its slot after k + 11 plus the
+       additions that the interface document, section Reassembly, lists,
+       which name only a UM t-Reassembly flush under way.
+     - minor
+     - Open. The interface document should add the remaining slots of a
+       release under way to the late-mark bound.
+     - none yet
+   * - DR-48
+     - AM bearer with 12-bit SNs, ``RX_Next`` 100 and ``RX_DELIV`` 1,000.
+       SN 101 with COUNT 1,001 is stored, and the peer skipped COUNTs 1,002
+       to 1,047. SN 100 (COUNT 1,000), SN 102 (COUNT 1,048) and SN 134 come
+       in three consecutive cycles. SN 102 sees ``RX_DELIV`` 1,000 at R2 (D =
+       48) and is left unmarked, and P2 stores it (D = 46). SN 100 moves
+       ``RX_Next`` to 102, so SN 134 has d = 32 at R2 and is discarded,
+       although it would have been kept with SN 102 marked. The
+       specification, section AM store span, says that a descriptor 32 SNs
+       beyond comes at least 32 cycles later, which does not hold when SNs
+       arrive out of order.
+     - minor
+     - Open. Either the window check at R2 should count the SNs of the late
+       marks in flight as received, or the specification should drop the
+       claim and state that such a descriptor can be discarded and is
+       retransmitted by the peer.
+     - none yet
