@@ -466,11 +466,10 @@ The last column names the bench run that covers a row by its plusarg
        read 0 in cycle 27, and a write of 1 to the enable bit that followed
        completed about 5 cycles before the second release ended.
      - serious
-     - Open. A CFG0 write should start a release only for a bearer that is
+     - Fixed. A CFG0 write starts a release only for a bearer that is
        enabled and not busy, because the release under way already covers a
-       second disable. The interface document should then say that such a
-       write starts nothing.
-     - none yet
+       second disable (the interface document, section Registers).
+     - bench case to follow
    * - DR-46
      - Bearer 0 is released with 3 stored PDUs. A read-back PDU enters the
        return queue only in a cycle in which P3 gives nothing back. Bearer 1

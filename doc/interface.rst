@@ -453,7 +453,9 @@ in RETURNED and in no discard counter.
 
 CFG0 reads the value last written, and bit 5 reads 1 from the write until
 the release has ended. While bit 5 is 1 the bearer counts as disabled even
-if its enable bit is written to 1 again. A bearer enabled again therefore
+if its enable bit is written to 1 again, and a write of 0 to its enable bit
+starts no second release, because the release under way already ends with
+the state clear. A bearer enabled again therefore
 takes its first descriptor only after its release has ended, with every edge
 at 0, so that a new bearer starts at RLC SN 0 and COUNT 0. Enabling a
 disabled bearer needs no operation of its own, because nothing changes the

@@ -323,7 +323,8 @@ module rre_op_insert
   always_comb begin
     release_set = 32'd0;
     release_result = 32'd0;
-    if (cfg_write_valid && enabled[cfg_write_bearer] && !cfg_write_data[CFG_ENABLE_BIT]) begin
+    // a disable during a release adds none, since that release ends with the state clear
+    if (cfg_write_valid && enabled[cfg_write_bearer] && !busy[cfg_write_bearer] && !cfg_write_data[CFG_ENABLE_BIT]) begin
       release_set[cfg_write_bearer] = 1'b1;
     end
     if (release_result_valid) begin
