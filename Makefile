@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export THREADS CLOCK_PERIOD_PS BUILD_DIR REPORT_DIR LOG_DIR LIB_DIR RTL_FILES SDC_FILE FLOW_HOME
 
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-KIT_LIBS := $(foreach corner,SS FF,$(foreach flavour,LVT RVT SLVT, \
+KIT_LIBS := $(foreach corner,SS TT FF,$(foreach flavour,LVT RVT SLVT, \
   $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_$(corner)_nldm_211120.lib.gz \
   $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_$(corner)_nldm_220122.lib.gz \
   $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_$(corner)_nldm_211120.lib.gz \
@@ -39,7 +39,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-fault clean-flow FORCE
-.PHONY: cts global-route route final eco views signoff
+.PHONY: cts global-route route final eco views views-timing views-faults signoff
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -49,7 +49,6 @@ global-route: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.gds
 eco: $(BUILD_DIR)/7_eco.gds
-views: $(VIEW_DIR)/done
 
 # run-time copy of the kit's libraries, unpacked for abc
 $(LIB_DIR)/done: $(KIT_LIBS)
@@ -101,7 +100,8 @@ $(STAMP_DIR)/eco: $(BUILD_DIR)/6_final.odb FORCE
 	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/6_final.odb flow/rre/eco.tcl flow/rre/eco_route.tcl scripts/eco_route.sh scripts/stream_gds.sh $(FLOW_SCRIPTS) $(SDC_FILES)
 
 $(STAMP_DIR)/views: $(BUILD_DIR)/7_eco.odb FORCE
-	@scripts/stamp.sh $@ "$(VIEW_SDC)" $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds flow/rre/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	@scripts/stamp.sh $@ "$(VIEW_CORNERS) $(VIEW_MODES)" $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/1_synth.v \
+	  $(BUILD_DIR)/reports/scan_chains.txt $(VIEW_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES) $(VIEW_BENCH_FILES)
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts | $(LIB_DIR)/done
 	$(call run_stage,4_cts,$(OPENROAD) flow/rre/cts.tcl)
@@ -127,16 +127,64 @@ $(BUILD_DIR)/7_eco.odb: $(STAMP_DIR)/eco | $(LIB_DIR)/done
 $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/7_eco.odb
 	$(call run_stage,7_eco_gds,scripts/stream_gds.sh $(BUILD_DIR)/7_eco.def $@)
 
-# hand-off views of the final database in the functional mode, one corner a session so that no
-# corner leaks into another
-VIEW_SDC := flow/sdc/rre_func.sdc
+# Hand-off views of the final database. Each timing model is written in a session of one corner,
+# so that no corner's delays reach another's model. The bench runs again for the measured MBIST
+# cycles, because the views are built before sign-off.
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func mbist shift
+VIEW_SCRIPTS := flow/rre/views.tcl scripts/calibrate_timing_model.py scripts/liberty_text.py \
+  scripts/pin_order.tcl scripts/scan_description.tcl scripts/mbist_description.py scripts/check_views.py
+VIEW_BENCH_FILES := design.json doc/interface.rst $(RTL_FILES) $(wildcard tb/*.sv sim/macros/*.v)
+VIEW_BENCH_OUT ?= build/signoff/rre_views_bench
+VIEW_CALIBRATE := python3 scripts/calibrate_timing_model.py --sdc flow/sdc/ports.sdc
+VIEW_ENV := VIEW_DB=$(BUILD_DIR)/7_eco.odb CHAIN_FILE=$(REPORT_DIR)/scan_chains.txt
+
+# the target is named here, once VIEW_DIR is set
+views: $(VIEW_DIR)/done
+
 $(VIEW_DIR)/done: $(STAMP_DIR)/views | $(LIB_DIR)/done
+	@rm -rf $(VIEW_DIR)
 	@mkdir -p $(VIEW_DIR)
 	cp $(BUILD_DIR)/7_eco.gds $(VIEW_DIR)/rre.gds
-	$(call run_stage,8_views,VIEW_CORNER=none SDC_FILE=$(VIEW_SDC) $(OPENROAD) flow/rre/views.tcl)
-	$(call run_stage,8_views_SS,VIEW_CORNER=SS SDC_FILE=$(VIEW_SDC) $(OPENROAD) flow/rre/views.tcl)
-	$(call run_stage,8_views_FF,VIEW_CORNER=FF SDC_FILE=$(VIEW_SDC) $(OPENROAD) flow/rre/views.tcl)
+	cp $(BUILD_DIR)/1_synth.v $(VIEW_DIR)/rre_synth.v
+	$(call run_stage,8_views,VIEW_STEP=abstract $(OPENROAD) flow/rre/views.tcl)
+	$(call run_stage,8_views_SS,VIEW_STEP=model VIEW_CORNER=SS $(OPENROAD) flow/rre/views.tcl)
+	$(call run_stage,8_views_TT,VIEW_STEP=model VIEW_CORNER=TT $(OPENROAD) flow/rre/views.tcl)
+	$(call run_stage,8_views_FF,VIEW_STEP=model VIEW_CORNER=FF $(OPENROAD) flow/rre/views.tcl)
+	$(call run_stage,8_views_model_SS,$(VIEW_CALIBRATE) --raw $(VIEW_DIR)/rre_SS_raw.lib \
+	  --figures $(VIEW_DIR)/rre_SS_ports.txt --out $(VIEW_DIR)/rre_SS.lib)
+	$(call run_stage,8_views_model_TT,$(VIEW_CALIBRATE) --raw $(VIEW_DIR)/rre_TT_raw.lib \
+	  --figures $(VIEW_DIR)/rre_TT_ports.txt --out $(VIEW_DIR)/rre_TT.lib)
+	$(call run_stage,8_views_model_FF,$(VIEW_CALIBRATE) --raw $(VIEW_DIR)/rre_FF_raw.lib \
+	  --figures $(VIEW_DIR)/rre_FF_ports.txt --out $(VIEW_DIR)/rre_FF.lib)
+	$(call run_stage,8_views_func,VIEW_STEP=sdc VIEW_MODE=func $(OPENROAD) flow/rre/views.tcl)
+	$(call run_stage,8_views_mbist,VIEW_STEP=sdc VIEW_MODE=mbist $(OPENROAD) flow/rre/views.tcl)
+	$(call run_stage,8_views_shift,VIEW_STEP=sdc VIEW_MODE=shift $(OPENROAD) flow/rre/views.tcl)
+	$(call run_stage,8_views_pins,$(VIEW_ENV) PIN_CSV=$(VIEW_DIR)/rre_pins.csv \
+	  PIN_SUMMARY=$(VIEW_DIR)/rre_pins.txt $(OPENROAD) scripts/pin_order.tcl)
+	$(call run_stage,8_views_scan,$(VIEW_ENV) SCAN_JSON=$(VIEW_DIR)/rre_scan.json \
+	  SCAN_SUMMARY=$(VIEW_DIR)/rre_scan.txt $(OPENROAD) scripts/scan_description.tcl)
+	$(call run_stage,8_views_bench,signoff run signoff/rre.toml --only bench -j $(THREADS) --out $(VIEW_BENCH_OUT))
+	$(call run_stage,8_views_mbist_description,python3 scripts/mbist_description.py --netlist $(VIEW_DIR)/rre.v \
+	  --bench-log "$(VIEW_BENCH_OUT)/bench/run.test=mbist.log" --json $(VIEW_DIR)/rre_mbist.json \
+	  --summary $(VIEW_DIR)/rre_mbist.txt)
+	$(call run_stage,8_views_check,python3 scripts/check_views.py --views $(VIEW_DIR) --lib-dir $(LIB_DIR))
+	@grep -h -E '^(PASS|FAIL)' $(LOG_DIR)/8_views_model_*.log $(LOG_DIR)/8_views_pins.log $(LOG_DIR)/8_views_scan.log \
+	  $(LOG_DIR)/8_views_mbist_description.log $(LOG_DIR)/8_views_check.log
 	@touch $@
+
+# the timing models against sign-off's port figures of the same database, after make signoff
+VIEW_SIGNOFF ?= $(SIGNOFF_OUT)
+VIEW_TOLERANCE_PS ?= 10
+views-timing: $(VIEW_DIR)/done | $(LIB_DIR)/done
+	python3 scripts/compare_timing_model.py --views $(VIEW_DIR) --signoff $(VIEW_SIGNOFF) \
+	  --db $(BUILD_DIR)/7_eco.odb --lib-dir $(LIB_DIR) --work $(VIEW_DIR)/timing \
+	  --report $(VIEW_DIR)/rre_timing_model.txt --tolerance-ps $(VIEW_TOLERANCE_PS) --threads $(THREADS)
+
+# each damaged view or input must fail its check
+views-faults: $(VIEW_DIR)/done
+	@BUILD_DIR=$(BUILD_DIR) LIB_DIR=$(LIB_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_SIGNOFF=$(VIEW_SIGNOFF) \
+	  VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) tests/cases/views_faults.sh
 
 # the whole sign-off run on this build folder, then the project's own checks
 signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_eco.gds $(VIEW_DIR)/done

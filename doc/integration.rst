@@ -159,100 +159,527 @@ Ports
 Delays are the outside share of the period, at SS with 5% OCV. The test
 ports get half of the period of the mode's clock. In shift the functional
 ports keep their func budgets, and the AXI4-Lite ports count from ``clk``.
-The supply
-pins are the block's M9 straps, 1.6 um wide, VDD and VSS alternating every
-5.4 um (each net every 10.8 um), across the whole die. The block's static
-drop limit of 2.5% is counted from those pins, so the chip's own drop above
-them comes on top. Signals of the block use M1 to M7 only.
+Each budget counts from the clock's arrival at one register of the block
+near the mean arrival of all its registers (the ``-reference_pin`` of the
+constraints), so a chip timer that uses the constraints counts from the
+block's own tree.
+
+Pin order
+---------
+
+Every signal pin is a 0.024 x 0.24 um rectangle across the die edge,
+0.192 um (four tracks) from the next one, on M5 on the north and south edges
+and on M4 on the east and west edges. Buses run in ascending bit order, from west
+to east on the north and south edges and from south to north on the east and
+west edges. ``rre_pins.csv`` gives every port with its direction, edge,
+layer, centre (um), size and position along its edge. The groups are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Positions
+     - Ports, in order
+     - Layer
+     - Span (um)
+   * - north
+     - 1 to 107
+     - ``axil_*`` in name order: ``araddr``, ``arready``, ``arvalid``,
+       ``awaddr``, ``awready``, ``awvalid``, ``bready``, ``bresp``,
+       ``bvalid``, ``rdata``, ``rready``, ``rresp``, ``rst_n``, ``rvalid``,
+       ``wdata``, ``wready``, ``wstrb``, ``wvalid``
+     - M5
+     - x 93.276 to 113.820
+   * - north
+     - 108 to 110
+     - ``clk``, ``rst_n``, ``axi_clk_en``
+     - M5
+     - x 114.204 to 114.780
+   * - north
+     - 111 to 126
+     - ``time_base[0]`` to ``time_base[15]``
+     - M5
+     - x 114.972 to 117.852
+   * - east
+     - 1 to 130
+     - ``dec_desc[0]`` to ``dec_desc[127]``, ``dec_ready``, ``dec_valid``
+     - M4
+     - y 64.332 to 89.100
+   * - south
+     - 1 to 4
+     - ``bist_done``, ``bist_fail``, ``bist_mode``, ``bist_start``
+     - M5
+     - x 103.356 to 103.932
+   * - south
+     - 5 to 38
+     - ``buf_handle[0]`` to ``buf_handle[31]``, ``buf_ready``,
+       ``buf_valid``
+     - M5
+     - x 104.124 to 110.460
+   * - south
+     - 39 to 71
+     - ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to
+       ``scan_out[15]``
+     - M5
+     - x 110.652 to 116.796
+   * - south
+     - 72 to 138
+     - ``sts_data[0]`` to ``sts_data[63]``, ``sts_ready``, ``sts_valid``,
+       ``test_mode``
+     - M5
+     - x 116.988 to 129.660
+   * - west
+     - 1 to 130
+     - ``mac_desc[0]`` to ``mac_desc[127]``, ``mac_ready``, ``mac_valid``
+     - M4
+     - y 64.332 to 89.100
+
+The supply pins are the block's M9 straps, 1.6 um wide and running from
+y 2.151 to 151.209 um: 21 of VSS from x 3.16 um and 21 of VDD from
+x 8.56 um, each net every 10.8 um, so VDD and VSS alternate every 5.4 um.
+``rre_pins.csv`` lists each strap as a row with the edge ``area``. The
+block's static drop limit of 2.5% is counted from those pins, so the chip's
+own drop above them comes on top. Signals of the block use M1 to M7 only.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the database of the ECO stage into
-``build/rre/views``. The timing models are written one corner a session, so
-that no corner's delays reach the other's model, and without the ports'
-driving cells, which the model would otherwise count into every arc.
+``make views`` builds the views from the database of the ECO stage,
+``build/rre/7_eco.odb``, into ``build/rre/views``. Each is written by a
+script that finds its objects in the database by query. The folder is
+rebuilt whole when the database, its chain report or synthesised netlist,
+the constraints, the view scripts or the sources that the MBIST figure
+rests on change.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
+   * - File
      - Content
-   * - GDS
-     - ``rre.gds``
-     - final layout, streamed by KLayout, macros as black boxes
-   * - LEF
-     - ``rre.lef``
-     - abstract with pins, supply straps and obstructions
-   * - Liberty
-     - ``rre_SS.lib``, ``rre_FF.lib``
-     - timing model of the func mode, one file a corner
-   * - Netlist
-     - ``rre.v``
-     - scan- and BIST-inserted gate netlist without physical cells
-   * - SPEF
-     - ``rre_SS.spef``, ``rre_FF.spef``
-     - extracted parasitics, one set of extraction rules
-   * - SDC
-     - ``rre.sdc``
-     - the func constraints as read by the flow; the mbist and shift modes
-       are ``flow/sdc/rre_mbist.sdc`` and ``flow/sdc/rre_shift.sdc``
-   * - Test description
-     - this document
-     - scan chains and MBIST procedure, as below
+   * - ``rre.gds``
+     - the final layout, a copy of ``7_eco.gds`` (streamed by KLayout, the
+       macros as black boxes)
+   * - ``rre.lef``
+     - abstract of 228.528 x 153.36 um with the 524 signal pins, VDD and VSS
+       as 21 M9 strap shapes each, and obstructions over the whole block on
+       M1 to M9 and the threshold-voltage layers
+   * - ``rre_SS.lib``, ``rre_TT.lib``, ``rre_FF.lib``
+     - timing model of the func mode, one corner a file
+   * - ``rre_SS_ports.txt`` and the same at TT and FF
+     - the layout's port figures that set the model, with the shortest
+       clock-to-output delay of each output
+   * - ``rre_SS_raw.lib`` and the same at TT and FF
+     - OpenSTA's model before its figures are set, kept for reference
+   * - ``rre_synth.v``
+     - netlist as synthesised: BIST controller and collars in, flops not yet
+       swapped for scan flops (``1_synth.v``)
+   * - ``rre.v``
+     - final netlist from the database, scan-inserted and stitched, without
+       filler and tap cells
+   * - ``rre_SS.spef``, ``rre_TT.spef``, ``rre_FF.spef``
+     - parasitics of the routed layout
+   * - ``rre_func.sdc``, ``rre_mbist.sdc``, ``rre_shift.sdc``
+     - constraints of each mode, each standalone
+   * - ``rre_pins.csv``, ``rre_pins.txt``
+     - pin order, and its summary by bus
+   * - ``rre_scan.json``, ``rre_scan.txt``
+     - scan description, and its summary by chain
+   * - ``rre_mbist.json``, ``rre_mbist.txt``
+     - MBIST description, and its summary by macro
 
-Memory BIST
------------
+The views described here were built by ``make views BUILD_DIR=build/rre
+THREADS=2`` from a copy of the release run's ECO database, chain report and
+synthesised netlist (the release run's flow scripts are those of commit
+6f59d0c, unchanged since), with the view scripts of the commit that adds
+this section. The build took 2,992 s at two threads: 599 to 792 s for the
+model of each corner, about 200 s for the constraints of each mode, 128 s
+for the bench run and 81 s for the checks. ``make views-timing`` took 921 s
+and ``make views-faults`` 64 s.
 
-The block tests its 18 macros with March C- at 850 MHz, all at once, first
-with a solid and then with an alternating data background.
+Timing model
+~~~~~~~~~~~~
 
-1. Hold ``rst_n`` low, set ``bist_mode`` to 1, keep ``test_mode`` at 0.
-2. Release ``rst_n`` and pulse ``bist_start`` high for one cycle.
-3. Wait for ``bist_done``, which rises 5,125 cycles after ``bist_start``
-   (bench run mbist). ``bist_fail`` is valid with it.
-4. Hold ``rst_n`` low alone, keep ``axil_rst_n`` high, and set ``bist_mode``
-   to 0. A reset of both together would clear the result.
-5. Release ``rst_n``, wait for the AXI4-Lite readies and read BIST_FAIL at
-   0x014 for the failing macros.
+The model is the cell ``rre`` with one clock pin, ``clk``. Each corner is
+written in an OpenROAD session of its own, with that corner's libraries and
+parasitics only, from the func constraints (``flow/sdc/rre_func.sdc``). The
+session reads the constraints without the driving cell of ``clk`` and
+without the port budgets and the uncertainty, and times every port against
+its clock edge alone. OpenSTA's ``write_timing_model`` gives the pins, their
+capacitance, the arcs and the shape of each delay table. It leaves out
+every arc of a clock made inside the block, so ``axi_clk`` is deleted
+before the model is written and ``clk`` reaches the AXI4-Lite registers
+through the gate. OpenSTA's own figures lay from 15 ps pessimistic to 37 ps
+optimistic against sign-off (setup of the ports and hold of the inputs, at
+the three corners, ``make views-timing`` on the uncalibrated files), so
+the setup and hold of each input, the clock-to-output delay of each output and the delay of
+each path from an input to an output are then set to those of the flat
+layout in the same session (``scripts/calibrate_timing_model.py``). A delay
+table is moved as a whole so that it gives the layout's delay at the load of
+the constraints (3 fF) plus the pin's own capacitance.
+
+- The arcs count from an ideal edge at the ``clk`` pin. The chip's timer
+  must propagate the clock to the pin and add the arrival there.
+- ``axi_clk`` is made inside the block, so the AXI4-Lite arcs refer to
+  ``clk``. The chip must time those ports on a clock of 2,352 ps whose rising
+  edges are those of ``clk`` that end a cycle with ``axi_clk_en`` high.
+- The figures include the block's 5% OCV and the 10% derate of the macros,
+  but no uncertainty. The chip must set the uncertainty and must not derate
+  the cell ``rre`` again.
+- The figures of each input include the BUFx4_ASAP7_75t_R driver that the
+  constraints assume, with its delay into the pin.
+- A Liberty arc holds one delay, so each clock-to-output and input-to-output
+  arc is the longest path. Hold at the outputs is not modelled: it is met
+  at sign-off against the output hold budget of 0 ps, and the shortest
+  clock-to-output delays are in ``rre_SS_ports.txt`` and its TT and FF
+  copies.
+- Six input-to-output arcs are combinational: ``axil_rst_n`` to
+  ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and
+  ``axil_rvalid``, and ``rst_n`` to ``mac_ready``. The readies and valids
+  also have their clock arcs.
+
+``make views-timing``, run after ``make signoff`` on the same build folder,
+puts each model into a chip-level session with sign-off's port budgets,
+each counted from its reference register's arrival at that corner, and with
+the clock reaching the model's pin as it reaches the block's first clock
+buffer at sign-off. It compares every port's worst setup and hold slack with
+sign-off's. Sign-off's own record gives the worst slack of every output and
+of each input where it is the worst start of some endpoint. For the other
+inputs the figure comes from a flat session of the same database,
+parasitics and constraints, which the script first checks against every
+port figure of sign-off's record (569, 584 and 585 figures at SS, TT and FF,
+all within 0.05 ps). The check fails where the model is optimistic by more
+than 10 ps.
+
+The comparison covers 580 figures a corner: the setup of every timed port
+and the hold of every input. A positive difference is a model more
+optimistic than sign-off.
 
 .. list-table::
    :header-rows: 1
 
-   * - BIST_FAIL bits
-     - Macros
-   * - 0 to 3
-     - segment table, ``fakeregfile_128x64``
-   * - 4
-     - bearer configuration, ``fakeregfile_32x46``
-   * - 5
-     - RLC receive state, ``fakeregfile_32x46``
-   * - 6
-     - timer deadlines, ``fakeregfile_32x46``
-   * - 7
-     - reception bitmap, ``fakeregfile_64x64``
-   * - 8
-     - ingress FIFO, ``fakeregfile_64x64``
-   * - 9
-     - egress FIFO, ``fakeregfile_64x64``
-   * - 10 to 17
-     - descriptor banks 0 to 7, ``fakeram_256x64``
+   * - Corner
+     - ``clk`` ports, setup (ps)
+     - ``clk`` ports, hold (ps)
+     - AXI4-Lite ports, setup (ps)
+     - AXI4-Lite inputs, hold (ps)
+     - Output hold, not modelled (ps)
+   * - SS
+     - -5.6 to +4.0
+     - +4.0
+     - -39.5 to +6.3
+     - -27.8
+     - up to +276.0
+   * - TT
+     - -2.4 to +1.6
+     - -2.4
+     - -23.5 to +3.5
+     - -23.6
+     - up to +216.5
+   * - FF
+     - -5.4 to +4.3
+     - -5.4
+     - -14.1 to +2.2
+     - -21.9
+     - up to +184.5
+
+The ``clk`` ports lie within 5.6 ps. The model counts from an ideal edge at
+its pin, while sign-off drives ``clk`` through a BUFx4, whose slow edge
+delays the first clock buffers by a few ps. The AXI4-Lite inputs are up to
+39.5 ps pessimistic, because sign-off credits the clock path from ``clk``
+through the gate that the reference register and the capturing register
+share (33.9 ps at SS on ``axil_araddr[10]``). A chip timer cannot credit
+that path, because the chip's clock to the AXI4-Lite master shares none of
+it. The AXI4-Lite outputs and the ``axil_rst_n`` paths to the readies
+lie up to 6.3 ps optimistic, within the check's 10 ps. Some ports of each
+interface, worst setup or hold slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Check
+     - SS sign-off / model
+     - TT sign-off / model
+     - FF sign-off / model
+   * - ``mac_valid``
+     - setup
+     - 246.9 / 243.1
+     - 372.7 / 374.3
+     - 440.6 / 444.9
+   * - ``mac_valid``
+     - hold
+     - 62.3 / 66.3
+     - 37.6 / 35.2
+     - 22.6 / 17.1
+   * - ``mac_ready`` (from ``rst_n``)
+     - setup
+     - 30.7 / 30.7
+     - 101.8 / 101.8
+     - 141.2 / 141.2
+   * - ``dec_ready``
+     - setup
+     - 17.4 / 13.6
+     - 165.6 / 167.3
+     - 244.7 / 249.0
+   * - ``dec_ready``
+     - hold
+     - 68.2 / 72.2
+     - 42.5 / 40.1
+     - 27.8 / 22.4
+   * - ``dec_valid``
+     - setup
+     - 173.4 / 177.4
+     - 257.2 / 254.8
+     - 303.9 / 298.4
+   * - ``buf_ready``
+     - setup
+     - 78.0 / 74.2
+     - 226.2 / 227.8
+     - 301.8 / 306.1
+   * - ``buf_valid``
+     - setup
+     - 144.5 / 148.5
+     - 263.9 / 261.5
+     - 329.9 / 324.5
+   * - ``sts_ready``
+     - hold
+     - 90.2 / 94.3
+     - 67.0 / 64.6
+     - 51.3 / 45.9
+   * - ``sts_valid``
+     - setup
+     - 182.3 / 186.3
+     - 282.7 / 280.3
+     - 337.5 / 332.1
+   * - ``time_base[0]``
+     - hold
+     - 68.7 / 72.7
+     - 38.1 / 35.6
+     - 19.4 / 14.0
+   * - ``axil_awvalid``
+     - setup
+     - 746.9 / 707.4
+     - 916.4 / 893.0
+     - 1,009.6 / 995.5
+   * - ``axil_awvalid``
+     - hold
+     - 223.0 / 195.2
+     - 146.5 / 122.9
+     - 104.4 / 82.6
+   * - ``axil_rdata[0]``
+     - setup
+     - 1,139.6 / 1,145.8
+     - 1,176.3 / 1,176.0
+     - 1,197.4 / 1,193.1
+   * - ``axil_wready`` (from ``axil_rst_n``)
+     - setup
+     - 3.2 / 9.4
+     - 60.2 / 63.8
+     - 91.9 / 94.1
+
+The sign-off figures are those of the release run's sign-off of this
+database (``build/signoff/rre_final``), copied into this build folder, and
+the table comes from ``build/rre/views/rre_timing_model.txt``.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC is written by ``write_sdc`` from the final database with the
+libraries and parasitics of all three corners loaded, so that the register
+from which the budgets count (the ``-reference_pin``) is the one nearest
+the mean clock arrival at every corner. Every ``source`` and helper call of
+``flow/sdc/rre_*.sdc`` is resolved, so the files refer to no file outside
+them. The budgets of ``clk`` count from
+``u_edge_regfile.pdcp_rx_deliv[6][19]_reg`` and those of ``axi_clk`` from
+``u_control.write_strobe[2]_reg``, in every mode. Sign-off picks a register for each corner
+alone, so its figures can differ from a timing of these files by the spread
+of the tree between the two registers. Times are in ps. ``make views``
+reads each SDC alone in a fresh OpenSTA session on ``rre.v`` with
+the TT libraries and fails on any warning or error while reading, such as a
+name that matches nothing.
+
+Netlists and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rre_synth.v`` is the synthesised netlist with the BIST controller, the
+ten two-port collars and the single-port BIST logic, and with 13,526
+DFFHQNx1 flops that the flow later swaps for SDFHx1. ``rre.v`` is written
+from the final database without physical-only cells (filler, taps). It
+holds 13,526 SDFHx1, 18 macros and no filler or tap cell.
+
+The kit has one set of extraction rules (``rcx_patterns.rules``), so the
+three SPEF files are one extraction and differ only in their date line. The
+extraction takes the kit's via resistances from ``setRC.tcl``, as sign-off
+does, and gives the same file as sign-off's own extraction of this
+database, apart from the date line.
 
 Scan
 ----
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
-lengths within 10% of each other. In the trial placement of commit 0e17dda
-its 13,526 flops are stitched into chains of 845 and 846 flops. The chains
-shift on the rising edge of ``clk`` with ``test_mode`` 1 and ``scan_en`` 1,
-and capture with ``scan_en`` 0 at the same clock.
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. The
+chains shift on the rising edge of ``clk`` at 100 MHz (10 ns, the shift
+constraints) with ``test_mode`` 1, ``bist_mode`` 0 and ``scan_en`` 1, and
+capture with ``scan_en`` 0 at the same clock. ``scan_in`` and ``scan_out``
+have 5,000 ps of budget each. Shifting loads every register of both clock
+domains, so a scan test ends with ``rst_n`` and ``axil_rst_n`` low together.
 
-- Every scan flop is an SDFHx1 with only an inverting output, so each chain
-  inverts at every flop. The test description gives the inversion of each
-  chain position.
-- Lockup latches sit where a chain crosses between clock-tree branches.
-- With ``test_mode`` 1 the read data of every macro comes from a bypass
-  register on the chain, which captures the macro's write data XOR its
-  control pins. The macros themselves are covered by the MBIST, not by scan.
-- Shift and capture are both timed at 100 MHz in the shift mode.
+``rre_scan.json`` gives each chain's ports, length and the ordered list of
+its flops with the inversion at each position. The chains are traced in the
+final database from each ``scan_in`` through SI and QN, buffers, inverters
+and lockup latches to ``scan_out``. The inversion of a position is the
+parity of inverting stages from ``scan_in`` to the flop's SI, so the flop
+holds the shifted bit XOR that parity. Every scan flop (SDFHx1) has only an
+inverting output, so the parity alternates along a chain. The trace is then
+compared flop by flop, with each inversion, against the chain report of the
+stitching (``reports/scan_chains.txt``), and ``make views`` fails on any
+difference. The final database holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops a chain
+     - Inversion scan_in to scan_out
+     - Lockup latches
+     - Buffers on the chain
+     - Inverters on the chain
+   * - 0 to 5
+     - 846
+     - none
+     - 0
+     - 24 to 126
+     - 0
+   * - 6 to 15
+     - 845
+     - inverted
+     - 0
+     - 24 to 183
+     - 0
+
+All 13,526 scan flops are on a chain, and the lengths lie 0.12% apart. The
+buffers are the hold buffers that the flow put on the shift paths and the
+output buffer of each chain. Chains 7 to 10 pass eight times between the
+``clk`` and ``axi_clk`` branches of the tree. The clock-tree stage of the
+release run measured at most 23.9 ps of skew at those crossings
+(``reports/4_cts.txt``), below the 40 ps at which the flow inserts a lockup
+latch, and the trace finds no latch on any chain. With
+``test_mode`` 1 the read data of every macro comes from a bypass register on
+the chain, which captures the macro's write data XOR its control pins. The
+macros themselves are covered by the MBIST, not by scan.
+
+Memory BIST
+-----------
+
+The block tests its 18 macros with March C- at 850 MHz: up(w0), up(r0,w1),
+up(r1,w0), down(r0,w1), down(r1,w0), up(r0), 10 operations a row. The march
+runs twice, first with a solid background (every bit 0, then every bit 1)
+and then with an alternating one (bits 10 repeated from the top bit, then
+01). All 18 macros form one group that runs at once: one address counter
+walks 256 rows, and a macro with fewer rows skips the addresses beyond its
+depth. The march takes 2 x 10 x 256 = 5,120 operations, and ``bist_done``
+rose 5,125 cycles after ``bist_start`` in the bench run ``+test=mbist``
+that ``make views`` runs (``signoff run signoff/rre.toml --only bench``
+into ``build/signoff/rre_views_bench``, on the RTL of commit 0e17dda).
+
+1. Hold ``rst_n`` low, set ``bist_mode`` to 1 with ``test_mode`` and
+   ``scan_en`` at 0.
+2. Release ``rst_n`` and pulse ``bist_start`` high for one cycle (the bench
+   waits 50 cycles after ``rst_n`` rises).
+3. Wait for ``bist_done``. ``bist_fail`` is valid with it and is the OR of
+   the BIST_FAIL bits.
+4. Hold ``rst_n`` low alone, keep ``axil_rst_n`` high, and set
+   ``bist_mode`` to 0. A reset of both together would clear the result.
+5. Release ``rst_n``, wait for the AXI4-Lite readies and read BIST_STATUS
+   at 0x010 (bit 0 done, bit 1 fail) and BIST_FAIL at 0x014.
+
+The status is cleared by ``bist_start`` and by both resets low together,
+and kept through ``rst_n`` alone. ``rre_mbist.json`` gives the same with the
+macros below. Its generator reads the fail bit of each wrapper from the RTL,
+each bit's use from the interface document, and checks each macro instance
+in ``rre.v``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BIST_FAIL bit
+     - Macro instance
+     - Macro
+     - Use
+   * - 0 to 3
+     - ``u_seg_mem0.u_macro`` to ``u_seg_mem3.u_macro``
+     - ``fakeregfile_128x64``
+     - segment table 0 to 3
+   * - 4
+     - ``u_cfg_mem.u_macro``
+     - ``fakeregfile_32x46``
+     - bearer configuration
+   * - 5
+     - ``u_rlc_state_mem.u_macro``
+     - ``fakeregfile_32x46``
+     - RLC receive state
+   * - 6
+     - ``u_deadline_mem.u_macro``
+     - ``fakeregfile_32x46``
+     - timer deadlines
+   * - 7
+     - ``u_bitmap_mem.u_macro``
+     - ``fakeregfile_64x64``
+     - reception bitmap
+   * - 8
+     - ``u_ingress_fifo_mem.u_macro``
+     - ``fakeregfile_64x64``
+     - ingress FIFO
+   * - 9
+     - ``u_egress_fifo_mem.u_macro``
+     - ``fakeregfile_64x64``
+     - egress FIFO
+   * - 10 to 17
+     - ``u_bank_mem0.u_macro`` to ``u_bank_mem7.u_macro``
+     - ``fakeram_256x64``
+     - descriptor banks 0 to 7
+
+Every macro input is driven straight from its collar: the final database
+holds no hold buffer in front of the 1,320 macro inputs, and 1,583 hold
+buffers elsewhere (``make hold-buffers`` on the same database).
+
+Checks of the views
+-------------------
+
+``make views`` fails when a view lacks what it must hold: a timing model
+without the six input-to-output arcs or the clock arcs of the handshake
+and test ports, a model whose conditions are not its corner's or whose
+clock-to-output delays are not ordered FF < TT < SS, a LEF without a pin
+for every port or without M9 strap pins of VDD and VSS, a final netlist with
+physical-only cells, an SDC that sources a file or reads with a warning, a
+scan trace that differs from the chain report, or a bench run of the march
+that did not pass. ``make views-faults`` damages a copy of each view or
+input (``tests/cases/views_faults.sh``) and shows each check failing. On
+the views above all ten cases failed as they must: a model without the
+``axil_rst_n`` to ``axil_wready`` arc, an SS model in place of the FF one,
+a LEF without the VDD straps, an SDC with a port name that matches nothing,
+a final netlist with a filler cell, a chain report with two flops of chain 3
+swapped, a failed bench run of the march, a layout figure missing for a
+model arc, a model 50 ps optimistic at every input against sign-off, and a
+database in which ``mac_valid`` has lost its pin shape.
+
+Not built or not checked
+------------------------
+
+- No mbist or shift timing model: the models are of the func mode only.
+- The models hold no minimum clock-to-output delay, and their input
+  constraints are scalars without a dependence on the input slew or on the
+  clock slew at the pin.
+- The LEF obstructs M1 to M9 over the whole block, the M9 straps included
+  under their pin shapes, and has no antenna data (the kit has no antenna
+  rules).
+- The GDS and LEF were checked only by sign-off's DRC and LVS of the same
+  database and by the checks above, not in a chip.
+- The SDC files were read on the final netlist, not timed there with
+  parasitics. Their timing is sign-off's, on the same database.
+- The views above come from the release run's database copied into this
+  build folder, not from a whole ``make signoff`` of this commit, and
+  ``make views-timing`` compared them with the release run's sign-off
+  output copied in as well.
+- The scan and MBIST descriptions were not replayed on a tester model. The
+  chains are covered by the scan shift simulation of the own checks
+  (``make scan-shift``), which was not run on this build folder.
