@@ -1,4 +1,5 @@
 .PHONY: own-checks own-checks-faults scan-shift slvt-share chain-balance start-utilisation hold-buffers clock-tree
+.PHONY: mbist-results memory-latency scan-capture
 
 BUILD_DIR ?= build/rre
 LIB_DIR ?= $(BUILD_DIR)/lib
@@ -11,10 +12,15 @@ SPEF_DIR ?= build/signoff/rre/parasitics
 CHECK_MODES ?= func mbist shift
 CHECK_CORNERS ?= SS FF
 CHECK_OPENROAD := openroad -exit -no_init -threads 1
+CHECK_JOBS ?= $(THREADS)
+MAP_DIR ?= $(CHECK_DIR)/flop_map
+CHECK_NETLIST ?=
+CHECK_OPTIONS ?=
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 # the targets that the signoff command does not measure, each counted; a failed one does not stop the others
-OWN_CHECKS := scan-shift slvt-share chain-balance start-utilisation hold-buffers clock-tree reset-xcheck
+OWN_CHECKS := scan-shift slvt-share chain-balance start-utilisation hold-buffers clock-tree reset-xcheck \
+  mbist-results memory-latency scan-capture
 
 own-checks:
 	@passed=0; failed=0; \
@@ -51,10 +57,23 @@ clock-tree: | $(LIB_DIR)/done
 	@CHECK_DB=$(FINAL_DB) CHECK_DIR=$(CHECK_DIR) LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) SPEF_DIR=$(SPEF_DIR) \
 	  CHECK_MODES="$(CHECK_MODES)" CHECK_CORNERS="$(CHECK_CORNERS)" scripts/clock_tree
 
+# memory and scan tests on the netlist written beside the final database, or on CHECK_NETLIST
+mbist-results:
+	@scripts/mbist_results --db $(FINAL_DB) $(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST)) \
+	  --build $(CHECK_DIR)/mbist_results --jobs $(CHECK_JOBS) $(CHECK_OPTIONS)
+
+memory-latency: | $(LIB_DIR)/done
+	@scripts/memory_latency --db $(FINAL_DB) $(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST)) --lib $(LIB_DIR) \
+	  --map $(MAP_DIR) --build $(CHECK_DIR)/memory_latency $(CHECK_OPTIONS)
+
+scan-capture: | $(LIB_DIR)/done
+	@scripts/scan_capture --db $(FINAL_DB) $(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST)) --chains $(CHAIN_FILE) \
+	  --lib $(LIB_DIR) --map $(MAP_DIR) --build $(CHECK_DIR)/scan_capture --jobs $(CHECK_JOBS) $(CHECK_OPTIONS)
+
 # each damaged copy must fail its check
 own-checks-faults:
 	@BUILD_DIR=$(BUILD_DIR) CHECK_DIR=$(CHECK_DIR) FINAL_DB=$(FINAL_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) \
-	  CHAIN_FILE=$(CHAIN_FILE) MAKE_COMMAND="$(MAKE) -f $(TOP_MAKEFILE)" tests/cases/own_faults.sh; \
+	  CHAIN_FILE=$(CHAIN_FILE) MAP_DIR=$(MAP_DIR) MAKE_COMMAND="$(MAKE) -f $(TOP_MAKEFILE)" tests/cases/own_faults.sh; \
 	status=$$?; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) reset-xcheck-fault || status=1; \
 	exit $$status
