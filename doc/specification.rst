@@ -77,8 +77,11 @@ the cut-through COUNT (section Drain query), which brought the count down to
 81,838 cells with 13,526 flops (trial placement of commit 0e17dda). The lag
 queue (section Lag queue) adds 4,466 cells and 847 flops, to 86,304 cells
 with 14,373 flops (``make synth`` on commit 0fdde27 with and without the lag
-queue). The block is about 1.7
-times the estimate of the requirements. The rate does not
+queue). With the timer generations, the late marks and the release of a
+bearer as well, synthesis gives 89,673 cells with 14,857 flops (``make
+place`` of commit 55921b6), about 1.8 times the estimate of the
+requirements. The outline stays the one sized at the freeze, so the starting
+utilisation rises from 56.28% to 59.39%. The rate does not
 depend on the bearer count, and the macros keep their sizes, so rows for
 bearers 24 to 31 are unused.
 
