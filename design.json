@@ -39,7 +39,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=mbist", "+test=reset", "+test=registers", "+test=rlc", "+test=pdcp",
-                 "+test=count", "+test=stall", "+test=timers", "+test=drain", "+test=modes", "+test=random +seed=7"]
+                 "+test=count", "+test=stall", "+test=timers", "+test=drain", "+test=modes", "+test=random +seeds=7,8,14,40,45,54,58,3"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rre_model.sv",

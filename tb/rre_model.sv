@@ -101,12 +101,36 @@ package rre_model_pkg;
 
     function void set_config(int b, bit [31:0] cfg0, bit [31:0] cfg1);
       rre_bearer br = bearers[b];
+      if (br.enable && !cfg0[0])
+        release_bearer(b);
       br.enable = cfg0[0];
       br.am = cfg0[1];
       br.rlc_bits = (cfg0[3:2] == 0) ? 6 : (cfg0[3:2] == 1) ? 12 : 18;
       br.pdcp_bits = cfg0[4] ? 18 : 12;
       br.reassembly_ticks = int'(cfg1[11:0]);
       br.reordering_ticks = int'(cfg1[27:16]);
+    endfunction
+
+    // a disabled bearer gives back the references of its open slots and of its stored pdus that are not yet
+    // delivered, and starts again from every edge at 0. Pdus delivered in count order still leave at dec_*.
+    function void release_bearer(int b);
+      rre_bearer br = bearers[b];
+      foreach (br.slots[i])
+        if (br.slots[i] != null) begin
+          give_back(br.slots[i].handle);
+          br.slots[i] = null;
+        end
+      foreach (br.store[count])
+        give_back(br.store[count].handle);
+      br.store.delete();
+      br.received.delete();
+      br.rx_next = 0;
+      br.rx_next_highest = 0;
+      br.reassembly_running = 0;
+      br.pdcp_next = 0;
+      br.deliv = 0;
+      br.reord = 0;
+      br.reordering_running = 0;
     endfunction
 
     // buffer return
@@ -191,8 +215,8 @@ package rre_model_pkg;
       end
     endfunction
 
-    // pdcp stage for a full or completed sdu
-    function void pdcp(int b, bit [31:0] handle, bit [13:0] length, int sn_field);
+    // count of a pdcp sn, from the bearer's RX_DELIV
+    function bit [31:0] derive_count(int b, int sn_field);
       rre_bearer br = bearers[b];
       int bits = br.pdcp_bits;
       int window = 1 << (bits - 1);
@@ -200,16 +224,32 @@ package rre_model_pkg;
       int sn = sn_field & int'(sn_mask);
       int deliv_sn = int'(br.deliv & sn_mask);
       bit [31:0] hfn = br.deliv >> bits;
-      bit [31:0] count;
-      bit [31:0] distance;
-      stored_t entry;
-
       if (sn < deliv_sn - window)
         hfn = hfn + 1;
       else if (sn >= deliv_sn + window)
         hfn = hfn - 1;
-      count = (hfn << bits) | 32'(sn);
-      distance = count - br.deliv;
+      return (hfn << bits) | 32'(sn);
+    endfunction
+
+    // an am sdu beyond the store span is discarded before rlc marks its sn received
+    function bit beyond_span(int b, int sn_field);
+      bit [31:0] distance = derive_count(b, sn_field) - bearers[b].deliv;
+      return bearers[b].am && !distance[31] && distance >= 32'(STORE_SPAN);
+    endfunction
+
+    function void span_discard(int b, bit [31:0] handle);
+      span_discards++;
+      give_back(handle);
+      reordering_rule(b);
+    endfunction
+
+    // pdcp stage for a full or completed sdu
+    function void pdcp(int b, bit [31:0] handle, bit [13:0] length, int sn_field);
+      rre_bearer br = bearers[b];
+      bit [31:0] count = derive_count(b, sn_field);
+      bit [31:0] distance = count - br.deliv;
+      stored_t entry;
+
       entry.handle = handle;
       entry.length = length;
 
@@ -353,6 +393,13 @@ package rre_model_pkg;
         return;
       end
 
+      // beyond the store span the sn stays unmarked and an open slot stays open
+      if (si == SI_FULL && beyond_span(b, pdcp_sn)) begin
+        span_discard(b, handle);
+        reassembly_rule(b);
+        return;
+      end
+
       // an am full sdu closes an open slot of its sn
       if (si == SI_FULL) begin
         slot_index = sn % REASM_SLOTS;
@@ -396,7 +443,10 @@ package rre_model_pkg;
       end
       if (distance + 1 > (br.rx_next_highest - br.rx_next + modulus) % modulus)
         br.rx_next_highest = (sn + 1) % modulus;
-      if (complete(slot)) begin
+      if (complete(slot) && br.am && beyond_span(b, slot.pdcp_sn)) begin
+        br.slots[slot_index] = null;
+        span_discard(b, slot.handle);
+      end else if (complete(slot)) begin
         br.slots[slot_index] = null;
         mark_received(b, sn);
         pdcp(b, slot.handle, 14'(slot.last_end), slot.pdcp_sn);

@@ -7,6 +7,7 @@ package rre_scoreboard_pkg;
   class rre_scoreboard;
     rre_model    model;
     int          errors;
+    int          shown_from;
     longint      cycle;
     int          count_mismatches;
     int          order_mismatches;
@@ -35,6 +36,7 @@ package rre_scoreboard_pkg;
     longint      accept_count;
     longint      accepted_at [bit [31:0]];
     longint      delivered_at [bit [31:0]];
+    longint      returned_at [bit [31:0]];
     longint      latency_from [bit [31:0]];
     longint      last_irregular [32];
     int          latency_max;
@@ -47,7 +49,7 @@ package rre_scoreboard_pkg;
 
     function void fail(string message);
       errors++;
-      if (errors <= 40)
+      if (errors - shown_from <= 40)
         $display("ERROR cycle %0d: %s", cycle, message);
     endfunction
 
@@ -154,6 +156,7 @@ package rre_scoreboard_pkg;
       if (in_reset)
         return;
       returned_count++;
+      returned_at[handle] = cycle;
       observed_returns[handle] = observed_returns.exists(handle) ? observed_returns[handle] + 1 : 1;
     endfunction
 

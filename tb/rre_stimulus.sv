@@ -211,15 +211,13 @@ package rre_stimulus_pkg;
       endcase
     endfunction
 
-    // a pdu beyond the store span: am discards it, um moves its window there and the stream fills the
-    // window from its new edge. The offset keeps the pdu off the slots of the stream's recent and stored
-    // pdus, whose reads may lag.
+    // a pdu beyond the store span. Am discards it and leaves its sn unmarked, so the stream's next sdu takes
+    // the same sn. Um moves its window there, the pdu can land on a slot whose read still lags, and the
+    // stream fills the window from its new edge.
     function void offer_far(int b);
-      int pdcp_sn = (tx_pdcp[b] + 68 + $urandom_range(10)) % pdcp_modulus(b);
+      int pdcp_sn = (tx_pdcp[b] + 48 + $urandom_range(30)) % pdcp_modulus(b);
       int sn = tx_sn[b];
-      if (is_am(b))
-        tx_sn[b] = (tx_sn[b] + 1) % rlc_modulus(b);
-      else
+      if (!is_am(b))
         tx_pdcp[b] = (pdcp_sn + pdcp_modulus(b) - 47) % pdcp_modulus(b);
       void'(offer_full(b, sn, pdcp_sn));
     endfunction

@@ -91,9 +91,12 @@ module rre_tb;
   longint        cycle = 0;
   longint        watchdog = 400000;
 
+  // each seed of the random run and each directed case prints its own first errors
+  int            shown_from = 0;
+
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40)
+    if (errors - shown_from <= 40)
       $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
@@ -550,6 +553,9 @@ module rre_tb;
     board.clear_counts();
   endtask
 
+  // LAG_DISCARDS summed over the reads of a run
+  int unsigned lag_discards = 0;
+
   task automatic check_counters();
     bit [31:0] expected [8];
     string names [8] = '{"ACCEPTED", "DELIVERED", "RETURNED", "WINDOW_DISCARDS",
@@ -571,8 +577,27 @@ module rre_tb;
       axi_read(REG_COUNTERS + 12'(4 * i), data, response);
       if (response != OKAY || data != expected[i])
         fail($sformatf("%s reads %0d response %0d, expected %0d", names[i], data, response, expected[i]));
+      if (i == LAG_DISCARDS && response == OKAY)
+        lag_discards += data;
     end
     clear_counters();
+  endtask
+
+  // no pdu is ever discarded because the drain lags, so the counter reads 0 at the end of every run
+  task automatic final_lag_check();
+    bit [31:0] data;
+    bit [1:0] response;
+    if (!rst_n || !axil_rst_n || bist_mode || test_mode) begin
+      fail("run ended with the block in reset or a test mode, LAG_DISCARDS not read");
+      return;
+    end
+    axi_read(REG_COUNTERS + 12'(4 * LAG_DISCARDS), data, response);
+    if (response != OKAY)
+      fail($sformatf("LAG_DISCARDS read gave response %0d", response));
+    lag_discards += data;
+    $display("LAG_DISCARDS %0d in this run", lag_discards);
+    if (lag_discards != 0)
+      fail($sformatf("%0d pdus discarded because the drain lagged", lag_discards));
   endtask
 
   task automatic finish_test();
@@ -690,6 +715,8 @@ module rre_tb;
     $display("FIGURE mbist_cycles %0d", cycles);
     if (bist_fail)
       fail("bist_fail is high after the march");
+    if (cycles < 2 * 10 * 256)
+      fail($sformatf("the march took %0d cycles, fewer than its 20 operations on 256 rows", cycles));
     wait_cycles(20);
     if (!bist_done || bist_fail)
       fail("MBIST status did not hold");
@@ -1169,6 +1196,109 @@ module rre_tb;
     for (int b = 0; b < 4; b++)
       expect_read(cfg0_address(b), cfg0_shadow[b]);
     finish_test();
+
+    bearer_set_up_again();
+    release_beside_drains();
+  endtask
+
+  // a release ends when CFG0 bit 5 reads 0, and CFG0 keeps the value last written
+  task automatic wait_release(int b, string what);
+    bit [31:0] data;
+    bit [1:0]  response;
+    int        reads = 0;
+    do begin
+      axi_read(cfg0_address(b), data, response);
+      reads++;
+    end while (response == OKAY && data[5] && reads < 200);
+    if (response != OKAY || data[5] || data[4:0] != cfg0_shadow[b][4:0])
+      fail($sformatf("CFG0 of bearer %0d reads %h response %0d after %0d reads %s, expected %h", b, data, response,
+                     reads, what, cfg0_shadow[b] & CFG0_MASK));
+  endtask
+
+  // bearer 4 is set up again. UM window moves take its RX_DELIV to 5,000, then it holds open reassembly slots,
+  // stored pdus behind a gap and both timers, and delivered pdus wait at dec_* when it is disabled. Its release
+  // waits for those, and an enable written meanwhile takes nothing in. Then the release gives back what the bearer
+  // held while the other bearers carry on, and the bearer starts again from RLC SN 0 and COUNT 0 as AM.
+  task automatic bearer_set_up_again();
+    int        others [$] = '{0, 1, 2, 3, 5, 6, 7};
+    bit [31:0] data;
+    bit [1:0]  response;
+    bit [31:0] fresh;
+    case_start(16'd3000);
+    foreach (others[k])
+      configure(others[k], cfg0_value(1, others[k] % 2, 12, 12), cfg1_value(300, 300));
+    configure(4, cfg0_value(1, 0, 6, 12), cfg1_value(300, 300));
+    for (int step = 1; step <= 5; step++)
+      void'(stimulus.offer_full(4, 0, (1000 * step + 47) % 4096));
+    settle();
+    board.check_point();
+    if (model.bearers[4].deliv != 32'd5000)
+      fail($sformatf("bearer 4 reached RX_DELIV %0d, not 5000", model.bearers[4].deliv));
+    for (int count = 5001; count <= 5010; count++)
+      void'(stimulus.offer_full(4, 0, count % 4096));
+    settle();
+
+    // the gap closes with dec_ready low, and new state builds up behind it
+    dec_percent = 0;
+    wait_cycles(2);
+    void'(stimulus.offer_full(4, 0, 5000 % 4096));
+    for (int count = 5012; count <= 5020; count++)
+      void'(stimulus.offer_full(4, 0, count % 4096));
+    for (int sn = 1; sn <= 3; sn++)
+      offer_one(4, SI_FIRST, sn, 0, 40, sn, stimulus.new_handle());
+    wait_offers_taken();
+    wait_cycles(20);
+    disable_bearer(4);
+    axi_read(cfg0_address(4), data, response);
+    if (response != OKAY || data != ((cfg0_shadow[4] & CFG0_MASK) | 32'h20))
+      fail($sformatf("CFG0 of bearer 4 reads %h during its release, expected %h", data, (cfg0_shadow[4] & CFG0_MASK) | 32'h20));
+
+    // enabled again during the release, it still counts as disabled
+    fresh = cfg0_value(1, 1, 12, 12);
+    expect_write(cfg0_address(4), fresh);
+    cfg0_shadow[4] = fresh;
+    stimulus.cfg0[4] = fresh;
+    stimulus.tx_sn[4] = 0;
+    stimulus.tx_pdcp[4] = 0;
+    void'(stimulus.offer_full(4, 0, 0));
+    wait_offers_taken();
+    wait_cycles(20);
+
+    // the release ends once dec_* has taken the delivered pdus, while the other bearers carry traffic
+    stimulus.offer_traffic(plain_traffic(400), others);
+    dec_percent = 100;
+    wait_release(4, "after its release");
+    model.set_config(4, fresh, cfg1_shadow[4]);
+    for (int sn = 0; sn < 10; sn++)
+      void'(stimulus.offer_sdu(4));
+    advance_time(400);
+    finish_test();
+  endtask
+
+  // each bearer in turn is released while its neighbour (its number with bit 0 inverted) closes a gap, so that the
+  // read-back of the release meets drained pdus of the neighbour, and is then enabled again
+  task automatic release_beside_drains();
+    case_start(16'd3000);
+    for (int b = 0; b < NUM_BEARERS; b++)
+      configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(4000, 4000));
+    for (int released = 0; released < NUM_BEARERS; released++) begin
+      int        neighbour = released ^ 1;
+      bit [31:0] own = model.bearers[released].deliv;
+      bit [31:0] other = model.bearers[neighbour].deliv;
+      for (int i = 1; i <= 12; i++)
+        void'(stimulus.offer_full(released, 0, int'((own + 32'(i)) % 4096)));
+      offer_one(released, SI_FIRST, model.bearers[released].rx_next + 1, 0, 40, 0, stimulus.new_handle());
+      for (int i = 1; i <= 20; i++)
+        void'(stimulus.offer_full(neighbour, 0, int'((other + 32'(i)) % 4096)));
+      settle(64);
+      void'(stimulus.offer_full(neighbour, 0, int'(other % 4096)));
+      disable_bearer(released);
+      wait_release(released, "beside a drain");
+      configure(released, cfg0_value(1, 0, 6, 12), cfg1_value(4000, 4000));
+      settle(64);
+      board.check_point();
+    end
+    finish_test();
   endtask
 
   // rlc checks and reassembly
@@ -1370,6 +1500,9 @@ module rre_tb;
       void'(stimulus.offer_full(2, (sn + AM_RX_SPAN) % 4096, int'((count + AM_RX_SPAN) % 4096)));
     end
     finish_test();
+
+    trace_full_over_open_slot();
+    trace_duplicate_after_completion();
   endtask
 
   // pdcp reordering
@@ -1409,9 +1542,11 @@ module rre_tb;
     settle();
     board.check_point();
 
-    // am store span and duplicates carried by new rlc sns
+    // am store span and duplicates carried by new rlc sns. Sn 1 stays unmarked after its span discard, and its
+    // copy with count 0 is taken.
     void'(stimulus.offer_full(0, 0, 47));
     void'(stimulus.offer_full(0, 1, 48));
+    void'(stimulus.offer_full(0, 1, 0));
     for (int i = 0; i < 47; i++)
       void'(stimulus.offer_full(0, 2 + i, i));
     void'(stimulus.offer_full(0, 49, 50));
@@ -1513,6 +1648,12 @@ module rre_tb;
     for (int i = 48; i < 400; i++)
       void'(stimulus.offer_full(3, i, i));
     finish_test();
+
+    trace_window_move_lag();
+    lag_queue_moves();
+    far_behind_close();
+    span_unacknowledged();
+    um_far_segmented();
   endtask
 
   // count restore in the egress queue and the 32-bit wrap
@@ -1644,6 +1785,103 @@ module rre_tb;
     sts_percent = 60;
     settle(200, 40000);
     board.check_point();
+    finish_test();
+
+    two_references_each();
+    flush_waits_for_room();
+  endtask
+
+  // the t-Reassembly of UM bearer 0 expires while AM full sdus of other bearers close open slots and are PDCP
+  // duplicates, two references each, with buf_ready high, which keeps the return queue above the start condition
+  // of the flush. Once the flush has waited 16 cycles, mac_ready stays low until it starts, at most 82 cycles after
+  // the tick (the interface document, section Timers). Its references then pass R3 and a return queue of 32.
+  task automatic flush_waits_for_room();
+    bit [31:0] flushed [$];
+    longint    tick;
+    longint    last = 0;
+    int        low = 0;
+    int        longest = 0;
+    int        bound = 82 + 8 + 6 + RETURN_DEPTH;
+    case_start(16'd4000);
+    configure(0, cfg0_value(1, 0, 6, 12), cfg1_value(300, 4000));
+    for (int b = 1; b <= 16; b++)
+      configure(b, cfg0_value(1, 1, 12, 12), cfg1_value(4000, 4000));
+    for (int b = 1; b <= 16; b++)
+      for (int sn = 0; sn < 10; sn++)
+        void'(stimulus.offer_full(b, sn, sn));
+    settle();
+    for (int b = 1; b <= 16; b++)
+      for (int sn = 10; sn < 18; sn++)
+        stimulus.offer(stimulus.descriptor(b, SI_FIRST, sn, 0, 60, sn - 10, stimulus.new_handle()));
+    for (int sn = 1; sn <= 3; sn++) begin
+      flushed.push_back(stimulus.new_handle());
+      offer_one(0, SI_FIRST, sn, 0, 50, sn, flushed[$]);
+    end
+    settle();
+    board.check_point();
+
+    for (int sn = 10; sn < 18; sn++)
+      for (int b = 1; b <= 16; b++)
+        void'(stimulus.offer_full(b, sn, sn - 10));
+    wait_cycles(60);
+    time_base = time_base + 16'd310;
+    model.set_time(int'(time_base));
+    tick = cycle;
+    while (offers_pending() || cycle - tick < 200) begin
+      wait_cycles(1);
+      low = mac_ready_seen || !offers_pending() ? 0 : low + 1;
+      if (low > longest)
+        longest = low;
+    end
+    settle();
+    foreach (flushed[i])
+      if (!board.returned_at.exists(flushed[i]))
+        fail($sformatf("reference %h of the UM flush not given back", flushed[i]));
+      else if (board.returned_at[flushed[i]] - tick > last)
+        last = board.returned_at[flushed[i]] - tick;
+    $display("UM flush references back %0d cycles after the tick, mac_ready low for at most %0d cycles in a row", last, longest);
+    if (longest < 16)
+      fail("the UM flush did not wait 16 cycles for room in the return queue");
+    if (last > bound)
+      fail($sformatf("UM flush references back %0d cycles after the tick, more than %0d", last, bound));
+    finish_test();
+  endtask
+
+  // every descriptor gives two references while buf_ready is low: an AM full SDU closes the open slot of its SN
+  // and is then a PDCP duplicate, and a last segment gives its own reference and completes an SDU that is a PDCP
+  // duplicate. The return queue fills past its watermark with descriptors still in flight, and must lose nothing.
+  task automatic two_references_each();
+    int held;
+    case_start(16'd4000);
+    for (int b = 0; b < 8; b++)
+      configure(b, cfg0_value(1, 1, 12, 12), cfg1_value(4000, 4000));
+    for (int b = 0; b < 8; b++)
+      for (int sn = 0; sn < 10; sn++)
+        void'(stimulus.offer_full(b, sn, sn));
+    settle();
+    for (int b = 0; b < 8; b++)
+      for (int sn = 10; sn < 18; sn++)
+        stimulus.offer(stimulus.descriptor(b, SI_FIRST, sn, 0, 60, sn - 10, stimulus.new_handle()));
+    settle();
+    board.check_point();
+
+    buf_percent = 0;
+    wait_cycles(2);
+    for (int sn = 10; sn < 18; sn++)
+      for (int b = 0; b < 8; b++)
+        if (sn % 2 == 0)
+          void'(stimulus.offer_full(b, sn, sn - 10));
+        else
+          stimulus.offer(stimulus.descriptor(b, SI_LAST, sn, 60, 40, 0, stimulus.new_handle()));
+    wait_cycles(400);
+    board.reconcile();
+    held = 0;
+    foreach (model.returns[handle])
+      held += model.returns[handle];
+    $display("return queue held %0d references when buf_ready rose", held);
+    if (held <= RETURN_DEPTH - RETURN_ROOM)
+      fail($sformatf("return queue held only %0d references, not past its watermark", held));
+    buf_percent = 100;
     finish_test();
   endtask
 
@@ -1803,9 +2041,330 @@ module rre_tb;
       if (closed_first == 0 || expired_first == 0)
         fail("the closing pdus and the t-Reordering expiries did not meet in both orders");
     end
+
+    // the same race while the other bearers fill every slot, so that the expiry waits for one
+    begin
+      int     closed_first = 0;
+      int     expired_first = 0;
+      longint forced;
+      start_block();
+      time_base = 16'd200;
+      for (int b = 0; b < NUM_BEARERS; b++) begin
+        configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(4000, 20));
+        race_base[b] = 0;
+      end
+      stale_expiry_round(-1, forced, closed_first, expired_first);
+      $display("waiting t-Reordering expiry took the idle slot that mac_ready gave %0d cycles after the tick", forced);
+      if (forced < 16)
+        fail("the t-Reordering expiry did not wait for an idle slot");
+      for (int offset = forced > 12 ? int'(forced) - 12 : 0; offset <= forced + 2; offset++)
+        stale_expiry_round(offset, forced, closed_first, expired_first);
+      $display("closing pdus against waiting t-Reordering expiries: pdu first %0d times, expiry first %0d times",
+               closed_first, expired_first);
+      if (closed_first == 0 || expired_first == 0)
+        fail("the closing pdus and the waiting t-Reordering expiries did not meet in both orders");
+    end
+
+    // the same for t-Reassembly of UM bearer 0, whose expiry is a flush
+    begin
+      int     closed_first = 0;
+      int     expired_first = 0;
+      longint forced;
+      start_block();
+      time_base = 16'd300;
+      for (int b = 0; b < NUM_BEARERS; b++) begin
+        configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(20, 4000));
+        race_base[b] = 0;
+      end
+      foreach (stale_sn[b]) begin
+        stale_sn[b] = 0;
+        stale_count[b] = 0;
+      end
+      stale_reassembly_round(0, -1, forced, closed_first, expired_first);
+      $display("waiting UM t-Reassembly flush took its slots %0d cycles after the tick", forced);
+      if (forced < 16)
+        fail("the UM t-Reassembly flush did not wait for idle slots");
+      for (int offset = forced > 12 ? int'(forced) - 12 : 0; offset <= forced + 2; offset++)
+        stale_reassembly_round(0, offset, forced, closed_first, expired_first);
+
+      // every other bearer once, with its segments in the middle of the rounds that bearer 0 found sensitive
+      for (int b = 1; b < NUM_BEARERS; b++)
+        stale_reassembly_round(b, int'(forced) - 8, forced, closed_first, expired_first);
+      $display("segments against waiting UM t-Reassembly flushes: segments first %0d times, flush first %0d times",
+               closed_first, expired_first);
+      if (closed_first == 0 || expired_first == 0)
+        fail("the segments and the waiting UM t-Reassembly flushes did not meet in both orders");
+    end
     scoreboard_on = 1;
     start_block();
     finish_test();
+
+    stopped_timers_quiet();
+  endtask
+
+  // UM bearer racer has sn + 1 open, so its t-Reassembly runs, and in-order pdus of the other bearers take every
+  // slot while the tick passes the deadline, so the flush waits. A first round of bearer 0 without the segments below
+  // finds its slots and the phase of the timer scan, which later rounds keep, shifted by the bearer number because
+  // the scan visits one bearer a cycle. Offset cycles after the tick, segments of the racer complete sn and sn + 1,
+  // which stops the timer, and open sn + 3, which starts it again. A flush that they overtake belongs to a run that
+  // is over, so sn + 3 stays open until the deadline of the timer that it started.
+  int stale_sn [NUM_BEARERS];
+  int stale_count [NUM_BEARERS];
+
+  task automatic stale_reassembly_round(int racer, int offset, inout longint forced, ref int closed_first,
+                                        ref int expired_first);
+    int        sn = stale_sn[racer];
+    int        count = stale_count[racer];
+    int        others [$];
+    bit [31:0] own;
+    bit [31:0] next;
+    bit [31:0] later;
+    int        delivered [bit [31:0]];
+    int        returned [bit [31:0]];
+    longint    tick;
+
+    for (int b = 0; b < NUM_BEARERS; b++)
+      if (b != racer)
+        others.push_back(b);
+    next = stimulus.new_handle();
+    offer_one(racer, SI_FIRST, (sn + 1) % 64, 0, 30, count + 1, next);
+    settle(64);
+    race_delivered.delete();
+    race_returned.delete();
+
+    time_base = time_base + 16'd15;
+    wait_cycles(40);
+    if (offset >= 0)
+      while ((cycle + 20 - stale_phase - racer) % 32 != 0)
+        wait_cycles(1);
+    own = stimulus.new_handle();
+    later = stimulus.new_handle();
+    for (int i = 0; i < 70; i++) begin
+      int b = others[i % others.size()];
+      if (offset >= 0 && i == 20 + offset) begin
+        offer_one(racer, SI_FIRST, sn % 64, 0, 30, count, own);
+        offer_one(racer, SI_LAST, sn % 64, 30, 30, 0, own);
+        offer_one(racer, SI_LAST, (sn + 1) % 64, 30, 30, 0, next);
+        offer_one(racer, SI_FIRST, (sn + 3) % 64, 0, 30, count + 2, later);
+      end
+      void'(stimulus.offer_full(b, 0, int'(race_base[b] % 4096)));
+      race_base[b]++;
+    end
+    wait_cycles(20);
+    time_base = time_base + 16'd10;
+    tick = cycle;
+
+    // the first round finds the slots of the flush and the phase
+    if (offset < 0) begin
+      forced = -1;
+      while (forced < 0 && cycle - tick < 100) begin
+        wait_cycles(1);
+        if (!mac_ready_seen && offers_pending())
+          forced = cycle - tick;
+      end
+      stale_phase = tick;
+      settle(64);
+      if (race_returned.size() != 1 || race_returned[0] != next)
+        fail("the open slot of bearer 0 not flushed at its t-Reassembly expiry");
+      stale_sn[racer] = sn + 2;
+      return;
+    end
+    settle(64);
+
+    // the segments first, the flush first, or the flush between the two sdus, and sn + 3 still open
+    foreach (race_delivered[i]) begin
+      bit [31:0] handle = race_delivered[i][31:0];
+      if (handle inside {own, next, later})
+        delivered[handle] = delivered.exists(handle) ? delivered[handle] + 1 : 1;
+    end
+    foreach (race_returned[i]) begin
+      bit [31:0] handle = race_returned[i];
+      returned[handle] = returned.exists(handle) ? returned[handle] + 1 : 1;
+    end
+    if (delivered.exists(later) || returned.exists(later))
+      fail($sformatf("bearer %0d sn %0d flushed before the deadline of the timer that it started, segments %0d cycles after the tick",
+                     racer, (sn + 3) % 64, offset));
+    if (delivered.size() == 2 && delivered[own] == 1 && delivered[next] == 1 && returned.size() == 2
+        && returned[own] == 1 && returned[next] == 1) begin
+      closed_first++;
+      stale_count[racer] = count + 2;
+    end else if (delivered.size() == 0 && returned.size() == 2 && returned[own] == 2 && returned[next] == 2) begin
+      expired_first++;
+    end else if (delivered.size() == 1 && delivered.exists(own) && returned.size() == 2 && returned[own] == 1
+                 && returned[next] == 2) begin
+      expired_first++;
+      stale_count[racer] = count + 1;
+    end else begin
+      fail($sformatf("bearer %0d segments %0d cycles after the tick, with the flush waiting: %0d of its sdus delivered, %0d references returned",
+                     racer, offset, delivered.size(), race_returned.size()));
+    end
+
+    // sn + 3 is flushed at the expiry of its own timer
+    race_delivered.delete();
+    race_returned.delete();
+    time_base = time_base + 16'd35;
+    wait_cycles(70);
+    settle(32);
+    if (race_returned.size() != 1 || race_returned[0] != later)
+      fail($sformatf("bearer %0d sn %0d not flushed once at the expiry of its own timer, segments %0d cycles after the tick",
+                     racer, (sn + 3) % 64, offset));
+    stale_sn[racer] = sn + 4;
+  endtask
+
+  // every bearer starts and stops both timers, then in-order pdus of every bearer arrive at one a cycle while the
+  // time base passes the deadlines that those timers had. A stopped timer never expires, so no operation waits for
+  // a slot, no condition of the flow control holds, and mac_ready stays high until the last pdu is taken.
+  task automatic stopped_timers_quiet();
+    bit [31:0] opened [NUM_BEARERS];
+    int        low = 0;
+    case_start(16'd5000);
+    for (int b = 0; b < NUM_BEARERS; b++)
+      configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(50, 50));
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      void'(stimulus.offer_full(b, 0, 1));
+      opened[b] = stimulus.new_handle();
+      offer_one(b, SI_FIRST, 1, 0, 30, 3, opened[b]);
+    end
+    settle(64);
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      bit [31:0] handle = stimulus.new_handle();
+      void'(stimulus.offer_full(b, 0, 0));
+      offer_one(b, SI_FIRST, 0, 0, 30, 2, handle);
+      offer_one(b, SI_LAST, 0, 30, 30, 0, handle);
+      offer_one(b, SI_LAST, 1, 30, 30, 0, opened[b]);
+    end
+    settle(64);
+    board.check_point();
+
+    for (int i = 0; i < 20; i++)
+      for (int b = 0; b < NUM_BEARERS; b++)
+        void'(stimulus.offer_full(b, 0, 4 + i));
+    fork
+      begin
+        wait_cycles(100);
+        time_base = time_base + 16'd100;
+        model.set_time(int'(time_base));
+      end
+    join_none
+    while (offers_pending()) begin
+      wait_cycles(1);
+      if (!mac_ready_seen && offers_pending())
+        low++;
+    end
+    if (low > 0)
+      fail($sformatf("mac_ready low for %0d cycles after every timer was stopped", low));
+    finish_test();
+  endtask
+
+  // tick of the first round, whose phase of the timer scan the later rounds keep
+  longint stale_phase;
+
+  // bearer 0 has base + 1 stored behind a gap at base, and in-order pdus of the other bearers take every slot
+  // while the tick passes its deadline, so its expiry waits for the idle slot that mac_ready gives after 16 cycles.
+  // A first round without the pdus below finds that slot, and every later round puts its tick in the same phase
+  // of the timer scan. Offset cycles after the tick, three pairs of bearer 0 follow back to back: each closes
+  // the gap (base, base + 2, base + 4), which stops the timer, and opens the next (base + 3, base + 5, base + 7),
+  // which starts it again. Some rounds put them just ahead of the inserted expiry, which then belongs to a run
+  // that is over, and base + 7 must wait for the deadline of the timer that it started.
+  task automatic stale_expiry_round(int offset, inout longint forced, ref int closed_first, ref int expired_first);
+    bit [31:0] base = race_base[0];
+    bit [31:0] stored;
+    bit [31:0] closing;
+    bit [31:0] last;
+    bit [31:0] pairs [$];
+    int        position [bit [31:0]];
+    bit        returned [bit [31:0]];
+    int        seen = 0;
+    longint    tick;
+
+    stored = stimulus.offer_full(0, 0, int'((base + 1) % 4096));
+    settle(64);
+    race_delivered.delete();
+    race_returned.delete();
+
+    // the deadline is t + 20, which the second step of the time base passes
+    time_base = time_base + 16'd15;
+    wait_cycles(40);
+    if (offset >= 0)
+      while ((cycle + 20 - stale_phase) % 32 != 0)
+        wait_cycles(1);
+    for (int i = 0; i < 100; i++) begin
+      int b = 1 + i % (NUM_BEARERS - 1);
+      if (offset >= 0 && i == 20 + offset)
+        for (int k = 0; k < 3; k++) begin
+          pairs.push_back(stimulus.offer_full(0, 0, int'((base + 32'(2 * k)) % 4096)));
+          pairs.push_back(stimulus.offer_full(0, 0, int'((base + 32'(2 * k + 3)) % 4096)));
+        end
+      void'(stimulus.offer_full(b, 0, int'(race_base[b] % 4096)));
+      race_base[b]++;
+    end
+    wait_cycles(20);
+    time_base = time_base + 16'd10;
+    tick = cycle;
+
+    // the first round finds the idle slot and the phase
+    if (offset < 0) begin
+      forced = -1;
+      while (forced < 0 && cycle - tick < 100) begin
+        wait_cycles(1);
+        if (!mac_ready_seen && offers_pending())
+          forced = cycle - tick;
+      end
+      stale_phase = tick;
+      settle(64);
+      foreach (race_delivered[i])
+        if (race_delivered[i][31:0] == stored && race_delivered[i][63:32] == base + 1)
+          seen++;
+      if (seen != 1)
+        fail("count 1 behind the gap not delivered at the t-Reordering expiry");
+      race_base[0] += 2;
+      return;
+    end
+    settle(64);
+
+    // base + 1 to base + 6 leave in count order, and base leaves first or comes back as late
+    closing = pairs[0];
+    last = pairs[5];
+    foreach (race_delivered[i])
+      position[race_delivered[i][31:0]] = i;
+    foreach (race_returned[i])
+      returned[race_returned[i]] = 1;
+    begin
+      bit [31:0] order [$] = '{stored, pairs[2], pairs[1], pairs[4], pairs[3]};
+      bit        in_order = 1;
+      foreach (order[i])
+        if (!position.exists(order[i]) || race_delivered[position[order[i]]][63:32] != base + 1 + 32'(i)
+            || (i > 0 && position[order[i]] < position[order[i - 1]]))
+          in_order = 0;
+      if (!in_order)
+        fail($sformatf("counts %0d to %0d not delivered in order, pairs %0d cycles after the tick", base + 1, base + 5, offset));
+    end
+    if (position.exists(closing) && !returned.exists(closing) && position.exists(stored)
+        && position[closing] < position[stored] && race_delivered[position[closing]][63:32] == base)
+      closed_first++;
+    else if (!position.exists(closing) && returned.exists(closing))
+      expired_first++;
+    else
+      fail($sformatf("closing pdu %0d cycles after the tick, with the expiry waiting for a slot: neither order", offset));
+    if (position.exists(last))
+      fail($sformatf("count %0d delivered before the deadline of the timer that it started, pairs %0d cycles after the tick",
+                     base + 7, offset));
+    if (race_returned.size() != int'(returned.exists(closing)))
+      fail($sformatf("%0d references returned, pairs %0d cycles after the tick", race_returned.size(), offset));
+
+    // base + 7 leaves at the expiry of its own timer, which moves the edge past the gap at base + 6
+    race_delivered.delete();
+    race_returned.delete();
+    time_base = time_base + 16'd35;
+    wait_cycles(100);
+    settle(32);
+    foreach (race_delivered[i])
+      if (race_delivered[i][31:0] == last && race_delivered[i][63:32] == base + 7)
+        seen++;
+    if (seen != 1 || race_returned.size() != 0)
+      fail($sformatf("count %0d not delivered once at the expiry of its own timer, pairs %0d cycles after the tick",
+                     base + 7, offset));
+    race_base[0] += 8;
   endtask
 
   // every bearer has base + 1 stored behind a gap at base, the tick passes the deadlines, and the pdus that close
@@ -1999,6 +2558,9 @@ module rre_tb;
     passing_check();
     finish_test();
     far_command_check();
+    held_command_run();
+    trace_am_lag();
+    backlog_in_flight();
   endtask
 
   // bearer 0 stores one pdu behind a gap, and the pdu that closes the gap starts its drain while in-order pdus
@@ -2136,15 +2698,16 @@ module rre_tb;
       far_moves('{b ^ 1, b}, '{8, 15});
 
     // a second gap closes while the bearer drains the first: its command fits above the drain head and joins
-    // at once, so no condition of the flow control holds and mac_ready stays high. Each round starts further on
-    // in the store.
-    for (int round = 0; round < 4; round++) begin
-      bit [31:0] deliv = model.bearers[1].deliv + 32'(13 * round);
+    // at once, so no condition of the flow control holds and mac_ready stays high. The rounds start at every
+    // slot of the store.
+    for (int round = 0; round < STORE_SLOTS; round++) begin
+      bit [31:0] deliv = model.bearers[1].deliv;
       int low_cycles = 0;
-      while (model.bearers[1].deliv != deliv) begin
-        void'(stimulus.offer_full(1, 0, int'(model.bearers[1].deliv % 4096)));
-        settle(16);
-      end
+      while (deliv % STORE_SLOTS != 32'((13 * round) % STORE_SLOTS))
+        deliv++;
+      for (bit [31:0] count = model.bearers[1].deliv; count != deliv; count++)
+        void'(stimulus.offer_full(1, 0, int'(count % 4096)));
+      settle(16);
       for (int i = 1; i <= 10; i++)
         if (i != 6)
           void'(stimulus.offer_full(1, 0, int'((deliv + 32'(i)) % 4096)));
@@ -2238,6 +2801,345 @@ module rre_tb;
     board.check_point();
   endtask
 
+  // directed cases that start from both resets on bearers of their own, so that a fault stays in its case
+  function automatic void offer_one(int b, bit [1:0] si, int sn, int so, int length, int pdcp_sn, bit [31:0] handle);
+    stimulus.offer(stimulus.descriptor(b, si, sn, so, length, pdcp_sn, handle));
+  endfunction
+
+  task automatic case_start(bit [15:0] now);
+    shown_from = errors;
+    board.shown_from = board.errors;
+    dec_percent = 100;
+    buf_percent = 100;
+    sts_percent = 100;
+    mac_bubble_percent = 0;
+    start_block();
+    time_base = now;
+    model.set_time(int'(now));
+  endtask
+
+  // the totals that a model trace gives, against the bench's own model
+  function automatic void expect_trace(string name, int accepted, int delivered, int returned, int window, int duplicate = 0);
+    if (model.accepted != accepted || model.delivered != delivered || model.returned != returned
+        || model.window_discards != window || model.duplicate_discards != duplicate)
+      fail($sformatf("%s: model gives %0d accepted, %0d delivered, %0d returned, %0d window and %0d duplicate discards, the trace %0d, %0d, %0d, %0d and %0d",
+                     name, model.accepted, model.delivered, model.returned, model.window_discards,
+                     model.duplicate_discards, accepted, delivered, returned, window, duplicate));
+  endfunction
+
+  // a case reaches its condition only when the second descriptor followed the first one cycle later
+  function automatic void expect_back_to_back(bit [31:0] first, bit [31:0] second, int distance, string name);
+    if (!board.accepted_at.exists(first) || !board.accepted_at.exists(second)
+        || board.accepted_at[second] - board.accepted_at[first] != distance)
+      fail($sformatf("%s not reached: descriptors %h and %h not accepted %0d cycles apart", name, first, second, distance));
+  endfunction
+
+  // message model, tests/cases/model_am_full_over_open_slot.txt
+  task automatic trace_full_over_open_slot();
+    case_start(16'd1000);
+    configure(0, cfg0_value(1, 1, 12, 12), cfg1_value(1000, 1000));
+    offer_one(0, SI_FIRST, 0, 0, 100, 0, 32'h100);
+    offer_one(0, SI_FULL, 0, 0, 200, 0, 32'h100);
+    for (int sn = 1; sn <= 7; sn++)
+      offer_one(0, SI_FULL, sn, 0, 200, sn, 32'h100 + 32'(sn));
+    offer_one(0, SI_FIRST, 8, 0, 100, 8, 32'h108);
+    offer_one(0, SI_LAST, 8, 100, 100, 0, 32'h108);
+    settle();
+    expect_trace("model_am_full_over_open_slot", 11, 9, 2, 0);
+    finish_test();
+  endtask
+
+  // pipeline model, tests/cases/model_segment_duplicate_after_completion.txt, in AM and in UM
+  task automatic trace_duplicate_after_completion();
+    for (int am = 1; am >= 0; am--) begin
+      case_start(16'd1000);
+      configure(0, cfg0_value(1, 1'(am), 12, 12), cfg1_value(1000, 1000));
+      offer_one(0, SI_FIRST, 0, 0, 100, 0, 32'h300);
+      offer_one(0, SI_LAST, 0, 100, 100, 0, 32'h300);
+      offer_one(0, SI_LAST, 0, 100, 100, 0, 32'h300);
+      stimulus.offer_idle(20);
+      for (int sn = 1; sn <= 7; sn++)
+        offer_one(0, SI_FULL, sn, 0, 200, sn, 32'h300 + 32'(sn));
+      offer_one(0, SI_FIRST, 8, 0, 100, 8, 32'h308);
+      offer_one(0, SI_LAST, 8, 100, 100, 0, 32'h308);
+      settle();
+      expect_trace("model_segment_duplicate_after_completion", 12, 9, 3, 1);
+      finish_test();
+    end
+  endtask
+
+  // message model, tests/cases/model_um_window_move_lag.txt: count 65 moves the window, which hands count 1 to the
+  // drain, and lands on slot 1 before the drain has read it. It waits for the slot, counts as stored, a copy of it
+  // is a duplicate, and it leaves once counts 19 to 64 close the gap in front of it.
+  task automatic trace_window_move_lag();
+    bit [31:0] stored;
+    bit [31:0] mover;
+    case_start(16'd2000);
+    configure(0, cfg0_value(1, 0, 6, 12), cfg1_value(1000, 1000));
+    stored = 32'h201;
+    mover = 32'h241;
+    offer_one(0, SI_FULL, 0, 0, 200, 1, stored);
+    offer_one(0, SI_FULL, 0, 0, 200, 65, mover);
+    stimulus.offer_idle(20);
+    offer_one(0, SI_FULL, 0, 0, 200, 18, 32'h212);
+    offer_one(0, SI_FULL, 0, 0, 200, 65, 32'h242);
+    stimulus.offer_idle(20);
+    wait_offers_taken();
+    wait_cycles(20);
+    expect_back_to_back(stored, mover, 1, "model_um_window_move_lag");
+    expect_trace("model_um_window_move_lag", 4, 2, 1, 0, 1);
+    for (int count = 19; count <= 64; count++)
+      offer_one(0, SI_FULL, 0, 0, 200, count, 32'h200 + 32'(count));
+    stimulus.offer_idle(100);
+    settle();
+    expect_trace("model_um_window_move_lag", 50, 49, 1, 0, 1);
+    if (!board.delivered_at.exists(mover))
+      fail("count 65 of the window move not delivered after the gap in front of it closed");
+    finish_test();
+  endtask
+
+  // pipeline model, tests/cases/model_am_lag_discard.txt: the drain is held by an egress queue at its watermark
+  // when a second gap closes, and count 65 follows the closing pdu back to back onto the unread slot of count 1. It
+  // waits for the slot, stays stored behind the gap at 40, and leaves after count 64.
+  task automatic trace_am_lag();
+    bit [31:0] closing;
+    bit [31:0] ahead;
+    case_start(16'd100);
+    configure(0, cfg0_value(1, 1, 12, 12), cfg1_value(1000, 1000));
+    configure(1, cfg0_value(1, 1, 12, 12), cfg1_value(1000, 1000));
+    dec_percent = 0;
+    wait_cycles(2);
+    for (int sn = 1; sn <= 15; sn++)
+      offer_one(0, SI_FULL, sn, 0, 200, sn, 32'h600 + 32'(sn));
+    for (int sn = 0; sn <= 46; sn++)
+      offer_one(1, SI_FULL, sn, 0, 200, sn, 32'h700 + 32'(sn));
+    offer_one(0, SI_FULL, 0, 0, 200, 0, 32'h600);
+    for (int sn = 17; sn <= 39; sn++)
+      offer_one(0, SI_FULL, sn, 0, 200, sn, 32'h600 + 32'(sn));
+    closing = 32'h610;
+    ahead = 32'h641;
+    offer_one(0, SI_FULL, 16, 0, 200, 16, closing);
+    offer_one(0, SI_FULL, 65, 0, 200, 65, ahead);
+    wait_offers_taken();
+    wait_cycles(20);
+    dec_percent = 100;
+    wait_cycles(200);
+    settle();
+    expect_back_to_back(closing, ahead, 1, "model_am_lag_discard");
+    board.check_point();
+    if (board.delivered_at.exists(ahead) || model.returned != 0)
+      fail("count 65 of bearer 0 left before the gap at 40 closed, or a reference came back");
+
+    for (int sn = 40; sn <= 64; sn++)
+      offer_one(0, SI_FULL, sn, 0, 200, sn, 32'h600 + 32'(sn));
+    stimulus.offer_idle(100);
+    settle();
+    if (!board.delivered_at.exists(ahead))
+      fail("count 65 of bearer 0 not delivered after count 64");
+    finish_test();
+  endtask
+
+  // a full egress queue holds the drain while UM bearer 0 has counts 1 to 12 stored. Count 80 moves the window and
+  // hands them to the drain, then the given number of pdus land on unread slots 2 and up, count 65 lands on slot 1
+  // behind them, and count 129 moves the window again, which delivers count 65 while it still waits and leaves
+  // count 129 waiting behind it on the same slot. A copy of count 129 is a duplicate, and everything leaves in
+  // count order. The rounds put count 65 at every place of the lag queue that leaves room for count 129.
+  task automatic lag_queue_moves();
+    for (int ahead = 0; ahead <= 8; ahead++) begin
+      bit [31:0] leader;
+      bit [31:0] follower;
+      case_start(16'd2000);
+      configure(0, cfg0_value(1, 0, 6, 12), cfg1_value(1000, 1000));
+      configure(1, cfg0_value(1, 0, 6, 12), cfg1_value(1000, 1000));
+      for (int count = 1; count <= 12; count++)
+        void'(stimulus.offer_full(0, 0, count));
+      settle(64);
+      dec_percent = 0;
+      wait_cycles(2);
+      for (int count = 0; count < EGRESS_LIMIT; count++)
+        void'(stimulus.offer_full(1, 0, count));
+      wait_offers_taken();
+      wait_cycles(20);
+      void'(stimulus.offer_full(0, 0, 80));
+      for (int i = 1; i <= ahead; i++)
+        void'(stimulus.offer_full(0, 0, 65 + i));
+      leader = stimulus.offer_full(0, 0, 65);
+      follower = stimulus.offer_full(0, 0, 129);
+      void'(stimulus.offer_full(0, 0, 129));
+      wait_offers_taken();
+      wait_cycles(20);
+      expect_back_to_back(leader, follower, 1, "window moves onto an unread slot");
+      dec_percent = 100;
+      settle();
+      board.check_point();
+      advance_time(1100);
+      finish_test();
+    end
+  endtask
+
+  // a segmented UM sdu whose count moves the window marks its sn at once, so a copy of its first segment right
+  // behind the last one is a window discard
+  task automatic um_far_segmented();
+    bit [31:0] handle;
+    bit [31:0] copy;
+    case_start(16'd2000);
+    configure(0, cfg0_value(1, 0, 6, 12), cfg1_value(1000, 1000));
+    handle = stimulus.new_handle();
+    copy = stimulus.new_handle();
+    offer_one(0, SI_FIRST, 2, 0, 40, 100, handle);
+    offer_one(0, SI_LAST, 2, 40, 40, 0, handle);
+    offer_one(0, SI_FIRST, 2, 0, 40, 100, copy);
+    settle();
+    expect_back_to_back(handle, copy, 1, "copy of a segment behind a far UM sdu");
+    finish_test();
+  endtask
+
+  // a long gap closes and pdus far ahead follow the closing one back to back, onto slots that the drain reads last.
+  // They wait for their slots, a copy of the first of them right behind is a duplicate, and every pdu leaves in
+  // count order once the next gap closes.
+  task automatic far_behind_close();
+    int offsets [3] = '{47, 40, 30};
+    for (int am = 0; am < 2; am++) begin
+      bit [31:0] closing;
+      bit [31:0] ahead [$];
+      int        sn = 0;
+      case_start(16'd2000);
+      configure(0, cfg0_value(1, 1'(am), 12, 12), cfg1_value(3000, 3000));
+      for (int count = 1; count < STORE_SPAN; count++)
+        void'(stimulus.offer_full(0, sn++, count));
+      settle(64);
+      closing = stimulus.offer_full(0, sn++, 0);
+      foreach (offsets[k])
+        ahead.push_back(stimulus.offer_full(0, sn++, STORE_SPAN + offsets[k]));
+      void'(stimulus.offer_full(0, sn++, STORE_SPAN + offsets[0]));
+      settle();
+      expect_back_to_back(closing, ahead[$], ahead.size(), "far pdus behind a closing gap");
+      board.check_point();
+      for (int count = STORE_SPAN; count < 2 * STORE_SPAN; count++)
+        if (!(count - STORE_SPAN inside {offsets}))
+          void'(stimulus.offer_full(0, sn++, count));
+      finish_test();
+    end
+  endtask
+
+  // an am sdu beyond the store span is never seen as received: a full sdu (sn 10) is taken again with a count in
+  // the span, one above the edge (sn 15) starts no t-Reassembly, one over an open slot (sn 12) leaves the slot to
+  // its last segment, and a completed sdu (sn 13) gives both references back and is taken again
+  task automatic span_unacknowledged();
+    bit [31:0] handle;
+    bit [31:0] closing;
+    bit [31:0] late;
+    case_start(16'd2000);
+    configure(0, cfg0_value(1, 1, 12, 12), cfg1_value(300, 3000));
+    for (int sn = 0; sn < 10; sn++)
+      void'(stimulus.offer_full(0, sn, sn));
+    settle();
+    board.check_point();
+
+    void'(stimulus.offer_full(0, 10, 10 + STORE_SPAN));
+    settle(32);
+    void'(stimulus.offer_full(0, 10, 10));
+    settle();
+    board.check_point();
+
+    void'(stimulus.offer_full(0, 15, 11 + STORE_SPAN + 5));
+    advance_time(400);
+    settle();
+    board.check_point();
+
+    handle = stimulus.new_handle();
+    offer_one(0, SI_FIRST, 12, 0, 80, 12, handle);
+    void'(stimulus.offer_full(0, 12, 11 + STORE_SPAN));
+    offer_one(0, SI_LAST, 12, 80, 40, 0, handle);
+    handle = stimulus.new_handle();
+    offer_one(0, SI_FIRST, 13, 0, 80, 13 + STORE_SPAN, handle);
+    offer_one(0, SI_LAST, 13, 80, 40, 0, handle);
+    settle(32);
+    void'(stimulus.offer_full(0, 11, 11));
+    void'(stimulus.offer_full(0, 13, 13));
+    void'(stimulus.offer_full(0, 14, 14));
+    void'(stimulus.offer_full(0, 15, 15));
+    advance_time(400);
+    settle();
+    board.check_point();
+    if (model.span_discards != 4)
+      fail($sformatf("span case counted %0d span discards in the model, 4 were meant", model.span_discards));
+    check_counters();
+
+    // the closing pdu moves RX_DELIV from 16 to 56 in the cycle before sn 56 arrives with count 74, so the
+    // reassembly unit still sees it beyond the span, the pdcp stage stores it and sn 56 is marked late. A copy of
+    // sn 56 that comes afterwards finds it received.
+    for (int count = 17; count < 56; count++)
+      void'(stimulus.offer_full(0, count - 1, count));
+    settle();
+    closing = stimulus.offer_full(0, 55, 16);
+    late = stimulus.offer_full(0, 56, 16 + STORE_SPAN + 10);
+    settle();
+    expect_back_to_back(closing, late, 1, "late mark after a gap closes");
+    board.check_point();
+    void'(stimulus.offer_full(0, 56, 16 + STORE_SPAN + 20));
+    for (int count = 56; count < 16 + STORE_SPAN + 10; count++)
+      void'(stimulus.offer_full(0, count + 1, count));
+    finish_test();
+  endtask
+
+  // the egress queue at its watermark holds the drain while in-order pdus of the draining bearer arrive back to
+  // back, so descriptors in flight take its backlog past 16. Count 66 then lands on the unread slot of count 2.
+  task automatic backlog_in_flight();
+    for (int am = 0; am < 2; am++) begin
+      bit [31:0] last;
+      bit [31:0] ahead;
+      case_start(16'd7000);
+      configure(0, cfg0_value(1, 1'(am), 12, 12), cfg1_value(4000, 4000));
+      configure(1, cfg0_value(1, 1, 12, 12), cfg1_value(4000, 4000));
+      dec_percent = 0;
+      wait_cycles(2);
+      void'(stimulus.offer_full(0, 1, 1));
+      for (int i = 0; i < 47; i++)
+        void'(stimulus.offer_full(1, i, i));
+      void'(stimulus.offer_full(0, 0, 0));
+      for (int count = 2; count <= 22; count++)
+        last = stimulus.offer_full(0, count, count);
+      ahead = stimulus.offer_full(0, 23, 66);
+      wait_offers_taken();
+      wait_cycles(40);
+      dec_percent = 100;
+      settle();
+      expect_back_to_back(last, ahead, 1, "backlog beyond 16");
+      board.check_point();
+      for (int count = 23; count < 66; count++)
+        void'(stimulus.offer_full(0, count + 1, count));
+      finish_test();
+    end
+  endtask
+
+  // a drain command that does not fit above the drain head is held, and in-order pdus of its bearer follow back
+  // to back. Each adds a command held behind it, so the descriptors in flight fill the queue of held commands.
+  task automatic held_command_run();
+    bit [31:0] mover;
+    bit [31:0] next;
+    case_start(16'd7000);
+    configure(0, cfg0_value(1, 0, 6, 12), cfg1_value(4000, 4000));
+    for (int count = 1; count <= 12; count++)
+      void'(stimulus.offer_full(0, 0, count));
+    settle(64);
+    void'(stimulus.offer_full(0, 0, 0));
+    void'(stimulus.offer_full(0, 0, 54));
+    void'(stimulus.offer_full(0, 0, 90));
+    mover = stimulus.offer_full(0, 0, 143);
+    for (int count = 96; count < 116; count++) begin
+      bit [31:0] handle = stimulus.offer_full(0, 0, count);
+      if (count == 96)
+        next = handle;
+    end
+    settle();
+    expect_back_to_back(mover, next, 1, "in-order pdus behind a held command");
+    board.check_point();
+    for (int count = 116; count < 143; count++)
+      void'(stimulus.offer_full(0, 0, count));
+    finish_test();
+  endtask
+
   // test and bist mode hold every port, and the reset that ends them clears the state
   task automatic test_modes();
     int bearers [$];
@@ -2325,7 +3227,7 @@ module rre_tb;
   task automatic test_random();
     int bearers [$];
     traffic_t t;
-    watchdog = 300000;
+    watchdog = cycle + 300000;
     start_block();
     time_base = 16'($urandom());
     model.set_time(int'(time_base));
@@ -2379,6 +3281,43 @@ module rre_tb;
     finish_test();
   endtask
 
+  // a fixed list of seeds, each from both resets and checked in full
+  task automatic random_seeds();
+    string list;
+    int    seeds [$];
+    int    seed_errors [$];
+    int    seed_lag [$];
+    int    start = 0;
+    if ($value$plusargs("seeds=%s", list)) begin
+      for (int i = 0; i <= list.len(); i++)
+        if (i == list.len() || list[i] == ",") begin
+          seeds.push_back(list.substr(start, i - 1).atoi());
+          start = i + 1;
+        end
+    end else begin
+      int one = 7;
+      void'($value$plusargs("seed=%d", one));
+      seeds.push_back(one);
+    end
+    foreach (seeds[i]) begin
+      int errors_before = errors + board.errors;
+      shown_from = errors;
+      board.shown_from = board.errors;
+      lag_discards = 0;
+      $display("seed %0d", seeds[i]);
+      void'($urandom(seeds[i]));
+      test_random();
+      final_lag_check();
+      seed_errors.push_back(errors + board.errors - errors_before);
+      seed_lag.push_back(int'(lag_discards));
+    end
+    lag_discards = 0;
+    foreach (seeds[i]) begin
+      $display("seed %0d: %0d errors, LAG_DISCARDS %0d", seeds[i], seed_errors[i], seed_lag[i]);
+      lag_discards += seed_lag[i];
+    end
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name))
@@ -2398,9 +3337,11 @@ module rre_tb;
       "timers":    test_timers();
       "drain":     test_drain();
       "modes":     test_modes();
-      "random":    test_random();
+      "random":    random_seeds();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
+    if (test_name != "random")
+      final_lag_check();
     if (board.count_mismatches + board.order_mismatches > 0)
       $display("dec_* mismatches: %0d in the count alone, %0d in handle, length or order",
                board.count_mismatches, board.order_mismatches);
