@@ -191,6 +191,7 @@ signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_eco.gds $(VIEW_DIR)/done
 	@status=0; \
 	signoff run signoff/rre.toml -D build=$(BUILD_DIR) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views-timing || status=1; \
 	exit $$status
 
 # floorplan and scan rules on the placed database

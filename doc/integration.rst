@@ -642,6 +642,70 @@ Every macro input is driven straight from its collar: the final database
 holds no hold buffer in front of the 1,320 macro inputs, and 1,583 hold
 buffers elsewhere (``make hold-buffers`` on the same database).
 
+Test results
+------------
+
+The own checks ``mbist-results``, ``memory-latency`` and ``scan-capture`` ran
+on the ECO netlist of the release run (RTL of commit 0e17dda) in Icarus,
+with the kit's cell models and the macro models of ``sim/macros``. Each is
+part of ``make signoff`` and fails on a damaged netlist
+(``tests/cases/damage_netlist.py`` in ``make own-checks-faults``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro with a stuck cell
+     - Cell
+     - Cycles to ``bist_done``
+     - BIST_FAIL
+     - ``bist_fail``
+   * - ``u_seg_mem2`` (128 x 64)
+     - bit 37 at 1
+     - 5,125
+     - 0x00004
+     - 1
+   * - ``u_rlc_state_mem`` (32 x 46)
+     - bit 12 at 0
+     - 5,125
+     - 0x00020
+     - 1
+   * - ``u_egress_fifo_mem`` (64 x 64)
+     - bit 63 at 1
+     - 5,125
+     - 0x00200
+     - 1
+   * - ``u_bank_mem5`` (256 x 64)
+     - bit 0 at 0
+     - 5,125
+     - 0x08000
+     - 1
+   * - none
+     - 
+     - 5,125
+     - 0x00000
+     - 0
+
+The stuck cell is put into a copy of the macro model made at run time. The
+results were the same on RTL and netlist, and BIST_STATUS read 3 with a fault
+and 1 without. Every wrapper returns read data one cycle after its address in
+the functional mode, on RTL and netlist, so the BIST muxes add no cycle: RTL
+and netlist ran 1,795 cycles of traffic in lock step with all 13,526
+registers equal every cycle. The scan capture test loads eight patterns
+through the 16 chains, captures once and shifts out, against an RTL
+simulation from the same register values: 108,208 captures, none wrong.
+Every macro's bypass register reaches a downstream flop, and every observe
+register matched.
+
+The capture test found these limits of the scan coverage around the macros,
+which the netlist holds as synthesised. Synthesis merged equal collar
+registers, so one flop (``u_bank_mem7.enable_q``) drives the BIST select of
+all 18 collars, and the address and pattern registers are shared by macro
+depth. Bank bypass bits 10 to 45 are one set of 36 flops for all eight banks.
+The write-data pins with no observe register (bank bits 46 to 63, 41 bits of
+the configuration collar, 12 of the deadline collar and 14 of the RLC-state
+collar) are covered only by the MBIST. The deadline bypass reaches a single
+downstream flop.
+
 Checks of the views
 -------------------
 

@@ -110,3 +110,13 @@ global-route overflow or DRC counts.
      - 0
      - 12,391
      - ``2026-12-25-release-run.rst``
+   * - post-freeze fixes, frozen outline
+     - d9deeb0
+     - global route
+     - +0.5 at placement
+     - 0 at placement
+     - 
+     - 0
+     - 
+     - 13,631 (64.0% with taps)
+     - ``2026-12-25-post-freeze-trial.rst``

@@ -17,21 +17,21 @@ centre, the bitmap south, the descriptor banks east.
 
 ## Status
 
-The design is **signed off**: a whole `signoff run --record` of the ECO
-database of the release run gave `SIGNOFF PASS rre: 27 passed` with
-`signoff/pending` empty, and the project's own checks of that run passed 7 of
-7. The release run was `make signoff THREADS=8` from a fresh clone of commit
-`f5dd6e9` into an empty build folder (its scripts brought to `6f59d0c` before
-the ECO stage, which changed only the ECO's route script, the testbench and
-documents). Its own sign-off of the same database passed every item but gave
-SIGNOFF FAIL on four pending rows left from the first full run and on the
-first run's recorded hold figure; those rows were then removed and the
-database signed off again unchanged. The lock comparison was not applicable
-in that clone's folder. RTL is frozen (below).
+**This commit is not signed off.** The last signed-off database is that of the
+release run of RTL `0e17dda` (commit `cfbaacf`): a whole `signoff run
+--record` of its ECO database gave `SIGNOFF PASS rre: 27 passed`, and the own
+checks passed 7 of 7 (`runs/2026-12-25-release-run.rst`). Since then the RTL
+has changed for the review faults that the freeze left open (DR-16, DR-17,
+DR-24, DR-26, DR-27, DR-28, DR-30, DR-38, DR-40, DR-43, and DR-45 from the
+review of the changed plan). The changed RTL passes the bench, coverage and
+mutants (figures below), and has been through the flow to global route only
+(`runs/2026-12-25-post-freeze-trial.rst`). It still needs the full run to
+the ECO and a sign-off; until then the layout rows of the table describe
+the release run of `0e17dda`, not this RTL.
 
-Figures come from the release run (`runs/2026-12-25-release-run.rst`), RTL
-of commit `0e17dda` (unchanged since), sign-off of the ECO database. A row
-that names another run takes its figure from there.
+Figures of the function rows come from `signoff run --only
+design,bench,coverage,mutants` on commit `c84f94c` (its RTL and bench are
+those of this commit). Layout rows name the release run, RTL `0e17dda`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -41,14 +41,14 @@ that names another run takes its figure from there.
 | Port buffers | a buffer at each switching port | every port | met |
 | Static IR drop | 2.5% per rail | VDD 1.21% (8.47 mV), VSS 0.96% (6.71 mV), worst at the north-row 32x46 macros | met |
 | DRC, LVS | no marker beyond a stock block's; traced LVS | deck of 258 rules passes, LVS passes, router check 0 | met |
-| Segment rate | at least 1.0 a cycle | 1.0 (bench run workload) | met |
-| In-order PDU latency | at most 14 cycles | 11 (bench run workload) | met |
-| MBIST | every macro passes an at-speed march within 50,000 cycles | 5,125 cycles, all 18 pass (bench run mbist) | met |
-| Gate-level simulation | every run on both netlists | 24 of 24 | met |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | met |
-| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30 and 18 of 20 | met |
-| Cells | about 50,000 (estimate) | 81,820 after synthesis at 24 bearers (13,526 flops), 72,854 without buffers and ties | over the estimate |
-| Outline | 1.5:1, 56% starting utilisation | die 228.528 x 153.360 um, core 224.208 x 149.040 um, 56.3% at the floorplan | met |
+| Segment rate | at least 1.0 a cycle | 1.0 (bench run workload, `c84f94c`) | met |
+| In-order PDU latency | at most 14 cycles | 11 (bench run workload, `c84f94c`) | met |
+| MBIST | every macro passes an at-speed march within 50,000 cycles | 5,125 cycles, all 18 pass (bench run mbist, `c84f94c`); a stuck bit in one macro of each kind is reported in its BIST_FAIL bit and in `bist_fail` on RTL and on the release run's netlist (own check mbist-results) | met |
+| Gate-level simulation | every run on both netlists | 24 of 24 (release run, RTL `0e17dda`); not yet run on the changed RTL | open |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches (`c84f94c`) | met |
+| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 17 of 20 (`c84f94c`); survivors 96 and 98 in the new span and generation logic and 102 in a collar read enable | met |
+| Cells | about 50,000 (estimate) | 89,673 after synthesis at 24 bearers (14,857 flops) with the post-freeze fixes; 81,820 at the freeze | over the estimate |
+| Outline | 1.5:1, 56% starting utilisation, fixed at the freeze | die 228.528 x 153.360 um (35,047.1 um2, 1.49:1), core 224.208 x 149.040 um; 56.28% at the freeze, 59.39% with the post-freeze fixes in the same outline | met |
 | Scan | 16 chains within 10% | 16 chains of 845 and 846 flops (0.12% apart); shift simulation of the routed ECO netlist through all 16 chains passes | met |
 | SLVT share | at most 35% of cells | 17 of 86,667 standard cells (0.02%) | met |
 | Hold buffers at the macros | about five an input at most | none in front of the 1,320 macro inputs, 1,583 hold buffers in the design | met |
@@ -64,15 +64,20 @@ synthesis gave 87,565 cells at 32 bearers and 75,606 at 24). The design is
 about 1.6 times the requirement's estimate; `doc/specification.rst`, section
 Size, lists where the cells go.
 
-Open items are listed in `signoff/pending`, and the review faults still open
-are in `doc/design_review.rst`.
+Open: the full flow and sign-off of the changed RTL; the flow's two-corner
+session misreads the gated `axi_clk` branch by about 100 ps (its repairs and
+stage reports are not meaningful on the AXI4-Lite paths); the review faults
+DR-46, DR-47 and DR-48 (`doc/design_review.rst`). Open items of the
+sign-off command stand in `signoff/pending` and of the bench in `tb/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `0e17dda`. The final floorplan gives a die of
+The RTL was frozen at commit `0e17dda`, which fixed the outline: a die of
 228.528 x 153.360 um (`die_area_um2` 35,047.1), a core of 224.208 x
-149.040 um and a starting utilisation of 56.28%. Later RTL changes need a
-reason from a report, a review or a failing test.
+149.040 um at a starting utilisation of 56.28%. The outline stays fixed and
+the utilisation follows the cells. Each RTL change since has its reason in a
+review fault, named in its commit and in `doc/design_review.rst`, and a bench
+case that was seen to fail on the frozen RTL where the fault showed there.
 
 ## Using the repository
 
@@ -85,8 +90,9 @@ platform in `$FLOW_HOME`. The protocol models need Debian's `rumur`.
 |---|---|
 | `make ci` | the test command: the checks of every landing (see below), ending in a line `N passed, N failed` |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final`, `eco`, `views` | the flow stages, each restartable and redone when its inputs' content changes, into `build/rre/` |
-| `make signoff THREADS=8` | the flow to the ECO and views, the whole `signoff run`, then the own checks |
-| `make own-checks`, `make own-checks-faults` | scan shift simulation, SLVT share, chain balance, starting utilisation, hold buffers, clock tree and the reset X-check, and each one failing on a damaged input |
+| `make signoff THREADS=8` | the flow to the ECO and views, the whole `signoff run`, the own checks and the timing models against sign-off |
+| `make own-checks`, `make own-checks-faults` | scan shift simulation, SLVT share, chain balance, starting utilisation, hold buffers, clock tree, the reset X-check, MBIST with a stuck bit, memory read latency and scan capture around every macro, and each one failing on a damaged input |
+| `make views-timing`, `make views-faults` | the timing models against sign-off's port figures of the same database, and the checks of the views failing on damaged inputs |
 | `make check-floorplan`, `make check-floorplan-fault` | floorplan and scan rules on the placed database, and their failure on damaged copies |
 | `make reset-xcheck`, `make reset-xcheck-fault` | four-state reset simulation in Icarus, and its failure on a bad input |
 | `make model` | the two Murphi protocol models (outside CI, about 6 minutes) |
