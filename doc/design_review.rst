@@ -7,12 +7,14 @@ shown by a failing case are kept. Rows DR-01 to DR-13 come from the review of
 the architecture, DR-14 to DR-19 from a second review of the specification,
 and DR-20 to DR-37 from a review of the interface document and the plan as
 written. DR-38 and DR-39 are faults found in the RTL, both fixed.
-DR-40 to DR-43 come from the two protocol models. Rows DR-45 to DR-48 come
-from a review of the plan as changed after the freeze.
+DR-40 to DR-43 come from the two protocol models, and DR-44 from a
+gate-level simulation. Rows DR-45 to DR-48 come from a review of the plan as
+changed after the freeze.
 
 The last column names the bench run that covers a row by its plusarg
 (``+test=NAME``), or the model or flow run. Every bench run passes at commit
-0e17dda. Flow runs beyond trial synthesis and global placement are planned.
+c84f94c. The cases added after the freeze of 0e17dda for DR-16, DR-17,
+DR-24, DR-26, DR-27, DR-28 and DR-43 fail on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +157,7 @@ The last column names the bench run that covers a row by its plusarg
        takes it a late mark operation marks the SN after P3. An SDU
        discarded for the span is never seen as received and a later copy
        is accepted (the specification, section AM store span).
-     - bench case to follow
+     - ``+test=pdcp`` (an AM SDU beyond the span stays unmarked and its copy is accepted), ``+test=random``
    * - DR-17
      - When a gap closes with a full store, PDUs already in the pipeline
        have no free slot while the drain lags (165 - 101 = 64).
@@ -167,8 +169,7 @@ The last column names the bench run that covers a row by its plusarg
        is low while the queue holds a PDU (the specification, section Lag
        queue). Seeds 8, 14, 40, 45, 54 and 58 of ``+test=random`` pass with
        LAG_DISCARDS 0 (runs by hand).
-     - ``+test=pdcp`` (in-order traffic after two gaps close), bench case to
-       follow
+     - ``+test=pdcp`` (PDUs far ahead in flight when a gap closes, UM and AM), ``+test=random`` (seeds 7, 8, 14, 40, 45, 54, 58, 3)
    * - DR-18
      - Capture paths from the macro bypass registers were timed in no mode,
        because func and mbist hold ``test_mode`` at 0 and shift held
@@ -208,7 +209,7 @@ The last column names the bench run that covers a row by its plusarg
      - Fixed. An AM full SDU whose SN has an open slot closes the slot and
        returns the slot's reference (the interface document, section
        Reassembly).
-     - message model. No bench run has this case yet.
+     - ``+test=rlc`` (the trace of ``tests/cases/model_am_full_over_open_slot.txt``)
    * - DR-22
      - ``rst_n`` changes one core period before an ``axi_clk`` edge. Its
        path through the AND gate to ``axil_arready`` has 1,176 - 1,060 -
@@ -249,7 +250,7 @@ The last column names the bench run that covers a row by its plusarg
        busy bearer counts as disabled, so a bearer enabled again starts
        from 0 after its release, and enabling needs no operation (the
        specification, section Release of a bearer).
-     - bench case to follow
+     - ``+test=registers`` (a bearer set up again, releases beside drains)
    * - DR-25
      - Bearer 0 has 10 PDUs to drain after a gap closes. The other bearers
        send in-order unsegmented PDUs at one a cycle in total, and each
@@ -275,7 +276,7 @@ The last column names the bench run that covers a row by its plusarg
        discarded. The threshold stays 16, since 6 would hold ``mac_ready``
        low after every gap of 6 or more (the specification, section
        Flow-control thresholds).
-     - bench case to follow
+     - ``+test=drain`` (a backlog past 16 from descriptors in flight, UM and AM)
    * - DR-27
      - UM bearer with ``RX_DELIV`` 100 and 101 to 147 stored. COUNT 1,000
        moves the window and delivers all 47, then lands on slot 40, which
@@ -285,7 +286,7 @@ The last column names the bench run that covers a row by its plusarg
      - Fixed. The PDU that moved the window, and any that land on unread
        slots after it, wait in the lag queue until the drain has read their
        slots, and count as stored meanwhile (DR-17).
-     - bench case to follow, ``tests/cases/model_um_window_move_lag.txt``
+     - ``+test=pdcp`` (the trace of ``tests/cases/model_um_window_move_lag.txt``)
    * - DR-28
      - The return queue has fewer than 8 free places with ``buf_ready``
        low when a UM t-Reassembly timer expires. The flush cannot start,
@@ -301,7 +302,7 @@ The last column names the bench run that covers a row by its plusarg
        82 after the tick, plus one cycle for each operation and 8 for each
        flush taken before it (the specification, section Flow-control
        thresholds).
-     - ``+test=stall``, bench case to follow
+     - ``+test=stall`` (a flush waiting for room while arrivals give back two references)
    * - DR-29
      - With ``mac_valid`` low, a UM flush starts in an idle slot. Its 8
        consecutive slots need ``mac_ready`` low for the next 7 cycles,
@@ -320,7 +321,7 @@ The last column names the bench run that covers a row by its plusarg
        of the interface document, section PDCP stage, and counts as stored,
        so it sets ``RX_NEXT``, its bitmap bit and t-Reordering, and a later
        copy is discarded as a duplicate.
-     - bench case to follow
+     - ``+test=pdcp`` (lag queue entries delivered by gap closings and window moves)
    * - DR-31
      - The poll trigger of bearer 3 is sent at the edge at which a new poll
        of bearer 3 is raised. Whether a second trigger follows is not said.
@@ -381,7 +382,7 @@ The last column names the bench run that covers a row by its plusarg
        and an expiry that waits for its slot is dropped at a start or a
        stop (the specification, section Timer scan). The generation
        replaces the stop flags that dropped an inserted expiry after a stop.
-     - bench case to follow
+     - ``+test=timers`` (stale t-Reordering and t-Reassembly expiries against restarted timers)
    * - DR-39
      - A UM bearer gets window moves of 131,070 COUNTs in consecutive
        cycles. The drain derives each slot's COUNT from the bearer's drain
@@ -405,16 +406,16 @@ The last column names the bench run that covers a row by its plusarg
        so the watermark of 20 holds with two references a descriptor. A
        flush needs 23, so it starts with 24 free places instead of 28 (the
        specification, section Flow-control thresholds).
-     - ``tests/cases/model_am_full_over_open_slot.txt``, bench case to follow
+     - ``+test=stall`` (two references a descriptor with ``buf_ready`` low)
    * - DR-41
      - A segment completes SN 10 at R3 while its duplicate is at R2. If R2
        checks against the edge from the start of the cycle, the duplicate
        reopens the slot (pipeline model, with the R3 forwarding removed).
      - serious
      - The RTL forwards the state computed for the items at R2 and R3,
-       edges included, to the item at R1. No bench case replays the
-       model's trace yet.
-     - ``tests/cases/model_segment_duplicate_after_completion.txt``, ``+test=rlc``
+       edges included, to the item at R1. The bench replays the model's
+       trace.
+     - ``+test=rlc`` (the trace of ``tests/cases/model_segment_duplicate_after_completion.txt``)
    * - DR-42
      - Another bearer's PDU sent straight on holds the egress write while
        bearer 0's COUNT 1 waits between its store read and the egress
@@ -439,7 +440,7 @@ The last column names the bench run that covers a row by its plusarg
        every SDU that RLC marks received reaches PDCP's store, and the AM
        receive span stays 32 (DR-17). The pipeline model now keeps such a
        PDU in a lag queue and finds no error.
-     - ``tests/cases/model_am_lag_discard.txt``, bench case to follow
+     - ``+test=drain`` (the trace of ``tests/cases/model_am_lag_discard.txt``)
    * - DR-44
      - The modes run shifts random data through the chains in test mode and
        ends the test with ``rst_n`` alone. On the scanned netlist the
@@ -469,7 +470,7 @@ The last column names the bench run that covers a row by its plusarg
      - Fixed. A CFG0 write starts a release only for a bearer that is
        enabled and not busy, because the release under way already covers a
        second disable (the interface document, section Registers).
-     - bench case to follow
+     - none yet
    * - DR-46
      - Bearer 0 is released with 3 stored PDUs. A read-back PDU enters the
        return queue only in a cycle in which P3 gives nothing back. Bearer 1
