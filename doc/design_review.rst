@@ -12,8 +12,9 @@ gate-level simulation. Rows DR-45 to DR-48 come from a review of the plan as
 changed after the freeze.
 
 The last column names the bench run that covers a row by its plusarg
-(``+test=NAME``), or the model or flow run. Every bench run passes at commit
-c84f94c. The cases added after the freeze of 0e17dda for DR-16, DR-17,
+(``+test=NAME``), or the model or flow run. At commit c84f94c every bench
+run passes except timers, whose stale t-Reassembly case fails on bearers 1
+to 5 (listed in ``tb/pending``). The cases added after the freeze of 0e17dda for DR-16, DR-17,
 DR-24, DR-26, DR-27, DR-28 and DR-43 fail on the frozen RTL.
 
 .. list-table::

@@ -30,8 +30,12 @@ the ECO and a sign-off; until then the layout rows of the table describe
 the release run of `0e17dda`, not this RTL.
 
 Figures of the function rows come from `signoff run --only
-design,bench,coverage,mutants` on commit `c84f94c` (its RTL and bench are
-those of this commit). Layout rows name the release run, RTL `0e17dda`.
+design,bench,coverage,mutants` on the RTL of this commit with the bench one
+revision before commit `c84f94c`, whose stale t-Reassembly case covered
+bearer 0 only. As committed, that case also covers bearers 1 to 5 and fails
+on them, so the timers run is a listed miss in `tb/pending`, and coverage
+and mutants do not run until it passes. Layout rows name the release run,
+RTL `0e17dda`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -41,12 +45,13 @@ those of this commit). Layout rows name the release run, RTL `0e17dda`.
 | Port buffers | a buffer at each switching port | every port | met |
 | Static IR drop | 2.5% per rail | VDD 1.21% (8.47 mV), VSS 0.96% (6.71 mV), worst at the north-row 32x46 macros | met |
 | DRC, LVS | no marker beyond a stock block's; traced LVS | deck of 258 rules passes, LVS passes, router check 0 | met |
-| Segment rate | at least 1.0 a cycle | 1.0 (bench run workload, `c84f94c`) | met |
-| In-order PDU latency | at most 14 cycles | 11 (bench run workload, `c84f94c`) | met |
-| MBIST | every macro passes an at-speed march within 50,000 cycles | 5,125 cycles, all 18 pass (bench run mbist, `c84f94c`); a stuck bit in one macro of each kind is reported in its BIST_FAIL bit and in `bist_fail` on RTL and on the release run's netlist (own check mbist-results) | met |
+| Segment rate | at least 1.0 a cycle | 1.0 (bench run workload) | met |
+| In-order PDU latency | at most 14 cycles | 11 (bench run workload) | met |
+| MBIST | every macro passes an at-speed march within 50,000 cycles | 5,125 cycles, all 18 pass (bench run mbist); a stuck bit in one macro of each kind is reported in its BIST_FAIL bit and in `bist_fail` on RTL and on the release run's netlist (own check mbist-results) | met |
+| Testbench | every run passes | 11 of 12 runs at this commit; timers fails in the stale t-Reassembly case of bearers 1 to 5 (`tb/pending`); all 12 passed with that case on bearer 0 only | open |
 | Gate-level simulation | every run on both netlists | 24 of 24 (release run, RTL `0e17dda`); not yet run on the changed RTL | open |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches (`c84f94c`) | met |
-| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 17 of 20 (`c84f94c`); survivors 96 and 98 in the new span and generation logic and 102 in a collar read enable | met |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches (bench before the extended timers case); not run at this commit | open |
+| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 17 of 20 (bench before the extended timers case); survivors 96 and 98 in the new span and generation logic and 102 in a collar read enable; not run at this commit | open |
 | Cells | about 50,000 (estimate) | 89,673 after synthesis at 24 bearers (14,857 flops) with the post-freeze fixes; 81,820 at the freeze | over the estimate |
 | Outline | 1.5:1, 56% starting utilisation, fixed at the freeze | die 228.528 x 153.360 um (35,047.1 um2, 1.49:1), core 224.208 x 149.040 um; 56.28% at the freeze, 59.39% with the post-freeze fixes in the same outline | met |
 | Scan | 16 chains within 10% | 16 chains of 845 and 846 flops (0.12% apart); shift simulation of the routed ECO netlist through all 16 chains passes | met |
@@ -64,7 +69,9 @@ synthesis gave 87,565 cells at 32 bearers and 75,606 at 24). The design is
 about 1.6 times the requirement's estimate; `doc/specification.rst`, section
 Size, lists where the cells go.
 
-Open: the full flow and sign-off of the changed RTL; the flow's two-corner
+Open: the timers run, which fails in the stale t-Reassembly case of bearers
+1 to 5 (`tb/pending`, not yet diagnosed); the full flow and sign-off of the
+changed RTL; the flow's two-corner
 session misreads the gated `axi_clk` branch by about 100 ps (its repairs and
 stage reports are not meaningful on the AXI4-Lite paths); the review faults
 DR-46, DR-47 and DR-48 (`doc/design_review.rst`). Open items of the
