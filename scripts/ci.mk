@@ -26,7 +26,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# bench, coverage and mutants on the rtl; an open item listed in signoff/pending keeps the run open, not failed
+# bench, coverage and mutants on the rtl; an open item listed in tb/pending keeps the run open, not failed
 function-checks:
 	signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/function
 

@@ -75,7 +75,7 @@ changed RTL; the flow's two-corner
 session misreads the gated `axi_clk` branch by about 100 ps (its repairs and
 stage reports are not meaningful on the AXI4-Lite paths); the review faults
 DR-46, DR-47 and DR-48 (`doc/design_review.rst`). Open items of the
-sign-off command stand in `signoff/pending` and of the bench in `tb/pending`.
+sign-off command stand in `tb/pending`, its one list of open items.
 
 ## RTL freeze
 
