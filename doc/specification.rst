@@ -977,17 +977,19 @@ corners loaded, the flow takes the ``axi_clk`` latency up to the gate from SS
 at FF too, and then sees a hold miss of 135 ps that sign-off, one corner at a
 time, does not.
 
-The ECO stage starts from the routed database with the extracted
-parasitics, in a session with the FF corner alone, so that hold repair sees
-the clock latencies that sign-off sees. It buffers bare ports, repairs the
-held trees and hold, legalises only the new and resized cells and removes
-the wires of every net on them. The detailed router then runs in a session of
-its own. When the patch changed anything, it routes every signal net again
-from its guides, because a route that kept the untouched wires stopped on the
-first routed database with 1.44 M markers in its first pass and DRT-1231 on a
-pin far from any change, also with the other nets' guides cleared and the
-blocked net's wires removed. A patch without changes leaves the wires as they
-are.
+The ECO stage starts from the routed database with the final stage's
+extracted parasitics, in a session with the FF corner alone, so that hold
+repair sees the clock latencies that sign-off sees. It does not extract
+again, because an extraction reorders every wire and drops the router's
+patches, and the detailed router then finds markers all over the block. It
+buffers bare ports, repairs the held trees and hold, legalises only the new
+and resized cells and removes the wires of every net on them. The detailed
+router then runs in a session of its own and keeps every other wire, moving
+only those in the way of the new routes. A round that stops on a pin without
+access point (DRT-1231), or that leaves markers, has the wires of those nets
+removed as well and is run again. After three rounds, or a round that finds
+no such net, the whole block is routed again from its guides. A patch
+without changes leaves the wires as they are.
 
 Timing budgets
 --------------

@@ -110,3 +110,13 @@ global-route overflow or DRC counts.
      - 0
      - 12,391
      - ``2026-12-25-release-run.rst``
+   * - release run's ECO patch, routed with the untouched wires kept, sign-off routing, drc, slack
+     - 0fdde27 and the ECO route change
+     - ECO routed, GDS
+     - +4.6 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 
+     - 0
+     - 
+     - ``2026-12-25-eco-incremental-route.rst``

@@ -53,11 +53,10 @@ proc step_done {name} {
   puts [format "step %s done at %d s" $name [expr {[clock seconds] - $::start}]]
 }
 
-# timing of the routed layout, from its extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_eco_start.spef
-read_spef -corner FF $build_dir/7_eco_start.spef
+# Timing of the routed layout comes from the final stage's extraction. An extraction here would
+# reorder every wire of the database and drop the router's patches, and the ECO route then
+# finds over a million markers in the wires that it should keep.
+read_spef -corner FF $build_dir/6_final.spef
 set before [format "before, FF alone: hold %.1f ps, tns %.1f ps" \
   [sta::worst_slack -min -corner FF] [sta::total_negative_slack -min -corner FF]]
 puts $before
