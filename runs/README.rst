@@ -120,3 +120,13 @@ global-route overflow or DRC counts.
      - 
      - 13,631 (64.0% with taps)
      - ``2026-12-25-post-freeze-trial.rst``
+   * - release run's ECO patch, routed with the untouched wires kept, sign-off routing, drc, slack
+     - 0fdde27 and the ECO route change
+     - ECO routed, GDS
+     - +4.6 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 
+     - 0
+     - 
+     - ``2026-12-25-eco-incremental-route.rst``
