@@ -69,6 +69,11 @@ synthesis gave 87,565 cells at 32 bearers and 75,606 at 24). The design is
 about 1.6 times the requirement's estimate; `doc/specification.rst`, section
 Size, lists where the cells go.
 
+The ECO stage now routes its patch with the untouched wires kept (the
+release run's patch: 87,748 of 87,749 untouched nets unchanged, 0 markers, 49
+minutes at 5 threads against 85 at 8 for the whole block,
+`runs/2026-12-25-eco-incremental-route.rst`).
+
 Open: the timers run, which fails in the stale t-Reassembly case of bearers
 1 to 5 (`tb/pending`, not yet diagnosed); the full flow and sign-off of the
 changed RTL; the flow's two-corner
