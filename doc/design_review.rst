@@ -12,10 +12,11 @@ gate-level simulation. Rows DR-45 to DR-48 come from a review of the plan as
 changed after the freeze.
 
 The last column names the bench run that covers a row by its plusarg
-(``+test=NAME``), or the model or flow run. At commit c84f94c every bench
-run passes except timers, whose stale t-Reassembly case fails on bearers 1
-to 5 (listed in ``tb/pending``). The cases added after the freeze of 0e17dda for DR-16, DR-17,
-DR-24, DR-26, DR-27, DR-28 and DR-43 fail on the frozen RTL.
+(``+test=NAME``), or the model or flow run. Every bench run passes on the
+RTL after the fixes. The cases added after the freeze of 0e17dda for DR-16,
+DR-17, DR-24, DR-26, DR-27, DR-28 and DR-43 fail on the frozen RTL, and
+those for DR-38 and DR-40 pass there, because its stop flags already drop a
+stale expiry and its watermark of 20 already holds.
 
 .. list-table::
    :header-rows: 1

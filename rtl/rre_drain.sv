@@ -288,7 +288,16 @@ module rre_drain
   // mac_ready falls while a command is held, because the arrivals already in flight can add eleven more
   assign command_room = ~queue_valid[COMMAND_DEPTH-COMMAND_ROOM];
 
-  queue_never_full: assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !queue_go && queue_valid[COMMAND_DEPTH-1]));
+  // the check starts at the first edge that resets the queue, because the state before it is arbitrary
+  logic queue_checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_checked <= 1'b1;
+    end
+  end
+
+  queue_never_full: assert property (@(posedge clk) disable iff (!rst_n || !queue_checked) !(queue_push && !queue_go && queue_valid[COMMAND_DEPTH-1]));
 
   // the command applied this cycle
   logic                      command_valid;

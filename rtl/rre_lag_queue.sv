@@ -216,7 +216,16 @@ module rre_lag_queue
   assign query_bearer_waiting = |on_query_bearer | (push_valid & (push_bearer == query_bearer));
   assign waiting = |entry_valid;
 
-  lag_queue_never_full: assert property (@(posedge clk) disable iff (!rst_n) !(push_valid && &entry_valid));
-  one_ready_entry_a_slot: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(ready_on_pick));
+  // the checks start at the first edge that resets the module, because the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  lag_queue_never_full: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push_valid && &entry_valid));
+  one_ready_entry_a_slot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0(ready_on_pick));
 
 endmodule

@@ -521,8 +521,17 @@ module rre_pdcp
   assign next_offset = p2_next_offset - p2_advance[6:0];
   assign reord_offset = p2_reord_offset - p2_advance[6:0];
 
+  // the checks start at the first edge that resets the module, because the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // every accepted PDU raises RX_NEXT past itself, so RX_NEXT never falls below RX_DELIV
-  next_not_below: assert property (@(posedge clk) disable iff (!rst_n) !((p2_pdu || p2_walk) && next_offset[6]));
+  next_not_below: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((p2_pdu || p2_walk) && next_offset[6]));
 
   // RX_NEXT
   logic [17:0] next_candidate;

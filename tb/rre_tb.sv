@@ -2076,10 +2076,8 @@ module rre_tb;
         configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(20, 4000));
         race_base[b] = 0;
       end
-      foreach (stale_sn[b]) begin
+      foreach (stale_sn[b])
         stale_sn[b] = 0;
-        stale_count[b] = 0;
-      end
       stale_reassembly_round(0, -1, forced, closed_first, expired_first);
       $display("waiting UM t-Reassembly flush took its slots %0d cycles after the tick", forced);
       if (forced < 16)
@@ -2109,12 +2107,11 @@ module rre_tb;
   // which stops the timer, and open sn + 3, which starts it again. A flush that they overtake belongs to a run that
   // is over, so sn + 3 stays open until the deadline of the timer that it started.
   int stale_sn [NUM_BEARERS];
-  int stale_count [NUM_BEARERS];
 
   task automatic stale_reassembly_round(int racer, int offset, inout longint forced, ref int closed_first,
                                         ref int expired_first);
     int        sn = stale_sn[racer];
-    int        count = stale_count[racer];
+    int        count = int'(race_base[racer]);
     int        others [$];
     bit [31:0] own;
     bit [31:0] next;
@@ -2187,13 +2184,13 @@ module rre_tb;
     if (delivered.size() == 2 && delivered[own] == 1 && delivered[next] == 1 && returned.size() == 2
         && returned[own] == 1 && returned[next] == 1) begin
       closed_first++;
-      stale_count[racer] = count + 2;
+      race_base[racer] += 2;
     end else if (delivered.size() == 0 && returned.size() == 2 && returned[own] == 2 && returned[next] == 2) begin
       expired_first++;
     end else if (delivered.size() == 1 && delivered.exists(own) && returned.size() == 2 && returned[own] == 1
                  && returned[next] == 2) begin
       expired_first++;
-      stale_count[racer] = count + 1;
+      race_base[racer] += 1;
     end else begin
       fail($sformatf("bearer %0d segments %0d cycles after the tick, with the flush waiting: %0d of its sdus delivered, %0d references returned",
                      racer, offset, delivered.size(), race_returned.size()));

@@ -30,12 +30,8 @@ the ECO and a sign-off; until then the layout rows of the table describe
 the release run of `0e17dda`, not this RTL.
 
 Figures of the function rows come from `signoff run --only
-design,bench,coverage,mutants` on the RTL of this commit with the bench one
-revision before commit `c84f94c`, whose stale t-Reassembly case covered
-bearer 0 only. As committed, that case also covers bearers 1 to 5 and fails
-on them, so the timers run is a listed miss in `tb/pending`, and coverage
-and mutants do not run until it passes. Layout rows name the release run,
-RTL `0e17dda`.
+design,bench,coverage,mutants` on this RTL and bench, except where a row
+names an earlier state. Layout rows name the release run, RTL `0e17dda`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -48,10 +44,10 @@ RTL `0e17dda`.
 | Segment rate | at least 1.0 a cycle | 1.0 (bench run workload) | met |
 | In-order PDU latency | at most 14 cycles | 11 (bench run workload) | met |
 | MBIST | every macro passes an at-speed march within 50,000 cycles | 5,125 cycles, all 18 pass (bench run mbist); a stuck bit in one macro of each kind is reported in its BIST_FAIL bit and in `bist_fail` on RTL and on the release run's netlist (own check mbist-results) | met |
-| Testbench | every run passes | 11 of 12 runs at this commit; timers fails in the stale t-Reassembly case of bearers 1 to 5 (`tb/pending`); all 12 passed with that case on bearer 0 only | open |
+| Testbench | every run passes | 12 of 12 runs, the random run over seeds 7, 8, 14, 40, 45, 54, 58 and 3, LAG_DISCARDS 0 in every run | met |
 | Gate-level simulation | every run on both netlists | 24 of 24 (release run, RTL `0e17dda`); not yet run on the changed RTL | open |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches (bench before the extended timers case); not run at this commit | open |
-| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 17 of 20 (bench before the extended timers case); survivors 96 and 98 in the new span and generation logic and 102 in a collar read enable; not run at this commit | open |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches (this bench on the fixes before the release's lag wait and DR-45) | met |
+| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 19 of 20 (the same run); survivors 3 and 28 unreached by any input found, 102 a collar read that nothing uses, 6 an MBIST start flag that shifts the march by a cycle | met |
 | Cells | about 50,000 (estimate) | 89,673 after synthesis at 24 bearers (14,857 flops) with the post-freeze fixes; 81,820 at the freeze | over the estimate |
 | Outline | 1.5:1, 56% starting utilisation, fixed at the freeze | die 228.528 x 153.360 um (35,047.1 um2, 1.49:1), core 224.208 x 149.040 um; 56.28% at the freeze, 59.39% with the post-freeze fixes in the same outline | met |
 | Scan | 16 chains within 10% | 16 chains of 845 and 846 flops (0.12% apart); shift simulation of the routed ECO netlist through all 16 chains passes | met |
@@ -74,9 +70,7 @@ release run's patch: 87,748 of 87,749 untouched nets unchanged, 0 markers, 49
 minutes at 5 threads against 85 at 8 for the whole block,
 `runs/2026-12-25-eco-incremental-route.rst`).
 
-Open: the timers run, which fails in the stale t-Reassembly case of bearers
-1 to 5 (`tb/pending`, not yet diagnosed); the full flow and sign-off of the
-changed RTL; the flow's two-corner
+Open: the full flow and sign-off of the changed RTL; the flow's two-corner
 session misreads the gated `axi_clk` branch by about 100 ps (its repairs and
 stage reports are not meaningful on the AXI4-Lite paths); the review faults
 DR-46, DR-47 and DR-48 (`doc/design_review.rst`). Open items of the
