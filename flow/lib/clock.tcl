@@ -97,11 +97,14 @@ proc hang_macro_clocks {block pins gated buffer} {
   return $lines
 }
 
-# register clock pins of a clock, without those of the clocks generated from it
+# register clock pins of a clock, without the macros and the registers of the clocks generated
+# from it
 proc clock_sink_pins {name} {
   set own [dict create]
   foreach pin [all_registers -clock $name -clock_pins] {
-    dict set own [get_full_name $pin] $pin
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      dict set own [get_full_name $pin] $pin
+    }
   }
   foreach clock [all_clocks] {
     set other [get_name $clock]
@@ -155,9 +158,9 @@ proc balance_gated_branch {gate root_clock gated_clock buffer} {
   return $lines
 }
 
-# Arrivals at the register and macro clock pins of each clock. The late arrival is read at SS
-# and the early one at FF, the two sides that setup and hold see, because a pin's property
-# gives the worst over the loaded corners.
+# Arrivals at the register and macro clock pins of each clock, late at SS and early at FF, the
+# two sides that setup and hold see, for the corners that are loaded. A pin's property gives the
+# worst over the loaded corners.
 proc clock_arrival_report {block} {
   set macro_pins [list]
   foreach inst [$block getInsts] {
@@ -177,6 +180,9 @@ proc clock_arrival_report {block} {
       continue
     }
     foreach property {arrival_max_rise arrival_min_rise} corner {SS FF} side {late early} {
+      if {$corner ni $::corners} {
+        continue
+      }
       set arrivals [list]
       foreach pin $pins {
         lappend arrivals [get_property $pin $property]

@@ -1,8 +1,20 @@
+# a buffer or inverter of the kit, by its Liberty function
 proc buffer_like {master_name} {
-  return [expr {[string match BUF* $master_name] || [string match HB* $master_name] || [string match INV* $master_name]}]
+  global buffer_like_masters
+  if {![info exists buffer_like_masters($master_name)]} {
+    set like 0
+    foreach cell [get_lib_cells -quiet */$master_name] {
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        set like 1
+      }
+    }
+    set buffer_like_masters($master_name) $like
+  }
+  return $buffer_like_masters($master_name)
 }
 
-# ports whose net meets logic directly, inputs by their loads and outputs by their driver
+# Ports whose net meets anything but a buffer or inverter, inputs by their loads and outputs by
+# their driver. A scan flop counts as logic here, as at sign-off.
 proc bare_port_list {block} {
   set ports [list]
   foreach bterm [$block getBTerms] {
@@ -10,7 +22,7 @@ proc bare_port_list {block} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} {
       continue
     }
-    set bare 0
+    set bare [expr {[llength [$net getBTerms]] > 1}]
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
       if {[string match TIE* $master]} {
@@ -32,7 +44,7 @@ proc bare_port_list {block} {
 }
 
 # one buffer at the pin of each bare port
-proc buffer_port_logic {block buffer_cell} {
+proc buffer_bare_ports {block buffer_cell prefix} {
   set count 0
   set um [$block getDbUnitsPerMicron]
   foreach bterm [bare_port_list $block] {
@@ -42,14 +54,18 @@ proc buffer_port_logic {block buffer_cell} {
     set location [list [expr {double([$box xCenter]) / $um}] [expr {double([$box yCenter]) / $um}]]
     if {[$bterm getIoType] eq "INPUT"} {
       insert_buffer -buffer_cell $buffer_cell -net [[$bterm getNet] getName] -location $location \
-        -buffer_name eco_port_$label -net_name eco_port_${label}_net
+        -buffer_name ${prefix}_$label -net_name ${prefix}_${label}_net
     } else {
       insert_buffer -buffer_cell $buffer_cell -net [[$bterm getNet] getName] -load_pins [get_ports $name] \
-        -location $location -buffer_name eco_port_$label -net_name eco_port_${label}_net
+        -location $location -buffer_name ${prefix}_$label -net_name ${prefix}_${label}_net
     }
     incr count
   }
   return $count
+}
+
+proc buffer_port_logic {block buffer_cell} {
+  return [buffer_bare_ports $block $buffer_cell eco_port]
 }
 
 # The flow holds test_mode and bist_mode by case analysis, so repair_design never buffered their

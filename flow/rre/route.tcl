@@ -32,8 +32,9 @@ if {[file exists $report_dir/5_2_route_drc.rpt]} {
 check_antennas -report_file $report_dir/5_2_route_antennas.txt
 step_done antennas
 
-estimate_parasitics -global_routing
-stage_report 5_2_route [list "detailed route markers $violations"]
+# no timing lines, which with both corners loaded would be those of the mixed axi_clk latency; the
+# final stage times the extracted layout
+stage_report 5_2_route [list "detailed route markers $violations"] 0
 write_db $build_dir/5_route.odb
 
 if {$violations > 0} {

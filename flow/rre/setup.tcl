@@ -21,9 +21,15 @@ foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
 
-# corners
-define_corners SS FF
-foreach corner {SS FF} {
+# Corners, both unless the step names one. With both loaded, the timer takes the latency of the
+# generated axi_clk up to its gate from SS for late and from FF for early arrivals at either
+# corner, about 130 ps apart, so the steps that repair or report timing after the tree load one.
+set corners {SS FF}
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
   foreach flavour $flavours {
     foreach group {AO_@_211120 INVBUF_@_220122 OA_@_211120 SIMPLE_@_211120 SEQ_@_220123} {
       set name [string map [list @ ${flavour}VT_${corner}_nldm] $group]
