@@ -130,3 +130,23 @@ global-route overflow or DRC counts.
      - 0
      - 
      - ``2026-12-25-eco-incremental-route.rst``
+   * - flow timing one corner a session, on the release run's 5_route, 6_final and 7_eco
+     - 0fdde27 and the flow change
+     - final
+     - +6.2 (6_final), +3.2 (7_eco), as sign-off
+     - 
+     - -2.9 (6_final), +9.1 (7_eco), as sign-off
+     - 
+     - 
+     - 
+     - ``2026-12-25-flow-correlation.rst``
+   * - placement for CI, SS only, on the release run's floorplan
+     - 0fdde27 and the flow change
+     - global placement, then tree and global route
+     - +5.2 (placement), +2.8 (global route)
+     - 0
+     - +2.9 (global route, FF)
+     - 
+     - 
+     - 
+     - ``2026-12-25-ci-time.rst``

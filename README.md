@@ -65,14 +65,17 @@ synthesis gave 87,565 cells at 32 bearers and 75,606 at 24). The design is
 about 1.6 times the requirement's estimate; `doc/specification.rst`, section
 Size, lists where the cells go.
 
-The ECO stage now routes its patch with the untouched wires kept (the
+The flow now repairs and reports timing after the clock tree with one
+corner loaded a session, because with both corners loaded the gated
+`axi_clk` branch was read about 130 ps off; on the release run's databases
+its final stage reads every mode and corner within 0.1 ps of sign-off
+(`runs/2026-12-25-flow-correlation.rst`). The ECO stage now routes its patch with the untouched wires kept (the
 release run's patch: 87,748 of 87,749 untouched nets unchanged, 0 markers, 49
 minutes at 5 threads against 85 at 8 for the whole block,
 `runs/2026-12-25-eco-incremental-route.rst`).
 
-Open: the full flow and sign-off of the changed RTL; the flow's two-corner
-session misreads the gated `axi_clk` branch by about 100 ps (its repairs and
-stage reports are not meaningful on the AXI4-Lite paths); the review faults
+Open: the full flow and sign-off of the changed RTL, with the changed clock
+tree, global route and final stages; the review faults
 DR-46, DR-47 and DR-48 (`doc/design_review.rst`). Open items of the
 sign-off command stand in `tb/pending`, its one list of open items.
 
@@ -104,9 +107,9 @@ platform in `$FLOW_HOME`. The protocol models need Debian's `rumur`.
 | `make model` | the two Murphi protocol models (outside CI, about 6 minutes) |
 
 `make ci` runs `signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants`
-beside the flow steps: the reset X-check and its fault, the flow through
-placement, the floorplan check and its fault, and `signoff run --early` on
-the placed database. Only `SIGNOFF PASS` of a whole `signoff run
+beside the flow through placement, the reset X-check and its fault beside
+placement, and then side by side on the placed database the floorplan check
+and its fault, `signoff run --early`, and the bare-port check's fault. Only `SIGNOFF PASS` of a whole `signoff run
 signoff/rre.toml` is sign-off; the own checks cover what the command does not
 measure.
 
