@@ -29,9 +29,9 @@ mutants (figures below), and has been through the flow to global route only
 the ECO and a sign-off; until then the layout rows of the table describe
 the release run of `0e17dda`, not this RTL.
 
-Figures of the function rows come from `signoff run --only
-design,bench,coverage,mutants` on this RTL and bench, except where a row
-names an earlier state. Layout rows name the release run, RTL `0e17dda`.
+Figures of the function rows come from the CI run of commit `8e733b2`
+(`make ci` in a clean clone, 7 steps passed; its RTL and bench are those of
+this commit), except where a row names another run. Layout rows name the release run, RTL `0e17dda`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -46,8 +46,8 @@ names an earlier state. Layout rows name the release run, RTL `0e17dda`.
 | MBIST | every macro passes an at-speed march within 50,000 cycles | 5,125 cycles, all 18 pass (bench run mbist); a stuck bit in one macro of each kind is reported in its BIST_FAIL bit and in `bist_fail` on RTL and on the release run's netlist (own check mbist-results) | met |
 | Testbench | every run passes | 12 of 12 runs, the random run over seeds 7, 8, 14, 40, 45, 54, 58 and 3, LAG_DISCARDS 0 in every run | met |
 | Gate-level simulation | every run on both netlists | 24 of 24 (release run, RTL `0e17dda`); not yet run on the changed RTL | open |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches (this bench on the fixes before the release's lag wait and DR-45) | met |
-| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 19 of 20 (the same run); survivors 3 and 28 unreached by any input found, 102 a collar read that nothing uses, 6 an MBIST start flag that shifts the march by a cycle | met |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | met |
+| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 19 of 20; survivors 3 and 28 unreached by any input found, 102 a collar read that nothing uses, 6 an MBIST start flag that shifts the march by a cycle | met |
 | Cells | about 50,000 (estimate) | 89,673 after synthesis at 24 bearers (14,857 flops) with the post-freeze fixes; 81,820 at the freeze | over the estimate |
 | Outline | 1.5:1, 56% starting utilisation, fixed at the freeze | die 228.528 x 153.360 um (35,047.1 um2, 1.49:1), core 224.208 x 149.040 um; 56.28% at the freeze, 59.39% with the post-freeze fixes in the same outline | met |
 | Scan | 16 chains within 10% | 16 chains of 845 and 846 flops (0.12% apart); shift simulation of the routed ECO netlist through all 16 chains passes | met |
