@@ -498,9 +498,10 @@ stale expiry and its watermark of 20 already holds.
        additions that the interface document, section Reassembly, lists,
        which name only a UM t-Reassembly flush under way.
      - minor
-     - Open. The interface document should add the remaining slots of a
-       release under way to the late-mark bound.
-     - none yet
+     - Fixed in the documents. The late-mark bound in the interface
+       document, section Reassembly, and in the specification, section AM
+       store span, adds the remaining slots of a release under way.
+     - none, the behaviour is unchanged
    * - DR-48
      - AM bearer with 12-bit SNs, ``RX_Next`` 100 and ``RX_DELIV`` 1,000.
        SN 101 with COUNT 1,001 is stored, and the peer skipped COUNTs 1,002
@@ -513,8 +514,10 @@ stale expiry and its watermark of 20 already holds.
        beyond comes at least 32 cycles later, which does not hold when SNs
        arrive out of order.
      - minor
-     - Open. Either the window check at R2 should count the SNs of the late
-       marks in flight as received, or the specification should drop the
-       claim and state that such a descriptor can be discarded and is
-       retransmitted by the peer.
-     - none yet
+     - Fixed in the documents. The specification, section AM store span,
+       drops the claim and states that such a descriptor is discarded
+       outside the receive window, is not acknowledged and is sent again by
+       the peer. The interface document, section Reassembly, says the same.
+       Counting the late marks in flight at R2 would need a comparison
+       against every queued mark in the one-cycle edge loop.
+     - none, the behaviour is unchanged

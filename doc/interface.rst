@@ -313,9 +313,12 @@ inserted) five or more cycles before the SDU:
 For an SDU accepted in cycle k, the late mark takes the slot of cycle k + 11
 at the latest, with ``mac_ready`` low in that cycle, and a descriptor
 accepted after it sees the SN marked. Each late mark before it adds two
-cycles, a UM t-Reassembly flush under way its remaining slots and a
-configuration read one cycle. A descriptor accepted earlier sees the SN as
-not received. Four late marks can wait, and a further one is dropped, so
+cycles, a UM t-Reassembly flush or a release of a bearer under way its
+remaining slots (up to 8), and a configuration read one cycle. A descriptor
+accepted earlier sees the SN as not received, so ``RX_Next`` stays at the SN
+until the mark, and an SN 32 or more beyond ``RX_Next`` is discarded as
+outside the receive window. Such a PDU is not acknowledged, and the peer
+sends it again. Four late marks can wait, and a further one is dropped, so
 that its SN is marked only when a copy arrives again.
 
 PDCP stage

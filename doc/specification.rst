@@ -341,9 +341,13 @@ The late mark is queued in the cycle after P3 and does not wait 16 cycles
 for an idle slot: ``mac_ready`` falls for one cycle at once. An SDU accepted
 in cycle k is at P3 in cycle k + 9, its late mark is inserted in cycle k + 11
 and reaches R2 in cycle k + 16, and each late mark ahead of it in the queue
-adds two cycles, a flush under way its remaining slots and a configuration
-read one cycle. A descriptor with an SN 32 beyond it comes at least 32
-cycles later, so it is checked after the mark. The queue holds four late
+adds two cycles, a flush or a release under way its remaining slots and a
+configuration read one cycle. A descriptor at R2 before the mark sees
+``RX_Next`` held at the unmarked SN. With SNs in order, one 32 beyond that SN
+comes at least 32 cycles later and is checked after the mark. With SNs out
+of order it can come sooner and is then discarded as outside the receive
+window (DR-48 in the design review). Its SN is not acknowledged, so the peer
+sends it again, and no delivered SDU is lost. The queue holds four late
 marks, the most that one jump of ``RX_DELIV`` leaves in the four cycles
 behind it. A late mark that finds the queue full is dropped, and its SN is
 marked when a copy of the SDU arrives again, which the peer sends because

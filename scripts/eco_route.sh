@@ -14,6 +14,16 @@ blocking_nets=$REPORT_DIR/7_eco_blocking_nets.txt
 rm -f "$blocked_pins" "$blocking_nets"
 touch "$blocked_pins" "$blocking_nets"
 
+# timing of each mode and corner, one corner a session, and the stage report
+stage_report() {
+  if ! REPORT_STAGE=7_eco openroad -exit -no_init -threads "$THREADS" flow/rre/final.tcl \
+      > "$LOG_DIR/7_eco_report.log" 2>&1; then
+    tail -n 30 "$LOG_DIR/7_eco_report.log"
+    echo "eco report failed, see $LOG_DIR/7_eco_report.log"
+    exit 1
+  fi
+}
+
 summary() {
   grep -E '^(eco route|detailed route markers|step )' "$1"
   python3 scripts/kept_wires.py "$BUILD_DIR/6_final.def" "$BUILD_DIR/7_eco.def" \
@@ -24,7 +34,9 @@ for round in $(seq 1 "$rounds"); do
   log=$LOG_DIR/7_eco_route_$round.log
   start=$(date +%s)
   if openroad -exit -no_init -threads "$THREADS" flow/rre/eco_route.tcl > "$log" 2>&1; then
-    echo "eco route: round $round routed in $(( $(date +%s) - start )) s" | tee -a "$REPORT_DIR/7_eco.txt"
+    seconds=$(( $(date +%s) - start ))
+    stage_report
+    echo "eco route: round $round routed in $seconds s" | tee -a "$REPORT_DIR/7_eco.txt"
     summary "$log"
     exit
   fi
@@ -46,6 +58,8 @@ if ! ECO_ROUTE_WHOLE=1 openroad -exit -no_init -threads "$THREADS" flow/rre/eco_
   echo "eco route failed, see $log"
   exit 1
 fi
-echo "eco route: fallback after $round rounds, the whole block routed in $(( $(date +%s) - start )) s" | \
+seconds=$(( $(date +%s) - start ))
+stage_report
+echo "eco route: fallback after $round rounds, the whole block routed in $seconds s" | \
   tee -a "$REPORT_DIR/7_eco.txt"
 summary "$log"

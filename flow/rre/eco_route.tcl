@@ -125,13 +125,6 @@ write_verilog -remove_cells [physical_only_masters] $build_dir/7_eco.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/7_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/7_eco.spef
-}
-stage_report 7_eco [concat $patch_lines [list $route_line "detailed route markers $markers"] \
-  [hold_buffer_report $block hold 15.0]]
-report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock_expanded \
-  -fields {slew capacitance fanout} -digits 1 > $report_dir/7_eco_paths.txt
-report_checks -path_delay min -scenes FF -group_path_count 20 -format full_clock_expanded \
-  -digits 1 > $report_dir/7_eco_hold.txt
-step_done reports
+save_lines $report_dir/7_eco_route_lines.txt [concat $patch_lines \
+  [list $route_line "detailed route markers $markers"]]
+step_done extraction

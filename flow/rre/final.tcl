@@ -8,8 +8,17 @@ foreach mode {func mbist shift} {
     lappend timing_runs [list timing $corner flow/sdc/rre_$mode.sdc]
   }
 }
+# The ECO stage reads its routed database the same way, with REPORT_STAGE=7_eco.
+set stage 6_final
+if {[info exists ::env(REPORT_STAGE)]} {
+  set stage $::env(REPORT_STAGE)
+}
 if {[flow_step] eq ""} {
-  run_steps flow/rre/final.tcl [concat {{finish SS}} $timing_runs {{report SS}}]
+  if {$stage eq "6_final"} {
+    run_steps flow/rre/final.tcl [concat {{finish SS}} $timing_runs {{report SS}}]
+  } else {
+    run_steps flow/rre/final.tcl [concat $timing_runs {{report SS}}]
+  }
   exit
 }
 
@@ -46,12 +55,12 @@ if {[flow_step] eq "finish"} {
 # from them. Sign-off reads them again after the constraints, for loads set after an arrival was
 # asked for; the port constraints set every load before, and a second read changed no figure.
 if {[flow_step] eq "timing"} {
-  read_db $build_dir/6_final.odb
+  read_db $build_dir/$stage.odb
   set block [ord::get_db_block]
   set ::clock_tree_built 1
   set corner [lindex $corners 0]
   set mode [string range [file rootname [file tail $::env(SDC_FILE)]] 4 end]
-  read_spef -corner $corner $build_dir/6_final.spef
+  read_spef -corner $corner $build_dir/$stage.spef
   read_constraints
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
@@ -62,25 +71,30 @@ if {[flow_step] eq "timing"} {
   if {$mode eq "func"} {
     lappend lines {*}[clock_arrival_report $block]
   }
-  save_lines $report_dir/6_final_${mode}_$corner.txt $lines
+  save_lines $report_dir/${stage}_${mode}_$corner.txt $lines
   if {$corner eq "SS"} {
     report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-      -fields {slew capacitance fanout} -digits 1 > $report_dir/6_final_${mode}_paths.txt
+      -fields {slew capacitance fanout} -digits 1 > $report_dir/${stage}_${mode}_paths.txt
   }
   report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-    -digits 1 > $report_dir/6_final_${mode}_${corner}_hold.txt
+    -digits 1 > $report_dir/${stage}_${mode}_${corner}_hold.txt
   exit
 }
 
-read_db $build_dir/6_final.odb
+read_db $build_dir/$stage.odb
 set lines [list "worst slack by mode and corner, each in a session of its own, extracted parasitics"]
 set clock_lines [list]
 foreach mode {func mbist shift} {
   foreach corner {SS FF} {
-    lappend lines [lindex [load_lines $report_dir/6_final_${mode}_$corner.txt] 0]
+    lappend lines [lindex [load_lines $report_dir/${stage}_${mode}_$corner.txt] 0]
   }
 }
 foreach corner {SS FF} {
-  lappend clock_lines {*}[lrange [load_lines $report_dir/6_final_func_$corner.txt] 1 end]
+  lappend clock_lines {*}[lrange [load_lines $report_dir/${stage}_func_$corner.txt] 1 end]
 }
-stage_report 6_final [concat $lines $clock_lines] 0
+set stage_lines [list]
+if {$stage eq "7_eco"} {
+  set stage_lines [concat [load_lines $report_dir/7_eco_route_lines.txt] \
+    [hold_buffer_report [ord::get_db_block] hold 15.0]]
+}
+stage_report $stage [concat $stage_lines $lines $clock_lines] 0

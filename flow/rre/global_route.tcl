@@ -27,6 +27,27 @@ proc route_overflow {log} {
   return $overflow
 }
 
+# The incremental routes print no congestion table, so the overflow after them is summed from the
+# router's gcell map, which each route writes back to the database.
+proc grid_overflow {block} {
+  set grid [$block getGCellGrid]
+  set columns [llength [$grid getGridX]]
+  set rows [llength [$grid getGridY]]
+  set overflow 0
+  foreach name {M2 M3 M4 M5 M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    for {set x 0} {$x < $columns} {incr x} {
+      for {set y 0} {$y < $rows} {incr y} {
+        set excess [expr {[$grid getUsage $layer $x $y] - [$grid getCapacity $layer $x $y]}]
+        if {$excess > 0} {
+          set overflow [expr {$overflow + $excess}]
+        }
+      }
+    }
+  }
+  return [format %.0f $overflow]
+}
+
 set ::clock_tree_built 1
 set corner [lindex $corners 0]
 read_db $build_dir/[dict get {route 4_cts hold 5_1_grt_design repair 5_1_grt_hold report 5_1_grt} [flow_step]].odb
@@ -92,7 +113,6 @@ if {[flow_step] eq "repair"} {
   # Legal rows first, though nothing moves: a buffer inserted in an incremental route before the
   # legaliser has run in the session stops OpenROAD with a floating-point exception.
   detailed_placement
-  utl::teeStringBegin
   global_route -start_incremental
   puts "[buffer_bare_ports $block $port_buffer port_buffer] ports buffered"
   unset_case_analysis [get_ports {test_mode bist_mode}]
@@ -111,7 +131,6 @@ if {[flow_step] eq "repair"} {
   puts "[buffer_bare_ports $block $port_buffer port_buffer_repair] ports buffered after the repair"
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_timing.rpt
-  set repair_log [utl::teeStringEnd]
   check_placement -verbose
   step_done repair_timing
 
@@ -119,7 +138,7 @@ if {[flow_step] eq "repair"} {
   check_antennas -report_file $report_dir/5_1_grt_antennas.txt
 
   estimate_parasitics -global_routing
-  save_lines $report_dir/5_1_grt_repair_lines.txt [concat [list "overflow after repair [route_overflow $repair_log]" \
+  save_lines $report_dir/5_1_grt_repair_lines.txt [concat [list "overflow after repair [grid_overflow $block] in the gcell map" \
     $before] [clock_arrival_report $block] \
     [list [format "setup SS worst %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]] \
       [format "hold SS worst %.1f ps, tns %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]]]
