@@ -472,7 +472,12 @@ stale expiry and its watermark of 20 already holds.
      - Fixed. A CFG0 write starts a release only for a bearer that is
        enabled and not busy, because the release under way already covers a
        second disable (the interface document, section Registers).
-     - none yet
+     - ``+test=registers`` (the three writes while the read-back of 12
+       stored PDUs waits for ``buf_ready``, with in-order PDUs of bearer 1
+       meanwhile, then the bearer enabled again on bit 5 reading 0). The
+       run fails on the RTL before the fix, where the queued second release
+       holds ``mac_ready`` low from 16 cycles after the third write until it
+       has taken its slots, so bearer 1 is held for the whole release.
    * - DR-46
      - Bearer 0 is released with 3 stored PDUs. A read-back PDU enters the
        return queue only in a cycle in which P3 gives nothing back. Bearer 1

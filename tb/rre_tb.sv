@@ -467,6 +467,31 @@ module rre_tb;
       fail($sformatf("write of %h gave response %0d, expected %0d", address, response, expected_response));
   endtask
 
+  // writes queued together, so that each starts as soon as the one before has its response
+  task automatic writes_in_a_row(bit [11:0] address, bit [31:0] values [$]);
+    int first = axi_issued + 1;
+    int last;
+    foreach (values[i]) begin
+      axi_request_t request;
+      request.write = 1;
+      request.address = address;
+      request.data = values[i];
+      request.strobe = 4'hF;
+      request.w_lag = 0;
+      request.response_wait = 0;
+      axi_requests.push_back(request);
+    end
+    axi_issued += values.size();
+    last = axi_issued;
+    wait (axi_done >= last);
+    for (int ticket = first; ticket <= last; ticket++) begin
+      if (axi_results[ticket][33:32] != OKAY)
+        fail($sformatf("write %0d of %0d to %h gave response %0d", ticket - first + 1, values.size(), address,
+                       axi_results[ticket][33:32]));
+      axi_results.delete(ticket);
+    end
+  endtask
+
   // waits, all from a falling edge
   task automatic wait_cycles(int n);
     repeat (n) @(negedge clk);
@@ -1199,6 +1224,7 @@ module rre_tb;
 
     bearer_set_up_again();
     release_beside_drains();
+    disable_during_release();
   endtask
 
   // a release ends when CFG0 bit 5 reads 0, and CFG0 keeps the value last written
@@ -1298,6 +1324,65 @@ module rre_tb;
       settle(64);
       board.check_point();
     end
+    finish_test();
+  endtask
+
+  // bearer 0 has pdus stored behind a gap when CFG0 is written 0, 1 and 0 back to back, with buf_ready low so that
+  // the read-back of its release stalls and bit 5 reads 1 across all three writes. The release under way covers the
+  // third write, so nothing else holds mac_ready low and bearer 1 carries on. Once bit 5 reads 0 and the bearer is
+  // enabled again, no second release may clear it, so its new pdus are all delivered and none leaves at buf_*.
+  task automatic disable_during_release();
+    bit [31:0] enabled = cfg0_value(1, 0, 6, 12);
+    bit [31:0] disabled = cfg0_value(0, 0, 6, 12);
+    bit [31:0] data;
+    bit [1:0]  response;
+    bit [31:0] fresh [$];
+    longint    offered;
+    case_start(16'd3000);
+    configure(0, enabled, cfg1_value(4000, 4000));
+    configure(1, enabled, cfg1_value(4000, 4000));
+    for (int count = 1; count <= 12; count++)
+      void'(stimulus.offer_full(0, 0, count));
+    settle(64);
+
+    // three writes while the release waits for buf_*
+    buf_percent = 0;
+    wait_cycles(2);
+    writes_in_a_row(cfg0_address(0), '{disabled, enabled, disabled});
+    set_shadow(0, disabled, cfg1_shadow[0]);
+    axi_read(cfg0_address(0), data, response);
+    if (response != OKAY || data != (disabled | 32'h20))
+      fail($sformatf("disable during a release not reached: CFG0 of bearer 0 reads %h response %0d, expected %h",
+                     data, response, disabled | 32'h20));
+
+    // 64 in-order pdus of bearer 1 lose one cycle for each attempt of the release that waits 16 cycles
+    for (int count = 0; count < 64; count++)
+      void'(stimulus.offer_full(1, 0, count));
+    offered = cycle;
+    while (offers_pending() && cycle - offered < 100)
+      @(negedge clk);
+    if (offers_pending())
+      fail($sformatf("bearer 1 held at mac_* during the release of bearer 0: %0d of 64 pdus taken in 100 cycles",
+                     64 - stimulus.offers.size() - (mac_valid && !mac_fired ? 1 : 0)));
+    else
+      $display("disable during a release: 64 pdus of bearer 1 taken in %0d cycles", cycle - offered);
+
+    // enabled again once bit 5 reads 0
+    buf_percent = 100;
+    wait_release(0, "after a disable during its release");
+    expect_write(cfg0_address(0), enabled);
+    set_shadow(0, enabled, cfg1_shadow[0]);
+    for (int count = 1; count <= 6; count++)
+      fresh.push_back(stimulus.offer_full(0, 0, count));
+    fresh.push_back(stimulus.offer_full(0, 0, 0));
+    for (int count = 7; count <= 40; count++)
+      fresh.push_back(stimulus.offer_full(0, 0, count));
+    settle();
+    foreach (fresh[i])
+      if (board.returned_at.exists(fresh[i]))
+        fail($sformatf("pdu %h of bearer 0, enabled again, given back at buf_*", fresh[i]));
+      else if (!board.delivered_at.exists(fresh[i]))
+        fail($sformatf("pdu %h of bearer 0, enabled again, not delivered", fresh[i]));
     finish_test();
   endtask
 
