@@ -1637,10 +1637,50 @@ simulation in all.
      - ports held in test and bist mode, the ending reset clears the state
      - pass
    * - ``random``
-     - random traffic, readies and time base moves (``+seed=7``)
-     - pass. Seeds 8, 14, 40, 45, 54 and 58 failed on one lag discard each
-       (DR-17) and pass with the lag queue (runs by hand of the bench built
-       from the lag queue on commit 0fdde27).
+     - random traffic, readies and time base moves over seeds 7, 8, 14, 40,
+       45, 54, 58 and 3 in one run, ``LAG_DISCARDS`` read 0
+     - pass
+
+The directed cases added after the freeze sit inside these runs (the bench
+allows twelve), each named in the last column of the design review. Runs by
+hand of the RTL of commit 0fdde27 with the lag queue showed seeds 8, 14, 40,
+45, 54 and 58, which had failed on one lag discard each (DR-17), passing.
+
+Mutants
+~~~~~~~
+
+The sign-off command draws 30 mutants over every module and 20 over the
+control logic, and the bench catches 27 and 19. The four survivors were
+worked through against the RTL and the interface document. None can be told
+apart at the ports, so no bench check can catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Why no input shows it
+   * - 3
+     - a descriptor of bearer 24 passes the bearer check in the header stage
+     - the configuration row of bearer 24 is cleared by the initialisation
+       after every ``rst_n`` and cannot be written (an access to bearer 24
+       or above gets SLVERR), so the descriptor still fails on its enable
+       bit
+   * - 6
+     - the march controller sets its second-pass flag at start
+     - the flag is read only in later march elements and is overwritten
+       in the cycle after start. A formal equivalence run of the controller
+       with and without the change (SymbiYosys, abc pdr) found no difference
+   * - 28
+     - the drain's slot test compares with 58 in place of 56
+     - it matters only for a drain command spanning 63 or 64 slots, and the
+       PDCP stage keeps every command within 48 slots of ``RX_DELIV``
+   * - 102
+     - segment-table macro 1 reads in every cycle
+     - its data is used only by an item that enabled the read in the cycle
+       before. In test mode the difference reaches one bit of a capture
+       register, which the RTL has no chain to shift out (the chains are
+       stitched in the layout flow)
 
 The flow has been run through trial synthesis at 24 and 32 bearers, and
 the RTL of commit 0e17dda through the whole flow to a routed, filled and
