@@ -186,10 +186,12 @@ views-faults: $(VIEW_DIR)/done
 	@BUILD_DIR=$(BUILD_DIR) LIB_DIR=$(LIB_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_SIGNOFF=$(VIEW_SIGNOFF) \
 	  VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) tests/cases/views_faults.sh
 
-# the whole sign-off run on this build folder, then the project's own checks
+# The whole sign-off run on this build folder, then the project's own checks. The run records its
+# main figures in runs/signoff.csv, which is committed with the run's record, so that the change
+# against the run before stands in the history.
 signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_eco.gds $(VIEW_DIR)/done
 	@status=0; \
-	signoff run signoff/rre.toml -D build=$(BUILD_DIR) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/rre.toml -D build=$(BUILD_DIR) -j $(THREADS) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views-timing || status=1; \
 	exit $$status
