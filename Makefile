@@ -97,7 +97,7 @@ $(STAMP_DIR)/final: $(BUILD_DIR)/5_route.odb FORCE
 	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/5_route.odb flow/rre/final.tcl scripts/stream_gds.sh scripts/layout_picture.py $(FLOW_SCRIPTS) $(SDC_FILES)
 
 $(STAMP_DIR)/eco: $(BUILD_DIR)/6_final.odb FORCE
-	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.def flow/rre/eco.tcl flow/rre/eco_route.tcl scripts/eco_route.sh scripts/kept_wires.py scripts/stream_gds.sh $(FLOW_SCRIPTS) $(SDC_FILES)
+	@scripts/stamp.sh $@ "$(SDC_FILE)" $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.def flow/rre/eco_setup.tcl flow/rre/eco.tcl flow/rre/eco_route.tcl scripts/eco_route.sh scripts/kept_wires.py scripts/stream_gds.sh $(FLOW_SCRIPTS) $(SDC_FILES)
 
 $(STAMP_DIR)/views: $(BUILD_DIR)/7_eco.odb FORCE
 	@scripts/stamp.sh $@ "$(VIEW_CORNERS) $(VIEW_MODES)" $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/1_synth.v \
@@ -121,6 +121,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(call run_stage,6_final_picture,python3 scripts/layout_picture.py $(BUILD_DIR)/6_final.def $(REPORT_DIR)/6_final.png 800 wires)
 
 $(BUILD_DIR)/7_eco.odb: $(STAMP_DIR)/eco | $(LIB_DIR)/done
+	$(call run_stage,7_eco_setup,$(OPENROAD) flow/rre/eco_setup.tcl)
 	$(call run_stage,7_eco_patch,$(OPENROAD) flow/rre/eco.tcl)
 	$(call run_stage,7_eco,scripts/eco_route.sh)
 

@@ -1242,8 +1242,14 @@ at FF too, and then sees a hold miss of 135 ps that sign-off, one corner at a
 time, does not.
 
 The ECO stage starts from the routed database with the final stage's
-extracted parasitics, in a session with the FF corner alone, so that hold
-repair sees the clock latencies that sign-off sees. It does not extract
+extracted parasitics. A first session for each of the func and mbist modes,
+with the SS corner alone, mends setup by threshold voltage: each cell on a
+path with less than 5 ps of slack is swapped for its SLVT twin, which has the
+pins and outline of the LVT cell, so no wire moves. Setup repair by
+buffering cannot run on the routed database (RSZ-0074, nets rebuilt from
+global routes that no longer reach every pin). The hold session then loads
+the FF corner alone, so that hold repair sees the clock latencies that
+sign-off sees. It does not extract
 again, because an extraction reorders every wire and drops the router's
 patches, and the detailed router then finds markers all over the block. It
 buffers bare ports, repairs the held trees and hold, legalises only the new

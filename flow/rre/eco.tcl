@@ -30,7 +30,8 @@ source flow/lib/clock.tcl
 source flow/lib/finish.tcl
 source flow/lib/eco.tcl
 
-read_db $build_dir/6_final.odb
+# the routed database with the setup step's threshold swaps, whose wires are those of 6_final
+read_db $build_dir/7_eco_setup.odb
 set ::clock_tree_built 1
 
 # the constraints as in the flow
@@ -82,7 +83,17 @@ repair_held_nets {test_mode bist_mode}
 # Hold only, at FF. Setup repair on the routed database stops with RSZ-0074, because
 # it rebuilds nets from global routes that no longer reach every pin after detailed routing.
 set hold_margin 10.0
+set guarded [list]
+foreach name [lsort -unique [load_lines $report_dir/7_eco_setup_nets.txt]] {
+  set net [get_nets -quiet $name]
+  if {$name ne "" && [llength $net] == 1} {
+    lappend guarded $net
+  }
+}
+set_dont_touch $guarded
+puts "[llength $guarded] nets near a setup miss at SS left alone by the hold repair"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+unset_dont_touch $guarded
 
 # only new and resized cells move in legalisation
 set changed [dict create]
@@ -129,6 +140,11 @@ puts $changes
 
 # the router runs in a session of its own, which can be repeated
 set file [open $report_dir/7_eco_patch.txt w]
+foreach line [load_lines $report_dir/7_eco_setup.txt] {
+  if {[string match "eco setup*" $line]} {
+    puts $file $line
+  }
+}
 puts $file $before
 puts $file $changes
 close $file

@@ -1,0 +1,108 @@
+source flow/lib/session.tcl
+
+# Setup at SS on the routed database, by threshold voltage alone. Setup repair by buffering stops
+# with RSZ-0074 there, because it rebuilds nets from global routes that no longer reach every pin.
+# A cell on a failing path is swapped for its SLVT twin, whose pins and outline are those of the
+# LVT cell, so no wire moves. Each mode in a session of its own, at SS alone.
+if {[flow_step] eq ""} {
+  file copy -force $::env(BUILD_DIR)/6_final.odb $::env(BUILD_DIR)/7_eco_setup.odb
+  file delete -force $::env(REPORT_DIR)/7_eco_setup.txt $::env(REPORT_DIR)/7_eco_setup_nets.txt
+  run_steps flow/rre/eco_setup.tcl {{func SS flow/sdc/rre_func.sdc} {mbist SS flow/sdc/rre_mbist.sdc}}
+  exit
+}
+
+source flow/rre/setup.tcl
+source flow/lib/report.tcl
+
+read_db $build_dir/7_eco_setup.odb
+set ::clock_tree_built 1
+read_spef -corner SS $build_dir/6_final.spef
+read_constraints
+set block [ord::get_db_block]
+
+# paths within the target are mended too, so that the hold buffers of the next step have room
+set target 5.0
+set rounds 8
+set before [sta::worst_slack -max]
+
+proc slvt_twin {master_name} {
+  if {![regsub {_ASAP7_75t_(L|R)$} $master_name {_ASAP7_75t_SL} twin]} {
+    return ""
+  }
+  if {[llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  return $twin
+}
+
+set swapped [dict create]
+for {set round 1} {$round <= $rounds && [sta::worst_slack -max] < $target} {incr round} {
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $target] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] == 0} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {[dict exists $swapped $name] || [string match clk* $name]
+          || [regexp {^(DFF|SDF|ICG|DHL|DLL|fake)} $master]} {
+        continue
+      }
+      set twin [slvt_twin $master]
+      if {$twin eq ""} {
+        continue
+      }
+      replace_cell $name $twin
+      dict set swapped $name $master
+      incr count
+    }
+  }
+  puts [format "round %d: %d cells to SLVT, setup %.1f ps" $round $count [sta::worst_slack -max]]
+  if {$count == 0} {
+    break
+  }
+}
+
+set mode [string range [file rootname [file tail $::env(SDC_FILE)]] 4 end]
+set line [format "eco setup %s SS: %.1f ps before, %.1f ps after, %d cells to SLVT" $mode $before \
+  [sta::worst_slack -max] [dict size $swapped]]
+puts $line
+set file [open $report_dir/7_eco_setup.txt a]
+puts $file $line
+dict for {name master} $swapped {
+  puts $file "  $name $master"
+}
+close $file
+# Nets on paths with less setup slack at SS than a hold buffer's delay there, which the hold
+# session at FF cannot see. A hold buffer on the axil_rst_n feed-through, 110 ps at SS, once
+# turned +9.7 ps into -105.1 ps. The hold session leaves these nets alone.
+set guard 120.0
+set guarded [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 4 \
+    -slack_max $guard] {
+  if {$path_end eq "NULL"} {
+    continue
+  }
+  foreach point [get_property $path_end points] {
+    if {$point eq "NULL"} {
+      continue
+    }
+    set pin [get_property $point pin]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1 && $net ne "NULL"} {
+      dict set guarded [get_full_name $net] 1
+    }
+  }
+}
+set file [open $report_dir/7_eco_setup_nets.txt a]
+puts $file [join [dict keys $guarded] \n]
+close $file
+puts [format "%d nets on paths within %.0f ps of setup at SS" [dict size $guarded] $guard]
+write_db $build_dir/7_eco_setup.odb
