@@ -740,6 +740,15 @@ Not built or not checked
   database and by the checks above, not in a chip.
 - The SDC files were read on the final netlist, not timed there with
   parasitics. Their timing is sign-off's, on the same database.
+- The figures of this document describe the views of the release run of
+  RTL 0e17dda. The ``make signoff`` of commit 014bb2c (the changed RTL) built
+  the same set of views from its ECO database (chains of 928 and 929 flops,
+  14,857 scan flops, no lockup latch, 1,435 hold buffers and none in front of
+  a macro input), but that database failed sign-off on setup, so its views
+  are not for hand-off and are not described here. On its netlist the own
+  check mbist-results passed, and memory-latency and scan-capture failed
+  before simulating, because 18 flops of the lag queue's entry states find
+  no register bit of the RTL in their map.
 - The views above come from the release run's database copied into this
   build folder, not from a whole ``make signoff`` of this commit, and
   ``make views-timing`` compared them with the release run's sign-off

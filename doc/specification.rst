@@ -12,11 +12,10 @@ only descriptors and buffer handles. The block is implemented flat in ASAP7 at
 
 What the ports and registers show is specified in the interface document,
 and this document gives the plan of the implementation. Each measured figure
-names the run that produced it. These are trial syntheses and trial
-placements of named commits, and runs of the testbench at commit 0e17dda.
-Timing from a trial placement uses wires estimated from placement, since
-nothing has been routed. Every other cell count, area, delay and voltage drop
-below is planned. Figures that rest on the SRAM models are estimates, because
+names the run that produced it: trial syntheses and placements of named
+commits, the sign-off runs in the run records, and runs of the testbench.
+Timing from a trial placement uses wires estimated from placement. Every
+other cell count, area, delay and voltage drop below is planned. Figures that rest on the SRAM models are estimates, because
 those models are abstract and have typical timing only.
 
 .. list-table::
@@ -36,19 +35,20 @@ those models are abstract and have typical timing only.
      - 24
    * - Cells
      - about 50,000, of which about 20,000 in the edge register file
-     - 86,304 with 14,373 flops after synthesis (trial synthesis of the lag
-       queue on commit 0fdde27), 81,838 with 13,526 flops at commit 0e17dda
+     - 89,645 with 14,857 flops after synthesis (the post-freeze sign-off
+       run, commit 014bb2c), 81,838 with 13,526 flops at commit 0e17dda
    * - Macros
      - 18, 7,750 um2
      -
    * - Core
      - about 202 x 135 um
      - 224.2 x 149.0 um, 56.3% at the floorplan (trial placement of commit
-       0e17dda)
+       0e17dda), 62.7% after placement of commit 014bb2c
    * - Setup at SS
      - positive slack at 1,176 ps
-     - worst +4.0 ps, TNS 0, placed and not routed (trial placement of
-       commit 0e17dda)
+     - worst +3.2 ps at sign-off (release run of commit 0e17dda); -14.3 ps
+       at 10 endpoints after routing commit 014bb2c, before the ECO's setup
+       step
    * - Segment rate
      - one segment a cycle
      - 1.0 (bench run workload)
@@ -60,7 +60,8 @@ those models are abstract and have typical timing only.
      - 5,125 cycles (bench run mbist)
    * - Scan
      - 16 chains, lengths within 10%
-     - 16 chains of 845 and 846 flops (trial placement of commit 0e17dda)
+     - 16 chains of 928 and 929 flops (the post-freeze sign-off run, commit
+       014bb2c)
 
 Size
 ----
@@ -1592,15 +1593,14 @@ Verification
 
 The testbench is self-checking against the reference model and runs under
 Verilator (``--binary --timing``). Each run is selected by its plusarg
-(``+test=NAME``). The twelve runs of commit 0e17dda take about 7 s of
-simulation in all.
+(``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Checks
-     - Result at commit 0e17dda
+     - Result
    * - ``workload``
      - sustained mixed traffic over every bearer, every output ready
      - pass, segment rate 1.0, latency 11 cycles
@@ -1688,16 +1688,17 @@ apart at the ports, so no bench check can catch them.
        register, which the RTL has no chain to shift out (the chains are
        stitched in the layout flow)
 
-The flow has been run through trial synthesis at 24 and 32 bearers, and
-the RTL of commit 0e17dda through the whole flow to a routed, filled and
-streamed database with one sign-off run on it (the first full run in the run
-records). Setup is met in every mode with extracted parasitics. Hold misses
-at one register, slew misses on the trees behind the held test inputs, and
-the other misses of that run are listed in ``signoff/pending``. The scan
-shift simulation of the routed netlist passes through all 16 chains.
+The RTL of commit 0e17dda went through the whole flow and sign-off to
+SIGNOFF PASS (the release run in the run records). The changed RTL went
+through one ``make signoff`` from a clean clone of commit 014bb2c, which
+passed every check but two: setup, with 10 register endpoints 14.3 ps short
+at SS and the ``axil_rst_n`` feed-through 105.1 ps short behind a hold
+buffer of the ECO, and the record of the figures, which moved with the RTL
+(the post-freeze sign-off run in the run records). The ECO stage has since
+been changed for both (section Routing and finishing).
 
 These faults are known and open, each with its row in the design review:
 
-- none of the design review's faults found up to the freeze. DR-16, DR-17,
-  DR-24, DR-26, DR-27, DR-28, DR-30, DR-38, DR-40 and DR-43 were fixed after
-  it, each with its reason in its row.
+- DR-46 (minor): a read-back of a release can wait in front of the return
+  queue for as long as P3 gives back a handle in every cycle, which breaks
+  the release bound of the interface document.

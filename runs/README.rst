@@ -150,3 +150,23 @@ global-route overflow or DRC counts.
      - 
      - 
      - ``2026-12-25-ci-time.rst``
+   * - make signoff from a clean clone, post-freeze RTL
+     - 014bb2c
+     - ECO routed, views, sign-off (SIGNOFF FAIL on slack and record)
+     - -14.3 (registers), -105.1 (feed-through output), sign-off
+     - 0.065 and 0.486
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0
+     - 13,589 (sign-off)
+     - ``2026-12-26-post-freeze-signoff.rst``
+   * - ECO with the setup step, on a copy of that run's 6_final
+     - b64edfa
+     - ECO routed
+     - +9.6 (ECO stage report, func SS)
+     - 0
+     - +10.0 (ECO stage report, FF)
+     - 
+     - 0
+     - 
+     - ``2026-12-26-post-freeze-signoff.rst``
