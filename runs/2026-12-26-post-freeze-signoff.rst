@@ -177,7 +177,13 @@ own branch. The route again stopped once on DRT-1231 at
 round (1,510 s and 2,337 s at 6 threads), keeping 96,125 of 96,141 untouched
 nets.
 
-A sign-off run of the trial database (``--only slack,electrical,clocks,corners,parasitics``) was started and had not ended when this record was written.
+``signoff run --only slack,electrical,clocks,corners,parasitics`` on the
+trial database (4 jobs, its own output folder, run by hand) passed slack
+(54 of 54 items; worst setup +9.6 ps at func SS, the ``setup.rpt`` of each
+mode and corner reading +9.6 to +518 ps), electrical (19 of 19), corners and
+parasitics. Its clocks check had not ended when this record was written.
+This is a partial sign-off of a database assembled by hand, not a result of
+``make signoff``.
 
 Open
 ----

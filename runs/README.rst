@@ -163,7 +163,7 @@ global-route overflow or DRC counts.
    * - ECO with the setup step, on a copy of that run's 6_final
      - b64edfa
      - ECO routed
-     - +9.6 (ECO stage report, func SS)
+     - +9.6 (ECO stage report and sign-off slack, func SS)
      - 0
      - +10.0 (ECO stage report, FF)
      - 

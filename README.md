@@ -38,15 +38,16 @@ SS by SLVT swaps and keeps hold buffers off the nets of setup-critical
 paths. On a copy of that run's routed database it gave setup +9.6 ps at SS and hold +10.0 ps at FF in its own per-corner report (199 cells swapped to SLVT), but a
 clean `make signoff` with it has not run yet.
 
-The layout rows of the table give that run of `014bb2c` (RTL and flow as
-this commit, apart from the ECO stage and the stage reports). Function rows
+The layout rows of the table give that run of `014bb2c`, whose RTL is this
+commit's. Its flow differs from this commit's in the ECO stage, the stage
+reports and the recording, and its bench lacks the DR-45 case. Function rows
 come from the CI run of commit `b64edfa` (`make ci` in a clean clone, 8 of 8
 steps in 19.8 minutes; its RTL and bench are those of this commit), except
 where a row names another run.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty, every mode | registers -14.3 ps at 10 of 31,033 endpoints (func and mbist, `u_delivery.u_drain.pending_any[12]_reg`), outputs -105.1 ps (`axil_rst_n` to `axil_wready`, behind an ECO hold buffer), -7.9 ps at TT; shift +1.12 ns (run of `014bb2c`). On a copy of its routed database with this commit's ECO: +9.6 ps (func SS), +12.0 ps (mbist SS) in the ECO stage report, not yet a sign-off run | missed |
+| Core clock, setup | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty, every mode | registers -14.3 ps at 10 of 31,033 endpoints (func and mbist, `u_delivery.u_drain.pending_any[12]_reg`), outputs -105.1 ps (`axil_rst_n` to `axil_wready`, behind an ECO hold buffer), -7.9 ps at TT; shift +1.12 ns (run of `014bb2c`). On a copy of its routed database with this commit's ECO: +9.6 ps (func SS), +12.0 ps (mbist SS) in the ECO stage report, and `signoff run --only slack,electrical,corners,parasitics` passed on it; not yet a clean `make signoff` | missed |
 | Hold | 8 ps uncertainty, SS, TT and FF | worst +10.0 ps (FF), +11.8 ps at SS (run of `014bb2c`) | met |
 | Slew, capacitance | Liberty and SDC limits | 0 pins over in every mode and corner (worst 0.292 ns of 0.32 ns, 16.4 fF of 23.0 fF) | met |
 | Port buffers | a buffer at each switching port | every port | met |
