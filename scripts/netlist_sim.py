@@ -237,7 +237,7 @@ def flop_map(check, netlist_flops, map_dir, lib_dir):
     os.makedirs(map_dir, exist_ok=True)
     files = design_files(check)
     digest = hashlib.sha256()
-    for path in files + [os.path.join(ROOT, "scripts/flop_map.tcl")]:
+    for path in files + [os.path.join(ROOT, "scripts/flop_map.tcl"), os.path.abspath(__file__)]:
         with open(path, "rb") as handle:
             digest.update(handle.read())
     digest.update("\n".join(sorted(netlist_flops)).encode())
@@ -295,6 +295,35 @@ def flop_map(check, netlist_flops, map_dir, lib_dir):
     with open(os.path.join(map_dir, "aliases.json")) as handle:
         synthesized = json.load(handle)["modules"]["rre"]
     aliases = bit_names(synthesized)
+    # synthesis may widen an array that is only ever written whole words at a time: k words of the
+    # rtl become one word of k times the width, the lowest word in the lowest bits (the lag queue's
+    # entry states, 12 words of 2 bits, are 3 words of 8). Such names are read back to the rtl's words.
+    widened = {}
+    for name, memory in elaborated.get("memories", {}).items():
+        pattern = re.compile(re.escape(name) + r"\[(\d+)\]\[(\d+)\]")
+        seen = [tuple(map(int, found.groups())) for names in aliases.values() for alias in names
+                for found in [pattern.fullmatch(alias)] if found]
+        if not seen:
+            continue
+        words = max(word for word, _ in seen) + 1
+        bits = max(bit for _, bit in seen) + 1
+        if bits == memory["width"]:
+            continue
+        if bits % memory["width"] or words * bits != memory["size"] * memory["width"] or \
+                len(set(seen)) != memory["size"] * memory["width"]:
+            check.fail(f"the array {name} of {memory['size']} words of {memory['width']} bits was "
+                       f"synthesised as {words} words of {bits} bits, which this map does not read")
+        widened[name] = (pattern, bits // memory["width"], memory["width"], memory["start_offset"])
+    if widened:
+        def narrowed(alias):
+            for pattern, factor, width, start in widened.values():
+                found = pattern.fullmatch(alias)
+                if found:
+                    word, bit = map(int, found.groups())
+                    base = alias[:alias.index("[")]
+                    return f"{base}[{start + word * factor + bit // width}][{bit % width}]"
+            return alias
+        aliases = {key: [narrowed(alias) for alias in names] for key, names in aliases.items()}
     flops = {}
     for name, cell in synthesized["cells"].items():
         if "DFF" in cell["type"]:
@@ -419,6 +448,28 @@ def netlist_state(table, registers):
     return values, disagree
 
 
+# Icarus asks for a cast where a bench loads a register of an enum type from a state vector, and
+# has no $cast, so the copies for simulation declare each enum type as its base vector with its
+# names as constants of that type; the logic reads the same, and the line numbers stay.
+def plain_enums(text):
+    def plain(found):
+        base, members, name = found.group(1), found.group(2), found.group(3)
+        constants = []
+        value = 0
+        for member in [part.strip() for part in members.split(",") if part.strip()]:
+            parts = [part.strip() for part in member.split("=")]
+            if len(parts) == 2:
+                constants.append(f"{parts[0]} = {parts[1]}")
+            else:
+                constants.append(f"{parts[0]} = {value}")
+                value += 1
+            if len(parts) == 2 and re.fullmatch(r"\d+'[dD]\d+", parts[1]):
+                value = int(parts[1].split("'")[1][1:]) + 1
+        lines = found.group(0).count("\n")
+        return f"typedef {base} {name}; localparam {name} {', '.join(constants)};" + "\n" * lines
+    return re.sub(r"typedef\s+enum\s+(logic\s*\[[^\]]*\])\s*\{([^}]*)\}\s*(\w+)\s*;", plain, text)
+
+
 # Icarus leaves an input port unknown when its connection is an expression that names a package
 # constant through an import, so the rtl copies for simulation name the package in those places.
 def simulation_sources(check, build):
@@ -445,6 +496,6 @@ def simulation_sources(check, build):
                 lines[number] = connection.group(1) + expression + connection.group(3)
         copy = os.path.join(folder, os.path.basename(path))
         with open(copy, "w") as handle:
-            handle.write("\n".join(lines))
+            handle.write(plain_enums("\n".join(lines)))
         copies.append(copy)
     return copies
