@@ -29,15 +29,23 @@ def pin_net(text, cell, pin):
     return found.group(1).strip()
 
 
-# every load of a flop's output except the scan inputs of the chain, tied to a constant
+# every load of a flop's output except the scan path, tied to a constant: the scan inputs of the
+# chain and a buffer or inverter of the chain that drives a scan input stay connected
 def cut_loads(text, cell, value):
     net = pin_net(text, cell, "QN")
     pattern = re.compile(r"\.(\w+)\(\s*" + re.escape(net) + r"\s*\)")
+    scan_inputs = set(found.strip() for found in re.findall(r"\.SI\(([^()]*)\)", text))
     count = 0
+
+    def chain_cell(position):
+        start = text.rindex(";\n", 0, position)
+        end = text.index(");", position)
+        output = re.search(r"\.Y\(([^()]*)\)", text[start:end])
+        return output is not None and output.group(1).strip() in scan_inputs
 
     def replace(found):
         nonlocal count
-        if found.group(1) in ("SI", "QN"):
+        if found.group(1) in ("SI", "QN") or chain_cell(found.start()):
             return found.group(0)
         count += 1
         return f".{found.group(1)}({value})"
@@ -89,9 +97,12 @@ def main():
         text = handle.read()
 
     if case == "scan_capture":
-        # the observe path of one bitmap bit and the bypass of one bank bit, both cut
+        # the observe path of one bitmap bit, and the bypass register of one bank, whose own ten bits
+        # (enable, write and address) are all cut, so that whichever of them the pattern loads with a
+        # 1 shows the cut
         text = tie_pin(text, "u_bitmap_mem.u_collar.capture_q[5]_reg", "D", "1'b1")
-        text = cut_loads(text, "u_bank_mem3.capture_q[2]_reg", "1'b1")
+        for bit in range(10):
+            text = cut_loads(text, f"u_bank_mem3.capture_q[{bit}]_reg", "1'b1")
     elif case == "mbist_results":
         # the fail flag of bank 5 never sets
         text = tie_pin(text, "u_bank_mem5.fail_q_reg", "D", "1'b0")
