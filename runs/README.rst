@@ -170,3 +170,13 @@ global-route overflow or DRC counts.
      - 0
      - 
      - ``2026-12-26-post-freeze-signoff.rst``
+   * - make signoff from a clean clone, release 1.0, then ``signoff run --release``
+     - 2ec5961
+     - ECO routed, views, sign-off (SIGNOFF PASS), own checks, release run
+     - +9.6 (feed-through output), +12.0 (registers), sign-off
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0
+     - 13,589 (sign-off)
+     - ``2026-12-26-release-1.0.rst``
