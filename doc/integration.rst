@@ -287,14 +287,15 @@ rests on change.
    * - ``rre_mbist.json``, ``rre_mbist.txt``
      - MBIST description, and its summary by macro
 
-The views described here were built by ``make views BUILD_DIR=build/rre
-THREADS=2`` from a copy of the release run's ECO database, chain report and
-synthesised netlist (the release run's flow scripts are those of commit
-6f59d0c, unchanged since), with the view scripts of the commit that adds
-this section. The build took 2,992 s at two threads: 599 to 792 s for the
-model of each corner, about 200 s for the constraints of each mode, 128 s
-for the bench run and 81 s for the checks. ``make views-timing`` took 921 s
-and ``make views-faults`` 64 s.
+The views described here are those of release 1.0. They were built by the
+``make views`` step of the release run, ``make signoff THREADS=8`` from a
+fresh clone of the release commit into an empty build folder (the release
+notes name the commit, and the run record "Release 1.0: make signoff from a
+clean clone, and the release run" gives the run). The step took 2,028 s at
+eight threads: 420 to 484 s for the model of each corner, 137 to 154 s for
+the constraints of each mode, 119 s for the bench run and 73 s for the
+checks. ``make views-timing`` (about 510 s, the last step of ``make signoff``) and
+``make views-faults`` (76 s, after it) ran on the same build folder.
 
 Timing model
 ~~~~~~~~~~~~
@@ -310,7 +311,8 @@ every arc of a clock made inside the block, so ``axi_clk`` is deleted
 before the model is written and ``clk`` reaches the AXI4-Lite registers
 through the gate. OpenSTA's own figures lay from 15 ps pessimistic to 37 ps
 optimistic against sign-off (setup of the ports and hold of the inputs, at
-the three corners, ``make views-timing`` on the uncalibrated files), so
+the three corners, ``make views-timing`` on the uncalibrated files of the
+views of RTL 0e17dda; not measured again on this release), so
 the setup and hold of each input, the clock-to-output delay of each output and the delay of
 each path from an input to an output are then set to those of the flat
 layout in the same session (``scripts/calibrate_timing_model.py``). A delay
@@ -346,7 +348,7 @@ sign-off's. Sign-off's own record gives the worst slack of every output and
 of each input where it is the worst start of some endpoint. For the other
 inputs the figure comes from a flat session of the same database,
 parasitics and constraints, which the script first checks against every
-port figure of sign-off's record (569, 584 and 585 figures at SS, TT and FF,
+port figure of sign-off's record (571, 570 and 572 figures at SS, TT and FF,
 all within 0.05 ps). The check fails where the model is optimistic by more
 than 10 ps.
 
@@ -364,33 +366,33 @@ optimistic than sign-off.
      - AXI4-Lite inputs, hold (ps)
      - Output hold, not modelled (ps)
    * - SS
-     - -5.6 to +4.0
-     - +4.0
-     - -39.5 to +6.3
-     - -27.8
-     - up to +276.0
+     - -3.3 to +6.0
+     - +3.4 to +5.4
+     - -38.9 to +6.0
+     - -28.6
+     - up to +238.2
    * - TT
-     - -2.4 to +1.6
-     - -2.4
-     - -23.5 to +3.5
-     - -23.6
-     - up to +216.5
+     - -2.6 to +3.5
+     - -2.6 to -0.6
+     - -23.3 to +3.5
+     - -24.1
+     - up to +167.1
    * - FF
-     - -5.4 to +4.3
-     - -5.4
-     - -14.1 to +2.2
-     - -21.9
-     - up to +184.5
+     - -5.5 to +4.4
+     - -5.5 to -4.5
+     - -14.0 to +2.1
+     - -22.1
+     - up to +127.2
 
-The ``clk`` ports lie within 5.6 ps. The model counts from an ideal edge at
+The ``clk`` ports lie within 6.0 ps. The model counts from an ideal edge at
 its pin, while sign-off drives ``clk`` through a BUFx4, whose slow edge
 delays the first clock buffers by a few ps. The AXI4-Lite inputs are up to
-39.5 ps pessimistic, because sign-off credits the clock path from ``clk``
-through the gate that the reference register and the capturing register
-share (33.9 ps at SS on ``axil_araddr[10]``). A chip timer cannot credit
-that path, because the chip's clock to the AXI4-Lite master shares none of
-it. The AXI4-Lite outputs and the ``axil_rst_n`` paths to the readies
-lie up to 6.3 ps optimistic, within the check's 10 ps. Some ports of each
+38.9 ps pessimistic at SS (the same figure at every input), because
+sign-off credits the clock path from ``clk`` through the gate that the
+reference register and the capturing register share. A chip timer cannot
+credit that path, because the chip's clock to the AXI4-Lite master shares
+none of it. The AXI4-Lite outputs and the ``axil_rst_n`` paths to the
+readies lie up to 6.0 ps optimistic, within the check's 10 ps. Some ports of each
 interface, worst setup or hold slack in ps:
 
 .. list-table::
@@ -403,83 +405,83 @@ interface, worst setup or hold slack in ps:
      - FF sign-off / model
    * - ``mac_valid``
      - setup
-     - 246.9 / 243.1
-     - 372.7 / 374.3
-     - 440.6 / 444.9
+     - 20.7 / 17.4
+     - 195.2 / 197.0
+     - 283.9 / 288.4
    * - ``mac_valid``
      - hold
-     - 62.3 / 66.3
-     - 37.6 / 35.2
-     - 22.6 / 17.1
+     - 90.6 / 94.0
+     - 60.2 / 57.5
+     - 41.9 / 36.4
    * - ``mac_ready`` (from ``rst_n``)
      - setup
-     - 30.7 / 30.7
-     - 101.8 / 101.8
-     - 141.2 / 141.2
+     - 51.5 / 51.5
+     - 112.7 / 112.7
+     - 146.6 / 146.6
    * - ``dec_ready``
      - setup
-     - 17.4 / 13.6
-     - 165.6 / 167.3
-     - 244.7 / 249.0
+     - 28.6 / 25.3
+     - 183.1 / 184.9
+     - 264.8 / 269.2
    * - ``dec_ready``
      - hold
-     - 68.2 / 72.2
-     - 42.5 / 40.1
-     - 27.8 / 22.4
+     - 50.9 / 54.3
+     - 32.7 / 30.0
+     - 22.0 / 16.5
    * - ``dec_valid``
      - setup
-     - 173.4 / 177.4
-     - 257.2 / 254.8
-     - 303.9 / 298.4
+     - 277.5 / 280.8
+     - 355.9 / 353.2
+     - 401.1 / 395.6
    * - ``buf_ready``
      - setup
-     - 78.0 / 74.2
-     - 226.2 / 227.8
-     - 301.8 / 306.1
+     - 24.9 / 21.6
+     - 209.3 / 211.1
+     - 308.6 / 313.0
    * - ``buf_valid``
      - setup
-     - 144.5 / 148.5
-     - 263.9 / 261.5
-     - 329.9 / 324.5
+     - 270.8 / 274.1
+     - 371.8 / 369.1
+     - 430.1 / 424.5
    * - ``sts_ready``
      - hold
-     - 90.2 / 94.3
-     - 67.0 / 64.6
-     - 51.3 / 45.9
+     - 78.0 / 81.3
+     - 59.1 / 56.4
+     - 44.7 / 39.1
    * - ``sts_valid``
      - setup
-     - 182.3 / 186.3
-     - 282.7 / 280.3
-     - 337.5 / 332.1
+     - 251.9 / 255.3
+     - 353.9 / 351.2
+     - 412.3 / 406.8
    * - ``time_base[0]``
      - hold
-     - 68.7 / 72.7
-     - 38.1 / 35.6
-     - 19.4 / 14.0
+     - 69.7 / 73.0
+     - 38.8 / 36.1
+     - 19.4 / 13.9
    * - ``axil_awvalid``
      - setup
-     - 746.9 / 707.4
-     - 916.4 / 893.0
-     - 1,009.6 / 995.5
+     - 788.6 / 749.7
+     - 947.8 / 924.5
+     - 1,032.1 / 1,018.1
    * - ``axil_awvalid``
      - hold
-     - 223.0 / 195.2
-     - 146.5 / 122.9
-     - 104.4 / 82.6
+     - 181.5 / 152.9
+     - 119.6 / 95.5
+     - 81.7 / 59.5
    * - ``axil_rdata[0]``
      - setup
-     - 1,139.6 / 1,145.8
-     - 1,176.3 / 1,176.0
-     - 1,197.4 / 1,193.1
+     - 1,139.2 / 1,144.6
+     - 1,175.8 / 1,175.2
+     - 1,197.0 / 1,192.5
    * - ``axil_wready`` (from ``axil_rst_n``)
      - setup
-     - 3.2 / 9.4
-     - 60.2 / 63.8
-     - 91.9 / 94.1
+     - 9.6 / 15.6
+     - 65.2 / 68.8
+     - 96.2 / 98.3
 
-The sign-off figures are those of the release run's sign-off of this
-database (``build/signoff/rre_final``), copied into this build folder, and
-the table comes from ``build/rre/views/rre_timing_model.txt``.
+The sign-off figures are those of the release run's own sign-off of this
+database (``build/signoff/rre``), and the table comes from
+``build/rre/views/rre_timing_model.txt`` of the same build folder.
 
 Constraints
 ~~~~~~~~~~~
@@ -490,8 +492,9 @@ from which the budgets count (the ``-reference_pin``) is the one nearest
 the mean clock arrival at every corner. Every ``source`` and helper call of
 ``flow/sdc/rre_*.sdc`` is resolved, so the files refer to no file outside
 them. The budgets of ``clk`` count from
-``u_edge_regfile.pdcp_rx_deliv[6][19]_reg`` and those of ``axi_clk`` from
-``u_control.write_strobe[2]_reg``, in every mode. Sign-off picks a register for each corner
+``u_reassembly.verdict_sn[18]_reg`` in every mode, and those of ``axi_clk``
+from ``u_control.rdata_q[4]_reg`` in func and mbist (the shift mode times
+every port on ``clk``). Sign-off picks a register for each corner
 alone, so its figures can differ from a timing of these files by the spread
 of the tree between the two registers. Times are in ps. ``make views``
 reads each SDC alone in a fresh OpenSTA session on ``rre.v`` with
@@ -502,10 +505,10 @@ Netlists and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rre_synth.v`` is the synthesised netlist with the BIST controller, the
-ten two-port collars and the single-port BIST logic, and with 13,526
+ten two-port collars and the single-port BIST logic, and with 14,857
 DFFHQNx1 flops that the flow later swaps for SDFHx1. ``rre.v`` is written
 from the final database without physical-only cells (filler, taps). It
-holds 13,526 SDFHx1, 18 macros and no filler or tap cell.
+holds 14,857 SDFHx1, 18 macros and no filler or tap cell.
 
 The kit has one set of extraction rules (``rcx_patterns.rules``), so the
 three SPEF files are one extraction and differ only in their date line. The
@@ -543,26 +546,26 @@ difference. The final database holds:
      - Lockup latches
      - Buffers on the chain
      - Inverters on the chain
-   * - 0 to 5
-     - 846
-     - none
-     - 0
-     - 24 to 126
-     - 0
-   * - 6 to 15
-     - 845
+   * - 0 to 8
+     - 929
      - inverted
      - 0
-     - 24 to 183
+     - 26 to 104
+     - 0
+   * - 9 to 15
+     - 928
+     - none
+     - 0
+     - 47 to 97
      - 0
 
-All 13,526 scan flops are on a chain, and the lengths lie 0.12% apart. The
+All 14,857 scan flops are on a chain, and the lengths lie 0.11% apart. The
 buffers are the hold buffers that the flow put on the shift paths and the
 output buffer of each chain. Chains 7 to 10 pass eight times between the
-``clk`` and ``axi_clk`` branches of the tree. The clock-tree stage of the
-release run measured at most 23.9 ps of skew at those crossings
-(``reports/4_cts.txt``), below the 40 ps at which the flow inserts a lockup
-latch, and the trace finds no latch on any chain. With
+``clk`` and ``axi_clk`` branches of the tree, twice each. The clock-tree
+stage of the release run measured at most 18.1 ps of skew at those
+crossings (``reports/4_cts.txt``), below the 40 ps at which the flow inserts
+a lockup latch, and the trace finds no latch on any chain. With
 ``test_mode`` 1 the read data of every macro comes from a bypass register on
 the chain, which captures the macro's write data XOR its control pins. The
 macros themselves are covered by the MBIST, not by scan.
@@ -579,7 +582,7 @@ walks 256 rows, and a macro with fewer rows skips the addresses beyond its
 depth. The march takes 2 x 10 x 256 = 5,120 operations, and ``bist_done``
 rose 5,125 cycles after ``bist_start`` in the bench run ``+test=mbist``
 that ``make views`` runs (``signoff run signoff/rre.toml --only bench``
-into ``build/signoff/rre_views_bench``, on the RTL of commit 0e17dda).
+into ``build/signoff/rre_views_bench``, in the release run).
 
 1. Hold ``rst_n`` low, set ``bist_mode`` to 1 with ``test_mode`` and
    ``scan_en`` at 0.
@@ -639,14 +642,14 @@ in ``rre.v``.
      - descriptor banks 0 to 7
 
 Every macro input is driven straight from its collar: the final database
-holds no hold buffer in front of the 1,320 macro inputs, and 1,583 hold
-buffers elsewhere (``make hold-buffers`` on the same database).
+holds no hold buffer in front of the 1,320 macro inputs, and 1,435 hold
+buffers elsewhere (``make hold-buffers`` in the release run).
 
 Test results
 ------------
 
 The own checks ``mbist-results``, ``memory-latency`` and ``scan-capture`` ran
-on the ECO netlist of the release run (RTL of commit 0e17dda) in Icarus,
+on the ECO netlist of the release 1.0 run in Icarus,
 with the kit's cell models and the macro models of ``sim/macros``. Each is
 part of ``make signoff`` and fails on a damaged netlist
 (``tests/cases/damage_netlist.py`` in ``make own-checks-faults``).
@@ -689,12 +692,15 @@ The stuck cell is put into a copy of the macro model made at run time. The
 results were the same on RTL and netlist, and BIST_STATUS read 3 with a fault
 and 1 without. Every wrapper returns read data one cycle after its address in
 the functional mode, on RTL and netlist, so the BIST muxes add no cycle: RTL
-and netlist ran 1,795 cycles of traffic in lock step with all 13,526
+and netlist ran 1,789 cycles of traffic in lock step with all 14,857
 registers equal every cycle. The scan capture test loads eight patterns
 through the 16 chains, captures once and shifts out, against an RTL
-simulation from the same register values: 108,208 captures, none wrong.
+simulation from the same register values: 118,856 captures, none wrong.
 Every macro's bypass register reaches a downstream flop, and every observe
-register matched.
+register matched. The patterns hold the registers that open the paths
+behind the macros: the drain's read of bank k is in flight in pattern k,
+and it reads the bank, not the lag queue, whose word would stand in for the
+bank's read data.
 
 The capture test found these limits of the scan coverage around the macros,
 which the netlist holds as synthesised. Synthesis merged equal collar
@@ -740,19 +746,12 @@ Not built or not checked
   database and by the checks above, not in a chip.
 - The SDC files were read on the final netlist, not timed there with
   parasitics. Their timing is sign-off's, on the same database.
-- The figures of this document describe the views of the release run of
-  RTL 0e17dda. The ``make signoff`` of commit 014bb2c (the changed RTL) built
-  the same set of views from its ECO database (chains of 928 and 929 flops,
-  14,857 scan flops, no lockup latch, 1,435 hold buffers and none in front of
-  a macro input), but that database failed sign-off on setup, so its views
-  are not for hand-off and are not described here. On its netlist the own
-  check mbist-results passed, and memory-latency and scan-capture failed
-  before simulating, because 18 flops of the lag queue's entry states find
-  no register bit of the RTL in their map.
-- The views above come from the release run's database copied into this
-  build folder, not from a whole ``make signoff`` of this commit, and
-  ``make views-timing`` compared them with the release run's sign-off
-  output copied in as well.
+- The figures of this document describe the views of release 1.0, built
+  by the release run from its own ECO database, which passed sign-off.
+  Earlier builds of the views (the release run of RTL 0e17dda, and the run
+  of commit 014bb2c, whose database failed sign-off on setup) are not for
+  hand-off.
 - The scan and MBIST descriptions were not replayed on a tester model. The
   chains are covered by the scan shift simulation of the own checks
-  (``make scan-shift``), which was not run on this build folder.
+  (``make scan-shift``), which passed in the release run: all 16 chains
+  shift 1,057 cycles as described.

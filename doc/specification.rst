@@ -35,20 +35,21 @@ those models are abstract and have typical timing only.
      - 24
    * - Cells
      - about 50,000, of which about 20,000 in the edge register file
-     - 89,645 with 14,857 flops after synthesis (the post-freeze sign-off
-       run, commit 014bb2c), 81,838 with 13,526 flops at commit 0e17dda
+     - 89,645 with 14,857 flops after synthesis (the release 1.0 run,
+       commit 2ec5961), 81,838 with 13,526 flops at commit 0e17dda
    * - Macros
      - 18, 7,750 um2
      -
    * - Core
      - about 202 x 135 um
      - 224.2 x 149.0 um, 56.3% at the floorplan (trial placement of commit
-       0e17dda), 62.7% after placement of commit 014bb2c
+       0e17dda), 62.7% after placement and 64.3% with taps in the final
+       database (the release 1.0 run)
    * - Setup at SS
      - positive slack at 1,176 ps
-     - worst +3.2 ps at sign-off (release run of commit 0e17dda); -14.3 ps
-       at 10 endpoints after routing commit 014bb2c, before the ECO's setup
-       step
+     - worst +9.6 ps at sign-off (the release 1.0 run, commit 2ec5961, on
+       the ``axil_rst_n`` feed-through), +12.0 ps at the registers; -14.3 ps
+       at 10 endpoints after detailed routing, before the ECO's setup step
    * - Segment rate
      - one segment a cycle
      - 1.0 (bench run workload)
@@ -60,8 +61,7 @@ those models are abstract and have typical timing only.
      - 5,125 cycles (bench run mbist)
    * - Scan
      - 16 chains, lengths within 10%
-     - 16 chains of 928 and 929 flops (the post-freeze sign-off run, commit
-       014bb2c)
+     - 16 chains of 928 and 929 flops (the release 1.0 run)
 
 Size
 ----
@@ -1237,7 +1237,7 @@ about 47 ps before the gated branch at SS. The flow constraints therefore let
 these inputs arrive 60 ps early for hold, so that the flow repairs their hold
 for both modes, and give the AXI4-Lite outputs the same 60 ps back, so that
 the paths from ``axil_rst_n`` straight to the ready and valid outputs keep
-their hold check. Their setup has 6 ps to spare at SS (release run). A second hold budget against ``clk`` does not serve: with both
+their hold check. Their setup has 9.6 ps to spare at SS (release 1.0 run). A second hold budget against ``clk`` does not serve: with both
 corners loaded, the flow takes the ``axi_clk`` latency up to the gate from SS
 at FF too, and then sees a hold miss of 135 ps that sign-off, one corner at a
 time, does not.
@@ -1689,13 +1689,16 @@ apart at the ports, so no bench check can catch them.
        stitched in the layout flow)
 
 The RTL of commit 0e17dda went through the whole flow and sign-off to
-SIGNOFF PASS (the release run in the run records). The changed RTL went
-through one ``make signoff`` from a clean clone of commit 014bb2c, which
-passed every check but two: setup, with 10 register endpoints 14.3 ps short
-at SS and the ``axil_rst_n`` feed-through 105.1 ps short behind a hold
-buffer of the ECO, and the record of the figures, which moved with the RTL
-(the post-freeze sign-off run in the run records). The ECO stage has since
-been changed for both (section Routing and finishing).
+SIGNOFF PASS (the release run of that RTL in the run records). The changed
+RTL went through one ``make signoff`` from a clean clone of commit 014bb2c,
+which passed every check but two: setup, with 10 register endpoints 14.3 ps
+short at SS and the ``axil_rst_n`` feed-through 105.1 ps short behind a hold
+buffer of the ECO, and the record of the figures, which moved with the RTL.
+The ECO stage was changed for both (section Routing and finishing), and
+``make signoff`` of commit 2ec5961, the same RTL, from a clean clone then
+ended in SIGNOFF PASS, with the own checks passing (release 1.0, the run
+record "Release 1.0: make signoff from a clean clone, and the release
+run").
 
 These faults are known and open, each with its row in the design review:
 

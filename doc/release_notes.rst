@@ -1,0 +1,153 @@
+Enshrine-RRE release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 2ec5961. It is the first release of the block as a
+hard macro for chip integration: the RTL, the flow that builds the layout
+from it, the hand-off views that ``make views`` writes, and the documents of
+this folder. The commits after it add the record of its runs, these notes and
+the README's figures, and one test-only change named below; none changes the
+RTL, the constraints or the flow.
+
+The release was built by ``make signoff THREADS=8`` from a fresh clone of
+2ec5961 into an empty build folder, with the locked limits beside it and no
+step by hand between the stages, and then judged by ``signoff run
+signoff/rre.toml --release`` on the same database. Both are recorded in the
+run record "Release 1.0: make signoff from a clean clone, and the release
+run".
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+   * - Function
+     - 24 bearers, RLC UM and AM reassembly, PDCP reordering with a 64-slot
+       store a bearer, t-Reassembly and t-Reordering, AXI4-Lite control,
+       memory BIST and 16 scan chains
+   * - Layout
+     - die 228.528 x 153.360 um in ASAP7, 18 SRAM macros, signal routing on
+       M2 to M7, supply straps on M8 and M9
+   * - Clocks
+     - ``clk`` at 850 MHz, ``axi_clk`` at 425 MHz divided from it
+   * - Modes
+     - ``func``, ``mbist`` and ``shift``
+   * - Views
+     - GDS, LEF, Liberty at SS, TT and FF for the func mode, the netlist as
+       synthesised and the final netlist, SPEF, SDC for each mode, the pin
+       order, the scan and MBIST descriptions (the integration notes,
+       section Hand-off views)
+
+Measured results
+~~~~~~~~~~~~~~~~
+
+All from the release run of 2ec5961 unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Release 1.0
+   * - Sign-off
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS rre: 28 passed`` (``make signoff``), ``SIGNOFF PASS
+       rre: 29 passed`` (``--release``)
+   * - Setup at SS, 850 MHz
+     - positive in every mode
+     - +9.6 ps (func, ``axil_rst_n`` to ``axil_wready``), +12.0 ps at the
+       registers (func and mbist), +1.12 ns (shift)
+   * - Hold
+     - positive at SS, TT and FF
+     - +10.0 ps (FF), +11.8 ps (SS)
+   * - Static IR drop
+     - 2.5% a rail
+     - VDD 1.21%, VSS 0.96%
+   * - DRC, LVS, routing
+     - clean
+     - 258 rules pass, LVS passes, 0 router markers, 0 opens or shorts
+   * - Clocks
+     - skew and slew limits
+     - port skew 12.3 ps (clk), 4.4 ps (axi_clk), clock-pin slew 32.9 ps
+   * - Power
+     - recorded
+     - 125.3 mW at TT on the workload
+   * - Bench, coverage, mutants
+     - every run, 90%, 26 of 30
+     - 12 of 12 runs, 99.4% of lines and 99.1% of branches, 27 of 30
+       (19 of 20 in control)
+   * - Gate-level simulation
+     - every run on both netlists
+     - 24 of 24
+   * - MBIST
+     - 50,000 cycles
+     - 5,125 cycles, all 18 macros pass
+   * - Own checks
+     - every one
+     - 10 of 10 own checks, the timing models within 10 ps of sign-off
+       (1,740 port figures), 10 of 10 view faults and 9 of 9 own-check
+       faults caught
+   * - Cells, area
+     - about 50,000
+     - 89,645 after synthesis, 95,041 placed (14,857 scan flops), 13,589
+       um2 of cells in a die of 35,047.1 um2
+
+
+Changes since the RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 0e17dda. Each change since has its reason in a
+row of the design review and a bench case that fails on the RTL before it.
+
+- A PDU whose store slot the drain has not read waits in a 12-entry lag
+  queue instead of being discarded, so ``LAG_DISCARDS`` stays 0 (DR-17,
+  DR-26, DR-27, DR-30, DR-43).
+- An AM SDU beyond the PDCP store span is never marked received by RLC. One
+  that PDCP takes later is marked by an inserted late mark (DR-16).
+- Each timer carries a 3-bit generation, and a stale expiry is dropped where
+  it acts (DR-38).
+- Disabling a bearer releases its stored and open references and clears its
+  state, shown by CFG0 bit 5, and a disable written during a release starts
+  no second release (DR-24, DR-45).
+- The return-queue watermark is derived for two references a descriptor in
+  flight, and a flush starts at 24 free places (DR-40). A flush that waited
+  16 cycles holds ``mac_ready`` low until it starts (DR-28).
+
+The cell count rose from 81,820 to 89,645 after synthesis, in the same
+outline.
+
+The flow changed as well: timing is repaired and reported after the clock
+tree with one corner loaded a session, and the ECO stage mends setup at SS by
+swapping cells on the paths within 5 ps of a miss to their SLVT twins, and
+keeps its hold buffers off the nets of setup-critical paths.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- DR-46 (minor, the design review): a read-back of a release can wait in
+  front of the return queue for as long as P3 gives back a handle in every
+  cycle, and the release bound of the interface document then does not
+  hold. Its proposed fix changes the RTL and is not in this release.
+- Four bench mutants survive (3, 6, 28 and 102); the specification, section
+  Mutants, gives why none can be told apart at the ports. No kill is
+  claimed for them.
+- Scan around the macros has the limits that the integration notes list
+  (section Test results): merged collar registers, one shared set of bank
+  bypass bits, and write-data pins covered only by the MBIST.
+- The timing models hold no minimum clock-to-output delay and no slew
+  dependence of the input constraints (the integration notes, section Not
+  built or not checked).
+- The ECO route's first round stops with DRT-1231 on an untouched pin and
+  its second round routes clean; the cause was not found (the run record of
+  this release, section ECO route).
+- The message protocol model took 628 s in its last run and runs outside CI.
+- After the release commit, commit 97693b5 changed the scan-capture fault
+  case of ``make own-checks-faults`` (test only): on this RTL its one cut
+  bit was loaded with 0 and the cut showed nowhere. The release run does not
+  run that case.
+
