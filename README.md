@@ -73,8 +73,8 @@ freeze; the specification, section Size, lists where the cells go.
 
 Closed at release 1.0: the function faults that the freeze left open (DR-16,
 DR-17, DR-24, DR-26, DR-27, DR-28, DR-30, DR-38, DR-40, DR-43) and DR-45 from
-the review of the changed plan, each with a bench case that fails on the RTL
-before its fix; the layout of the changed RTL, signed off in the frozen
+the review of the changed plan, each with the covering test that the
+design review names; the layout of the changed RTL, signed off in the frozen
 outline; the hand-off views and the test results of the integration notes.
 
 Open:
@@ -86,7 +86,8 @@ Open:
 - The ECO route's first round stops with DRT-1231 on a pin that the patch
   does not touch, and the second round, which takes that pin's net into the
   patch, routes clean; the cause inside the router was not found (the
-  release 1.0 run record, section ECO route: the DRT-1231 stop in round 1). It costs about 19 minutes a run.
+  release 1.0 run record, section ECO route: the DRT-1231 stop in round
+  1). It costs about 19 minutes a run.
 - The ECO stage report reads hold of the shift mode at SS as 28.6 ps where
   sign-off reads 11.8 ps on a scan path; every other figure of that report
   lies within 0.1 ps of sign-off. The cause was not looked into.
