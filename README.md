@@ -31,7 +31,7 @@ constraints or the flow.
 
 Every figure in the table below comes from that run of `2ec5961`, whose
 sign-off covers the bench, coverage and mutants as well. The CI run of
-commit `97693b5` (`make ci` in a clean clone, 8 of 8 steps in 21.2 minutes;
+commit `58729c9` (`make ci` in a clean clone, 8 of 8 steps in 16.1 minutes;
 its RTL and bench are those of `2ec5961`) passed the same function checks.
 
 | Target | Specification | Measured | State |
@@ -136,8 +136,8 @@ platform in `$FLOW_HOME`. The protocol models need Debian's `rumur`.
 beside the flow through placement, the reset X-check and its fault beside
 placement, and then side by side on the placed database the floorplan check
 and its fault, `signoff run --early`, and the bare-port check's fault. In a
-clean clone of commit `97693b5` it passed 8 of 8 steps in 21.2 minutes on
-seven cores. Only `SIGNOFF PASS` of a whole `signoff run signoff/rre.toml`
+clean clone of commit `58729c9` it passed 8 of 8 steps in 16.1 minutes with
+the machine's 15 cores free (21.2 minutes for `97693b5` on seven cores). Only `SIGNOFF PASS` of a whole `signoff run signoff/rre.toml`
 is sign-off; the own checks cover what the command does not measure.
 
 `build/` is disposable: every result is rebuilt from committed files. A
