@@ -176,7 +176,7 @@ def macro_models(check):
 
 
 def design_files(check):
-    path = os.path.join(ROOT, "design.json")
+    path = os.environ.get("DESIGN_JSON", os.path.join(ROOT, "design.json"))
     check.require(path, "design description")
     with open(path) as handle:
         design = json.load(handle)
