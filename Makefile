@@ -129,8 +129,9 @@ $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/7_eco.odb
 	$(call run_stage,7_eco_gds,scripts/stream_gds.sh $(BUILD_DIR)/7_eco.def $@)
 
 # Hand-off views of the final database. Each timing model is written in a session of one corner,
-# so that no corner's delays reach another's model. The bench runs again for the measured MBIST
-# cycles, because the views are built before sign-off.
+# so that no corner's delays reach another's model, and comes as a late and an early library of
+# the same cell. The bench runs again for the measured MBIST cycles, because the views are built
+# before sign-off.
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func mbist shift
 VIEW_SCRIPTS := flow/rre/views.tcl scripts/calibrate_timing_model.py scripts/liberty_text.py \
@@ -138,40 +139,60 @@ VIEW_SCRIPTS := flow/rre/views.tcl scripts/calibrate_timing_model.py scripts/lib
 VIEW_BENCH_FILES := design.json doc/interface.rst $(RTL_FILES) $(wildcard tb/*.sv sim/macros/*.v)
 VIEW_BENCH_OUT ?= build/signoff/rre_views_bench
 VIEW_CALIBRATE := python3 scripts/calibrate_timing_model.py --sdc flow/sdc/ports.sdc
-VIEW_ENV := VIEW_DB=$(BUILD_DIR)/7_eco.odb CHAIN_FILE=$(REPORT_DIR)/scan_chains.txt
+# a view step with its log, in the log and report folders given
+define view_stage
+	@mkdir -p $(1) $(2)
+	@start=$$(date +%s); \
+	if ! $(4) > $(1)/$(3).log 2>&1; then \
+	  tail -n 30 $(1)/$(3).log; \
+	  echo "$(3) failed, see $(1)/$(3).log"; \
+	  exit 1; \
+	fi; \
+	echo "$(3): run time $$(( $$(date +%s) - start )) s at $(THREADS) threads" | tee -a $(2)/$(3).txt
+endef
+
+# The views of one database: 1 the build folder, whose views/ they fill, 2 the database without
+# .odb (its .gds beside it), 3 the synthesis netlist, 4 the chain report, 5 the sign-off configuration
+# whose bench gives the MBIST cycles, 6 that bench's output folder, 7 and 8 the log and report
+# folders. The three corners' models are written side by side, each in a session of its own.
+define build_views
+	@rm -rf $(1)/views
+	@mkdir -p $(1)/views
+	cp $(2).gds $(1)/views/rre.gds
+	cp $(3) $(1)/views/rre_synth.v
+	$(call view_stage,$(7),$(8),8_views,BUILD_DIR=$(1) VIEW_DB=$(2).odb VIEW_STEP=abstract $(OPENROAD) flow/rre/views.tcl)
+	@status=0; pids=""; \
+	for corner in $(VIEW_CORNERS); do \
+	  ( BUILD_DIR=$(1) VIEW_DB=$(2).odb VIEW_STEP=model VIEW_CORNER=$$corner $(OPENROAD) flow/rre/views.tcl \
+	    > $(7)/8_views_$$corner.log 2>&1 ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "a timing model session failed, see $(7)/8_views_*.log"; exit 1; fi
+	$(foreach corner,$(VIEW_CORNERS),$(call view_stage,$(7),$(8),8_views_model_$(corner),$(VIEW_CALIBRATE) \
+	  --raw $(1)/views/rre_$(corner)_raw.lib --figures $(1)/views/rre_$(corner)_ports.txt \
+	  --out $(1)/views/rre_$(corner).lib --early-out $(1)/views/rre_$(corner)_early.lib)
+	)
+	$(foreach mode,$(VIEW_MODES),$(call view_stage,$(7),$(8),8_views_$(mode),BUILD_DIR=$(1) VIEW_DB=$(2).odb \
+	  VIEW_STEP=sdc VIEW_MODE=$(mode) $(OPENROAD) flow/rre/views.tcl)
+	)
+	$(call view_stage,$(7),$(8),8_views_pins,VIEW_DB=$(2).odb CHAIN_FILE=$(4) PIN_CSV=$(1)/views/rre_pins.csv \
+	  PIN_SUMMARY=$(1)/views/rre_pins.txt $(OPENROAD) scripts/pin_order.tcl)
+	$(call view_stage,$(7),$(8),8_views_scan,VIEW_DB=$(2).odb CHAIN_FILE=$(4) SCAN_JSON=$(1)/views/rre_scan.json \
+	  SCAN_SUMMARY=$(1)/views/rre_scan.txt $(OPENROAD) scripts/scan_description.tcl)
+	$(call view_stage,$(7),$(8),8_views_bench,signoff run $(5) --only bench -j $(THREADS) --out $(6))
+	$(call view_stage,$(7),$(8),8_views_mbist_description,python3 scripts/mbist_description.py \
+	  --netlist $(1)/views/rre.v --bench-log "$(6)/bench/run.test=mbist.log" --json $(1)/views/rre_mbist.json \
+	  --summary $(1)/views/rre_mbist.txt)
+	$(call view_stage,$(7),$(8),8_views_check,python3 scripts/check_views.py --views $(1)/views --lib-dir $(LIB_DIR))
+	@grep -h -E '^(PASS|FAIL)' $(7)/8_views_model_*.log $(7)/8_views_pins.log $(7)/8_views_scan.log \
+	  $(7)/8_views_mbist_description.log $(7)/8_views_check.log
+endef
 
 # the target is named here, once VIEW_DIR is set
 views: $(VIEW_DIR)/done
 
 $(VIEW_DIR)/done: $(STAMP_DIR)/views | $(LIB_DIR)/done
-	@rm -rf $(VIEW_DIR)
-	@mkdir -p $(VIEW_DIR)
-	cp $(BUILD_DIR)/7_eco.gds $(VIEW_DIR)/rre.gds
-	cp $(BUILD_DIR)/1_synth.v $(VIEW_DIR)/rre_synth.v
-	$(call run_stage,8_views,VIEW_STEP=abstract $(OPENROAD) flow/rre/views.tcl)
-	$(call run_stage,8_views_SS,VIEW_STEP=model VIEW_CORNER=SS $(OPENROAD) flow/rre/views.tcl)
-	$(call run_stage,8_views_TT,VIEW_STEP=model VIEW_CORNER=TT $(OPENROAD) flow/rre/views.tcl)
-	$(call run_stage,8_views_FF,VIEW_STEP=model VIEW_CORNER=FF $(OPENROAD) flow/rre/views.tcl)
-	$(call run_stage,8_views_model_SS,$(VIEW_CALIBRATE) --raw $(VIEW_DIR)/rre_SS_raw.lib \
-	  --figures $(VIEW_DIR)/rre_SS_ports.txt --out $(VIEW_DIR)/rre_SS.lib)
-	$(call run_stage,8_views_model_TT,$(VIEW_CALIBRATE) --raw $(VIEW_DIR)/rre_TT_raw.lib \
-	  --figures $(VIEW_DIR)/rre_TT_ports.txt --out $(VIEW_DIR)/rre_TT.lib)
-	$(call run_stage,8_views_model_FF,$(VIEW_CALIBRATE) --raw $(VIEW_DIR)/rre_FF_raw.lib \
-	  --figures $(VIEW_DIR)/rre_FF_ports.txt --out $(VIEW_DIR)/rre_FF.lib)
-	$(call run_stage,8_views_func,VIEW_STEP=sdc VIEW_MODE=func $(OPENROAD) flow/rre/views.tcl)
-	$(call run_stage,8_views_mbist,VIEW_STEP=sdc VIEW_MODE=mbist $(OPENROAD) flow/rre/views.tcl)
-	$(call run_stage,8_views_shift,VIEW_STEP=sdc VIEW_MODE=shift $(OPENROAD) flow/rre/views.tcl)
-	$(call run_stage,8_views_pins,$(VIEW_ENV) PIN_CSV=$(VIEW_DIR)/rre_pins.csv \
-	  PIN_SUMMARY=$(VIEW_DIR)/rre_pins.txt $(OPENROAD) scripts/pin_order.tcl)
-	$(call run_stage,8_views_scan,$(VIEW_ENV) SCAN_JSON=$(VIEW_DIR)/rre_scan.json \
-	  SCAN_SUMMARY=$(VIEW_DIR)/rre_scan.txt $(OPENROAD) scripts/scan_description.tcl)
-	$(call run_stage,8_views_bench,signoff run signoff/rre.toml --only bench -j $(THREADS) --out $(VIEW_BENCH_OUT))
-	$(call run_stage,8_views_mbist_description,python3 scripts/mbist_description.py --netlist $(VIEW_DIR)/rre.v \
-	  --bench-log "$(VIEW_BENCH_OUT)/bench/run.test=mbist.log" --json $(VIEW_DIR)/rre_mbist.json \
-	  --summary $(VIEW_DIR)/rre_mbist.txt)
-	$(call run_stage,8_views_check,python3 scripts/check_views.py --views $(VIEW_DIR) --lib-dir $(LIB_DIR))
-	@grep -h -E '^(PASS|FAIL)' $(LOG_DIR)/8_views_model_*.log $(LOG_DIR)/8_views_pins.log $(LOG_DIR)/8_views_scan.log \
-	  $(LOG_DIR)/8_views_mbist_description.log $(LOG_DIR)/8_views_check.log
+	$(call build_views,$(BUILD_DIR),$(BUILD_DIR)/7_eco,$(BUILD_DIR)/1_synth.v,$(REPORT_DIR)/scan_chains.txt,signoff/rre.toml,$(VIEW_BENCH_OUT),$(LOG_DIR),$(REPORT_DIR))
 	@touch $@
 
 # the timing models against sign-off's port figures of the same database, after make signoff
@@ -214,3 +235,4 @@ include scripts/checks.mk
 include scripts/ci.mk
 include model/model.mk
 -include scripts/own.mk
+include eco/readback/readback.mk

@@ -261,13 +261,17 @@ rests on change.
        macros as black boxes)
    * - ``rre.lef``
      - abstract of 228.528 x 153.36 um with the 524 signal pins, VDD and VSS
-       as 21 M9 strap shapes each, and obstructions over the whole block on
-       M1 to M9 and the threshold-voltage layers
+       as 21 M9 strap shapes each, and obstructions on M1 to M9 and the
+       threshold-voltage layers that cover the block except a clear ring
+       around every pin shape
    * - ``rre_SS.lib``, ``rre_TT.lib``, ``rre_FF.lib``
-     - timing model of the func mode, one corner a file
+     - late timing model of the func mode, one corner a file: setup and
+       hold of the inputs, the longest delay of every output arc
+   * - ``rre_SS_early.lib``, ``rre_TT_early.lib``, ``rre_FF_early.lib``
+     - early timing model of the same cell: the same setup and hold, the
+       shortest delay of every output arc
    * - ``rre_SS_ports.txt`` and the same at TT and FF
-     - the layout's port figures that set the model, with the shortest
-       clock-to-output delay of each output
+     - the layout's port figures that set both models
    * - ``rre_SS_raw.lib`` and the same at TT and FF
      - OpenSTA's model before its figures are set, kept for reference
    * - ``rre_synth.v``
@@ -297,6 +301,61 @@ the constraints of each mode, 119 s for the bench run and 73 s for the
 checks. ``make views-timing`` (about 510 s, the last step of ``make signoff``) and
 ``make views-faults`` (76 s, after it) ran on the same build folder.
 
+The LEF and the timing models described below come from a later
+``make views THREADS=3`` with the view scripts of this document, run on a
+copy of the release build folder (its ECO database, chain report and
+synthesised netlist) with the release run's sign-off folder beside it. It
+took 3,997 s at three threads, of which 974 to 1,115 s went to the model of
+each corner. Its other views are the same files as the release run's, apart
+from the date line of the SPEF files and the sources named in
+``rre_mbist.json``, and its late models are the release run's byte for
+byte. ``make views-timing`` (711 s) and ``make views-faults`` (89 s) then
+ran on the same copy.
+
+Abstract
+~~~~~~~~
+
+OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` covers every layer
+that holds shapes with one rectangle, 0.12 um larger than the die on each
+side, and so buries the pins of the block under its own obstruction. The
+view script cuts that rectangle back on the pin layers: M4 and M5 for the
+signal pins and M9 for the supply straps. Each pin shape keeps a clear ring
+as wide as the spacing that the layer's spacing table asks between a wide
+shape and the pin over the pin's length, found in the technology of the
+database. The rest of each pin layer stays obstructed, and M1 to M3 and M6
+to M8 are covered whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pin shapes
+     - Clear ring (um)
+     - Obstruction rectangles
+   * - M4
+     - 260 signal pins, west and east edges
+     - 0.072
+     - 261
+   * - M5
+     - 264 signal pins, north and south edges
+     - 0.072
+     - 267
+   * - M9
+     - 42 straps of VDD and VSS
+     - 1.0
+     - 45
+   * - M1 to M3, M6 to M8
+     - none
+     -
+     - one each
+
+A signal pin lies across the die edge, so its ring opens to the outside and
+a chip route reaches the pin on its own layer from beyond the edge. A strip
+of 0.024 um of obstruction is left between the rings of two neighbouring
+pins, which stand 0.192 um apart. M9 asks 1.0 um next to a shape wider than
+1 um over a run longer than 1.8 um, so 1.8 um of the 3.8 um between a VDD
+and a VSS strap stay obstructed.
+
 Timing model
 ~~~~~~~~~~~~
 
@@ -313,11 +372,31 @@ through the gate. OpenSTA's own figures lay from 15 ps pessimistic to 37 ps
 optimistic against sign-off (setup of the ports and hold of the inputs, at
 the three corners, ``make views-timing`` on the uncalibrated files of the
 views of RTL 0e17dda; not measured again on this release), so
-the setup and hold of each input, the clock-to-output delay of each output and the delay of
-each path from an input to an output are then set to those of the flat
-layout in the same session (``scripts/calibrate_timing_model.py``). A delay
-table is moved as a whole so that it gives the layout's delay at the load of
-the constraints (3 fF) plus the pin's own capacitance.
+the setup and hold of each input, and the longest and the shortest delay
+from ``clk`` to each output and from each input to each output that it
+reaches, are then set to those of the flat layout in the same session
+(``scripts/calibrate_timing_model.py``). The figures give two libraries of
+the cell a corner: the late model ``rre_SS.lib`` (library ``rre_SS``) with
+the longest delays, and the early model ``rre_SS_early.lib`` (library
+``rre_SS_early``) with the shortest. Both hold the same setup and hold of
+every input. A delay table is moved as a whole, at the load of the
+constraints (3 fF) plus the pin's own capacitance, so that the slower of its
+rise and fall gives the layout's longest delay in the late model and the
+faster gives the shortest delay in the early one.
+
+A chip timer reads the late model as the maximum library of a corner and
+the early one as its minimum library, so that setup is timed with the
+longest delays and hold with the shortest. In OpenSTA::
+
+   read_liberty -corner SS -max rre_SS.lib
+   read_liberty -corner SS -min rre_SS_early.lib
+
+The early delays are not a second timing group of each arc in the late file
+(``min_delay_arc``), because OpenSTA 3.1.0 keeps only the first timing group
+of a pin, related pin and timing type, and would then time setup and hold
+with the same delay. Read alone, the late model times hold at the outputs
+with the longest delays, up to 238.2 ps optimistic at SS in the comparison
+of the release run.
 
 - The arcs count from an ideal edge at the ``clk`` pin. The chip's timer
   must propagate the clock to the pin and add the arrival there.
@@ -329,12 +408,7 @@ the constraints (3 fF) plus the pin's own capacitance.
   the cell ``rre`` again.
 - The figures of each input include the BUFx4_ASAP7_75t_R driver that the
   constraints assume, with its delay into the pin.
-- A Liberty arc holds one delay, so each clock-to-output and input-to-output
-  arc is the longest path. Hold at the outputs is not modelled: it is met
-  at sign-off against the output hold budget of 0 ps, and the shortest
-  clock-to-output delays are in ``rre_SS_ports.txt`` and its TT and FF
-  copies.
-- Six input-to-output arcs are combinational: ``axil_rst_n`` to
+- Six input-to-output arcs are combinational in both models: ``axil_rst_n`` to
   ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and
   ``axil_rvalid``, and ``rst_n`` to ``mac_ready``. The readies and valids
   also have their clock arcs.
@@ -343,57 +417,92 @@ the constraints (3 fF) plus the pin's own capacitance.
 puts each model into a chip-level session with sign-off's port budgets,
 each counted from its reference register's arrival at that corner, and with
 the clock reaching the model's pin as it reaches the block's first clock
-buffer at sign-off. It compares every port's worst setup and hold slack with
-sign-off's. Sign-off's own record gives the worst slack of every output and
-of each input where it is the worst start of some endpoint. For the other
+buffer at sign-off. The session reads the late model with ``-max`` and the
+early one with ``-min``. It compares every port's worst setup slack (the late
+figures) and worst hold slack (the early figures) with sign-off's. Sign-off's
+own record (``timing/func/<corner>/sta.tsv`` of its output folder) gives the
+worst setup and hold slack of every output and of each input where it is
+the worst start of some endpoint. For the other
 inputs the figure comes from a flat session of the same database,
 parasitics and constraints, which the script first checks against every
 port figure of sign-off's record (571, 570 and 572 figures at SS, TT and FF,
 all within 0.05 ps). The check fails where the model is optimistic by more
 than 10 ps.
 
-The comparison covers 580 figures a corner: the setup of every timed port
-and the hold of every input. A positive difference is a model more
-optimistic than sign-off.
+The comparison covers 764 figures a corner: the setup and the hold of each
+of the 382 timed ports, the outputs included. A positive difference is a
+model more optimistic than sign-off. For a late figure that is a
+clock-to-output delay shorter than sign-off's or a setup need smaller than
+sign-off's. For an early figure it is a shortest clock-to-output delay
+longer than sign-off's or a hold need smaller than sign-off's.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk`` ports, setup (ps)
-     - ``clk`` ports, hold (ps)
-     - AXI4-Lite ports, setup (ps)
-     - AXI4-Lite inputs, hold (ps)
-     - Output hold, not modelled (ps)
+     - ``clk`` ports, late (ps)
+     - ``clk`` ports, early (ps)
+     - AXI4-Lite ports, late (ps)
+     - AXI4-Lite inputs, early (ps)
+     - AXI4-Lite outputs, early (ps)
    * - SS
-     - -3.3 to +6.0
-     - +3.4 to +5.4
+     - -3.3 to +3.4
+     - -3.3 to +5.4
      - -38.9 to +6.0
-     - -28.6
-     - up to +238.2
+     - -28.6 to +6.0
+     - -4.9 to +6.0
    * - TT
-     - -2.6 to +3.5
-     - -2.6 to -0.6
+     - -2.6 to +1.8
+     - -2.6 to +1.8
      - -23.3 to +3.5
-     - -24.1
-     - up to +167.1
+     - -24.1 to +3.5
+     - +0.2 to +3.5
    * - FF
      - -5.5 to +4.4
-     - -5.5 to -4.5
+     - -5.5 to +4.4
      - -14.0 to +2.1
-     - -22.1
-     - up to +127.2
+     - -22.1 to +2.1
+     - +2.1 to +3.6
 
-The ``clk`` ports lie within 6.0 ps. The model counts from an ideal edge at
-its pin, while sign-off drives ``clk`` through a BUFx4, whose slow edge
-delays the first clock buffers by a few ps. The AXI4-Lite inputs are up to
-38.9 ps pessimistic at SS (the same figure at every input), because
-sign-off credits the clock path from ``clk`` through the gate that the
-reference register and the capturing register share. A chip timer cannot
-credit that path, because the chip's clock to the AXI4-Lite master shares
-none of it. The AXI4-Lite outputs and the ``axil_rst_n`` paths to the
-readies lie up to 6.0 ps optimistic, within the check's 10 ps. Some ports of each
-interface, worst setup or hold slack in ps:
+The ``clk`` ports lie within 5.5 ps, late and early. The model counts from
+an ideal edge at its pin, while sign-off drives ``clk`` through a BUFx4,
+whose slow edge delays the first clock buffers by a few ps. The AXI4-Lite
+inputs other than ``axil_rst_n`` are up to 38.9 ps pessimistic in setup and
+up to 28.6 ps in hold at SS (one figure for every input), because sign-off
+credits the clock path from ``clk`` through the gate that the reference
+register and the capturing register share. A chip timer cannot credit that
+path, because the chip's clock to the AXI4-Lite master shares none of it.
+The AXI4-Lite outputs and the ``axil_rst_n`` paths to the readies lie up to
+6.0 ps optimistic, late and early, within the check's 10 ps. The early
+figures of the models themselves span these ranges (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Shortest ``clk`` to output, ``clk`` ports
+     - Shortest ``clk`` to output, AXI4-Lite ports
+     - Shortest input to output
+     - Hold need of the inputs
+   * - SS
+     - 328.4 to 487.7
+     - 338.4 to 372.6
+     - 70.7 to 180.2
+     - 2.5 to 206.7
+   * - TT
+     - 247.9 to 369.1
+     - 249.3 to 271.8
+     - 52.6 to 136.0
+     - 20.7 to 161.9
+   * - FF
+     - 200.6 to 301.6
+     - 197.2 to 213.2
+     - 41.7 to 109.4
+     - 28.8 to 140.7
+
+The clock-to-output delays count from the ``clk`` pin and include the
+block's clock tree, and the hold need counts from the same pin. Some ports
+of each interface, worst setup or hold slack in ps:
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +527,11 @@ interface, worst setup or hold slack in ps:
      - 51.5 / 51.5
      - 112.7 / 112.7
      - 146.6 / 146.6
+   * - ``mac_ready`` (from ``rst_n``)
+     - hold
+     - 172.2 / 172.2
+     - 128.0 / 128.0
+     - 101.4 / 101.4
    * - ``dec_ready``
      - setup
      - 28.6 / 25.3
@@ -433,6 +547,11 @@ interface, worst setup or hold slack in ps:
      - 277.5 / 280.8
      - 355.9 / 353.2
      - 401.1 / 395.6
+   * - ``dec_valid``
+     - hold
+     - 100.1 / 96.8
+     - 67.2 / 69.0
+     - 47.7 / 52.1
    * - ``buf_ready``
      - setup
      - 24.9 / 21.6
@@ -473,15 +592,28 @@ interface, worst setup or hold slack in ps:
      - 1,139.2 / 1,144.6
      - 1,175.8 / 1,175.2
      - 1,197.0 / 1,192.5
+   * - ``axil_rdata[0]``
+     - hold
+     - 90.8 / 85.8
+     - 61.1 / 61.4
+     - 43.6 / 47.2
    * - ``axil_wready`` (from ``axil_rst_n``)
      - setup
      - 9.6 / 15.6
      - 65.2 / 68.8
      - 96.2 / 98.3
+   * - ``axil_wready`` (from ``axil_rst_n``)
+     - hold
+     - 69.4 / 75.3
+     - 49.6 / 53.1
+     - 37.8 / 39.9
 
 The sign-off figures are those of the release run's own sign-off of this
-database (``build/signoff/rre``), and the table comes from
-``build/rre/views/rre_timing_model.txt`` of the same build folder.
+database (``build/signoff/rre``). The tables come from
+``build/rre/views/rre_timing_model.txt`` and ``rre_SS_ports.txt`` with its
+TT and FF copies, written by the later views run on a copy of the release
+build folder that the section Hand-off views describes. Its late figures
+are the release run's to the last digit.
 
 Constraints
 ~~~~~~~~~~~
@@ -718,36 +850,48 @@ Checks of the views
 ``make views`` fails when a view lacks what it must hold: a timing model
 without the six input-to-output arcs or the clock arcs of the handshake
 and test ports, a model whose conditions are not its corner's or whose
-clock-to-output delays are not ordered FF < TT < SS, a LEF without a pin
-for every port or without M9 strap pins of VDD and VSS, a final netlist with
-physical-only cells, an SDC that sources a file or reads with a warning, a
+clock-to-output delays are not ordered FF < TT < SS, an early model whose
+arcs or constraints differ from the late model's or with a delay longer
+than the late model's at any load, a LEF without a pin for every port or
+without M9 strap pins of VDD and VSS, a LEF with a pin shape under an
+obstruction of its layer or nearer to one than the spacing of its clear
+ring, or with some part of the outline on M1 to M9 neither obstructed nor
+inside a clear ring, a final netlist with physical-only cells, an SDC that sources a file or reads with a warning, a
 scan trace that differs from the chain report, or a bench run of the march
 that did not pass. ``make views-faults`` damages a copy of each view or
 input (``tests/cases/views_faults.sh``) and shows each check failing. On
-the views above all ten cases failed as they must: a model without the
-``axil_rst_n`` to ``axil_wready`` arc, an SS model in place of the FF one,
-a LEF without the VDD straps, an SDC with a port name that matches nothing,
-a final netlist with a filler cell, a chain report with two flops of chain 3
-swapped, a failed bench run of the march, a layout figure missing for a
-model arc, a model 50 ps optimistic at every input against sign-off, and a
-database in which ``mac_valid`` has lost its pin shape.
+the views of the later run all 14 cases failed as they must: a model
+without the ``axil_rst_n`` to ``axil_wready`` arc, an SS model in place of
+the FF one, a LEF without the VDD straps, a LEF with an obstruction over
+the pin of ``mac_valid`` and one with an obstruction over a VDD strap, an
+SDC with a port name that matches nothing, a final netlist with a filler
+cell, a chain report with two flops of chain 3 swapped, a failed bench run
+of the march, a layout figure missing for a model arc, a late model 50 ps
+optimistic at every input against sign-off, an early model whose shortest
+delay from ``clk`` to ``dec_valid`` is 30 ps too long (hold slack 126.8 ps
+against sign-off's 100.1 ps at SS), an early model that asks 30 ps less hold
+of ``mac_valid`` (124.0 ps against 90.6 ps), and a database in which
+``mac_valid`` has lost its pin shape.
 
 Not built or not checked
 ------------------------
 
 - No mbist or shift timing model: the models are of the func mode only.
-- The models hold no minimum clock-to-output delay, and their input
-  constraints are scalars without a dependence on the input slew or on the
-  clock slew at the pin.
-- The LEF obstructs M1 to M9 over the whole block, the M9 straps included
-  under their pin shapes, and has no antenna data (the kit has no antenna
-  rules).
+- The input constraints of the models are scalars without a dependence on
+  the input slew or on the clock slew at the pin. The early delay tables
+  take their slope over the load from the late ones, which holds because
+  every path to an output ends in the same output buffer.
+- The clear rings of the LEF rest on the kit's spacing tables and were not
+  tried by routing a chip to the pins. The LEF has no antenna data (the kit
+  has no antenna rules).
 - The GDS and LEF were checked only by sign-off's DRC and LVS of the same
   database and by the checks above, not in a chip.
 - The SDC files were read on the final netlist, not timed there with
   parasitics. Their timing is sign-off's, on the same database.
 - The figures of this document describe the views of release 1.0, built
-  by the release run from its own ECO database, which passed sign-off.
+  by the release run from its own ECO database, which passed sign-off, and
+  the LEF and timing models of the later views run on a copy of the same
+  database.
   Earlier builds of the views (the release run of RTL 0e17dda, and the run
   of commit 014bb2c, whose database failed sign-off on setup) are not for
   hand-off.

@@ -472,11 +472,17 @@ does. A stored PDU read back for the release takes the place of a buffer
 return of the PDCP stage in a cycle where that stage gives nothing back, and
 only while the queue has 24 free places. Reads from the store also wait for
 room in the egress queue, so with ``dec_ready`` low a release can wait for
-``dec_*``. With ``dec_ready`` and ``buf_ready`` high it takes about one cycle
-for each stored PDU. Other bearers carry on, and lose nothing: the release holds
-``mac_ready`` low for the 7 cycles after its first slot, for one cycle for
-each attempt that has waited 16 cycles, and while the read-back PDUs count
-toward the drain backlog of 16 (section Flow control).
+``dec_*``. With ``dec_ready`` and ``buf_ready`` high and the PDCP stage
+giving nothing back, it takes about one cycle for each stored PDU. A stored
+PDU that loses the buffer-return port to the PDCP stage for 16 cycles in a
+row makes ``mac_ready`` low for one cycle, and the idle slot reaches the
+PDCP stage 9 cycles later, since the pipeline never stalls. Under any load
+on other bearers, each stored PDU therefore waits at most 26 cycles for the
+port while the queue has 24 free places. Other bearers carry on, and lose
+nothing: the release holds ``mac_ready`` low for the 7 cycles after its
+first slot, for one cycle for each attempt or read-back that has waited 16
+cycles, and while the read-back PDUs count toward the drain backlog of 16
+(section Flow control).
 
 Buffer references
 -----------------
@@ -511,6 +517,9 @@ is low while any of these holds, and rises again once none holds:
 - a UM t-Reassembly expiry or the release of a bearer has waited 16 cycles
   to start, until none of them waits (section Timers),
 - a drain has lost the egress write for 16 cycles in a row, for one cycle,
+- a stored PDU read back for a release has lost the buffer-return port to
+  the PDCP stage for 16 cycles in a row, for one cycle (section Enabling and
+  disabling a bearer),
 - a drain command is held (section Delivery).
 
 An in-order, unsegmented PDU accepted while the egress is idle and

@@ -47,11 +47,13 @@ def netlist_ports(path):
     return ports
 
 
-# pins of a Liberty cell with their arcs as {related pin: [timing types]}, and a mid-table delay of each clock arc
+# pins of a Liberty cell with their arcs as {related pin: [timing types]}, a mid-table delay of each
+# clock arc, and the values of every delay and constraint table by pin, related pin and timing type
 def liberty_arcs(text):
     lines = text.split("\n")
     pins = {}
     delays = {}
+    tables = {}
     for name, pin in liberty_text.pins(liberty_text.parse(lines)).items():
         arcs = {}
         for timing in pin.find("timing"):
@@ -59,12 +61,14 @@ def liberty_arcs(text):
             kind = timing.attribute(lines, "timing_type")
             if related and kind:
                 arcs.setdefault(related, []).append(kind)
-                rise = timing.child("cell_rise")
-                if kind == "rising_edge" and rise:
-                    values = liberty_text.table(lines, rise)[1][1]
+                for group in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"):
+                    if timing.child(group):
+                        tables[(name, related, kind, group)] = liberty_text.table(lines, timing.child(group))[1][1]
+                if kind == "rising_edge" and (name, related, kind, "cell_rise") in tables:
+                    values = tables[(name, related, kind, "cell_rise")]
                     delays[name] = values[len(values) // 2]
         pins[name] = arcs
-    return pins, delays
+    return pins, delays, tables
 
 
 def kit_conditions(lib_dir, corner):
@@ -75,23 +79,28 @@ def kit_conditions(lib_dir, corner):
 
 def check_liberty(views, lib_dir):
     delays = {}
-    for corner in CORNERS:
-        path = os.path.join(views, f"rre_{corner}.lib")
+    tables = {}
+    for corner, model in [(corner, model) for model in ("", "_early") for corner in CORNERS]:
+        name = f"{corner}{model}"
+        path = os.path.join(views, f"rre_{name}.lib")
         if not os.path.exists(path):
-            result(f"liberty/{corner}", False, f"no file at {path}")
+            result(f"liberty/{name}", False, f"no file at {path}")
             continue
         text = read(path)
         faults = []
         cell = re.search(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', text, re.M)
         if not cell or cell.group(1) != "rre":
             faults.append("no cell rre")
+        library = re.search(r'^library\s*\(\s*"?(\w+)"?\s*\)', text, re.M)
+        if not library or library.group(1) != f"rre_{name}":
+            faults.append(f"the library is not named rre_{name}")
         voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", text)
         temperature = re.search(r"nom_temperature\s*:\s*([-\d.]+)", text)
         expected = kit_conditions(lib_dir, corner)
         found = (float(voltage.group(1)) if voltage else None, float(temperature.group(1)) if temperature else None)
         if found != expected:
             faults.append(f"conditions {found[0]} V {found[1]} C, the kit's {corner} is {expected[0]} V {expected[1]} C")
-        pins, delays[corner] = liberty_arcs(text)
+        pins, delays[name], tables[name] = liberty_arcs(text)
         for source, targets in FEED_THROUGH.items():
             for target in targets:
                 if "combinational" not in pins.get(target, {}).get(source, []):
@@ -105,21 +114,151 @@ def check_liberty(views, lib_dir):
                 faults.append(f"no clk -> {port}")
         arcs = sum(len(kinds) for arcs in pins.values() for kinds in arcs.values())
         feed = sum(len(targets) for targets in FEED_THROUGH.values())
-        result(f"liberty/{corner}", not faults,
-               "; ".join(faults[:6]) if faults else
-               f"{len(pins)} pins, {arcs} arcs, {feed} feed-through arcs, {found[0]} V {found[1]} C")
+        detail = f"{len(pins)} pins, {arcs} arcs, {feed} feed-through arcs, {found[0]} V {found[1]} C"
+
+        # The early model has the late one's arcs and constraints, and no delay of it is longer at any
+        # load. The smallest margin is reported at the middle of the tables.
+        if model and corner in tables:
+            late = tables[corner]
+            if set(late) != set(tables[name]):
+                faults.append(f"{len(set(late) ^ set(tables[name]))} tables differ in kind from the late model's")
+            margins = []
+            for key, values in sorted(tables[name].items()):
+                if key not in late:
+                    continue
+                if key[3].endswith("_constraint"):
+                    if values != late[key]:
+                        faults.append(f"{key[2]} of {key[0]} differs from the late model's")
+                    continue
+                if len(values) != len(late[key]) or any(early > longest for early, longest in zip(values, late[key])):
+                    faults.append(f"{key[3]} of {key[0]} from {key[1]} is longer than the late model's")
+                    continue
+                middle = len(values) // 2
+                margins.append(late[key][middle] - values[middle])
+            if not margins:
+                faults.append("no delay table to hold against the late model")
+            else:
+                detail += (f", every delay at most the late model's, {sum(margin > 0.0005 for margin in margins)} of "
+                           f"{len(margins)} delay tables shorter by up to {max(margins):.1f} ps at mid-table")
+        result(f"liberty/{name}", not faults, "; ".join(faults[:6]) if faults else detail)
 
     # a corner that took another's delays shows as a clock-to-output that is not faster at FF than at TT and SS
-    if all(corner in delays for corner in CORNERS):
-        common = sorted(set(delays["SS"]) & set(delays["TT"]) & set(delays["FF"]))
-        wrong = [port for port in common if not delays["FF"][port] < delays["TT"][port] < delays["SS"][port]]
-        result("liberty/corner_order", bool(common) and not wrong,
+    for model in ("", "_early"):
+        found = [delays.get(f"{corner}{model}") for corner in CORNERS]
+        if None in found:
+            continue
+        slow, typical, fast = found
+        common = sorted(set(slow) & set(typical) & set(fast))
+        wrong = [port for port in common if not fast[port] < typical[port] < slow[port]]
+        result(f"liberty/corner_order{model}", bool(common) and not wrong,
                f"{len(wrong)} of {len(common)} clock-to-output arcs not ordered FF < TT < SS"
-               + (f", for example {wrong[0]}: {delays['FF'][wrong[0]]:.1f}, {delays['TT'][wrong[0]]:.1f}, "
-                  f"{delays['SS'][wrong[0]]:.1f} ps" if wrong else ""))
+               + (f", for example {wrong[0]}: {fast[wrong[0]]:.1f}, {typical[wrong[0]]:.1f}, "
+                  f"{slow[wrong[0]]:.1f} ps" if wrong else ""))
 
 
-def check_lef(views, ports):
+def lef_rectangles(body):
+    shapes = []
+    for layer, rects in re.findall(r"LAYER (\S+) ;((?:\s+RECT [^;]+;)+)", body):
+        for rect in re.findall(r"RECT ([^;]+);", rects):
+            shapes.append((layer, tuple(float(value) for value in rect.split())))
+    return shapes
+
+
+# routing layers in order, each with the spacing that a wide shape needs over a run length
+def tech_spacing(path):
+    text = re.sub(r"#.*", "", read(path))
+    layers = {}
+    for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1\s*$", text, re.S | re.M):
+        if not re.search(r"^\s*TYPE ROUTING ;", body, re.M):
+            continue
+        plain = [float(value) for value in re.findall(r"^\s*SPACING ([\d.]+) ;", body, re.M)]
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([^;]*);", body)
+        runs, widest = [0.0], plain[-1:] or [0.0]
+        if table:
+            words = table.group(1).split("WIDTH")
+            runs = [float(value) for value in words[0].split()]
+            widest = [float(value) for value in words[-1].split()[1:]]
+        layers.setdefault(name, (plain, runs, widest))
+
+    def spacing(layer, run):
+        plain, runs, widest = layers[layer]
+        column = max(index for index, length in enumerate(runs) if length <= run or index == 0)
+        return max(plain + [widest[column]])
+    return list(layers), spacing
+
+
+def union_area(rects):
+    edges = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    area = 0.0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right)
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def clip(rect, box):
+    left, bottom, right, top = max(rect[0], box[0]), max(rect[1], box[1]), min(rect[2], box[2]), min(rect[3], box[3])
+    return (left, bottom, right, top) if left < right and bottom < top else None
+
+
+# Every pin shape must lie outside the obstructions of its layer by the spacing that the layer's
+# table gives a wide shape over the pin's run length, and every routing layer up to the highest pin
+# layer must be obstructed everywhere else in the outline. Gaps are the larger of the x and y gaps.
+def check_obstructions(text, pins, tech_lef):
+    layers, spacing = tech_spacing(tech_lef)
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", text)
+    outline = (0.0, 0.0, float(size.group(1)), float(size.group(2)))
+    obstructions = {}
+    for layer, rect in lef_rectangles(text.split("\n  OBS\n", 1)[1].split("\n  END\n", 1)[0]):
+        obstructions.setdefault(layer, []).append(rect)
+    faults = []
+    keepouts = {}
+    least = {}
+    shapes = 0
+    for pin, body in pins.items():
+        for layer, rect in lef_rectangles(body):
+            if layer not in layers:
+                faults.append(f"{pin} has a shape on {layer}, which is no routing layer")
+                continue
+            shapes += 1
+            need = spacing(layer, max(rect[2] - rect[0], rect[3] - rect[1]))
+            keepouts.setdefault(layer, []).append((rect[0] - need, rect[1] - need, rect[2] + need, rect[3] + need))
+            gap = min((max(other[0] - rect[2], rect[0] - other[2], other[1] - rect[3], rect[1] - other[3])
+                       for other in obstructions.get(layer, [])), default=None)
+            if gap is None:
+                continue
+            least[layer] = min(least.get(layer, gap), gap)
+            if gap <= 0:
+                faults.append(f"{pin} on {layer} lies under an obstruction")
+            elif gap < need - 0.0005:
+                faults.append(f"{pin} on {layer} is {gap:.3f} um from an obstruction, the layer needs {need:.3f} um")
+    top = max((layers.index(layer) for layer in keepouts), default=len(layers) - 1)
+    outline_area = union_area([outline])
+    for layer in layers[:top + 1]:
+        if layer not in obstructions:
+            faults.append(f"{layer} has no obstruction")
+            continue
+        pieces = [piece for piece in (clip(rect, outline) for rect in obstructions[layer] + keepouts.get(layer, []))
+                  if piece]
+        open_area = outline_area - union_area(pieces)
+        if open_area > 0.001:
+            faults.append(f"{layer} leaves {open_area:.3f} um2 of the outline open outside the pins' keep-outs")
+    rects = sum(len(obstructions.get(layer, [])) for layer in layers[:top + 1])
+    summary = (f"{shapes} pin shapes clear of the obstructions, least gaps "
+               + ", ".join(f"{layer} {gap:.3f}" for layer, gap in sorted(least.items()))
+               + f" um; {layers[0]} to {layers[top]} obstructed outside the keep-outs in {rects} rectangles")
+    return faults, summary
+
+
+def check_lef(views, ports, tech_lef):
     path = os.path.join(views, "rre.lef")
     if not os.path.exists(path):
         result("lef", False, f"no file at {path}")
@@ -146,6 +285,10 @@ def check_lef(views, ports):
     result("lef", not faults, "; ".join(faults) if faults else
            f"{size.group(1)} x {size.group(2)} um, {len(pins) - 2} signal pins, VDD {straps['VDD']} and VSS "
            f"{straps['VSS']} straps on M9, obstructions on {len(obstructed)} layers")
+    if obstructed and size:
+        faults, summary = check_obstructions(text, pins, tech_lef)
+        result("lef/obstructions", not faults, "; ".join(faults[:6]) + (f"; {len(faults) - 6} more" if len(faults) > 6 else "")
+               if faults else summary)
 
 
 def check_netlists(views):
@@ -226,13 +369,15 @@ def main():
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--only", default="liberty,lef,netlist,spef,sdc")
     parser.add_argument("--modes", default=",".join(MODES))
+    parser.add_argument("--tech-lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms/asap7/lef/asap7_tech_1x_201209.lef"))
     options = parser.parse_args()
     parts = options.only.split(",")
     ports = netlist_ports(os.path.join(options.views, "rre.v")) if {"lef"} & set(parts) else []
     if "liberty" in parts:
         check_liberty(options.views, options.lib_dir)
     if "lef" in parts:
-        check_lef(options.views, ports)
+        check_lef(options.views, ports, options.tech_lef)
     if "netlist" in parts:
         check_netlists(options.views)
     if "spef" in parts:

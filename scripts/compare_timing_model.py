@@ -57,8 +57,7 @@ def flat_timing(options, corner, spef):
         elif fields[0] == "port":
             ports[fields[1]] = {"direction": fields[2],
                                 "setup": None if fields[3] == "-" else float(fields[3]),
-                                "hold": None if fields[4] == "-" else float(fields[4]),
-                                "hold_between_ports": "/" not in fields[6]}
+                                "hold": None if fields[4] == "-" else float(fields[4])}
     if clock_pin is None or "clk" not in references:
         fail(f"{path} gives no clock arrival")
     return references, clock_pin, ports
@@ -116,12 +115,14 @@ def wrapper(netlist, path):
 
 # The model in a chip-level session with sign-off's budgets, each counted from its reference register's
 # arrival at the corner, and the clock reaching the model's pin as it reaches the block's first buffer.
-# The inputs get no driving cell, because the model's figures include the one that sign-off assumes.
+# The late library times setup and the early one hold. The inputs get no driving cell, because the
+# model's figures include the one that sign-off assumes.
 def model_timing(options, corner, references, clock_pin, budget, ports):
     results = {}
     for clock, period in (("clk", 1176.0), ("axi_clk", 2352.0)):
         late, early = references[clock]
-        lines = [f"read_liberty {os.path.join(options.views, f'rre_{corner}.lib')}",
+        lines = [f"read_liberty -max {os.path.join(options.views, f'rre_{corner}.lib')}",
+                 f"read_liberty -min {os.path.join(options.views, f'rre_{corner}_early.lib')}",
                  f"read_verilog {os.path.join(options.work, 'rre_chip.v')}", "link_design rre_chip",
                  f"create_clock -name clk -period {period} [get_ports clk]",
                  f"set_clock_latency -source -late {clock_pin[0]} [get_clocks clk]",
@@ -203,22 +204,22 @@ def main():
                     continue
                 recorded = outputs.get((port, check), inputs.get((port, check)))
                 source = "record" if recorded is not None and abs(recorded - flat_slack) <= SAME else "flat"
-
-                # A Liberty arc holds one delay, the longest, so hold that ends at an output is not modelled.
-                longest_only = check == "hold" and (budget[port]["kind"] == "output" or flat[port]["hold_between_ports"])
-                rows.append((corner, group_of(port), port, check, flat_slack, model_slack, source, longest_only))
+                rows.append((corner, group_of(port), port, check, flat_slack, model_slack, source))
         print(f"note: {corner}: {agree} port figures of sign-off's record agree with the flat session, references "
               f"{' '.join(f'{clock} {pin}' for clock, pin in sorted(signoff_references.items()))}")
 
-    checked = [row for row in rows if not row[7]]
+    # Setup rows hold the late figures and hold rows the early ones. A model figure is optimistic
+    # where its slack is larger than sign-off's: a late clock to output that is shorter or a setup
+    # need that is smaller, an early clock to output that is longer or a hold need that is smaller.
     with open(options.report, "w") as report:
-        report.write("corner group port check signoff_ps model_ps difference_ps source modelled\n")
-        for corner, group, port, check, flat_slack, model_slack, source, longest_only in rows:
+        report.write("# a positive difference is optimistic: the model leaves more slack than sign-off\n")
+        report.write("corner group port check signoff_ps model_ps difference_ps source\n")
+        for corner, group, port, check, flat_slack, model_slack, source in rows:
             report.write(f"{corner} {group} {port} {check} {flat_slack:.2f} {model_slack:.2f} "
-                         f"{model_slack - flat_slack:+.2f} {source} {'no' if longest_only else 'yes'}\n")
+                         f"{model_slack - flat_slack:+.2f} {source}\n")
         report.write("\ncorner group check ports worst_signoff_ps worst_model_ps least_difference_ps largest_difference_ps\n")
         summary = {}
-        for corner, group, port, check, flat_slack, model_slack, source, longest_only in checked:
+        for corner, group, port, check, flat_slack, model_slack, source in rows:
             entry = summary.setdefault((corner, group, check), [0, flat_slack, model_slack, None, None])
             difference = model_slack - flat_slack
             entry[0] += 1
@@ -230,15 +231,19 @@ def main():
             report.write(f"{corner} {group} {check} {count} {worst_flat:.2f} {worst_model:.2f} {least:+.2f} {largest:+.2f}\n")
 
     # the model may be more pessimistic than sign-off, and optimistic by the tolerance at most
-    off = [row for row in checked if row[5] - row[4] > options.tolerance_ps]
-    for corner, group, port, check, flat_slack, model_slack, source, longest_only in off[:6]:
+    off = [row for row in rows if row[5] - row[4] > options.tolerance_ps]
+    for corner, group, port, check, flat_slack, model_slack, source in off[:6]:
         faults.append(f"{corner} {port} {check}: model {model_slack:.2f} ps, sign-off {flat_slack:.2f} ps")
-    differences = [row[5] - row[4] for row in checked]
-    detail = (f"{len(checked)} port figures at {options.corners} from {min(differences):+.2f} to "
-              f"{max(differences):+.2f} ps of sign-off's, {len(off)} optimistic by more than "
-              f"{options.tolerance_ps:g} ps, {len(rows) - len(checked)} hold figures at outputs not modelled; "
-              f"table in {options.report}") if differences else "no port figure compared"
-    if faults or not differences:
+    parts = []
+    for check, label in (("setup", "late"), ("hold", "early")):
+        differences = [row[5] - row[4] for row in rows if row[3] == check]
+        if not differences:
+            faults.append(f"no {label} figure compared")
+            continue
+        parts.append(f"{len(differences)} {label} figures from {min(differences):+.2f} to {max(differences):+.2f} ps")
+    detail = (f"{' and '.join(parts)} of sign-off's at {options.corners}, {len(off)} optimistic by more than "
+              f"{options.tolerance_ps:g} ps; table in {options.report}")
+    if faults:
         print(f"FAIL timing_model: {detail}; " + "; ".join(faults[:6]))
         sys.exit(1)
     print(f"PASS timing_model: {detail}")

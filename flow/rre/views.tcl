@@ -23,11 +23,131 @@ proc read_corner_libraries {corner {scene ""}} {
   }
 }
 
+# Rectangles that cover a box except the keep-outs, from a sweep across the axis that gives fewer.
+# A slab between two neighbouring keep-out edges is open where no keep-out spans it, and a piece
+# grows into the next slab while its span stays the same.
+proc open_rectangles {box keepouts} {
+  set best ""
+  foreach axis {0 1} {
+    set across [expr {1 - $axis}]
+    set low [lindex $box $axis]
+    set high [lindex $box [expr {$axis + 2}]]
+    set edges [list $low $high]
+    foreach keepout $keepouts {
+      foreach edge [list [lindex $keepout $axis] [lindex $keepout [expr {$axis + 2}]]] {
+        if {$edge > $low && $edge < $high} {
+          lappend edges $edge
+        }
+      }
+    }
+    set edges [lsort -integer -unique $edges]
+    set pieces [list]
+    set growing [dict create]
+    foreach start [lrange $edges 0 end-1] end [lrange $edges 1 end] {
+      set blocked [list]
+      foreach keepout $keepouts {
+        if {[lindex $keepout $axis] <= $start && [lindex $keepout [expr {$axis + 2}]] >= $end} {
+          lappend blocked [list [lindex $keepout $across] [lindex $keepout [expr {$across + 2}]]]
+        }
+      }
+      set spans [list]
+      set position [lindex $box $across]
+      foreach span [lsort -integer -index 0 $blocked] {
+        lassign $span from to
+        if {$from > $position} {
+          lappend spans [list $position $from]
+        }
+        set position [expr {max($position, $to)}]
+      }
+      if {$position < [lindex $box [expr {$across + 2}]]} {
+        lappend spans [list $position [lindex $box [expr {$across + 2}]]]
+      }
+      set next [dict create]
+      foreach span $spans {
+        dict set next $span [expr {[dict exists $growing $span] ? [dict get $growing $span] : $start}]
+      }
+      dict for {span first} $growing {
+        if {![dict exists $next $span]} {
+          lappend pieces [list $first $start {*}$span]
+        }
+      }
+      set growing $next
+    }
+    dict for {span first} $growing {
+      lappend pieces [list $first $high {*}$span]
+    }
+    if {$axis == 1} {
+      set pieces [lmap piece $pieces {lassign $piece a b c d; list $c $a $d $b}]
+    } else {
+      set pieces [lmap piece $pieces {lassign $piece a b c d; list $a $c $b $d}]
+    }
+    if {$best eq "" || [llength $pieces] < [llength $best]} {
+      set best $pieces
+    }
+  }
+  return $best
+}
+
 switch $step {
   abstract {
     source flow/lib/finish.tcl
     read_db $view_db
     write_abstract_lef -bloat_occupied_layers $view_dir/rre.lef
+
+    # The writer covers each layer that holds shapes with one rectangle, the supply straps and the
+    # edge pins included. On every pin layer that rectangle is cut back from each pin shape by the
+    # spacing that the layer's table gives a wide shape over the pin's run length, so a chip router
+    # can reach every pin without a spacing fault against the obstruction.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set widest [expr {max([[$block getDieArea] dx], [[$block getDieArea] dy])}]
+    set keepouts [dict create]
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set layer [$box getTechLayer]
+          set run [expr {max([$box getDX], [$box getDY])}]
+          set clearance [$layer findV55Spacing $widest $run]
+          dict lappend keepouts [$layer getName] [list [expr {[$box xMin] - $clearance}] \
+            [expr {[$box yMin] - $clearance}] [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+        }
+      }
+    }
+
+    set lef_file [open $view_dir/rre.lef]
+    set lef [read $lef_file]
+    close $lef_file
+    if {![regexp -indices {\n  OBS\n(.*?)\n  END\n} $lef -> section]} {
+      error "no obstruction section in $view_dir/rre.lef"
+    }
+    set obstruction ""
+    set cut 0
+    foreach {-> name rects} [regexp -all -inline {    LAYER (\S+) ;\n((?:\s+RECT [^;]+;\n?)+)} \
+        [string range $lef {*}$section]\n] {
+      if {![dict exists $keepouts $name]} {
+        append obstruction "    LAYER $name ;\n[string trimright $rects \n]\n"
+        continue
+      }
+      set corners [regexp -all -inline {[-\d.]+} $rects]
+      if {[llength $corners] != 4} {
+        error "layer $name is obstructed by [expr {[llength $corners] / 4}] rectangles, one was expected"
+      }
+      set cover [lmap value $corners {expr {round($value * $dbu)}}]
+      set pieces [open_rectangles $cover [dict get $keepouts $name]]
+      append obstruction "    LAYER $name ;\n"
+      foreach piece $pieces {
+        append obstruction "     RECT [join [lmap value $piece {format %.3f [expr {double($value) / $dbu}]}] { }] ;\n"
+      }
+      puts "obstruction $name: [llength $pieces] rectangles clear of [llength [dict get $keepouts $name]] pin shapes"
+      incr cut
+    }
+    if {$cut != [dict size $keepouts]} {
+      error "pins on [dict keys $keepouts], obstructions cut back on $cut layers"
+    }
+    set lef_file [open $view_dir/rre.lef w]
+    puts -nonewline $lef_file "[string range $lef 0 [expr {[lindex $section 0] - 1}]]$obstruction[string range $lef [expr {[lindex $section 1] + 2}] end]"
+    close $lef_file
+
     write_verilog -remove_cells [physical_only_masters] $view_dir/rre.v
   }
 
@@ -125,7 +245,7 @@ switch $step {
     }
 
     set figures [open $view_dir/rre_${corner}_ports.txt w]
-    puts $figures "# port direction clock figure ps: setup and hold of inputs at the clock pin, clock to output and port to port delays"
+    puts $figures "# port direction clock figure ps: setup and hold of inputs at the clock pin, longest and shortest clock to output and port to port delays"
     dict for {port clock} [lsort -stride 2 -dictionary $port_clock] {
       set object [get_ports $port]
       set period [get_property [get_clocks $clock] period]
@@ -146,13 +266,18 @@ switch $step {
         puts $figures [format "%s output %s clock_to_output_max %.3f" $port $clock [expr {$period - $late + $late_gate}]]
         puts $figures [format "%s output %s clock_to_output_min %.3f" $port $clock [expr {$early + $early_gate}]]
       }
-      foreach path [find_timing_paths -from [all_inputs -no_clocks] -to $object -path_delay max \
-          -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint] {
-        set start [get_full_name [get_property $path startpoint]]
-        if {[llength [get_ports -quiet $start]] > 0 && ![info exists through($start,$port)]} {
-          set through($start,$port) 1
-          puts $figures [format "%s output %s from_%s %.3f" $port $clock $start \
-            [expr {$period - [get_property $path slack]}]]
+
+      # the longest and the shortest path from each input that reaches the output
+      foreach {delay prefix} {max from_ min min_from_} {
+        foreach path [find_timing_paths -from [all_inputs -no_clocks] -to $object -path_delay $delay \
+            -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+          set start [get_full_name [get_property $path startpoint]]
+          if {[llength [get_ports -quiet $start]] > 0 && ![info exists through($delay,$start,$port)]} {
+            set through($delay,$start,$port) 1
+            set slack [get_property $path slack]
+            puts $figures [format "%s output %s %s%s %.3f" $port $clock $prefix $start \
+              [expr {$delay eq "max" ? $period - $slack : $slack}]]
+          }
         }
       }
     }

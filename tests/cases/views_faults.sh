@@ -34,7 +34,7 @@ damage() {
 }
 
 # views
-for name in feed_through corner_leak lef_straps sdc_unmatched netlist_physical; do
+for name in feed_through corner_leak lef_straps lef_pin_blocked lef_strap_blocked sdc_unmatched netlist_physical; do
   if ! damage $name; then
     echo "case $name: damage failed, see $fault_dir/$name/damage.log"
     failed=$((failed + 1))
@@ -46,6 +46,10 @@ expect corner_leak "not ordered FF < TT < SS" \
   python3 scripts/check_views.py --views "$fault_dir/corner_leak" --lib-dir "$LIB_DIR" --only liberty
 expect lef_straps "VDD has no POWER pin on M9" \
   python3 scripts/check_views.py --views "$fault_dir/lef_straps" --lib-dir "$LIB_DIR" --only lef
+expect lef_pin_blocked "mac_valid on M4 lies under an obstruction" \
+  python3 scripts/check_views.py --views "$fault_dir/lef_pin_blocked" --lib-dir "$LIB_DIR" --only lef
+expect lef_strap_blocked "VDD on M9 lies under an obstruction" \
+  python3 scripts/check_views.py --views "$fault_dir/lef_strap_blocked" --lib-dir "$LIB_DIR" --only lef
 expect sdc_unmatched "mac_valid_typo" \
   python3 scripts/check_views.py --views "$fault_dir/sdc_unmatched" --lib-dir "$LIB_DIR" --only sdc --modes func
 expect netlist_physical "1 physical-only cells" \
@@ -70,22 +74,34 @@ expect $name "did not pass" python3 scripts/mbist_description.py --netlist "$VIE
 name=model_figures
 mkdir -p "$fault_dir/$name"
 grep -v '^dec_valid ' "$VIEW_DIR/rre_SS_ports.txt" > "$fault_dir/$name/ports.txt"
-expect $name "on dec_valid from clk, the layout no figure" python3 scripts/calibrate_timing_model.py \
+expect $name "on dec_valid from clk, the layout no clock_to_output_max figure" python3 scripts/calibrate_timing_model.py \
   --raw "$VIEW_DIR/rre_SS_raw.lib" --figures "$fault_dir/$name/ports.txt" --sdc flow/sdc/ports.sdc \
-  --out "$fault_dir/$name/rre_SS.lib"
+  --out "$fault_dir/$name/rre_SS.lib" --early-out "$fault_dir/$name/rre_SS_early.lib"
 
-# a model 50 ps optimistic at every input against sign-off, from the flat figures of make views-timing
-name=model_shifted
-if damage $name && [ -f "$VIEW_DIR/timing/flat_SS.txt" ]; then
-  mkdir -p "$fault_dir/$name/work"
-  cp "$VIEW_DIR/timing/flat_SS.txt" "$fault_dir/$name/work/"
-  expect $name "optimistic by more than" python3 scripts/compare_timing_model.py --views "$fault_dir/$name" --signoff "$VIEW_SIGNOFF" \
-    --db "$BUILD_DIR/7_eco.odb" --lib-dir "$LIB_DIR" --work "$fault_dir/$name/work" \
-    --report "$fault_dir/$name/timing_model.txt" --corners SS --tolerance-ps "$VIEW_TOLERANCE_PS" --reuse
-else
-  echo "case $name: no flat figures in $VIEW_DIR/timing, run make views-timing first"
-  failed=$((failed + 1))
-fi
+# damaged models against sign-off at SS, from the flat figures of make views-timing
+compare() {
+  local name=$1 text=$2
+  if [ ! -f "$VIEW_DIR/timing/flat_SS.txt" ]; then
+    echo "case $name: no flat figures in $VIEW_DIR/timing, run make views-timing first"
+    failed=$((failed + 1))
+  elif ! damage $name; then
+    echo "case $name: damage failed, see $fault_dir/$name/damage.log"
+    failed=$((failed + 1))
+  else
+    mkdir -p "$fault_dir/$name/work"
+    cp "$VIEW_DIR/timing/flat_SS.txt" "$fault_dir/$name/work/"
+    expect $name "$text" python3 scripts/compare_timing_model.py --views "$fault_dir/$name" --signoff "$VIEW_SIGNOFF" \
+      --db "$BUILD_DIR/7_eco.odb" --lib-dir "$LIB_DIR" --work "$fault_dir/$name/work" \
+      --report "$fault_dir/$name/timing_model.txt" --corners SS --tolerance-ps "$VIEW_TOLERANCE_PS" --reuse
+  fi
+}
+
+# a late model 50 ps optimistic at every input
+compare model_shifted "optimistic by more than"
+
+# an early model whose shortest clk to dec_valid is 30 ps too long, and one that asks 30 ps less hold of mac_valid
+compare model_early_output "SS dec_valid hold: model"
+compare model_early_input "SS mac_valid hold: model"
 
 # a port without its pin shape
 name=pin_shape
