@@ -177,9 +177,37 @@ names = ["axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]",
   "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
 reason = "no writable register field uses these bits"
 
-# the ECO keeps the released layout: only the patch's cells and the repair's buffers are new
+# The ECO keeps the released layout: only the patch's cells and any repair buffers are new. The
+# cells under except are the seven that the patch removes, the last gates of mac_ready's register
+# input (_158683_, _158682_, _158656_, _158655_, _158654_) and the two placement buffers that fed
+# only them (place10264, place16180); it rebuilds that cone with the read-back wait. No cell is
+# resized or moved.
 [frozen]
 start = "$build/7_eco.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_158683_", "place10264"]
-reason = "_158683_ (AND5x1) was the last gate of mac_ready's register input, which the patch rebuilds with the read-back wait; place10264 (BUFx2) fed only that gate"
+except = ["_158683_", "_158682_", "_158656_", "_158655_", "_158654_", "place10264", "place16180"]
+reason = "removed by the functional patch: the old gates of the ready register's input cone, which the patch rebuilds, and the buffers that fed only them"
+
+# Bounds from the patch, set before its run: 53 cells and 4 registers, 7 cells removed, none
+# resized or moved; up to 16 repair buffers (two for each new register input and scan input and
+# eight more); 137 nets that the patch touches and keeps, up to 16 of the repair and 50
+# neighbours that the router moves.
+[[goal]]
+figure = "cells_added"
+max = 73
+
+[[goal]]
+figure = "cells_removed"
+max = 7
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 203
