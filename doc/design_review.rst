@@ -9,7 +9,8 @@ and DR-20 to DR-37 from a review of the interface document and the plan as
 written. DR-38 and DR-39 are faults found in the RTL, both fixed.
 DR-40 to DR-43 come from the two protocol models, and DR-44 from a
 gate-level simulation. Rows DR-45 to DR-48 come from a review of the plan as
-changed after the freeze.
+changed after the freeze, and DR-49 to DR-52 from a review of the read-back
+change of release 1.1, each shown by a probe bench run on the patched RTL.
 
 The last column names the bench run that covers a row by its plusarg
 (``+test=NAME``), or the model or flow run. Every bench run passes on the
@@ -490,11 +491,21 @@ stale expiry and its watermark of 20 already holds.
        never falls. The bound of the interface document, section Delivery,
        is broken and CFG0 bit 5 stays 1.
      - minor
-     - Open. A read-back that has waited 16 cycles for the return port
-       should make ``mac_ready`` low for one cycle, as a drain that loses the
-       egress write does, and the interface document should bound the
-       release.
-     - none yet
+     - The case does not fail on release 1.0. While a read-back waits, the
+       release still has PDUs to read, so its next attempt waits for an idle
+       slot, forces one after 16 cycles, and that slot frees the return port
+       9 cycles later: read-backs left 26 cycles apart and bearer 2 drained
+       (bench case ``readback_under_copies`` on the 1.0 RTL). Release 1.1
+       (the read-back ECO) lets a read-back that has lost the port to P3 for
+       16 cycles in a row make ``mac_ready`` low for one cycle itself, which
+       does not rest on the attempts and shortens the release under
+       duplicate load (last read-back 114 cycles after the release's slots on
+       1.0, 67 on 1.1). The interface document bounds each read-back's wait
+       at 26 cycles.
+     - ``+test=registers`` (``readback_under_copies``, release 1.1 bench),
+       ``+test=random`` (a release under duplicates in each seed); a copy
+       whose release attempts force no slot fails the case
+       (``tests/cases/readback_fault.sh``)
    * - DR-47
      - An AM SDU accepted in cycle k needs a late mark, and a release of
        another bearer takes its first slot in cycle k + 10. The late mark
@@ -525,4 +536,57 @@ stale expiry and its watermark of 20 already holds.
        the peer. The interface document, section Reassembly, says the same.
        Counting the late marks in flight at R2 would need a comparison
        against every queued mark in the one-cycle edge loop.
+     - none, the behaviour is unchanged
+   * - DR-49
+     - Bearer 0 is released with 4 stored PDUs while bearer 1 sends
+       duplicates one a cycle, and CFG0 of bearer 0 is read back to back from
+       the disabling write. The waiting operations share one 16-cycle count
+       and a forced slot goes to the configuration read first, so each read
+       takes the slot that the release attempt waited for. All 4 PDUs are
+       given back within 94 cycles, but 100 reads over 1,696 cycles return
+       bit 5 as 1; one read after a pause returns 0. The same holds on
+       release 1.0 (1,712 cycles).
+     - serious
+     - Open. The forced slot should go to the operation that has waited,
+       for example a release attempt ahead of a configuration read once it
+       has waited 16 cycles, or each candidate should keep its own count.
+       The interface document, section Where requests meet, states the
+       present order. The RTL change is left for a later release.
+     - none yet; a ``+test=registers`` case that polls CFG0 back to back
+       during a release under duplicates and bounds the reads until bit 5
+       falls
+   * - DR-50
+     - Bearer 1 sends duplicates one a cycle and bearer 0 is released with 4
+       stored PDUs. ``buf_ready`` is low only in the cycle before each idle
+       slot reaches P3, so the return queue holds 9 handles exactly then. The
+       read-back never finds 24 free places when the port is free, the count
+       starts again each time, and the first read-back stays at the head for
+       5,014 cycles (on 1.0 and 1.1).
+     - minor
+     - Open. A read-back that has waited 16 cycles, for the port or for
+       room, could hold ``mac_ready`` low until it is taken, as a waiting
+       flush does. The interface document, section Enabling and disabling a
+       bearer, states the condition of the 26-cycle bound and that the wait
+       is otherwise unbounded.
+     - none yet; a case that lowers ``buf_ready`` in the cycle before each
+       P3 slot that follows an idle ``mac_*`` cycle by 9 cycles
+   * - DR-51
+     - The read-back case (``readback_under_copies``) passes on release 1.0
+       as on 1.1, because the release attempts already bound each read-back
+       at 26 cycles, and a copy with the read-back count but without forced
+       attempts still fails it, since the release ends only by an attempt.
+       No bench case tells the patched RTL from the frozen one.
+     - minor
+     - Open. The change gives no new bound, only a shorter release under
+       duplicate load (12 read-backs over 134 cycles against 286 on 1.0).
+       A bench figure of that time needs a bound that the documents derive.
+     - none yet
+   * - DR-52
+     - The queue holds 12 handles (20 free places) under duplicates when
+       bearer 0 is disabled. The release waits 30 cycles to start, and the
+       start rule holds ``mac_ready`` low for 15 of them, which the list of
+       holds in the interface document, section Enabling and disabling a
+       bearer, left out (section Flow control has it).
+     - note
+     - Fixed in the documents. The sentence names the start hold.
      - none, the behaviour is unchanged

@@ -478,11 +478,14 @@ PDU that loses the buffer-return port to the PDCP stage for 16 cycles in a
 row makes ``mac_ready`` low for one cycle, and the idle slot reaches the
 PDCP stage 9 cycles later, since the pipeline never stalls. Under any load
 on other bearers, each stored PDU therefore waits at most 26 cycles for the
-port while the queue has 24 free places. Other bearers carry on, and lose
-nothing: the release holds ``mac_ready`` low for the 7 cycles after its
-first slot, for one cycle for each attempt or read-back that has waited 16
-cycles, and while the read-back PDUs count toward the drain backlog of 16
-(section Flow control).
+port, provided that the queue has 24 free places in the cycle in which the
+idle slot reaches the PDCP stage. A read-back that finds fewer free places
+there starts its count again, so ``buf_ready`` held low in exactly those
+cycles can delay the release without bound. Other bearers carry on, and lose
+nothing: the release holds ``mac_ready`` low while it waits 16 cycles or
+more to start, for the 7 cycles after its first slot, for one cycle for
+each attempt or read-back that has waited 16 cycles, and while the read-back
+PDUs count toward the drain backlog of 16 (section Flow control).
 
 Buffer references
 -----------------
@@ -549,6 +552,11 @@ Where requests meet
   next descriptor that reaches the header stage. A configuration read uses an
   idle slot of the header stage's port. A counter clear and a same-cycle event
   leave 1.
+- Inserted operations at one idle slot: the operations that wait share one
+  16-cycle count, and the slot that it forces goes to a configuration read
+  ahead of a release attempt. Configuration reads issued back to back under
+  full load therefore take every forced slot, and a release under way does
+  not end (CFG0 bit 5 stays 1) until the reads pause.
 
 Resets
 ------

@@ -178,27 +178,23 @@ names = ["axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]",
 reason = "no writable register field uses these bits"
 
 # The ECO keeps the released layout: only the patch's cells and any repair buffers are new. The
-# cells under except are the seven that the patch removes, the last gates of mac_ready's register
-# input (_158683_, _158682_, _158656_, _158655_, _158654_) and the two placement buffers that fed
-# only them (place10264, place16180); it rebuilds that cone with the read-back wait. No cell is
-# resized or moved.
+# patch removes and resizes no cell of the release and moves none, so no cell stands under except.
 [frozen]
 start = "$build/7_eco.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_158683_", "_158682_", "_158656_", "_158655_", "_158654_", "place10264", "place16180"]
-reason = "removed by the functional patch: the old gates of the ready register's input cone, which the patch rebuilds, and the buffers that fed only them"
 
-# Bounds from the patch, set before its run: 53 cells and 4 registers, 7 cells removed, none
-# resized or moved; up to 16 repair buffers (two for each new register input and scan input and
-# eight more); 137 nets that the patch touches and keeps, up to 16 of the repair and 50
-# neighbours that the router moves.
+# Bounds from the patch, set before its run: 16 cells and 4 registers added, none removed, resized
+# or moved; up to 16 repair buffers (two for each new register input and scan input and eight
+# more); the nets that the patch touches (its 20 new nets, the 16 release nets that it reads,
+# and up to 12 clock, scan-enable and scan nets of the 4 registers, 48 in all), up to 16 of the
+# repair and 50 neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max = 73
+max = 36
 
 [[goal]]
 figure = "cells_removed"
-max = 7
+max = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -210,4 +206,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 203
+max = 114

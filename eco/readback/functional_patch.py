@@ -465,10 +465,91 @@ def main():
                                                             if old.driver[net][0] in old_netlist.cells else "")
                                                is not None, net))
 
+    # A changed register that the database has keeps its old input where the new one is the old
+    # one with a term added: N = O & M or N = O | M (either inverted), M a net of the new cone that
+    # depends on an added register. The term with the fewest unmatched nets in its cone is taken.
+    added_q = {net for net, driver in new.driver.items() if driver[0] in added_flops}
+
+    def new_cone(net):
+        nets, stack = set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in nets:
+                continue
+            nets.add(current)
+            driver = new.driver.get(current)
+            if driver and driver[0] not in ("port", "alias") and driver[0] in new_netlist.cells \
+                    and not SEQUENTIAL.match(new_netlist.cells[driver[0]][0]):
+                stack.extend(n for p, n in new_netlist.cells[driver[0]][1].items() if p != driver[1])
+        return nets
+
+    def unmatched(net):
+        return sum(1 for n in new_cone(net) if new.value(n) is not None
+                   and not (matchable(new.value(n)) and new.value(n) in by_value))
+
+    def compose(key):
+        old_net = old_points[key]
+        old_value = old.value(old_net)
+        new_net = new_points[key]
+        new_value = new.value(new_net)
+        candidates = []
+        for net in new_cone(new_net):
+            if net == new_net or not (new_cone(net) & added_q):
+                continue
+            value = new.value(net)
+            if value is None:
+                continue
+            for inverted in (False, True):
+                term = (~value & MASK) if inverted else value
+                for operator in ("and", "or"):
+                    joined = (old_value & term) if operator == "and" else (old_value | term)
+                    if joined == new_value:
+                        candidates.append((unmatched(net), net, inverted, operator))
+        for cost, net, inverted, operator in sorted(candidates):
+            lines, leaves, seen = [], set(), set()
+            prover.cone("o", old_net, lines, leaves, seen)
+            prover.cone("n", new_net, lines, leaves, seen)
+            prover.cone("n", net, lines, leaves, seen)
+            gate = "11 1" if operator == "and" else "1- 1\n-1 1"
+            term_row = "0" if inverted else "1"
+            prover.count += 1
+            path = prover.work / f"query_{prover.count}.blif"
+            text = [".model query", ".inputs " + " ".join(sorted(leaves)), ".outputs miter", *lines,
+                    f".names n:{net} term", f"{term_row} 1",
+                    f".names o:{old_net} term joined", gate,
+                    f".names joined n:{new_net} miter", "10 1\n01 1", ".end"]
+            path.write_text("\n".join(text) + "\n")
+            result = __import__("subprocess").run(["yosys-abc", "-c", f"read_blif {path}; strash; sat -C 1000000"],
+                                                  capture_output=True, text=True)
+            verdict = re.findall(r"^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)", result.stdout, flags=re.M)
+            if verdict == ["UNDECIDED"] or not verdict:
+                raise SystemExit(f"FAIL: the composition check of {key} gave no verdict")
+            path.unlink()
+            if verdict == ["UNSATISFIABLE"]:
+                return net, inverted, operator
+        return None
+
     connections = []
     flops = []
     for key in changed:
         instance, pin = key
+        composed = compose(key) if key in old_points and instance != "port" else None
+        if composed:
+            net, inverted, operator = composed
+            term = resolve(net)
+            if inverted:
+                name = new_name("net")
+                added.append({"name": new_name("inv"), "master": "INVx1_ASAP7_75t_L",
+                              "pins": {"A": term, "Y": {"new": name}}})
+                term = {"new": name}
+            name = new_name("net")
+            master = "AND2x2_ASAP7_75t_L" if operator == "and" else "OR2x2_ASAP7_75t_L"
+            old_net = old_points[key]
+            added.append({"name": new_name("join"), "master": master,
+                          "pins": {"A": {"old": old_net}, "B": term, "Y": {"new": name}}})
+            connections.append({"instance": instance, "pin": pin, "net": {"new": name},
+                                "endpoint": f"{instance}/{pin}", "composed": operator})
+            continue
         target = resolve(new_points[key])
         if instance in added_flops:
             flops.append({"name": instance, "master": args.flop, "D": target,

@@ -10,11 +10,10 @@ ECO_STAMP_DIR := $(ECO_DIR)/stamps
 ECO_PATCHES := eco/readback/rtl.patch eco/readback/bench.patch
 ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv) design.json eco/readback/source.py $(ECO_PATCHES)
 ECO_RTL := $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
-ECO_SCRIPTS := eco/readback/apply.tcl eco/readback/place.tcl eco/readback/route.tcl eco/readback/route.sh \
-  eco/readback/repair.tcl eco/readback/session.tcl eco/readback/report.tcl
 ECO_SIGNOFF_OUT ?= build/signoff/rre_readback
+TIMING_JOBS ?= 3
 ECO_ENV = BUILD_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_REPORT_DIR) LOG_DIR=$(ECO_LOG_DIR) ECO_DIR=$(ECO_DIR) \
-  FLOW_CORNERS=SS SDC_FILE=$(SDC_FILE)
+  FLOW_CORNERS=SS SDC_FILE=$(SDC_FILE) TIMING_JOBS=$(TIMING_JOBS)
 
 # an ECO stage, with its log and run time
 define eco_stage
@@ -58,24 +57,40 @@ $(ECO_DIR)/8_patch.json: $(ECO_STAMP_DIR)/patch | $(LIB_DIR)/done
 	  --out $@ --summary $(ECO_REPORT_DIR)/8_patch_cells_found.txt)
 	@head -n 6 $(ECO_REPORT_DIR)/8_patch_cells_found.txt
 
-$(ECO_STAMP_DIR)/apply: $(ECO_DIR)/8_patch.json $(BUILD_DIR)/7_eco.odb FORCE
-	@scripts/stamp.sh $@ "$(SDC_FILE)" $(ECO_DIR)/8_patch.json $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/reports/scan_chains.txt \
-	  $(ECO_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)
+ECO_PATCH_SCRIPTS := eco/readback/apply.tcl eco/readback/place.tcl
+ECO_ROUTE_SCRIPTS := eco/readback/route.tcl eco/readback/route.sh
+ECO_REPAIR_SCRIPTS := eco/readback/repair.tcl eco/readback/place.tcl eco/readback/session.tcl eco/readback/report.tcl
 
 # patch, route, repair and route again, each step on the database of the one before
-$(ECO_DIR)/9_readback.odb: $(ECO_STAMP_DIR)/apply | $(LIB_DIR)/done
+$(ECO_STAMP_DIR)/apply: $(ECO_DIR)/8_patch.json $(BUILD_DIR)/7_eco.odb FORCE
+	@scripts/stamp.sh $@ "$(SDC_FILE)" $(ECO_DIR)/8_patch.json $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/reports/scan_chains.txt \
+	  $(ECO_PATCH_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)
+
+$(ECO_DIR)/8_patch.odb: $(ECO_STAMP_DIR)/apply | $(LIB_DIR)/done
 	$(call eco_stage,8_patch,env $(ECO_ENV) ECO_START_DB=$(BUILD_DIR)/7_eco.odb \
 	  ECO_CHAIN_FILE=$(BUILD_DIR)/reports/scan_chains.txt $(OPENROAD) eco/readback/apply.tcl)
 	@cat $(ECO_REPORT_DIR)/8_patch.txt
+
+$(ECO_STAMP_DIR)/patch-route: $(ECO_DIR)/8_patch.odb FORCE
+	@scripts/stamp.sh $@ "" $(ECO_DIR)/8_patch.odb $(ECO_REPORT_DIR)/8_patch_nets.txt $(ECO_ROUTE_SCRIPTS) $(FLOW_SCRIPTS)
+
+$(ECO_DIR)/8_patch_routed.odb: $(ECO_STAMP_DIR)/patch-route | $(LIB_DIR)/done
 	$(call eco_stage,8_patch_route,env $(ECO_ENV) eco/readback/route.sh 8_patch)
-	$(call eco_stage,9_repair,env $(ECO_ENV) ECO_START_DB=$(BUILD_DIR)/7_eco.odb $(OPENROAD) eco/readback/repair.tcl)
+
+$(ECO_STAMP_DIR)/repair: $(ECO_DIR)/8_patch_routed.odb FORCE
+	@scripts/stamp.sh $@ "$(SDC_FILES)" $(ECO_DIR)/8_patch_routed.odb $(ECO_DIR)/8_patch_routed.spef \
+	  $(ECO_REPORT_DIR)/8_patch_cells.txt $(ECO_REPAIR_SCRIPTS) $(ECO_ROUTE_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_FILES)
+
+$(ECO_DIR)/9_readback.odb: $(ECO_STAMP_DIR)/repair | $(LIB_DIR)/done
+	$(call eco_stage,9_repair,env $(ECO_ENV) $(OPENROAD) eco/readback/repair.tcl)
 	$(call eco_stage,9_repair_route,env $(ECO_ENV) ECO_ROUTED_BEFORE=8_patch_routed eco/readback/route.sh 9_repair)
 	cp $(ECO_DIR)/9_repair_routed.odb $(ECO_DIR)/9_readback.odb
 	cp $(ECO_DIR)/9_repair_routed.def $(ECO_DIR)/9_readback.def
 	cp $(ECO_DIR)/9_repair_routed.v $(ECO_DIR)/9_readback.v
 	cp $(ECO_DIR)/9_repair_routed.spef $(ECO_DIR)/9_readback.spef
-	$(call eco_stage,9_readback_report,env $(ECO_ENV) ECO_DB=$(ECO_DIR)/9_readback.odb \
-	  ECO_SPEF=$(ECO_DIR)/9_readback.spef $(OPENROAD) eco/readback/report.tcl)
+	$(call eco_stage,9_readback_report,env $(ECO_ENV) TIMING_DB=$(ECO_DIR)/9_readback.odb \
+	  TIMING_SPEF=$(ECO_DIR)/9_readback.spef TIMING_OUT=$(ECO_DIR)/timing_9_readback $(OPENROAD) eco/readback/report.tcl)
+	@tail -n 12 $(ECO_DIR)/timing_9_readback/table.txt
 
 $(ECO_DIR)/9_readback.gds: $(ECO_DIR)/9_readback.odb
 	$(call eco_stage,9_readback_gds,scripts/stream_gds.sh $(ECO_DIR)/9_readback.def $@)
@@ -119,7 +134,7 @@ readback-views-timing: $(ECO_VIEW_DIR)/done | $(LIB_DIR)/done
 # the ECO's timing sessions, every mode and corner, against the ECO's sign-off run
 readback-timing-compare: | $(LIB_DIR)/done
 	TIMING_DB=$(ECO_DIR)/9_readback.odb TIMING_SPEF=$(ECO_DIR)/9_readback.spef \
-	  TIMING_SIGNOFF=$(ECO_SIGNOFF_OUT)/report.json TIMING_OUT=$(ECO_DIR)/timing_signoff TIMING_JOBS=3 \
+	  TIMING_SIGNOFF=$(ECO_SIGNOFF_OUT)/report.json TIMING_OUT=$(ECO_DIR)/timing_signoff TIMING_JOBS=$(TIMING_JOBS) \
 	  $(OPENROAD) eco/readback/report.tcl
 
 # each damaged input must fail its check, on the ECO database

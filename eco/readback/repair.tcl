@@ -83,10 +83,44 @@ global_route -start_incremental
 set_dont_touch [get_cells *]
 if {$kind eq "hold"} {
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -max_buffer_percent 1
-} else {
-  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_size_down -max_buffer_percent 1
 }
 unset_dont_touch [get_cells *]
+
+# Setup repair on the routed database stops with RSZ-0074, and a miss here comes from the loads
+# that the patch put on release nets. Those loads get a buffer of their own on every net of the
+# failing paths, so the release net sees one input again.
+if {$kind eq "setup"} {
+  set patch_cells [dict create]
+  foreach line [load_lines $eco_dir/reports/8_patch_cells.txt] {
+    dict set patch_cells [lindex $line 0] 1
+  }
+  set isolated [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      if {[dict exists $isolated $name]} {
+        continue
+      }
+      set loads [list]
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[dict exists $patch_cells [get_full_name [get_cells -of_objects $load]]]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] > 0} {
+        dict set isolated $name 1
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins $loads \
+          -buffer_name readback_isolation_[dict size $isolated] -net_name readback_isolation_net_[dict size $isolated]
+      }
+    }
+  }
+  puts "setup repair: [dict size $isolated] release nets given a buffer for the patch's loads"
+}
 
 set added [list]
 foreach inst [$block getInsts] {
