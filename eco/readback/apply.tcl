@@ -7,6 +7,7 @@ source flow/rre/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/finish.tcl
 source eco/readback/place.tcl
+source eco/readback/chains.tcl
 
 set start_db $::env(ECO_START_DB)
 set eco_dir $::env(ECO_DIR)
@@ -177,6 +178,7 @@ foreach line $chain_lines {
 }
 set root_clock [[$block findBTerm clk] getNet]
 set stitched [list]
+set inserts [list]
 foreach flop $flops {
   lassign [pin_centre [$flop findITerm CLK]] x y
   set best {}
@@ -216,33 +218,14 @@ foreach flop $flops {
     dict set chain_of $name [list $chain $index [lindex [dict get $chain_of $name] 2]]
     incr index
   }
+  lappend inserts [list [$flop getName] $chain [$neighbour getName]]
   lappend stitched [format "%s: clock %s, chain %d after %s (%.2f um away)" [$flop getName] \
     [[[$flop findITerm CLK] getNet] getName] $chain [$neighbour getName] [expr {$distance / 1000.0}]]
 }
 
-# The chain report, with the new registers in their places. Each register inverts, so the
-# registers after a new one change their inversion.
-set file [open $eco_dir/reports/scan_chains.txt w]
-set total 0
-dict for {chain names} $order {
-  incr total [llength $names]
-}
-foreach line $chain_lines {
-  if {[regexp {^\d+ \d+ \d+ } $line]} {
-    break
-  }
-  if {[string match "flops *" $line]} {
-    set line "flops $total"
-  }
-  puts $file $line
-}
-foreach chain [lsort -integer [dict keys $order]] {
-  foreach name [dict get $order $chain] {
-    lassign [dict get $chain_of $name] chain_number position domain
-    puts $file [format "%d %d %d %s %s" $chain $position [expr {$position % 2}] $name $domain]
-  }
-}
-close $file
+# the chain report with the new registers in their places, and the insertions for a later report
+write_chain_report $chain_file $eco_dir/reports/scan_chains.txt $inserts [$root_clock getName]
+save_lines $eco_dir/reports/8_patch_scan.txt [lmap insert $inserts {join $insert " "}]
 
 # fillers under the new cells
 lassign [refill_under $block $created] fillers_removed fillers_added

@@ -57,7 +57,7 @@ $(ECO_DIR)/8_patch.json: $(ECO_STAMP_DIR)/patch | $(LIB_DIR)/done
 	  --out $@ --summary $(ECO_REPORT_DIR)/8_patch_cells_found.txt)
 	@head -n 6 $(ECO_REPORT_DIR)/8_patch_cells_found.txt
 
-ECO_PATCH_SCRIPTS := eco/readback/apply.tcl eco/readback/place.tcl
+ECO_PATCH_SCRIPTS := eco/readback/apply.tcl eco/readback/place.tcl eco/readback/chains.tcl
 ECO_ROUTE_SCRIPTS := eco/readback/route.tcl eco/readback/route.sh
 ECO_REPAIR_SCRIPTS := eco/readback/repair.tcl eco/readback/place.tcl eco/readback/session.tcl eco/readback/report.tcl
 
