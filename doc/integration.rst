@@ -312,6 +312,28 @@ from the date line of the SPEF files and the sources named in
 byte. ``make views-timing`` (711 s) and ``make views-faults`` (89 s) then
 ran on the same copy.
 
+The views of release 1.1 are built the same way by ``make readback-views``
+from the database of the read-back ECO, ``build/readback/9_readback.odb``,
+into ``build/readback/views``, with the chain report of the ECO
+(``build/readback/reports/scan_chains.txt``). They differ from those of
+release 1.0 only where the ECO does: its 16 cells and 4 registers in the
+netlists, the SPEF and the GDS, and chain 13 of the scan description, which
+holds the 4 new registers at positions 223, 226, 231 and 234 and has 932
+flops. The pins and the LEF are those of release 1.0. The constraints
+differ only in the reference register of the ``clk`` port budgets,
+``u_reassembly.r3_base[1]_reg`` in place of
+``u_reassembly.verdict_sn[18]_reg``, because the new registers move the
+mean clock arrival that picks it. The step (the
+ECO's run record) took about 35 minutes at three threads beside the ECO's
+sign-off, with the three corners' models written side by side, and every
+view check passed: 566 pin shapes clear of the obstructions, the scan
+trace equal to the chain report flop by flop, and 5,125 cycles of MBIST.
+``make readback-views-timing`` then held the models of the ECO database
+against its sign-off run: 1,146 late figures from 38.9 ps pessimistic to
+6.0 ps optimistic and 1,146 early figures from 28.6 ps pessimistic to 6.0 ps
+optimistic, none optimistic by more than 10 ps, the same ranges as on the
+release 1.0 database.
+
 Abstract
 ~~~~~~~~
 

@@ -1,6 +1,107 @@
 Enshrine-RRE release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one RTL change carried into the released
+layout as a functional ECO, and with two defects of the hand-off views
+mended. A stored PDU read back for a release that has lost the
+buffer-return port to the PDCP stage for 16 cycles in a row makes
+``mac_ready`` low for one cycle, so that an idle slot reaches the PDCP stage
+and the read-back takes it. The layout of release 1.0 stays as released
+apart from the cells of the change.
+
+The frozen RTL, bench and flow scripts of release 1.0 are unchanged. The RTL
+change and its bench case are the patches ``eco/readback/rtl.patch`` and
+``eco/readback/bench.patch``, which ``make`` applies to a copy of the
+sources. ``make signoff`` builds the 1.0 database, signs off release 1.0 on
+it, and in parallel runs the ECO (``eco/readback/``) and its sign-off with
+``signoff/rre_readback.toml``, whose ``[frozen]`` table holds the ECO to the
+1.0 database. The figures below come from the ECO's run on a copy of the
+release 1.0 run's build folder at commit d83a42d, recorded in the run record
+"Release 1.1: the read-back ECO on the release 1.0 database";
+``signoff run signoff/rre_readback.toml --record`` gave ``SIGNOFF PASS
+rre_readback: 29 passed``.
+
+What changed from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The read-back count above (``u_delivery.readback_lost_cycles``, 4
+  registers). In release 1.0 the release's own attempts already force an
+  idle slot every 17 cycles while a read-back waits, so each read-back
+  waited at most 26 cycles there too, and the case of DR-46 does not fail on
+  1.0 (the design review, DR-46). The change shortens a release under
+  duplicate load: 4 read-backs left within 67 cycles of the release's slots
+  against 114 on 1.0, and 12 within 134 cycles against 286. The interface
+  document, section Enabling and disabling a bearer, bounds each read-back's
+  wait at 26 cycles while the queue has 24 free places when the idle slot
+  reaches the PDCP stage.
+- The abstract LEF leaves a clear ring around every pin shape, the M9
+  supply straps included, where release 1.0 obstructed the whole block on M1
+  to M9.
+- Each corner has an early timing model, ``rre_<corner>_early.lib``, with
+  the shortest clock-to-output and input-to-output delays, beside the late
+  one; a chip timer reads it as the corner's minimum library.
+
+ECO figures
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+   * - Patch
+     - 5 changed endpoints (``u_op_insert.ready_q_reg`` and the 4 new
+       registers), 16 cells and 4 registers added in free sites, 1 pin
+       reconnected, no cell removed, resized or moved; every reused net and
+       every nearly constant endpoint proved by SAT
+   * - Route
+     - 44 nets routed, every other wire kept, 0 markers in one round
+       (2,362 s at 8 threads); no repair buffer needed
+   * - Frozen against release 1.0
+     - pins, pin order, outline and placement unchanged; 20 cells added, 76
+       nets rerouted, within the bounds set from the patch (36 and 114)
+   * - Function
+     - ``equiv`` against the resynthesised patched RTL, ``rtl`` against the
+       patched sources, 12 of 12 bench runs, 24 of 24 gate-level runs,
+       99.4% of lines and 99.1% of branches, 27 of 30 and 19 of 20 mutants
+   * - Setup at SS
+     - +0.3 ps (func and mbist), +65.2 ps at TT, +1.12 ns in shift
+   * - Hold
+     - +10.0 ps (FF), +12.6 ps (SS), +14.2 ps (TT)
+   * - IR drop, power
+     - 1.21%, 125.3 mW at TT
+   * - Scan
+     - chain 13 holds the 4 new registers (932 flops), the other 15 chains
+       are those of release 1.0
+   * - Views
+     - every view check passes; the late and early models lie within 10 ps
+       of sign-off's port figures (1,146 figures each)
+   * - Own checks
+     - 9 of 10; scan capture fails (below)
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- DR-49 (serious, also in release 1.0): configuration reads of CFG0
+  issued back to back under full load take every forced slot, and a release
+  under way does not end until they pause. The interface document, section
+  Where requests meet, states the order; the fix is for a later release.
+- DR-50 (minor, also in 1.0): ``buf_ready`` low in exactly the cycles in
+  which the idle slots reach the PDCP stage delays a read-back without
+  bound.
+- DR-51 (minor): no bench case tells the 1.1 RTL from 1.0's, since the
+  release attempts of 1.0 already bound each read-back at 26 cycles.
+- Setup at SS has 0.3 ps of slack after the ECO, against 9.6 ps in 1.0.
+- A ``make signoff`` of release 1.1 from a clean clone has not run yet.
+- The own check scan-capture fails on the ECO database: no bypass bit of
+  the deadline macro reaches a downstream flop, where one did on release
+  1.0; the cause was not looked into.
+- The four bench mutants, the scan limits around the macros and the message
+  model's run time stay as listed for release 1.0 below.
+
 Release 1.0
 -----------
 

@@ -180,3 +180,23 @@ global-route overflow or DRC counts.
      - 0
      - 13,589 (sign-off)
      - ``2026-12-26-release-1.0.rst``
+   * - session timing of every mode and corner with the clock-gate view, on the release 1.0 database
+     - 8a618fb
+     - timing sessions against sign-off
+     - +9.6 (func SS, equal to sign-off)
+     - 0
+     - +10.0 (FF), +11.8 (shift SS, as sign-off)
+     - 
+     - 
+     - 
+     - ``2026-12-26-shift-hold-sessions.rst``
+   * - read-back ECO on a copy of the release 1.0 build folder, release 1.1
+     - d83a42d
+     - patch routed, views, sign-off (SIGNOFF PASS), own checks
+     - +0.3 (func and mbist SS, sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0
+     - 13,592 (sign-off)
+     - ``2026-12-26-release-1.1-readback-eco.rst``
