@@ -22,7 +22,8 @@ it, and in parallel runs the ECO (``eco/readback/``) and its sign-off with
 release 1.0 run's build folder at commit d83a42d, recorded in the run record
 "Release 1.1: the read-back ECO on the release 1.0 database";
 ``signoff run signoff/rre_readback.toml --record`` gave ``SIGNOFF PASS
-rre_readback: 29 passed``.
+rre_readback: 29 passed``, and ``--release`` on the same database ``SIGNOFF
+PASS rre_readback: 30 passed``.
 
 What changed from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

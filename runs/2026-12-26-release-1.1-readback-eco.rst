@@ -201,6 +201,12 @@ here. The cause was not looked into; a likely one is that the patterns load
 the new read-back count with values that force ``mac_ready``'s register
 input to 0, where that register observed the bypass.
 
+``signoff run signoff/rre_readback.toml --release`` on the same database
+(``-j 7``, 3,836 s to its last check, beside the own checks and the CI)::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS rre_readback: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The CI of d83a42d (``make ci`` in a clean clone with an empty environment)
 passed 9 of 9 steps in 2,462 s on five cores beside these runs.
 
@@ -224,7 +230,5 @@ Not run or open
   step added nothing.
 - The own check scan-capture fails (above). ``make readback-checks-faults``
   was not run on the ECO database.
-- ``signoff run signoff/rre_readback.toml --release`` was started and had not
-  ended when this record was written.
 - The message model was not run: the protocol's release stays one atomic
   step in it, and ``mac_ready`` is only a guard there.

@@ -24,7 +24,7 @@ layout as a functional ECO: a read-back of a released bearer's stored PDU that
 loses the buffer-return port to P3 for 16 cycles in a row makes `mac_ready`
 low for one cycle (DR-46). The ECO added 16 cells and 4 registers in free
 sites, moved, removed and resized no cell of release 1.0, and routed 44 nets
-with every other wire kept. `signoff run signoff/rre_readback.toml --record` on the ECO database gave `SIGNOFF PASS rre_readback: 29 passed`, its `frozen` check judging the ECO against the 1.0 database. The two view defects of release 1.0
+with every other wire kept. `signoff run signoff/rre_readback.toml --record` on the ECO database gave `SIGNOFF PASS rre_readback: 29 passed`, its `frozen` check judging the ECO against the 1.0 database, and `--release` on the same database `SIGNOFF PASS rre_readback: 30 passed`, its record check matching the recorded figures (18 of 18). The two view defects of release 1.0
 are mended: the LEF leaves every pin clear of obstruction, and each corner has
 an early timing model.
 
@@ -108,9 +108,8 @@ Open:
   values that make `mac_ready`'s register input 0, and that register was the
   one flop which observed the deadline bypass; the patterns would then need
   to hold the count, as they hold `flight_from_lag[0]` of the drain.
-- `signoff run signoff/rre_readback.toml --release` was started on the ECO
-  database and had not ended when this commit was written; the own checks'
-  faults (`make readback-checks-faults`) were not run on the ECO database.
+- The own checks' faults (`make readback-checks-faults`) were not run on
+  the ECO database.
 - The ECO route's DRT-1231 stop of release 1.0 did not occur in the
   read-back ECO's route; its cause in the 1.0 route was not found.
 - The message protocol model takes 628 s in its last run and stays outside
