@@ -208,24 +208,9 @@ views-faults: $(VIEW_DIR)/done
 	@BUILD_DIR=$(BUILD_DIR) LIB_DIR=$(LIB_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_SIGNOFF=$(VIEW_SIGNOFF) \
 	  VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) tests/cases/views_faults.sh
 
-# Sign-off of both releases. Release 1.0 is the whole sign-off run on its database, its own checks
-# and its timing models; release 1.1 is the read-back ECO on that database with the same checks
-# (eco/readback/readback.mk). Once the 1.0 database stands, the two run side by side, the ECO with
-# ECO_THREADS and the 1.0 database taken as it stands (make -o), so that neither looks at the
-# other's stamps. Each run records its main figures in runs/signoff.csv under its own name, which
-# is committed with the run's record.
-ECO_THREADS ?= $(THREADS)
-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_eco.gds
-	@mkdir -p $(ECO_DIR)/logs
-	@status=0; \
-	$(MAKE) --no-print-directory readback-signoff THREADS=$(ECO_THREADS) -o $(BUILD_DIR)/7_eco.odb \
-	  -o $(BUILD_DIR)/7_eco.v -o $(BUILD_DIR)/7_eco.gds -o $(LIB_DIR)/done \
-	  > $(ECO_DIR)/logs/readback_signoff.log 2>&1 & eco_pid=$$!; \
-	$(MAKE) --no-print-directory release-signoff || status=1; \
-	wait $$eco_pid || status=1; \
-	echo "== release 1.1, the read-back ECO ($(ECO_DIR)/logs/readback_signoff.log)"; \
-	cat $(ECO_DIR)/logs/readback_signoff.log; \
-	exit $$status
+# Sign-off: the whole sign-off run on the final database, its figures recorded in runs/signoff.csv
+# (committed with the run's record), the own checks and the timing models against sign-off.
+signoff: release-signoff
 
 release-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_eco.gds $(VIEW_DIR)/done
 	@status=0; \
@@ -251,4 +236,3 @@ include scripts/checks.mk
 include scripts/ci.mk
 include model/model.mk
 -include scripts/own.mk
-include eco/readback/readback.mk

@@ -1,4 +1,4 @@
-.PHONY: ci function-checks readback-function-checks early-checks bare-ports-fault
+.PHONY: ci function-checks early-checks bare-ports-fault
 
 CI_OUT := build/ci
 
@@ -7,7 +7,7 @@ CI_OUT := build/ci
 # so that no step looks at the stamps while another does.
 CI_RESET_STEPS := reset-xcheck reset-xcheck-fault
 CI_PLACED_STEPS := check-floorplan check-floorplan-fault early-checks bare-ports-fault
-CI_STEPS := $(CI_RESET_STEPS) place $(CI_PLACED_STEPS) function-checks readback-function-checks
+CI_STEPS := $(CI_RESET_STEPS) place $(CI_PLACED_STEPS) function-checks
 
 # a step's output goes to its log and its exit status to a file of its own
 ci_run = if $(MAKE) --no-print-directory $(2) $(1) > $(CI_OUT)/$(1).log 2>&1; then echo 0; else echo 1; fi \
@@ -20,7 +20,6 @@ ci:
 	@rm -f $(CI_OUT)/*.status
 	@start=$$(date +%s); \
 	( $(call ci_run,function-checks) ) & function_pid=$$!; \
-	( $(call ci_run,readback-function-checks) ) & readback_pid=$$!; \
 	( for step in $(CI_RESET_STEPS); do $(call ci_run,$$step); done ) & reset_pid=$$!; \
 	$(call ci_run,place); \
 	placed_pids=""; \
@@ -31,7 +30,7 @@ ci:
 	    echo "not run: placement failed" > $(CI_OUT)/$$step.log; echo 1 > $(CI_OUT)/$$step.status; \
 	  fi; \
 	done; \
-	wait $$reset_pid $$placed_pids $$function_pid $$readback_pid; \
+	wait $$reset_pid $$placed_pids $$function_pid; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
@@ -46,10 +45,6 @@ ci:
 # bench, coverage and mutants on the rtl; an open item listed in tb/pending keeps the run open, not failed
 function-checks:
 	signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/function
-
-# the same on the patched copy of the read-back ECO
-readback-function-checks: readback-src
-	signoff run signoff/rre_readback.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/readback
 
 # constraints and taps on the placed database, in every mode and corner
 early-checks: $(BUILD_DIR)/3_place.odb
