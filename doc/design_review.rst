@@ -60,8 +60,9 @@ stale expiry and its watermark of 20 already holds.
        descriptor is accepted at the edge that resets the input register
        and is lost. AWREADY can stay high for two core cycles of reset.
      - serious
-     - Fixed. Every ready is its register ANDed with the raw reset input,
-       the AXI readies with both resets.
+     - Fixed. ``mac_ready`` is its register ANDed with the raw ``rst_n``.
+       The AXI4-Lite readies are ANDed with ``axil_rst_n``, and they follow
+       ``rst_n`` through ``core_ready`` at the next ``axi_clk`` edge (DR-22).
      - ``+test=reset``, in every phase of ``axi_clk_en``
    * - DR-05
      - ``bist_mode`` rises while the egress FIFO holds 10 entries and

@@ -225,12 +225,15 @@ Writes to ID, BEARERS, BIST_STATUS and BIST_FAIL are ignored with OKAY.
 Counters (RC) are 32 bits and wrap. Any write clears a counter, and a read
 does not. Events are counted one cycle after they happen, so an event in the
 core cycle of the clearing write, or in the cycle before it, is counted after
-the clear. ``rlc_sn_len`` selects 6 (0), 12 (1) or 18 (2 and 3) bits.
+the clear. The core cycle of a write is the first core cycle after the
+``axi_clk`` edge at which the later of its AW and W transfers completes. ``rlc_sn_len`` selects 6 (0), 12 (1) or 18 (2 and 3) bits.
 ``pdcp_sn_len`` selects 12 (0) or 18 (1) bits. A bearer is configured while
-it is disabled and CFG0 bit 5 reads 0. A write to CFG0 or CFG1 applies to
+it is disabled and CFG0 bit 5 reads 0. A write to CFG0 applies to
 descriptors that reach the header stage after the write, and a descriptor
-already past it keeps the old value. A new CFG1 duration applies from the
-next start of the timer, and a running timer keeps its deadline. The
+already past it keeps the old value. The timer unit reads CFG1 when it
+writes a start at its visit, so a start requested before a CFG1 write and
+written after it takes the new duration, and a running timer keeps its
+deadline. The
 bearer's window state is cleared by ``rst_n`` and by the release that
 follows disabling the bearer (section Enabling and disabling a bearer).
 
@@ -263,8 +266,9 @@ against the edges as they stand when the descriptor reaches the reassembly
 unit, so a segment whose SN fell below the edge while it was in flight is
 discarded and never reopens a completed SDU.
 
-An AM descriptor with the poll bit set raises the poll cause for its bearer,
-whether it is kept or discarded.
+An AM descriptor of an enabled bearer (enable bit 1 and CFG0 bit 5 at 0)
+with the poll bit set raises the poll cause for its bearer, whether it is
+kept or discarded.
 
 Reassembly
 ~~~~~~~~~~
@@ -564,8 +568,8 @@ Resets
 Both resets are synchronous and active low, and each must stay low for at
 least 4 core cycles, so that the AXI4-Lite side sees at least two
 ``axi_clk`` edges. No port accepts a transfer at an edge where the reset of
-the logic behind it is low: ``mac_ready`` is low in every cycle in which
-``rst_n`` is low. ``axil_awready``, ``axil_wready`` and ``axil_arready``
+the logic behind it is low: ``mac_ready``, ``dec_valid``, ``buf_valid``
+and ``sts_valid`` are low in every cycle in which ``rst_n`` is low. ``axil_awready``, ``axil_wready`` and ``axil_arready``
 are low while ``axil_rst_n`` is low. They are also low at every ``axi_clk``
 edge after the first ``axi_clk`` edge at which ``rst_n`` is low, until the
 core has initialised.
@@ -583,8 +587,9 @@ is not reset. An access that was in progress completes, and a read whose
 answer was lost returns 0.
 
 ``axil_rst_n`` alone resets the AXI4-Lite protocol logic. Accesses in
-progress are dropped without a response. Traffic and core state are not
-affected.
+progress are dropped without a response. A write whose AW and W transfers
+have both completed has taken effect, and one that lacks either has none.
+Traffic and core state are not affected.
 
 The MBIST status (``bist_done``, ``bist_fail``, BIST_STATUS and BIST_FAIL)
 is cleared by ``bist_start`` and by a reset in which both resets are low

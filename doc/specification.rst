@@ -789,8 +789,10 @@ that samples it low.
      - the AXI4-Lite protocol logic
 
 The minimum of 4 core cycles gives two ``axi_clk`` edges in any phase, which
-the AXI side needs, while every ``clk`` register is cleared at the first
-edge. No port accepts a transfer at an edge where the reset of the logic
+the AXI side needs. The core takes a registered copy of ``rst_n``
+(``core_rst_n``), so its registers are cleared at the second edge with
+``rst_n`` low, and only the ports that follow the pin (``mac_ready`` and the
+output valids) react in the first cycle. No port accepts a transfer at an edge where the reset of the logic
 behind it is low, with one exception. The AXI4-Lite port can still accept an
 access at the first ``axi_clk`` edge at which ``rst_n`` is low, and that
 access has no effect.
@@ -808,7 +810,12 @@ access has no effect.
   ``rst_n`` is low therefore completes with SLVERR and has no effect, and a
   read returns 0.
 - ``dec_valid``, ``buf_valid`` and ``sts_valid`` are their registers ANDed
-  with the raw ``rst_n`` and ``~hold``.
+  with ``core_rst_n`` and with ``~output_hold``, where ``output_hold`` is
+  ``hold`` ORed with the raw ``~rst_n``. Their transfer events take the same
+  term, so that a transfer offered in the first cycle of a reset neither
+  completes at the port nor leaves its queue. The path from
+  the ``rst_n`` pin to ``dec_valid`` has 151 ps of slack in the budgets
+  (1,176 - 400 - 590 - 35 ps).
 
 The MBIST status is cleared by ``bist_start`` and by a reset in which both
 resets are low together, and is kept through ``rst_n`` alone, so it can be

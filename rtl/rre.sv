@@ -64,6 +64,12 @@ module rre
 
   assign hold = test_mode | bist_mode;
 
+  // the output valids also fall with the raw pin, a cycle ahead of the registered core reset,
+  // so that no transfer completes at an edge where rst_n is low
+  logic output_hold;
+
+  assign output_hold = hold | ~rst_n;
+
   // core reset, registered once so that the pin drives only this register and mac_ready,
   // which keeps the raw pin fast for the ready rule while the register feeds the reset tree
   logic core_rst_n;
@@ -750,7 +756,7 @@ module rre
   rre_delivery u_delivery (
     .clk                     (clk),
     .rst_n                   (core_rst_n),
-    .hold                    (hold),
+    .hold                    (output_hold),
     .cut_valid               (cut_valid),
     .cut_bearer              (cut_bearer),
     .cut_handle              (cut_handle),

@@ -210,6 +210,8 @@ module rre_tb;
       rst_low_edges = rst_n ? 0 : rst_low_edges + 1;
     if (!rst_n && mac_ready)
       fail("mac_ready high while rst_n is low");
+    if (!rst_n && (dec_valid || buf_valid || sts_valid))
+      fail($sformatf("output valid high while rst_n is low (dec %0d buf %0d sts %0d)", dec_valid, buf_valid, sts_valid));
     if (axi_clk_en && (!axil_rst_n || rst_low_edges > 1) && (axil_awready || axil_wready || axil_arready))
       fail($sformatf("axi4-lite ready high (aw %0d w %0d ar %0d) with rst_n low for %0d axi_clk edges, axil_rst_n %0d",
                      axil_awready, axil_wready, axil_arready, rst_low_edges, axil_rst_n));
@@ -900,6 +902,34 @@ module rre_tb;
     finish_test();
   endtask
 
+  // a descriptor, a handle and a trigger wait with their readies low, then rst_n is low for the
+  // minimum length with every ready high; the monitor fails any valid high in those cycles
+  task automatic reset_with_outputs_waiting();
+    int waited = 0;
+    ready_driver_on = 0;
+    dec_ready = 0;
+    buf_ready = 0;
+    sts_ready = 0;
+    void'(stimulus.offer_full(1, 0, 0, 100, 1));
+    void'(stimulus.offer_full(1, 0, 0, 100));
+    while (!(dec_valid && buf_valid && sts_valid) && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!(dec_valid && buf_valid && sts_valid))
+      fail($sformatf("outputs not all waiting before the reset (dec %0d buf %0d sts %0d)", dec_valid, buf_valid, sts_valid));
+    rst_n = 0;
+    forget_config();
+    stimulus.offers.delete();
+    dec_ready = 1;
+    buf_ready = 1;
+    sts_ready = 1;
+    wait_cycles(4);
+    rst_n = 1;
+    ready_driver_on = 1;
+    wait_mac_ready(40, "after a reset with the outputs waiting");
+  endtask
+
   task automatic test_reset();
     int bearers [$];
     int cycles;
@@ -954,6 +984,9 @@ module rre_tb;
       bearers.push_back(b);
     for (int i = 0; i < bearers.size(); i++)
       configure(bearers[i], cfg0_value(1, i % 2, i % 3 == 0 ? 6 : 12, i % 2 ? 18 : 12), cfg1_value(2000, 2000));
+    reset_with_outputs_waiting();
+    for (int b = 0; b < bearers.size(); b++)
+      configure(bearers[b], cfg0_value(1, b % 2, b % 3 == 0 ? 6 : 12, b % 2 ? 18 : 12), cfg1_value(2000, 2000));
     for (int phase = 0; phase < 2; phase++)
       for (int in_flight = 0; in_flight < 2; in_flight++) begin
         reset_in_traffic(1, 0, 1'(phase), 1'(in_flight), bearers);
