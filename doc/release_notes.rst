@@ -12,18 +12,22 @@ buffer-return port to the PDCP stage for 16 cycles in a row makes
 and the read-back takes it. The layout of release 1.0 stays as released
 apart from the cells of the change.
 
-The frozen RTL, bench and flow scripts of release 1.0 are unchanged. The RTL
-change and its bench case are the patches ``eco/readback/rtl.patch`` and
-``eco/readback/bench.patch``, which ``make`` applies to a copy of the
-sources. ``make signoff`` builds the 1.0 database, signs off release 1.0 on
-it, and in parallel runs the ECO (``eco/readback/``) and its sign-off with
-``signoff/rre_readback.toml``, whose ``[frozen]`` table holds the ECO to the
-1.0 database. The figures below come from the ECO's run on a copy of the
-release 1.0 run's build folder at commit d83a42d, recorded in the run record
-"Release 1.1: the read-back ECO on the release 1.0 database";
-``signoff run signoff/rre_readback.toml --record`` gave ``SIGNOFF PASS
-rre_readback: 29 passed``, and ``--release`` on the same database ``SIGNOFF
-PASS rre_readback: 30 passed``.
+Release 1.1 is not signed off. The sign-off command passed on its ECO
+database, but the project's own scan-capture check fails there (below), and
+a design is signed off only when the sign-off command passes at every level
+and the own checks pass. The pending list names the check.
+
+The ECO runs at commit 5a49111, where the RTL change and its bench case are
+the patches ``eco/readback/rtl.patch`` and ``eco/readback/bench.patch``,
+applied to a copy of the sources, and ``make signoff`` builds the 1.0
+database, signs off release 1.0 on it, and in parallel runs the ECO
+(``eco/readback/``) and its sign-off with ``signoff/rre_readback.toml``,
+whose ``[frozen]`` table holds the ECO to the 1.0 database. The figures below
+come from the ECO's run on a copy of the release 1.0 run's build folder at
+commit d83a42d, recorded in the run record "Release 1.1: the read-back ECO
+on the release 1.0 database". ``signoff run signoff/rre_readback.toml
+--record`` gave ``SIGNOFF PASS rre_readback: 29 passed``, and ``--release``
+on the same database ``SIGNOFF PASS rre_readback: 30 passed``.
 
 What changed from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -19,14 +19,22 @@ centre.
 
 ## Status
 
+**The sources at this commit are not laid out.** They hold release 1.1's
+read-back change and the repairs made since (the design review), and the
+next layout is a new run of the whole flow on them; until it is signed off,
+the figures below are those of release 1.1's database.
+
 **Release 1.1** is release 1.0 with one RTL change, carried into the released
 layout as a functional ECO: a read-back of a released bearer's stored PDU that
 loses the buffer-return port to P3 for 16 cycles in a row makes `mac_ready`
 low for one cycle (DR-46). The ECO added 16 cells and 4 registers in free
 sites, moved, removed and resized no cell of release 1.0, and routed 44 nets
-with every other wire kept. `signoff run signoff/rre_readback.toml --record` on the ECO database gave `SIGNOFF PASS rre_readback: 29 passed`, its `frozen` check judging the ECO against the 1.0 database, and `--release` on the same database `SIGNOFF PASS rre_readback: 30 passed`, its record check matching the recorded figures (18 of 18). The two view defects of release 1.0
-are mended: the LEF leaves every pin clear of obstruction, and each corner has
-an early timing model.
+with every other wire kept. `signoff run signoff/rre_readback.toml --record` on the ECO database gave `SIGNOFF PASS rre_readback: 29 passed`, its `frozen` check judging the ECO against the 1.0 database, and `--release` on the same database `SIGNOFF PASS rre_readback: 30 passed`, its record check matching the recorded figures (18 of 18).
+**Release 1.1 is not signed off**, because the own check scan-capture fails
+on its database (below), and the pending list `tb/pending` names that check.
+Its ECO scripts run at commit `5a49111` (`eco/readback/`). The two view
+defects of release 1.0 are mended in it: the LEF leaves every pin clear of
+obstruction, and each corner has an early timing model.
 
 **Release 1.0** is commit `2ec5961`, signed off (`SIGNOFF PASS rre: 28 passed`
 from `make signoff THREADS=8` in a clean clone, and 29 passed with
@@ -114,7 +122,7 @@ Open:
   read-back ECO's route; its cause in the 1.0 route was not found.
 - The message protocol model takes 628 s in its last run and stays outside
   CI; it was not run for this change, which leaves its release atomic.
-- `tb/pending`, the sign-off command's one list of open items, is empty.
+- `tb/pending`, the sign-off command's list of open items, holds the scan-capture row.
 
 The flow repairs and reports timing after the clock tree with one corner
 loaded a session. The read-back ECO's repair and report sessions load one
