@@ -863,8 +863,11 @@ all 18 collars, and the address and pattern registers are shared by macro
 depth. Bank bypass bits 10 to 45 are one set of 36 flops for all eight banks.
 The write-data pins with no observe register (bank bits 46 to 63, 41 bits of
 the configuration collar, 12 of the deadline collar and 14 of the RLC-state
-collar) are covered only by the MBIST. The deadline bypass reaches a single
-downstream flop.
+collar) are covered only by the MBIST. Beyond its own collar, the deadline
+macro's read data reaches only the expiry flags of the visited bearer in the
+op-insert unit, through a timer expiry, so the patterns hold the timer's gap
+flags at 1 and clear the start, stop, expiry and release flags of the visited
+bearer.
 
 Checks of the views
 -------------------

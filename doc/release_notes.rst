@@ -103,7 +103,10 @@ Known limitations
 - A ``make signoff`` of release 1.1 from a clean clone has not run yet.
 - The own check scan-capture fails on the ECO database: no bypass bit of
   the deadline macro reaches a downstream flop, where one did on release
-  1.0; the cause was not looked into.
+  1.0. The cause lies in the check's patterns, which seldom opened the
+  deadline macro's one observing path (the timer expiry into the op-insert
+  unit's flags of the visited bearer) and missed it once the four new
+  registers changed the random fill.
 - The four bench mutants, the scan limits around the macros and the message
   model's run time stay as listed for release 1.0 below.
 
