@@ -11,6 +11,9 @@ DR-40 to DR-43 come from the two protocol models, and DR-44 from a
 gate-level simulation. Rows DR-45 to DR-48 come from a review of the plan as
 changed after the freeze, and DR-49 to DR-52 from a review of the read-back
 change of release 1.1, each shown by a probe bench run on the patched RTL.
+DR-53 to DR-59 are faults shown at the ports of release 1.1 with legal
+input, against the interface document, the requirements and TS 38.322 and
+TS 38.323. Each of their bench cases fails on the RTL of release 1.1.
 
 The last column names the bench run that covers a row by its plusarg
 (``+test=NAME``), or the model or flow run. Every bench run passes on the
@@ -154,13 +157,11 @@ stale expiry and its watermark of 20 already holds.
      - An AM SDU is marked received at R3 and then discarded by PDCP beyond
        the store span, so uplink RLC acknowledges a PDU that was dropped.
      - serious
-     - Fixed. The reassembly unit takes the span decision before it marks
-       the SN, on ``RX_DELIV`` read at R1. An SDU within the span or below
-       ``RX_DELIV`` there is marked at once and cannot be discarded for the
-       span at P2. One beyond it stays unmarked, P2 judges it, and if P2
-       takes it a late mark operation marks the SN after P3. An SDU
-       discarded for the span is never seen as received and a later copy
-       is accepted (the specification, section AM store span).
+     - Fixed. An SDU discarded for the span is never marked received, and a
+       later copy is accepted. The mark follows the PDCP stage's decision
+       (DR-54): the reassembly unit marks at once only an SDU that P2 cannot
+       discard for the span, and a late mark operation marks any other SDU
+       that P2 takes (the specification, section AM store span).
      - ``+test=pdcp`` (an AM SDU beyond the span stays unmarked and its copy is accepted), ``+test=random``
    * - DR-17
      - When a gap closes with a full store, PDUs already in the pipeline
@@ -591,3 +592,34 @@ stale expiry and its watermark of 20 already holds.
      - note
      - Fixed in the documents. The sentence names the start hold.
      - none, the behaviour is unchanged
+   * - DR-53
+     - AM bearer, 12-bit SNs, ``RX_DELIV`` = ``RX_NEXT`` = 10. The sender's
+       discard timer drops PDCP SNs 10 to 59, so RLC SNs 10 to 29 carry
+       COUNTs 60 to 79. Each is a span discard that leaves ``RX_NEXT`` at
+       10, so t-Reordering never starts, SN 10 is never marked, and
+       SPAN_DISCARDS rises until the bearer is disabled.
+     - serious
+     - Fixed. An AM span discard raises ``RX_NEXT`` up to its COUNT, not
+       past it, and t-Reordering follows its usual rule, so the expiry
+       moves ``RX_DELIV`` to that COUNT and the copies fall within the span.
+       ``RX_NEXT`` and ``RX_REORD`` are carried as 18-bit offsets, and an
+       edge 64 or more ahead counts as beyond every stored PDU (the
+       interface document, section PDCP stage; the specification, section
+       AM receive span).
+     - ``+test=pdcp`` (skips of 50, 100 and 2,000 COUNTs, the 20 SDUs delivered in COUNT order), ``+test=random``
+   * - DR-54
+     - 12-bit PDCP SNs, ``RX_DELIV`` 100, COUNTs 101 to 109 stored. COUNT
+       100 moves ``RX_DELIV`` to 110, and 1 to 4 cycles later an SDU with
+       PDCP SN 2,148 + j arrives (j from 2 to 8). R2 judges it below 100 on
+       the edge read at R1 and marks it, and P2 discards it as a duplicate,
+       although against 110 it is a span discard. The SN is acknowledged
+       and the SDU is lost.
+     - serious
+     - Fixed. P2 decides on the ``RX_DELIV`` that the PDU meets, and the
+       mark follows. R2 marks at once only for D < 48 or D >= 2^(N-1) + 256,
+       with no t-Reordering expiry of the bearer among the four items ahead.
+       Every other AM SDU gets a late mark if P2 stores, delivers or
+       discards it as a duplicate. P2 asserts that no SDU marked at R2 is
+       discarded for the span (the interface document, section Reassembly;
+       the specification, section AM store span).
+     - ``+test=pdcp`` (1 to 5 cycles behind, j = 2 and 8, the copy accepted; SDUs 2 to 5 slots behind an expiry that moves ``RX_DELIV`` from 10 to 2,010)

@@ -299,20 +299,27 @@ stage) is never marked received. ``RX_Next``, ``RX_Next_Highest`` and the
 reception map keep their values, an open slot of the SN stays open when the
 SDU was a full SDU, and a later copy of the SN is accepted again. A
 completed SDU's slot is closed, and the segment's and the SDU's references
-are both given back. To know this before the SN is marked, the reassembly
-unit compares the SDU's COUNT with ``RX_DELIV`` as left by the PDUs and
-t-Reordering expiries of the bearer that entered the pipeline (accepted or
-inserted) five or more cycles before the SDU:
+are both given back. The PDCP stage decides on the ``RX_DELIV`` that the SDU
+meets there, and the mark follows that decision: the SN is marked when the
+SDU is stored, delivered or discarded as a duplicate, and stays unmarked when
+it is discarded for the span.
 
-- less than 48 above it: the SN is marked at once,
-- below it: the SN is marked at once, and the PDCP stage discards the SDU
-  as a duplicate,
-- 48 or more above it: the SN is not marked, the SDU does not raise
-  ``RX_Next_Highest`` or close an open slot, and the PDCP stage judges it
-  against its own ``RX_DELIV``. If the PDCP stage takes it (stored,
-  delivered, or discarded as a duplicate), a late mark marks the SN, raises
-  ``RX_Next_Highest`` and closes an open slot of the SN with its reference
-  given back, as a kept AM full SDU would.
+The reassembly unit marks the SN at once only where the PDCP stage cannot
+discard the SDU for the span. It derives the SDU's COUNT against
+``RX_DELIV`` as left by the PDUs and t-Reordering expiries of the bearer
+that entered the pipeline (accepted or inserted) five or more cycles before
+the SDU, with N and W as in section PDCP stage. The SN is marked at once when
+both of these hold:
+
+- the COUNT is less than 48 above that ``RX_DELIV``, or at most W - 256
+  below it (1,792 with 12-bit and 130,816 with 18-bit PDCP SNs),
+- no t-Reordering expiry of the bearer entered the pipeline in the four
+  cycles before the SDU.
+
+Otherwise the SN is not marked, and the SDU does not raise
+``RX_Next_Highest`` or close an open slot. If the PDCP stage takes it, a late
+mark marks the SN, raises ``RX_Next_Highest`` and closes an open slot of the
+SN with its reference given back, as a kept AM full SDU would.
 
 For an SDU accepted in cycle k, the late mark takes the slot of cycle k + 11
 at the latest, with ``mac_ready`` low in that cycle, and a descriptor
@@ -336,7 +343,8 @@ if pdcp_sn < SN(``RX_DELIV``) - W, HFN(``RX_DELIV``) - 1 if pdcp_sn >=
 SN(``RX_DELIV``) + W, else HFN(``RX_DELIV``). Let D = (COUNT - ``RX_DELIV``) mod 2^32. In this order:
 
 1. D >= 2^31 (COUNT below ``RX_DELIV``): discarded, DUPLICATE_DISCARDS.
-2. D >= 48 (beyond the store span): an AM PDU is discarded, SPAN_DISCARDS.
+2. D >= 48 (beyond the store span): an AM PDU is discarded, SPAN_DISCARDS,
+   and ``RX_NEXT`` becomes COUNT if that is above it.
    A UM PDU moves the window: every stored PDU below COUNT - 47 is delivered,
    then the stored PDUs consecutive from COUNT - 47, and ``RX_DELIV`` becomes
    the first COUNT at or above COUNT - 47 that is not stored. The PDU is then
@@ -347,10 +355,22 @@ SN(``RX_DELIV``) + W, else HFN(``RX_DELIV``). Let D = (COUNT - ``RX_DELIV``) mod
    delivered in COUNT order, and ``RX_DELIV`` moves past them. Otherwise the
    PDU is stored.
 
-Then t-Reordering follows the PDCP specification. If it runs and
-``RX_DELIV`` >= ``RX_REORD``, it stops. If it does not run and ``RX_DELIV``
-< ``RX_NEXT``, ``RX_REORD`` becomes ``RX_NEXT`` and it starts. Compares of
-COUNTs are modulo 2^32 on the signed difference.
+Then t-Reordering follows the PDCP specification, after an AM span discard
+as after an accepted PDU. If it runs and ``RX_DELIV`` >= ``RX_REORD``, it
+stops. If it does not run and ``RX_DELIV`` < ``RX_NEXT``, ``RX_REORD``
+becomes ``RX_NEXT`` and it starts. Compares of COUNTs are modulo 2^32 on the
+signed difference.
+
+COUNTs that the sender discarded before sending them (discardTimer in the
+PDCP specification) never arrive, so after such a gap of 48 or more the span
+discards are all that the bearer sees. ``RX_NEXT`` moves up to the discarded
+COUNT but not past it, so the t-Reordering expiry that follows moves
+``RX_DELIV`` up to that COUNT at most, and a copy of the PDU then lies within
+the span and is taken. ``RX_NEXT`` and ``RX_REORD`` can therefore lie up to W - 1 above
+``RX_DELIV``. When later span discards have raised ``RX_NEXT`` further, the
+expiry starts t-Reordering again with ``RX_REORD`` at the highest of them, so
+a copy below that COUNT must arrive before the new run expires, or it is
+discarded in step 1.
 
 The span of 48 leaves 16 of the 64 slots free behind ``RX_DELIV``, for the
 PDUs that are already in flight when a gap closes. A stored PDU keeps its

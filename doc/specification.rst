@@ -292,31 +292,41 @@ AM store span
 The reassembly unit marks an AM SDU received at R3, and the PDCP stage finds
 at P2 whether the store can take it. An SDU that RLC has marked must not be
 discarded for the store span, because uplink RLC would then acknowledge a
-PDU that was dropped (DR-16 in the design review). The span decision is
-therefore taken at R2, before the mark. R1 reads ``RX_DELIV[17:0]`` of its
-item's bearer from the reassembly port of the edge register file and takes
-the PDCP edge write of the same cycle. R2 derives the distance D of the
-SDU's PDCP SN (the descriptor's, or for a completed SDU the one of the
-segment at offset 0) in N bits, as P2 does.
+PDU that was dropped (DR-16 in the design review). The decision is P2's, on
+the ``RX_DELIV`` that the SDU meets there, and the mark follows it. R2 marks
+at once only an SDU that P2 cannot discard for the span, and leaves every
+other one to a late mark. R1 reads ``RX_DELIV[17:0]`` of its item's bearer
+from the reassembly port of the edge register file and takes the PDCP edge
+write of the same cycle. R2 derives the distance D of the SDU's PDCP SN (the
+descriptor's, or for a completed SDU the one of the segment at offset 0) in
+N bits, as P2 does.
 
 The items of the bearer at R3, P1, P2 and P3, those that entered the
 pipeline in the four cycles before the SDU, have not yet moved the
 ``RX_DELIV`` that R2 sees. They cannot be forwarded, because the items at R3
 and P1 have not reached the PDCP stage. An AM bearer has no window move, so
-its ``RX_DELIV`` only grows, and D at R2 is never below D at P2. R2 acts as
-follows.
+its ``RX_DELIV`` only grows, and D falls by that growth between R2 and P2.
+An arrival moves ``RX_DELIV`` by at most 48, to the first COUNT above it that
+is not stored, so four arrivals lower D by at most 192. A t-Reordering
+expiry moves it to ``RX_REORD`` or beyond, which after a span discard can lie
+up to 2^(N-1) - 1 ahead (section AM receive span), so D at P2 can then take
+any value. R2 acts as follows.
 
-- D below 48: the SDU is within the span at P2 too, or below ``RX_DELIV``
-  there as a duplicate. It is marked at R3.
-- D of 2^(N-1) or more, below ``RX_DELIV``: it is marked at R3, and P2
-  discards it as a duplicate even if ``RX_DELIV`` has moved across the half
-  window meanwhile, so a marked SDU never meets the span check.
-- D between: the SDU is not marked, does not raise ``RX_Next_Highest`` and
-  does not close an open slot of its SN. P2 judges it against its own
-  ``RX_DELIV`` like any PDU. If P2 discards it for the span (or for its
-  slot), nothing has marked it. If P2 takes it, stored, delivered or as a
-  duplicate, the reassembly unit sees at P3, three cycles after R3, that no
-  span or lag discard was counted, and queues a late mark.
+- No expiry of the bearer among the four, and D below 48 or at least
+  2^(N-1) + 256: P2 finds the SDU within the span or below ``RX_DELIV``,
+  never beyond the span, so it is marked at R3.
+- Any other D, or an expiry of the bearer among the four: the SDU is not
+  marked, does not raise ``RX_Next_Highest`` and does not close an open slot
+  of its SN. P2 judges it like any PDU. If P2 discards it for the span (or
+  for its slot), nothing has marked it. If P2 takes it, stored, delivered or
+  as a duplicate, the reassembly unit sees at P3, three cycles after R3, that
+  no span or lag discard was counted, and queues a late mark.
+
+The margin of 256 covers the 192 and reduces the compare to the upper bits
+of D. The expiries ahead are found at R1 by comparing the item's bearer with
+the expiries at R2 and R3 and in two history registers behind R3, and the
+result is registered into R2, so the R2 decision gains one gate. P2 asserts
+that no SDU marked at R2 is discarded for the span.
 
 A late mark is an operation inserted like an expiry. It carries the bearer
 and the RLC SN through the header stage, and at R2 it acts as a kept AM full
@@ -330,8 +340,8 @@ section Registers), and a status trigger carries only its causes. The RLC
 state is therefore seen only in pipeline order, by the window checks of later
 items at R2 and by the t-Reassembly starts and stops at R3, which drive the
 status triggers. A mark reaches that state either at the SDU's own R3, for
-the two cases that P2 cannot turn into a span discard, or at the R2 of a
-late mark, which is inserted only after P3 has taken the SDU. An SDU that is
+an SDU that P2 cannot turn into a span discard, or at the R2 of a late mark,
+which is inserted only after P3 has taken the SDU. An SDU that is
 discarded for the span is therefore never seen as received, in any order of
 events, and a later copy of its SN is accepted again. Between the SDU and its
 late mark a later descriptor sees the SN as not received, so a copy is
@@ -349,15 +359,20 @@ comes at least 32 cycles later and is checked after the mark. With SNs out
 of order it can come sooner and is then discarded as outside the receive
 window (DR-48 in the design review). Its SN is not acknowledged, so the peer
 sends it again, and no delivered SDU is lost. The queue holds four late
-marks, the most that one jump of ``RX_DELIV`` leaves in the four cycles
-behind it. A late mark that finds the queue full is dropped, and its SN is
-marked when a copy of the SDU arrives again, which the peer sends because
-the SN was not acknowledged.
+marks. A jump of ``RX_DELIV`` or an expiry defers at most the four SDUs of
+the bearer behind it, and the queue is emptied at one mark every two cycles.
+A late mark that finds the queue full is dropped, and its SN is marked when
+a copy of the SDU arrives again, which the peer sends because the SN was not
+acknowledged. SDUs near the half window below ``RX_DELIV`` each take a late
+mark too, so a run of them can fill the queue. They can only be copies sent
+long after the edge has passed them, and a dropped mark costs the peer a
+retransmission, not an SDU.
 
 Without the late mark, normal traffic would lose PDUs. When a gap closes
 with many PDUs stored, ``RX_DELIV`` jumps by up to 48, and the next in-order
 PDUs at full rate see the old ``RX_DELIV`` at R2 for four cycles. PDCP takes
-them at P2, and their late marks follow.
+them at P2, and their late marks follow. The same holds for the SDUs that
+follow a t-Reordering expiry of their bearer.
 
 Release of a bearer
 ~~~~~~~~~~~~~~~~~~~
@@ -1410,6 +1425,14 @@ That leaves about 160 ps of margin. In the trial placement of commit 0e17dda
 the worst path into the edge register file, from ``u_pdcp.p3_base[1]`` to
 ``u_edge_regfile.pdcp_rx_reord[1][30]``, has +80.9 ps of slack.
 
+The offsets of ``RX_NEXT`` and ``RX_REORD`` are 18 bits wide, so the
+subtraction of the advance at the start of P2 is as wide as that of the SN
+distance and runs beside it. The compares that a span discard and an expiry
+need on the whole offsets (the new ``RX_NEXT`` and the restart) are made on
+the P2 registers before the advance is taken off, because both sides carry
+it, so they add no adder to the loop. The tests for an edge 64 or more ahead
+add a 12-bit OR after the subtraction.
+
 The slot check of the drain query is no longer part of the loop. It only
 selects at P3 whether a PDU goes to the store register or to the lag queue
 (section Lag queue), and ``RX_NEXT`` is no longer clamped to ``RX_DELIV``. A
@@ -1465,6 +1488,24 @@ only the 32 SNs from ``RX_Next`` up, because the reception map takes 32 bits
 of the 46-bit RLC state row. SNs beyond are discarded and retransmitted by
 the peer. While the RLC and PDCP edges of a bearer point at the same SDU, 32
 is inside the PDCP span of 48.
+
+A sender that discards SDUs before sending them (discardTimer in the PDCP
+specification) separates the two edges. Its RLC SNs stay consecutive while
+its COUNTs jump, and after a jump of 48 or more every later PDU is a span
+discard, and no PDU from inside the gap arrives to close it. A span discard
+therefore raises ``RX_NEXT`` up to its own COUNT, so t-Reordering starts and
+its expiry moves ``RX_DELIV`` up to that COUNT. The SNs of the discarded PDUs
+stay unmarked, so the peer sends them again, and the copies are then within
+the span. ``RX_NEXT`` stops at the COUNT and does not pass it, because the
+expiry would otherwise move ``RX_DELIV`` past the PDU, and its copy would be
+discarded as late.
+
+``RX_NEXT`` and ``RX_REORD`` can then lie up to 2^(N-1) - 1 above
+``RX_DELIV``. The PDCP stage carries both as 18-bit offsets from its base,
+and the arrival port of the edge register file gives their lower 18 bits.
+The bitmap tests at P2 see 64 COUNTs, so an edge 64 or more ahead is taken as
+beyond every stored PDU. An expiry to such an ``RX_REORD`` moves
+``RX_DELIV`` by the offset and releases every stored PDU to the drain.
 
 Reassembly slots
 ~~~~~~~~~~~~~~~~
@@ -1629,7 +1670,7 @@ Verilator (``--binary --timing``). Each run is selected by its plusarg
      - pass
    * - ``pdcp``
      - reordering, duplicates, t-Reordering, UM window moves, HFN steps, two
-       gaps closing together
+       gaps closing together, AM span discards and their marks
      - pass
    * - ``count``
      - COUNTs 8,191 and 8,192 below the edge, window moves while entries

@@ -463,7 +463,7 @@ module rre
   logic [13:0]      r3_length;
   logic [17:0]      r3_pdcp_sn;
   logic             r3_am;
-  logic             r3_am_below;
+  logic             r3_am_marked;
   logic             p3_dropped;
   logic             r3_pdcp_long;
   logic [4:0]       deliv_bearer;
@@ -533,7 +533,7 @@ module rre
     .r3_length                  (r3_length),
     .r3_pdcp_sn                 (r3_pdcp_sn),
     .r3_am                      (r3_am),
-    .r3_am_below                (r3_am_below),
+    .r3_am_marked               (r3_am_marked),
     .p3_dropped                 (p3_dropped),
     .late_mark_valid            (late_mark_valid),
     .late_mark_bearer           (late_mark_bearer),
@@ -549,9 +549,9 @@ module rre
   logic [5:0]  bitmap_wr_addr;
   logic [63:0] bitmap_wr_data;
   logic [4:0]  pdcp_edge_bearer;
-  logic [6:0]  pdcp_edge_rx_next_low;
+  logic [17:0] pdcp_edge_rx_next_low;
   logic [31:0] pdcp_edge_rx_deliv;
-  logic [6:0]  pdcp_edge_rx_reord_low;
+  logic [17:0] pdcp_edge_rx_reord_low;
   logic        pdcp_write_valid;
   logic [4:0]  pdcp_write_bearer;
   logic [31:0] pdcp_write_rx_next;
@@ -597,7 +597,7 @@ module rre
     .r3_length               (r3_length),
     .r3_pdcp_sn              (r3_pdcp_sn),
     .r3_am                   (r3_am),
-    .r3_am_below             (r3_am_below),
+    .r3_am_marked            (r3_am_marked),
     .r3_pdcp_long            (r3_pdcp_long),
     .bitmap_rd_en            (bitmap_rd_en),
     .bitmap_rd_addr          (bitmap_rd_addr),

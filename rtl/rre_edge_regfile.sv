@@ -11,9 +11,9 @@ module rre_edge_regfile
 
   // arrival read, pdcp columns, RX_NEXT and RX_REORD as their offset bits only
   input  logic [4:0]  pdcp_read_bearer,
-  output logic [6:0]  pdcp_read_rx_next_low,
+  output logic [17:0] pdcp_read_rx_next_low,
   output logic [31:0] pdcp_read_rx_deliv,
-  output logic [6:0]  pdcp_read_rx_reord_low,
+  output logic [17:0] pdcp_read_rx_reord_low,
 
   // reassembly read, the low bits of RX_DELIV for the store span of AM SDUs
   input  logic [4:0]  reassembly_bearer,
@@ -97,9 +97,9 @@ module rre_edge_regfile
   assign rlc_read_rx_next = rlc_read_legal ? rx_next[rlc_read_bearer] : 18'd0;
   assign rlc_read_rx_next_highest_low = rlc_read_legal ? rx_next_highest[rlc_read_bearer][6:0] : 7'd0;
 
-  assign pdcp_read_rx_next_low = pdcp_read_legal ? pdcp_rx_next[pdcp_read_bearer][6:0] : 7'd0;
+  assign pdcp_read_rx_next_low = pdcp_read_legal ? pdcp_rx_next[pdcp_read_bearer][17:0] : 18'd0;
   assign pdcp_read_rx_deliv = pdcp_read_legal ? pdcp_rx_deliv[pdcp_read_bearer] : 32'd0;
-  assign pdcp_read_rx_reord_low = pdcp_read_legal ? pdcp_rx_reord[pdcp_read_bearer][6:0] : 7'd0;
+  assign pdcp_read_rx_reord_low = pdcp_read_legal ? pdcp_rx_reord[pdcp_read_bearer][17:0] : 18'd0;
 
   assign reassembly_rx_deliv_low = reassembly_legal ? pdcp_rx_deliv[reassembly_bearer][17:0] : 18'd0;
 

@@ -16,7 +16,7 @@ module rre_pdcp
   input  logic [13:0] r3_length,
   input  logic [17:0] r3_pdcp_sn,
   input  logic        r3_am,
-  input  logic        r3_am_below,
+  input  logic        r3_am_marked,
   input  logic        r3_pdcp_long,
 
   // reception bitmap memory
@@ -29,9 +29,9 @@ module rre_pdcp
 
   // pdcp edge read at P1
   output logic [4:0]  edge_bearer,
-  input  logic [6:0]  edge_rx_next_low,
+  input  logic [17:0] edge_rx_next_low,
   input  logic [31:0] edge_rx_deliv,
-  input  logic [6:0]  edge_rx_reord_low,
+  input  logic [17:0] edge_rx_reord_low,
 
   // pdcp edge write
   output logic        edge_write_valid,
@@ -157,7 +157,7 @@ module rre_pdcp
   logic [13:0] p1_length;
   logic [17:0] p1_sn;
   logic        p1_am;
-  logic        p1_am_below;
+  logic        p1_am_marked;
   logic        p1_long;
   logic [GENERATION_BITS-1:0] p1_generation;
   logic        p1_from_p2;
@@ -188,13 +188,13 @@ module rre_pdcp
     p1_length <= r3_length;
     p1_sn <= r3_pdcp_sn;
     p1_am <= r3_am;
-    p1_am_below <= r3_am_below;
+    p1_am_marked <= r3_am_marked;
     p1_long <= r3_pdcp_long;
     p1_generation <= r3_walk_generation;
   end
 
   // bearer state, kept relative to RX_DELIV = base + advance
-  //   next and reord offsets are bits 6:0 of RX_NEXT and RX_REORD less base,
+  //   next and reord offsets are RX_NEXT and RX_REORD less base, in 18 bits,
   //   so the advance of the previous PDU is taken off at the start of P2
   //   the low fields are bits 5:0 of RX_DELIV, RX_NEXT and RX_REORD
   logic [31:0] p2_next_base;
@@ -226,27 +226,27 @@ module rre_pdcp
   logic [31:0] p1_base;
   logic [17:0] p1_advance;
   logic [5:0]  p1_deliv_low;
-  logic [6:0]  p1_next_offset;
+  logic [17:0] p1_next_offset;
   logic [5:0]  p1_next_low;
-  logic [6:0]  p1_reord_offset;
+  logic [17:0] p1_reord_offset;
   logic [5:0]  p1_reord_low;
   logic        p1_running;
   logic [63:0] p1_bitmap;
-  logic [6:0]  p1_edge_next_offset;
-  logic [6:0]  p1_edge_reord_offset;
+  logic [17:0] p1_edge_next_offset;
+  logic [17:0] p1_edge_reord_offset;
 
   assign edge_bearer = p1_bearer;
-  assign p1_edge_next_offset = edge_rx_next_low - edge_rx_deliv[6:0];
-  assign p1_edge_reord_offset = edge_rx_reord_low - edge_rx_deliv[6:0];
+  assign p1_edge_next_offset = edge_rx_next_low - edge_rx_deliv[17:0];
+  assign p1_edge_reord_offset = edge_rx_reord_low - edge_rx_deliv[17:0];
 
   always_comb begin
     if (p1_from_p2) begin
       p1_base = p2_next_base;
       p1_advance = p2_next_advance;
       p1_deliv_low = p2_next_deliv_low;
-      p1_next_offset = p2_next_next_offset[6:0];
+      p1_next_offset = p2_next_next_offset;
       p1_next_low = p2_next_next_low;
-      p1_reord_offset = p2_next_reord_offset[6:0];
+      p1_reord_offset = p2_next_reord_offset;
       p1_reord_low = p2_next_reord_low;
       p1_running = p2_next_running;
       p1_bitmap = p2_next_bitmap;
@@ -254,9 +254,9 @@ module rre_pdcp
       p1_base = p3_base;
       p1_advance = p3_advance;
       p1_deliv_low = p3_deliv_low;
-      p1_next_offset = p3_next_offset[6:0];
+      p1_next_offset = p3_next_offset;
       p1_next_low = p3_next_low;
-      p1_reord_offset = p3_reord_offset[6:0];
+      p1_reord_offset = p3_reord_offset;
       p1_reord_low = p3_reord_low;
       p1_running = p3_running;
       p1_bitmap = p3_bitmap;
@@ -302,7 +302,7 @@ module rre_pdcp
   logic [31:0] p2_handle;
   logic [13:0] p2_length;
   logic        p2_am;
-  logic        p2_am_below;
+  logic        p2_am_marked;
   logic        p2_long;
   logic [17:0] p2_sn_mask;
   logic [17:0] p2_distance_base;
@@ -315,9 +315,9 @@ module rre_pdcp
   logic [31:0] p2_base;
   logic [17:0] p2_advance;
   logic [5:0]  p2_deliv_low;
-  logic [6:0]  p2_next_offset;
+  logic [17:0] p2_next_offset;
   logic [5:0]  p2_next_low;
-  logic [6:0]  p2_reord_offset;
+  logic [17:0] p2_reord_offset;
   logic [5:0]  p2_reord_low;
   logic        p2_running;
   logic [63:0] p2_bitmap;
@@ -350,7 +350,7 @@ module rre_pdcp
     p2_handle <= p1_handle;
     p2_length <= p1_length;
     p2_am <= p1_am;
-    p2_am_below <= p1_am_below;
+    p2_am_marked <= p1_am_marked;
     p2_long <= p1_long;
     p2_sn_mask <= p1_sn_mask;
     p2_distance_base <= (p1_sn - p1_base[17:0]) & p1_sn_mask;
@@ -461,9 +461,8 @@ module rre_pdcp
   logic own_drained;
   logic walk_go;
 
-  // an AM SDU that the reassembly unit found below RX_DELIV is marked received there, so it stays a duplicate
-  assign duplicate = p2_pdu & (below | p2_am_below | (~beyond_span & in_bitmap));
-  assign span_discard = p2_pdu & ~below & beyond_span & p2_am & ~p2_am_below;
+  assign duplicate = p2_pdu & (below | (~beyond_span & in_bitmap));
+  assign span_discard = p2_pdu & ~below & beyond_span & p2_am;
   assign window_move = p2_pdu & ~below & beyond_span & ~p2_am;
   assign accepted = p2_pdu & ~duplicate & ~span_discard;
   assign in_order_taken = accepted & ~beyond_span & in_order;
@@ -477,6 +476,26 @@ module rre_pdcp
   assign own_drained = (in_order_taken & p2_draining) | move_reaches;
   assign walk_go = p2_walk & p2_running & p2_current;
   assign drain_slot = (in_order_taken & p2_draining) ? p2_sn_low : oldest_slot;
+
+  // RX_NEXT and RX_REORD less RX_DELIV before this PDU
+  logic [17:0] next_offset;
+  logic [17:0] reord_offset;
+  logic        next_far;
+  logic        reord_far;
+  logic        span_raise;
+  logic        next_above_reord;
+
+  assign next_offset = p2_next_offset - p2_advance;
+  assign reord_offset = p2_reord_offset - p2_advance;
+
+  // after a span discard the edges can lie up to half the SN space ahead, and the bitmap tests see only 64
+  // COUNTs, so an edge 64 or more ahead is taken as beyond every stored PDU
+  assign next_far = next_offset[17:6] != 12'd0;
+  assign reord_far = reord_offset[17:6] != 12'd0;
+
+  // both sides still carry the advance, so these compares need not wait for it
+  assign span_raise = span_discard & (p2_distance_base > p2_next_offset);
+  assign next_above_reord = p2_next_offset > p2_reord_offset;
 
   // RX_DELIV move and the slots it releases
   logic [17:0] advance_updated;
@@ -507,19 +526,16 @@ module rre_pdcp
       advance_updated = 18'(window_run);
       p2_next_deliv_low = window_stop;
       released = window_below | window_passed;
+    end else if (walk_go && reord_far) begin
+      advance_updated = reord_offset;
+      p2_next_deliv_low = p2_reord_low;
+      released = p2_bitmap;
     end else if (walk_go) begin
       advance_updated = 18'(reord_run);
       p2_next_deliv_low = reord_stop;
       released = reord_below | reord_passed;
     end
   end
-
-  // RX_NEXT and RX_REORD less RX_DELIV before this PDU
-  logic [6:0]  next_offset;
-  logic [6:0]  reord_offset;
-
-  assign next_offset = p2_next_offset - p2_advance[6:0];
-  assign reord_offset = p2_reord_offset - p2_advance[6:0];
 
   // the checks start at the first edge that resets the module, because the state before it is arbitrary
   logic checks_on = 1'b0;
@@ -531,18 +547,22 @@ module rre_pdcp
   end
 
   // every accepted PDU raises RX_NEXT past itself, so RX_NEXT never falls below RX_DELIV
-  next_not_below: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((p2_pdu || p2_walk) && next_offset[6]));
+  next_not_below: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((p2_pdu || p2_walk) && next_offset[17]));
 
-  // RX_NEXT
+  // the reassembly unit marks an AM SDU ahead of P2 only when P2 cannot discard it for the span
+  marked_within_span: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(span_discard && p2_am_marked));
+
+  // RX_NEXT moves past an accepted PDU, but only up to a PDU discarded for the span, so that a t-Reordering
+  // expiry stops at that COUNT and a copy of the PDU is taken
   logic [17:0] next_candidate;
   logic        next_raise;
   logic [17:0] next_updated;
 
   assign next_candidate = distance + 18'd1;
-  assign next_raise = accepted & (far_move | (next_candidate[7:0] > {1'b0, next_offset}));
-  assign next_updated = next_raise ? next_candidate : 18'(next_offset);
+  assign next_raise = accepted & (far_move | (~next_far & (next_candidate[7:0] > {1'b0, next_offset[6:0]})));
+  assign next_updated = next_raise ? next_candidate : (span_raise ? distance : next_offset);
   assign p2_next_next_offset = next_updated;
-  assign p2_next_next_low = next_raise ? p2_after_low : p2_next_low;
+  assign p2_next_next_low = next_raise ? p2_after_low : (span_raise ? p2_sn_low : p2_next_low);
 
   // t-Reordering, tested on the bitmap next to the search so the loop stays short
   logic [6:0] move_start;
@@ -567,33 +587,33 @@ module rre_pdcp
     reord_reached = 1'b0;
     next_ahead = 1'b1;
     if (in_order_taken) begin
-      reord_reached = (reord_offset <= 7'd1) | after_full_to_reord;
-      next_ahead = (next_offset > 7'd1) & ~after_full_to_next;
+      reord_reached = ~reord_far & ((reord_offset[5:0] <= 6'd1) | after_full_to_reord);
+      next_ahead = next_far | ((next_offset[6:0] > 7'd1) & ~after_full_to_next);
     end else if (far_move) begin
       reord_reached = 1'b1;
     end else if (move_reaches) begin
       reord_reached = 1'b1;
       next_ahead = 1'b0;
     end else if (move_taken) begin
-      reord_reached = (move_start >= reord_offset) | window_full_to_reord;
+      reord_reached = (move_start >= reord_offset[6:0]) | window_full_to_reord;
     end
   end
 
   assign stop_event = accepted & p2_running & reord_reached;
   assign running_kept = p2_running & ~stop_event;
-  assign start_event = accepted & ~running_kept & next_ahead;
-  assign restart = walk_go & (next_offset > reord_offset) & ~reord_full_to_next;
+  assign start_event = (accepted | span_discard) & ~running_kept & next_ahead;
+  assign restart = walk_go & next_above_reord & (next_far | ~reord_full_to_next);
 
   always_comb begin
     p2_next_running = p2_running;
-    if (accepted) begin
+    if (accepted || span_discard) begin
       p2_next_running = running_kept | start_event;
     end else if (walk_go) begin
       p2_next_running = restart;
     end
   end
 
-  assign p2_next_reord_offset = (start_event | restart) ? next_updated : 18'(reord_offset);
+  assign p2_next_reord_offset = (start_event | restart) ? next_updated : reord_offset;
   assign p2_next_reord_low = (start_event | restart) ? p2_next_next_low : p2_reord_low;
 
   // forwarded state

@@ -82,9 +82,9 @@ module rre_reassembly
   output logic [13:0]      r3_length,
   output logic [17:0]      r3_pdcp_sn,
   output logic             r3_am,
-  output logic             r3_am_below,
+  output logic             r3_am_marked,
 
-  // late mark of an AM SDU that was beyond the span here, once PDCP has taken it
+  // late mark of an AM SDU left unmarked here, once PDCP has taken it
   input  logic             p3_dropped,
   output logic             late_mark_valid,
   output logic [4:0]       late_mark_bearer,
@@ -137,6 +137,13 @@ module rre_reassembly
       result[k] = |(lowest & weight);
     end
     return result;
+  endfunction
+
+  // a PDCP SN distance that four arrivals of at most 48 each cannot carry across the store span
+  function automatic logic span_clear(input logic [17:0] distance, input logic long_sn);
+    logic clear_below;
+    clear_below = long_sn ? (distance[17] & (distance[16:0] >= 17'd256)) : (distance[11] & (distance[10:0] >= 11'd256));
+    return (distance < 18'(STORE_SPAN)) | clear_below;
   endfunction
 
   function automatic logic [13:0] minimum(input logic [13:0] a, input logic [13:0] b);
@@ -351,6 +358,7 @@ module rre_reassembly
   logic [13:0] r2_length;
   logic [17:0] r2_pdcp_sn;
   logic [17:0] r2_deliv_low;
+  logic        r2_expiry_ahead;
   logic [6:0]  r2_distance_base;
   logic        r2_upper_zero;
   logic        r2_upper_one;
@@ -563,29 +571,24 @@ module rre_reassembly
     end
   end
 
-  // store span of an AM SDU. RX_DELIV is read at R1, so the items of the bearer in the four stages
-  // ahead have not moved it yet. An AM RX_DELIV only grows, so an SDU within the span here is within
-  // it at P2 and is marked now. One beyond it here stays unmarked, PDCP judges it against its own
-  // RX_DELIV, and a late mark operation marks it once PDCP has taken it
+  // store span of an AM SDU. RX_DELIV is read at R1, and the four items ahead can still move it before
+  // P2, an arrival by at most 48 and a t-Reordering expiry by up to half the SN space. The SN is marked
+  // now only where P2 cannot discard the SDU for the span: less than 48 above RX_DELIV, or at least 256
+  // short of the half window below it, with no expiry of the bearer ahead. Any other AM SDU stays
+  // unmarked, P2 judges it on its own RX_DELIV, and a late mark marks it once PDCP has taken it
   logic [17:0] pdcp_mask;
   logic [17:0] own_distance;
   logic [17:0] context_distance;
-  logic        own_below;
-  logic        context_below;
-  logic        own_beyond;
-  logic        context_beyond;
-  logic        sdu_below;
-  logic        sdu_beyond;
+  logic        own_clear;
+  logic        context_clear;
+  logic        sdu_deferred;
 
   assign pdcp_mask = r2_pdcp_long ? 18'h3ffff : 18'h00fff;
   assign own_distance = (r2_pdcp_sn - r2_deliv_low) & pdcp_mask;
   assign context_distance = (context_pdcp_sn - r2_deliv_low) & pdcp_mask;
-  assign own_below = r2_pdcp_long ? own_distance[17] : own_distance[11];
-  assign context_below = r2_pdcp_long ? context_distance[17] : context_distance[11];
-  assign own_beyond = ~own_below & (own_distance >= 18'(STORE_SPAN));
-  assign context_beyond = ~context_below & (context_distance >= 18'(STORE_SPAN));
-  assign sdu_below = r2_am & ((r2_segment & ~segment_zero) ? context_below : own_below);
-  assign sdu_beyond = r2_am & ((r2_segment & ~segment_zero) ? context_beyond : own_beyond);
+  assign own_clear = span_clear(own_distance, r2_pdcp_long);
+  assign context_clear = span_clear(context_distance, r2_pdcp_long);
+  assign sdu_deferred = r2_am & (r2_expiry_ahead | ~((r2_segment & ~segment_zero) ? context_clear : own_clear));
 
   // segment and full SDU outcomes, and the late mark, which acts as a kept AM full SDU
   logic segment_kept;
@@ -600,11 +603,11 @@ module rre_reassembly
   assign segment_kept = r2_rlc_checked & r2_segment & ~r2_discard & ~third_range;
   assign segment_complete = segment_kept & merged_last & merged_zero & covers_last;
   assign full_taken = r2_rlc_checked & ~r2_segment & ~r2_discard;
-  assign full_kept = full_taken & ~sdu_beyond;
+  assign full_kept = full_taken & ~sdu_deferred;
   assign late_mark_taken = (r2_kind == KIND_LATE_MARK) & r2_am & ~r2_static_fail & r2_in_span & ~r2_received;
   assign full_clears_slot = (full_kept | late_mark_taken) & slot_open & r2_in_slots;
-  assign marked = full_kept | (segment_complete & ~sdu_beyond) | late_mark_taken;
-  assign tentative = (full_taken | segment_complete) & sdu_beyond;
+  assign marked = full_kept | (segment_complete & ~sdu_deferred) | late_mark_taken;
+  assign tentative = (full_taken | segment_complete) & sdu_deferred;
 
   // expiry operations
   logic r2_expiry;
@@ -781,13 +784,34 @@ module rre_reassembly
     r3_length <= r2_pdu_length;
     r3_pdcp_sn <= r2_pdu_sn;
     r3_am <= r2_am;
-    r3_am_below <= sdu_below;
+    r3_am_marked <= r2_am & ~sdu_deferred;
     r3_sn <= r2_sn;
     r3_pdcp_long <= r2_pdcp_long;
   end
 
   assign r3_walk_valid = r3_kind_walk;
   assign r3_release_valid = r3_release_last;
+
+  // t-Reordering expiries in the four stages ahead of R1, which the RX_DELIV read at R1 does not yet show
+  logic [1:0]      walk_after_r3;
+  logic [1:0][4:0] walk_after_r3_bearer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_after_r3 <= '0;
+      r2_expiry_ahead <= 1'b0;
+    end else begin
+      walk_after_r3 <= {walk_after_r3[0], r3_kind_walk};
+      r2_expiry_ahead <= ((r2_kind == KIND_REORDERING_EXPIRY) & (r2_bearer == r1_bearer))
+                         | (r3_kind_walk & (r3_bearer == r1_bearer))
+                         | (walk_after_r3[0] & (walk_after_r3_bearer[0] == r1_bearer))
+                         | (walk_after_r3[1] & (walk_after_r3_bearer[1] == r1_bearer));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_after_r3_bearer <= {walk_after_r3_bearer[0], r3_bearer};
+  end
 
   // an SDU left unmarked for the span reaches P3 three cycles after R3, where PDCP takes it or drops it
   logic [2:0]       verdict_valid;

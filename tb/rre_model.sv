@@ -237,7 +237,14 @@ package rre_model_pkg;
       return bearers[b].am && !distance[31] && distance >= 32'(STORE_SPAN);
     endfunction
 
-    function void span_discard(int b, bit [31:0] handle);
+    // RX_NEXT moves up to the discarded pdu but not past it, so a t-Reordering expiry stops at its count
+    function void raise_to_discarded(int b, bit [31:0] count);
+      if (count_below(bearers[b].pdcp_next, count))
+        bearers[b].pdcp_next = count;
+    endfunction
+
+    function void span_discard(int b, bit [31:0] handle, int sn_field);
+      raise_to_discarded(b, derive_count(b, sn_field));
       span_discards++;
       give_back(handle);
       reordering_rule(b);
@@ -257,6 +264,7 @@ package rre_model_pkg;
         duplicate_discards++;
         give_back(handle);
       end else if (distance >= 32'(STORE_SPAN) && br.am) begin
+        raise_to_discarded(b, count);
         span_discards++;
         give_back(handle);
       end else if (distance < 32'(STORE_SPAN) && br.store.exists(count)) begin
@@ -395,7 +403,7 @@ package rre_model_pkg;
 
       // beyond the store span the sn stays unmarked and an open slot stays open
       if (si == SI_FULL && beyond_span(b, pdcp_sn)) begin
-        span_discard(b, handle);
+        span_discard(b, handle, pdcp_sn);
         reassembly_rule(b);
         return;
       end
@@ -445,7 +453,7 @@ package rre_model_pkg;
         br.rx_next_highest = (sn + 1) % modulus;
       if (complete(slot) && br.am && beyond_span(b, slot.pdcp_sn)) begin
         br.slots[slot_index] = null;
-        span_discard(b, slot.handle);
+        span_discard(b, slot.handle, slot.pdcp_sn);
       end else if (complete(slot)) begin
         br.slots[slot_index] = null;
         mark_received(b, sn);

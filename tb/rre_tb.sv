@@ -1897,6 +1897,9 @@ module rre_tb;
     lag_queue_moves();
     far_behind_close();
     span_unacknowledged();
+    skipped_counts_flushed();
+    half_window_unmarked();
+    expiry_ahead_unmarked();
     um_far_segmented();
   endtask
 
@@ -3321,6 +3324,149 @@ module rre_tb;
     void'(stimulus.offer_full(0, 56, 16 + STORE_SPAN + 20));
     for (int count = 56; count < 16 + STORE_SPAN + 10; count++)
       void'(stimulus.offer_full(0, count + 1, count));
+    finish_test();
+  endtask
+
+  // an rlc sn is marked received once it is in the reception map or behind RX_Next
+  function automatic bit rlc_marked(int b, int sn);
+    rre_bearer br = model.bearers[b];
+    int modulus = 1 << br.rlc_bits;
+    return br.received.exists(sn) || (sn - br.rx_next + modulus) % modulus >= modulus / 2;
+  endfunction
+
+  // the sender discarded pdcp sns 10 up to 10 + skip, so rlc sns 10 to 29 carry counts from 10 + skip up, all
+  // beyond the store span. Every 300 cycles the sdus whose sns rlc has not marked are sent again, with a tick every
+  // 20 cycles. The first t-Reordering run after the span discards moves RX_DELIV up to 10 + skip, and the copies
+  // that follow are delivered in count order. The skips put RX_REORD and RX_NEXT within and beyond 64 of RX_DELIV.
+  task automatic skipped_counts_flushed();
+    int skips [3] = '{50, 100, 2000};
+    foreach (skips[k]) begin
+      bit [31:0] handles [int];
+      longint    previous;
+      case_start(16'd1000);
+      configure(0, cfg0_value(1, 1, 12, 12), cfg1_value(1000, 10));
+      for (int sn = 0; sn < 10; sn++)
+        void'(stimulus.offer_full(0, sn, sn));
+      settle();
+      board.check_point();
+
+      for (int round = 0; round < 30; round++) begin
+        model.set_time(int'(time_base));
+        for (int sn = 10; sn < 30; sn++)
+          if (!rlc_marked(0, sn))
+            handles[sn] = stimulus.offer_full(0, sn, sn + skips[k]);
+        for (int i = 1; i <= 300; i++) begin
+          @(negedge clk);
+          if (i % 20 == 0)
+            time_base = time_base + 16'd1;
+        end
+      end
+
+      previous = 0;
+      for (int sn = 10; sn < 30; sn++) begin
+        if (!board.delivered_at.exists(handles[sn])) begin
+          fail($sformatf("skip %0d: count %0d of rlc sn %0d not delivered", skips[k], sn + skips[k], sn));
+        end else begin
+          if (board.delivered_at[handles[sn]] <= previous)
+            fail($sformatf("skip %0d: count %0d delivered out of count order", skips[k], sn + skips[k]));
+          previous = board.delivered_at[handles[sn]];
+        end
+      end
+      if (model.span_discards != 20)
+        fail($sformatf("skip %0d: %0d span discards in the model, 20 were meant", skips[k], model.span_discards));
+      finish_test();
+    end
+  endtask
+
+  // COUNT 100 closes a gap and moves RX_DELIV to 110, and an am sdu with pdcp sn 2,148 + j follows it by the
+  // given number of cycles. Against 100 it lies at the half window below, against 110 just under it above, so
+  // pdcp discards it for the span, its sn stays unmarked, and rlc accepts a copy that pdcp judges again.
+  task automatic half_window_unmarked();
+    int offsets [2] = '{2, 8};
+    for (int behind = 1; behind <= 5; behind++)
+      foreach (offsets[k]) begin
+        bit [31:0] closing;
+        bit [31:0] far;
+        case_start(16'd1000);
+        configure(0, cfg0_value(1, 1, 12, 12), cfg1_value(1000, 3000));
+        for (int count = 0; count < 100; count++)
+          void'(stimulus.offer_full(0, count, count));
+        for (int count = 101; count < 110; count++)
+          void'(stimulus.offer_full(0, count, count));
+        settle();
+        board.check_point();
+        check_counters();
+
+        closing = stimulus.offer_full(0, 100, 100);
+        stimulus.offer_idle(behind - 1);
+        far = stimulus.offer_full(0, 110, 2148 + offsets[k]);
+        settle();
+        expect_back_to_back(closing, far, behind, "sdu behind a gap closing near the half window");
+        board.check_point();
+        void'(stimulus.offer_full(0, 110, 2148 + offsets[k]));
+        settle();
+        if (model.span_discards != 2 || model.duplicate_discards != 0 || model.window_discards != 0)
+          fail($sformatf("%0d cycles behind, j %0d: the model counts %0d span, %0d duplicate and %0d window discards, 2, 0 and 0 were meant",
+                         behind, offsets[k], model.span_discards, model.duplicate_discards, model.window_discards));
+        finish_test();
+      end
+  endtask
+
+  // a span discard at count 2,010 starts t-Reordering with RX_DELIV at 10, and bearer 1 keeps mac_* busy while it
+  // expires, so its walk takes a forced slot. Sdus of bearer 0 with pdcp sns 3,010 and up follow two to five slots
+  // behind the walk. Against 10 they lie well below, against 2,010 beyond the span, so pdcp discards them for the
+  // span and their sns stay unmarked, and rlc accepts a copy of each.
+  task automatic expiry_ahead_unmarked();
+    bit [127:0] probes [$];
+    bit         forced = 0;
+    int         filler = 0;
+    int         waited = 0;
+    case_start(16'd1000);
+    configure(0, cfg0_value(1, 1, 12, 12), cfg1_value(1000, 10));
+    configure(1, cfg0_value(1, 1, 12, 12), cfg1_value(1000, 1000));
+    for (int sn = 0; sn < 10; sn++)
+      void'(stimulus.offer_full(0, sn, sn));
+    void'(stimulus.offer_full(0, 10, 2010));
+    settle();
+    board.check_point();
+    check_counters();
+
+    for (int i = 0; i < 4; i++)
+      probes.push_back(stimulus.descriptor(0, SI_FULL, 11 + i, 0, 100, 3010 + i, stimulus.new_handle()));
+    mac_driver_on = 0;
+    time_base = time_base + 16'd11;
+    while (probes.size() > 0 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+      if (mac_valid && !mac_fired)
+        continue;
+      mac_fired = 0;
+      if (forced) begin
+        mac_desc = probes.pop_front();
+      end else begin
+        mac_desc = stimulus.descriptor(1, SI_FULL, filler, 0, 100, filler, stimulus.new_handle());
+        filler++;
+      end
+      mac_valid = 1;
+      if (!forced && !mac_ready) begin
+        forced = 1;
+        model.set_time(int'(time_base));
+      end
+    end
+    while (mac_valid && !mac_fired)
+      @(negedge clk);
+    mac_valid = 0;
+    mac_fired = 0;
+    mac_driver_on = 1;
+    if (!forced)
+      fail("the t-Reordering walk took no forced slot");
+    settle();
+    board.check_point();
+    if (model.span_discards != 4 || model.bearers[0].deliv != 32'd2010)
+      fail($sformatf("the model counts %0d span discards with RX_DELIV %0d, 4 and 2010 were meant",
+                     model.span_discards, model.bearers[0].deliv));
+    for (int i = 0; i < 4; i++)
+      void'(stimulus.offer_full(0, 11 + i, 3010 + i));
     finish_test();
   endtask
 
