@@ -623,3 +623,24 @@ stale expiry and its watermark of 20 already holds.
        discarded for the span (the interface document, section Reassembly;
        the specification, section AM store span).
      - ``+test=pdcp`` (1 to 5 cycles behind, j = 2 and 8, the copy accepted; SDUs 2 to 5 slots behind an expiry that moves ``RX_DELIV`` from 10 to 2,010)
+   * - DR-55
+     - UM bearer, 6-bit RLC and 12-bit PDCP SNs, t-Reassembly 4,000 ticks.
+       SN 0 arrives as [0, 300) and [400, 1,000), SNs 1 to 63 in two
+       segments each, then SN 0 again with PDCP SN 64 as [0, 2,000) and
+       [2,000, 3,000). SNs 8 to 63 are discarded because RX_Next stays at
+       0. The new first segment merges into SN 0's open slot and completes
+       it, so ``dec_*`` carries the old handle with COUNT 64 and length
+       1,000, and the new handle comes back at ``buf_*``. With 12-bit SNs
+       the same happens after 4,096 SDUs.
+     - serious
+     - Fixed. A UM segment 8 or more above RX_Next and less than half the
+       SN space above RX_Next_Highest moves the window within the 8 slots,
+       as TS 38.322 section 5.2.2.2 does: RX_Next_Highest becomes SN + 1,
+       and RX_Next the first SN at or above SN - 7 that is not received.
+       The slots that leave are closed and keep their reference in a stale
+       bit until a segment opens the slot, a UM flush or the release gives
+       it back. A segment half the SN space or more above RX_Next_Highest
+       is discarded as old (the interface document, section Reassembly;
+       the specification, section Reassembly slots).
+     - ``+test=rlc`` (the case above at 6 and 12 bits, window moves, segments behind the window, lossy UM streams)
+

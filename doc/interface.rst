@@ -246,9 +246,9 @@ Header stage and RLC checks
 Each bearer has the RLC edges ``RX_Next`` and ``RX_Next_Highest`` (18 bits,
 modulo M = 2^rlc_sn_len) and a reception map of the SNs from ``RX_Next`` up.
 In UM, ``RX_Next`` is the reassembly edge (RX_Next_Reassembly in the RLC
-specification). Let d = (rlc_sn - ``RX_Next``) mod M. A descriptor is
-discarded, its handle given back and WINDOW_DISCARDS counted when any of
-these holds:
+specification). Let d = (rlc_sn - ``RX_Next``) mod M and h = (rlc_sn -
+``RX_Next_Highest``) mod M. A descriptor is discarded, its handle given back
+and WINDOW_DISCARDS counted when any of these holds:
 
 - the bearer is disabled, its release is under way (CFG0 bit 5), or its
   number is at or above ``NUM_BEARERS``,
@@ -256,15 +256,19 @@ these holds:
   middle or last segment with so 0, or so + length above 16,383,
 - AM and d is 32 or more (the receive span of the block), or the SN is
   already marked received,
-- a segment (si not 00) and d is 8 or more, the number of segment-table
-  slots of a bearer,
+- an AM segment (si not 00) and d is 8 or more, the number of
+  segment-table slots of a bearer,
+- a UM segment with d of 8 or more and h of M/2 or more, which lies behind
+  the window,
 - a UM segment whose SN is already marked received.
 
-A UM full SDU carries no SN. It skips the last three checks of the list,
-which need an SN, and goes straight to the PDCP stage. The checks are made
-against the edges as they stand when the descriptor reaches the reassembly
-unit, so a segment whose SN fell below the edge while it was in flight is
-discarded and never reopens a completed SDU.
+A UM segment with d of 8 or more and h below M/2 lies beyond the window. It
+is not discarded but moves the window (section Reassembly). A UM full SDU
+carries no SN. It skips the last four checks of the list, which need an SN,
+and goes straight to the PDCP stage. The checks are made against the edges
+as they stand when the descriptor reaches the reassembly unit, so a segment
+whose SN fell below the edge while it was in flight is discarded and never
+reopens a completed SDU.
 
 An AM descriptor of an enabled bearer (enable bit 1 and CFG0 bit 5 at 0)
 with the poll bit set raises the poll cause for its bearer, whether it is
@@ -293,6 +297,25 @@ passes to the PDCP stage at once, in any SN order, since reordering is done
 by PDCP. When the SN equals ``RX_Next``, ``RX_Next`` moves to the first SN
 above it that is not marked received. Each kept AM descriptor and UM
 segment sets ``RX_Next_Highest`` to SN + 1 when that lies above it.
+
+The window of a UM bearer is the 8 SNs below ``RX_Next_Highest``, and
+``RX_Next`` lies within it or equals ``RX_Next_Highest``. A UM segment
+beyond the window moves it in the order of the RLC specification:
+
+1. ``RX_Next_Highest`` becomes SN + 1, and the SNs below SN - 7 leave the
+   window with their marks.
+2. ``RX_Next`` becomes the first SN at or above SN - 7 that is not marked
+   received.
+3. The segment is taken as a segment within the window.
+
+The slot of an SN that leaves the window is closed, so no segment of
+another SN is ever merged into it, and its SDU never leaves at ``dec_*``.
+The slot keeps the SDU's reference until the first of these gives it back:
+a kept segment that opens the slot (the segment that moved the window
+included), a UM t-Reassembly expiry (section Timers) or the release of the
+bearer. That reference counts in RETURNED and in no discard counter.
+t-Reassembly follows the edges after a window move as after any other
+descriptor, so a timer that runs keeps its deadline.
 
 An AM SDU that the PDCP stage discards beyond the store span (section PDCP
 stage) is never marked received. ``RX_Next``, ``RX_Next_Highest`` and the
@@ -422,8 +445,9 @@ tick, and a start takes effect at the next visit.
 
 t-Reassembly starts when it does not run and ``RX_Next`` differs from
 ``RX_Next_Highest`` after a descriptor, and stops when they are equal. On
-expiry in UM, every open slot of the bearer is discarded with its reference
-given back, the reception map is cleared and ``RX_Next`` becomes
+expiry in UM, every open slot of the bearer and every slot that keeps the
+reference of an SDU left behind by a window move is discarded with its
+reference given back, the reception map is cleared and ``RX_Next`` becomes
 ``RX_Next_Highest``. On expiry in AM, the t-Reassembly cause is raised for
 the bearer, and the timer starts again if the edges still differ.
 
@@ -470,10 +494,11 @@ are stopped, so an expiry that has not been carried out has no effect.
 
 The release gives back at ``buf_*`` every reference that the bearer holds,
 each exactly once and in any order: the reference of each open reassembly
-slot, and that of each stored PDU that is not yet delivered (at or above
-``RX_DELIV``). PDUs already delivered in COUNT order still leave at
-``dec_*``, and the stored PDUs are read back only after those have been read
-from the store into the egress queue. The
+slot and of each slot left behind by a window move, and that of each stored
+PDU that is not yet delivered (at or above ``RX_DELIV``). PDUs already
+delivered in COUNT order still leave at ``dec_*``, and the stored PDUs are
+read back only after those have been read from the store into the egress
+queue. The
 release then clears the bearer's RLC and PDCP edges to 0, its reception map,
 its reception bitmap, its reassembly slots and its timers. The handles count
 in RETURNED and in no discard counter.
@@ -568,6 +593,10 @@ Where requests meet
 - A UM flush and a new segment of the same bearer: the flush takes 8
   consecutive slots of the pipeline, and a segment accepted after it is
   checked against the edges that the flush left.
+- A UM window move and the segments right behind it: a segment accepted in
+  the next cycle is checked against the edges that the move left, and one
+  on a slot that the move left behind opens the slot and gives back the
+  reference kept there.
 - A descriptor and the disabling of its bearer: a descriptor that reaches
   the header stage before the CFG0 write is processed, and its references
   are then covered by the release. One that reaches it later, until CFG0

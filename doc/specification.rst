@@ -150,8 +150,8 @@ that stage, counted from the cycle of the MAC handshake (A0).
        ``RX_DELIV[17:0]`` read for the AM store span
    * - R2
      - reassembly
-     - window check repeated on the snooped edges, byte-range merge, AM
-       store span check, ingress FIFO entry consumed
+     - window check repeated on the snooped edges, UM window move,
+       byte-range merge, AM store span check, ingress FIFO entry consumed
    * - R3
      - reassembly
      - SDU completion, segment-table, RLC edge and reception-map update,
@@ -1515,6 +1515,39 @@ gives 8 slots a bearer, one for each SN[2:0]. The macros keep this size at 24
 bearers. A segment is admitted only when its SN lies less than 8 above
 ``RX_Next``, so the SNs that can be open always map to different slots.
 
+A UM sender does not wait for the receiver, so its SNs come round again while
+an SDU with a lost segment waits for t-Reassembly. A UM segment beyond the 8
+slots therefore moves the window up to it, as the RLC specification moves its
+own window of 32 or 2,048 SNs (the interface document, section Reassembly),
+and an SN that comes round again always finds the slot of its predecessor
+closed. The SNs that leave the window can hold up to 8 open slots, but the
+reassembly unit has one return port and reads one slot an item. Their
+references are therefore not given back by the move itself. Each slot has a
+stale bit next to its valid bit, which marks a slot that still keeps the
+reference of an SDU left behind. The move clears the valid bits of those slots
+and sets their stale bits at R3, and each later item that writes a slot gives
+back its stale reference through the return port that it would use anyway: a
+kept segment that opens the slot (the moving segment for its own slot), and
+each slot of a UM flush or of a release. t-Reassembly runs while ``RX_Next``
+differs from ``RX_Next_Highest``, and every SN between them must be completed,
+through its own slot, before they are equal. A stale slot is therefore given
+back by a segment of the window, or at the latest by the flush that ends the
+run of t-Reassembly in which the slot was left behind.
+
+R2 decides the move. The segment lies beyond the slots (d of 8 or more) and
+less than half the SN space above ``RX_Next_Highest``. R2 finds the second
+condition from the low 7 bits of the SN's distance to the edge base, from
+``RX_Next_Highest`` above that base (7 bits), and from bit N - 1 of the
+distance and of the distance less 128, which R1 registers. The move rebases
+the edges on SN - 7, which R1 computes from the SN and registers, so the new
+base does not pass through the base adder. The R1 item of the same bearer
+behind a move takes its distance from a second subtractor on that registered
+base, and R2 selects between the two distances. The first missing SN from
+SN - 7 up is found over the reception map in parallel with the advance of a
+completed SDU. The R1 item also takes the valid and stale bits of its slot
+with the changes that a move at R2 or R3 makes to it, from the 8-bit mask of
+slots that the move leaves behind.
+
 Flow-control thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1666,7 +1699,8 @@ Verilator (``--binary --timing``). Each run is selected by its plusarg
      - pass
    * - ``rlc``
      - RLC checks, segment admission at offsets 7 and 8 and at the SN wrap,
-       byte-range merges, t-Reassembly
+       byte-range merges, t-Reassembly, UM window moves and SNs that come
+       round again over an open slot, UM streams with lost segments
      - pass
    * - ``pdcp``
      - reordering, duplicates, t-Reordering, UM window moves, HFN steps, two

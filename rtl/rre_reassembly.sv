@@ -146,6 +146,14 @@ module rre_reassembly
     return (distance < 18'(STORE_SPAN)) | clear_below;
   endfunction
 
+  // bit N-1 of a distance and of the distance less 128, for SNs of N = 12 or 18 bits, from bits 17:7
+  function automatic logic [1:0] half_bits(input logic [10:0] upper, input logic long_sn);
+    if (long_sn) begin
+      return {upper[10] ^ (upper[9:0] == 10'd0), upper[10]};
+    end
+    return {upper[4] ^ (upper[3:0] == 4'd0), upper[4]};
+  endfunction
+
   function automatic logic [13:0] minimum(input logic [13:0] a, input logic [13:0] b);
     return (a < b) ? a : b;
   endfunction
@@ -219,6 +227,7 @@ module rre_reassembly
   logic [4:0]  r2_next_low;
   logic [31:0] r2_next_map;
   logic        r2_next_slot_valid;
+  logic        r2_next_slot_stale;
   logic [63:0] r2_next_context;
   logic [63:0] r2_next_coverage;
 
@@ -232,11 +241,21 @@ module rre_reassembly
   logic [4:0]  r3_low;
   logic [31:0] r3_map;
   logic        r3_slot_valid;
+  logic        r3_slot_stale;
   logic [63:0] r3_context;
   logic [63:0] r3_coverage;
 
-  // slot valid bits
+  // slot valid bits, and slots that keep the reference of an SDU left behind by a window move
   logic [7:0] slot_valid_q [NUM_BEARERS];
+  logic [7:0] slot_stale_q [NUM_BEARERS];
+
+  // window move of the R2 and R3 items
+  logic       window_move;
+  logic [7:0] fallen_others;
+  logic       r3_window_move;
+  logic [7:0] r3_fallen_others;
+  logic [17:0] r2_lower_edge;
+  logic [17:0] r2_stepped_base;
 
   // R1 pass-through fields
   logic [31:0] r1_handle;
@@ -270,11 +289,18 @@ module rre_reassembly
   logic [4:0]  r1_low;
   logic [31:0] r1_map;
   logic        r1_slot_valid;
+  logic        r1_slot_stale;
   logic [63:0] r1_context;
   logic [63:0] r1_coverage;
   logic [6:0]  r1_copy_span;
   logic        r1_slot_bit;
+  logic        r1_stale_bit;
+  logic [17:0] r1_stepped_base;
   logic [17:0] r1_distance;
+  logic [17:0] r1_moved_distance;
+  logic        r1_after_move;
+  logic        r1_left_by_r2;
+  logic        r1_left_by_r3;
 
   // a descriptor of a disabled bearer neither reads nor writes its state, so it cannot undo a release
   assign r1_rlc_item = (((r1_kind == KIND_DESCRIPTOR) & ~r1_static_fail) | (r1_kind == KIND_REASSEMBLY_EXPIRY)
@@ -285,7 +311,17 @@ module rre_reassembly
   assign r1_slot_from_r3 = r1_from_r3 & (r3_slot == r1_slot);
   assign r1_copy_span = (r1_copy_rx_next_highest - r1_copy_rx_next[6:0]) & r1_mask[6:0];
   assign r1_slot_bit = r1_legal ? slot_valid_q[r1_bearer][r1_slot] : 1'b0;
-  assign r1_distance = (r1_sn - r1_base) & r1_mask;
+  assign r1_stale_bit = r1_legal ? slot_stale_q[r1_bearer][r1_slot] : 1'b0;
+
+  // behind a window move at R2 the distance comes from the registered new base, and R2 picks it
+  assign r1_stepped_base = r1_from_r2 ? r2_stepped_base : (r1_from_r3 ? r3_base : r1_copy_rx_next);
+  assign r1_distance = (r1_sn - r1_stepped_base) & r1_mask;
+  assign r1_moved_distance = (r1_sn - r2_lower_edge) & r1_mask;
+  assign r1_after_move = r1_from_r2 & window_move;
+
+  // slots that a window move ahead leaves behind
+  assign r1_left_by_r2 = r1_from_r2 & window_move & fallen_others[r1_slot];
+  assign r1_left_by_r3 = r1_from_r3 & r3_window_move & r3_fallen_others[r1_slot];
 
   always_comb begin
     if (r1_from_r2) begin
@@ -312,14 +348,17 @@ module rre_reassembly
   always_comb begin
     if (r1_slot_from_r2) begin
       r1_slot_valid = r2_next_slot_valid;
+      r1_slot_stale = r2_next_slot_stale;
       r1_context = r2_next_context;
       r1_coverage = r2_next_coverage;
     end else if (r1_slot_from_r3) begin
-      r1_slot_valid = r3_slot_valid;
+      r1_slot_valid = r3_slot_valid & ~r1_left_by_r2;
+      r1_slot_stale = r3_slot_stale | (r3_slot_valid & r1_left_by_r2);
       r1_context = r3_context;
       r1_coverage = r3_coverage;
     end else begin
-      r1_slot_valid = r1_slot_bit;
+      r1_slot_valid = r1_slot_bit & ~(r1_left_by_r2 | r1_left_by_r3);
+      r1_slot_stale = r1_stale_bit | (r1_slot_bit & (r1_left_by_r2 | r1_left_by_r3));
       r1_context = r1_slot[0] ? seg_rd_data[2] : seg_rd_data[0];
       r1_coverage = r1_slot[0] ? seg_rd_data[3] : seg_rd_data[1];
     end
@@ -359,9 +398,19 @@ module rre_reassembly
   logic [17:0] r2_pdcp_sn;
   logic [17:0] r2_deliv_low;
   logic        r2_expiry_ahead;
+  logic        r2_after_move;
+  logic [6:0]  r2_stepped_distance;
+  logic        r2_stepped_upper_zero;
+  logic        r2_stepped_upper_one;
+  logic [1:0]  r2_stepped_half;
+  logic [6:0]  r2_moved_distance;
+  logic        r2_moved_upper_zero;
+  logic        r2_moved_upper_one;
+  logic [1:0]  r2_moved_half;
   logic [6:0]  r2_distance_base;
   logic        r2_upper_zero;
   logic        r2_upper_one;
+  logic [1:0]  r2_half;
   logic [31:0] r2_sn_bit;
   logic [17:0] r2_base;
   logic [5:0]  r2_advance;
@@ -369,6 +418,7 @@ module rre_reassembly
   logic [4:0]  r2_low;
   logic [31:0] r2_map;
   logic        r2_slot_valid;
+  logic        r2_slot_stale;
   logic [63:0] r2_context;
   logic [63:0] r2_coverage;
 
@@ -401,9 +451,16 @@ module rre_reassembly
     r2_length <= r1_length;
     r2_pdcp_sn <= r1_pdcp_sn;
     r2_deliv_low <= r1_deliv_low;
-    r2_distance_base <= r1_distance[6:0];
-    r2_upper_zero <= r1_distance[17:6] == 12'd0;
-    r2_upper_one <= ((r1_distance[17:6] - 12'd1) & r1_mask[17:6]) == 12'd0;
+    r2_after_move <= r1_after_move;
+    r2_stepped_distance <= r1_distance[6:0];
+    r2_stepped_upper_zero <= r1_distance[17:6] == 12'd0;
+    r2_stepped_upper_one <= ((r1_distance[17:6] - 12'd1) & r1_mask[17:6]) == 12'd0;
+    r2_stepped_half <= half_bits(r1_distance[17:7], r1_mask[17]);
+    r2_moved_distance <= r1_moved_distance[6:0];
+    r2_moved_upper_zero <= r1_moved_distance[17:6] == 12'd0;
+    r2_moved_upper_one <= ((r1_moved_distance[17:6] - 12'd1) & r1_mask[17:6]) == 12'd0;
+    r2_moved_half <= half_bits(r1_moved_distance[17:7], r1_mask[17]);
+    r2_lower_edge <= (r1_sn - 18'(REASM_SLOTS - 1)) & r1_mask;
     r2_sn_bit <= 32'd1 << r1_sn[4:0];
     r2_base <= r1_base;
     r2_advance <= r1_advance;
@@ -411,6 +468,7 @@ module rre_reassembly
     r2_low <= r1_low;
     r2_map <= r1_map;
     r2_slot_valid <= r1_slot_valid;
+    r2_slot_stale <= r1_slot_stale;
     r2_context <= r1_context;
     r2_coverage <= r1_coverage;
   end
@@ -420,6 +478,12 @@ module rre_reassembly
   logic r2_current;
 
   assign r2_current = r2_generation_match & ~(r3_start & (r3_bearer == r2_bearer));
+
+  // distance of the R2 item to the base, which a window move of the item ahead has replaced
+  assign r2_distance_base = r2_after_move ? r2_moved_distance : r2_stepped_distance;
+  assign r2_upper_zero = r2_after_move ? r2_moved_upper_zero : r2_stepped_upper_zero;
+  assign r2_upper_one = r2_after_move ? r2_moved_upper_one : r2_stepped_upper_one;
+  assign r2_half = r2_after_move ? r2_moved_half : r2_stepped_half;
 
   // window checks against the edges as they stand now
   logic        r2_low_borrow;
@@ -433,6 +497,8 @@ module rre_reassembly
   logic        r2_descriptor;
   logic        r2_um_full;
   logic        r2_rlc_checked;
+  logic        r2_behind_highest;
+  logic        r2_beyond;
   logic        r2_window_fail;
   logic        r2_discard;
 
@@ -448,7 +514,15 @@ module rre_reassembly
   assign r2_descriptor = r2_kind == KIND_DESCRIPTOR;
   assign r2_um_full = ~r2_am & ~r2_segment;
   assign r2_rlc_checked = r2_descriptor & ~r2_um_full;
-  assign r2_window_fail = (r2_am & ~r2_in_span) | (r2_segment & ~r2_in_slots) | r2_received;
+
+  // a UM segment beyond the slots moves the window when it lies less than half the SN space
+  // above RX_Next_Highest, and is discarded as old otherwise
+  assign r2_behind_highest = r2_mask[6] ? ((r2_distance_base < r2_highest) ? r2_half[1] : r2_half[0])
+                                         : ((r2_distance_base[5:0] - r2_highest[5:0]) >= 6'd32);
+  assign r2_beyond = ~r2_am & r2_segment & ~r2_in_slots & ~r2_behind_highest;
+  assign window_move = r2_descriptor & ~r2_fail & r2_beyond;
+
+  assign r2_window_fail = (r2_am & ~r2_in_span) | (((r2_segment & ~r2_in_slots) | r2_received) & ~r2_beyond);
   assign r2_discard = r2_descriptor & (r2_fail | (~r2_um_full & r2_window_fail));
 
   // byte-range merge
@@ -480,6 +554,8 @@ module rre_reassembly
   logic        segment_last;
   logic        segment_zero;
   logic        slot_open;
+  logic        slot_taken;
+  logic        slot_holds;
   logic        touch0;
   logic        touch1;
   logic        third_range;
@@ -498,11 +574,14 @@ module rre_reassembly
   assign segment_start = r2_so[13:0];
   assign segment_last = r2_si == SI_LAST;
   assign segment_zero = r2_so == 16'd0;
-  // a kept segment is within the slots, so the merge does not wait for the window check
+  // a kept segment is within the slots, so the merge does not wait for the window check. A window
+  // move opens its slot afresh, so the SDU left in it takes no part in the merge
   assign slot_open = r2_slot_valid;
+  assign slot_taken = slot_open & ~window_move;
+  assign slot_holds = r2_slot_valid | r2_slot_stale;
   assign touch0 = slot_open & cover_valid0 & (segment_start <= cover_end0) & (r2_end >= cover_start0);
   assign touch1 = slot_open & cover_valid1 & (segment_start <= cover_end1) & (r2_end >= cover_start1);
-  assign third_range = r2_rlc_checked & r2_segment & ~r2_discard & slot_open & cover_valid1 & ~touch0 & ~touch1;
+  assign third_range = r2_rlc_checked & r2_segment & ~r2_discard & slot_taken & cover_valid1 & ~touch0 & ~touch1;
 
   always_comb begin
     merged_start0 = cover_start0;
@@ -511,7 +590,7 @@ module rre_reassembly
     merged_end1 = cover_end1;
     merged_valid0 = cover_valid0;
     merged_valid1 = cover_valid1;
-    if (!slot_open || !cover_valid0) begin
+    if (!slot_taken || !cover_valid0) begin
       merged_start0 = segment_start;
       merged_end0 = r2_end;
       merged_valid0 = 1'b1;
@@ -539,13 +618,14 @@ module rre_reassembly
     end
   end
 
-  assign merged_last = (slot_open & cover_last) | segment_last;
-  assign merged_zero = (slot_open & cover_zero) | segment_zero;
+  assign merged_last = (slot_taken & cover_last) | segment_last;
+  assign merged_zero = (slot_taken & cover_zero) | segment_zero;
   assign merged_last_end = segment_last ? r2_end : context_last_end;
   assign merged_pdcp_sn = segment_zero ? r2_pdcp_sn : context_pdcp_sn;
-  assign merged_handle = slot_open ? context_handle : r2_handle;
+  assign merged_handle = slot_taken ? context_handle : r2_handle;
 
-  // range 0 reaches the end of the last segment, compared next to the merge
+  // range 0 reaches the end of the last segment, compared next to the merge. A kept segment alone is
+  // never complete, so a window move needs no term here
   logic end_reaches;
   logic end0_reaches;
   logic end1_reaches;
@@ -624,7 +704,7 @@ module rre_reassembly
   assign am_expiry_go = r2_expiry & r2_am & (r2_index == 3'd0) & r2_differ & r2_current;
   assign flush_decide = r2_expiry & ~r2_am & (r2_index == 3'd0) & r2_differ & r2_current;
   assign flush_now = r2_expiry & ~r2_am & ((r2_index == 3'd0) ? flush_decide : flush_go_q);
-  assign flush_clears_slot = (flush_now | r2_release) & r2_slot_valid;
+  assign flush_clears_slot = (flush_now | r2_release) & slot_holds;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -653,6 +733,31 @@ module rre_reassembly
   assign passed = (next_missing > r2_low) ? (from_mask(r2_low) & ~from_mask(next_missing)) : (from_mask(r2_low) | ~from_mask(next_missing));
   assign advance = marked & r2_at_edge;
 
+  // window move: RX_Next_Highest becomes SN + 1, the SNs below SN - 7 leave, and RX_Next takes the
+  // first SN from SN - 7 up that is not marked. Beyond the span no mark is left in the new window
+  logic [4:0]  edge_position;
+  logic [31:0] move_missing;
+  logic [4:0]  move_next;
+  logic [31:0] move_passed;
+  logic        near_move;
+  logic [7:0]  fallen;
+
+  assign edge_position = r2_lower_edge[4:0];
+  assign move_missing = ~r2_map & from_mask(edge_position);
+  assign move_next = (move_missing != 32'd0) ? first_set(move_missing) : first_set(~r2_map);
+  assign move_passed = (move_next > r2_low) ? (from_mask(r2_low) & ~from_mask(move_next)) : (from_mask(r2_low) | ~from_mask(move_next));
+
+  // slots whose SN leaves the window, every slot for a move of 15 or more
+  assign near_move = r2_upper_clear & (r2_low_distance < 6'd15);
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      fallen[p] = ~near_move | ((3'(p) - r2_low[2:0]) <= (r2_sn[2:0] - r2_low[2:0]));
+    end
+  end
+
+  assign fallen_others = fallen & ~(8'd1 << r2_sn[2:0]);
+
   // next state
   logic [6:0] highest_candidate;
   logic       highest_raise;
@@ -679,12 +784,18 @@ module rre_reassembly
       advance_updated = flush_advance;
       r2_next_low = r2_low + flush_advance[4:0];
       r2_next_map = 32'd0;
+    end else if (window_move) begin
+      advance_updated = r2_in_span ? {1'b0, move_next - edge_position} : 6'd0;
+      r2_next_low = r2_in_span ? move_next : edge_position;
+      r2_next_map = r2_in_span ? (r2_map & ~move_passed) : 32'd0;
     end
   end
 
-  assign r2_next_base = (r2_base + 18'(r2_advance)) & r2_mask;
+  // a window move rebases the edges on SN - 7
+  assign r2_stepped_base = (r2_base + 18'(r2_advance)) & r2_mask;
+  assign r2_next_base = window_move ? r2_lower_edge : r2_stepped_base;
   assign r2_next_advance = advance_updated;
-  assign r2_next_highest = highest_updated - 7'(r2_advance);
+  assign r2_next_highest = window_move ? 7'(REASM_SLOTS) : highest_updated - 7'(r2_advance);
 
   always_comb begin
     r2_next_slot_valid = r2_slot_valid;
@@ -708,15 +819,19 @@ module rre_reassembly
   logic        r2_slot_write;
   logic        r2_map_write;
   logic        r2_record_write;
+  logic        evict;
 
-  assign r2_return = r2_discard | third_range | (segment_kept & slot_open) | full_clears_slot | flush_clears_slot;
-  assign r2_return_handle = (full_clears_slot | flush_clears_slot) ? context_handle : r2_handle;
+  // a segment that opens a slot gives back the reference left in it
+  assign evict = segment_kept & ~slot_taken & slot_holds;
+  assign r2_return = r2_discard | third_range | (segment_kept & slot_holds) | full_clears_slot | flush_clears_slot;
+  assign r2_return_handle = (full_clears_slot | flush_clears_slot | evict) ? context_handle : r2_handle;
   assign r2_pdu = (r2_descriptor & r2_um_full & ~r2_fail) | full_taken | segment_complete;
   assign r2_pdu_handle = segment_complete ? merged_handle : r2_handle;
   assign r2_pdu_length = segment_complete ? merged_last_end : r2_length;
   assign r2_pdu_sn = segment_complete ? merged_pdcp_sn : r2_pdcp_sn;
   assign r2_slot_write = segment_kept | full_clears_slot | flush_clears_slot;
-  assign r2_map_write = marked | flush_decide;
+  assign r2_next_slot_stale = r2_slot_stale & ~r2_slot_write;
+  assign r2_map_write = marked | flush_decide | window_move;
   assign r2_record_write = segment_kept & ~segment_complete;
 
   // R3 register
@@ -750,6 +865,7 @@ module rre_reassembly
       r3_slot_write <= 1'b0;
       r3_map_write <= 1'b0;
       r3_record_write <= 1'b0;
+      r3_window_move <= 1'b0;
     end else begin
       r3_rlc_item <= r2_rlc_item;
       r3_pdu_valid <= r2_pdu;
@@ -763,6 +879,7 @@ module rre_reassembly
       r3_slot_write <= r2_rlc_item & r2_slot_write;
       r3_map_write <= r2_rlc_item & (r2_map_write | (r2_release & (r2_index == 3'd7)));
       r3_record_write <= r2_rlc_item & r2_record_write;
+      r3_window_move <= r2_rlc_item & window_move;
     end
   end
 
@@ -776,6 +893,8 @@ module rre_reassembly
     r3_low <= r2_next_low;
     r3_map <= r2_next_map;
     r3_slot_valid <= r2_next_slot_valid;
+    r3_slot_stale <= r2_next_slot_stale;
+    r3_fallen_others <= fallen_others;
     r3_context <= r2_next_context;
     r3_coverage <= r2_next_coverage;
     r3_return_handle <= r2_return_handle;
@@ -845,12 +964,22 @@ module rre_reassembly
   assign seg_context_wr_data = r3_context;
   assign seg_coverage_wr_data = r3_coverage;
 
+  // a window move turns the open slots that leave the window into stale ones
   for (genvar b = 0; b < NUM_BEARERS; b++) begin : g_slots
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_valid_q[b] <= 8'd0;
-      end else if (r3_slot_write && r3_bearer == 5'(b)) begin
-        slot_valid_q[b][r3_slot] <= r3_slot_valid;
+        slot_stale_q[b] <= 8'd0;
+      end else if (r3_bearer == 5'(b)) begin
+        for (int s = 0; s < 8; s++) begin
+          if (r3_slot_write && r3_slot == 3'(s)) begin
+            slot_valid_q[b][s] <= r3_slot_valid;
+            slot_stale_q[b][s] <= r3_slot_stale;
+          end else if (r3_window_move && r3_fallen_others[s]) begin
+            slot_valid_q[b][s] <= 1'b0;
+            slot_stale_q[b][s] <= slot_valid_q[b][s] | slot_stale_q[b][s];
+          end
+        end
       end
     end
   end

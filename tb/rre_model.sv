@@ -24,6 +24,9 @@ package rre_model_pkg;
     int        last_end;
     bit        has_pdcp_sn;
     int        pdcp_sn;
+    // the sn left the window, and the slot keeps its reference until a segment opens the slot, a um
+    // t-Reassembly expiry or the release gives it back
+    bit        stale;
   endclass
 
   class rre_bearer;
@@ -334,6 +337,31 @@ package rre_model_pkg;
       return 1;
     endfunction
 
+    // a um segment beyond the slots and less than half the sn space above RX_Next_Highest moves the window
+    // up to it, leaves the slots of the sns below sn - 7 stale and moves RX_Next to the first sn from sn - 7
+    // up that is not received
+    function void move_window(int b, int sn);
+      rre_bearer br = bearers[b];
+      int modulus = 1 << br.rlc_bits;
+      int lower = (sn - (REASM_SLOTS - 1) + modulus) % modulus;
+      int kept [$];
+      foreach (br.slots[i])
+        if (br.slots[i] != null && (br.slots[i].sn - lower + modulus) % modulus >= REASM_SLOTS)
+          br.slots[i].stale = 1;
+      foreach (br.received[x])
+        if ((x - lower + modulus) % modulus < REASM_SLOTS)
+          kept.push_back(x);
+      br.received.delete();
+      foreach (kept[i])
+        br.received[kept[i]] = 1;
+      br.rx_next = lower;
+      while (br.received.exists(br.rx_next)) begin
+        br.received.delete(br.rx_next);
+        br.rx_next = (br.rx_next + 1) % modulus;
+      end
+      br.rx_next_highest = (sn + 1) % modulus;
+    endfunction
+
     function bit complete(rre_slot slot);
       if (!slot.last_seen)
         return 0;
@@ -393,6 +421,11 @@ package rre_model_pkg;
 
       sn = sn_field % modulus;
       distance = (sn - br.rx_next + modulus) % modulus;
+      if (!br.am && si != SI_FULL && distance >= REASM_SLOTS
+          && (sn - br.rx_next_highest + modulus) % modulus < modulus / 2) begin
+        move_window(b, sn);
+        distance = (sn - br.rx_next + modulus) % modulus;
+      end
       if ((br.am && (distance >= AM_RX_SPAN || br.received.exists(sn)))
           || (si != SI_FULL && distance >= REASM_SLOTS)
           || (!br.am && br.received.exists(sn))) begin
@@ -423,9 +456,15 @@ package rre_model_pkg;
         return;
       end
 
-      // segment
+      // segment, which opens a stale slot afresh
       slot_index = sn % REASM_SLOTS;
       slot = br.slots[slot_index];
+      if (slot != null && slot.stale) begin
+        give_back(slot.handle);
+        slot = null;
+      end
+      if (slot != null && slot.sn != sn)
+        $fatal(1, "model: segment of sn %0d meets the open slot of sn %0d on bearer %0d", sn, slot.sn, b);
       if (slot == null) begin
         slot = new();
         slot.sn = sn;

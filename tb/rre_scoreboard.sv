@@ -36,6 +36,7 @@ package rre_scoreboard_pkg;
     longint      accept_count;
     longint      accepted_at [bit [31:0]];
     longint      delivered_at [bit [31:0]];
+    delivery_t   delivered_item [bit [31:0]];
     longint      returned_at [bit [31:0]];
     longint      latency_from [bit [31:0]];
     longint      last_irregular [32];
@@ -141,6 +142,7 @@ package rre_scoreboard_pkg;
         fail($sformatf("dec_desc reserved bits not zero: %h", desc));
       delivered_count++;
       delivered_at[item.handle] = cycle;
+      delivered_item[item.handle] = item;
       if (latency_from.exists(item.handle)) begin
         int latency = int'(cycle - latency_from[item.handle]);
         if (latency > latency_max)

@@ -1747,6 +1747,10 @@ module rre_tb;
 
     trace_full_over_open_slot();
     trace_duplicate_after_completion();
+    um_sn_comes_round(6);
+    um_sn_comes_round(12);
+    um_window_moves();
+    um_lossy_streams();
   endtask
 
   // pdcp reordering
@@ -3110,6 +3114,230 @@ module rre_tb;
       expect_trace("model_segment_duplicate_after_completion", 12, 9, 3, 1);
       finish_test();
     end
+  endtask
+
+  // UM SN 0 keeps a hole while the sender's SNs come round again, after 64 SDUs with 6-bit SNs and after 4,096 with
+  // 12-bit ones, all within one t-Reassembly. The old SDU must come back at buf_* and the new one leave whole.
+  task automatic um_sn_comes_round(int rlc_bits);
+    int        modulus = 1 << rlc_bits;
+    bit [31:0] old_sdu;
+    bit [31:0] new_sdu;
+    bit [31:0] handle;
+    case_start(16'd1000);
+    configure(0, cfg0_value(1, 0, rlc_bits, 12), cfg1_value(4000, 10));
+    old_sdu = stimulus.new_handle();
+    offer_one(0, SI_FIRST, 0, 0, 300, 0, old_sdu);
+    offer_one(0, SI_LAST, 0, 400, 600, 0, old_sdu);
+    for (int sn = 1; sn < modulus; sn++) begin
+      handle = stimulus.new_handle();
+      offer_one(0, SI_FIRST, sn, 0, 100, sn % 4096, handle);
+      offer_one(0, SI_LAST, sn, 100, 100, sn % 4096, handle);
+    end
+    new_sdu = stimulus.new_handle();
+    offer_one(0, SI_FIRST, 0, 0, 2000, modulus % 4096, new_sdu);
+    offer_one(0, SI_LAST, 0, 2000, 1000, modulus % 4096, new_sdu);
+    settle();
+    advance_time(20);
+    advance_time(20);
+    if (board.delivered_item.exists(old_sdu))
+      fail($sformatf("%0d-bit UM: the SDU with a hole left at dec_* with count %0d and length %0d", rlc_bits,
+                     board.delivered_item[old_sdu].count, board.delivered_item[old_sdu].length));
+    if (!board.returned_at.exists(old_sdu))
+      fail($sformatf("%0d-bit UM: the SDU with a hole did not come back at buf_*", rlc_bits));
+    if (!board.delivered_item.exists(new_sdu))
+      fail($sformatf("%0d-bit UM: the SDU at the wrapped SN 0 did not leave at dec_*", rlc_bits));
+    else if (board.delivered_item[new_sdu].count != 32'(modulus) || board.delivered_item[new_sdu].length != 14'd3000)
+      fail($sformatf("%0d-bit UM: the SDU at the wrapped SN 0 left with count %0d and length %0d, not %0d and 3000",
+                     rlc_bits, board.delivered_item[new_sdu].count, board.delivered_item[new_sdu].length, modulus));
+    finish_test();
+  endtask
+
+  function automatic bit [31:0] open_sdu(int b, int sn, int pdcp_sn);
+    bit [31:0] handle = stimulus.new_handle();
+    offer_one(b, SI_FIRST, sn, 0, 50, pdcp_sn, handle);
+    return handle;
+  endfunction
+
+  function automatic void close_sdu(int b, int sn, int pdcp_sn, bit [31:0] handle);
+    offer_one(b, SI_LAST, sn, 50, 50, pdcp_sn, handle);
+  endfunction
+
+  function automatic bit [31:0] whole_sdu(int b, int sn, int pdcp_sn);
+    bit [31:0] handle = open_sdu(b, sn, pdcp_sn);
+    close_sdu(b, sn, pdcp_sn, handle);
+    return handle;
+  endfunction
+
+  function automatic void expect_returned(bit [31:0] handle, string name);
+    if (!board.returned_at.exists(handle) || board.delivered_at.exists(handle))
+      fail($sformatf("%s: handle %h not given back at buf_*, or it left at dec_*", name, handle));
+  endfunction
+
+  // UM window moves on 6-bit bearer 0 and 12-bit bearer 1: a move that keeps marked SNs, a move past every slot
+  // followed by a t-Reassembly flush, an old SN half the SN space behind RX_Next_Highest, and moves back to back
+  // with segments right behind them on the slots that they leave, whose references the release gives back
+  task automatic um_window_moves();
+    bit [31:0] left [$];
+    bit [31:0] opened [$];
+    bit [31:0] mover;
+    bit [31:0] follower;
+    bit [31:0] handle;
+    case_start(16'd1000);
+    configure(0, cfg0_value(1, 0, 6, 12), cfg1_value(300, 300));
+    configure(1, cfg0_value(1, 0, 12, 12), cfg1_value(300, 300));
+
+    // sns 0 and 2 stay open, sn 9 moves the window to sns 2 to 9, and sn 8 takes the slot of sn 0
+    left.push_back(open_sdu(0, 0, 0));
+    void'(whole_sdu(0, 1, 1));
+    handle = open_sdu(0, 2, 2);
+    for (int sn = 3; sn <= 6; sn++)
+      void'(whole_sdu(0, sn, sn));
+    mover = open_sdu(0, 9, 9);
+    close_sdu(0, 2, 2, handle);
+    handle = open_sdu(0, 8, 8);
+    void'(whole_sdu(0, 7, 7));
+    close_sdu(0, 8, 8, handle);
+    close_sdu(0, 9, 9, mover);
+    settle();
+    board.check_point();
+    expect_returned(left[0], "slot left by a near window move");
+    if (model.bearers[0].rx_next != 10 || model.bearers[0].rx_next_highest != 10)
+      fail($sformatf("bearer 0 edges %0d and %0d, not 10 and 10", model.bearers[0].rx_next, model.bearers[0].rx_next_highest));
+
+    // sn 30 leaves every open slot behind, sn 27 takes one of them, and t-Reassembly flushes the rest
+    left.delete();
+    left.push_back(open_sdu(0, 10, 10));
+    left.push_back(open_sdu(0, 11, 11));
+    void'(whole_sdu(0, 12, 12));
+    left.push_back(open_sdu(0, 13, 13));
+    void'(open_sdu(0, 30, 30));
+    void'(open_sdu(0, 27, 27));
+    settle();
+    board.check_point();
+    expect_returned(left[1], "slot left by a far window move, taken by a segment");
+    advance_time(400);
+    settle();
+    board.check_point();
+    expect_returned(left[0], "slot left by a far window move, flushed");
+    expect_returned(left[2], "slot left by a far window move, flushed");
+
+    // with RX_Next_Highest at 32, sn 7 lies 39 above it modulo 64 and is old, and sn 63 lies 31 above it and moves
+    // the window
+    left.delete();
+    left.push_back(open_sdu(0, 31, 31));
+    handle = open_sdu(0, 7, 32);
+    mover = open_sdu(0, 63, 33);
+    close_sdu(0, 63, 33, mover);
+    settle();
+    board.check_point();
+    expect_returned(handle, "segment half the sn space behind RX_Next_Highest");
+    expect_returned(left[0], "slot of the sn that a window move leaves, taken by the mover");
+    advance_time(400);
+    settle();
+    board.check_point();
+
+    // from RX_Next 0, sn 17 leaves every slot behind, also that of sn 6 far from its own, which sn 14 then takes
+    left.delete();
+    left.push_back(open_sdu(0, 6, 40));
+    void'(open_sdu(0, 17, 51));
+    handle = whole_sdu(0, 14, 48);
+    settle();
+    board.check_point();
+    expect_returned(left[0], "slot left by a far window move, away from the mover");
+    if (!board.delivered_at.exists(handle) && !model.bearers[0].store.exists(32'd48))
+      fail("sn 14 in the slot left by sn 6 neither delivered nor stored");
+
+    // 12 bits: moves back to back, each followed at once by segments on the slots that it leaves
+    left.delete();
+    for (int sn = 0; sn <= 6; sn++)
+      left.push_back(open_sdu(1, sn, sn));
+    mover = open_sdu(1, 10, 10);
+    follower = open_sdu(1, 8, 8);
+    void'(open_sdu(1, 9, 9));
+    opened.push_back(open_sdu(1, 25, 25));
+    void'(open_sdu(1, 19, 19));
+    void'(whole_sdu(1, 20, 20));
+    opened.push_back(open_sdu(1, 45, 45));
+    opened.push_back(open_sdu(1, 70, 70));
+    stimulus.offer_idle(1);
+    void'(open_sdu(1, 66, 66));
+    void'(open_sdu(1, 2088, 71));
+    void'(open_sdu(1, 2089, 72));
+    void'(open_sdu(1, 2090, 73));
+
+    // with RX_Next_Highest at 2,091, sn 43 lies 2,048 above it and is old, and sn 42 moves the window
+    handle = open_sdu(1, 43, 74);
+    void'(open_sdu(1, 42, 75));
+    settle();
+    expect_back_to_back(mover, follower, 1, "segment behind a window move");
+    expect_back_to_back(opened[1], opened[2], 1, "window moves back to back");
+    board.check_point();
+    expect_returned(handle, "segment half the sn space behind RX_Next_Highest");
+    disable_bearer(1);
+    wait_release(1, "after window moves");
+    settle();
+    foreach (left[i])
+      expect_returned(left[i], "slot left by back to back window moves");
+    finish_test();
+
+    // stale and open slots are dropped by rst_n, so the same sns after it open their slots afresh
+    case_start(16'd1000);
+    configure(0, cfg0_value(1, 0, 6, 12), cfg1_value(300, 300));
+    for (int sn = 0; sn <= 2; sn++)
+      void'(open_sdu(0, sn, sn));
+    void'(open_sdu(0, 12, 12));
+    settle();
+    board.check_point();
+    case_start(16'd1000);
+    configure(0, cfg0_value(1, 0, 6, 12), cfg1_value(300, 300));
+    opened.delete();
+    for (int sn = 0; sn <= 4; sn++)
+      opened.push_back(whole_sdu(0, sn, sn));
+    settle();
+    foreach (opened[i])
+      if (!board.delivered_at.exists(opened[i]))
+        fail($sformatf("sn %0d after rst_n over a stale or open slot not delivered", i));
+    finish_test();
+  endtask
+
+  // UM streams of 6, 12 and 18-bit SNs with lost segments, lost SDUs and SN jumps, back to back on three bearers,
+  // so that window moves meet each other, segments of the left slots, and t-Reassembly flushes
+  task automatic um_lossy_streams();
+    int sn [3];
+    int pdcp [3];
+    int bits [3] = '{6, 12, 18};
+    case_start(16'd1000);
+    for (int b = 0; b < 3; b++) begin
+      configure(b, cfg0_value(1, 0, bits[b], 12), cfg1_value(200, 200));
+      sn[b] = 0;
+      pdcp[b] = 0;
+    end
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 300; i++) begin
+        int b = $urandom_range(2);
+        int modulus = 1 << bits[b];
+        int segments = $urandom_range(3, 2);
+        bit [31:0] handle = stimulus.new_handle();
+        bit [127:0] pieces [$];
+        for (int k = 0; k < segments; k++) begin
+          bit [1:0] si = k == 0 ? SI_FIRST : k == segments - 1 ? SI_LAST : SI_MIDDLE;
+          if ($urandom_range(99) >= 12)
+            pieces.push_back(stimulus.descriptor(b, si, sn[b], 40 * k, 40, pdcp[b], handle));
+        end
+        if ($urandom_range(3) == 0)
+          pieces.shuffle();
+        foreach (pieces[k])
+          stimulus.offer(pieces[k]);
+        sn[b] = (sn[b] + ($urandom_range(9) == 0 ? $urandom_range(24, 2) : 1)) % modulus;
+        pdcp[b] = (pdcp[b] + 1) % 4096;
+      end
+      settle();
+      board.check_point();
+      advance_time(300);
+      settle();
+      board.check_point();
+    end
+    finish_test();
   endtask
 
   // message model, tests/cases/model_um_window_move_lag.txt: count 65 moves the window, which hands count 1 to the
