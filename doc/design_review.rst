@@ -503,8 +503,9 @@ stale expiry and its watermark of 20 already holds.
        does not rest on the attempts and shortens the release under
        duplicate load (last read-back 114 cycles after the release's slots on
        1.0, 67 on 1.1). The interface document bounds each read-back's wait
-       at 26 cycles.
-     - ``+test=registers`` (``readback_under_copies``, release 1.1 bench),
+       at 26 cycles. A read-back now waits outside the capture buffer
+       (DR-56), and bearer 2 drains 21 cycles after its gap closes.
+     - ``+test=registers`` (``readback_under_copies``),
        ``+test=random`` (a release under duplicates in each seed); a copy
        whose release attempts force no slot fails the case
        (``tests/cases/readback_fault.sh``)
@@ -565,13 +566,18 @@ stale expiry and its watermark of 20 already holds.
        starts again each time, and the first read-back stays at the head for
        5,014 cycles (on 1.0 and 1.1).
      - minor
-     - Open. A read-back that has waited 16 cycles, for the port or for
-       room, could hold ``mac_ready`` low until it is taken, as a waiting
-       flush does. The interface document, section Enabling and disabling a
-       bearer, states the condition of the 26-cycle bound and that the wait
-       is otherwise unbounded.
-     - none yet; a case that lowers ``buf_ready`` in the cycle before each
-       P3 slot that follows an idle ``mac_*`` cycle by 9 cycles
+     - Fixed in part. A read-back claims its place in any cycle with 24 free
+       places and holds it until P3 gives nothing back, so room and port are
+       never needed in the same cycle, and it waits outside the capture
+       buffer (DR-56). In the case the first read-back reaches ``buf_*`` 44
+       cycles after the release's slots and bearer 2 drains 21 cycles after
+       its gap closes. This ``buf_ready`` pattern gives back one handle fewer
+       for each slot in which P3 gives nothing back, so each read-back that
+       enters raises the level that the queue keeps by one, and the later
+       read-backs wait for room while the pattern lasts. That delays only the
+       release, and the interface document, section Enabling and disabling a
+       bearer, says so.
+     - ``+test=registers`` (``readback_room_at_idle_slots``)
    * - DR-51
      - The read-back case (``readback_under_copies``) passes on release 1.0
        as on 1.1, because the release attempts already bound each read-back
@@ -643,4 +649,39 @@ stale expiry and its watermark of 20 already holds.
        is discarded as old (the interface document, section Reassembly;
        the specification, section Reassembly slots).
      - ``+test=rlc`` (the case above at 6 and 12 bits, window moves, segments behind the window, lossy UM streams)
+   * - DR-56
+     - Bearer 0 holds counts 1 to 14 behind a gap and bearer 1 counts 1 to 20
+       when bearer 0 is disabled with ``buf_ready`` low. The read-backs fill
+       the return queue to 9 handles, and the next one waits in the drain's
+       two-entry capture buffer for 24 free places while ``mac_ready`` stays
+       high. The buffer is shared by every bearer and kept in order, so no
+       drain read is issued. Bearer 1's gap-closing PDU is accepted 80 cycles
+       later and leaves, but its 20 stored PDUs stay in the store until
+       ``buf_ready`` rises. The bound of the interface document, section
+       Delivery, is broken.
+     - serious
+     - Fixed. Reads of a returning bearer go to a read-back buffer of three
+       handles beside the capture buffer. A returning bearer leaves the
+       rotation while three read-backs are issued and not yet taken, so a
+       read-back never waits in the capture buffer. The head read-back
+       claims a place in any cycle with 24 free places, the queue counts the
+       claimed place as taken, and the read-back enters in the first cycle
+       in which P3 gives nothing back. Its 16-cycle count runs only while it
+       holds the claim. The interface document, section Enabling and
+       disabling a bearer, bounds each read-back at 26 cycles from its
+       claim; the specification, sections Release of a bearer and
+       Flow-control thresholds, derives the buffer size and the return
+       queue's bound.
+     - ``+test=registers`` (``readback_waits_for_room``: bearer 1 drained 34 cycles after its gap closed, bound 42)
+   * - DR-57
+     - A descriptor, a handle and a trigger wait with ``dec_ready``,
+       ``buf_ready`` and ``sts_ready`` low. In one cycle ``rst_n`` is low and
+       all three readies are high. The three valids are their registers
+       ANDed with the registered core reset, one cycle behind the pin, so
+       all three transfers complete at the edge at which ``rst_n`` is low.
+     - minor
+     - Fixed. The delivery unit's hold is ``hold`` ORed with the raw
+       ``~rst_n``, which reaches the three valids and their transfer events
+       (the specification, section Clocks and resets).
+     - ``+test=reset`` (the case above; the bench fails any of the three valids high in a cycle with ``rst_n`` low, in every run)
 

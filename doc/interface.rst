@@ -517,24 +517,28 @@ The release takes 8 consecutive slots of the pipeline, which start only when
 the buffer-return queue has 24 free places (as a UM t-Reassembly flush), and
 then a slot for each further attempt until none of the bearer's PDUs is left
 to be read from the store. An attempt waits for an idle slot as an expiry
-does. A stored PDU read back for the release takes the place of a buffer
-return of the PDCP stage in a cycle where that stage gives nothing back, and
-only while the queue has 24 free places. Reads from the store also wait for
-room in the egress queue, so with ``dec_ready`` low a release can wait for
-``dec_*``. With ``dec_ready`` and ``buf_ready`` high and the PDCP stage
-giving nothing back, it takes about one cycle for each stored PDU. A stored
-PDU that loses the buffer-return port to the PDCP stage for 16 cycles in a
-row makes ``mac_ready`` low for one cycle, and the idle slot reaches the
-PDCP stage 9 cycles later, since the pipeline never stalls. Under any load
-on other bearers, each stored PDU therefore waits at most 26 cycles for the
-port, provided that the queue has 24 free places in the cycle in which the
-idle slot reaches the PDCP stage. A read-back that finds fewer free places
-there starts its count again, so ``buf_ready`` held low in exactly those
-cycles can delay the release without bound. Other bearers carry on, and lose
-nothing: the release holds ``mac_ready`` low while it waits 16 cycles or
-more to start, for the 7 cycles after its first slot, for one cycle for
-each attempt or read-back that has waited 16 cycles, and while the read-back
-PDUs count toward the drain backlog of 16 (section Flow control).
+does. A stored PDU read back for the release waits for the buffer-return
+queue apart from the drained PDUs of other bearers, so it never holds their
+drains. It claims a place in the queue in the first cycle in which the queue
+has 24 free places, and from then on the place counts as taken for every
+condition on free places in this document. It enters the queue in place of a
+buffer return of the PDCP stage in a cycle where that stage gives nothing
+back. Reads from the store also wait for room in the egress queue, so with
+``dec_ready`` low a release can wait for ``dec_*``. With ``dec_ready`` and
+``buf_ready`` high and the PDCP stage giving nothing back, it takes about
+one cycle for each stored PDU. A read-back that has claimed its place and
+lost the port to the PDCP stage for 16 cycles in a row makes ``mac_ready``
+low for one cycle, and the idle slot reaches the PDCP stage 9 cycles later,
+since the pipeline never stalls. Under any load on other bearers, each
+read-back therefore enters the queue at most 26 cycles after it has claimed
+its place. Until it finds 24 free places it waits for room, so ``buf_ready``
+held low, or returns that keep more than 8 places of the queue taken, can
+delay the release without bound, while the drains of other bearers go on.
+Other bearers carry on, and lose nothing: the release holds ``mac_ready``
+low while it waits 16 cycles or more to start, for the 7 cycles after its
+first slot, for one cycle for each attempt or read-back that has waited 16
+cycles, and while the read-back PDUs count toward the drain backlog of 16
+(section Flow control).
 
 Buffer references
 -----------------
@@ -569,9 +573,9 @@ is low while any of these holds, and rises again once none holds:
 - a UM t-Reassembly expiry or the release of a bearer has waited 16 cycles
   to start, until none of them waits (section Timers),
 - a drain has lost the egress write for 16 cycles in a row, for one cycle,
-- a stored PDU read back for a release has lost the buffer-return port to
-  the PDCP stage for 16 cycles in a row, for one cycle (section Enabling and
-  disabling a bearer),
+- a stored PDU read back for a release has claimed its place in the
+  buffer-return queue and lost the port to the PDCP stage for 16 cycles in
+  a row, for one cycle (section Enabling and disabling a bearer),
 - a drain command is held (section Delivery).
 
 An in-order, unsegmented PDU accepted while the egress is idle and

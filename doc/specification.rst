@@ -274,8 +274,9 @@ slots of commands that arrive, wait in the queue or apply in that cycle are
 added. It answers with two bits, whether the slot is still to be read and
 whether the bearer is draining. A slot also counts as still to be read while
 an entry of the lag queue waits for it. A bearer counts as draining while it
-has slots to read, a command arriving or held, a read in flight or an entry
-in the capture buffer in front of the egress queue. Both bits are registered
+has slots to read, a command arriving or held, a read in flight, an entry in
+the capture buffer in front of the egress queue or a read-back in the
+read-back buffer (section Release of a bearer). Both bits are registered
 into P2, where the drain command of a P3 item of the same bearer is added. A
 PDU whose slot is still to be read goes to the lag queue.
 
@@ -404,11 +405,32 @@ bitmap:
 Every attempt stops t-Reordering if it runs. The result of each attempt
 goes from P3 back to the operation inserter, which holds one attempt in the
 pipeline at a time and inserts a further one as a single slot, with the
-wait of an expiry for an idle slot. The delivery unit sends a drained entry
-of a returning bearer to the buffer-return queue in place of the egress
-queue. It uses the return port of P3 in a cycle where P3 gives nothing
-back, and only with 24 free places, and it takes the entry off the egress
-reservation count.
+wait of an expiry for an idle slot.
+
+The delivery unit sends the reads of a returning bearer to the
+buffer-return queue in place of the egress queue. The drain marks a pick as
+a read-back when it loads a returning bearer, and the bank data of a
+read-back goes to a read-back buffer of three handles instead of the
+capture buffer. A read-back that waits for the queue therefore never holds
+the drain reads of other bearers, which go on through the capture buffer.
+The drain counts the read-backs issued and not yet taken by the queue.
+While three are counted, a returning bearer leaves the rotation and a pick
+of one is dropped, so the buffer never overflows and the other bearers keep
+their turns. A read-back leaves the buffer two cycles after its read at the
+earliest, so three places let a released bearer be read at one a cycle
+while the queue takes one a cycle. The read-back takes its read off the
+egress reservation count in the cycle after the read.
+
+The head of the read-back buffer claims a place in the return queue in a
+cycle with 24 free places, and the queue counts a claimed place as taken
+from then on, so every start condition and watermark sees it (section
+Flow-control thresholds). The read-back enters through the return port of P3
+in a cycle where P3 gives nothing back, the same cycle as its claim if it
+can. Room and port are therefore never needed in one cycle. The 16-cycle
+count of lost ports (the interface document, section Enabling and disabling
+a bearer) runs from the cycle after the claim and only while the claim is
+held, so its inputs are registers, and the idle slot that it forces always
+lets the read-back in, at most 26 cycles after the claim.
 
 Nothing of a busy bearer follows a release item through the pipeline. A
 descriptor of a busy or disabled bearer fails the static checks, and since
@@ -1587,11 +1609,12 @@ whose SN has an open slot gives the slot's reference at R3 and its own at P3
 cycle k + 6 and at P3 in cycle k + 9. Let t be the last cycle whose count of
 free places lets ``mac_ready`` rise, so that a descriptor can still be
 accepted in cycle t + 1. The count of cycle t holds every handle given back
-before cycle t. The handles still to come are the R3 handles of the items
-accepted or inserted in cycles t - 6 to t + 1, at most 8, and the P3 handles
-of the descriptors accepted in cycles t - 9 to t + 1, at most 11. A flush
-slot takes the place of a descriptor at R3 and gives nothing at P3, so the
-19 hold with a flush under way too, and 20 free places leave one to spare.
+before cycle t and every place claimed by a read-back. The handles still to
+come are the R3 handles of the items accepted or inserted in cycles t - 6 to
+t + 1, at most 8, and the P3 handles of the descriptors accepted in cycles
+t - 9 to t + 1, at most 11. A flush slot takes the place of a descriptor at
+R3 and gives nothing at P3, so the 19 hold with a flush under way too, and
+20 free places leave one to spare.
 
 A flush that starts in cycle f takes the slots of cycles f to f + 7, in
 which no descriptor is accepted. The handles still to come are then at most
@@ -1601,14 +1624,15 @@ flush therefore starts only with 24 free places, one to spare. The first
 attempt of a release takes 8 slots in the same way and under the same
 condition.
 
-A stored PDU read back for a release enters through the P3 port in a cycle
-d where P3 gives nothing back, and only with 24 free places. If a flush or
-release started in cycle d - 1, the R3 port then takes at most the 13 items
-of cycles d - 6 to d + 6, and the P3 port the handles of the descriptors of
-cycles d - 9 to d - 2 and the read-back PDU, 9, so 22 in all. Otherwise a
-descriptor can still be accepted in cycle d + 1, and the count is 8 at R3
-and 11 at P3, the read-back PDU among them, 19. The return queue never
-overflows.
+A stored PDU read back for a release claims its place in a cycle d with 24
+free places, and the count holds it from cycle d on, as if it had arrived
+then. It enters later through the P3 port in a cycle where P3 gives nothing
+back, which adds nothing to the count. If a flush or release started in
+cycle d - 1, the R3 port then takes at most the 13 items of cycles d - 6 to
+d + 6, and the P3 port the handles of the descriptors of cycles d - 9 to
+d - 2, 8, so 22 in all with the read-back. Otherwise a descriptor can still
+be accepted in cycle d + 1, and the count is 8 at R3, 11 at P3 and the
+read-back, 20. The return queue never overflows.
 
 Let s be the first cycle in which a UM flush is pending. ``mac_ready`` is
 low from cycle s + 16, so the last descriptor is accepted in cycle s + 15
@@ -1738,9 +1762,10 @@ Mutants
 ~~~~~~~
 
 The sign-off command draws 30 mutants over every module and 20 over the
-control logic, and the bench catches 27 and 19. The four survivors were
-worked through against the RTL and the interface document. None can be told
-apart at the ports, so no bench check can catch them.
+control logic, and the bench catches 26 and 19. The five survivors were
+worked through against the RTL and the interface document. Four cannot be
+told apart at the ports, and survivor 13 stays within every bound that the
+documents give, so no bench check can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -1759,6 +1784,13 @@ apart at the ports, so no bench check can catch them.
      - the flag is read only in later march elements and is overwritten
        in the cycle after start. A formal equivalence run of the controller
        with and without the change (SymbiYosys, abc pdr) found no difference
+   * - 13
+     - the count of lost ports of a read-back that holds its claim keeps
+       bit 0 at 0, so it never reaches 16
+     - a release attempt is pending whenever a read-back waits, and it
+       forces an idle slot of its own after 16 cycles, so the read-backs
+       still enter within 26 cycles of their claims (DR-51 in the design
+       review)
    * - 28
      - the drain's slot test compares with 58 in place of 56
      - it matters only for a drain command spanning 63 or 64 slots, and the
@@ -1781,9 +1813,3 @@ The ECO stage was changed for both (section Routing and finishing), and
 ended in SIGNOFF PASS, with the own checks passing (release 1.0, the run
 record "Release 1.0: make signoff from a clean clone, and the release
 run").
-
-These faults are known and open, each with its row in the design review:
-
-- DR-46 (minor): a read-back of a release can wait in front of the return
-  queue for as long as P3 gives back a handle in every cycle, which breaks
-  the release bound of the interface document.

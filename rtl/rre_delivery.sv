@@ -98,11 +98,11 @@ module rre_delivery
   logic [ENTRY_BITS-1:0]       entry_word;
   logic                        entry_take;
   logic                        egress_take;
-  logic                        entry_return;
-  logic                        entry_returned;
-  logic                        queue_return1_valid;
-  logic [HANDLE_BITS-1:0]      queue_return1_handle;
-  logic [NUM_BEARERS-1:0]      entry_onehot;
+  logic                        readback_read;
+  logic                        readback_valid;
+  logic [HANDLE_BITS-1:0]      readback_handle;
+  logic                        readback_take;
+  logic                        readback_lost;
 
   rre_drain u_drain (
     .clk            (clk),
@@ -134,29 +134,20 @@ module rre_delivery
     .read_issue     (read_issue),
     .entry_valid    (entry_valid),
     .entry_word     (entry_word),
-    .entry_take     (entry_take)
+    .entry_take     (entry_take),
+    .returning      (returning),
+    .readback_read  (readback_read),
+    .readback_valid (readback_valid),
+    .readback_handle (readback_handle),
+    .readback_take  (readback_take)
   );
 
-  // a read of a released bearer's stored PDU takes the return port of P3 when P3 gives nothing back,
-  // and only while the queue has room for a flush, which leaves room for every item in flight
-  always_comb begin
-    for (int b = 0; b < NUM_BEARERS; b++) begin
-      entry_onehot[b] = entry_word[50:46] == BEARER_BITS'(b);
-    end
-  end
-
-  assign entry_return = entry_valid & |(entry_onehot & returning);
-  assign entry_returned = entry_return & ~return1_valid & flush_room;
-
-  // a read-back that has lost the return port to P3 for 16 cycles in a row makes mac_ready low for
-  // one cycle, as a drain that loses the egress write does, so that an idle slot reaches P3 and the
-  // read-back takes its place
-  logic       readback_lost;
+  // a read-back that has claimed its place and lost the return port to P3 for 16 cycles in a row makes
+  // mac_ready low for one cycle, as a drain that loses the egress write does, so that an idle slot
+  // reaches P3 and the read-back takes its place
   logic [3:0] readback_lost_cycles;
   logic       readback_starved;
   logic       egress_starved;
-
-  assign readback_lost = entry_return & return1_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !readback_lost) begin
@@ -168,9 +159,7 @@ module rre_delivery
 
   assign readback_starved = readback_lost & (readback_lost_cycles == 4'(OP_WAIT_LIMIT - 1));
   assign drain_starved = egress_starved | readback_starved;
-  assign entry_take = egress_take | entry_returned;
-  assign queue_return1_valid = return1_valid | entry_returned;
-  assign queue_return1_handle = return1_valid ? return1_handle : entry_word[HANDLE_BITS-1:0];
+  assign entry_take = egress_take;
 
   rre_egress u_egress (
     .clk                    (clk),
@@ -183,10 +172,10 @@ module rre_delivery
     .cut_count              (cut_count),
     .read_allowed           (read_allowed),
     .read_issue             (read_issue),
-    .entry_valid            (entry_valid & ~entry_return),
+    .entry_valid            (entry_valid),
     .entry_word             (entry_word),
     .entry_take             (egress_take),
-    .entry_returned         (entry_returned),
+    .readback_read          (readback_read),
     .drain_starved          (egress_starved),
     .egress_room            (egress_room),
     .delivery_bearer        (delivery_bearer),
@@ -209,8 +198,12 @@ module rre_delivery
     .hold           (hold),
     .return0_valid  (return0_valid),
     .return0_handle (return0_handle),
-    .return1_valid  (queue_return1_valid),
-    .return1_handle (queue_return1_handle),
+    .return1_valid  (return1_valid),
+    .return1_handle (return1_handle),
+    .readback_valid (readback_valid),
+    .readback_handle (readback_handle),
+    .readback_take  (readback_take),
+    .readback_lost  (readback_lost),
     .return_room    (return_room),
     .flush_room     (flush_room),
     .buf_valid      (buf_valid),

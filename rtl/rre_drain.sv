@@ -40,7 +40,14 @@ module rre_drain
   output logic                                   read_issue,
   output logic                                   entry_valid,
   output logic [ENTRY_BITS-1:0]                  entry_word,
-  input  logic                                   entry_take
+  input  logic                                   entry_take,
+
+  // stored PDUs of released bearers, read back to the buffer-return queue
+  input  logic [NUM_BEARERS-1:0]                 returning,
+  output logic                                   readback_read,
+  output logic                                   readback_valid,
+  output logic [HANDLE_BITS-1:0]                 readback_handle,
+  input  logic                                   readback_take
 );
 
   localparam int HEAD_HIGH_BITS = COUNT_BITS - SLOT_BITS;
@@ -384,9 +391,15 @@ module rre_drain
   logic [BEARER_BITS-1:0] grant_bearer;
   logic                   grant_load;
   logic                   pick_done;
+  logic                   pick_returning;
+  logic                   readback_room;
+  logic [NUM_BEARERS-1:0] readback_blocked;
+
+  // a released bearer leaves the rotation while three read-backs are issued and not yet taken
+  assign readback_blocked = returning & {NUM_BEARERS{~readback_room}};
 
   rre_round_robin u_rotation (
-    .request     (pending_any | command_request),
+    .request     ((pending_any | command_request) & ~readback_blocked),
     .last        (last_bearer),
     .grant_valid (rotation_valid),
     .grant       (rotation_bearer)
@@ -420,6 +433,8 @@ module rre_drain
   logic [2:0]             read_bank;
   logic                   bank_busy;
   logic                   capture_room;
+  logic                   read_room;
+  logic                   pick_held;
 
   assign pick_pending = |pick_mask;
   assign pick_command_mask = (command_valid & (command_bearer == pick_bearer)) ? command_mask : '0;
@@ -429,10 +444,13 @@ module rre_drain
   // a store to the same bank wins, and the read waits a cycle
   assign bank_busy = store_q_valid & (store_q_slot[2:0] == read_bank);
 
-  assign read_issue = pick_valid & pick_pending & ~bank_busy & read_allowed & capture_room;
+  // a read-back goes to the read-back buffer and never waits in the capture buffer
+  assign read_room = pick_returning ? readback_room : capture_room;
+  assign read_issue = pick_valid & pick_pending & ~bank_busy & read_allowed & read_room;
 
-  // a pick whose bearer has emptied is dropped
-  assign pick_done = ~pick_valid | ~pick_pending | read_issue;
+  // a pick whose bearer has emptied is dropped, and so is a read-back pick that finds the read-back buffer full
+  assign pick_held = pick_valid & pick_returning & ~readback_room;
+  assign pick_done = ~pick_valid | ~pick_pending | read_issue | pick_held;
 
   // next head, the first pending slot after the one read
   logic [STORE_SLOTS-1:0] read_onehot;
@@ -517,6 +535,7 @@ module rre_drain
   always_ff @(posedge clk) begin
     if (pick_done) begin
       pick_bearer <= grant_bearer;
+      pick_returning <= returning[grant_bearer];
       pick_mask <= grant_mask;
       pick_slot <= grant_slot;
       pick_high <= grant_high;
@@ -658,6 +677,8 @@ module rre_drain
 
   // read in flight
   logic                   flight_valid;
+  logic                   flight_captured;
+  logic                   flight_readback;
   logic [BEARER_BITS-1:0] flight_bearer;
   logic [COUNT_BITS-1:0]  flight_count;
   logic [2:0]             flight_bank;
@@ -669,8 +690,12 @@ module rre_drain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight_valid <= 1'b0;
+      flight_captured <= 1'b0;
+      flight_readback <= 1'b0;
     end else begin
       flight_valid <= read_issue;
+      flight_captured <= read_issue & ~pick_returning;
+      flight_readback <= read_issue & pick_returning;
     end
   end
 
@@ -694,17 +719,17 @@ module rre_drain
   logic                        second_load;
 
   assign capture_pop = entry_take & (capture_count != 2'd0);
-  assign capture_room = (3'(capture_count) + 3'(flight_valid)) < (3'd2 + 3'(capture_pop));
+  assign capture_room = (3'(capture_count) + 3'(flight_captured)) < (3'd2 + 3'(capture_pop));
 
-  assign first_load = (flight_valid & ((capture_count == 2'd0) | (capture_count == 2'd1 & capture_pop)))
+  assign first_load = (flight_captured & ((capture_count == 2'd0) | (capture_count == 2'd1 & capture_pop)))
                     | (capture_pop & capture_count == 2'd2);
-  assign second_load = flight_valid & ((capture_count == 2'd1 & ~capture_pop) | (capture_count == 2'd2 & capture_pop));
+  assign second_load = flight_captured & ((capture_count == 2'd1 & ~capture_pop) | (capture_count == 2'd2 & capture_pop));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_count <= 2'd0;
     end else begin
-      capture_count <= capture_count + 2'(flight_valid) - 2'(capture_pop);
+      capture_count <= capture_count + 2'(flight_captured) - 2'(capture_pop);
     end
   end
 
@@ -720,6 +745,63 @@ module rre_drain
   assign entry_valid = capture_count != 2'd0;
   assign entry_word = capture_first;
 
+  // read-back buffer of three handles, one for each read-back in flight or waiting, so that released bearers
+  // read at one a cycle while the buffer-return queue takes one a cycle
+  localparam int READBACK_DEPTH = 3;
+
+  logic [READBACK_DEPTH-1:0]                  readback_row_valid;
+  logic [READBACK_DEPTH-1:0][BEARER_BITS-1:0] readback_bearer;
+  logic [READBACK_DEPTH-1:0][HANDLE_BITS-1:0] readback_row;
+  logic [1:0]                                 readback_write_row;
+  logic [1:0]                                 readback_read_row;
+  logic [1:0]                                 readbacks;
+
+  // read-backs issued and not yet taken by the buffer-return queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readbacks <= 2'd0;
+    end else begin
+      readbacks <= readbacks + 2'(read_issue & pick_returning) - 2'(readback_take);
+    end
+  end
+
+  assign readback_room = readbacks != 2'(READBACK_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readback_row_valid <= '0;
+      readback_write_row <= 2'd0;
+      readback_read_row <= 2'd0;
+    end else begin
+      for (int i = 0; i < READBACK_DEPTH; i++) begin
+        if (flight_readback && readback_write_row == 2'(i)) begin
+          readback_row_valid[i] <= 1'b1;
+        end else if (readback_take && readback_read_row == 2'(i)) begin
+          readback_row_valid[i] <= 1'b0;
+        end
+      end
+      if (flight_readback) begin
+        readback_write_row <= (readback_write_row == 2'(READBACK_DEPTH - 1)) ? 2'd0 : readback_write_row + 2'd1;
+      end
+      if (readback_take) begin
+        readback_read_row <= (readback_read_row == 2'(READBACK_DEPTH - 1)) ? 2'd0 : readback_read_row + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < READBACK_DEPTH; i++) begin
+      if (flight_readback && readback_write_row == 2'(i)) begin
+        readback_bearer[i] <= flight_bearer;
+        readback_row[i] <= flight_data[HANDLE_BITS-1:0];
+      end
+    end
+  end
+
+  assign readback_read = flight_readback;
+  assign readback_valid = |readback_row_valid;
+  assign readback_handle = readback_row[readback_read_row];
+
   // the answer is the state of the next cycle, so a read of this cycle is taken off and the slots
   // of commands that arrive, wait or apply now are added
   logic [STORE_SLOTS-1:0]   query_row;
@@ -731,6 +813,7 @@ module rre_drain
   logic                     queue_busy;
   logic [STORE_SLOTS-1:0]   query_slot_onehot;
   logic                     capture_query;
+  logic                     readback_query;
 
   always_comb begin
     query_row = '0;
@@ -764,6 +847,15 @@ module rre_drain
                        | ((capture_count == 2'd2) & (capture_second[50:46] == query_bearer))
                        | (flight_valid & (flight_bearer == query_bearer));
 
-  assign query_draining = |(pending_any & query_onehot) | query_read | arrival_query | incoming_query | (|queue_query) | capture_query;
+  // a read-back still in the read-back buffer keeps its release going, even in the cycle in which it leaves
+  always_comb begin
+    readback_query = 1'b0;
+    for (int i = 0; i < READBACK_DEPTH; i++) begin
+      readback_query = readback_query | (readback_row_valid[i] & (readback_bearer[i] == query_bearer));
+    end
+  end
+
+  assign query_draining = |(pending_any & query_onehot) | query_read | arrival_query | incoming_query | (|queue_query) | capture_query
+                        | readback_query;
 
 endmodule

@@ -18,7 +18,7 @@ module rre_egress
   input  logic                        entry_valid,
   input  logic [ENTRY_BITS-1:0]       entry_word,
   output logic                        entry_take,
-  input  logic                        entry_returned,
+  input  logic                        readback_read,
   output logic                        drain_starved,
 
   output logic                        egress_room,
@@ -210,14 +210,14 @@ module rre_egress
 
   assign dec_desc = {out_word[31:0], out_word[82:51], out_word[45:32], out_word[50:46], 45'b0};
 
-  // entries held or reserved, drained reads counted when issued, and a read given back at buf_* taken off
+  // entries held or reserved, drained reads counted when issued, and a read-back taken off once read
   logic [6:0] queued;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queued <= '0;
     end else begin
-      queued <= queued + 7'(cut_q_valid) + 7'(read_issue) - 7'(ev_delivered) - 7'(entry_returned);
+      queued <= queued + 7'(cut_q_valid) + 7'(read_issue) - 7'(ev_delivered) - 7'(readback_read);
     end
   end
 

@@ -11,6 +11,12 @@ module rre_return_queue
   input  logic                   return1_valid,
   input  logic [HANDLE_BITS-1:0] return1_handle,
 
+  // read-back of a released bearer, on the P3 port when P3 gives nothing back
+  input  logic                   readback_valid,
+  input  logic [HANDLE_BITS-1:0] readback_handle,
+  output logic                   readback_take,
+  output logic                   readback_lost,
+
   output logic                   return_room,
   output logic                   flush_room,
 
@@ -32,9 +38,22 @@ module rre_return_queue
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [FILL_BITS-1:0]    stored;
+  logic [FILL_BITS-1:0]    claimed;
+  logic                    reserved;
+  logic                    claim;
+  logic                    second_port_valid;
+  logic [HANDLE_BITS-1:0]  second_port_handle;
   logic                    out_valid;
   logic                    out_load;
   logic [FILL_BITS-1:0]    fill;
+
+  // a read-back claims a place once the queue has room for a flush, which leaves room for every item in
+  // flight, and keeps it until the P3 port is free, so that it never needs room and port in one cycle
+  assign claim = readback_valid & ~reserved & flush_room;
+  assign readback_take = readback_valid & ~return1_valid & (reserved | flush_room);
+  assign readback_lost = reserved & return1_valid;
+  assign second_port_valid = return1_valid | readback_take;
+  assign second_port_handle = return1_valid ? return1_handle : readback_handle;
 
   // the first handle of the cycle goes to the write pointer, the second after it
   logic [HANDLE_BITS-1:0]  first_handle;
@@ -47,16 +66,16 @@ module rre_return_queue
   logic [HANDLE_BITS-1:0]  even_handle;
   logic [HANDLE_BITS-1:0]  odd_handle;
 
-  assign first_handle = return0_valid ? return0_handle : return1_handle;
-  assign first_valid = return0_valid | return1_valid;
-  assign second_valid = return0_valid & return1_valid;
+  assign first_handle = return0_valid ? return0_handle : second_port_handle;
+  assign first_valid = return0_valid | second_port_valid;
+  assign second_valid = return0_valid & second_port_valid;
 
   assign even_write = write_pointer[0] ? second_valid : first_valid;
   assign odd_write = write_pointer[0] ? first_valid : second_valid;
   assign even_row = write_pointer[POINTER_BITS-1:1] + ROW_BITS'(write_pointer[0]);
   assign odd_row = write_pointer[POINTER_BITS-1:1];
-  assign even_handle = write_pointer[0] ? return1_handle : first_handle;
-  assign odd_handle = write_pointer[0] ? first_handle : return1_handle;
+  assign even_handle = write_pointer[0] ? second_port_handle : first_handle;
+  assign odd_handle = write_pointer[0] ? first_handle : second_port_handle;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < HALF_DEPTH; i++) begin
@@ -80,11 +99,15 @@ module rre_return_queue
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
+      claimed <= '0;
+      reserved <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(return0_valid) + POINTER_BITS'(return1_valid);
+      write_pointer <= write_pointer + POINTER_BITS'(return0_valid) + POINTER_BITS'(second_port_valid);
       read_pointer <= read_pointer + POINTER_BITS'(out_load);
-      stored <= stored + FILL_BITS'(return0_valid) + FILL_BITS'(return1_valid) - FILL_BITS'(out_load);
+      stored <= stored + FILL_BITS'(return0_valid) + FILL_BITS'(second_port_valid) - FILL_BITS'(out_load);
+      claimed <= claimed + FILL_BITS'(return0_valid) + FILL_BITS'(return1_valid) + FILL_BITS'(claim) - FILL_BITS'(out_load);
+      reserved <= (reserved | claim) & ~readback_take;
       out_valid <= out_load | (out_valid & ~ev_returned);
     end
   end
@@ -95,8 +118,8 @@ module rre_return_queue
     end
   end
 
-  // free places against the room for handles in flight
-  assign fill = stored + FILL_BITS'(out_valid);
+  // free places against the room for handles in flight, a claimed place counted as taken
+  assign fill = claimed + FILL_BITS'(out_valid);
   assign return_room = fill <= FILL_BITS'(RETURN_DEPTH - RETURN_ROOM);
   assign flush_room = fill <= FILL_BITS'(RETURN_DEPTH - FLUSH_ROOM);
 

@@ -1259,6 +1259,8 @@ module rre_tb;
     release_beside_drains();
     disable_during_release();
     readback_under_copies();
+    readback_waits_for_room();
+    readback_room_at_idle_slots();
   endtask
 
   // a release ends when CFG0 bit 5 reads 0, and CFG0 keeps the value last written
@@ -1483,6 +1485,180 @@ module rre_tb;
     $display("read-back under copies: %0d read-backs, the longest turn %0d cycles, the last %0d cycles after the slots, bearer 2 drained %0d cycles after its gap closed, %0d of %0d cycles took a copy",
              stored.size(), gap, previous - slots_end, last_drained > closed ? last_drained - closed : -1,
              mac_accepts - accepts, cycle - slots_end);
+    finish_test();
+  endtask
+
+  // bearer 0 holds counts 1 to 14 behind a gap and bearer 1 counts 1 to 20 when bearer 0 is disabled with buf_ready
+  // low. The read-backs fill the return queue to 9 handles, fewer than 24 free places are left, and the rest of them
+  // wait while mac_ready stays high. Bearer 1 then closes its gap, and its drain must go on at one a cycle, since no
+  // read-back that waits for room may hold the drain reads of another bearer.
+  task automatic readback_waits_for_room();
+    bit [31:0] enabled = cfg0_value(1, 0, 6, 12);
+    int        bound;
+    bit [31:0] drained [$];
+    bit [31:0] closing;
+    longint    offered;
+    longint    closed;
+    longint    last = 0;
+    int        missing = 0;
+    case_start(16'd3000);
+    for (int b = 0; b < 2; b++)
+      configure(b, enabled, cfg1_value(4000, 4000));
+    for (int count = 1; count <= 14; count++)
+      void'(stimulus.offer_full(0, 0, count));
+    for (int count = 1; count <= 20; count++)
+      drained.push_back(stimulus.offer_full(1, 0, count));
+    settle(64);
+    board.check_point();
+
+    buf_percent = 0;
+    wait_cycles(2);
+    disable_bearer(0);
+    wait_cycles(80);
+    if (!buf_valid || !mac_ready_seen)
+      fail($sformatf("read-back waiting for room not reached: buf_valid %0d, mac_ready %0d", buf_valid, mac_ready_seen));
+
+    // the gap of bearer 1 closes while buf_ready stays low
+    closing = stimulus.offer_full(1, 0, 0);
+    offered = cycle;
+    wait_offers_taken(40);
+    bound = 14 + drained.size() + 8;
+    wait_cycles(2 * bound);
+    if (!board.accepted_at.exists(closing)) begin
+      fail("closing pdu of bearer 1 not taken while the read-backs wait for room");
+    end else begin
+      closed = board.accepted_at[closing];
+      foreach (drained[i])
+        if (!board.delivered_at.exists(drained[i]))
+          missing++;
+        else if (board.delivered_at[drained[i]] > last)
+          last = board.delivered_at[drained[i]];
+      if (missing > 0)
+        fail($sformatf("%0d of %0d stored pdus of bearer 1 not delivered %0d cycles after its gap closed, while the read-backs wait for room",
+                       missing, drained.size(), cycle - closed));
+      else if (last - closed > bound)
+        fail($sformatf("bearer 1 drained %0d cycles after its gap closed while the read-backs wait for room, more than %0d",
+                       last - closed, bound));
+      else
+        $display("read-back waiting for room: closing pdu taken %0d cycles after it was offered, bearer 1 drained %0d cycles after its gap closed",
+                 closed - offered, last - closed);
+    end
+
+    buf_percent = 100;
+    wait_release(0, "after its read-backs waited for room");
+    finish_test();
+  endtask
+
+  // buf_ready low in exactly the cycle before each slot that gives nothing back reaches the return port of P3, after
+  // a build-up that leaves the return queue at 8 handles, so that it holds 9 in exactly the cycles in which P3 gives
+  // nothing back. Such a slot is idle at mac_* or takes the pdu that closes a gap.
+  bit        idle_pattern_on = 0;
+  longint    pattern_accepts_from = 0;
+  longint    pattern_first_accept = 0;
+  bit [31:0] pattern_quiet = 0;
+  bit        idle_at [longint];
+
+  always @(negedge clk) begin
+    if (idle_pattern_on) begin
+      idle_at[cycle] = !mac_ready_seen || (board.accepted_at.exists(pattern_quiet) && board.accepted_at[pattern_quiet] == cycle);
+      if (pattern_first_accept == 0 && mac_accepts > pattern_accepts_from)
+        pattern_first_accept = cycle;
+      if (pattern_first_accept == 0 || cycle + 1 < pattern_first_accept + IDLE_TO_RETURN + 8)
+        buf_ready = 0;
+      else
+        buf_ready = !(idle_at.exists(cycle + 1 - (IDLE_TO_RETURN - 1)) && idle_at[cycle + 1 - (IDLE_TO_RETURN - 1)]);
+    end
+  end
+
+  // bearer 0 is released with counts 1 to 4 stored while bearer 1 sends copies at one a cycle, and buf_ready follows
+  // the pattern above. A read-back must not need room and port in the same cycle, so the first one leaves within
+  // one turn of the release's slots, with the 8 handles ahead of it. Bearer 2 closes a gap in front of counts 1 to 5
+  // after the release's slots, and its drain must not wait behind read-backs that wait for room.
+  task automatic readback_room_at_idle_slots();
+    bit [31:0] enabled = cfg0_value(1, 0, 6, 12);
+    int        turn = OP_WAIT_LIMIT + 1 + IDLE_TO_RETURN + 1;
+    int        first_bound = 14 + turn + 9;
+    int        drain_bound;
+    bit [31:0] stored [$];
+    bit [31:0] drained [$];
+    bit [31:0] closing;
+    longint    slots_end;
+    longint    last_drained = 0;
+    int        low = 0;
+    int        waited = 0;
+    bit        slots_seen = 0;
+    case_start(16'd3000);
+    for (int b = 0; b < 3; b++)
+      configure(b, enabled, cfg1_value(4000, 4000));
+    for (int count = 0; count < 10; count++)
+      void'(stimulus.offer_full(1, 0, count));
+    for (int count = 1; count <= 4; count++)
+      stored.push_back(stimulus.offer_full(0, 0, count));
+    for (int count = 1; count <= 5; count++)
+      drained.push_back(stimulus.offer_full(2, 0, count));
+    settle(64);
+    board.check_point();
+
+    // the queue is empty here, and the copies build it up to 8 handles
+    ready_driver_on = 0;
+    pattern_accepts_from = mac_accepts;
+    pattern_first_accept = 0;
+    idle_at.delete();
+    idle_pattern_on = 1;
+    copies_on = 1;
+    fork
+      offer_copies(1, 10);
+    join_none
+    wait_cycles(60);
+    disable_bearer(0);
+
+    while (!slots_seen && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+      slots_seen = mac_ready_seen && low >= 6;
+      low = mac_ready_seen ? 0 : low + 1;
+    end
+    if (!slots_seen)
+      fail("read-back at idle slots not reached: the release's slots were not seen at mac_ready");
+    slots_end = cycle;
+    closing = stimulus.new_handle();
+    pattern_quiet = closing;
+    begin
+      offer_t item;
+      item.idle = 0;
+      item.desc = stimulus.descriptor(2, SI_FULL, 0, 0, 100, 0, closing);
+      stimulus.offers.push_front(item);
+    end
+    wait_cycles(first_bound + 20);
+
+    if (!board.returned_at.exists(stored[0]))
+      fail($sformatf("first read-back of bearer 0 not at buf_* %0d cycles after the release's slots, with buf_ready low before each idle slot reaches P3",
+                     cycle - slots_end));
+    else if (board.returned_at[stored[0]] - slots_end > first_bound)
+      fail($sformatf("first read-back of bearer 0 at buf_* %0d cycles after the release's slots, more than %0d",
+                     board.returned_at[stored[0]] - slots_end, first_bound));
+    if (!board.accepted_at.exists(closing)) begin
+      fail("closing pdu of bearer 2 not taken at idle slots");
+    end else begin
+      drain_bound = 14 + turn + drained.size();
+      foreach (drained[i])
+        if (!board.delivered_at.exists(drained[i]))
+          fail($sformatf("count %0d of bearer 2 not delivered %0d cycles after its gap closed, with the read-backs at idle slots",
+                         i + 1, cycle - board.accepted_at[closing]));
+        else if (board.delivered_at[drained[i]] > last_drained)
+          last_drained = board.delivered_at[drained[i]];
+      if (last_drained != 0 && last_drained - board.accepted_at[closing] > drain_bound)
+        fail($sformatf("bearer 2 drained %0d cycles after its gap closed with the read-backs at idle slots, more than %0d",
+                       last_drained - board.accepted_at[closing], drain_bound));
+    end
+    if (board.returned_at.exists(stored[0]) && last_drained != 0)
+      $display("read-back at idle slots: the first read-back at buf_* %0d cycles after the release's slots, bearer 2 drained %0d cycles after its gap closed",
+               board.returned_at[stored[0]] - slots_end, last_drained - board.accepted_at[closing]);
+
+    copies_on = 0;
+    idle_pattern_on = 0;
+    ready_driver_on = 1;
+    wait_release(0, "after its read-backs met idle slots");
     finish_test();
   endtask
 
