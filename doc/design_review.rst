@@ -680,8 +680,8 @@ stale expiry and its watermark of 20 already holds.
        ANDed with the registered core reset, one cycle behind the pin, so
        all three transfers complete at the edge at which ``rst_n`` is low.
      - minor
-     - Fixed. The delivery unit's hold is ``hold`` ORed with the raw
-       ``~rst_n``, which reaches the three valids and their transfer events
-       (the specification, section Clocks and resets).
+     - Fixed. Each of the three valids is ANDed with the raw ``rst_n`` as
+       its last gate before the port (the specification, section Clocks and
+       resets).
      - ``+test=reset`` (the case above; the bench fails any of the three valids high in a cycle with ``rst_n`` low, in every run)
 

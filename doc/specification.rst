@@ -847,10 +847,10 @@ access has no effect.
   ``rst_n`` is low therefore completes with SLVERR and has no effect, and a
   read returns 0.
 - ``dec_valid``, ``buf_valid`` and ``sts_valid`` are their registers ANDed
-  with ``core_rst_n`` and with ``~output_hold``, where ``output_hold`` is
-  ``hold`` ORed with the raw ``~rst_n``. Their transfer events take the same
-  term, so that a transfer offered in the first cycle of a reset neither
-  completes at the port nor leaves its queue. The path from
+  with ``core_rst_n`` and ``~hold``, and then with the raw ``rst_n`` as the
+  last gate before the port. In the first cycle of a reset the queue behind
+  a port can still count a transfer as taken that the port did not make,
+  which the core reset at the next edge clears with the queue. The path from
   the ``rst_n`` pin to ``dec_valid`` has 151 ps of slack in the budgets
   (1,176 - 400 - 590 - 35 ps).
 

@@ -64,11 +64,6 @@ module rre
 
   assign hold = test_mode | bist_mode;
 
-  // the output valids also fall with the raw pin, a cycle ahead of the registered core reset,
-  // so that no transfer completes at an edge where rst_n is low
-  logic output_hold;
-
-  assign output_hold = hold | ~rst_n;
 
   // core reset, registered once so that the pin drives only this register and mac_ready,
   // which keeps the raw pin fast for the ready rule while the register feeds the reset tree
@@ -753,10 +748,22 @@ module rre
   logic [5:0]       egress_wr_addr;
   logic [63:0]      egress_wr_data;
 
+  // The output valids also fall with the raw pin, a cycle ahead of the registered core reset, so
+  // that no transfer completes at an edge where rst_n is low. The pin is the last term of each,
+  // because its budget leaves 151 ps to the port. The queues behind them may still count the
+  // transfer as taken in that cycle, which the core reset at the next edge clears anyway.
+  logic core_dec_valid;
+  logic core_buf_valid;
+  logic core_sts_valid;
+
+  assign dec_valid = core_dec_valid & rst_n;
+  assign buf_valid = core_buf_valid & rst_n;
+  assign sts_valid = core_sts_valid & rst_n;
+
   rre_delivery u_delivery (
     .clk                     (clk),
     .rst_n                   (core_rst_n),
-    .hold                    (output_hold),
+    .hold                    (hold),
     .cut_valid               (cut_valid),
     .cut_bearer              (cut_bearer),
     .cut_handle              (cut_handle),
@@ -807,13 +814,13 @@ module rre
     .egress_wr_en            (egress_wr_en),
     .egress_wr_addr          (egress_wr_addr),
     .egress_wr_data          (egress_wr_data),
-    .dec_valid               (dec_valid),
+    .dec_valid               (core_dec_valid),
     .dec_ready               (dec_ready),
     .dec_desc                (dec_desc),
-    .buf_valid               (buf_valid),
+    .buf_valid               (core_buf_valid),
     .buf_ready               (buf_ready),
     .buf_handle              (buf_handle),
-    .sts_valid               (sts_valid),
+    .sts_valid               (core_sts_valid),
     .sts_ready               (sts_ready),
     .sts_data                (sts_data),
     .ev_delivered            (ev_delivered),
