@@ -550,14 +550,13 @@ stale expiry and its watermark of 20 already holds.
        bit 5 as 1; one read after a pause returns 0. The same holds on
        release 1.0 (1,712 cycles).
      - serious
-     - Open. The forced slot should go to the operation that has waited,
-       for example a release attempt ahead of a configuration read once it
-       has waited 16 cycles, or each candidate should keep its own count.
-       The interface document, section Where requests meet, states the
-       present order. The RTL change is left for a later release.
-     - none yet; a ``+test=registers`` case that polls CFG0 back to back
-       during a release under duplicates and bounds the reads until bit 5
-       falls
+     - Fixed. Each kind of inserted operation keeps its own 16-cycle count,
+       a kind whose count has run out holds ``mac_ready`` low and goes ahead
+       of the others, and the kinds take turns, so a configuration read
+       served once waits 16 cycles again while the due release attempt takes
+       the next idle slot (the interface document, section Where requests
+       meet).
+     - ``+test=registers`` (``release_under_polling``: UM bearer 6 with 12 stored PDUs disabled while bearer 15 sends one PDU a cycle and CFG0 is read back to back from the write's response; bit 5 reads 0 at the third read, 80 cycles after the write)
    * - DR-50
      - Bearer 1 sends duplicates one a cycle and bearer 0 is released with 4
        stored PDUs. ``buf_ready`` is low only in the cycle before each idle
@@ -684,4 +683,45 @@ stale expiry and its watermark of 20 already holds.
        its last gate before the port (the specification, section Clocks and
        resets).
      - ``+test=reset`` (the case above; the bench fails any of the three valids high in a cycle with ``rst_n`` low, in every run)
+   * - DR-58
+     - AM bearers 0 to 11 with t-Reassembly 0 miss SN 0, so their timers
+       expire at every visit and start again. UM bearer 20 sends one
+       in-order PDU a cycle, and ticks come every 4 cycles. AM bearer 23
+       (t-Reassembly 20 ticks) misses SN 0 from cycle 737. Expiries are
+       inserted lowest bearer first under one shared count, so bearer 23,
+       and bearers 5 to 11, send no trigger while the load lasts (about
+       8,500 cycles).
+     - serious
+     - Fixed. The bearers of each kind take turns from the one after the
+       bearer last served (``rre_round_robin``, the pick registered), and
+       each kind has its own count. An operation is inserted at most 18
+       cycles after the previous one of its kind, plus the operations of
+       other kinds inserted in between (the interface document, section
+       Where requests meet).
+     - ``+test=timers`` (``reassembly_turns``: bearer 23 triggers 56 cycles after its deadline, bound 284); ``+test=registers`` (``release_start_turns``)
+   * - DR-59
+     - Bearer 14 has COUNTs 1 and 3 stored behind holes at 0 and 2 with
+       t-Reordering 30 ticks, and bearer 10 holds a PDU in the lag queue, so
+       a drain command is held while ``dec_ready`` is low. The t-Reordering
+       walk is inserted only while no drain command is held, so COUNT 3
+       leaves 605 cycles after COUNT 1, and the next run expires 30 ticks
+       after the late expiry.
+     - serious
+     - Fixed. A walk is also inserted while the command queue has a place
+       for it and for every descriptor and walk that entered in the last 12
+       cycles (``walk_room``, from the queue's valid bits and a 12-cycle
+       history), or when its bearer has nothing to read and no command held
+       and no descriptor was accepted for 12 cycles (``drain_clear``), whose
+       command then never adds to the queue. The queue never overflows
+       (assertion ``queue_never_full``, also with the queue filled to 12).
+     - ``+test=drain`` (``expiry_beside_held_command``: COUNT 3 leaves 2 cycles after COUNT 1 with one command held, 22 with the queue full)
+   * - DR-60
+     - In the full-queue rounds of the DR-59 case, bearer 14's second
+       expiry, with PDUs of its own still to read, waits while 11 or more
+       commands are held, until ``dec_ready`` rises (about 1,800 cycles
+       late).
+     - minor
+     - Open. Its deliveries cannot leave before its own reads anyway, but
+       the next run of its timer starts late.
+     - ``+test=drain`` (the full-queue rounds show the wait; no bound is checked)
 

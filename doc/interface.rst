@@ -347,8 +347,8 @@ SN with its reference given back, as a kept AM full SDU would.
 For an SDU accepted in cycle k, the late mark takes the slot of cycle k + 11
 at the latest, with ``mac_ready`` low in that cycle, and a descriptor
 accepted after it sees the SN marked. Each late mark before it adds two
-cycles, a UM t-Reassembly flush or a release of a bearer under way its
-remaining slots (up to 8), and a configuration read one cycle. A descriptor
+cycles, and a UM t-Reassembly flush or a release of a bearer under way its
+remaining slots (up to 8). A descriptor
 accepted earlier sees the SN as not received, so ``RX_Next`` stays at the SN
 until the mark, and an SN 32 or more beyond ``RX_Next`` is discarded as
 outside the receive window. Such a PDU is not acknowledged, and the peer
@@ -451,16 +451,18 @@ reference given back, the reception map is cleared and ``RX_Next`` becomes
 ``RX_Next_Highest``. On expiry in AM, the t-Reassembly cause is raised for
 the bearer, and the timer starts again if the edges still differ.
 
-A UM expiry can give back 8 references, so it is carried out only when the
-buffer-return queue has 24 free places, and the t-Reassembly expiries of
-higher-numbered bearers wait behind it. Once a UM expiry has waited 16
-cycles, ``mac_ready`` stays low until no UM expiry waits (section Flow
-control). With ``buf_ready`` high, a UM expiry is carried out at most 50
-cycles after it is seen, so at most 82 cycles after the tick. Each
-configuration read or other expiry carried out before it adds one cycle,
-each UM expiry of a lower-numbered bearer carried out before it adds 8
-cycles, and each cycle in which ``buf_valid`` is high and ``buf_ready`` low
-adds one cycle.
+Expiries wait for idle slots of the pipeline as the other inserted
+operations do, and the bearers of one timer take turns (section Where
+requests meet). A UM expiry can give back 8 references, so it is carried out
+only when the buffer-return queue has 24 free places, and the t-Reassembly
+expiries of the bearers after it in the rotation wait behind it. Once a UM
+expiry has waited 16 cycles, ``mac_ready`` stays low until no UM expiry
+waits (section Flow control). With ``buf_ready`` high, a UM expiry is
+carried out at most 50 cycles after it is seen, so at most 82 cycles after
+the tick. Each configuration read, release attempt or other expiry carried
+out before it adds one cycle, each UM expiry of another bearer or release
+start carried out before it adds 8 cycles, and each cycle in which
+``buf_valid`` is high and ``buf_ready`` low adds one cycle.
 
 An expiry acts only on the run of the timer that expired. When a descriptor
 stops the timer, or starts it again, before the expiry is carried out, the
@@ -472,6 +474,18 @@ t-Reordering expiry follows the PDCP specification: every stored PDU below
 ``RX_REORD``. ``RX_DELIV`` becomes the first COUNT at or above ``RX_REORD``
 that is not stored. If ``RX_DELIV`` < ``RX_NEXT``, ``RX_REORD`` becomes
 ``RX_NEXT`` and the timer starts again.
+
+A t-Reordering expiry hands the delivered PDUs to the drain as a drain
+command, which may have to be held (section Delivery). While a command is
+held, an expiry is carried out when the queue of 12 held commands keeps a
+place for it and for each descriptor and each t-Reordering expiry given a
+place in the 13 cycles before. The expiry of a bearer that has no PDU left
+to be read from the store and no command held needs no place, because its
+command is applied at once, once no descriptor has been accepted for 12
+cycles. Since ``mac_ready`` is low while a command is held, an expiry waits
+for the drain, beyond the 13 cycles after the last descriptor was accepted,
+only while 11 or more commands are held and its bearer has PDUs to be read
+or a command held.
 
 Status triggers
 ~~~~~~~~~~~~~~~
@@ -564,9 +578,10 @@ is low while any of these holds, and rises again once none holds:
   delivered in COUNT order, but not yet read from the store, the stored
   PDUs read back for a release counted with them,
 - a PDU waits in the lag queue for its slot (section PDCP stage),
-- an inserted operation (t-Reassembly flush, t-Reordering expiry, AXI4-Lite
-  configuration read, release of a bearer) has waited 16 cycles for an idle
-  slot, for one cycle,
+- a kind of inserted operation (t-Reassembly flush, t-Reordering expiry,
+  AXI4-Lite configuration read, release of a bearer) has had an operation
+  waiting 16 cycles for an idle slot, until one of that kind is inserted
+  (section Where requests meet),
 - a late mark (section Reassembly) waits for a slot, for one cycle,
 - a UM t-Reassembly flush or the release of a bearer has taken its first
   slot, for the next 7 cycles, so that its 8 slots are consecutive,
@@ -609,11 +624,21 @@ Where requests meet
   next descriptor that reaches the header stage. A configuration read uses an
   idle slot of the header stage's port. A counter clear and a same-cycle event
   leave 1.
-- Inserted operations at one idle slot: the operations that wait share one
-  16-cycle count, and the slot that it forces goes to a configuration read
-  ahead of a release attempt. Configuration reads issued back to back under
-  full load therefore take every forced slot, and a release under way does
-  not end (CFG0 bit 5 stays 1) until the reads pause.
+- Inserted operations at one idle slot: a late mark goes first. The other
+  operations fall into five kinds, configuration reads, release attempts,
+  t-Reordering expiries, t-Reassembly expiries and release starts. Each kind
+  counts the cycles for which it has had an operation waiting, and the kinds
+  whose count has reached 16 go ahead of the others. The kinds take turns,
+  starting after the kind served last, and within a kind the bearers take
+  turns, starting after the bearer served last. Under full load an operation
+  is therefore inserted at most 18 cycles after the previous one of its kind,
+  or 17 cycles after it began to wait, plus one cycle for each operation of
+  another kind, 8 for each UM t-Reassembly flush or release start, and two
+  for each late mark inserted in between. An operation waits for at most one
+  operation of each other bearer of its kind, and a t-Reordering expiry can
+  also wait for room for its drain command (section Timers). Configuration
+  reads issued back to back under full load therefore leave the release
+  attempts their turns, and CFG0 bit 5 falls while the reads go on.
 
 Resets
 ------

@@ -353,8 +353,8 @@ The late mark is queued in the cycle after P3 and does not wait 16 cycles
 for an idle slot: ``mac_ready`` falls for one cycle at once. An SDU accepted
 in cycle k is at P3 in cycle k + 9, its late mark is inserted in cycle k + 11
 and reaches R2 in cycle k + 16, and each late mark ahead of it in the queue
-adds two cycles, a flush or a release under way its remaining slots and a
-configuration read one cycle. A descriptor at R2 before the mark sees
+adds two cycles, and a flush or a release under way its remaining slots.
+A descriptor at R2 before the mark sees
 ``RX_Next`` held at the unmarked SN. With SNs in order, one 32 beyond that SN
 comes at least 32 cycles later and is checked after the mark. With SNs out
 of order it can come sooner and is then discarded as outside the receive
@@ -561,7 +561,7 @@ cycles for such a slot gets one by ``mac_ready`` falling.
    * - t-Reordering expiry, a bitmap walk
      - PDCP stage
      - 1
-     - idle slot, and no drain command held
+     - idle slot, and room in the command queue (below)
    * - AXI4-Lite configuration read
      - header stage
      - 1
@@ -569,7 +569,7 @@ cycles for such a slot gets one by ``mac_ready`` falling.
    * - Late mark of an AM SDU (section AM store span)
      - reassembly unit
      - 1
-     - the next slot, after a configuration read
+     - the next slot, ahead of every other operation
    * - Release of a disabled bearer (section Release of a bearer)
      - reassembly unit and PDCP stage
      - 8 consecutive, then 1 for each further attempt
@@ -580,16 +580,61 @@ cycles for such a slot gets one by ``mac_ready`` falling.
      - 32 cycles
      - ``rst_n`` rises
 
-The start condition of the flush is derived in section Sizing decisions.
-A walk can issue a drain command, so it waits for room in the command queue
-as an arrival does. An expiry that cannot start stays pending until it can.
-Reassembly expiries are taken lowest bearer first, so a flush that waits
-for room also holds back the reassembly expiries of higher bearers. Once a
-UM flush has waited 16 cycles, for room or for a slot, ``mac_ready`` stays
-low until no UM flush is left waiting. Arrivals that each give back two
-references could otherwise keep the return queue above the start condition
-for good, and with ``mac_ready`` low the queue empties while ``buf_ready``
-is high (section Flow-control thresholds).
+The start condition of the flush is derived in section Sizing decisions. An
+expiry that cannot start stays pending until it can. Once a UM flush has
+waited 16 cycles, for room or for a slot, ``mac_ready`` stays low until no
+UM flush is left waiting. Arrivals that each give back two references could
+otherwise keep the return queue above the start condition for good, and with
+``mac_ready`` low the queue empties while ``buf_ready`` is high (section
+Flow-control thresholds).
+
+A late mark takes the next idle slot, and ``mac_ready`` falls for it at
+once. The other operations form five kinds: configuration read, release
+attempt, t-Reordering expiry, t-Reassembly expiry and release start. In the
+four kinds that several bearers can have waiting, a round-robin arbiter
+(``rre_round_robin``) picks the first waiting bearer after the one served
+last. The pick is registered, so the choice among the bearers stays off the
+path from ``mac_valid`` to the ready register. A pick whose pending bit has
+been cleared since is not offered, and a kind offers nothing in the cycle
+after it was served, while its pick moves on. Each kind has a 4-bit count of
+the cycles in which it had an operation to offer and was not served, cleared
+when it is served or has nothing to offer. A kind whose count has reached 15
+is due. It makes ``mac_ready`` low in the next cycle, and again until it is
+served, and due kinds go ahead of the others. The kinds are offered in
+rotation from the one after the kind served last. A kind that keeps having
+work, such as CFG0 polled back to back, is served once and then waits 16
+cycles again, while every other due kind is served in the next idle slots
+(DR-49 in the design review). A pick that is a flush waiting for room offers
+nothing, so the t-Reassembly expiries of the bearers after it in the rotation
+wait behind it.
+
+A t-Reordering walk can issue a drain command that has to be held (section
+COUNT in the egress queue). Descriptors are accepted only while no command
+is held, and the queue of 12 is sized for the held command and the 11 items
+in flight behind it (section Flow-control thresholds). An item's command
+reaches the queue 10 cycles after A0. A walk is inserted under one of three
+conditions.
+
+- No command is held, as for a descriptor.
+- The queue has a place for the walk and for each descriptor and walk that
+  entered A0 in the 12 cycles before the previous cycle, and for one item of
+  the previous cycle. The window is a cycle longer than needed. The test
+  reads the queue's valid bits and a 12-bit history of such items, all
+  registers, and its result is registered.
+- The bearer has no slot to read and no command held in the drain
+  (``drain_clear``, registered there), and no descriptor entered A0 in the
+  last 12 cycles. Its command then applies at once, or takes the place of
+  the head of the queue when that applies in the same cycle, so it never
+  adds to the queue. Only a descriptor could give the bearer a command ahead
+  of the walk, because a bearer has one walk at a time, and ``drain_clear``
+  shows a command 12 cycles after its item entered A0.
+
+Such a walk is not counted in the history. A release attempt issues its
+command only while its bearer is not draining, so it never adds to the queue
+either. With ``mac_ready`` low while a command is held, a walk waits for the
+queue only while 11 or more commands are held and its bearer has slots to
+read or a command held. The RTL asserts that no command arrives at a full
+queue.
 
 Timer scan
 ~~~~~~~~~~
@@ -1590,8 +1635,9 @@ Flow-control thresholds
    * - a PDU in the lag queue
      - the first PDU in the queue and the 11 descriptors in flight, each
        with at most one PDU for the queue, fit in its 12 places
-   * - inserted operation waiting 16 cycles
-     - bounds the wait of a flush or an expiry under full load
+   * - a kind of inserted operation waiting 16 cycles, until it is served
+     - bounds the wait of every inserted operation under full load (section
+       Inserted operations)
    * - UM flush waiting 16 cycles, until none waits
      - bounds the wait of a flush for room in the return queue
    * - drain losing the egress write 16 cycles in a row
@@ -1641,10 +1687,11 @@ then holds at most 32 handles, and with ``buf_ready`` high it gives one back
 a cycle, so from cycle s + 49 it has 24 free places and the flush starts in
 the idle slot of that cycle. The expiry was seen in cycle s - 1, so the
 flush starts at most 50 cycles after its expiry is seen (DR-28 in the design
-review). Each configuration read or other expiry taken first costs one
-cycle. A flush of a lower bearer taken first costs its 8 slots, because it
-starts with 24 free places and its 8 handles arrive no faster than the
-queue gives them back, so the next flush finds 24 free places when it ends.
+review). Each configuration read, release attempt or other expiry taken
+first costs one cycle. A flush of another bearer or a release start taken
+first costs its 8 slots, because it starts with 24 free places and its 8
+handles arrive no faster than the queue gives them back, so the next flush
+finds 24 free places when it ends.
 Each cycle in which ``buf_valid`` is high and ``buf_ready`` low adds one.
 
 The egress takes one new entry a cycle, and a cut-through PDU, which cannot
@@ -1719,7 +1766,7 @@ Verilator (``--binary --timing``). Each run is selected by its plusarg
      - pass
    * - ``registers``
      - register map, byte strobes, channel order, counter clears against
-       events
+       events, a release polled back to back under full load
      - pass
    * - ``rlc``
      - RLC checks, segment admission at offsets 7 and 8 and at the SN wrap,
@@ -1738,12 +1785,13 @@ Verilator (``--binary --timing``). Each run is selected by its plusarg
      - outputs stalled across mass t-Reassembly expiry
      - pass
    * - ``timers``
-     - timers started, stopped and restarted in nearby cycles, deadlines
+     - timers started, stopped and restarted in nearby cycles, deadlines,
+       t-Reassembly expiries of 13 bearers taking turns under full load
      - pass
    * - ``drain``
      - rotation over every bearer, a drain under full cut-through load, a
        drained PDU waiting for the egress write while the next PDU of its
-       bearer arrives (DR-42)
+       bearer arrives (DR-42), t-Reordering expiries beside held commands
      - pass
    * - ``modes``
      - ports held in test and bist mode, the ending reset clears the state

@@ -227,6 +227,8 @@ module rre
   logic       return_room;
   logic       backlog_high;
   logic       command_room;
+  logic [COMMAND_DEPTH-1:0] command_held;
+  logic [NUM_BEARERS-1:0]   drain_clear;
   logic       drain_starved;
   logic       flush_room;
   logic       reassembly_expiry_valid;
@@ -272,6 +274,8 @@ module rre
     .return_room              (return_room),
     .backlog_high             (backlog_high),
     .command_room             (command_room),
+    .command_held             (command_held),
+    .drain_clear              (drain_clear),
     .drain_starved            (drain_starved),
     .flush_room               (flush_room),
     .mac_valid                (mac_valid),
@@ -788,6 +792,8 @@ module rre
     .query_lag               (query_lag),
     .backlog_high            (backlog_high),
     .command_room            (command_room),
+    .command_held            (command_held),
+    .drain_clear             (drain_clear),
     .drain_starved           (drain_starved),
     .returning               (returning),
     .return0_valid           (return0_valid),

@@ -35,6 +35,8 @@ module rre_delivery
   output logic                              query_lag,
   output logic                              backlog_high,
   output logic                              command_room,
+  output logic [COMMAND_DEPTH-1:0]          command_held,
+  output logic [NUM_BEARERS-1:0]            drain_clear,
   output logic                              drain_starved,
 
   // bearers whose stored PDUs go back at buf_* when read
@@ -125,6 +127,8 @@ module rre_delivery
     .query_lag      (query_lag),
     .backlog_high   (backlog_high),
     .command_room   (command_room),
+    .command_held   (command_held),
+    .drain_clear    (drain_clear),
     .bank_en        (bank_en),
     .bank_we        (bank_we),
     .bank_addr      (bank_addr),

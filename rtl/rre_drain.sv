@@ -27,6 +27,8 @@ module rre_drain
   output logic                                   query_lag,
   output logic                                   backlog_high,
   output logic                                   command_room,
+  output logic [COMMAND_DEPTH-1:0]               command_held,
+  output logic [NUM_BEARERS-1:0]                 drain_clear,
 
   // descriptor banks
   output logic [STORE_BANKS-1:0]                 bank_en,
@@ -574,6 +576,24 @@ module rre_drain
     pending_mask <= pending_next;
     for (int b = 0; b < NUM_BEARERS; b++) begin
       pending_any[b] <= |pending_next[b];
+    end
+  end
+
+  assign command_held = queue_valid;
+
+  // bearers with no slot to read and no command held, whose next command applies at once
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_clear <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BEARERS; b++) begin
+        drain_clear[b] <= ~pending_any[b];
+        for (int i = 0; i < COMMAND_DEPTH; i++) begin
+          if (queue_valid[i] && queue_bearer[i] == BEARER_BITS'(b)) begin
+            drain_clear[b] <= 1'b0;
+          end
+        end
+      end
     end
   end
 

@@ -11,6 +11,8 @@ module rre_op_insert
   input  logic       return_room,
   input  logic       backlog_high,
   input  logic       command_room,
+  input  logic [COMMAND_DEPTH-1:0] command_held,
+  input  logic [NUM_BEARERS-1:0]   drain_clear,
   input  logic       drain_starved,
   input  logic       flush_room,
 
@@ -70,17 +72,7 @@ module rre_op_insert
   output logic [17:0] op_sn
 );
 
-  // lowest set flag, one-hot, through a prefix or
-  function automatic logic [31:0] lowest_flag(input logic [31:0] flags);
-    logic [31:0] below;
-    below = {flags[30:0], 1'b0};
-    for (int step = 1; step < 32; step = step * 2) begin
-      below = below | (below << step);
-    end
-    return flags & ~below;
-  endfunction
-
-  function automatic logic [GENERATION_BITS-1:0] flag_generation(input logic [31:0] onehot,
+  function automatic logic [GENERATION_BITS-1:0] flag_generation(input logic [NUM_BEARERS-1:0] onehot,
                                                                    input logic [NUM_BEARERS-1:0][GENERATION_BITS-1:0] generation);
     logic [GENERATION_BITS-1:0] result;
     result = '0;
@@ -90,14 +82,39 @@ module rre_op_insert
     return result;
   endfunction
 
-  function automatic logic [4:0] flag_index(input logic [31:0] onehot);
-    logic [31:0] weight;
-    logic [4:0]  result;
-    for (int k = 0; k < 5; k++) begin
-      for (int i = 0; i < 32; i++) begin
-        weight[i] = ((i >> k) & 1) == 1;
+  // kinds that take turns for a slot, a late mark aside
+  localparam int TURN_CONFIG     = 0;
+  localparam int TURN_RETRY      = 1;
+  localparam int TURN_REORDERING = 2;
+  localparam int TURN_REASSEMBLY = 3;
+  localparam int TURN_START      = 4;
+  localparam int TURNS           = 5;
+
+  // kinds whose operations come from several bearers
+  localparam int PICK_RETRY      = 0;
+  localparam int PICK_REORDERING = 1;
+  localparam int PICK_REASSEMBLY = 2;
+  localparam int PICK_START      = 3;
+  localparam int PICKS           = 4;
+
+  // cycles from A0 until the drain's registers show an item's command, with a cycle to spare
+  localparam int FLIGHT_CYCLES = 12;
+
+  // first eligible kind after the one served last, as a fixed order for each last kind so that it stays flat
+  function automatic logic [TURNS-1:0] next_turn(input logic [TURNS-1:0] eligible, input logic [2:0] last);
+    logic [TURNS-1:0] result;
+    logic             ahead;
+    result = '0;
+    for (int from = 0; from < TURNS; from++) begin
+      for (int k = 0; k < TURNS; k++) begin
+        ahead = 1'b0;
+        for (int j = 0; j < TURNS; j++) begin
+          if ((j + TURNS - from - 1) % TURNS < (k + TURNS - from - 1) % TURNS) begin
+            ahead = ahead | eligible[j];
+          end
+        end
+        result[k] = result[k] | ((last == 3'(from)) & eligible[k] & ~ahead);
       end
-      result[k] = |(onehot & weight);
     end
     return result;
   endfunction
@@ -118,40 +135,129 @@ module rre_op_insert
   logic        flush_active;
   logic [4:0]  flush_bearer;
   logic [2:0]  flush_index;
-  logic [3:0]  wait_count;
   logic        ready_q;
-
-  // candidates
-  logic        cfg_candidate;
-  logic        mark_any;
-  logic [31:0] reordering_first;
-  logic [31:0] reassembly_first;
-  logic [31:0] release_retry_first;
-  logic [31:0] release_start_first;
-  logic        reordering_any;
-  logic        reassembly_any;
-  logic        release_retry_any;
-  logic        release_start_any;
-  logic        pick_is_flush;
   logic        idle;
+  logic        mark_any;
 
   assign idle = ~hold & ~init_active;
-  assign cfg_candidate = cfg_read_request & ~cfg_in_flight & ~cfg_read_done;
-  assign reordering_first = lowest_flag(reordering_pending & ~busy);
-  assign reassembly_first = lowest_flag(reassembly_pending & ~busy);
-  assign release_retry_first = lowest_flag(release_retry_pending);
-  assign release_start_first = lowest_flag(release_start_pending);
-  // a t-Reordering walk can issue a drain command, so it waits for room like an arrival
-  assign reordering_any = ((reordering_pending & ~busy) != 32'd0) & command_room;
 
-  // one release attempt is in the pipeline at a time, and the first takes eight slots like a flush
-  assign release_retry_any = (release_retry_pending != 32'd0) & ~release_in_flight;
-  assign release_start_any = (release_start_pending != 32'd0) & ~release_in_flight & flush_room;
+  // A t-Reordering walk can add a held drain command, so while one is held a walk goes only when the queue keeps
+  // a place for it and for each item that may still add one. A walk of a bearer with nothing to drain and no
+  // command held needs no place once no descriptor is in flight, since its command then applies at once.
+  logic [FLIGHT_CYCLES-1:0] carried;
+  logic [FLIGHT_CYCLES-1:0] descriptors;
+  logic [3:0]               carried_count;
+  logic                     walk_room;
+  logic                     descriptors_quiet;
+  logic                     walk_counted;
+  logic                     entered_carrying;
 
-  // the room check comes last, because flush_room arrives late, and a flush
-  // waiting for room holds back the expiries of higher bearers
-  assign pick_is_flush = |(reassembly_first & ~am_mode);
-  assign reassembly_any = ((reassembly_pending & ~busy) != 32'd0) & (flush_room | ~pick_is_flush);
+  always_comb begin
+    carried_count = '0;
+    for (int i = 0; i < FLIGHT_CYCLES; i++) begin
+      carried_count = carried_count + 4'(carried[i]);
+    end
+  end
+
+  logic walk_room_next;
+
+  always_comb begin
+    walk_room_next = 1'b0;
+    for (int n = 0; n <= COMMAND_DEPTH - 2; n++) begin
+      if (carried_count == 4'(n)) begin
+        walk_room_next = ~command_held[COMMAND_DEPTH - 2 - n];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_room <= 1'b0;
+      descriptors_quiet <= 1'b0;
+    end else begin
+      walk_room <= walk_room_next;
+      descriptors_quiet <= ~|descriptors[FLIGHT_CYCLES-2:0] & ~(mac_valid & mac_ready);
+    end
+  end
+
+  assign walk_counted = command_room | walk_room;
+
+  // bearers of each kind that ask for a slot
+  logic [PICKS-1:0][NUM_BEARERS-1:0] pick_request;
+  logic [NUM_BEARERS-1:0]            reordering_allowed;
+
+  assign reordering_allowed = walk_counted ? {NUM_BEARERS{1'b1}} : {NUM_BEARERS{descriptors_quiet}} & drain_clear;
+  assign pick_request[PICK_RETRY] = release_retry_pending[NUM_BEARERS-1:0];
+  assign pick_request[PICK_REORDERING] = reordering_pending[NUM_BEARERS-1:0] & ~busy[NUM_BEARERS-1:0] & reordering_allowed;
+  assign pick_request[PICK_REASSEMBLY] = reassembly_pending[NUM_BEARERS-1:0] & ~busy[NUM_BEARERS-1:0];
+  assign pick_request[PICK_START] = release_start_pending[NUM_BEARERS-1:0];
+
+  // each kind's bearer is picked in rotation a cycle ahead, from the bearer after the one served last, and a pick
+  // whose request has gone since is not offered
+  logic [PICKS-1:0][NUM_BEARERS-1:0] pick_onehot;
+  logic [PICKS-1:0][4:0]             pick_bearer;
+  logic [PICKS-1:0][4:0]             pick_last;
+  logic [PICKS-1:0]                  pick_live;
+  logic [PICKS-1:0]                  pick_taken;
+
+  for (genvar k = 0; k < PICKS; k++) begin : g_pick
+    logic       grant_valid;
+    logic [4:0] grant;
+
+    rre_round_robin u_rotation (
+      .request     (pick_request[k]),
+      .last        (pick_last[k]),
+      .grant_valid (grant_valid),
+      .grant       (grant)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pick_onehot[k] <= '0;
+        pick_last[k] <= '0;
+      end else begin
+        for (int b = 0; b < NUM_BEARERS; b++) begin
+          pick_onehot[k][b] <= grant_valid & (grant == 5'(b));
+        end
+        if (pick_taken[k]) begin
+          pick_last[k] <= pick_bearer[k];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pick_bearer[k] <= grant;
+    end
+
+    assign pick_live[k] = |(pick_onehot[k] & pick_request[k]);
+  end
+
+  // candidates of each kind
+  logic             pick_is_flush;
+  logic [TURNS-1:0] turn_candidate;
+  logic [TURNS-1:0] turn_due;
+  logic [TURNS-1:0] turn_eligible;
+  logic [TURNS-1:0] turn_grant;
+  logic [TURNS-1:0] turn_taken;
+  logic [2:0]       turn_last;
+  logic [TURNS-1:0][3:0] turn_wait;
+
+  // one release attempt is in the pipeline at a time, and the first takes eight slots like a flush.
+  // The room check comes last, because flush_room arrives late.
+  assign pick_is_flush = |(pick_onehot[PICK_REASSEMBLY] & ~am_mode[NUM_BEARERS-1:0]);
+  assign turn_candidate[TURN_CONFIG] = cfg_read_request & ~cfg_in_flight & ~cfg_read_done;
+  assign turn_candidate[TURN_RETRY] = pick_live[PICK_RETRY] & ~release_in_flight;
+  assign turn_candidate[TURN_REORDERING] = pick_live[PICK_REORDERING];
+  assign turn_candidate[TURN_REASSEMBLY] = pick_live[PICK_REASSEMBLY] & (flush_room | ~pick_is_flush);
+  assign turn_candidate[TURN_START] = pick_live[PICK_START] & ~release_in_flight & flush_room;
+
+  // a kind that has waited 16 cycles goes ahead of those that have not, and the kinds take turns among themselves
+  for (genvar k = 0; k < TURNS; k++) begin : g_turn_due
+    assign turn_due[k] = turn_candidate[k] & (turn_wait[k] == 4'(OP_WAIT_LIMIT - 1));
+  end
+
+  assign turn_eligible = (turn_due != '0) ? turn_due : turn_candidate;
+  assign turn_grant = next_turn(turn_eligible, turn_last);
 
   always_comb begin
     op_valid = 1'b0;
@@ -166,34 +272,34 @@ module rre_op_insert
       op_bearer = flush_bearer;
       op_index = flush_index;
     end else if (idle) begin
-      if (cfg_candidate) begin
-        op_valid = 1'b1;
-        op_kind = KIND_CONFIG_READ;
-        op_bearer = cfg_read_bearer;
-      end else if (mark_any) begin
+      if (mark_any) begin
         op_valid = 1'b1;
         op_kind = KIND_LATE_MARK;
         op_bearer = mark_queue_bearer[0];
         op_sn = mark_queue_sn[0];
-      end else if (release_retry_any) begin
+      end else if (turn_grant[TURN_CONFIG]) begin
+        op_valid = 1'b1;
+        op_kind = KIND_CONFIG_READ;
+        op_bearer = cfg_read_bearer;
+      end else if (turn_grant[TURN_RETRY]) begin
         op_valid = 1'b1;
         op_kind = KIND_RELEASE;
-        op_bearer = flag_index(release_retry_first);
+        op_bearer = pick_bearer[PICK_RETRY];
         op_index = 3'd7;
-      end else if (reordering_any) begin
+      end else if (turn_grant[TURN_REORDERING]) begin
         op_valid = 1'b1;
         op_kind = KIND_REORDERING_EXPIRY;
-        op_bearer = flag_index(reordering_first);
-        op_generation = flag_generation(reordering_first, reordering_generation);
-      end else if (reassembly_any) begin
+        op_bearer = pick_bearer[PICK_REORDERING];
+        op_generation = flag_generation(pick_onehot[PICK_REORDERING], reordering_generation);
+      end else if (turn_grant[TURN_REASSEMBLY]) begin
         op_valid = 1'b1;
         op_kind = KIND_REASSEMBLY_EXPIRY;
-        op_bearer = flag_index(reassembly_first);
-        op_generation = flag_generation(reassembly_first, reassembly_generation);
-      end else if (release_start_any) begin
+        op_bearer = pick_bearer[PICK_REASSEMBLY];
+        op_generation = flag_generation(pick_onehot[PICK_REASSEMBLY], reassembly_generation);
+      end else if (turn_grant[TURN_START]) begin
         op_valid = 1'b1;
         op_kind = KIND_RELEASE;
-        op_bearer = flag_index(release_start_first);
+        op_bearer = pick_bearer[PICK_START];
       end
     end
   end
@@ -201,23 +307,55 @@ module rre_op_insert
   // an operation enters A0 in a cycle without an accepted descriptor
   logic inserted;
   logic mark_taken;
-  logic reordering_taken;
-  logic reassembly_taken;
-  logic release_retry_taken;
-  logic release_start_taken;
+  logic turn_served;
   logic flush_start;
   logic flush_continues;
 
   assign inserted = op_valid & ~(mac_valid & mac_ready);
-  assign mark_taken = inserted & ~flush_active & idle & ~cfg_candidate & mark_any;
-  assign release_retry_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~mark_any & release_retry_any;
-  assign reordering_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~mark_any & ~release_retry_any & reordering_any;
-  assign reassembly_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~mark_any & ~release_retry_any & ~reordering_any
-                            & reassembly_any;
-  assign release_start_taken = inserted & ~flush_active & idle & ~cfg_candidate & ~mark_any & ~release_retry_any & ~reordering_any
-                               & ~reassembly_any & release_start_any;
-  assign flush_start = (reassembly_taken & pick_is_flush) | release_start_taken;
+  assign mark_taken = inserted & ~flush_active & idle & mark_any;
+  assign turn_served = inserted & ~flush_active & idle & ~mark_any;
+  assign turn_taken = {TURNS{turn_served}} & turn_grant;
+  assign pick_taken[PICK_RETRY] = turn_taken[TURN_RETRY];
+  assign pick_taken[PICK_REORDERING] = turn_taken[TURN_REORDERING];
+  assign pick_taken[PICK_REASSEMBLY] = turn_taken[TURN_REASSEMBLY];
+  assign pick_taken[PICK_START] = turn_taken[TURN_START];
+  assign flush_start = (turn_taken[TURN_REASSEMBLY] & pick_is_flush) | turn_taken[TURN_START];
   assign flush_continues = flush_start | (flush_active & (flush_index != 3'd7));
+
+  // the wait of each kind, and the kind served last
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_wait <= '0;
+      turn_last <= 3'(TURNS - 1);
+    end else begin
+      for (int k = 0; k < TURNS; k++) begin
+        if (!idle || !turn_candidate[k] || turn_taken[k]) begin
+          turn_wait[k] <= 4'd0;
+        end else if (turn_wait[k] != 4'(OP_WAIT_LIMIT - 1)) begin
+          turn_wait[k] <= turn_wait[k] + 4'd1;
+        end
+      end
+      for (int k = 0; k < TURNS; k++) begin
+        if (turn_taken[k]) begin
+          turn_last <= 3'(k);
+        end
+      end
+    end
+  end
+
+  // items that may still add a drain command to the queue. A release attempt issues its command only when its
+  // bearer is not draining, as a walk without a place does, so neither is counted.
+  assign entered_carrying = (mac_valid & mac_ready) | (turn_taken[TURN_REORDERING] & walk_counted);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carried <= '0;
+      descriptors <= '0;
+    end else begin
+      carried <= {carried[FLIGHT_CYCLES-2:0], entered_carrying};
+      descriptors <= {descriptors[FLIGHT_CYCLES-2:0], mac_valid & mac_ready};
+    end
+  end
 
   // per-bearer pending expiries
   logic [31:0] reassembly_set;
@@ -248,11 +386,11 @@ module rre_op_insert
     if (reordering_start_valid) begin
       reordering_clear[reordering_start_bearer] = 1'b1;
     end
-    if (reordering_taken) begin
-      reordering_clear = reordering_clear | reordering_first;
+    if (turn_taken[TURN_REORDERING]) begin
+      reordering_clear = reordering_clear | 32'(pick_onehot[PICK_REORDERING]);
     end
-    if (reassembly_taken) begin
-      reassembly_clear = reassembly_clear | reassembly_first;
+    if (turn_taken[TURN_REASSEMBLY]) begin
+      reassembly_clear = reassembly_clear | 32'(pick_onehot[PICK_REASSEMBLY]);
     end
   end
 
@@ -340,12 +478,12 @@ module rre_op_insert
       release_in_flight <= 1'b0;
     end else begin
       busy <= (busy | release_set) & ~(release_result & {32{release_result_done}});
-      release_start_pending <= (release_start_pending | release_set) & ~(release_start_taken ? release_start_first : 32'd0);
+      release_start_pending <= (release_start_pending | release_set) & ~(turn_taken[TURN_START] ? 32'(pick_onehot[PICK_START]) : 32'd0);
       release_retry_pending <= (release_retry_pending | (release_result & {32{~release_result_done}}))
-                               & ~(release_retry_taken ? release_retry_first : 32'd0);
+                               & ~(turn_taken[TURN_RETRY] ? 32'(pick_onehot[PICK_RETRY]) : 32'd0);
       if (release_result_valid) begin
         release_in_flight <= 1'b0;
-      end else if (release_start_taken || release_retry_taken) begin
+      end else if (turn_taken[TURN_START] || turn_taken[TURN_RETRY]) begin
         release_in_flight <= 1'b1;
       end
     end
@@ -375,30 +513,18 @@ module rre_op_insert
       flush_active <= 1'b1;
       flush_bearer <= op_bearer;
       flush_index <= 3'd1;
-      flush_release <= release_start_taken;
+      flush_release <= turn_taken[TURN_START];
     end else if (flush_active) begin
       flush_active <= flush_index != 3'd7;
       flush_index <= flush_index + 3'd1;
     end
   end
 
-  // waiting for an idle slot
-  logic waiting;
+  // an idle slot for a kind that has waited 16 cycles, until it is served, and for a late mark at once, so that
+  // the SN is marked before a descriptor 32 SNs beyond it is checked
   logic force_slot;
 
-  // a late mark takes the next slot, so that the SN is marked before a descriptor 32 SNs beyond it is checked
-  assign waiting = op_valid & ~inserted & ~flush_active;
-  assign force_slot = waiting & ((wait_count == 4'(OP_WAIT_LIMIT - 1)) | (op_kind == KIND_LATE_MARK));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wait_count <= 4'd0;
-    end else if (!waiting) begin
-      wait_count <= 4'd0;
-    end else if (!force_slot) begin
-      wait_count <= wait_count + 4'd1;
-    end
-  end
+  assign force_slot = (idle & ~flush_active & mark_any & ~mark_taken) | ((turn_due & ~turn_taken) != '0);
 
   // flushes that have waited 16 cycles, for room or for a slot, hold mac_ready low until none is left,
   // because arrivals could otherwise keep the return queue above the start condition for good

@@ -181,6 +181,9 @@ module rre_tb;
   bit [31:0]  race_returned [$];
   bit [31:0]  race_base [32];
 
+  // first t-Reassembly trigger of each bearer since a case set them to -1
+  longint     reassembly_trigger_at [32];
+
   bit         b_hold = 0;
   bit [1:0]   b_hold_resp;
   bit         r_hold = 0;
@@ -271,6 +274,9 @@ module rre_tb;
     sts_hold_data = sts_data;
     if (started && rst_n && sts_valid && sts_ready && scoreboard_on)
       board.trigger(sts_data);
+    if (started && rst_n && sts_valid && sts_ready && sts_data[STS_CAUSE_LSB + CAUSE_REASSEMBLY]
+        && reassembly_trigger_at[sts_data[STS_BEARER_LSB +: BEARER_BITS]] < 0)
+      reassembly_trigger_at[sts_data[STS_BEARER_LSB +: BEARER_BITS]] = cycle;
 
     // axi4-lite, at the edges of axi_clk
     if (axi_clk_en) begin
@@ -643,6 +649,19 @@ module rre_tb;
     time_base = time_base + 16'(ticks);
     wait_cycles(wait_after);
     model.set_time(int'(time_base));
+  endtask
+
+  // the time base steps one tick every given number of cycles while ticking is set, and the model follows
+  bit ticking = 0;
+
+  task automatic tick_every(int cycles);
+    while (ticking) begin
+      wait_cycles(cycles);
+      if (ticking) begin
+        time_base = time_base + 16'd1;
+        model.set_time(int'(time_base));
+      end
+    end
   endtask
 
   task automatic start_block(int reset_cycles = 8);
@@ -1261,6 +1280,8 @@ module rre_tb;
     readback_under_copies();
     readback_waits_for_room();
     readback_room_at_idle_slots();
+    release_under_polling();
+    release_start_turns();
   endtask
 
   // a release ends when CFG0 bit 5 reads 0, and CFG0 keeps the value last written
@@ -1659,6 +1680,118 @@ module rre_tb;
     idle_pattern_on = 0;
     ready_driver_on = 1;
     wait_release(0, "after its read-backs met idle slots");
+    finish_test();
+  endtask
+
+  // UM bearer 6 holds 12 pdus stored behind a gap at COUNT 0 while bearer 15 sends in-order pdus at one a cycle. From
+  // the response of the disabling write on, CFG0 of bearer 6 is read back to back, as a driver polls bit 5. The reads
+  // and the release's start and attempts wait with counts of their own and take turns at the forced slots, so each
+  // step of the release waits at most 16 cycles and one turn of each other kind, and bit 5 falls while the reads and
+  // the load go on. Three attempts end the release: one issues the read-back, one finds it under way, one ends it.
+  task automatic release_under_polling();
+    bit [31:0] enabled = cfg0_value(1, 0, 6, 12);
+    int        turn = OP_WAIT_LIMIT + 2 + 4;
+    int        bound;
+    bit [31:0] stored [$];
+    bit [31:0] data;
+    bit [1:0]  response;
+    longint    written;
+    longint    last_back = 0;
+    int        reads = 0;
+    int        set_reads = 0;
+    bit        loaded;
+    case_start(16'd3000);
+    configure(6, enabled, cfg1_value(4000, 4000));
+    configure(15, enabled, cfg1_value(4000, 4000));
+    for (int count = 1; count <= 12; count++)
+      stored.push_back(stimulus.offer_full(6, 0, count));
+    settle(64);
+    for (int count = 0; count < 4000; count++)
+      void'(stimulus.offer_full(15, 0, count % 4096));
+    wait_cycles(40);
+    disable_bearer(6);
+    written = cycle;
+
+    // the release takes its 8 slots and then an attempt, read-back and pipeline pass for each further attempt
+    bound = turn + 8 + 3 * (turn + 10) + stored.size() + 40;
+    do begin
+      axi_read(cfg0_address(6), data, response);
+      reads++;
+      if (data[5])
+        set_reads++;
+    end while (response == OKAY && data[5] && cycle - written < 4000);
+    loaded = offers_pending();
+    foreach (stored[i])
+      if (!board.returned_at.exists(stored[i]))
+        fail($sformatf("count %0d of bearer 6 not given back by its release", i + 1));
+      else if (board.returned_at[stored[i]] > last_back)
+        last_back = board.returned_at[stored[i]];
+    $display("release under polling: bit 5 read 1 in %0d of %0d reads and 0 %0d cycles after the write, the last handle back after %0d cycles",
+             set_reads, reads, cycle - written, last_back - written);
+    if (response != OKAY || data[5] || data[4:0] != cfg0_shadow[6][4:0])
+      fail($sformatf("CFG0 of bearer 6 reads %h response %0d after %0d back-to-back reads over %0d cycles under load",
+                     data, response, reads, cycle - written));
+    else if (cycle - written > bound)
+      fail($sformatf("bit 5 of CFG0 fell %0d cycles after the disabling write under back-to-back reads, more than %0d",
+                     cycle - written, bound));
+    if (set_reads < 2 || !loaded)
+      fail($sformatf("release under polling not reached: bit 5 read 1 %0d times, load %0s", set_reads,
+                     loaded ? "on" : "over"));
+    finish_test();
+  endtask
+
+  // A release starts only with 24 free places in the return queue, so with buf_ready low and copies of delivered pdus
+  // in the queue, the bearers disabled meanwhile wait together. Their starts then go in turns from the bearer after
+  // the one started last: bearer 0 after the reset, so 7, 12 and 20, and then bearer 20, so 22 before 4. One
+  // attempt is in the pipeline at a time, so each release's first read-back leaves at buf_* ahead of the next one's.
+  task automatic release_start_turns();
+    bit [31:0] enabled = cfg0_value(1, 0, 6, 12);
+    int        bearers [$] = '{4, 7, 12, 20, 22};
+    int        disabled [2][$] = '{'{20, 12, 7}, '{4, 22}};
+    int        expected [2][$] = '{'{7, 12, 20}, '{22, 4}};
+    bit [31:0] stored [32][$];
+    longint    first_back [32];
+    case_start(16'd3000);
+    configure(1, enabled, cfg1_value(4000, 4000));
+    foreach (bearers[i])
+      configure(bearers[i], enabled, cfg1_value(4000, 4000));
+    foreach (bearers[i])
+      for (int count = 1; count <= 2; count++)
+        stored[bearers[i]].push_back(stimulus.offer_full(bearers[i], 0, count));
+    for (int count = 0; count < 4; count++)
+      void'(stimulus.offer_full(1, 0, count));
+    settle(64);
+    for (int phase = 0; phase < 2; phase++) begin
+      buf_percent = 0;
+      wait_cycles(2);
+      for (int copy = 0; copy < 10; copy++)
+        void'(stimulus.offer_full(1, 0, copy % 4));
+      wait_offers_taken();
+      wait_cycles(20);
+      foreach (disabled[phase][i])
+        disable_bearer(disabled[phase][i]);
+      wait_cycles(40);
+      buf_percent = 100;
+      foreach (expected[phase][i])
+        wait_release(expected[phase][i], "after waiting for room to start");
+      foreach (expected[phase][i]) begin
+        int b = expected[phase][i];
+        first_back[b] = -1;
+        foreach (stored[b][k])
+          if (!board.returned_at.exists(stored[b][k]))
+            fail($sformatf("count %0d of bearer %0d not given back by its release", k + 1, b));
+          else if (first_back[b] < 0 || board.returned_at[stored[b][k]] < first_back[b])
+            first_back[b] = board.returned_at[stored[b][k]];
+      end
+      for (int i = 1; i < expected[phase].size(); i++)
+        if (first_back[expected[phase][i]] <= first_back[expected[phase][i - 1]])
+          fail($sformatf("release of bearer %0d gave back its first handle in cycle %0d, not after that of bearer %0d in cycle %0d",
+                         expected[phase][i], first_back[expected[phase][i]], expected[phase][i - 1],
+                         first_back[expected[phase][i - 1]]));
+      $display("release starts in turn: bearers %0d, %0d%0s first gave back in cycles %0d, %0d%0s", expected[phase][0],
+               expected[phase][1], phase == 0 ? $sformatf(", %0d", expected[phase][2]) : "", first_back[expected[phase][0]],
+               first_back[expected[phase][1]], phase == 0 ? $sformatf(", %0d", first_back[expected[phase][2]]) : "");
+    end
     finish_test();
   endtask
 
@@ -2525,6 +2658,58 @@ module rre_tb;
     finish_test();
 
     stopped_timers_quiet();
+    reassembly_turns();
+  endtask
+
+  // AM bearers 0 to 11 with t-Reassembly 0 each miss RLC SN 0, so their timers expire at every visit and start
+  // again, while UM bearer 20 takes every slot with in-order pdus and the time base ticks every 4 cycles. AM bearer
+  // 23 misses SN 0 too, with t-Reassembly 20, from 700 cycles into the load. Its expiry is seen at most 32 cycles
+  // after its deadline and then waits for one forced slot of its kind for each of the 12 others, so its trigger comes
+  // within that bound while the load goes on.
+  task automatic reassembly_turns();
+    bit [31:0] late;
+    longint    deadline;
+    longint    bound;
+    case_start(16'd1000);
+    for (int b = 0; b < 12; b++)
+      configure(b, cfg0_value(1, 1, 12, 12), cfg1_value(0, 4000));
+    configure(20, cfg0_value(1, 0, 6, 12), cfg1_value(4000, 4000));
+    configure(23, cfg0_value(1, 1, 12, 12), cfg1_value(20, 4000));
+    foreach (reassembly_trigger_at[b])
+      reassembly_trigger_at[b] = -1;
+    ticking = 1;
+    fork
+      tick_every(4);
+    join_none
+    for (int b = 0; b < 12; b++)
+      void'(stimulus.offer_full(b, 1, 0));
+    for (int i = 0; i < 8400; i++) begin
+      if (i == 700)
+        late = stimulus.offer_full(23, 1, 0);
+      void'(stimulus.offer_full(20, 0, i % 4096));
+    end
+    wait_offers_taken();
+    ticking = 0;
+
+    // the start reaches the timer at its next visit after R3, and the deadline is 20 ticks on. A turn of the kind takes
+    // 16 cycles of waiting, one for the pick and one for the idle slot, and the trigger then takes 6 cycles to sts_*
+    // and waits for the triggers of the 12 others.
+    deadline = board.accepted_at[late] + 6 + 32 + 4 * (20 + 1);
+    bound = 32 + 13 * (OP_WAIT_LIMIT + 2) + 6 + 12;
+    $display("t-Reassembly turns: bearer 23 triggered %0d cycles after its deadline, bearers 0 to 11 %0d times",
+             reassembly_trigger_at[23] < 0 ? -1 : reassembly_trigger_at[23] - deadline, board.triggers[0][CAUSE_REASSEMBLY]);
+    if (reassembly_trigger_at[23] < 0)
+      fail("bearer 23 sent no t-Reassembly trigger while the load lasted");
+    else if (reassembly_trigger_at[23] - deadline > bound)
+      fail($sformatf("bearer 23 sent its t-Reassembly trigger %0d cycles after its deadline under the load, more than %0d",
+                     reassembly_trigger_at[23] - deadline, bound));
+    for (int b = 0; b < 12; b++)
+      if (reassembly_trigger_at[b] < 0)
+        fail($sformatf("bearer %0d sent no t-Reassembly trigger", b));
+    for (int b = 0; b < 12; b++)
+      void'(stimulus.offer_full(b, 0, 1));
+    void'(stimulus.offer_full(23, 0, 1));
+    finish_test();
   endtask
 
   // UM bearer racer has sn + 1 open, so its t-Reassembly runs, and in-order pdus of the other bearers take every
@@ -2985,6 +3170,7 @@ module rre_tb;
     held_command_run();
     trace_am_lag();
     backlog_in_flight();
+    expiry_beside_held_command();
   endtask
 
   // bearer 0 stores one pdu behind a gap, and the pdu that closes the gap starts its drain while in-order pdus
@@ -3929,6 +4115,73 @@ module rre_tb;
     for (int count = 116; count < 143; count++)
       void'(stimulus.offer_full(0, 0, count));
     finish_test();
+  endtask
+
+  // The egress queue is filled by bearer 1 with dec_ready low, so the drain reads nothing. UM bearer 10 then has
+  // COUNTs 1 to 10 delivered but unread, and COUNT 74 moves its window onto the unread slot of COUNT 10 and waits in
+  // the lag queue. Bearer 10's t-Reordering of one tick expires, and the walk's command for COUNT 74 is held, since it
+  // lies 64 COUNTs above the drain head. In the second round COUNTs 96 to 115 of bearer 10 follow a window move, each
+  // adds a command held behind, and the descriptors in flight fill the queue. Bearer 14 has COUNTs 1 and 3 stored
+  // behind gaps at 0 and 2, with t-Reordering 30 ticks at a tick every 20 cycles, so its first expiry delivers COUNT 1
+  // and starts the timer again, and the next, 30 ticks later, delivers COUNT 3. Both fall while bearer 10's
+  // commands are held. With one command held both expiries are carried out on time, so COUNT 3 leaves right behind
+  // COUNT 1 once dec_ready rises. With the queue full the second waits for room, since bearer 14 then has COUNT 1 to
+  // read, and comes well inside a run of 30 ticks after dec_ready rises.
+  task automatic expiry_beside_held_command();
+    for (int round = 0; round < 4; round++) begin
+      bit        full = round >= 2;
+      bit [31:0] first;
+      bit [31:0] second;
+      longint    stored_at;
+      longint    apart;
+      int        bound = full ? 300 : 8;
+      case_start(16'd2000);
+      configure(1, cfg0_value(1, 0, 6, 12), cfg1_value(4000, 4000));
+      configure(10, cfg0_value(1, 0, 6, 12), cfg1_value(4000, 1));
+      configure(14, cfg0_value(1, 1'(round % 2), 12, 12), cfg1_value(4000, 30));
+      dec_percent = 0;
+      wait_cycles(2);
+      for (int count = 0; count < 47; count++)
+        void'(stimulus.offer_full(1, count, count));
+      for (int count = 1; count <= 10; count++)
+        void'(stimulus.offer_full(10, 0, count));
+      void'(stimulus.offer_full(10, 0, 0));
+      first = stimulus.offer_full(14, 1, 1);
+      second = stimulus.offer_full(14, 3, 3);
+      if (full) begin
+        void'(stimulus.offer_full(10, 0, 54));
+        void'(stimulus.offer_full(10, 0, 90));
+        void'(stimulus.offer_full(10, 0, 143));
+        for (int count = 96; count < 116; count++)
+          void'(stimulus.offer_full(10, 0, count));
+      end else begin
+        void'(stimulus.offer_full(10, 0, 74));
+      end
+      // in the second round the queue holds mac_ready low before the last pdus of bearer 10 are taken
+      wait_cycles(200);
+      stored_at = board.accepted_at[second];
+      ticking = 1;
+      fork
+        tick_every(20);
+      join_none
+      wait_cycles(3000);
+      dec_percent = 100;
+      wait_cycles(800);
+      settle();
+      ticking = 0;
+      if (!board.delivered_at.exists(first) || !board.delivered_at.exists(second)) begin
+        fail($sformatf("beside a held command: COUNT 1 or 3 of bearer 14 not delivered (round %0d)", round));
+      end else begin
+        apart = board.delivered_at[second] - board.delivered_at[first];
+        $display("beside %0s: COUNT 3 of bearer 14 left %0d cycles after COUNT 1, %0d cycles after it was stored",
+                 full ? "a full command queue" : "a held command", apart, board.delivered_at[second] - stored_at);
+        if (apart > bound)
+          fail($sformatf("COUNT 3 of bearer 14 left %0d cycles after COUNT 1 beside %0s, more than %0d", apart,
+                         full ? "a full command queue" : "a held command", bound));
+      end
+      board.check_point();
+      finish_test();
+    end
   endtask
 
   // test and bist mode hold every port, and the reset that ends them clears the state
