@@ -753,12 +753,13 @@ module rre
   logic [63:0]      egress_wr_data;
 
   // The output valids also fall with the raw pin, a cycle ahead of the registered core reset, so
-  // that no transfer completes at an edge where rst_n is low. The pin is the last term of each,
-  // because its budget leaves 151 ps to the port. The queues behind them may still count the
-  // transfer as taken in that cycle, which the core reset at the next edge clears anyway.
-  logic core_dec_valid;
-  logic core_buf_valid;
-  logic core_sts_valid;
+  // that no transfer completes at an edge where rst_n is low. The pin is the last gate of each,
+  // because its budget leaves 151 ps to the port, and the kept nets stop synthesis from folding it
+  // into the register terms. A queue behind a port may still count the transfer as taken in that
+  // cycle, which the core reset at the next edge clears with the queue.
+  (* keep *) logic core_dec_valid;
+  (* keep *) logic core_buf_valid;
+  (* keep *) logic core_sts_valid;
 
   assign dec_valid = core_dec_valid & rst_n;
   assign buf_valid = core_buf_valid & rst_n;
