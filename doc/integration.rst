@@ -54,7 +54,11 @@ Both resets are synchronous and active low. The 400 ps input budget of
 is the ready register ANDed with the raw reset. At power-on both resets are
 held low together, which also clears the MBIST status. Their release order
 is free. After ``rst_n`` rises, ``mac_ready`` and the AXI4-Lite address
-readies rise within 40 cycles, and traffic must wait for them.
+readies rise within 40 cycles, and traffic must wait for them. In the
+sources after release 1.1, ``dec_valid``, ``buf_valid`` and ``sts_valid``
+are also low in every cycle in which ``rst_n`` is low, through one gate from
+the pin, which leaves 151 ps inside the block for the path from ``rst_n`` to
+``dec_valid``.
 
 The AXI4-Lite readies follow ``rst_n`` one ``axi_clk`` edge late. An access
 accepted at the first ``axi_clk`` edge at which ``rst_n`` is low completes
@@ -313,6 +317,7 @@ byte. ``make views-timing`` (711 s) and ``make views-faults`` (89 s) then
 ran on the same copy.
 
 The views of release 1.1 are built the same way by ``make readback-views``
+at commit 5a49111
 from the database of the read-back ECO, ``build/readback/9_readback.odb``,
 into ``build/readback/views``, with the chain report of the ECO
 (``build/readback/reports/scan_chains.txt``). They differ from those of

@@ -1,0 +1,143 @@
+The port repairs: trial layouts and the scan-capture patterns
+==============================================================
+
+The sources gained release 1.1's read-back change and the repairs of DR-49,
+DR-50 (in part) and DR-53 to DR-59. These runs judged their timing before the
+layout of record, and found the cause of the scan-capture miss of release
+1.1. All ran at 4 threads on a machine of 15 cores, with other runs beside
+them.
+
+Release 1.1's sources through the flow
+--------------------------------------
+
+Commit c9709b5 (release 1.1's RTL as sources, the flow unchanged) ran from
+synthesis through the final stage and the ECO's setup swaps, and was stopped
+in the ECO's route once the later sources had superseded it. It is the
+reference for the trials below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time (s)
+     - Setup at SS (ps)
+     - Hold (ps)
+   * - synthesis (89,944 cells, 14,861 flops)
+     - 96
+     -
+     -
+   * - placement
+     - 180
+     - -1.5
+     -
+   * - clock tree
+     - 497
+     - -3.1
+     - +16.0 at SS, 1,369 hold buffers
+   * - global route (overflow 0)
+     - 758
+     - -11.1
+     - +13.7 at SS
+   * - detailed route (0 markers)
+     - 3,972
+     -
+     -
+   * - final report
+     - 556
+     - -13.2 (func and mbist)
+     - +3.2 at FF
+   * - ECO setup swaps
+     - 150
+     - +6.0 after 144 cells to SLVT
+     -
+
+The picture (``img/2026-12-27-sources-1.1-route.png``) is that run's final
+database.
+
+Trials of the repaired sources
+------------------------------
+
+Each trial ran synthesis, placement and the clock tree. The figures are the
+clock-tree stage's report at SS after its repair, and the worst paths from a
+session with placement parasitics on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Sources
+     - Cells, flops
+     - Setup at SS (ps)
+     - Worst paths
+   * - e5f9295
+     - AM span and marks, output valids in reset
+     - 91,395, 15,156
+     - -29.6
+     - ``rst_n`` to ``dec_valid`` -29.6, the late-mark queue -26.6
+   * - 082acf7
+     - and the UM window, the read-back buffer, the pin last before the port
+     - 
+     - -50.7
+     - ``dec_valid`` -50.7, ``sts_valid`` -19.9, ``u_reassembly.r2_context`` -7.5
+   * - 7967f2c
+     - and the inserted operations' turns
+     - 95,102, 15,711
+     - -59.5
+     - ``dec_valid`` -59.5, ``sts_valid`` -29.7, ``u_egress.fifo_high`` from ``dec_ready`` -15.1, ``u_drain.arrival_fits`` from ``u_pdcp.p3_base`` -14.7, ``u_timer.visit_reassembly_gap`` -9.9, ``u_reassembly.r2_highest`` -9.5
+
+The output valid paths were the repair of DR-57 itself. The budgets leave
+151 ps from the ``rst_n`` pin to ``dec_valid`` (1,176 - 400 - 590 - 35), and
+synthesis folded the pin into the register terms (NAND2 of ``rst_n`` and
+``core_rst_n``, OR4, inverter and buffers, 180 to 200 ps). With the
+delivery unit's valids as kept nets (86bb3e0) the synthesis netlist drives
+each of the three ports by one AND2 of the pin and the kept net.
+
+The other paths are 10 to 15 ps short at the clock tree, where release 1.1's
+sources were 3 ps short. The cells grew by 5.7% and the flops by 850 in the
+fixed outline (66.3% at the clock tree against 64.0%). On release 1.1's
+sources the ECO's setup swaps gained 19 ps, so the layout of record may need
+more swaps than the 144 there; it has not run to the end.
+
+Scan capture around the deadline macro
+--------------------------------------
+
+On release 1.1's database no bypass bit of ``u_deadline_mem`` reached a
+downstream flop. Beyond its collar the macro's read data reaches only the
+op-insert unit's expiry flags of the bearer under the timer's visit, through
+an expiry, which needs the window edges apart, no start or stop pending and
+the flags clear. The random fill opened that path in one pattern on release
+1.0 (``reordering_pending[15]``) and in none with release 1.1's four new
+registers. Holding the read-back count at 0, or ``ready_q`` at 1, still gave
+no downstream flop. The patterns now hold the timer's gap flags at 1 and
+clear the seven flags of the visited bearer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Patterns
+     - ``u_deadline_mem`` (bits, patterns, downstream)
+     - Result
+   * - c9709b5 placed, before
+     - 8
+     - 34, 0, 0
+     - FAIL, 1 problem
+   * - c9709b5 placed, after
+     - 8
+     - 34, 4, 5
+     - PASS, 118,888 captures equal to the RTL, 503 s
+   * - 7967f2c placed, after
+     - 8
+     - SCAN3
+     - SCAN3R
+
+The netlist fault case of the check (``damage_netlist.py scan_capture``,
+patterns 1 and 4) still fails as it must, with 6 problems. The check was not
+run on a routed database of the repaired sources.
+
+Not run
+-------
+
+The layout of record of the repaired sources (``make signoff`` from a clean
+clone) was started at 86bb3e0 and stopped with the session at STAGE. No
+sign-off, own check or view of the repaired sources has run on a layout.
