@@ -1810,8 +1810,8 @@ Mutants
 ~~~~~~~
 
 The sign-off command draws 30 mutants over every module and 20 over the
-control logic, and the bench catches 26 and 19. The five survivors were
-worked through against the RTL and the interface document. Four cannot be
+control logic, and the bench catches 26 and 18. The six survivors were
+worked through against the RTL and the interface document. Five cannot be
 told apart at the ports, and survivor 13 stays within every bound that the
 documents give, so no bench check can catch them.
 
@@ -1839,16 +1839,24 @@ documents give, so no bench check can catch them.
        forces an idle slot of its own after 16 cycles, so the read-backs
        still enter within 26 cycles of their claims (DR-51 in the design
        review)
-   * - 28
-     - the drain's slot test compares with 58 in place of 56
-     - it matters only for a drain command spanning 63 or 64 slots, and the
-       PDCP stage keeps every command within 48 slots of ``RX_DELIV``
-   * - 102
+   * - 24
+     - the slot write of bearer 9, slot 6, also acts while the core reset
+       is low
+     - the write needs the R3 slot-write flag, which the reset clears at
+       its first edge, so only that edge can keep the bit set. ``rst_n``
+       stays low for at least 4 cycles, and every later edge of the reset
+       clears the slot valid bits again
+   * - 103
      - segment-table macro 1 reads in every cycle
      - its data is used only by an item that enabled the read in the cycle
        before. In test mode the difference reaches one bit of a capture
        register, which the RTL has no chain to shift out (the chains are
        stitched in the layout flow)
+   * - 106
+     - the stale bit of bearer 12, slot 5, is also set by a window move
+       while the core reset is low
+     - as for survivor 24, with the R3 window-move flag, which the reset
+       also clears at its first edge
 
 The RTL of commit 0e17dda went through the whole flow and sign-off to
 SIGNOFF PASS (the release run of that RTL in the run records). The changed

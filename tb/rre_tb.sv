@@ -2059,6 +2059,8 @@ module rre_tb;
     um_sn_comes_round(6);
     um_sn_comes_round(12);
     um_window_moves();
+    slots_across_reset();
+    stale_slots_among_bearers();
     um_lossy_streams();
   endtask
 
@@ -3659,6 +3661,62 @@ module rre_tb;
     foreach (opened[i])
       if (!board.delivered_at.exists(opened[i]))
         fail($sformatf("sn %0d after rst_n over a stale or open slot not delivered", i));
+    finish_test();
+  endtask
+
+  // every slot of every bearer open, then every slot but one stale in two ways, before a core reset that
+  // falls while the last window moves are still in the pipeline. After each reset the same sns must find
+  // their slots empty, so they complete with their own handles and no reference from before comes back
+  task automatic slots_across_reset();
+    case_start(16'd1000);
+    for (int round = 0; round <= 3; round++) begin
+      for (int b = 0; b < NUM_BEARERS; b++)
+        configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(300, 300));
+      for (int b = 0; b < NUM_BEARERS; b++)
+        for (int sn = 0; sn < 8; sn++)
+          void'(whole_sdu(b, sn, sn));
+      settle();
+      board.check_point();
+      if (round == 3)
+        break;
+
+      // sns 8 to 15 fill the slots, and from RX_Next 8 a far move to sn 40 or more opens slot b or b + 4
+      for (int b = 0; b < NUM_BEARERS; b++) begin
+        for (int sn = 8; sn < 16; sn++)
+          void'(open_sdu(b, sn, sn));
+        if (round > 0)
+          void'(open_sdu(b, 40 + (b + 4 * (round - 1)) % 8, 40 + (b + 4 * (round - 1)) % 8));
+      end
+      wait_offers_taken();
+      start_block();
+    end
+    finish_test();
+  endtask
+
+  // on every bearer, two far window moves leave the slots stale in turn while the other bearers' items
+  // pass R3, and each reference left in them comes back once, at the second move or at the release
+  task automatic stale_slots_among_bearers();
+    case_start(16'd1000);
+    for (int b = 0; b < NUM_BEARERS; b++)
+      configure(b, cfg0_value(1, 0, 6, 12), cfg1_value(300, 300));
+
+    // the first move from RX_Next 0 opens slot b mod 8, and the second from RX_Next b mod 8 + 25 opens
+    // the slot four above it
+    for (int b = 0; b < NUM_BEARERS; b++) begin
+      for (int sn = 0; sn < 8; sn++)
+        void'(open_sdu(b, sn, sn));
+      void'(open_sdu(b, 32 + b % 8, 32 + b % 8));
+    end
+    for (int b = 0; b < NUM_BEARERS; b++)
+      void'(open_sdu(b, 52 + b % 8, 52 + b % 8));
+    settle();
+    board.check_point();
+
+    for (int b = 0; b < NUM_BEARERS; b++)
+      disable_bearer(b);
+    for (int b = 0; b < NUM_BEARERS; b++)
+      wait_release(b, "after two far window moves");
+    settle();
     finish_test();
   endtask
 
