@@ -128,8 +128,16 @@ clear the seven flags of the visited bearer.
      - PASS, 118,888 captures equal to the RTL, 503 s
    * - 7967f2c placed, after
      - 8
-     - SCAN3
-     - SCAN3R
+     -
+     - FAIL: 2 netlist flops without an RTL register (``u_op_insert.turn_last``, recoded one-hot by synthesis; e72f7b8 keeps it binary)
+   * - e72f7b8 placed, after
+     - 8
+     - 34, 6, 8
+     - FAIL, 4 problems: the bypass of banks 1, 2, 5 and 6 reaches no downstream flop, because the random fill sends the drain read in flight to the release's new read-back buffer
+   * - e72f7b8 placed, patterns holding the read in the capture buffer
+     - 8
+     - 34, 6, 8
+     - PASS, 125,672 captures equal to the RTL, every bank bypass reaching 10 flops, 598 s
 
 The netlist fault case of the check (``damage_netlist.py scan_capture``,
 patterns 1 and 4) still fails as it must, with 6 problems. The check was not

@@ -70,7 +70,7 @@ ECO on the release 1.0 database"), and the trial rows those of the sources.
 | Power | recorded, at the workload | release 1.1: 125.3 mW at TT | recorded |
 | Clock tree | one tree, skew and port skew within the limits | release 1.1: skew 28.1 ps, port skew 16.2 ps, clock-pin slew 32.9 ps at TT | open for the sources |
 | Views | GDS, LEF, Liberty at SS, TT and FF, checked | release 1.1: every view check passes, the models within 10 ps of sign-off's port figures | open for the sources |
-| Own checks | every one, on the final database | release 1.1: 9 of 10 (scan capture fails, listed in `tb/pending`); sources: scan capture passes on a placed database of `c9709b5` with the mended patterns, SCANSRC | open |
+| Own checks | every one, on the final database | release 1.1: 9 of 10 (scan capture fails, listed in `tb/pending`); sources: scan capture passes on a placed database of `e72f7b8` with the mended patterns (125,672 captures equal to the RTL, every macro's bypass observed); the others need the final database | open |
 
 ### Closed and open
 
@@ -166,14 +166,10 @@ platform in `$FLOW_HOME`. The protocol models need Debian's `rumur`.
 | `make model` | the two Murphi protocol models (outside CI; the message model alone took 628 s in its last run) |
 
 `make ci` runs `signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants`
-and the same on the patched copy of release 1.1 (`signoff/rre_readback.toml`)
 beside the flow through placement, the reset X-check and its fault beside
 placement, and then side by side on the placed database the floorplan check
 and its fault, `signoff run --early`, and the bare-port check's fault. In a
-clean clone of commit `d83a42d` it
-passed 9 of 9 steps in 2,462 s (41 minutes) on five cores while the ECO's
-sign-off and checks held the other ten (`cf2f9fd`: 2,255 s on four cores); the earlier 8 steps took 16.1 minutes with the
-machine's 15 cores free (`58729c9`). Only `SIGNOFF PASS` of a whole
+clean clone of commit CICOMMIT it passed CIRESULT. Only `SIGNOFF PASS` of a whole
 `signoff run` is sign-off; the own checks cover what the command does not
 measure.
 
