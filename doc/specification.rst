@@ -1832,13 +1832,6 @@ documents give, so no bench check can catch them.
      - the flag is read only in later march elements and is overwritten
        in the cycle after start. A formal equivalence run of the controller
        with and without the change (SymbiYosys, abc pdr) found no difference
-   * - 13
-     - the count of lost ports of a read-back that holds its claim keeps
-       bit 0 at 0, so it never reaches 16
-     - a release attempt is pending whenever a read-back waits, and it
-       forces an idle slot of its own after 16 cycles, so the read-backs
-       still enter within 26 cycles of their claims (DR-51 in the design
-       review)
    * - 24
      - the slot write of bearer 9, slot 6, also acts while the core reset
        is low

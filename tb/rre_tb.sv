@@ -1407,10 +1407,14 @@ module rre_tb;
   // behind the read-backs. An attempt of the release or a read-back that has waited 16 cycles makes mac_ready low for
   // one cycle, and the idle slot frees the return port 9 cycles later. With one more cycle for the next read-back to
   // reach the port, the read-backs leave at buf_* at most 27 cycles apart, and the release ends within one more turn.
-  // Both must hold, and bearer 2 must drain behind them, while the copies keep coming.
+  // Both must hold, and bearer 2 must drain behind them, while the copies keep coming. One slot is left idle between
+  // two attempts, so that the read-back after the one it lets in must make mac_ready low for a slot of its own.
   task automatic readback_under_copies();
     bit [31:0] enabled = cfg0_value(1, 0, 6, 12);
     int        turn = OP_WAIT_LIMIT + 1 + IDLE_TO_RETURN + 1;
+    int        claim_bound = OP_WAIT_LIMIT + 1 + IDLE_TO_RETURN;
+    int        ahead = 0;
+    int        starved = 0;
     bit [31:0] stored [$];
     bit [31:0] drained [$];
     bit [31:0] closing;
@@ -1463,6 +1467,17 @@ module rre_tb;
     end
     accepts = mac_accepts;
 
+    // one slot is left idle a few cycles after the first forced one, so that a read-back enters between two attempts
+    while (mac_ready_seen && cycle - slots_end < 100)
+      wait_cycles(1);
+    wait_cycles(4);
+    begin
+      offer_t item;
+      item.idle = 1;
+      item.desc = 0;
+      stimulus.offers.push_front(item);
+    end
+
     // bit 5 is read once, since every read takes an idle slot of its own
     wait_cycles(14 + turn * (stored.size() + 1));
     axi_read(cfg0_address(0), data, response);
@@ -1490,6 +1505,54 @@ module rre_tb;
         if (board.returned_at[stored[i]] > previous)
           previous = board.returned_at[stored[i]];
       end
+    // the next read-back claims its place in the cycle after the one before enters the queue, and every cycle in
+    // which it then loses the port puts the handle of a copy ahead of it, so at most 26 handles leave between them
+    for (int i = 1; i < stored.size(); i++)
+      if (board.returned_at.exists(stored[i - 1]) && board.returned_at.exists(stored[i])) begin
+        int between = 0;
+        foreach (board.returned_at[handle])
+          if (board.returned_at[handle] > board.returned_at[stored[i - 1]]
+              && board.returned_at[handle] < board.returned_at[stored[i]])
+            between++;
+        if (between > claim_bound)
+          fail($sformatf("%0d handles left at buf_* between counts %0d and %0d of bearer 0, so a read-back waited more than %0d cycles after its claim",
+                         between, i, i + 1, claim_bound));
+        if (between > ahead)
+          ahead = between;
+      end
+
+    // A read-back enters at P3 in the cycle after the copy ahead of it at buf_*, and the next one claims its place in
+    // the cycle after that. If it then loses the port for 16 cycles in a row, mac_ready must be low in the next cycle.
+    begin
+      bit took [longint];
+      foreach (board.accepted_at[handle])
+        if (board.accepted_at[handle] > slots_end)
+          took[board.accepted_at[handle]] = 1;
+      for (int i = 1; i < stored.size(); i++)
+        if (board.returned_at.exists(stored[i - 1]) && board.returned_at.exists(stored[i])) begin
+          bit [31:0] copy = 0;
+          longint    claim;
+          bit        lost = 1;
+          foreach (board.returned_at[handle])
+            if (board.returned_at[handle] < board.returned_at[stored[i - 1]]
+                && (copy == 0 || board.returned_at[handle] > board.returned_at[copy]))
+              copy = handle;
+          if (copy == 0 || !board.accepted_at.exists(copy) || board.accepted_at[copy] <= slots_end)
+            continue;
+          claim = board.accepted_at[copy] + IDLE_TO_RETURN + 2;
+          for (longint slot = claim + 1 - IDLE_TO_RETURN; slot <= claim + OP_WAIT_LIMIT - IDLE_TO_RETURN; slot++)
+            lost &= took.exists(slot);
+          if (lost) begin
+            starved++;
+            if (took.exists(claim + OP_WAIT_LIMIT + 1))
+              fail($sformatf("count %0d of bearer 0 lost the port for %0d cycles from its claim at cycle %0d, and mac_ready stayed high",
+                             i + 1, OP_WAIT_LIMIT, claim));
+          end
+        end
+      if (starved == 0)
+        fail("read-back under copies not reached: no read-back lost the port for 16 cycles from its claim");
+    end
+
     foreach (drained[i])
       if (!board.delivered_at.exists(drained[i]))
         fail($sformatf("count %0d of bearer 2 not delivered", i + 1));
@@ -1503,8 +1566,8 @@ module rre_tb;
         fail($sformatf("bearer 2 drained %0d cycles after its gap closed under copies, more than %0d", last_drained - closed,
                        14 + turn * stored.size() + drained.size()));
     end
-    $display("read-back under copies: %0d read-backs, the longest turn %0d cycles, the last %0d cycles after the slots, bearer 2 drained %0d cycles after its gap closed, %0d of %0d cycles took a copy",
-             stored.size(), gap, previous - slots_end, last_drained > closed ? last_drained - closed : -1,
+    $display("read-back under copies: %0d read-backs, the longest turn %0d cycles with %0d handles ahead, the last %0d cycles after the slots, bearer 2 drained %0d cycles after its gap closed, %0d of %0d cycles took a copy",
+             stored.size(), gap, ahead, previous - slots_end, last_drained > closed ? last_drained - closed : -1,
              mac_accepts - accepts, cycle - slots_end);
     finish_test();
   endtask
@@ -3173,6 +3236,7 @@ module rre_tb;
     trace_am_lag();
     backlog_in_flight();
     expiry_beside_held_command();
+    walks_beside_held_command();
   endtask
 
   // bearer 0 stores one pdu behind a gap, and the pdu that closes the gap starts its drain while in-order pdus
@@ -4238,6 +4302,66 @@ module rre_tb;
                          full ? "a full command queue" : "a held command", bound));
       end
       board.check_point();
+      finish_test();
+    end
+  endtask
+
+  // Bearers 4 to 7 each hold COUNT 1 behind a gap with a t-Reordering of one tick, and expire at one tick. Just
+  // before it bearer 0 closes a gap in front of 12 stored pdus and moves its window twice, so that the command of
+  // COUNT 143 is held while the run drains, and bearer 1 sends one pdu in the cycles between. The walks go in the
+  // idle slots after the tick with one command held and at most 5 items given a place in the 13 cycles before each,
+  // so the queue keeps a place for every walk and none waits for the drain. Each walk comes in the second cycle after
+  // the one before and its read takes turns with those of bearer 0, so the four pdus leave at most 3 cycles apart.
+  task automatic walks_beside_held_command();
+    int walkers [$] = '{4, 5, 6, 7};
+    int lead = 6;
+    for (int gap = 3; gap <= 10; gap++) begin
+      bit [31:0] stored [4];
+      longint    reset_at;
+      longint    left [$];
+      int        low = 0;
+      case_start(16'd2000);
+      reset_at = cycle;
+      configure(0, cfg0_value(1, 0, 6, 12), cfg1_value(4000, 4000));
+      configure(1, cfg0_value(1, 1, 12, 12), cfg1_value(4000, 4000));
+      foreach (walkers[k])
+        configure(walkers[k], cfg0_value(1, 1, 12, 12), cfg1_value(4000, 1));
+      for (int count = 1; count <= 12; count++)
+        void'(stimulus.offer_full(0, 0, count));
+      foreach (walkers[k])
+        stored[k] = stimulus.offer_full(walkers[k], 1, 1);
+      settle(64);
+
+      // the tick falls at the same place of the timer scan in every round
+      if (cycle >= reset_at + 1024 - lead)
+        fail("walks beside a held command not reached: the set-up ran past the tick");
+      wait_cycles(int'(reset_at + 1024 - lead - cycle));
+      void'(stimulus.offer_full(0, 0, 0));
+      void'(stimulus.offer_full(0, 0, 54));
+      void'(stimulus.offer_full(0, 0, 90));
+      void'(stimulus.offer_full(0, 0, 143));
+      stimulus.offer_idle(gap);
+      void'(stimulus.offer_full(1, 0, 0));
+      wait_cycles(lead);
+      time_base = time_base + 16'd1;
+      model.set_time(int'(time_base));
+      repeat (24) begin
+        wait_cycles(1);
+        low += int'(!mac_ready_seen);
+      end
+      settle();
+      if (low == 0)
+        fail($sformatf("walks beside a held command not reached: mac_ready stayed high after the tick (gap %0d)", gap));
+      foreach (stored[k])
+        if (!board.delivered_at.exists(stored[k]))
+          fail($sformatf("COUNT 1 of bearer %0d not delivered after its walk beside a held command", walkers[k]));
+        else
+          left.push_back(board.delivered_at[stored[k]]);
+      left.sort();
+      for (int k = 1; k < left.size(); k++)
+        if (left[k] - left[k - 1] > 3)
+          fail($sformatf("walks beside a held command: a pdu left %0d cycles after the one before, more than 3 (gap %0d)",
+                         left[k] - left[k - 1], gap));
       finish_test();
     end
   endtask
