@@ -578,16 +578,19 @@ stale expiry and its watermark of 20 already holds.
        bearer, says so.
      - ``+test=registers`` (``readback_room_at_idle_slots``)
    * - DR-51
-     - The read-back case (``readback_under_copies``) passes on release 1.0
+     - The read-back case (``readback_under_copies``) passed on release 1.0
        as on 1.1, because the release attempts already bound each read-back
-       at 26 cycles, and a copy with the read-back count but without forced
-       attempts still fails it, since the release ends only by an attempt.
-       No bench case tells the patched RTL from the frozen one.
+       at 26 cycles. No bench case told the read-back's own 16-cycle count
+       from none.
      - minor
-     - Open. The change gives no new bound, only a shorter release under
-       duplicate load (12 read-backs over 134 cycles against 286 on 1.0).
-       A bench figure of that time needs a bound that the documents derive.
-     - none yet
+     - Fixed in the bench. The case leaves one slot idle between two release
+       attempts, so that the read-back after the one that the slot lets in
+       must make ``mac_ready`` low for a slot of its own, and it checks that
+       a read-back that has lost the port for 16 cycles in a row from its
+       claim makes ``mac_ready`` low in the next cycle. A copy whose count
+       never fires fails it (the sign-off command's mutant of the count is
+       caught).
+     - ``+test=registers`` (``readback_under_copies``)
    * - DR-52
      - The queue holds 12 handles (20 free places) under duplicates when
        bearer 0 is disabled. The release waits 30 cycles to start, and the
