@@ -44,7 +44,7 @@ the release run").
 
 The function rows below are those of the sources at this commit, from
 `signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants` of
-commit FUNCCOMMIT. The layout rows are those of release 1.1's database, from
+commit `73e3e52` in its CI run. The layout rows are those of release 1.1's database, from
 the sign-off run of commit `d83a42d` (run record "Release 1.1: the read-back
 ECO on the release 1.0 database"), and the trial rows those of the sources.
 
@@ -61,8 +61,8 @@ ECO on the release 1.0 database"), and the trial rows those of the sources.
 | Release read-back | each read-back enters the return queue at most 26 cycles after it claims its place (the interface document, section Enabling and disabling a bearer) | other bearers drain while a release waits for room (bearer 1's 20 PDUs within 34 cycles); the wait for room itself has no bound under `buf_ready` held low (DR-50, in part) | met, DR-50 in part |
 | MBIST | every macro passes an at-speed march within 50,000 cycles | 5,125 cycles, all 18 pass (bench run mbist) | met |
 | Testbench | every run passes | 12 of 12 runs, the random run over seeds 7, 8, 14, 40, 45, 54, 58 and 3 | met |
-| Coverage | 90% of lines and branches | COVERAGE | met |
-| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | MUTANTS | MUTSTATE |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | met |
+| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30 and 18 of 20; survivors 3, 4, 6 and 24 over all modules, 103 and 106 in control (the specification, section Mutants) | met, survivor 4 wants a case |
 | Gate-level simulation | every run on both netlists | release 1.1: 24 of 24; not run on the sources | open for the sources |
 | Cells | about 50,000 (estimate) | sources: 95,114 after synthesis (15,709 flops); release 1.1: 89,926, 95,061 placed | over the estimate |
 | Outline | 1.5:1, 56% starting utilisation, fixed at the freeze | die 228.528 x 153.360 um (35,047.1 um2, 1.49:1); 66.3% at the clock tree of the trial of `7967f2c`, 64.3% in release 1.1 | met |
@@ -87,7 +87,8 @@ Closed at this commit, in the sources and the documents (none laid out):
 - DR-59: t-Reordering walks are inserted beside held drain commands, with
   the command queue's bound kept.
 - DR-56: a release's read-backs wait outside the drain's capture buffer, so
-  other bearers drain meanwhile; DR-50 in part.
+  other bearers drain meanwhile; DR-50 in part. DR-51: the bench now tells
+  the read-back's own 16-cycle count from none.
 - DR-57: the output valids are low in every cycle in which `rst_n` is low.
 - The scan-capture patterns open the deadline macro's observing path.
 - Six sentences of the interface document, the specification and the design
@@ -107,8 +108,6 @@ Open:
   release.
 - DR-60 (minor): a t-Reordering expiry of a bearer with PDUs of its own to
   read waits while 11 or more drain commands are held.
-- DR-51 (minor): the read-back's 16-cycle count is nearly redundant beside
-  the release attempts' own counts.
 - A UM window move does not restart t-Reassembly (the block keeps no
   RX_Timer_Trigger), so an old deadline can flush SDUs of the new window,
   and the references of slots that fall out come back within one
@@ -119,7 +118,9 @@ Open:
 - The two Murphi protocol models were not brought to the repaired rules
   (AM span discards, UM window moves) and were not run; `rumur` is not on
   this machine.
-- MUTOPEN
+- Bench mutant 4 (the walk admission's compare for 8 counted items) can be
+  told apart at the ports, and no bench case reaches it yet; the mutant bar
+  is met at exactly 26 of 30.
 
 ## How each release is built
 
@@ -169,7 +170,8 @@ platform in `$FLOW_HOME`. The protocol models need Debian's `rumur`.
 beside the flow through placement, the reset X-check and its fault beside
 placement, and then side by side on the placed database the floorplan check
 and its fault, `signoff run --early`, and the bare-port check's fault. In a
-clean clone of commit CICOMMIT it passed CIRESULT. Only `SIGNOFF PASS` of a whole
+clean clone of commit `73e3e52` it passed 8 of 8 steps in 589 s with seven
+cores for it and a layout run on the other eight. Only `SIGNOFF PASS` of a whole
 `signoff run` is sign-off; the own checks cover what the command does not
 measure.
 
