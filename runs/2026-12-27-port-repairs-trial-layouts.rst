@@ -143,9 +143,58 @@ The netlist fault case of the check (``damage_netlist.py scan_capture``,
 patterns 1 and 4) still fails as it must, with 6 problems. The check was not
 run on a routed database of the repaired sources.
 
+The layout run of the repaired sources
+--------------------------------------
+
+``make eco THREADS=8`` in a clean clone of e72f7b8 (the RTL of the landed
+commits), into an empty build folder, on eight cores beside the other runs.
+The figures are the flow's own stage reports, not sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time (s)
+     - Setup at SS (ps)
+     - Hold (ps)
+   * - synthesis (95,114 cells, 15,709 flops)
+     - 127
+     -
+     -
+   * - placement (65.0%)
+     - 300
+     - -12.5
+     -
+   * - clock tree
+     - 468
+     - -12.5 (``rst_n`` to ``dec_valid``, the pin's net of 45.6 fF not yet buffered)
+     - +12.8 at SS, 1,291 hold buffers
+   * - global route (overflow 0)
+     - 576
+     - +0.1
+     - -18.8 at SS
+   * - detailed route
+     - 2,308
+     -
+     -
+   * - final report
+     - 526
+     - -6.4 (func and mbist)
+     - -18.2 at SS, -17.2 at FF, one endpoint
+   * - ECO setup swaps
+     - 127
+     - +8.3 after 88 cells to SLVT
+     -
+
+At the clock tree the worst path still ran from the ``rst_n`` pin, whose
+net reached its six loads unbuffered, to ``dec_valid``; the port buffer of
+the global-route stage took it out of the worst paths. The next internal
+paths at the clock tree were the egress FIFO's write from ``dec_ready``
+(-8.6 ps) and the reassembly unit's ``r2_map`` and ``r2_highest`` (-4.5 and
+-3.6 ps).
+
 Not run
 -------
 
-The layout of record of the repaired sources (``make signoff`` from a clean
-clone) was started at 86bb3e0 and stopped with the session at STAGE. No
-sign-off, own check or view of the repaired sources has run on a layout.
+The run was stopped with the session at ROUTESTAGE. No sign-off, own check
+or view of the repaired sources has run on a layout.

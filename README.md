@@ -23,11 +23,13 @@ off.** They hold release 1.1's read-back change and the repairs of seven
 faults found at the ports of release 1.1 (the design review, DR-49, DR-50 in
 part, and DR-53 to DR-59), each with a bench case that fails on release
 1.1's RTL. Their layout is one new run of the whole flow, `make signoff`
-from a clean clone; it has not run to the end. Trial runs to the clock tree
-(run record "The port repairs: trial layouts and the scan-capture
-patterns") put the worst internal paths 10 to 15 ps short at SS there,
-where release 1.1's sources were 3 ps short and closed after the ECO's
-threshold swaps.
+from a clean clone. A run of commit `e72f7b8` (the RTL of this commit)
+reached the ECO stage: the flow's own reports give setup at SS of -12.5 ps
+after the clock tree, +0.1 ps after global route with no overflow, -6.4 ps
+at the final stage and +8.3 ps after the ECO's threshold swaps (88 cells to
+SLVT), and hold at SS of -18.2 ps on one endpoint before the ECO's hold
+repair (run record "The port repairs: trial layouts and the scan-capture
+patterns"). No sign-off, view or own check of it has run.
 
 **Release 1.1** (the read-back ECO on the release 1.0 layout, scripts at
 commit `5a49111`) is not signed off: `signoff run` passed on its database
@@ -50,7 +52,7 @@ ECO on the release 1.0 database"), and the trial rows those of the sources.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty, every mode | release 1.1: +0.3 ps at SS, +65.2 ps at TT, +1.12 ns in shift; sources: trial to the clock tree of `7967f2c` -15.1 ps at SS on internal paths (`u_egress.fifo_high` from `dec_ready`, `u_drain.arrival_fits` from `u_pdcp.p3_base`) and -59.5 ps from `rst_n` to `dec_valid`, whose synthesis `86bb3e0` mended (one AND2 a port) | open for the sources |
+| Core clock, setup | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty, every mode | release 1.1: +0.3 ps at SS, +65.2 ps at TT, +1.12 ns in shift; sources (`e72f7b8`, the flow's reports, not sign-off): -6.4 ps at SS at the final stage, +8.3 ps after the ECO's threshold swaps | open for the sources |
 | Hold | 8 ps uncertainty, SS, TT and FF | release 1.1: worst +10.0 ps (FF), +12.6 ps at SS, +14.2 ps at TT | open for the sources |
 | Slew, capacitance | Liberty and SDC limits | release 1.1: 0 pins over in every mode and corner | open for the sources |
 | Static IR drop | 2.5% per rail | release 1.1: 1.21% (8.47 mV) | open for the sources |
@@ -97,10 +99,9 @@ Closed at this commit, in the sources and the documents (none laid out):
 Open:
 
 - The layout of the sources: `make signoff` from a clean clone has not run
-  to the end, so no layout, sign-off, own check or view of them exists. The
-  trials to the clock tree show internal paths 10 to 15 ps short at SS,
-  with the cells up 5.7% in the fixed outline; release 1.1's sources gained
-  19 ps from the ECO's threshold swaps.
+  to the end, so no sign-off, own check or view of them exists. The run of
+  `e72f7b8` reached the ECO stage with the flow's setup at +8.3 ps after the
+  threshold swaps; the cells grew 5.7% in the fixed outline.
 - The scan-capture row of `tb/pending` stays until a layout of the sources
   passes the check.
 - DR-50 in part: under its `buf_ready` pattern, or `buf_ready` held low, a
