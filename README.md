@@ -18,8 +18,8 @@ banks east.
 
 ## Status
 
-**The sources at this commit are not laid out, and nothing of them is signed
-off.** They hold release 1.1's read-back change and the repairs of seven
+**The sources at this commit have no finished layout, and nothing of them is
+signed off.** They hold release 1.1's read-back change and the repairs of seven
 faults found at the ports of release 1.1 (the design review, DR-49, DR-50 in
 part, and DR-53 to DR-59), each with a bench case that fails on release
 1.1's RTL. Their layout is one new run of the whole flow, `make signoff`
@@ -48,7 +48,8 @@ The function rows below are those of the sources at this commit, from
 `signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants` of
 commit `73e3e52` in its CI run. The layout rows are those of release 1.1's database, from
 the sign-off run of commit `d83a42d` (run record "Release 1.1: the read-back
-ECO on the release 1.0 database"), and the trial rows those of the sources.
+ECO on the release 1.0 database"), and figures marked sources come from the
+layout run of `e72f7b8`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
