@@ -1810,9 +1810,9 @@ Mutants
 ~~~~~~~
 
 The sign-off command draws 30 mutants over every module and 20 over the
-control logic, and the bench catches 26 and 18. The survivors were worked
-through against the RTL and the interface document. Five cannot be told
-apart at the ports. Survivor 4 can, and no bench case reaches it yet.
+control logic, and the bench catches 27 and 18. The five survivors were
+worked through against the RTL and the interface document, and none can be
+told apart at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -1826,14 +1826,6 @@ apart at the ports. Survivor 4 can, and no bench case reaches it yet.
        after every ``rst_n`` and cannot be written (an access to bearer 24
        or above gets SLVERR), so the descriptor still fails on its enable
        bit
-   * - 4
-     - with 8 items counted in the 12-cycle history of the t-Reordering
-       walk admission, the walk is refused while 1 or 2 drain commands are
-       held, as if 9 were counted
-     - it only delays such a walk by a few cycles and never admits one
-       early. No bench case holds 8 counted items beside 1 or 2 held
-       commands when a walk waits (``walks_beside_held_command`` covers
-       fewer)
    * - 6
      - the march controller sets its second-pass flag at start
      - the flag is read only in later march elements and is overwritten

@@ -4308,14 +4308,26 @@ module rre_tb;
 
   // Bearers 4 to 7 each hold COUNT 1 behind a gap with a t-Reordering of one tick, and expire at one tick. Just
   // before it bearer 0 closes a gap in front of 12 stored pdus and moves its window twice, so that the command of
-  // COUNT 143 is held while the run drains, and bearer 1 sends one pdu in the cycles between. The walks go in the
-  // idle slots after the tick with one command held and at most 5 items given a place in the 13 cycles before each,
-  // so the queue keeps a place for every walk and none waits for the drain. Each walk comes in the second cycle after
-  // the one before and its read takes turns with those of bearer 0, so the four pdus leave at most 3 cycles apart.
+  // COUNT 143 is held while the run drains, and bearer 1 sends in-order pdus in the cycles between. With one pdu
+  // of bearer 1, at most 5 items were given a place in the 13 cycles before each walk. With three back to back
+  // and the tick a little earlier, some walks find 8 there. One command is held, so the queue keeps a place for
+  // every walk and none waits for the drain. Each walk comes in the second cycle after the one before and its read
+  // takes turns with those of bearer 0, so the four pdus leave at most 3 cycles apart and within 7 cycles.
   task automatic walks_beside_held_command();
     int walkers [$] = '{4, 5, 6, 7};
-    int lead = 6;
-    for (int gap = 3; gap <= 10; gap++) begin
+    int rounds [$][3];
+
+    // pdus of bearer 1, idle cycles before them, cycles from the first pdu of bearer 0 to the tick
+    for (int gap = 3; gap <= 10; gap++)
+      rounds.push_back('{1, gap, 6});
+    for (int gap = 0; gap <= 3; gap++)
+      for (int lead = 4; lead <= 5; lead++)
+        rounds.push_back('{3, gap, lead});
+
+    foreach (rounds[r]) begin
+      int        sent = rounds[r][0];
+      int        gap = rounds[r][1];
+      int        lead = rounds[r][2];
       bit [31:0] stored [4];
       longint    reset_at;
       longint    left [$];
@@ -4341,7 +4353,8 @@ module rre_tb;
       void'(stimulus.offer_full(0, 0, 90));
       void'(stimulus.offer_full(0, 0, 143));
       stimulus.offer_idle(gap);
-      void'(stimulus.offer_full(1, 0, 0));
+      for (int count = 0; count < sent; count++)
+        void'(stimulus.offer_full(1, count, count));
       wait_cycles(lead);
       time_base = time_base + 16'd1;
       model.set_time(int'(time_base));
@@ -4351,7 +4364,8 @@ module rre_tb;
       end
       settle();
       if (low == 0)
-        fail($sformatf("walks beside a held command not reached: mac_ready stayed high after the tick (gap %0d)", gap));
+        fail($sformatf("walks beside a held command not reached: mac_ready stayed high after the tick (%0d of bearer 1, gap %0d, lead %0d)",
+                       sent, gap, lead));
       foreach (stored[k])
         if (!board.delivered_at.exists(stored[k]))
           fail($sformatf("COUNT 1 of bearer %0d not delivered after its walk beside a held command", walkers[k]));
@@ -4360,8 +4374,11 @@ module rre_tb;
       left.sort();
       for (int k = 1; k < left.size(); k++)
         if (left[k] - left[k - 1] > 3)
-          fail($sformatf("walks beside a held command: a pdu left %0d cycles after the one before, more than 3 (gap %0d)",
-                         left[k] - left[k - 1], gap));
+          fail($sformatf("walks beside a held command: a pdu left %0d cycles after the one before, more than 3 (%0d of bearer 1, gap %0d, lead %0d)",
+                         left[k] - left[k - 1], sent, gap, lead));
+      if (left.size() == walkers.size() && left[$] - left[0] > 7)
+        fail($sformatf("walks beside a held command: the four pdus left over %0d cycles, more than 7 (%0d of bearer 1, gap %0d, lead %0d)",
+                       left[$] - left[0], sent, gap, lead));
       finish_test();
     end
   endtask

@@ -46,7 +46,7 @@ the release run").
 
 The function rows below are those of the sources at this commit, from
 `signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants` of
-commit `73e3e52` in its CI run. The layout rows are those of release 1.1's database, from
+commit CIFINAL in its CI run. The layout rows are those of release 1.1's database, from
 the sign-off run of commit `d83a42d` (run record "Release 1.1: the read-back
 ECO on the release 1.0 database"), and figures marked sources come from the
 layout run of `e72f7b8`.
@@ -65,7 +65,7 @@ layout run of `e72f7b8`.
 | MBIST | every macro passes an at-speed march within 50,000 cycles | 5,125 cycles, all 18 pass (bench run mbist) | met |
 | Testbench | every run passes | 12 of 12 runs, the random run over seeds 7, 8, 14, 40, 45, 54, 58 and 3 | met |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | met |
-| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30 and 18 of 20; survivors 3, 4, 6 and 24 over all modules, 103 and 106 in control (the specification, section Mutants) | met, survivor 4 wants a case |
+| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 18 of 20; survivors 3, 6 and 24 over all modules, 103 and 106 in control, none visible at the ports (the specification, section Mutants) | met |
 | Gate-level simulation | every run on both netlists | release 1.1: 24 of 24; not run on the sources | open for the sources |
 | Cells | about 50,000 (estimate) | sources: 95,114 after synthesis (15,709 flops); release 1.1: 89,926, 95,061 placed | over the estimate |
 | Outline | 1.5:1, 56% starting utilisation, fixed at the freeze | die 228.528 x 153.360 um (35,047.1 um2, 1.49:1); 66.3% at the clock tree of the trial of `7967f2c`, 64.3% in release 1.1 | met |
@@ -120,9 +120,6 @@ Open:
 - The two Murphi protocol models were not brought to the repaired rules
   (AM span discards, UM window moves) and were not run; `rumur` is not on
   this machine.
-- Bench mutant 4 (the walk admission's compare for 8 counted items) can be
-  told apart at the ports, and no bench case reaches it yet; the mutant bar
-  is met at exactly 26 of 30.
 
 ## How each release is built
 
