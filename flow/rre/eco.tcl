@@ -95,6 +95,29 @@ puts "[llength $guarded] nets near a setup miss at SS left alone by the hold rep
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 unset_dont_touch $guarded
 
+# A hold miss left on a guarded net is repaired with that net alone free. The repair buffers only
+# the failing loads, so the net's loads near a setup miss keep their wire. The rst_n port buffer
+# drives both core_rst_n, which needs hold delay, and the three output valids, which need speed.
+set missed [dict create]
+foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+  set net [get_nets -quiet -of_objects [get_pins [get_full_name [$path_end pin]]]]
+  if {[llength $net] == 1 && [lsearch -exact [get_full_name $guarded] [get_full_name $net]] >= 0} {
+    dict set missed [get_full_name $net] $net
+  }
+}
+if {[dict size $missed] > 0} {
+  set kept [list]
+  foreach net $guarded {
+    if {![dict exists $missed [get_full_name $net]]} {
+      lappend kept $net
+    }
+  }
+  set_dont_touch $kept
+  puts "hold misses left on [dict size $missed] guarded nets ([join [dict keys $missed] {, }]), repaired alone"
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+  unset_dont_touch $kept
+}
+
 # only new and resized cells move in legalisation
 set changed [dict create]
 dict for {name state} [cell_states $block] {
