@@ -98,10 +98,18 @@ unset_dont_touch $guarded
 # A hold miss left on a guarded net is repaired with that net alone free. The repair buffers only
 # the failing loads, so the net's loads near a setup miss keep their wire. The rst_n port buffer
 # drives both core_rst_n, which needs hold delay, and the three output valids, which need speed.
+set guarded_names [dict create]
+foreach net $guarded {
+  dict set guarded_names [get_full_name $net] 1
+}
 set missed [dict create]
 foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
-  set net [get_nets -quiet -of_objects [get_pins [get_full_name [$path_end pin]]]]
-  if {[llength $net] == 1 && [lsearch -exact [get_full_name $guarded] [get_full_name $net]] >= 0} {
+  set pin [get_pins -quiet [get_full_name [$path_end pin]]]
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 1 && [dict exists $guarded_names [get_full_name $net]]} {
     dict set missed [get_full_name $net] $net
   }
 }
