@@ -185,6 +185,21 @@ The figures are the flow's own stage reports, not sign-off.
      - 127
      - +8.3 after 88 cells to SLVT
      -
+   * - ECO hold repair and route (round 1 stopped by DRT-1231 at
+       ``u_egress.queued[0]_reg/SE``, round 2 routed 192 nets and 1 blocking
+       net in 820 s with 0 markers, 101,539 of 101,544 other nets kept)
+     - 1,555
+     - +8.3
+     - -18.4 at SS, -17.2 at FF, one endpoint
+
+The one hold miss runs from the ``rst_n`` pin to ``core_rst_n_reg``. The
+pin's port buffer now drives the three output valids as well, whose setup
+is tight, so its net was among the nets that the ECO's hold repair leaves
+alone near a setup miss. The ECO stage now frees the nets of the hold misses
+left after that repair and repairs once more, which buffers only the failing
+loads (d910cb3, 5c0fae8; the first form stopped on a list handed to
+``get_full_name``). On this database it finds the one net
+(``port_buffer_rst_n_net21079``). The ECO stage was run again with it.
 
 At the clock tree the worst path still ran from the ``rst_n`` pin, whose
 net reached its six loads unbuffered, to ``dec_valid``; the port buffer of
