@@ -37,8 +37,10 @@ read_slang -D SYNTHESIS --ignore-assertions --top rre {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top rre
 
-synth -top rre -flatten -noabc -run :fine
-synth -top rre -noabc -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# no state machine is recoded, because sign-off's register check, the scan capture and the lock-step
+# memory check map every flop to its rtl register
+synth -top rre -flatten -noabc -nofsm -run :fine
+synth -top rre -noabc -nofsm -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 

@@ -48,7 +48,7 @@ module rre_lag_queue
   } entry_state_t;
 
   logic [LAG_DEPTH-1:0]                  entry_valid;
-  entry_state_t                          entry_state [LAG_DEPTH];
+  entry_state_t [LAG_DEPTH-1:0]          entry_state;
   logic [LAG_DEPTH-1:0][BEARER_BITS-1:0] entry_bearer;
   logic [LAG_DEPTH-1:0][SLOT_BITS-1:0]   entry_slot;
   logic [LAG_DEPTH-1:0][45:0]            entry_word;

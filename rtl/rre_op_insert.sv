@@ -239,8 +239,7 @@ module rre_op_insert
   logic [TURNS-1:0] turn_eligible;
   logic [TURNS-1:0] turn_grant;
   logic [TURNS-1:0] turn_taken;
-  // kept binary, because the scan and lock-step checks map every flop to its rtl register
-  (* fsm_encoding = "none" *) logic [2:0] turn_last;
+  logic [2:0]       turn_last;
   logic [TURNS-1:0][3:0] turn_wait;
 
   // one release attempt is in the pipeline at a time, and the first takes eight slots like a flush.

@@ -95,35 +95,36 @@ puts "[llength $guarded] nets near a setup miss at SS left alone by the hold rep
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 unset_dont_touch $guarded
 
-# A hold miss left on a guarded net is repaired with that net alone free. The repair buffers only
-# the failing loads, so the net's loads near a setup miss keep their wire. The rst_n port buffer
-# drives both core_rst_n, which needs hold delay, and the three output valids, which need speed.
+# A hold miss left on a guarded net gets delay buffers in front of its own pin, so that the net's
+# other loads keep their timing. The rst_n port buffer drives both core_rst_n, which needs hold
+# delay, and the three output valids, whose setup is tight; a repair_timing -hold with that net
+# free buffered the valids too (-27.6 ps setup at SS).
 set guarded_names [dict create]
 foreach net $guarded {
   dict set guarded_names [get_full_name $net] 1
 }
-set missed [dict create]
+set um [$block getDbUnitsPerMicron]
+set delay_count 0
 foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
   set pin [get_pins -quiet [get_full_name [$path_end pin]]]
   if {[llength $pin] != 1} {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] == 1 && [dict exists $guarded_names [get_full_name $net]]} {
-    dict set missed [get_full_name $net] $net
+  if {[llength $net] != 1 || ![dict exists $guarded_names [get_full_name $net]]} {
+    continue
   }
-}
-if {[dict size $missed] > 0} {
-  set kept [list]
-  foreach net $guarded {
-    if {![dict exists $missed [get_full_name $net]]} {
-      lappend kept $net
-    }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set location [list [expr {double([lindex [$inst getLocation] 0]) / $um}] [expr {double([lindex [$inst getLocation] 1]) / $um}]]
+  set slack [$path_end slack]
+  while {$slack < $hold_margin * 1e-12 && $delay_count < 8} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+      -location $location -buffer_name eco_hold_delay_$delay_count -net_name eco_hold_delay_${delay_count}_net
+    incr delay_count
+    set slack [[lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
   }
-  set_dont_touch $kept
-  puts "hold misses left on [dict size $missed] guarded nets ([join [dict keys $missed] {, }]), repaired alone"
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-  unset_dont_touch $kept
+  puts [format "hold miss at %s on guarded net %s: %d delay buffers, slack %.1f ps" \
+    [get_full_name $pin] [get_full_name $net] $delay_count [expr {$slack * 1e12}]]
 }
 
 # only new and resized cells move in legalisation
