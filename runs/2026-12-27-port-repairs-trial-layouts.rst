@@ -208,8 +208,46 @@ paths at the clock tree were the egress FIFO's write from ``dec_ready``
 (-8.6 ps) and the reassembly unit's ``r2_map`` and ``r2_highest`` (-4.5 and
 -3.6 ps).
 
+Sign-off of the layout run
+--------------------------
+
+``signoff run signoff/rre.toml`` (without ``--record``) on a copy of that ECO
+database, with the sources of 5c0fae8 (the same RTL, the later bench cases),
+at 7 threads: ``SIGNOFF FAIL rre (not signed off): 25 passed; failed: rtl,
+slack, record`` in 2,077 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup +8.3 ps at SS; hold from ``rst_n`` to ``core_rst_n_reg`` -18.4 ps at
+       SS, -15.7 at TT, -17.2 at FF, the one miss in every mode
+   * - rtl
+     - 18 registers of the RTL and 18 of the netlist without a partner, all
+       ``u_lag_queue.entry_state``: this Yosys merged the unpacked array of
+       twelve 2-bit states into three 8-bit words, so the netlist names
+       ``entry_state[0..2][0..7]`` against the RTL's ``entry_state[0..11][0..1]``;
+       the synthesis of release 1.1's sources on this machine names them alike
+   * - record
+     - 13 figures not in ``runs/signoff.csv``, which only ``--record`` writes
+   * - passed
+     - size, design, structure, placement, equiv, bench (15 of 15), grid,
+       crossings, coverage, lvs, power (126.9 mW), electrical, parasitics,
+       corners, gatesim (24 of 24), ir, macros, drc, exceptions, constrained,
+       clocks, sdc, mutants, routing, goals
+
+The state array is now packed (08668a0), and synthesis runs without
+state-machine recoding. The ECO stage's second hold repair with the port
+buffer's net free (5c0fae8) mended the hold miss in a second ECO run of the
+same database (hold +10.0 ps at SS, +5.1 ps at FF) but buffered the output
+valids as well, -27.6 ps setup at SS in func; the ECO stage now puts delay
+buffers in front of the failing pin alone.
+
 Not run
 -------
 
-The run was stopped with the session at ROUTESTAGE. No sign-off, own check
-or view of the repaired sources has run on a layout.
+The layout of 08668a0 (the packed state array and the ECO stage's delay
+buffers) has not run; it is the next ``make signoff``. No own check or view
+of the repaired sources has run on a routed layout.

@@ -23,13 +23,16 @@ signed off.** They hold release 1.1's read-back change and the repairs of seven
 faults found at the ports of release 1.1 (the design review, DR-49, DR-50 in
 part, and DR-53 to DR-59), each with a bench case that fails on release
 1.1's RTL. Their layout is one new run of the whole flow, `make signoff`
-from a clean clone. A run of commit `e72f7b8` (the RTL of this commit)
-reached the ECO stage: the flow's own reports give setup at SS of -12.5 ps
-after the clock tree, +0.1 ps after global route with no overflow, -6.4 ps
-at the final stage and +8.3 ps after the ECO's threshold swaps (88 cells to
-SLVT), and hold at SS of -18.2 ps on one endpoint before the ECO's hold
-repair (run record "The port repairs: trial layouts and the scan-capture
-patterns"). No sign-off, view or own check of it has run.
+from a clean clone. A run of commit `e72f7b8` reached the ECO stage: the
+flow's own reports give setup at SS of -12.5 ps after the clock tree, +0.1
+ps after global route with no overflow, -6.4 ps at the final stage and +8.3
+ps after the ECO's threshold swaps (88 cells to SLVT). `signoff run` on that
+database gave `SIGNOFF FAIL rre: 25 passed; failed: rtl, slack, record`:
+one hold miss from `rst_n` to `core_rst_n_reg` (-18.4 ps at SS), the lag
+queue's state array named otherwise by this Yosys, and the figures not
+recorded (run record "The port repairs: trial layouts and the scan-capture
+patterns"). Commit `08668a0` mends the first two in the RTL and the ECO
+stage; its layout has not run.
 
 **Release 1.1** (the read-back ECO on the release 1.0 layout, scripts at
 commit `5a49111`) is not signed off: `signoff run` passed on its database
@@ -53,8 +56,8 @@ layout run of `e72f7b8`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty, every mode | release 1.1: +0.3 ps at SS, +65.2 ps at TT, +1.12 ns in shift; sources (`e72f7b8`, the flow's reports, not sign-off): -6.4 ps at SS at the final stage, +8.3 ps after the ECO's threshold swaps | open for the sources |
-| Hold | 8 ps uncertainty, SS, TT and FF | release 1.1: worst +10.0 ps (FF), +12.6 ps at SS, +14.2 ps at TT | open for the sources |
+| Core clock, setup | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty, every mode | release 1.1: +0.3 ps at SS, +65.2 ps at TT, +1.12 ns in shift; sources (sign-off of the `e72f7b8` layout): +8.3 ps at SS | open for the sources |
+| Hold | 8 ps uncertainty, SS, TT and FF | release 1.1: worst +10.0 ps (FF), +12.6 ps at SS, +14.2 ps at TT; sources (`e72f7b8`): -18.4 ps at SS, `rst_n` to `core_rst_n_reg` alone, mended in the ECO stage of `08668a0`, not run | open for the sources |
 | Slew, capacitance | Liberty and SDC limits | release 1.1: 0 pins over in every mode and corner | open for the sources |
 | Static IR drop | 2.5% per rail | release 1.1: 1.21% (8.47 mV) | open for the sources |
 | DRC, LVS | no marker beyond a stock block's; traced LVS | release 1.1: DRC and LVS pass, router check 0 | open for the sources |
@@ -99,10 +102,10 @@ Closed at this commit, in the sources and the documents (none laid out):
 
 Open:
 
-- The layout of the sources: `make signoff` from a clean clone has not run
-  to the end, so no sign-off, own check or view of them exists. The run of
-  `e72f7b8` reached the ECO stage with the flow's setup at +8.3 ps after the
-  threshold swaps; the cells grew 5.7% in the fixed outline.
+- The layout of the sources: `make signoff` from a clean clone of this
+  commit has not run, so no sign-off, own check or view of them stands. The
+  run of `e72f7b8` failed sign-off on the three checks above and passed the
+  other 25; the cells grew 5.7% in the fixed outline.
 - The scan-capture row of `tb/pending` stays until a layout of the sources
   passes the check.
 - DR-50 in part: under its `buf_ready` pattern, or `buf_ready` held low, a
