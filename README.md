@@ -58,9 +58,9 @@ layout run of `e72f7b8`.
 |---|---|---|---|
 | Core clock, setup | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty, every mode | release 1.1: +0.3 ps at SS, +65.2 ps at TT, +1.12 ns in shift; sources (sign-off of the `e72f7b8` layout): +8.3 ps at SS | open for the sources |
 | Hold | 8 ps uncertainty, SS, TT and FF | release 1.1: worst +10.0 ps (FF), +12.6 ps at SS, +14.2 ps at TT; sources (`e72f7b8`): -18.4 ps at SS, `rst_n` to `core_rst_n_reg` alone, mended in the ECO stage of `08668a0`, not run | open for the sources |
-| Slew, capacitance | Liberty and SDC limits | release 1.1: 0 pins over in every mode and corner | open for the sources |
-| Static IR drop | 2.5% per rail | release 1.1: 1.21% (8.47 mV) | open for the sources |
-| DRC, LVS | no marker beyond a stock block's; traced LVS | release 1.1: DRC and LVS pass, router check 0 | open for the sources |
+| Slew, capacitance | Liberty and SDC limits | release 1.1: 0 pins over in every mode and corner; sources (`e72f7b8`): `electrical` passes | open for the sources |
+| Static IR drop | 2.5% per rail | release 1.1: 1.21% (8.47 mV); sources (`e72f7b8`): 1.21% (8.47 mV) | open for the sources |
+| DRC, LVS | no marker beyond a stock block's; traced LVS | release 1.1 and sources (`e72f7b8`): DRC and LVS pass, router check 0 | open for the sources |
 | Segment rate | at least 1.0 a cycle | 1.0 (bench run workload) | met |
 | In-order PDU latency | at most 14 cycles | 11 (bench run workload) | met |
 | Waiting inserted operations | each served within the bound of the interface document, section Where requests meet | bearer 23's t-Reassembly trigger 56 cycles after its deadline under full load (bound 284); CFG0 bit 5 reads 0 at the third back-to-back read, 80 cycles after the disabling write | met |
@@ -69,12 +69,12 @@ layout run of `e72f7b8`.
 | Testbench | every run passes | 12 of 12 runs, the random run over seeds 7, 8, 14, 40, 45, 54, 58 and 3 | met |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | met |
 | Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 18 of 20; survivors 3, 6 and 24 over all modules, 103 and 106 in control, none visible at the ports (the specification, section Mutants) | met |
-| Gate-level simulation | every run on both netlists | release 1.1: 24 of 24; not run on the sources | open for the sources |
+| Gate-level simulation | every run on both netlists | release 1.1 and sources (`e72f7b8`): 24 of 24 | open for the sources |
 | Cells | about 50,000 (estimate) | sources: 95,114 after synthesis (15,709 flops); release 1.1: 89,926, 95,061 placed | over the estimate |
 | Outline | 1.5:1, 56% starting utilisation, fixed at the freeze | die 228.528 x 153.360 um (35,047.1 um2, 1.49:1); 66.3% at the clock tree of the trial of `7967f2c`, 64.3% in release 1.1 | met |
 | Scan | 16 chains within 10% | release 1.1: 928 to 932 flops | open for the sources |
-| Power | recorded, at the workload | release 1.1: 125.3 mW at TT | recorded |
-| Clock tree | one tree, skew and port skew within the limits | release 1.1: skew 28.1 ps, port skew 16.2 ps, clock-pin slew 32.9 ps at TT | open for the sources |
+| Power | recorded, at the workload | release 1.1: 125.3 mW at TT; sources (`e72f7b8`): 126.9 mW | recorded |
+| Clock tree | one tree, skew and port skew within the limits | release 1.1: skew 28.1 ps, port skew 16.2 ps, clock-pin slew 32.9 ps at TT; sources (`e72f7b8`): skew 31.3 ps, port skew 16.7 ps, slew 31.1 ps, `clocks` passes | open for the sources |
 | Views | GDS, LEF, Liberty at SS, TT and FF, checked | release 1.1: every view check passes, the models within 10 ps of sign-off's port figures | open for the sources |
 | Own checks | every one, on the final database | release 1.1: 9 of 10 (scan capture fails, listed in `tb/pending`); sources: scan capture passes on a placed database of `e72f7b8` with the mended patterns (125,672 captures equal to the RTL, every macro's bypass observed); the others need the final database | open |
 
