@@ -123,6 +123,10 @@ Open:
 - The two Murphi protocol models were not brought to the repaired rules
   (AM span discards, UM window moves) and were not run; `rumur` is not on
   this machine.
+- The Yosys of this machine names the lag queue's unpacked state array as
+  three 8-bit words (seen in the synthesis of release 1.1's sources,
+  `c9709b5`), so a rebuild of release 1.0 or 1.1 here would fail the `rtl`
+  check as the `e72f7b8` layout did; no such rebuild was run.
 
 ## How each release is built
 
