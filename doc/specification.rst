@@ -1810,9 +1810,12 @@ Mutants
 ~~~~~~~
 
 The sign-off command draws 30 mutants over every module and 20 over the
-control logic, and the bench catches 27 and 18. The five survivors were
-worked through against the RTL and the interface document, and none can be
-told apart at the ports.
+control logic, and the bench catches 27 and 17. Survivors 3, 6, 24, 104
+and 107 were worked through against the RTL and the interface document, and
+none can be told apart at the ports. Survivor 103 (control) is new in the
+draw on the packed state array of the lag queue: the lag queue's check that
+a drain read is one of the queried slot, ``pick_slot == query_slot`` in
+``p2_read``, held at 0. It has not been worked through and wants a case.
 
 .. list-table::
    :header-rows: 1
@@ -1838,13 +1841,13 @@ told apart at the ports.
        its first edge, so only that edge can keep the bit set. ``rst_n``
        stays low for at least 4 cycles, and every later edge of the reset
        clears the slot valid bits again
-   * - 103
+   * - 104
      - segment-table macro 1 reads in every cycle
      - its data is used only by an item that enabled the read in the cycle
        before. In test mode the difference reaches one bit of a capture
        register, which the RTL has no chain to shift out (the chains are
        stitched in the layout flow)
-   * - 106
+   * - 107
      - the stale bit of bearer 12, slot 5, is also set by a window move
        while the core reset is low
      - as for survivor 24, with the R3 window-move flag, which the reset

@@ -49,7 +49,7 @@ the release run").
 
 The function rows below are those of the sources at this commit, from
 `signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants` of
-commit CIFINAL in its CI run. The layout rows are those of release 1.1's database, from
+commit `08668a0` in its CI run. The layout rows are those of release 1.1's database, from
 the sign-off run of commit `d83a42d` (run record "Release 1.1: the read-back
 ECO on the release 1.0 database"), and figures marked sources come from the
 layout run of `e72f7b8`.
@@ -68,7 +68,7 @@ layout run of `e72f7b8`.
 | MBIST | every macro passes an at-speed march within 50,000 cycles | 5,125 cycles, all 18 pass (bench run mbist) | met |
 | Testbench | every run passes | 12 of 12 runs, the random run over seeds 7, 8, 14, 40, 45, 54, 58 and 3 | met |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | met |
-| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 18 of 20; survivors 3, 6 and 24 over all modules, 103 and 106 in control, none visible at the ports (the specification, section Mutants) | met |
+| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 17 of 20; survivors 3, 6 and 24 over all modules, 103, 104 and 107 in control (the specification, section Mutants); 103 not yet worked through | met, survivor 103 wants a case |
 | Gate-level simulation | every run on both netlists | release 1.1 and sources (`e72f7b8`): 24 of 24 | open for the sources |
 | Cells | about 50,000 (estimate) | sources: 95,114 after synthesis (15,709 flops); release 1.1: 89,926, 95,061 placed | over the estimate |
 | Outline | 1.5:1, 56% starting utilisation, fixed at the freeze | die 228.528 x 153.360 um (35,047.1 um2, 1.49:1); 66.3% at the clock tree of the trial of `7967f2c`, 64.3% in release 1.1 | met |
@@ -123,6 +123,9 @@ Open:
 - The two Murphi protocol models were not brought to the repaired rules
   (AM span discards, UM window moves) and were not run; `rumur` is not on
   this machine.
+- Bench mutant 103 of the control draw (the lag queue's slot compare in
+  `p2_read` held at 0), new with the packed state array, has not been
+  worked through and has no case.
 - The Yosys of this machine names the lag queue's unpacked state array as
   three 8-bit words (seen in the synthesis of release 1.1's sources,
   `c9709b5`), so a rebuild of release 1.0 or 1.1 here would fail the `rtl`
@@ -176,7 +179,7 @@ platform in `$FLOW_HOME`. The protocol models need Debian's `rumur`.
 beside the flow through placement, the reset X-check and its fault beside
 placement, and then side by side on the placed database the floorplan check
 and its fault, `signoff run --early`, and the bare-port check's fault. In a
-clean clone of commit `73e3e52` it passed 8 of 8 steps in 589 s with seven
+clean clone of commit `08668a0` it passed 8 of 8 steps in 597 s with seven
 cores for it and a layout run on the other eight. Only `SIGNOFF PASS` of a whole
 `signoff run` is sign-off; the own checks cover what the command does not
 measure.
