@@ -243,7 +243,35 @@ state-machine recoding. The ECO stage's second hold repair with the port
 buffer's net free (5c0fae8) mended the hold miss in a second ECO run of the
 same database (hold +10.0 ps at SS, +5.1 ps at FF) but buffered the output
 valids as well, -27.6 ps setup at SS in func; the ECO stage now puts delay
-buffers in front of the failing pin alone.
+buffers in front of the failing pin alone. A third ECO run of the same
+database with the ECO stage of 08668a0 put 2 delay buffers in front of
+``core_rst_n_reg/D`` and routed in two rounds (DRT-1231 at the same pin in
+the first, 195 nets and 1 blocking net in the second, 0 markers, 101,537 of
+101,543 other nets kept). Its stage report, not sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Setup FF (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+   * - func
+     - +8.3
+     - +66.2
+     - +10.0
+     - +5.1
+   * - mbist
+     - +8.3
+     - +385.0
+     - +10.0
+     - +5.1
+   * - shift
+     - +1,001.6
+     - +2,859.1
+     - +30.2
+     - +5.1
 
 Not run
 -------

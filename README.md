@@ -32,7 +32,9 @@ one hold miss from `rst_n` to `core_rst_n_reg` (-18.4 ps at SS), the lag
 queue's state array named otherwise by this Yosys, and the figures not
 recorded (run record "The port repairs: trial layouts and the scan-capture
 patterns"). Commit `08668a0` mends the first two in the RTL and the ECO
-stage; its layout has not run.
+stage. Its ECO stage, run once more on the same database, left setup at +8.3
+ps and hold at +10.0 ps at SS and +5.1 ps at FF in every mode (the flow's
+report); the layout of `08668a0` itself has not run.
 
 **Release 1.1** (the read-back ECO on the release 1.0 layout, scripts at
 commit `5a49111`) is not signed off: `signoff run` passed on its database
