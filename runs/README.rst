@@ -200,3 +200,33 @@ global-route overflow or DRC counts.
      - 0
      - 13,592 (sign-off)
      - ``2026-12-26-release-1.1-readback-eco.rst``
+   * - release 1.1's sources through the flow on this machine
+     - c9709b5
+     - ECO setup swaps (stopped in the ECO route)
+     - +6.0 (func SS, after 144 SLVT swaps)
+     - 0
+     - +3.2 (FF, final stage)
+     - 0
+     - 0
+     - 13,665 (global route)
+     - ``2026-12-27-port-repairs-trial-layouts.rst``
+   * - trials of the repaired sources to the clock tree
+     - e5f9295, 082acf7, 7967f2c
+     - clock tree
+     - -29.6, -50.7, -59.5 (``rst_n`` to ``dec_valid``)
+     - 
+     - 
+     - 
+     - 
+     - 13,922 to 14,391
+     - ``2026-12-27-port-repairs-trial-layouts.rst``
+   * - layout run of the repaired sources from a clean clone, and its sign-off
+     - e72f7b8
+     - ECO route, sign-off (SIGNOFF FAIL: rtl, slack, record)
+     - +8.3 (sign-off, SS)
+     - 0
+     - -18.4 (sign-off, SS, one endpoint); +10.0 SS and +5.1 FF after the ECO stage of 08668a0 (flow report)
+     - 0
+     - 0
+     - 14,360 (sign-off)
+     - ``2026-12-27-port-repairs-trial-layouts.rst``
