@@ -127,10 +127,16 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_c
     [get_full_name $pin] [get_full_name $net] $delay_count [expr {$slack * 1e12}]]
 }
 
-# only new and resized cells move in legalisation
+# only new and resized cells move in legalisation, those sized up by the setup step too
+set sized_names [dict create]
+foreach name [load_lines $report_dir/7_eco_setup_sized.txt] {
+  if {$name ne ""} {
+    dict set sized_names $name 1
+  }
+}
 set changed [dict create]
 dict for {name state} [cell_states $block] {
-  if {![dict exists $states $name] || [dict get $states $name] ne $state} {
+  if {![dict exists $states $name] || [dict get $states $name] ne $state || [dict exists $sized_names $name]} {
     dict set changed $name 1
   }
 }
@@ -150,7 +156,7 @@ step_done repair
 # the wires of every net on a changed cell are routed again
 set touched [dict create]
 dict for {name state} [cell_states $block] {
-  if {![dict exists $states $name] || [dict get $states $name] ne $state} {
+  if {![dict exists $states $name] || [dict get $states $name] ne $state || [dict exists $sized_names $name]} {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -6,13 +6,15 @@ source flow/lib/session.tcl
 # LVT cell, so no wire moves. Each mode in a session of its own, at SS alone.
 if {[flow_step] eq ""} {
   file copy -force $::env(BUILD_DIR)/6_final.odb $::env(BUILD_DIR)/7_eco_setup.odb
-  file delete -force $::env(REPORT_DIR)/7_eco_setup.txt $::env(REPORT_DIR)/7_eco_setup_nets.txt
+  file delete -force $::env(REPORT_DIR)/7_eco_setup.txt $::env(REPORT_DIR)/7_eco_setup_nets.txt \
+    $::env(REPORT_DIR)/7_eco_setup_sized.txt
   run_steps flow/rre/eco_setup.tcl {{func SS flow/sdc/rre_func.sdc} {mbist SS flow/sdc/rre_mbist.sdc}}
   exit
 }
 
 source flow/rre/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/eco.tcl
 
 read_db $build_dir/7_eco_setup.odb
 set ::clock_tree_built 1
@@ -42,10 +44,12 @@ for {set round 1} {$round <= $rounds && [sta::worst_slack -max] < $target} {incr
       -slack_max $target] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
-      set cell [get_cells -quiet -of_objects $pin]
-      if {[llength $cell] == 0} {
+
+      # a port's pin has no cell, though get_cells gives the cells on its net
+      if {[string first / [get_full_name $pin]] < 0} {
         continue
       }
+      set cell [get_cells -of_objects $pin]
       set name [get_full_name $cell]
       set master [get_property $cell ref_name]
       if {[dict exists $swapped $name] || [string match clk* $name]
@@ -67,14 +71,27 @@ for {set round 1} {$round <= $rounds && [sta::worst_slack -max] < $target} {incr
   }
 }
 
+# A miss that the swaps leave gets stronger cells on its path. The global-route repair of one
+# run left the rst_n port buffer a BUFx2 in front of the three output valids, whose path from the
+# pin has 151 ps. Their outlines grow, so the hold session legalises and reroutes them.
+set sized [size_up_worst_paths $target 4 SL]
+
 set mode [string range [file rootname [file tail $::env(SDC_FILE)]] 4 end]
-set line [format "eco setup %s SS: %.1f ps before, %.1f ps after, %d cells to SLVT" $mode $before \
-  [sta::worst_slack -max] [dict size $swapped]]
+set line [format "eco setup %s SS: %.1f ps before, %.1f ps after, %d cells to SLVT, %d sized up" $mode \
+  $before [sta::worst_slack -max] [dict size $swapped] [dict size $sized]]
 puts $line
 set file [open $report_dir/7_eco_setup.txt a]
 puts $file $line
 dict for {name master} $swapped {
   puts $file "  $name $master"
+}
+dict for {name master} $sized {
+  puts $file "  $name $master, sized up to [get_property [get_cells $name] ref_name]"
+}
+close $file
+set file [open $report_dir/7_eco_setup_sized.txt a]
+foreach name [dict keys $sized] {
+  puts $file $name
 }
 close $file
 # Nets on paths with less setup slack at SS than a hold buffer's delay there, which the hold
