@@ -14,7 +14,6 @@ if {[flow_step] eq ""} {
 
 source flow/rre/setup.tcl
 source flow/lib/report.tcl
-source flow/lib/eco.tcl
 
 read_db $build_dir/7_eco_setup.odb
 set ::clock_tree_built 1
@@ -35,6 +34,72 @@ proc slvt_twin {master_name} {
     return ""
   }
   return $twin
+}
+
+# stronger cells of one function and flavour, by the kit's names (BUFx2 to BUFx12f and so on)
+proc drive_family {master_name flavour} {
+  if {![regexp {^(.+?)x([0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master_name -> function]} {
+    return [list]
+  }
+  set names [list]
+  foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {[regexp {^(.+?)x([0-9]+f?)_ASAP7_75t_} $name -> other] && $other eq $function
+        && $name ne $master_name} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Cells of the worst path, one at a time, take the cell of their family that gives the best worst
+# slack, where that is a tenth of a ps better and adds no slew or capacitance miss. The outline
+# changes, so the hold session legalises and reroutes them. Returns the cells with their old masters.
+proc size_up_worst_paths {target rounds flavour} {
+  set sized [dict create]
+  for {set round 1} {$round <= $rounds && [sta::worst_slack -max] < $target} {incr round} {
+    set count 0
+    set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {[dict exists $sized $name] || [string match clk* $name]
+          || [regexp {^(DFF|SDF|ICG|DHL|DLL|fake)} $master]} {
+        continue
+      }
+      set best $master
+      set best_slack [sta::worst_slack -max]
+      set misses [electrical_misses]
+      foreach candidate [drive_family $master $flavour] {
+        replace_cell $name $candidate
+        set slack [sta::worst_slack -max]
+        if {$slack > $best_slack + 0.1 && [electrical_misses] <= $misses} {
+          set best $candidate
+          set best_slack $slack
+        }
+      }
+      replace_cell $name $best
+      if {$best ne $master} {
+        dict set sized $name $master
+        incr count
+        puts [format "round %d: %s from %s to %s, setup %.1f ps" $round $name $master $best $best_slack]
+      }
+    }
+    if {$count == 0} {
+      break
+    }
+  }
+  return $sized
 }
 
 set swapped [dict create]
