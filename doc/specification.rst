@@ -1775,7 +1775,9 @@ Verilator (``--binary --timing``). Each run is selected by its plusarg
      - pass
    * - ``pdcp``
      - reordering, duplicates, t-Reordering, UM window moves, HFN steps, two
-       gaps closing together, AM span discards and their marks
+       gaps closing together, AM span discards and their marks, a drain read
+       that takes a waiting lag-queue entry in the cycle in which the next
+       PDU of its slot asks for the slot
      - pass
    * - ``count``
      - COUNTs 8,191 and 8,192 below the edge, window moves while entries
@@ -1810,12 +1812,18 @@ Mutants
 ~~~~~~~
 
 The sign-off command draws 30 mutants over every module and 20 over the
-control logic, and the bench catches 27 and 17. Survivors 3, 6, 24, 104
+control logic, and the bench catches 27 and 18. Survivors 3, 6, 24, 104
 and 107 were worked through against the RTL and the interface document, and
-none can be told apart at the ports. Survivor 103 (control) is new in the
-draw on the packed state array of the lag queue: the lag queue's check that
-a drain read is one of the queried slot, ``pick_slot == query_slot`` in
-``p2_read``, held at 0. It has not been worked through and wants a case.
+none can be told apart at the ports.
+
+Mutant 103 holds the slot compare of ``p2_read`` in the lag queue at 0, so a
+drain read of the queried slot in the P1 cycle of a PDU is forgotten. That
+read matters only where it takes a ready lag-queue entry of the same slot in
+place of the bank data, since any other read at P1 already clears the slot's
+busy flag and the PDU goes to the bank. The PDU then enters the lag queue as
+unread, and its own drain read returns the stale bank word, so an SDU leaves
+with the handle of an older one. The ``pdcp`` run makes that read land on
+the query cycle of the next PDU and fails with the mutant.
 
 .. list-table::
    :header-rows: 1

@@ -2273,6 +2273,7 @@ module rre_tb;
 
     trace_window_move_lag();
     lag_queue_moves();
+    read_takes_waiting_entry();
     far_behind_close();
     span_unacknowledged();
     skipped_counts_flushed();
@@ -3930,6 +3931,39 @@ module rre_tb;
       board.check_point();
       advance_time(1100);
       finish_test();
+    end
+  endtask
+
+  // UM bearer 0 has COUNT 1 stored behind a gap, and COUNT 112 moves the window far, which hands COUNT 1 to the
+  // drain. COUNT 65 follows in order onto the unread slot 1 and waits, with its command held 64 COUNTs above the
+  // drain head. The read of COUNT 1 makes it ready, and stores of bearer 2 keep it from the bank write until the
+  // held command picks slot 1 and its read takes the entry. COUNT 129 moves the window onto slot 1 a few pdus
+  // later, and the rounds put the read that takes COUNT 65 in each cycle around the one in which COUNT 129 asks for
+  // its slot. COUNT 129 must then find its slot read, go to the bank and leave at a t-Reordering expiry with its own
+  // handle.
+  task automatic read_takes_waiting_entry();
+    for (int between = 2; between <= 8; between++) begin
+      bit [31:0] leader;
+      bit [31:0] follower;
+      case_start(16'd2000);
+      configure(0, cfg0_value(1, 0, 6, 12), cfg1_value(1000, 1000));
+      configure(2, cfg0_value(1, 0, 6, 12), cfg1_value(1000, 1000));
+      void'(stimulus.offer_full(0, 0, 1));
+      settle(64);
+      void'(stimulus.offer_full(0, 0, 112));
+      leader = stimulus.offer_full(0, 0, 65);
+      for (int i = 0; i < between; i++)
+        void'(stimulus.offer_full(2, 0, 16 + 2 * i));
+      follower = stimulus.offer_full(0, 0, 129);
+      wait_offers_taken();
+      settle();
+      expect_back_to_back(leader, follower, between + 1, "read of a waiting entry beside the query of its slot");
+      board.check_point();
+      for (int expiry = 0; expiry < 3 && !board.delivered_at.exists(follower); expiry++)
+        advance_time(1100);
+      finish_test();
+      if (!board.delivered_at.exists(follower))
+        fail($sformatf("count 129 of bearer 0 not delivered with %0d pdus after count 65", between));
     end
   endtask
 

@@ -70,7 +70,7 @@ layout run of `e72f7b8`.
 | MBIST | every macro passes an at-speed march within 50,000 cycles | 5,125 cycles, all 18 pass (bench run mbist) | met |
 | Testbench | every run passes | 12 of 12 runs, the random run over seeds 7, 8, 14, 40, 45, 54, 58 and 3 | met |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | met |
-| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 17 of 20; survivors 3, 6 and 24 over all modules, 103, 104 and 107 in control (the specification, section Mutants); 103 not yet worked through | met, survivor 103 wants a case |
+| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 18 of 20 (`signoff run --only lock,design,bench,mutants` with the case `read_takes_waiting_entry`, which catches 103); survivors 3, 6 and 24 over all modules, 104 and 107 in control (the specification, section Mutants) | met |
 | Gate-level simulation | every run on both netlists | release 1.1 and sources (`e72f7b8`): 24 of 24 | open for the sources |
 | Cells | about 50,000 (estimate) | sources: 95,114 after synthesis (15,709 flops); release 1.1: 89,926, 95,061 placed | over the estimate |
 | Outline | 1.5:1, 56% starting utilisation, fixed at the freeze | die 228.528 x 153.360 um (35,047.1 um2, 1.49:1); 66.3% at the clock tree of the trial of `7967f2c`, 64.3% in release 1.1 | met |
@@ -125,9 +125,6 @@ Open:
 - The two Murphi protocol models were not brought to the repaired rules
   (AM span discards, UM window moves) and were not run; `rumur` is not on
   this machine.
-- Bench mutant 103 of the control draw (the lag queue's slot compare in
-  `p2_read` held at 0), new with the packed state array, has not been
-  worked through and has no case.
 - The Yosys of this machine names the lag queue's unpacked state array as
   three 8-bit words (seen in the synthesis of release 1.1's sources,
   `c9709b5`), so a rebuild of release 1.0 or 1.1 here would fail the `rtl`
