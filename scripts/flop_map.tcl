@@ -37,8 +37,8 @@ yosys proc
 write_json $out_dir/registers.json
 design -load elaborated
 
-synth -top rre -flatten -noabc -run :fine
-synth -top rre -noabc -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top rre -flatten -noabc -nofsm -run :fine
+synth -top rre -noabc -nofsm -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 splitnets
