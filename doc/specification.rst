@@ -1335,15 +1335,20 @@ The ECO stage starts from the routed database with the final stage's
 extracted parasitics. A first session for each of the func and mbist modes,
 with the SS corner alone, mends setup by threshold voltage: each cell on a
 path with less than 5 ps of slack is swapped for its SLVT twin, which has the
-pins and outline of the LVT cell, so no wire moves. Setup repair by
-buffering cannot run on the routed database (RSZ-0074, nets rebuilt from
-global routes that no longer reach every pin). The hold session then loads
+pins and outline of the LVT cell, so no wire moves. Where the worst path
+still lies below 5 ps, each of its cells in turn takes the cell of its
+family (BUFx2 to BUFx24, AND2x2 to AND2x6 and so on, in SLVT) that gives
+the best worst slack without a new slew or capacitance miss, for up to four
+paths. Setup repair by buffering cannot run on the routed database
+(RSZ-0074, nets rebuilt from global routes that no longer reach every pin).
+The hold session then loads
 the FF corner alone, so that hold repair sees the clock latencies that
 sign-off sees. It does not extract
 again, because an extraction reorders every wire and drops the router's
 patches, and the detailed router then finds markers all over the block. It
 buffers bare ports, repairs the held trees and hold, legalises only the new
-and resized cells and removes the wires of every net on them. The detailed
+and resized cells, those sized up by the setup session among them, and
+removes the wires of every net on them. The detailed
 router then runs in a session of its own and keeps every other wire, moving
 only those in the way of the new routes. A round that stops on a pin without
 access point (DRT-1231), or that leaves markers, has the wires of those nets

@@ -230,3 +230,13 @@ global-route overflow or DRC counts.
      - 0
      - 14,360 (sign-off)
      - ``2026-12-27-port-repairs-trial-layouts.rst``
+   * - make signoff of the repaired sources from a clean clone
+     - ee470e9, fast-forwarded to 27325e7 before the ECO; own checks 5a8bb9b
+     - views, sign-off (SIGNOFF PASS), own checks (10 of 10)
+     - +7.0 (sign-off, SS)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0
+     - 14,362 (sign-off)
+     - ``2026-12-27-sources-signoff.rst``

@@ -8,81 +8,72 @@ hands in-order descriptors to the deciphering engine. Payload stays in shared
 memory. The block is implemented flat in ASAP7 at 850 MHz, with 18 SRAM
 macros, memory BIST and scan.
 
-![routed block](runs/img/release-1.1-small.png)
+![routed block](runs/img/2026-12-27-sources-signoff-small.png)
 
-The picture shows the database of release 1.1, the read-back ECO on the
-release 1.0 layout (all signal layers and the M7 supply straps, macro
-outlines dark): the segment-table macros west, the configuration, RLC-state
-and deadline macros north of the centre, the bitmap south, the descriptor
-banks east.
+The picture shows the routed database of the repaired sources (all signal
+layers and the M7 supply straps, macro outlines dark): the segment-table
+macros west, the configuration, RLC-state and deadline macros north of the
+centre, the bitmap south, the descriptor banks east.
 
 ## Status
 
-**The sources at this commit have no finished layout, and nothing of them is
-signed off.** They hold release 1.1's read-back change and the repairs of seven
-faults found at the ports of release 1.1 (the design review, DR-49, DR-50 in
-part, and DR-53 to DR-59), each with a bench case that fails on release
-1.1's RTL. Their layout is one new run of the whole flow, `make signoff`
-from a clean clone. A run of commit `e72f7b8` reached the ECO stage: the
-flow's own reports give setup at SS of -12.5 ps after the clock tree, +0.1
-ps after global route with no overflow, -6.4 ps at the final stage and +8.3
-ps after the ECO's threshold swaps (88 cells to SLVT). `signoff run` on that
-database gave `SIGNOFF FAIL rre: 25 passed; failed: rtl, slack, record`:
-one hold miss from `rst_n` to `core_rst_n_reg` (-18.4 ps at SS), the lag
-queue's state array named otherwise by this Yosys, and the figures not
-recorded (run record "The port repairs: trial layouts and the scan-capture
-patterns"). Commit `08668a0` mends the first two in the RTL and the ECO
-stage. Its ECO stage, run once more on the same database, left setup at +8.3
-ps and hold at +10.0 ps at SS and +5.1 ps at FF in every mode (the flow's
-report); the layout of `08668a0` itself has not run.
+**The layout of the repaired sources passes sign-off.** The sources hold
+release 1.1's read-back change and the repairs of seven faults found at the
+ports of release 1.1 (the design review, DR-49, DR-50 in part, and DR-53 to
+DR-59), each with a bench case that fails on release 1.1's RTL. `make signoff
+THREADS=8` in a clean clone of `ee470e9`, into an empty build folder, gave
+`SIGNOFF PASS rre: 27 passed` with `--record`. Two commits were fetched
+into that clone during the detailed route, ahead of the stages that read
+them, and every earlier stage ran on inputs that they leave unchanged:
+`897a079`, whose ECO setup step sized up the `rst_n` port buffer in front of
+the output valids (the worst path at the final stage, -28.1 ps, and no
+longer among the worst after the ECO), and `27325e7`, a bench case. The own checks then passed 8 of 10 in that run.
+Memory latency and scan capture stopped before simulating, because their
+register map still synthesised without `-nofsm`. With the map mended
+(`5a8bb9b`), both passed on the same database, scan capture around every
+macro, the deadline macro included. The pending list is empty. The figures
+below are those of that run (run record "The repaired sources: make signoff
+from a clean clone"). A `make signoff` of `5a8bb9b` in one clean clone from
+start to end, and `signoff run --release` on the database above, had not
+ended at this commit.
 
 **Release 1.1** (the read-back ECO on the release 1.0 layout, scripts at
-commit `5a49111`) is not signed off: `signoff run` passed on its database
-(`SIGNOFF PASS rre_readback: 29 passed` with `--record`, 30 with
-`--release`), but the own check scan-capture fails there, and `tb/pending`
-lists it. The cause lay in the check's patterns, which seldom opened the
-deadline macro's one observing path; they are mended, and the check passes
-on a placed database of the sources, but not yet on a layout.
+commit `5a49111`) is not signed off: its own check scan-capture failed on
+its database. The cause lay in the check's patterns, which are mended; the
+sources above carry the change of release 1.1 and pass the check.
 
 **Release 1.0** is commit `2ec5961`, signed off (`SIGNOFF PASS rre: 28
 passed` from `make signoff THREADS=8` in a clean clone, and 29 passed with
 `--release`; run record "Release 1.0: make signoff from a clean clone, and
 the release run").
 
-The function rows below are those of the sources at this commit, from
-`signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants` of
-commit `08668a0` in its CI run. The layout rows are those of release 1.1's database, from
-the sign-off run of commit `d83a42d` (run record "Release 1.1: the read-back
-ECO on the release 1.0 database"), and figures marked sources come from the
-layout run of `e72f7b8`.
-
-| Target | Specification | Measured | State |
+| Target | Specification | Measured (the sources, run above) | State |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty, every mode | release 1.1: +0.3 ps at SS, +65.2 ps at TT, +1.12 ns in shift; sources (sign-off of the `e72f7b8` layout): +8.3 ps at SS | open for the sources |
-| Hold | 8 ps uncertainty, SS, TT and FF | release 1.1: worst +10.0 ps (FF), +12.6 ps at SS, +14.2 ps at TT; sources (`e72f7b8`): -18.4 ps at SS, `rst_n` to `core_rst_n_reg` alone, mended in the ECO stage of `08668a0`, not run | open for the sources |
-| Slew, capacitance | Liberty and SDC limits | release 1.1: 0 pins over in every mode and corner; sources (`e72f7b8`): `electrical` passes | open for the sources |
-| Static IR drop | 2.5% per rail | release 1.1: 1.21% (8.47 mV); sources (`e72f7b8`): 1.21% (8.47 mV) | open for the sources |
-| DRC, LVS | no marker beyond a stock block's; traced LVS | release 1.1 and sources (`e72f7b8`): DRC and LVS pass, router check 0 | open for the sources |
+| Core clock, setup | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty, every mode | +7.0 ps at SS (func and mbist), +47.3 ps at TT, +1.33 ns in shift | met |
+| Hold | 8 ps uncertainty, SS, TT and FF | worst +10.0 ps (FF), +17.3 ps at SS, +16.7 ps at TT | met |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over in every mode and corner; worst slew 311 ps of 320 | met |
+| Static IR drop | 2.5% per rail | 1.21% (8.47 mV, VDD), 0.96% (VSS) | met |
+| DRC, LVS | no marker beyond a stock block's; traced LVS | DRC (258 rules) and LVS pass, router check 0 | met |
 | Segment rate | at least 1.0 a cycle | 1.0 (bench run workload) | met |
 | In-order PDU latency | at most 14 cycles | 11 (bench run workload) | met |
 | Waiting inserted operations | each served within the bound of the interface document, section Where requests meet | bearer 23's t-Reassembly trigger 56 cycles after its deadline under full load (bound 284); CFG0 bit 5 reads 0 at the third back-to-back read, 80 cycles after the disabling write | met |
 | Release read-back | each read-back enters the return queue at most 26 cycles after it claims its place (the interface document, section Enabling and disabling a bearer) | other bearers drain while a release waits for room (bearer 1's 20 PDUs within 34 cycles); the wait for room itself has no bound under `buf_ready` held low (DR-50, in part) | met, DR-50 in part |
-| MBIST | every macro passes an at-speed march within 50,000 cycles | 5,125 cycles, all 18 pass (bench run mbist) | met |
+| MBIST | every macro passes an at-speed march within 50,000 cycles | 5,125 cycles, all 18 pass (bench run mbist, and the own check on the netlist) | met |
 | Testbench | every run passes | 12 of 12 runs, the random run over seeds 7, 8, 14, 40, 45, 54, 58 and 3 | met |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | met |
-| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 18 of 20 (`signoff run --only lock,design,bench,mutants` with the case `read_takes_waiting_entry`, which catches 103); survivors 3, 6 and 24 over all modules, 104 and 107 in control (the specification, section Mutants) | met |
-| Gate-level simulation | every run on both netlists | release 1.1 and sources (`e72f7b8`): 24 of 24 | open for the sources |
-| Cells | about 50,000 (estimate) | sources: 95,114 after synthesis (15,709 flops); release 1.1: 89,926, 95,061 placed | over the estimate |
-| Outline | 1.5:1, 56% starting utilisation, fixed at the freeze | die 228.528 x 153.360 um (35,047.1 um2, 1.49:1); 66.3% at the clock tree of the trial of `7967f2c`, 64.3% in release 1.1 | met |
-| Scan | 16 chains within 10% | release 1.1: 928 to 932 flops | open for the sources |
-| Power | recorded, at the workload | release 1.1: 125.3 mW at TT; sources (`e72f7b8`): 126.9 mW | recorded |
-| Clock tree | one tree, skew and port skew within the limits | release 1.1: skew 28.1 ps, port skew 16.2 ps, clock-pin slew 32.9 ps at TT; sources (`e72f7b8`): skew 31.3 ps, port skew 16.7 ps, slew 31.1 ps, `clocks` passes | open for the sources |
-| Views | GDS, LEF, Liberty at SS, TT and FF, checked | release 1.1: every view check passes, the models within 10 ps of sign-off's port figures | open for the sources |
-| Own checks | every one, on the final database | release 1.1: 9 of 10 (scan capture fails, listed in `tb/pending`); sources: scan capture passes on a placed database of `e72f7b8` with the mended patterns (125,672 captures equal to the RTL, every macro's bypass observed); the others need the final database | open |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | met |
+| Bench mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 18 of 20; survivors 3, 6 and 24 over all modules, 104 and 107 in control (the specification, section Mutants) | met |
+| Gate-level simulation | every run on both netlists | 24 of 24 | met |
+| Cells | about 50,000 (estimate) | 94,821 after synthesis (15,709 flops), 100,209 placed | over the estimate |
+| Outline | 1.5:1, 56% starting utilisation, fixed at the freeze | die 228.528 x 153.360 um (35,047.1 um2, 1.49:1); 61.7% at the start of placement, 66.6% routed | met |
+| Scan | 16 chains within 10% | 981 to 982 flops (0.10% apart), shift simulated, capture around every macro | met |
+| Power | recorded, at the workload | 126.9 mW at TT | recorded |
+| Clock tree | one tree, skew and port skew within the limits | skew 40.6 ps, port skew 14.9 ps (clk, func), clock-pin slew 32.4 ps at TT | met |
+| Views | GDS, LEF, Liberty at SS, TT and FF, checked | every view check passes; of the 1,146 port figures of each of the late and early models, none more than 10 ps optimistic against sign-off's (from -40.3 to +6.5 ps) | met |
+| Own checks | every one, on the final database | 10 of 10 (memory latency and scan capture with the register map of `5a8bb9b`) | met |
 
 ### Closed and open
 
-Closed at this commit, in the sources and the documents (none laid out):
+Closed in the sources and laid out in the run above:
 
 - DR-53: an AM span discard raises RX_NEXT to its COUNT, so a gap made by
   the sender's discard timer is flushed by t-Reordering.
@@ -98,18 +89,17 @@ Closed at this commit, in the sources and the documents (none laid out):
   other bearers drain meanwhile; DR-50 in part. DR-51: the bench now tells
   the read-back's own 16-cycle count from none.
 - DR-57: the output valids are low in every cycle in which `rst_n` is low.
-- The scan-capture patterns open the deadline macro's observing path.
-- Six sentences of the interface document, the specification and the design
-  review that a reader had to guess at or that were false.
+- Scan capture around every macro, which release 1.1 missed at the
+  deadline macro; the pending list is empty.
+- Bench mutant 103 of the control draw, caught by the case
+  `read_takes_waiting_entry`.
 
 Open:
 
-- The layout of the sources: `make signoff` from a clean clone of this
-  commit has not run, so no sign-off, own check or view of them stands. The
-  run of `e72f7b8` failed sign-off on the three checks above and passed the
-  other 25; the cells grew 5.7% in the fixed outline.
-- The scan-capture row of `tb/pending` stays until a layout of the sources
-  passes the check.
+- A `make signoff` of one commit in one clean clone from start to end: the
+  run above moved from `ee470e9` to `27325e7` before its ECO and view
+  stages, and its two failed own checks were mended after it and run again
+  on its database.
 - DR-50 in part: under its `buf_ready` pattern, or `buf_ready` held low, a
   read-back still waits for room without bound, which delays only the
   release.
@@ -123,12 +113,15 @@ Open:
 - A late mark that finds the queue of 4 full is dropped, which costs a
   retransmission; no bench case measures the queue's fill under bursts.
 - The two Murphi protocol models were not brought to the repaired rules
-  (AM span discards, UM window moves) and were not run; `rumur` is not on
-  this machine.
+  (AM span discards, UM window moves). As they stand, the message model
+  passed (4,522,335 states in 287 s); the pipeline model did not finish.
 - The Yosys of this machine names the lag queue's unpacked state array as
   three 8-bit words (seen in the synthesis of release 1.1's sources,
   `c9709b5`), so a rebuild of release 1.0 or 1.1 here would fail the `rtl`
   check as the `e72f7b8` layout did; no such rebuild was run.
+- The global-route repair can leave the `rst_n` port buffer too weak for the
+  valids' 151 ps (it did in this run and not in the run of `e72f7b8`); the
+  ECO setup step mends it, the stages before it do not.
 
 ## How each release is built
 
@@ -172,13 +165,13 @@ platform in `$FLOW_HOME`. The protocol models need Debian's `rumur`.
 | `make views-timing`, `make views-faults` | the timing models against sign-off's port figures of the same database, and the checks of the views failing on damaged inputs |
 | `make check-floorplan`, `make check-floorplan-fault` | floorplan and scan rules on the placed database, and their failure on damaged copies |
 | `make reset-xcheck`, `make reset-xcheck-fault` | four-state reset simulation in Icarus, and its failure on a bad input |
-| `make model` | the two Murphi protocol models (outside CI; the message model alone took 628 s in its last run) |
+| `make model` | the two Murphi protocol models (outside CI; the message model took 287 s in its last run here) |
 
 `make ci` runs `signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants`
 beside the flow through placement, the reset X-check and its fault beside
 placement, and then side by side on the placed database the floorplan check
 and its fault, `signoff run --early`, and the bare-port check's fault. In a
-clean clone of commit `08668a0` it passed 8 of 8 steps in 597 s with seven
+clean clone of commit `27325e7` it passed 8 of 8 steps in 628 s with seven
 cores for it and a layout run on the other eight. Only `SIGNOFF PASS` of a whole
 `signoff run` is sign-off; the own checks cover what the command does not
 measure.
