@@ -242,4 +242,7 @@ own checks above.
 The release run
 ---------------
 
-RELEASE_PLACEHOLDER
+``signoff run signoff/rre.toml --release -D build=build/rre -j 3 --out
+build/signoff/rre_release`` was started on the same database once the
+pending list was empty (``e05d70c``), with the locked limits beside the
+clone, and had not ended when this record was written.
