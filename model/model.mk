@@ -33,7 +33,7 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	gcc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
 
 $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
-	./$< > $@.part 2>&1 || { tail -n 60 $@.part; exit 1; }
+	$(abspath $<) > $@.part 2>&1 || { tail -n 60 $@.part; exit 1; }
 	grep -q "No error found" $@.part
 	mv $@.part $@
 	grep -A 2 "State Space Explored" $@ | tail -n 1

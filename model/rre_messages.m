@@ -2,17 +2,36 @@
 
 -- The sizes are scaled down from the specification: segment slots 8 to 2,
 -- receive span 32 to 3, store slots 64 to 4, store span 48 to 2, drain limit
--- 16 to 2, egress and return queues to 2 and 3 entries. RLC SNs are 4 bits,
--- PDCP SNs 4 bits and COUNTs 5 bits, and traffic starts just below the wrap of
--- all three. Bearer 0 sends six SDUs as full SDUs or first and last segments,
--- in any order and any number of times. Bearer 1 sends the first two SDUs as
--- full SDUs only, to keep the run short. It still shares the queues, the
--- drain and the flow control with bearer 0. Status triggers and the AM
--- t-Reassembly expiry, which only raises a cause, are left out because they
--- carry no reference. Bearer 1 can be disabled once, which releases every
--- reference that it holds and clears its state, and then enabled again. To
--- stay under five minutes its release also waits until the PDUs that it
--- delivered have left dec_*, which the block does not need.
+-- 16 to 2, egress and return queues to 2 and 3 entries, late marks 4 to 1.
+-- RLC SNs are 4 bits, PDCP SNs 4 bits and COUNTs 5 bits, and traffic starts
+-- just below the wrap of all three. Bearer 0 sends six SDUs as full SDUs or
+-- first and last segments, in any order and any number of times. Bearer 1
+-- sends the first two SDUs as full SDUs only, to keep the run short. It still
+-- shares the queues, the drain and the flow control with bearer 0. Status
+-- triggers and the AM t-Reassembly expiry, which only raises a cause, are
+-- left out because they carry no reference. Bearer 1 can be disabled once,
+-- which drops its late marks, releases every reference that it holds and
+-- clears its state, and then enabled again.
+--
+-- The PDCP stage decides first and the RLC mark follows. An AM full SDU of
+-- bearer 0 that it takes is marked at once or gets a late mark, chosen
+-- freely, since the RX_DELIV that the reassembly unit judges by can be older
+-- than the one that the PDCP stage meets. Completed SDUs and bearer 1 are
+-- marked at once, and mac_ready stays low while a late mark waits, so drains,
+-- expiries and the release can come before the mark but no descriptor. Late
+-- marks on every SDU with descriptors in between did not finish within
+-- fifteen minutes, and the pipeline model has the descriptors that pass a
+-- late mark. A late mark waits for room in the return queue, which the
+-- thresholds of the block give it.
+--
+-- The drain backlog is counted in COUNTs from the drain head to RX_DELIV, not
+-- in stored PDUs. After a t-Reordering expiry that jumps past a span discard
+-- this holds descriptors back until the drain has caught up, so no PDU ever
+-- meets an unread slot here, and the lag queue is left to the pipeline model.
+-- To keep the run short the release also waits until the PDUs that bearer 1
+-- delivered have left dec_*, which the block does not need, and it gives back
+-- its references in one step, so its read-backs never meet the drain of
+-- bearer 0.
 
 const
   BEARERS: 2;
@@ -32,6 +51,7 @@ const
   FIRST_SN: 14;
   FIRST_COUNT: 30;
   MAX_HELD: 6;
+  LATE_MARKS: 1;
 
 type
   bearer_t: 0..BEARERS-1;
@@ -45,8 +65,10 @@ type
   mode_t: enum { AM, UM };
   kind_t: enum { FULL, FIRST, LAST };
 
+  -- a stale slot keeps the reference of an sdu that a window move left behind
   segment_slot_t: record
     open: boolean;
+    stale: boolean;
     sdu: sdu_t;
     first: boolean;
     last: boolean;
@@ -73,6 +95,7 @@ var
   received: array [bearer_t] of array [sn_t] of boolean;
   segment: array [bearer_t] of array [segment_index_t] of segment_slot_t;
   reassembly_timer: array [bearer_t] of boolean;
+  late: array [bearer_t] of array [sdu_t] of boolean;
 
   -- pdcp receive state
   pdcp_next: array [bearer_t] of count_t;
@@ -258,18 +281,27 @@ begin
   reordering_update(b);
 end;
 
-procedure pdcp_arrive(b: bearer_t; k: sdu_t);
+-- an am pdu beyond the store span is discarded and only raises RX_NEXT, up
+-- to its own count so that the t-reordering expiry stops short of it
+procedure pdcp_arrive(b: bearer_t; k: sdu_t; var span_discard: boolean);
 var
   c: count_t;
   distance: count_t;
 begin
   c := derive_count(count_of(k) % PDCP_SN_SPACE, deliv[b]);
   distance := count_distance(c, deliv[b]);
+  span_discard := false;
 
   if distance >= COUNT_HALF then
     give_back(b, k);
   elsif distance >= STORE_SPAN & mode[b] = AM then
-    error "am sdu marked received and discarded beyond the store span";
+    assert !received[b][rlc_sn(k)] & !late[b][k] "am sdu marked received and discarded beyond the store span";
+    give_back(b, k);
+    span_discard := true;
+    if below(pdcp_next[b], c) then
+      pdcp_next[b] := c;
+    end;
+    reordering_update(b);
   elsif distance >= STORE_SPAN then
     deliver_up_to(b, (c + COUNT_SPACE - (STORE_SPAN - 1)) % COUNT_SPACE);
     pdcp_accept(b, k, c);
@@ -303,20 +335,111 @@ begin
   end;
 end;
 
--- an am sdu that the store cannot take is discarded before its sn is marked
-function beyond_span(b: bearer_t; k: sdu_t): boolean;
-var
-  distance: count_t;
+procedure raise_highest(b: bearer_t; sn: sn_t);
 begin
-  distance := count_distance(derive_count(count_of(k) % PDCP_SN_SPACE, deliv[b]), deliv[b]);
-  return mode[b] = AM & distance >= STORE_SPAN & distance < COUNT_HALF;
+  if sn_distance(sn, rx_next[b]) + 1 > sn_distance(rx_next_highest[b], rx_next[b]) then
+    rx_next_highest[b] := (sn + 1) % SN_SPACE;
+  end;
 end;
 
-procedure rlc_arrive(b: bearer_t; k: sdu_t; kind: kind_t);
+procedure close_slot(b: bearer_t; i: segment_index_t);
+begin
+  segment[b][i].open := false;
+  undefine segment[b][i].first;
+  undefine segment[b][i].last;
+  if !segment[b][i].stale then
+    undefine segment[b][i].sdu;
+  end;
+end;
+
+-- a flush or the release gives back open and stale slots alike
+procedure empty_slot(b: bearer_t; i: segment_index_t);
+begin
+  if segment[b][i].open | segment[b][i].stale then
+    give_back(b, segment[b][i].sdu);
+  end;
+  segment[b][i].open := false;
+  segment[b][i].stale := false;
+  undefine segment[b][i].sdu;
+  undefine segment[b][i].first;
+  undefine segment[b][i].last;
+end;
+
+-- the mark of an am sdu that the pdcp stage took, at once or late
+procedure mark(b: bearer_t; k: sdu_t);
+var
+  sn: sn_t;
+  i: segment_index_t;
+begin
+  sn := rlc_sn(k);
+  i := sn % SEGMENT_SLOTS;
+  if sn_distance(sn, rx_next[b]) < AM_SPAN & !received[b][sn] then
+    raise_highest(b, sn);
+    if segment[b][i].open then
+      if segment[b][i].sdu = k then
+        give_back(b, k);
+        close_slot(b, i);
+      end;
+    end;
+    received[b][sn] := true;
+    if sn = rx_next[b] then
+      advance_rx_next(b);
+    end;
+  end;
+end;
+
+-- a late mark that finds the queue full is dropped
+procedure taken(b: bearer_t; k: sdu_t; deferred: boolean);
+var
+  pending: 0..BEARERS * SDUS;
+begin
+  if !deferred then
+    mark(b, k);
+    return;
+  end;
+  pending := 0;
+  for x: bearer_t do
+    for y: sdu_t do
+      if late[x][y] then
+        pending := pending + 1;
+      end;
+    end;
+  end;
+  if pending < LATE_MARKS then
+    late[b][k] := true;
+  end;
+end;
+
+-- um window move: the slots behind the new window go stale
+procedure move_window(b: bearer_t; sn: sn_t);
+var
+  base: sn_t;
+begin
+  base := (sn + SN_SPACE - (SEGMENT_SLOTS - 1)) % SN_SPACE;
+  rx_next_highest[b] := (sn + 1) % SN_SPACE;
+  for s: sn_t do
+    if sn_distance(s, base) >= SEGMENT_SLOTS then
+      received[b][s] := false;
+    end;
+  end;
+  for i: segment_index_t do
+    if segment[b][i].open then
+      if sn_distance(rlc_sn(segment[b][i].sdu), base) >= SEGMENT_SLOTS then
+        segment[b][i].stale := true;
+        close_slot(b, i);
+      end;
+    end;
+  end;
+  rx_next[b] := base;
+  advance_rx_next(b);
+end;
+
+procedure rlc_arrive(b: bearer_t; k: sdu_t; kind: kind_t; deferred: boolean);
 var
   sn: sn_t;
   distance: sn_t;
   i: segment_index_t;
+  span_discard: boolean;
 begin
   sn := rlc_sn(k);
   distance := sn_distance(sn, rx_next[b]);
@@ -327,38 +450,36 @@ begin
     give_back(b, k);
     return;
   end;
-  if kind != FULL & distance >= SEGMENT_SLOTS then
+  if mode[b] = AM & kind != FULL & distance >= SEGMENT_SLOTS then
     give_back(b, k);
     return;
+  end;
+  if mode[b] = UM & distance >= SEGMENT_SLOTS then
+    if sn_distance(sn, rx_next_highest[b]) >= SN_SPACE / 2 then
+      give_back(b, k);
+      return;
+    end;
+    move_window(b, sn);
   end;
   if mode[b] = UM & received[b][sn] then
     give_back(b, k);
     return;
   end;
-  if kind = FULL & beyond_span(b, k) then
-    give_back(b, k);
+
+  if kind = FULL then
+    pdcp_arrive(b, k, span_discard);
+    if !span_discard then
+      taken(b, k, deferred);
+    end;
     return;
   end;
 
-  if sn_distance(sn, rx_next[b]) + 1 > sn_distance(rx_next_highest[b], rx_next[b]) then
-    rx_next_highest[b] := (sn + 1) % SN_SPACE;
-  end;
-
-  -- a full sdu closes a slot that its own segments opened
-  if kind = FULL & segment[b][i].open then
-    if segment[b][i].sdu = k then
+  raise_highest(b, sn);
+  if !segment[b][i].open then
+    if segment[b][i].stale then
       give_back(b, segment[b][i].sdu);
-      segment[b][i].open := false;
-      undefine segment[b][i].sdu;
-      undefine segment[b][i].first;
-      undefine segment[b][i].last;
+      segment[b][i].stale := false;
     end;
-  end;
-
-  if kind = FULL then
-    received[b][sn] := true;
-    pdcp_arrive(b, k);
-  elsif !segment[b][i].open then
     segment[b][i].open := true;
     segment[b][i].sdu := k;
     segment[b][i].first := (kind = FIRST);
@@ -373,21 +494,20 @@ begin
     end;
   end;
 
-  if kind != FULL & segment[b][i].first & segment[b][i].last then
-    segment[b][i].open := false;
-    undefine segment[b][i].sdu;
-    undefine segment[b][i].first;
-    undefine segment[b][i].last;
-    if beyond_span(b, k) then
-      give_back(b, k);
-    else
+  if segment[b][i].first & segment[b][i].last then
+    close_slot(b, i);
+    if mode[b] = UM then
       received[b][sn] := true;
-      pdcp_arrive(b, k);
+      pdcp_arrive(b, k, span_discard);
+      if sn = rx_next[b] then
+        advance_rx_next(b);
+      end;
+    else
+      pdcp_arrive(b, k, span_discard);
+      if !span_discard then
+        taken(b, k, deferred);
+      end;
     end;
-  end;
-
-  if sn = rx_next[b] then
-    advance_rx_next(b);
   end;
 end;
 
@@ -396,17 +516,18 @@ end;
 function mac_ready(): boolean;
 begin
   return egress_length < EGRESS_DEPTH
+       & !exists x: bearer_t do exists y: sdu_t do late[x][y] endexists endexists
        & returning_length + 1 < RETURN_DEPTH
        & forall b: bearer_t do count_distance(deliv[b], drain_head[b]) < DRAIN_LIMIT endforall;
 end;
 
-function open_slots(b: bearer_t): 0..SEGMENT_SLOTS;
+function slot_references(b: bearer_t): 0..SEGMENT_SLOTS;
 var
   n: 0..SEGMENT_SLOTS;
 begin
   n := 0;
   for i: segment_index_t do
-    if segment[b][i].open then
+    if segment[b][i].open | segment[b][i].stale then
       n := n + 1;
     end;
   end;
@@ -432,7 +553,7 @@ var
 begin
   n := 0;
   for i: segment_index_t do
-    if segment[b][i].open then
+    if segment[b][i].open | segment[b][i].stale then
       if segment[b][i].sdu = k then
         n := n + 1;
       end;
@@ -468,6 +589,7 @@ ruleset am0: mode_t; am1: mode_t do
       end;
       for i: segment_index_t do
         segment[b][i].open := false;
+        segment[b][i].stale := false;
       end;
       reassembly_timer[b] := false;
       pdcp_next[b] := FIRST_COUNT;
@@ -480,6 +602,7 @@ ruleset am0: mode_t; am1: mode_t do
       drain_head[b] := FIRST_COUNT;
       for k: sdu_t do
         held[b][k] := 0;
+        late[b][k] := false;
       end;
       last_count[b] := (FIRST_COUNT + COUNT_SPACE - 1) % COUNT_SPACE;
       enabled[b] := true;
@@ -491,21 +614,34 @@ ruleset am0: mode_t; am1: mode_t do
 endruleset;
 
 -- a descriptor at mac_*, any sdu, first transmission or a copy
-ruleset b: bearer_t; k: sdu_t; kind: kind_t do
+ruleset b: bearer_t; k: sdu_t; kind: kind_t; deferred: boolean do
   rule "descriptor"
-    k <= sdus_of(b) & (b = 0 | kind = FULL) & mac_ready()
+    k <= sdus_of(b) & (b = 0 | kind = FULL) & (!deferred | (b = 0 & mode[b] = AM & kind = FULL)) & mac_ready()
   ==>
+  var
+    span_discard: boolean;
   begin
     assert held[b][k] < MAX_HELD "too many references held";
     held[b][k] := held[b][k] + 1;
     if !enabled[b] then
       give_back(b, k);
     elsif mode[b] = UM & kind = FULL then
-      pdcp_arrive(b, k);
+      pdcp_arrive(b, k, span_discard);
     else
-      rlc_arrive(b, k, kind);
+      rlc_arrive(b, k, kind, deferred);
       reassembly_update(b);
     end;
+  end;
+endruleset;
+
+ruleset b: bearer_t; k: sdu_t do
+  rule "late mark"
+    late[b][k] & returning_length < RETURN_DEPTH
+  ==>
+  begin
+    late[b][k] := false;
+    mark(b, k);
+    reassembly_update(b);
   end;
 endruleset;
 
@@ -556,20 +692,14 @@ begin
   returning_length := returning_length - 1;
 end;
 
--- um t-reassembly expiry, a flush of every open slot
+-- um t-reassembly expiry, a flush of every open and stale slot
 ruleset b: bearer_t do
   rule "t-reassembly expiry"
-    enabled[b] & mode[b] = UM & reassembly_timer[b] & returning_length + open_slots(b) <= RETURN_DEPTH
+    enabled[b] & mode[b] = UM & reassembly_timer[b] & returning_length + slot_references(b) <= RETURN_DEPTH
   ==>
   begin
     for i: segment_index_t do
-      if segment[b][i].open then
-        give_back(b, segment[b][i].sdu);
-        segment[b][i].open := false;
-        undefine segment[b][i].sdu;
-        undefine segment[b][i].first;
-        undefine segment[b][i].last;
-      end;
+      empty_slot(b, i);
     end;
     for s: sn_t do
       received[b][s] := false;
@@ -592,7 +722,7 @@ ruleset b: bearer_t do
 endruleset;
 
 -- disabling bearer 1: its release waits until nothing is left to drain,
--- gives back its open slots and stored pdus and clears its state
+-- gives back its open and stale slots and stored pdus and clears its state
 function in_egress(b: bearer_t): boolean;
 begin
   return exists i: egress_index_t do i < egress_length & egress[i].bearer = b endexists;
@@ -600,19 +730,13 @@ end;
 
 rule "release"
   !enabled[1] & drain_head[1] = deliv[1] & !in_egress(1)
-  & returning_length + open_slots(1) + stored_count(1) <= RETURN_DEPTH
+  & returning_length + slot_references(1) + stored_count(1) <= RETURN_DEPTH
   & (rx_next[1] != FIRST_SN | rx_next_highest[1] != FIRST_SN | deliv[1] != FIRST_COUNT
-     | pdcp_next[1] != FIRST_COUNT | open_slots(1) > 0 | stored_count(1) > 0)
+     | pdcp_next[1] != FIRST_COUNT | slot_references(1) > 0 | stored_count(1) > 0)
 ==>
 begin
   for i: segment_index_t do
-    if segment[1][i].open then
-      give_back(1, segment[1][i].sdu);
-      segment[1][i].open := false;
-      undefine segment[1][i].sdu;
-      undefine segment[1][i].first;
-      undefine segment[1][i].last;
-    end;
+    empty_slot(1, i);
   end;
   for i: store_index_t do
     if store[1][i].valid then
@@ -643,11 +767,14 @@ rule "disable"
 begin
   enabled[1] := false;
   disabled_once := true;
+  for k: sdu_t do
+    late[1][k] := false;
+  end;
 end;
 
 rule "enable"
   !enabled[1] & rx_next[1] = FIRST_SN & rx_next_highest[1] = FIRST_SN & deliv[1] = FIRST_COUNT
-  & pdcp_next[1] = FIRST_COUNT & open_slots(1) = 0 & stored_count(1) = 0
+  & pdcp_next[1] = FIRST_COUNT & slot_references(1) = 0 & stored_count(1) = 0
 ==>
 begin
   enabled[1] := true;
@@ -683,3 +810,12 @@ cover "queues full"
 
 cover "both bearers draining"
   drain_head[0] != deliv[0] & drain_head[1] != deliv[1];
+
+cover "a slot left behind by a window move"
+  exists i: segment_index_t do segment[0][i].stale endexists;
+
+cover "a late mark waiting"
+  exists k: sdu_t do late[0][k] endexists;
+
+cover "t-reordering running for a span discard alone"
+  mode[0] = AM & reordering_timer[0] & forall i: store_index_t do !bitmap[0][i] endforall;

@@ -22,12 +22,23 @@
 -- its timer runs. That covers an expiry seen in any earlier cycle, because
 -- the operation waits for an idle slot anyway. An expiry is dropped when its
 -- timer starts or stops before it is inserted, and has no effect when its
--- timer starts again after it, as the timer generation makes it. Status
+-- timer starts again after it, as the timer generation makes it. Inserted
+-- operations that wait together go in a fixed order of kind and bearer, and
+-- other orders come from the cycles in which the expiries arrive. Status
 -- triggers are left out. A PDU whose slot still holds an unread PDU waits in
 -- the lag queue. The model writes the oldest waiting PDU whose slot is empty,
 -- in a cycle without a P3 store and unless the drain is about to read it, in
 -- place of the RTL's tracking of the read of the slot. The write lands in the
--- same cycle, where the RTL's store register lands it one cycle later. The two
+-- same cycle, where the RTL's store register lands it one cycle later.
+--
+-- R1 takes RX_DELIV with the P3 write of its cycle, and R2 marks an AM SDU at
+-- once only when its distance is below the span and no t-Reordering expiry of
+-- its bearer is at R3 to P3. The margin below RX_DELIV covers four moves of
+-- the store span, which is the whole half window at these sizes, so every SDU
+-- below RX_DELIV takes a late mark here. An unmarked SDU that P3 takes queues
+-- a late mark, which holds mac_ready low and goes ahead of the expiries. Two
+-- late marks can wait. A UM segment beyond the slots is discarded, because
+-- the window move is checked in the message model. The two
 -- pools are checked in separate runs (STORE_POOL below), because rumur did not
 -- settle the liveness property of both in one run within 15 minutes.
 
@@ -54,6 +65,10 @@ const
   STORE_POOL: false;
   MAX_HELD: 4;
 
+  -- late marks, and the fall of RX_DELIV that four items ahead can make
+  LATE_DEPTH: 2;
+  MARK_MARGIN: 4 * STORE_SPAN;
+
   -- descriptors past a registered mac_ready and not yet through P3
   IN_FLIGHT: 8;
   LAG_DEPTH: IN_FLIGHT + 1;
@@ -71,10 +86,11 @@ type
   segment_index_t: 0..SEGMENT_SLOTS-1;
   store_index_t: 0..STORE_SLOTS-1;
   lag_index_t: 0..LAG_DEPTH-1;
+  late_index_t: 0..LATE_DEPTH-1;
   pool_index_t: 0..POOL-1;
   mode_t: enum { AM, UM };
   form_t: enum { FULL, FIRST, LAST };
-  operation_t: enum { IDLE, DESCRIPTOR, FLUSH, REORDER };
+  operation_t: enum { IDLE, DESCRIPTOR, FLUSH, REORDER, MARK };
 
   descriptor_t: record
     bearer: bearer_t;
@@ -91,6 +107,8 @@ type
     kept: boolean;
     count: count_t;
     stale: boolean;
+    edge: count_t;
+    marked: boolean;
   end;
 
   segment_slot_t: record
@@ -117,6 +135,11 @@ type
     bearer: bearer_t;
     sdu: sdu_t;
     count: count_t;
+  end;
+
+  late_entry_t: record
+    bearer: bearer_t;
+    sdu: sdu_t;
   end;
 
 var
@@ -162,6 +185,10 @@ var
   -- accepted PDUs whose slot is not read yet, oldest first
   lag_queue: array [lag_index_t] of lag_entry_t;
   lag_length: 0..LAG_DEPTH;
+
+  -- am sdus taken at P3 without a mark at R2, oldest first
+  late_queue: array [late_index_t] of late_entry_t;
+  late_length: 0..LATE_DEPTH;
 
   -- output queues, checked when written since they keep their order
   egress_length: 0..EGRESS_DEPTH;
@@ -387,15 +414,22 @@ begin
   reordering_update(b);
 end;
 
-procedure pdcp_arrive(b: bearer_t; k: sdu_t; c: count_t; var bank: 0..STORE_BANKS);
+-- an am span discard raises RX_NEXT up to its own count, not past it
+procedure pdcp_arrive(b: bearer_t; k: sdu_t; c: count_t; var bank: 0..STORE_BANKS; var span_discard: boolean);
 var
   distance: count_t;
 begin
   distance := count_distance(c, deliv[b]);
+  span_discard := false;
   if distance >= COUNT_HALF then
     give_back(b, k);
   elsif distance >= STORE_SPAN & mode[b] = AM then
     give_back(b, k);
+    span_discard := true;
+    if below(pdcp_next[b], c) then
+      pdcp_next[b] := c;
+    end;
+    reordering_update(b);
   elsif distance >= STORE_SPAN then
     deliver_up_to(b, (c + COUNT_SPACE - (STORE_SPAN - 1)) % COUNT_SPACE);
     pdcp_accept(b, k, c, bank);
@@ -484,11 +518,14 @@ begin
     assert sn_distance(sn, rx_next[b]) < SEGMENT_SLOTS & !received[b][sn] "segment admitted outside the receive window";
   end;
 
-  if sn_distance(sn, rx_next[b]) + 1 > sn_distance(rx_next_highest[b], rx_next[b]) then
-    rx_next_highest[b] := (sn + 1) % SN_SPACE;
+  -- an unmarked full sdu leaves the rlc state to its late mark
+  if s.form != FULL | s.marked then
+    if sn_distance(sn, rx_next[b]) + 1 > sn_distance(rx_next_highest[b], rx_next[b]) then
+      rx_next_highest[b] := (sn + 1) % SN_SPACE;
+    end;
   end;
 
-  if s.form = FULL & segment[b][i].open then
+  if s.form = FULL & s.marked & segment[b][i].open then
     if segment[b][i].sdu = k then
       give_back(b, k);
       close_slot(b, i);
@@ -496,7 +533,9 @@ begin
   end;
 
   if s.form = FULL then
-    received[b][sn] := true;
+    if s.marked then
+      received[b][sn] := true;
+    end;
     out := s;
   elsif !segment[b][i].open then
     segment[b][i].open := true;
@@ -514,7 +553,9 @@ begin
   end;
 
   if s.form != FULL & segment[b][i].first & segment[b][i].last then
-    received[b][sn] := true;
+    if mode[b] = UM | s.marked then
+      received[b][sn] := true;
+    end;
     close_slot(b, i);
     out := s;
   end;
@@ -544,6 +585,53 @@ begin
     rx_next[b] := rx_next_highest[b];
     reassembly_update(b);
   end;
+end;
+
+-- R3 of a late mark, a kept am full sdu without a pdu
+procedure late_mark(s: stage_t);
+var
+  b: bearer_t;
+  sn: sn_t;
+  i: segment_index_t;
+begin
+  b := s.bearer;
+  sn := rlc_sn(s.sdu);
+  i := sn % SEGMENT_SLOTS;
+  if !s.kept then
+    return;
+  end;
+  if sn_distance(sn, rx_next[b]) + 1 > sn_distance(rx_next_highest[b], rx_next[b]) then
+    rx_next_highest[b] := (sn + 1) % SN_SPACE;
+  end;
+  if segment[b][i].open then
+    if segment[b][i].sdu = s.sdu then
+      give_back(b, s.sdu);
+      close_slot(b, i);
+    end;
+  end;
+  received[b][sn] := true;
+  if sn = rx_next[b] then
+    advance_rx_next(b);
+  end;
+end;
+
+-- an expiry of the bearer at R3 to P3 can move RX_DELIV without bound
+function expiry_ahead(b: bearer_t): boolean;
+begin
+  if r3.operation = REORDER then if r3.bearer = b then return true; end; end;
+  if p1.operation = REORDER then if p1.bearer = b then return true; end; end;
+  if p2.operation = REORDER then if p2.bearer = b then return true; end; end;
+  if p3.operation = REORDER then if p3.bearer = b then return true; end; end;
+  return false;
+end;
+
+-- R2 marks at once only an sdu that P3 cannot discard for the span
+function mark_at_once(s: stage_t): boolean;
+var
+  distance: pdcp_sn_t;
+begin
+  distance := (count_of(s.sdu) + PDCP_SN_SPACE - s.edge % PDCP_SN_SPACE) % PDCP_SN_SPACE;
+  return !expiry_ahead(s.bearer) & (distance < STORE_SPAN | distance >= PDCP_WINDOW + MARK_MARGIN);
 end;
 
 function lag(b: bearer_t): count_t;
@@ -598,7 +686,7 @@ end;
 
 function operation_pending(): boolean;
 begin
-  return exists x: bearer_t do flush_pending[x] | reorder_pending[x] endexists;
+  return late_length > 0 | exists x: bearer_t do flush_pending[x] | reorder_pending[x] endexists;
 end;
 
 function pool_used(): boolean;
@@ -698,6 +786,8 @@ ruleset first_mode: mode_t do
     returning_length := 0;
     undefine lag_queue;
     lag_length := 0;
+    undefine late_queue;
+    late_length := 0;
     lag_used := false;
     lag_read := false;
   end;
@@ -720,6 +810,9 @@ ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
     b: bearer_t;
     i: store_index_t;
     started: boolean;
+    span_discard: boolean;
+    late_new: boolean;
+    late_entry: late_entry_t;
   begin
     for x: bearer_t do
       start_deliv[x] := deliv[x];
@@ -747,8 +840,19 @@ ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
 
     -- P3
     written_bank := STORE_BANKS;
+    late_new := false;
+    undefine late_entry;
     if p3.operation = DESCRIPTOR then
-      pdcp_arrive(p3.bearer, p3.sdu, p3.count, written_bank);
+      pdcp_arrive(p3.bearer, p3.sdu, p3.count, written_bank, span_discard);
+      if mode[p3.bearer] = AM then
+        if span_discard then
+          assert !p3.marked "sdu marked at R2 and discarded for the span";
+        elsif !p3.marked then
+          late_new := true;
+          late_entry.bearer := p3.bearer;
+          late_entry.sdu := p3.sdu;
+        end;
+      end;
     elsif p3.operation = REORDER then
       if reordering_timer[p3.bearer] & !p3.stale then
         deliver_up_to(p3.bearer, reord[p3.bearer]);
@@ -833,15 +937,30 @@ ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
       end;
     elsif r3.operation = FLUSH then
       flush_slot(r3);
+    elsif r3.operation = MARK then
+      late_mark(r3);
+      reassembly_update(r3.bearer);
     elsif r3.operation = REORDER then
       to_p1 := r3;
     end;
 
     -- R2 takes the edge that R3 writes in the same cycle
     if r2.operation = DESCRIPTOR then
+      r2.marked := false;
       if !(mode[r2.bearer] = UM & r2.form = FULL) then
         r2.kept := window_check(r2, rx_next[r2.bearer]);
+        if mode[r2.bearer] = AM & r2.kept then
+          r2.marked := mark_at_once(r2);
+        end;
       end;
+      undefine r2.edge;
+    elsif r2.operation = MARK then
+      r2.kept := sn_distance(rlc_sn(r2.sdu), rx_next[r2.bearer]) < AM_SPAN & !received[r2.bearer][rlc_sn(r2.sdu)];
+    end;
+
+    -- R1 reads RX_DELIV with the P3 write of the same cycle
+    if r1.operation = DESCRIPTOR then
+      r1.edge := deliv[r1.bearer];
     end;
 
     -- advance
@@ -868,6 +987,17 @@ ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
       a0.slot := SEGMENT_SLOTS - flush_left;
       a0.stale := flush_stale;
       flush_left := flush_left - 1;
+    elsif late_length > 0 then
+      a0.operation := MARK;
+      a0.bearer := late_queue[0].bearer;
+      a0.sdu := late_queue[0].sdu;
+      for x: late_index_t do
+        if x + 1 < late_length then
+          late_queue[x] := late_queue[x + 1];
+        end;
+      end;
+      late_length := late_length - 1;
+      undefine late_queue[late_length];
     else
       started := false;
       for x: bearer_t do
@@ -900,6 +1030,12 @@ ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
       undefine flush_stale;
     end;
 
+    -- a late mark is queued in the cycle after P3, and one that finds the queue full is dropped
+    if late_new & late_length < LATE_DEPTH then
+      late_queue[late_length] := late_entry;
+      late_length := late_length + 1;
+    end;
+
     -- timer scan
     if expiry > 0 & expiry <= BEARERS then
       flush_pending[expiry - 1] := true;
@@ -910,6 +1046,7 @@ ruleset choice: 0..POOL; ready: boolean; expiry: 0..2 * BEARERS do
     -- registered flow control
     mac_ready := flush_left = 0
                & lag_length = 0
+               & late_length = 0
                & egress_length < EGRESS_WATERMARK
                & returning_length + RETURN_FREE <= RETURN_DEPTH
                & forall x: bearer_t do lag(x) < DRAIN_LIMIT endforall;
@@ -948,3 +1085,6 @@ cover "flush in the pipeline behind a segment"
 
 cover "segment right behind the segment that completes its sdu"
   STORE_POOL | (r2.operation = DESCRIPTOR & r3.operation = DESCRIPTOR & r2.form = LAST & r3.form = LAST);
+
+cover "a late mark in the pipeline"
+  r2.operation = MARK | r3.operation = MARK;

@@ -73,7 +73,7 @@ the release run").
 
 ### Closed and open
 
-Closed in the sources and laid out in the run above:
+Closed in the sources, the bench and the models, and laid out in the run above:
 
 - DR-53: an AM span discard raises RX_NEXT to its COUNT, so a gap made by
   the sender's discard timer is flushed by t-Reordering.
@@ -93,6 +93,9 @@ Closed in the sources and laid out in the run above:
   deadline macro; the pending list is empty.
 - Bench mutant 103 of the control draw, caught by the case
   `read_takes_waiting_entry`.
+- The two Murphi protocol models brought to the repaired rules: `make
+  model`'s three runs found no error (6,987,821 states in 735 s for the messages,
+  968,666 and 719,726 for the two pools of the pipeline).
 
 Open:
 
@@ -112,9 +115,12 @@ Open:
   so window moves are covered by `+test=rlc` alone.
 - A late mark that finds the queue of 4 full is dropped, which costs a
   retransmission; no bench case measures the queue's fill under bursts.
-- The two Murphi protocol models were not brought to the repaired rules
-  (AM span discards, UM window moves). As they stand, the message model
-  passed (4,522,335 states in 287 s); the pipeline model did not finish.
+- The Murphi protocol models follow the repaired rules (DR-53 to DR-55 in
+  the message model, DR-53 and DR-54 in the pipeline model) and pass, but
+  at their sizes the pipeline model's check of DR-54 cannot tell release
+  1.1's marking rule from the repaired one (a run with the old rule put
+  back also passed). UM window moves are in the message model alone, and
+  only the pipeline model has descriptors that pass a waiting late mark.
 - The Yosys of this machine names the lag queue's unpacked state array as
   three 8-bit words (seen in the synthesis of release 1.1's sources,
   `c9709b5`), so a rebuild of release 1.0 or 1.1 here would fail the `rtl`
@@ -165,7 +171,7 @@ platform in `$FLOW_HOME`. The protocol models need Debian's `rumur`.
 | `make views-timing`, `make views-faults` | the timing models against sign-off's port figures of the same database, and the checks of the views failing on damaged inputs |
 | `make check-floorplan`, `make check-floorplan-fault` | floorplan and scan rules on the placed database, and their failure on damaged copies |
 | `make reset-xcheck`, `make reset-xcheck-fault` | four-state reset simulation in Icarus, and its failure on a bad input |
-| `make model` | the two Murphi protocol models (outside CI; the message model took 287 s in its last run here) |
+| `make model` | the two Murphi protocol models (outside CI; the message model took 735 s in its last run here) |
 
 `make ci` runs `signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants`
 beside the flow through placement, the reset X-check and its fault beside
