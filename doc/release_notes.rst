@@ -1,6 +1,116 @@
 Enshrine-RRE release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the block with the repairs of seven faults found at the ports
+of release 1.1, laid out anew by the whole flow. It carries release 1.1's
+read-back change in the sources, so ``make signoff`` is again the one flow,
+and ``eco/readback/`` stays in the tree outside the build and CI, at the
+commit that its README names.
+
+The layout was built by ``make signoff THREADS=8`` in a fresh clone into an
+empty build folder. The clone was of ee470e9, and two commits were fetched
+into it during the detailed route, ahead of the ECO and view stages, which
+alone read the files that they change: 897a079 (the ECO setup step's
+sizing) and 27325e7 (a bench case). Nothing else was done by hand between
+the stages. Its sign-off gave ``SIGNOFF PASS rre: 27 passed`` with
+``--record``. Two own checks failed there before simulating, because their
+register map did not synthesise as the flow does; with the map mended
+(5a8bb9b) both passed on the same database, and the pending list is empty
+(e05d70c). ``signoff run signoff/rre.toml --release`` on the same database,
+with the locked limits beside the clone, gave ``SIGNOFF PASS rre: 29
+passed``. The run record "The repaired sources: make signoff from a clean
+clone" holds the figures.
+
+What changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- An AM span discard raises RX_NEXT up to its COUNT, so a gap that the
+  sender's discard timer leaves is flushed by t-Reordering (DR-53).
+- The PDCP stage decides on the RX_DELIV that the PDU meets, and the RLC
+  mark follows its decision, so no SDU is marked received and then
+  discarded (DR-54).
+- A UM segment beyond the 8 slots moves the window, and a slot that falls
+  out never merges a segment of another SN (DR-55).
+- Waiting inserted operations take turns by kind and by bearer (DR-49,
+  DR-58), and t-Reordering walks go in beside held drain commands (DR-59).
+- A release's read-backs wait in a buffer of their own, so other bearers
+  drain meanwhile (DR-56, DR-50 in part).
+- ``dec_valid``, ``buf_valid`` and ``sts_valid`` are low in every cycle in
+  which ``rst_n`` is low (DR-57).
+- Scan capture reaches a flop downstream of every macro's bypass, the
+  deadline macro's included.
+- Synthesis runs without state-machine recoding, and the lag queue's state
+  array is packed, so that the netlist keeps the RTL's register names.
+- The ECO setup step sizes up the cells of a path that the threshold swaps
+  leave below 5 ps.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+   * - Sign-off
+     - ``SIGNOFF PASS rre: 27 passed`` (``make signoff``), ``SIGNOFF PASS
+       rre: 29 passed`` (``--release``)
+   * - Setup at SS, 850 MHz
+     - +7.0 ps (func and mbist), +47.3 ps at TT, +1.33 ns (shift)
+   * - Hold
+     - +10.0 ps (FF), +17.3 ps (SS), +16.7 ps (TT)
+   * - Static IR drop
+     - VDD 1.21%, VSS 0.96%
+   * - DRC, LVS, routing
+     - 258 rules pass, LVS passes, 0 router markers, 0 opens or shorts
+   * - Clocks
+     - port skew 14.9 ps (clk), 3.0 ps (axi_clk), clock-pin slew 32.4 ps
+   * - Power
+     - 126.9 mW at TT on the workload
+   * - Bench, coverage, mutants
+     - 12 of 12 runs, 99.7% of lines and 99.5% of branches, 27 of 30 and
+       18 of 20
+   * - Gate-level simulation
+     - 24 of 24
+   * - MBIST
+     - 5,125 cycles, all 18 macros pass
+   * - Own checks
+     - 10 of 10; of the timing models' 1,146 late and 1,146 early port
+       figures, none more than 10 ps optimistic against sign-off's; 9 of 9 own-check
+       faults and 13 of 14 view faults caught
+   * - Cells, area
+     - 94,821 after synthesis, 100,209 placed (15,709 scan flops), 14,362
+       um2 of cells in a die of 35,047.1 um2
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- DR-50 in part (minor): under its ``buf_ready`` pattern, or with
+  ``buf_ready`` held low, a read-back waits for room without bound, which
+  delays only the release.
+- DR-60 (minor): a t-Reordering expiry of a bearer with PDUs of its own to
+  read waits while 11 or more drain commands are held.
+- A UM window move does not restart t-Reassembly, so an old deadline can
+  flush SDUs of the new window.
+- A late mark that finds its queue of 4 full is dropped, and its SN is
+  marked only when a copy arrives again.
+- Setup at SS has 7.0 ps of slack. The global-route repair can leave the
+  ``rst_n`` port buffer too weak for the 151 ps of the valids' path, as it
+  did in this run, and only the ECO setup step mends it.
+- ``make views-faults`` misses its case ``model_early_output``: the
+  timing-model comparison takes each port's worst path, and the worst hold
+  path to ``dec_valid`` now starts at ``rst_n``, so an early ``clk`` arc of
+  that port that is too long is not seen.
+- A ``make signoff`` of one commit from start to end in one clean clone
+  had not ended when these notes were written; the clone above took two
+  commits during its run, and two own checks ran again after it.
+- The scan limits around the macros stay as listed for release 1.0, and
+  mutants 3, 6, 24, 104 and 107 survive (the specification, section
+  Mutants).
+
 Release 1.1
 -----------
 

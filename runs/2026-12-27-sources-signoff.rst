@@ -243,6 +243,30 @@ The release run
 ---------------
 
 ``signoff run signoff/rre.toml --release -D build=build/rre -j 3 --out
-build/signoff/rre_release`` was started on the same database once the
-pending list was empty (``e05d70c``), with the locked limits beside the
-clone, and had not ended when this record was written.
+build/signoff/rre_release`` ran on the same database once the pending list
+was empty (``e05d70c``), with the locked limits beside the clone, on three
+cores beside other runs (3,781 s). It ended::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    PASS  slack        54 of 54 items passed
+    SIGNOFF PASS rre: 29 passed; not applicable: frozen, antenna, rebuilt,
+          levels, faults
+
+with ``release`` true. Every check of the first run passed again, and the
+lock and record checks, which the first run could not judge, passed.
+
+Fault cases
+-----------
+
+On the same build folder, ``make own-checks-faults`` caught all nine damaged
+inputs of the own checks and the reset X-check fault. ``make views-faults``
+caught 13 of its 14 damaged views and missed one:
+``model_early_output``, which makes the early model's shortest ``clk`` to
+``dec_valid`` 30 ps too long, passed the timing-model comparison. That
+comparison takes each port's worst path in the model and in the flat
+session. Since DR-57, ``dec_valid`` is also reached from ``rst_n`` through
+one gate (99.4 ps at SS, against 440.6 ps from ``clk``), so its worst hold
+path starts at ``rst_n`` in both, and the damaged ``clk`` arc is not
+compared. The case stays in as a miss. A comparison by start as well as by
+port would see it; it has not been written.

@@ -17,25 +17,28 @@ centre, the bitmap south, the descriptor banks east.
 
 ## Status
 
-**The layout of the repaired sources passes sign-off.** The sources hold
-release 1.1's read-back change and the repairs of seven faults found at the
-ports of release 1.1 (the design review, DR-49, DR-50 in part, and DR-53 to
-DR-59), each with a bench case that fails on release 1.1's RTL. `make signoff
-THREADS=8` in a clean clone of `ee470e9`, into an empty build folder, gave
-`SIGNOFF PASS rre: 27 passed` with `--record`. Two commits were fetched
-into that clone during the detailed route, ahead of the stages that read
-them, and every earlier stage ran on inputs that they leave unchanged:
-`897a079`, whose ECO setup step sized up the `rst_n` port buffer in front of
-the output valids (the worst path at the final stage, -28.1 ps, and no
-longer among the worst after the ECO), and `27325e7`, a bench case. The own checks then passed 8 of 10 in that run.
-Memory latency and scan capture stopped before simulating, because their
-register map still synthesised without `-nofsm`. With the map mended
-(`5a8bb9b`), both passed on the same database, scan capture around every
-macro, the deadline macro included. The pending list is empty. The figures
-below are those of that run (run record "The repaired sources: make signoff
-from a clean clone"). A `make signoff` of `5a8bb9b` in one clean clone from
-start to end, and `signoff run --release` on the database above, had not
-ended at this commit.
+**Release 1.2, the layout of the repaired sources, passes sign-off and every
+own check.** The sources hold release 1.1's read-back change and the
+repairs of seven faults found at the ports of release 1.1 (the design
+review, DR-49, DR-50 in part, and DR-53 to DR-59), each with a bench case
+that fails on release 1.1's RTL. `make signoff THREADS=8` in a clean clone
+of `ee470e9`, into an empty build folder, gave `SIGNOFF PASS rre: 27
+passed` with `--record`, and `signoff run --release` on the same database,
+with the locked limits beside the clone and the pending list empty, gave
+`SIGNOFF PASS rre: 29 passed`. Two commits were fetched into that clone
+during the detailed route, ahead of the stages that read them, and every
+earlier stage ran on inputs that they leave unchanged: `897a079`, whose ECO
+setup step sized up the `rst_n` port buffer in front of the output valids
+(the worst path at the final stage, -28.1 ps, and no longer among the worst
+after the ECO), and `27325e7`, a bench case. The own checks then passed 8
+of 10 in that run. Memory latency and scan capture stopped before
+simulating, because their register map still synthesised without `-nofsm`.
+With the map mended (`5a8bb9b`), both passed on the same database, scan
+capture around every macro, the deadline macro included. The figures below
+are those of that run (run record "The repaired sources: make signoff from
+a clean clone"). A `make signoff` of `5a8bb9b` from start to end in one
+clean clone had not ended at this commit, so the release rests on the run
+above.
 
 **Release 1.1** (the read-back ECO on the release 1.0 layout, scripts at
 commit `5a49111`) is not signed off: its own check scan-capture failed on
@@ -103,6 +106,11 @@ Open:
   run above moved from `ee470e9` to `27325e7` before its ECO and view
   stages, and its two failed own checks were mended after it and run again
   on its database.
+- `make views-faults` caught 13 of its 14 damaged views. It missed
+  `model_early_output` (the early model's `clk` to `dec_valid` 30 ps too
+  long), because the comparison takes each port's worst path and
+  `dec_valid`'s worst hold path now starts at `rst_n` (DR-57). `make
+  own-checks-faults` caught all of its damaged inputs.
 - DR-50 in part: under its `buf_ready` pattern, or `buf_ready` held low, a
   read-back still waits for room without bound, which delays only the
   release.
@@ -141,9 +149,12 @@ builds the 1.0 database and then runs the read-back ECO on it
 (`eco/readback/`, which the build and CI of later commits leave alone) with
 its sign-off, own checks and views.
 
-The sources at this commit: `make signoff THREADS=8` runs the whole flow on
-them into `build/rre/`, its views, `signoff run signoff/rre.toml --record`,
-the own checks and the timing models against sign-off.
+Release 1.2 and the sources at this commit: `make signoff THREADS=8` runs
+the whole flow on them into `build/rre/`, its views, `signoff run
+signoff/rre.toml --record`, the own checks and the timing models against
+sign-off; `signoff run signoff/rre.toml --release -D build=build/rre` then
+judges the same database against the recorded figures and the locked
+limits.
 
 ## RTL freeze
 
