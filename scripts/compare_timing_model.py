@@ -58,6 +58,9 @@ def flat_timing(options, corner, spef):
             ports[fields[1]] = {"direction": fields[2],
                                 "setup": None if fields[3] == "-" else float(fields[3]),
                                 "hold": None if fields[4] == "-" else float(fields[4])}
+        elif fields[0] == "launched":
+            ports[fields[1]]["launched_setup"] = None if fields[2] == "-" else float(fields[2])
+            ports[fields[1]]["launched_hold"] = None if fields[3] == "-" else float(fields[3])
     if clock_pin is None or "clk" not in references:
         fail(f"{path} gives no clock arrival")
     return references, clock_pin, ports
@@ -145,6 +148,17 @@ def model_timing(options, corner, references, clock_pin, budget, ports):
                 lines.append(f"set slacks [lmap path [find_timing_paths {side} [get_ports {{{port}}}] -path_delay {delay}] "
                              "{get_property $path slack}]")
                 lines.append(f'if {{[llength $slacks]}} {{ puts "MODEL {port} {check} [tcl::mathfunc::min {{*}}$slacks]" }}')
+            # paths that the clock launches, for an output that an input also reaches
+            if "launched_setup" not in ports.get(port, {}):
+                continue
+            for check, delay in (("launched_setup", "max"), ("launched_hold", "min")):
+                lines.append("set slacks [list]")
+                lines.append(f"foreach path [find_timing_paths -to [get_ports {{{port}}}] -path_delay {delay} "
+                             "-group_path_count 50 -endpoint_path_count 50] {")
+                lines.append("  if {[string first / [get_full_name [get_property $path startpoint]]] >= 0} "
+                             "{ lappend slacks [get_property $path slack] }")
+                lines.append("}")
+                lines.append(f'if {{[llength $slacks]}} {{ puts "MODEL {port} {check} [tcl::mathfunc::min {{*}}$slacks]" }}')
         with tempfile.NamedTemporaryFile("w", suffix=".tcl", dir=options.work, delete=False) as handle:
             handle.write("\n".join(lines) + "\n")
         run = subprocess.run(["sta", "-no_init", "-exit", handle.name], capture_output=True, text=True)
@@ -194,7 +208,7 @@ def main():
             agree += 1
         model = model_timing(options, corner, references, clock_pin, budget, flat)
         for port in sorted(budget, key=lambda name: (group_of(name), name)):
-            for check in ("setup", "hold"):
+            for check in ("setup", "hold", "launched_setup", "launched_hold"):
                 flat_slack = flat.get(port, {}).get(check)
                 model_slack = model.get((port, check))
                 if flat_slack is None and model_slack is None:
@@ -233,10 +247,12 @@ def main():
     # the model may be more pessimistic than sign-off, and optimistic by the tolerance at most
     off = [row for row in rows if row[5] - row[4] > options.tolerance_ps]
     for corner, group, port, check, flat_slack, model_slack, source in off[:6]:
-        faults.append(f"{corner} {port} {check}: model {model_slack:.2f} ps, sign-off {flat_slack:.2f} ps")
+        launched = check.startswith("launched_")
+        faults.append(f"{corner} {port} {check.replace('launched_', '')}: model {model_slack:.2f} ps, "
+                      f"sign-off {flat_slack:.2f} ps{' (from the clock)' if launched else ''}")
     parts = []
     for check, label in (("setup", "late"), ("hold", "early")):
-        differences = [row[5] - row[4] for row in rows if row[3] == check]
+        differences = [row[5] - row[4] for row in rows if row[3] in (check, f"launched_{check}")]
         if not differences:
             faults.append(f"no {label} figure compared")
             continue

@@ -78,6 +78,29 @@ foreach port [lsort -dictionary [lmap object [get_ports *] {get_full_name $objec
     incr timed
   }
   puts $out "port $port $direction $setup $hold $setup_other $hold_other"
+
+  # An output that an input also reaches through logic is timed from the clock alone as well, since
+  # the worst path of such a port can start at the input and hide the clock-to-output arc.
+  if {$direction eq "output"} {
+    set through_input 0
+    set launched [list]
+    foreach delay {max min} {
+      set worst ""
+      foreach path [find_timing_paths -to $object -path_delay $delay -group_path_count 50 -endpoint_path_count 50] {
+        if {[string first / [get_full_name [get_property $path startpoint]]] < 0} {
+          set through_input 1
+          continue
+        }
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+          set worst $path
+        }
+      }
+      lappend launched [expr {$worst eq "" ? "-" : [format %.3f [get_property $worst slack]]}]
+    }
+    if {$through_input} {
+      puts $out "launched $port [lindex $launched 0] [lindex $launched 1]"
+    }
+  }
 }
 close $out
 puts "PASS port_timing: $timed ports timed at $corner in $out_file"
