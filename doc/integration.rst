@@ -339,6 +339,22 @@ against its sign-off run: 1,146 late figures from 38.9 ps pessimistic to
 optimistic, none optimistic by more than 10 ps, the same ranges as on the
 release 1.0 database.
 
+The views of release 1.2 are built by ``make views`` inside ``make signoff``
+of the sources, from the layout of the repaired RTL (the run record "The
+repaired sources: make signoff from a clean clone"). The step took about
+400 s at eight threads, with the three corners' models written side by side,
+and every view check passed: 566 pin shapes, 16 chains of 981 to 982 flops
+equal to the chain report, 5,125 cycles of MBIST. The models hold nine
+combinational arcs, since ``dec_valid``, ``buf_valid`` and ``sts_valid``
+are reached from ``rst_n`` through one gate (the design review, DR-57), and
+``make views-timing`` also compares each of the nine outputs over the paths
+that the clock launches alone, because the worst path of such an output
+can start at the input and hide its clock-to-output arc. On that layout:
+1,173 late figures from 40.3 ps pessimistic to 6.5 ps optimistic and 1,173
+early figures from 28.4 ps pessimistic to 6.5 ps optimistic, none optimistic
+by more than 10 ps. The ranges of the tables below are those of release
+1.0.
+
 Abstract
 ~~~~~~~~
 
@@ -435,10 +451,12 @@ of the release run.
   the cell ``rre`` again.
 - The figures of each input include the BUFx4_ASAP7_75t_R driver that the
   constraints assume, with its delay into the pin.
-- Six input-to-output arcs are combinational in both models: ``axil_rst_n`` to
+- Input-to-output arcs are combinational in both models: ``axil_rst_n`` to
   ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and
-  ``axil_rvalid``, and ``rst_n`` to ``mac_ready``. The readies and valids
-  also have their clock arcs.
+  ``axil_rvalid``, and ``rst_n`` to ``mac_ready``, six in all. From release
+  1.2 on, ``rst_n`` also reaches ``dec_valid``, ``buf_valid`` and
+  ``sts_valid``, nine in all. The readies and valids also have their clock
+  arcs.
 
 ``make views-timing``, run after ``make signoff`` on the same build folder,
 puts each model into a chip-level session with sign-off's port budgets,

@@ -78,9 +78,11 @@ Figures
    * - MBIST
      - 5,125 cycles, all 18 macros pass
    * - Own checks
-     - 10 of 10; of the timing models' 1,146 late and 1,146 early port
-       figures, none more than 10 ps optimistic against sign-off's; 9 of 9 own-check
-       faults and 13 of 14 view faults caught
+     - 10 of 10; of the timing models' 1,173 late and 1,173 early port
+       figures, none more than 10 ps optimistic against sign-off's; 9 of 9
+       own-check faults and 14 of 14 view faults caught (the comparison of
+       f797830, which also times the outputs behind ``rst_n`` and
+       ``axil_rst_n`` from the clock alone)
    * - Cells, area
      - 94,821 after synthesis, 100,209 placed (15,709 scan flops), 14,362
        um2 of cells in a die of 35,047.1 um2
@@ -100,10 +102,6 @@ Known limitations
 - Setup at SS has 7.0 ps of slack. The global-route repair can leave the
   ``rst_n`` port buffer too weak for the 151 ps of the valids' path, as it
   did in this run, and only the ECO setup step mends it.
-- ``make views-faults`` misses its case ``model_early_output``: the
-  timing-model comparison takes each port's worst path, and the worst hold
-  path to ``dec_valid`` now starts at ``rst_n``, so an early ``clk`` arc of
-  that port that is too long is not seen.
 - A ``make signoff`` of one commit from start to end in one clean clone
   had not ended when these notes were written; the clone above took two
   commits during its run, and two own checks ran again after it.

@@ -268,5 +268,14 @@ comparison takes each port's worst path in the model and in the flat
 session. Since DR-57, ``dec_valid`` is also reached from ``rst_n`` through
 one gate (99.4 ps at SS, against 440.6 ps from ``clk``), so its worst hold
 path starts at ``rst_n`` in both, and the damaged ``clk`` arc is not
-compared. The case stays in as a miss. A comparison by start as well as by
-port would see it; it has not been written.
+compared.
+
+The comparison now times each output that an input reaches through logic
+from the clock alone as well, in the flat session and in the model
+(``f797830``). Run again on the same database, ``make views-timing`` gave
+``PASS timing_model: 1173 late figures from -40.25 to +6.49 ps and 1173
+early figures from -28.35 to +6.49 ps of sign-off's at SS,TT,FF, 0
+optimistic by more than 10 ps``, with nine such outputs at each corner (the
+three valids, ``mac_ready`` and five AXI4-Lite outputs), and ``make
+views-faults`` caught all 14, ``model_early_output`` with ``SS dec_valid
+hold: model 197.42 ps, sign-off 171.03 ps (from the clock)``.

@@ -14,7 +14,7 @@ MODES = ["func", "mbist", "shift"]
 # arcs that the interface document gives: each reset straight to the readies it gates
 FEED_THROUGH = {
     "axil_rst_n": ["axil_awready", "axil_wready", "axil_arready", "axil_bvalid", "axil_rvalid"],
-    "rst_n": ["mac_ready"],
+    "rst_n": ["mac_ready", "dec_valid", "buf_valid", "sts_valid"],
 }
 
 # handshake and test ports that must have clocked arcs in the func mode

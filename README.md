@@ -71,7 +71,7 @@ the release run").
 | Scan | 16 chains within 10% | 981 to 982 flops (0.10% apart), shift simulated, capture around every macro | met |
 | Power | recorded, at the workload | 126.9 mW at TT | recorded |
 | Clock tree | one tree, skew and port skew within the limits | skew 40.6 ps, port skew 14.9 ps (clk, func), clock-pin slew 32.4 ps at TT | met |
-| Views | GDS, LEF, Liberty at SS, TT and FF, checked | every view check passes; of the 1,146 port figures of each of the late and early models, none more than 10 ps optimistic against sign-off's (from -40.3 to +6.5 ps) | met |
+| Views | GDS, LEF, Liberty at SS, TT and FF, checked | every view check passes; of the 1,173 port figures of each of the late and early models, none more than 10 ps optimistic against sign-off's (from -40.3 to +6.5 ps, the comparison of `f797830`) | met |
 | Own checks | every one, on the final database | 10 of 10 (memory latency and scan capture with the register map of `5a8bb9b`) | met |
 
 ### Closed and open
@@ -96,6 +96,12 @@ Closed in the sources, the bench and the models, and laid out in the run above:
   deadline macro; the pending list is empty.
 - Bench mutant 103 of the control draw, caught by the case
   `read_takes_waiting_entry`.
+- The timing-model comparison times an output that an input reaches
+  through logic from the clock alone as well (`f797830`), so `make
+  views-faults` catches all 14 damaged views on the layout above, the
+  early model's `clk` to `dec_valid` 30 ps too long among them, which the
+  port's worst path from `rst_n` (DR-57) had hidden. `make
+  own-checks-faults` caught all of its damaged inputs.
 - The two Murphi protocol models brought to the repaired rules: `make
   model`'s three runs found no error (6,987,821 states in 735 s for the messages,
   968,666 and 719,726 for the two pools of the pipeline).
@@ -106,11 +112,6 @@ Open:
   run above moved from `ee470e9` to `27325e7` before its ECO and view
   stages, and its two failed own checks were mended after it and run again
   on its database.
-- `make views-faults` caught 13 of its 14 damaged views. It missed
-  `model_early_output` (the early model's `clk` to `dec_valid` 30 ps too
-  long), because the comparison takes each port's worst path and
-  `dec_valid`'s worst hold path now starts at `rst_n` (DR-57). `make
-  own-checks-faults` caught all of its damaged inputs.
 - DR-50 in part: under its `buf_ready` pattern, or `buf_ready` held low, a
   read-back still waits for room without bound, which delays only the
   release.
