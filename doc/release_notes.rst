@@ -21,7 +21,11 @@ register map did not synthesise as the flow does; with the map mended
 (5a8bb9b) both passed on the same database, and the pending list is empty
 (e05d70c). ``signoff run signoff/rre.toml --release`` on the same database,
 with the locked limits beside the clone, gave ``SIGNOFF PASS rre: 29
-passed``. The run record "The repaired sources: make signoff from a clean
+passed``. A second ``make signoff THREADS=8``, in a clean clone of 5a8bb9b
+with the locked limits beside it and nothing done by hand, ran from start to
+end on an equal database: ``SIGNOFF PASS rre: 28 passed``, the own checks 10
+of 10 and the timing models against sign-off. The release rests on that
+run. The run record "The repaired sources: make signoff from a clean
 clone" holds the figures.
 
 What changed from release 1.1
@@ -102,9 +106,6 @@ Known limitations
 - Setup at SS has 7.0 ps of slack. The global-route repair can leave the
   ``rst_n`` port buffer too weak for the 151 ps of the valids' path, as it
   did in this run, and only the ECO setup step mends it.
-- A ``make signoff`` of one commit from start to end in one clean clone
-  had not ended when these notes were written; the clone above took two
-  commits during its run, and two own checks ran again after it.
 - The scan limits around the macros stay as listed for release 1.0, and
   mutants 3, 6, 24, 104 and 107 survive (the specification, section
   Mutants).

@@ -279,3 +279,29 @@ optimistic by more than 10 ps``, with nine such outputs at each corner (the
 three valids, ``mac_ready`` and five AXI4-Lite outputs), and ``make
 views-faults`` caught all 14, ``model_early_output`` with ``SS dec_valid
 hold: model 197.42 ps, sign-off 171.03 ps (from the clock)``.
+
+The run again, from one clean clone
+-----------------------------------
+
+Because the run above took two commits during its detailed route and ran two
+own checks again after it, ``make signoff THREADS=8`` ran once more in a
+fresh clone of ``5a8bb9b`` into an empty build folder, with the locked limits
+beside the clone, pinned to 8 cores and with nothing done by hand, from
+19:04 to 21:40 (9,360 s of wall time beside the release run and the fault
+cases). Every stage report equals the first run's apart from run times, the
+routed DEF and both netlists are the same files, and the GDS differs only
+in its header's date. It ended::
+
+    PASS  lock         2 of 2 items passed
+    SIGNOFF PASS rre: 28 passed; not applicable: frozen, antenna, rebuilt,
+          levels, faults, record
+    own checks: 10 passed, 0 failed
+    PASS timing_model: 1146 late figures from -40.25 to +6.49 ps and 1146
+         early figures from -28.35 to +6.49 ps of sign-off's at SS,TT,FF, 0
+         optimistic by more than 10 ps
+
+with status 0. The 16 figures that it recorded equal those of the first run
+in ``runs/signoff.csv``. Its views-timing ran with the comparison of
+``5a8bb9b``, which does not yet time the nine outputs behind the resets from
+the clock alone (1,146 figures each); the comparison of ``f797830`` ran on
+the first run's equal database.

@@ -240,3 +240,13 @@ global-route overflow or DRC counts.
      - 0
      - 14,362 (sign-off)
      - ``2026-12-27-sources-signoff.rst``
+   * - make signoff of the repaired sources from one clean clone, start to end
+     - 5a8bb9b
+     - views, sign-off (SIGNOFF PASS, lock included), own checks (10 of 10)
+     - +7.0 (sign-off, SS)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0
+     - 14,362 (sign-off)
+     - ``2026-12-27-sources-signoff.rst``

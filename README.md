@@ -17,28 +17,28 @@ centre, the bitmap south, the descriptor banks east.
 
 ## Status
 
-**Release 1.2, the layout of the repaired sources, passes sign-off and every
-own check.** The sources hold release 1.1's read-back change and the
-repairs of seven faults found at the ports of release 1.1 (the design
-review, DR-49, DR-50 in part, and DR-53 to DR-59), each with a bench case
-that fails on release 1.1's RTL. `make signoff THREADS=8` in a clean clone
-of `ee470e9`, into an empty build folder, gave `SIGNOFF PASS rre: 27
-passed` with `--record`, and `signoff run --release` on the same database,
-with the locked limits beside the clone and the pending list empty, gave
-`SIGNOFF PASS rre: 29 passed`. Two commits were fetched into that clone
-during the detailed route, ahead of the stages that read them, and every
-earlier stage ran on inputs that they leave unchanged: `897a079`, whose ECO
-setup step sized up the `rst_n` port buffer in front of the output valids
-(the worst path at the final stage, -28.1 ps, and no longer among the worst
-after the ECO), and `27325e7`, a bench case. The own checks then passed 8
-of 10 in that run. Memory latency and scan capture stopped before
-simulating, because their register map still synthesised without `-nofsm`.
-With the map mended (`5a8bb9b`), both passed on the same database, scan
-capture around every macro, the deadline macro included. The figures below
-are those of that run (run record "The repaired sources: make signoff from
-a clean clone"). A `make signoff` of `5a8bb9b` from start to end in one
-clean clone had not ended at this commit, so the release rests on the run
-above.
+**Release 1.2, the layout of the repaired sources, is signed off.** The
+sources hold release 1.1's read-back change and the repairs of seven faults
+found at the ports of release 1.1 (the design review, DR-49, DR-50 in part,
+and DR-53 to DR-59), each with a bench case that fails on release 1.1's
+RTL. `make signoff THREADS=8` in a clean clone of `5a8bb9b`, into an empty
+build folder, with the locked limits beside it and nothing done by hand,
+ran from start to end: `SIGNOFF PASS rre: 28 passed` (the lock check
+included), the own checks 10 of 10 and the timing models against sign-off,
+with status 0. The pending list is empty.
+
+A first run of the same layout, in a clean clone of `ee470e9` that took
+`897a079` (the ECO setup step's sizing of the `rst_n` port buffer, whose
+path was the worst at the final stage at -28.1 ps) and `27325e7` (a bench
+case) during its detailed route, built an equal database (DEF and netlists)
+with the same recorded figures. Its `signoff run --release`, with the
+pending list empty, gave `SIGNOFF PASS rre: 29 passed`, record and lock
+included. Its own checks memory latency and scan capture had stopped before
+simulating, because their register map synthesised without `-nofsm`
+(mended in `5a8bb9b`), and the timing-model comparison and the view faults
+of `f797830` and `1c66522` ran on its database. The figures below come from
+these two runs (run record "The repaired sources: make signoff from a clean
+clone").
 
 **Release 1.1** (the read-back ECO on the release 1.0 layout, scripts at
 commit `5a49111`) is not signed off: its own check scan-capture failed on
@@ -108,10 +108,6 @@ Closed in the sources, the bench and the models, and laid out in the run above:
 
 Open:
 
-- A `make signoff` of one commit in one clean clone from start to end: the
-  run above moved from `ee470e9` to `27325e7` before its ECO and view
-  stages, and its two failed own checks were mended after it and run again
-  on its database.
 - DR-50 in part: under its `buf_ready` pattern, or `buf_ready` held low, a
   read-back still waits for room without bound, which delays only the
   release.
