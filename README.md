@@ -50,7 +50,7 @@ passed` from `make signoff THREADS=8` in a clean clone, and 29 passed with
 `--release`; run record "Release 1.0: make signoff from a clean clone, and
 the release run").
 
-| Target | Specification | Measured (the sources, run above) | State |
+| Target | Specification | Measured (release 1.2, the runs above) | State |
 |---|---|---|---|
 | Core clock, setup | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps uncertainty, every mode | +7.0 ps at SS (func and mbist), +47.3 ps at TT, +1.33 ns in shift | met |
 | Hold | 8 ps uncertainty, SS, TT and FF | worst +10.0 ps (FF), +17.3 ps at SS, +16.7 ps at TT | met |
@@ -185,8 +185,8 @@ platform in `$FLOW_HOME`. The protocol models need Debian's `rumur`.
 beside the flow through placement, the reset X-check and its fault beside
 placement, and then side by side on the placed database the floorplan check
 and its fault, `signoff run --early`, and the bare-port check's fault. In a
-clean clone of commit `27325e7` it passed 8 of 8 steps in 628 s with seven
-cores for it and a layout run on the other eight. Only `SIGNOFF PASS` of a whole
+clean clone of commit `4cae946`, with an empty HOME, it passed 8 of 8 steps
+in 583 s on eight cores. Only `SIGNOFF PASS` of a whole
 `signoff run` is sign-off; the own checks cover what the command does not
 measure.
 
