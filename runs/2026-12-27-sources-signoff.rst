@@ -146,7 +146,7 @@ The whole ``signoff run --record`` of the ECO database ended::
           gatesim (24 of 24), equiv (271 of 271 outputs), power (126.9 mW),
           coverage (99.7% of lines, 99.5% of branches), mutants (27 of 30,
           18 of 20)
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the clone)
     N/A   record       16 figures were written to runs/signoff.csv
     SIGNOFF PASS rre: 27 passed; not applicable: lock, frozen, antenna,
           rebuilt, levels, faults, record
